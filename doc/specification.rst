@@ -1,0 +1,472 @@
+Huchen-GE specification
+=======================
+
+Huchen-GE is a gather engine on the HBM4 base die. It takes a stream of 32-bit indices, reads the 64-bit
+element that each index selects from the eight HBM4 channels that it serves, and returns the elements in
+the order of their indices. Inside each channel it sorts the reads of a batch by bank and row, so that a
+row is opened once per batch. The base die carries four instances, each serving eight of the stack's 32
+channels. The design is built in ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
+
+What you can see at the ports and registers is specified in the Huchen-GE interface document, which is
+the contract for the RTL and the testbench. This document describes how the design meets it: the units,
+the memories, the floorplan, the clocking, the budgets and the power grid.
+
+Function
+--------
+
+The top accepts one beat of eight indices a cycle. For each index it forms the byte address
+``BASE + 8 x index``, hashes the granule address into a channel and a bank, tags the request with a 9-bit
+sequence number and steers it to the partition of its channel. Each partition collects up to 64 requests
+into a batch, counting-sorts them into buckets of one bank and one row, and drains each bucket with its row
+opened once. Consecutive entries of a bucket that fall in one 32-byte granule become one read. Returned
+granules are split into elements, which go back to the top. The reorder buffer at the top writes each
+element at its sequence number and sends eight elements a cycle in order.
+
+The peak rate is eight elements per ``clk_core`` cycle. The sustained rate on uniform random indices must
+be at least 4.5 elements a cycle, and the design aims at 5.0 (see Throughput).
+
+Levels, clocks and modes
+------------------------
+
+The design has two levels. ``huchen_channel`` is the channel partition, hardened once and placed eight
+times as ``u_channel0`` to ``u_channel7``. ``huchen_ge`` is the top. It holds the ingress, the address
+lanes, both crossbars, the reorder buffer and the configuration registers. The partition has the parameter
+``ROW_SLOTS`` (2, legal 1 to 4), which the top never overrides. The estimates are 26,000 cells for each
+partition and 18,000 for the top's own logic, with 24 macros in the partitions and 8 at the top.
+
+==============  =========  ========  ===========  ====================  ======================================
+Clock (SDC)     Level      Period    Uncertainty  Insertion limit       Relation
+==============  =========  ========  ===========  ====================  ======================================
+``clk_core``    both       1.111 ns  33 ps        595 ps, both levels   main clock, north edge
+``clk_cfg``     top        2.222 ns  33 ps        as ``clk_core``       same PLL, 1:2, rising edges aligned
+``clk_ch0..7``  top        1.000 ns  30 ps        350 ps                one per partition, asynchronous
+``clk_ch``      partition  1.000 ns  30 ps        350 ps                the partition's own channel clock
+``scan_clk``    both       10.0 ns   33 ps        \-                    shift only
+==============  =========  ========  ===========  ====================  ======================================
+
+Hold uncertainty is 8 ps on every clock. Paths between ``clk_cfg`` and ``clk_core`` are timed directly,
+without synchronizers. Every path between ``clk_core`` and a channel clock passes a synchronizer or is a
+bounded quasi-static path with a written reason.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 by case analysis. In ``shift`` both
+are 1. A ``clock_mux`` at every clock root then selects ``scan_clk``, so every register shifts through its
+own functional tree. The roots are ``clk_core`` and ``clk_cfg`` at the top, and ``clk_core`` (beside the
+mid-north pin) and ``clk_ch`` (beside the mid-south pin) in each partition. ``clk_chN`` goes from the top
+port straight to partition N's ``clk_ch`` pin.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through a
+``reset_sync`` wrapper in each domain that it reaches. The flops inside ``reset_sync`` are the only flops
+with an asynchronous reset, because the ASAP7 scan flops have no reset pin. Every other flop has a
+synchronous reset from its domain's synchronizer, or none in the data path. Valid and ready outputs at
+the ports are also ANDed with the raw reset input, so no transfer happens on the edge at which a reset
+asserts. In ``shift``, ``test_mode`` holds every synchronized reset inactive.
+
+The effect and the minimum length of each reset are given in the Huchen-GE interface document, section
+Resets. A core reset empties the engine but lets every channel side finish its open bucket
+and collect the reads that its controller still owes. A channel reset aborts its partition, and the top
+completes that channel's requests as error elements until the partition reports ready again. A cfg
+reset returns the registers to their defaults and stops new beats until ``CTRL.ENABLE`` is set. The
+units' part is described under Crossing resets and Abort below.
+
+Data path
+---------
+
+Requests flow from the north edge through the top strip, down into a partition, and out at the south edge
+to the channel controller. Elements come back the same way. Partition units are ``chan_*`` modules in
+``rtl/channel/`` and top units are ``ge_*`` modules in ``rtl/top/``. SRAMs, clock gates, clock muxes and
+synchronizers are used only through the wrappers in ``rtl/common/``. A ``clock_gate`` is used only where
+a wide register bank has one enable (element buffer slots, descriptor registers), and never on the branch
+of the channel port registers.
+
+Ingress and address lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress accepts a beat when the core copy of ``CTRL.ENABLE`` is 1, at least eight entries of the
+512-entry sequence window are free and the lanes can take the beat. It gives index i the sequence number
+s + i. Each of the eight lanes adds ``8 x index`` to the 40-bit ``BASE``, applies the bank and channel
+hash, and builds the 43-bit request word and its destination. The settings in force in the cycle in which
+the beat is processed apply to all its eight indices. A channel table of 512 entries keeps the 3-bit
+channel of every outstanding sequence number for the abort.
+
+Request crossbar and stations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a queue of eight slots. For each partition one arbiter takes the oldest entry bound for it,
+choosing round-robin over the lanes, so a later entry passes a blocked head. Head-of-line blocking would
+cap an 8x8 switch near 62% of its peak. Behind the arbiter, a station above each partition holds the
+pipeline registers toward it, the request credit counter (16 credits, starting at 0) and the end-marker
+insertion.
+
+Fill
+~~~~
+
+The partition registers its north inputs on entry and keeps the requests in a 16-entry queue of flops.
+The fill keeps a row table of ``ROW_SLOTS`` entries {valid, row[21:0]} for each bank and a 7-bit counter
+for each bucket {bank, slot}. It writes each request with its row slot ({slot[1:0], request[42:0]}) into
+the open half of the staging buffer. The slot must be stored with the entry because the row table already
+serves the next batch when the scatter reads it. A batch is closed by any of these:
+
+- its 64th request
+- a request whose row finds its bank's slots full, which then opens the next batch
+- its oldest request reaching ``ctrl_age_limit`` cycles (12 to 16)
+- an idle scatter while the batch is not empty
+
+Scatter
+~~~~~~~
+
+The scatter forms the start of each bucket by a prefix sum over the counters, then reads the closed half
+of the staging buffer one entry a cycle and writes each entry into the free half of the bucket store at
+its bucket's fill pointer. The fill-pointer update is a single-cycle loop, with a bypass for two
+consecutive entries of one bucket.
+
+Hand-off
+~~~~~~~~
+
+Each bucket-store half has a descriptor of start[5:0] and count[6:0] for every bucket, held in
+``clk_core`` registers. The descriptor is written only while the half belongs to the core side, and is
+passed to ``clk_ch`` by a toggle through a ``sync_cell``. The channel side reads it only after the toggle
+has arrived, so its paths are bounded by a maximum delay with that reason written beside the constraint.
+The channel side returns a release toggle for each half after that half's last read has been issued, and
+meanwhile goes on with the other half.
+
+Drain
+~~~~~
+
+The drain chooses the next bucket among the non-empty buckets of both valid halves, preferring the older
+half. A bucket can be chosen when its bank's flag, as registered at the port, is 1 and its bank's busy bit
+is 0. The busy bit of a bank is set
+when one of its buckets is chosen. It is cleared only after that bucket's ``close_row`` request has been
+accepted and the registered flag has then been seen low. A bucket waiting on its bank never holds up the
+others.
+
+The drain reads the chosen bucket's entries in order. It merges consecutive entries of one granule into one
+read of at most five elements, with the element mask as the OR of their elements and the tag as the first
+sequence number. It issues the 48-bit request with ``open_row`` on the bucket's first read, ``close_row``
+on its last, and even parity. The bucket read, the granule compare and the choice of the next address form
+a single-cycle loop at 1.0 GHz. A read is issued only when the drain holds element credits for all its
+elements (32 credits, one for each entry of the element buffer) and a free entry of the pending-read FIFO.
+The pending entry is {count[2:0], five {seq[8:0], element[1:0]}}.
+
+A rising flag reaches the first request of a waiting bucket in at most 5 ``clk_ch`` cycles: input
+register, bucket choice, bucket read and request register.
+
+Return
+~~~~~~
+
+The read data and its valid are registered at the port. Each read pops its pending entry, which is
+prefetched from the pending-read FIFO, and writes all its elements ({seq[8:0], data[63:0]}) into a
+32-element buffer in one cycle. The buffer feeds an asynchronous element FIFO of eight entries with Gray
+pointers, one element a cycle, and each element that leaves it returns one drain credit. On ``clk_core``
+the partition sends elements to the top against 8 return credits. Because read data has no ready, the
+credits must cover back-to-back merged reads, and the buffer takes up to five writes a cycle.
+
+Return crossbar and reorder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has a return queue of eight slots for each partition. Reorder bank b holds the sequence numbers
+whose bits 2:0 are b, and one arbiter for each bank chooses over the partitions' queue entries for it, so a
+later entry passes a blocked head. The abort marker is the exception and leaves only an otherwise empty
+queue. Each bank is a ``sram_64x64`` addressed by seq[8:3], with a valid and an error flop for each entry.
+The head check across the eight banks is a single-cycle loop. The head row is read into an output register
+with a skid for ``elem_ready``, and an error element leaves with zero data.
+
+Configuration
+~~~~~~~~~~~~~
+
+The AXI4-Lite slave and the registers run on ``clk_cfg``. For ``APPLY`` the cfg side toggles a flag, and
+the core side copies every shadow into the active settings on the first ``clk_core`` edge that sees the
+toggle change, then toggles an acknowledgement back. The write response waits for it, and
+``STATUS.APPLY_PENDING`` is 1 in between.
+
+Crossing resets
+~~~~~~~~~~~~~~~
+
+Each partition has a small state machine on each side of its crossings (hand-off, release, element FIFO,
+credits and abort). A side learns the other side's reset only through a ``sync_cell``, so both edges of
+it are synchronous in the running domain. Each side goes from running to stopped, on its own reset or on
+seeing the other side stopping. It clears its pointers, toggles and descriptors once it has seen the
+other side stopped, and runs again once its own reset is over and it has seen the other side cleared. No
+running domain samples an asynchronous reset of the other domain as data.
+
+After a core reset alone the channel controller keeps running. The channel side then stops taking
+hand-offs, finishes the bucket it is reading through its ``close_row`` request, keeps popping pending
+entries for returned reads but discards their data, and reports stopped only when no read is outstanding.
+The busy bits keep working throughout, so bank flags are still obeyed.
+
+Abort
+~~~~~
+
+A channel reset clears the whole channel side (drain, busy bits, pending FIFO pointers and element
+buffer), since the controller is reset with it and owes nothing. The core side lowers ``status_ready``,
+stops sending elements, discards its batches and descriptors, and sinks arriving requests with their
+credits. Once it holds all 8 return credits it sends the abort marker. It then discards every request
+up to and including the end marker, and raises ``status_ready`` when the end marker is in and the
+crossings run again. ``status_ready`` leaves through as many register stages as ``out_elem_valid``. The
+top's side is given in the Huchen-GE interface document, section Abort of channel N.
+
+Memories
+--------
+
+Every memory is an ASAP7 ``fakeregfile`` macro with one read and one write port on separate clocks,
+behind the project's wrappers. The wrappers tie the write mask high, and their read data is registered,
+valid the cycle after ``rd_en`` and held until the next read. The shipped behavioural models have the
+wrong ports, so the project keeps its own in ``rtl/macros/``.
+
+========================  =====================  ===========  ==========  ===========  ==========  ========
+Memory                    Macro                  Per          Write       Read         Size (um)   Power
+========================  =====================  ===========  ==========  ===========  ==========  ========
+staging buffer            fakeregfile_128x64     partition    clk_core    clk_core     8.36x33.6   4 mW
+bucket store              fakeregfile_128x64     partition    clk_core    clk_ch       8.36x33.6   4 mW
+pending-read FIFO         fakeregfile_64x64      partition    clk_ch      clk_ch       8.36x28.0   2.5 mW
+reorder bank 0 to 7       fakeregfile_64x64      top (eight)  clk_core    clk_core     8.36x28.0   2.5 mW
+========================  =====================  ===========  ==========  ===========  ==========  ========
+
+The staging buffer and the bucket store each hold two batches of 64 entries. The pending-read FIFO holds
+64 reads and each reorder bank 64 elements, 512 in all.
+
+The macros' Liberty is typical only, with 218 ps from read clock to output and 50 ps of setup and hold.
+The kit's own flops slow by about 1.46 from TT to SS, so the usual 10% derate would leave the macros
+faster at SS than the logic around them. The flow and the SDC therefore scale the macro arcs by 1.5 (late)
+at SS, 1.1 at TT and 0.75 (early) at FF. **All memory timing in this document and in the run records is an
+estimate**, because it rests on this scaled typical view.
+
+Floorplan
+---------
+
+The die is a 3.5:1 rectangle. The eight partitions sit in one row along the south edge in channel order,
+west to east, each flush with the south edge so that its channel pins face its controller. Plain channels
+of 10 um separate them (the limit is 12 um). A strip of the full width above them holds the top logic.
+
+The partition size follows from 54% utilization, counting cells, taps and macros over the core.
+
+==================================  ===========================================================  ============
+Quantity                            Derivation                                                   Value
+==================================  ===========================================================  ============
+flops per partition                 row slots 1,472, bucket counts and pointers about 1,800,     about 7,000
+                                    element buffer about 2,300, queues, ports and control
+flop area                           7,000 scan flops (SDFHx1, 0.36 um2)                          2,550 um2
+other cells                         about 19,000 at about 0.08 um2                               1,550 um2
+macro area                          2 x 8.36 x 33.6 + 8.36 x 28.0                                800 um2
+partition core                      (4,100 + 800) / 0.54                                         9,070 um2
+strip height                        at least 36 um for the 28 um reorder macros with 4 um        44 um
+                                    halos, widened to give the crossing wires a third of the
+                                    tracks
+partition size                      8 w + 7 x 10 + 6 = 3.5 (h + 44), with w x h = 9,070          68 x 133 um
+die                                 8 x 68 + 70 + 6, and 133 + 44                                620 x 177 um
+==================================  ===========================================================  ============
+
+The strip carries about 300 element wires and 180 request wires across each side of the centre. The
+partitions take M1 to M6 and the top's M7 runs north to south only, so these wires run on M4 and M6. The
+44 um strip has about 900 M4 and 680 M6 tracks, so the crossing takes about a third of them. The 339
+channel pins of a partition along its 68 um south edge use about a quarter of the M5 tracks there.
+
+.. code-block:: text
+
+    north: idx_, elem_, cfg_, clk_core, clk_cfg and test pins in the centre third
+   +----------------------------------------------------------------------------+
+   | st0 | st1 | st2 | st3 | lanes, reorder banks, cfg | st4 | st5 | st6 | st7 |  top strip, 44 um
+   +----+--+----+--+----+--+----+--+----+--+----+--+----+--+----+---------------+
+   | P0 |  | P1 |  | P2 |  | P3 |  | P4 |  | P5 |  | P6 |  | P7 |  68 x 133 um, 10 um channels
+   +----+--+----+--+----+--+----+--+----+--+----+--+----+--+----+
+    south: ch0_ to ch7_ and clk_ch0 to clk_ch7, each under its partition
+
+Each station (st0 to st7) sits over its partition's north pins with its credit counters and pipeline
+registers. The lanes, the reorder banks with their valid and error bits, and the output register form one
+cluster at the centre under the north pins, so the head loop stays local.
+
+Inside a partition, requests flow north to south and elements south to north. The staging buffer, the
+bucket store and the pending-read FIFO stand in one column along the west edge, in that order from north
+to south, mirrored so that their pins face east into the logic. The column is 95 um tall without halos.
+Fill and scatter sit in the north half, drain and return in the south half, and the channel port
+registers along the south edge. ``clk_core`` enters at mid-north and ``clk_ch`` at mid-south.
+
+These sizes are the plan's. The first synthesis fixes them, and the floorplan scripts take the partition
+size from that run. The measured figures are entered below, each with the run that produced it.
+
+====================  ==============  ====================  ====================
+Figure                Planned         Measured              Run
+====================  ==============  ====================  ====================
+partition cells       26,000          not yet measured      \-
+partition flops       about 7,000     not yet measured      \-
+top cells             18,000          not yet measured      \-
+partition size        68 x 133 um     not yet measured      \-
+die size              620 x 177 um    not yet measured      \-
+====================  ==============  ====================  ====================
+
+Clocking and timing budgets
+---------------------------
+
+Budgets are at SS with 5% OCV. The north port budgets count from the mean clock arrival at the registers,
+so the port registers are placed at that mean and the common insertion delay cancels.
+
+======================  ============================================================================
+Clock path              Budget
+======================  ============================================================================
+``clk_core`` trunk      top pin to each partition's mid-north pin at most 250 ps (about 320 um to P0
+                        and P7)
+``clk_core`` partition  pin to registers at most 250 ps
+``clk_core`` total      at most 500 ps against the 595 ps limit, aim 450 ps. The top's ``clk_core``
+                        and ``clk_cfg`` registers are balanced to the same total
+``clk_ch`` ports        port registers at most 170 ps after the pin, on a low-Vt tree from the clock
+                        mux beside the mid-south pin, with no clock gate on their branch
+``clk_ch`` others       every other ``clk_ch`` sink within 50 ps of the port registers
+memory clock pins       scheduled about 60 ps early
+======================  ============================================================================
+
+Skew outside the written schedule must stay within 100 ps on ``clk_core`` and 80 ps on ``clk_ch``.
+Scheduled offsets stay within plus or minus 150 ps, and none is placed at a port register. The skew
+schedule lists each offset over 20 ps with its path's slack with and without it.
+
+Channel ports
+~~~~~~~~~~~~~
+
+The channel outputs are due 350 ps after the ``clk_ch`` edge at the partition's pin, clock latency
+included. With 170 ps of latency to the port registers, 60 to 78 ps from clock to output and 45 ps of
+port buffer and wire, the path takes (275 to 293) x 1.05 + 30 = 319 to 338 ps. That leaves 12 ps in the
+worst case, which is why the port registers get their own short tree. The 40 ps hold is met by the
+latency alone.
+
+The channel inputs are valid 650 ps after the pin edge and held 100 ps. With the capture registers at 170 ps, setup
+has about 440 ps for the input buffer and wire. Hold needs about 100 ps of added delay on each of the 290
+inputs (two HB4xp67 an input, under 2% of the partition's cell area).
+
+Loops
+~~~~~
+
+====================================  ==================================================================
+Loop                                  Budget
+====================================  ==================================================================
+drain (``clk_ch``)                    1000 - 30 uncertainty - 343 macro clock to output (218 x 1.5 x
+                                      1.05) - 75 setup = about 550 ps for compare, choice and wires,
+                                      aim 420 ps at placement
+fill pointer and reorder head         1111 - 33 = 1078 ps for a 64:1 select, an increment or AND and a
+                                      write-back, about 12 levels, both on ``clk_core``
+====================================  ==================================================================
+
+Memory clock pins
+~~~~~~~~~~~~~~~~~
+
+The macro inputs need 50 ps of hold in the typical view, 75 ps once scaled at SS. Meeting that with
+buffers would take about five on each of the roughly 240 timed inputs of a partition's macros (430 pins
+with the write masks, which are tied). Instead the macro clock pins are scheduled about 60 ps early. This
+moves 60 ps of setup from the paths into a macro to the paths out of it, which start 60 ps earlier. The
+drain loop starts and ends at one macro, so the early clock does not change it.
+
+Hold buffers stay under 8% of the standard-cell area and SLVT cells under 28% of the cells, at each level.
+
+Throughput
+----------
+
+The reorder window is held by the oldest request of each batch, because the head releases in order and
+every beat spans all partitions. At 5.0 elements a cycle each partition gets 0.625 requests a cycle, so a
+batch of B requests takes 1.6 B cycles to fill, B to scatter and 0.9 B to drain. The window of 512 allows
+512 / 5.0 = 102 cycles for the oldest request's round trip.
+
+=============================================================  ======================
+Step of the oldest request                                     ``clk_core`` cycles
+=============================================================  ======================
+ingress, lanes, crossbar and station to the partition          12
+fill, scatter and drain (3.5 B, B = 10)                        35
+hand-off                                                       3
+channel ports                                                  3
+channel (24 ``clk_ch`` cycles)                                 22
+return and reorder                                             15
+subtotal                                                       90
+bank wait, second bucket of a bank                             10
+total                                                          100
+=============================================================  ======================
+
+The bank wait is counted because 10 random requests over 32 banks put two requests in one bank in 79% of
+batches, nearly always in different rows. The second bucket then waits about 20 ``clk_ch`` cycles for the
+flag, so a half takes about 19 ``clk_core`` cycles to drain instead of 9, at least 17 on average. A batch
+arrives every 16 cycles, so a drain that took one half at a time would fall behind. The drain therefore
+chooses ready buckets from both halves and releases each half after its own last read, so the wait in one
+half overlaps the reads of the other.
+
+With the bank wait, a batch of 10 leaves 2 cycles of margin and a batch of 12 (107 cycles) does not fit.
+The batch size, and with it the default of ``AGE_LIMIT``, is chosen with the reference model, which
+measures the rate with the testbench's channel model (read data 24 ``clk_ch`` cycles after acceptance,
+flag low for 16 cycles after a ``close_row``). The workload run (``test=workload``) then measures the
+RTL and prints ``FIGURE elements_per_cycle``. The measured figures are entered below, each with the run
+that produced it.
+
+====================================  ======================  ====================  ==========
+Figure                                Target                  Measured              Run
+====================================  ======================  ====================  ==========
+reference model, elements per cycle   at least 4.5, aim 5.0   not yet run           \-
+batch size chosen                     about 10                not yet run           \-
+workload run, elements per cycle      at least 4.5, aim 5.0   not yet run           \-
+====================================  ======================  ====================  ==========
+
+Power
+-----
+
+The partitions use M1 to M6, their grid included, with the grid's pins on M6. The top uses M1 to M7 and
+ends its grid in M7 straps over the whole die, joined to the partitions' M6 pins. The chip grid feeds
+the M7 straps from above at its own pitch, 40 um in both directions, so ``power.sources`` places the
+feed points on the M7 straps at the crossings of that 40 um grid and never on every strap. That gives
+16 columns by 5 rows of feed points for each supply over the 620 x 177 um die.
+
+The 3% static drop per rail is divided between the levels, because their drops add. A partition may
+drop 1.0% and the top 2.0%. The drop is computed with the macros at 4 mW (128x64) and 2.5 mW (64x64),
+which is 10.5 mW for each partition's macros and 20 mW for the top's.
+
+Scan
+----
+
+There are 20 chains, numbered as in the Huchen-GE interface document. A chain never mixes clock trees and
+holds at most 3,500 flops. Each partition has one chain of ``clk_core`` flops and one of ``clk_ch``
+flops, and the top has three chains of ``clk_core`` flops and one of ``clk_cfg`` flops. The RTL has the
+scan ports with ``scan_out`` tied to 0, and the chains are stitched after placement. A simulation shifts
+a pattern through every chain in ``shift`` mode.
+
+Because each partition domain is one chain, each domain must stay at or below 3,500 flops. Note that a
+count of the registers under Data path exceeds this in two places. The partition's ``clk_core`` side
+holds the row table, the counters and fill pointers, both bucket-store descriptors (1,664 flops) and the
+request queue, about 4,900 flops. The top's ``clk_core`` side holds the lane and return queues, the
+channel table, the valid and error bits and the output register, about 13,000 flops against the 10,500
+of three chains. The first synthesis counts flops per domain, and the chain plan is settled from that
+count before the chains are stitched.
+
+Model checking
+--------------
+
+Two Murphi models check the protocols whose order rules the design depends on. ``make model`` runs
+them with rumur, outside CI. A model that runs past five minutes is cut down, and what it leaves out is
+listed here.
+
+``crossing.m`` models one partition's crossing reset handshake, cycle by cycle on each side, with the
+hand-off and release toggles, the element FIFO pointers and the credits. Either reset may assert and
+release at any point. It checks that no element is lost, doubled or read stale, that no pointer is
+cleared while the other side can still move it, that the channel side discards every owed read after a
+core reset, and that both sides always return to running. It leaves out the data values, the bucket
+contents and the pipeline timing inside each side.
+
+``abort.m`` models the abort of one channel with the top's return queue, lane queue and station. It checks
+that the abort marker never passes an element of its channel, that every sequence number is completed
+exactly once, as data or as an error, that no request completed as an error is later served, and that
+the partition reports ready again. It leaves out the other channels, the reorder banks' contents and the
+credit counts above the smallest size at which requests collide.
+
+The results are entered here when the models have run.
+
+============  ============  ==========  ==========  ==============================================
+Model         States        Time        Result      Counterexamples and the tests made from them
+============  ============  ==========  ==========  ==============================================
+crossing.m    not yet run   \-          \-          \-
+abort.m       not yet run   \-          \-          \-
+============  ============  ==========  ==========  ==============================================
+
+The choices that the models' writers had to make, and anything they find, will be added to this section
+and to the Huchen-GE interface document where it changes what is seen at the ports.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. Until it is, the units, the channel side's reset sequence and the batch size
+can still change, and coverage is not part of CI. At freeze the sign-off outline joins the locked limits,
+and later changes to the architecture go through the same review as the plan (see the Huchen-GE design
+review document).
