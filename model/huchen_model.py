@@ -1,0 +1,831 @@
+#!/usr/bin/env python3
+# Huchen-GE reference model
+
+import argparse
+import random
+import sys
+from collections import deque
+
+MASK40 = (1 << 40) - 1
+MASK64 = (1 << 64) - 1
+WINDOW = 512
+HASH_BANK_RESET = (0x108421, 0x210842, 0x021084, 0x042108, 0x084210)
+HASH_CH_RESET = (0x249249, 0x092492, 0x124924)
+
+# Time is counted in ninths of a nanosecond, so both periods are integers.
+CORE_PERIOD = 10
+CH_PERIOD = 9
+
+# Pipeline depths in clk_core cycles
+LANE_DELAY = 3
+REQUEST_STRIP = 3
+REQUEST_CREDIT_DELAY = 3
+RETURN_STRIP = 3
+RETURN_CREDIT_DELAY = 3
+PREFIX_CYCLES = 2
+SCATTER_TAIL = 2
+
+# Channel model and drain sizes, in clk_ch cycles and entries
+CHANNEL_LATENCY = 24
+FLAG_LOW_CYCLES = 16
+ELEMENT_BUFFER = 32
+PENDING_FIFO = 64
+ELEMENT_FIFO = 8
+MERGE_LIMIT = 5
+REQUEST_QUEUE = 16
+LANE_QUEUE = 8
+RETURN_QUEUE = 8
+STORE_ENTRIES = 128
+
+
+class ModelError(Exception):
+    pass
+
+
+def parity(value):
+    return value.bit_count() & 1
+
+
+def memory_word(byte_address):
+    word = ((byte_address >> 3) + 0x9E3779B97F4A7C15) & MASK64
+    word = ((word ^ (word >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+    word = ((word ^ (word >> 27)) * 0x94D049BB133111EB) & MASK64
+    return word ^ (word >> 31)
+
+
+class Settings:
+    def __init__(self, base=0, hash_bank=HASH_BANK_RESET, hash_ch=HASH_CH_RESET):
+        self.base = base & MASK40 & ~7
+        self.hash_bank = tuple(hash_bank)
+        self.hash_ch = tuple(hash_ch)
+
+    def map_index(self, index):
+        address = (self.base + 8 * index) & MASK40
+        granule = address >> 5
+        row = granule >> 13
+        bank = (granule >> 5) & 31
+        channel = (granule >> 10) & 7
+        for bit, mask in enumerate(self.hash_bank):
+            bank ^= parity(row & mask) << bit
+        for bit, mask in enumerate(self.hash_ch):
+            channel ^= parity(row & mask) << bit
+        return channel, row, bank, granule & 31, (address >> 3) & 3
+
+    def byte_address(self, channel, local_address, element):
+        # Undo the hash from the channel side, as the memory behind the controller sees it
+        row = local_address >> 10
+        bank = (local_address >> 5) & 31
+        column = local_address & 31
+        for bit, mask in enumerate(self.hash_bank):
+            bank ^= parity(row & mask) << bit
+        for bit, mask in enumerate(self.hash_ch):
+            channel ^= parity(row & mask) << bit
+        granule = (row << 13) | (channel << 10) | (bank << 5) | column
+        return (granule << 5) | (element << 3)
+
+    def expected(self, index):
+        return memory_word((self.base + 8 * index) & MASK40)
+
+
+class Host:
+    def __init__(self, beats=None, rng=None):
+        self.beats = deque(beats) if beats is not None else None
+        self.rng = rng
+
+    def offer(self):
+        if self.beats is None:
+            return [self.rng.getrandbits(32) for _ in range(8)]
+        if self.beats:
+            return self.beats[0]
+        return None
+
+    def taken(self):
+        if self.beats is not None:
+            self.beats.popleft()
+
+
+class Stats:
+    def __init__(self):
+        self.reads = 0
+        self.merged_entries = 0
+        self.batches = 0
+        self.batch_entries = 0
+        self.bank_wait_cycles = 0
+        self.drain_idle_cycles = 0
+        self.drain_cycles = 0
+        self.close_reasons = {"full": 0, "row": 0, "age": 0, "idle": 0}
+
+
+# Channel controller as the testbench models it, with ch_req_ready always 1
+class Channel:
+    def __init__(self, number, settings, errors):
+        self.number = number
+        self.settings = settings
+        self.errors = errors
+        self.low_until = [-1] * 32
+        self.open_row = [None] * 32
+        self.returns = deque()
+
+    def flag(self, bank, cycle):
+        return cycle > self.low_until[bank]
+
+    def accept(self, request, cycle):
+        address = request["address"]
+        if parity(request["word"]) or request["word"] & 0xFFFFFFFF != address:
+            self.errors.append(f"channel {self.number}: bad request word {request['word']:#014x}")
+        bank = (address >> 5) & 31
+        row = address >> 10
+        if request["open"]:
+            if not self.flag(bank, cycle):
+                self.errors.append(f"channel {self.number}: open_row to bank {bank} with its flag low, cycle {cycle}")
+            if self.open_row[bank] is not None:
+                self.errors.append(f"channel {self.number}: open_row to bank {bank} with row still open")
+            self.open_row[bank] = row
+        elif self.open_row[bank] != row:
+            self.errors.append(f"channel {self.number}: read of bank {bank} row {row:#x} not open")
+        if request["close"]:
+            self.open_row[bank] = None
+            self.low_until[bank] = cycle + FLAG_LOW_CYCLES
+        data = [memory_word(self.settings.byte_address(self.number, address, element)) for element in range(4)]
+        self.returns.append((cycle + CHANNEL_LATENCY, data))
+
+
+class Partition:
+    def __init__(self, number, model):
+        self.number = number
+        self.model = model
+        self.row_slots = model.row_slots
+        self.parts = model.bucket_parts
+        self.part_size = STORE_ENTRIES // self.parts
+        self.stats = model.stats
+
+        # north ports
+        self.arriving = deque()
+        self.request_queue = deque()
+        self.out_credits = 0
+        self.credit_arrivals = deque()
+
+        # fill
+        self.open_batch = []
+        self.open_since = 0
+        self.row_table = [[] for _ in range(32)]
+        self.closed = deque()
+
+        # scatter
+        self.scatter_busy_until = -1
+        self.scatter_job = None
+        self.part_owner_core = [True] * self.parts
+        self.handoff_toggle = [0] * self.parts
+        self.descriptor = [None] * self.parts
+        self.release_sync = [[0, 0] for _ in range(self.parts)]
+        self.release_seen = [0] * self.parts
+        self.batch_number = 0
+
+        # clk_ch side
+        self.channel = Channel(number, model.settings, model.errors)
+        self.ch_cycle = 0
+        self.handoff_sync = [[0, 0] for _ in range(self.parts)]
+        self.handoff_seen = [0] * self.parts
+        self.release_toggle = [0] * self.parts
+        self.halves = []
+        self.busy = [False] * 32
+        self.busy_close_at = [None] * 32
+        self.chosen = None
+        self.armed = None
+        self.current = None
+        self.read_data = None
+        self.run = []
+        self.run_first = False
+        self.issue_queue = deque()
+        self.request_register = None
+        self.element_credits = ELEMENT_BUFFER
+        self.pending = deque()
+        self.element_buffer = deque()
+
+        # element FIFO
+        self.fifo = deque()
+        self.fifo_write = 0
+        self.fifo_read = 0
+        self.write_sync = [0, 0]
+        self.read_sync = [0, 0]
+
+    # clk_core side
+
+    def core_step(self, cycle):
+        model = self.model
+
+        # take requests and credits off the strip
+        while self.arriving and self.arriving[0][0] <= cycle:
+            self.request_queue.append(self.arriving.popleft()[1])
+            if len(self.request_queue) > REQUEST_QUEUE:
+                raise ModelError(f"partition {self.number}: request queue overflow")
+        while self.credit_arrivals and self.credit_arrivals[0] <= cycle:
+            self.credit_arrivals.popleft()
+            self.out_credits += 1
+
+        # send one element to the top
+        visible = self.write_sync[1]
+        self.write_sync[1] = self.write_sync[0]
+        self.write_sync[0] = self.fifo_write
+        if self.fifo_read < visible and self.out_credits > 0:
+            element = self.fifo.popleft()
+            self.fifo_read += 1
+            self.out_credits -= 1
+            model.top.return_strip[self.number].append((cycle + RETURN_STRIP, element))
+
+        # see releases of bucket-store parts
+        for part in range(self.parts):
+            sync = self.release_sync[part]
+            visible = sync[1]
+            sync[1] = sync[0]
+            sync[0] = self.release_toggle[part]
+            if visible != self.release_seen[part]:
+                self.release_seen[part] = visible
+                self.part_owner_core[part] = True
+
+        # scatter
+        if self.scatter_job is not None and cycle >= self.scatter_busy_until:
+            job = self.scatter_job
+            part = job["part"]
+            self.descriptor[part] = job
+            self.handoff_toggle[part] ^= 1
+            self.scatter_job = None
+        if self.scatter_job is None and self.closed:
+            free_parts = [part for part in range(self.parts) if self.part_owner_core[part]]
+            if free_parts:
+                batch = self.closed.popleft()
+                part = free_parts[0]
+                self.part_owner_core[part] = False
+                self.start_scatter(batch, part, cycle)
+
+        # fill and close rules
+        self.fill(cycle)
+
+    def start_scatter(self, batch, part, cycle):
+        buckets = {}
+        for slot, request in batch:
+            buckets.setdefault((request[3], slot), []).append(request)
+        length = len(batch)
+        self.batch_number += 1
+        self.scatter_job = {
+            "part": part,
+            "order": self.batch_number,
+            "buckets": buckets,
+            "staging_free_at": cycle + PREFIX_CYCLES + length,
+        }
+        self.scatter_busy_until = cycle + PREFIX_CYCLES + length + SCATTER_TAIL
+        self.stats.batches += 1
+        self.stats.batch_entries += length
+
+    def scatter_idle(self):
+        return self.scatter_job is None and not self.closed and any(self.part_owner_core)
+
+    def close_batch(self, reason):
+        self.closed.append(self.open_batch)
+        self.open_batch = []
+        self.row_table = [[] for _ in range(32)]
+        self.stats.close_reasons[reason] += 1
+
+    def fill(self, cycle):
+        model = self.model
+        batch_limit = min(64, self.part_size)
+        if self.open_batch:
+            if len(self.open_batch) >= batch_limit:
+                self.close_batch("full")
+            elif cycle - self.open_since >= model.age_limit:
+                self.close_batch("age")
+            elif self.scatter_idle():
+                self.close_batch("idle")
+        if not self.request_queue:
+            return
+        request = self.request_queue[0]
+        row, bank = request[2], request[3]
+        slots = self.row_table[bank]
+        if row in slots:
+            slot = slots.index(row)
+        elif len(slots) < self.row_slots:
+            slot = len(slots)
+        else:
+            if self.open_batch:
+                self.close_batch("row")
+            slot = 0
+        if not self.open_batch:
+            scatter_reading = self.scatter_job is not None and cycle < self.scatter_job["staging_free_at"]
+            if len(self.closed) + scatter_reading >= 2:
+                return
+            self.open_since = cycle
+        if slot == len(self.row_table[bank]):
+            self.row_table[bank].append(row)
+        self.open_batch.append((slot, request))
+        self.request_queue.popleft()
+        self.model.top.request_credit_return(self.number, cycle + REQUEST_CREDIT_DELAY)
+
+    # clk_ch side
+
+    def ch_step(self):
+        cycle = self.ch_cycle
+        self.ch_cycle += 1
+        channel = self.channel
+
+        # accept the request register
+        if self.request_register is not None:
+            channel.accept(self.request_register, cycle)
+            if self.request_register["close"]:
+                self.busy_close_at[(self.request_register["address"] >> 5) & 31] = cycle
+            self.request_register = None
+
+        # take read data and split it into the element buffer
+        while channel.returns and channel.returns[0][0] + 2 <= cycle:
+            data = channel.returns.popleft()[1]
+            if not self.pending:
+                raise ModelError(f"partition {self.number}: read data without a pending entry")
+            for seq, element in self.pending.popleft():
+                self.element_buffer.append((seq, data[element]))
+
+        # move one element into the FIFO
+        visible = self.read_sync[1]
+        self.read_sync[1] = self.read_sync[0]
+        self.read_sync[0] = self.fifo_read
+        if self.element_buffer and self.fifo_write - visible < ELEMENT_FIFO:
+            self.fifo.append(self.element_buffer.popleft())
+            self.fifo_write += 1
+            self.element_credits += 1
+        if len(self.element_buffer) > ELEMENT_BUFFER:
+            raise ModelError(f"partition {self.number}: element buffer overflow")
+
+        # see hand-offs
+        for part in range(self.parts):
+            sync = self.handoff_sync[part]
+            visible = sync[1]
+            sync[1] = sync[0]
+            sync[0] = self.handoff_toggle[part]
+            if visible != self.handoff_seen[part]:
+                self.handoff_seen[part] = visible
+                job = self.descriptor[part]
+                waiting = sorted(job["buckets"].items(), key=lambda item: (item[0][0], item[0][1]))
+                self.halves.append({"part": part, "order": job["order"], "waiting": waiting, "left": len(waiting), "ready_at": cycle + 1})
+                self.halves.sort(key=lambda half: half["order"])
+
+        # clear busy bits
+        for bank in range(32):
+            if self.busy[bank] and self.busy_close_at[bank] is not None:
+                if not channel.flag(bank, cycle - 1) and cycle - 1 > self.busy_close_at[bank]:
+                    self.busy[bank] = False
+                    self.busy_close_at[bank] = None
+
+        self.drain_step(cycle)
+
+    def choose(self, cycle):
+        candidates = self.halves if self.model.drain == "both" else self.halves[:1]
+        blocked = None
+        armed_bank = self.armed["bank"] if self.armed is not None else None
+        for half in candidates:
+            if half["ready_at"] > cycle:
+                continue
+            for position, (bucket, entries) in enumerate(half["waiting"]):
+                bank = bucket[0]
+                if bank == armed_bank:
+                    continue
+                if self.busy[bank] or not self.channel.flag(bank, cycle - 1):
+                    if blocked is None:
+                        blocked = (half, position)
+                    continue
+                del half["waiting"][position]
+                self.busy[bank] = True
+                self.busy_close_at[bank] = None
+                return {"half": half, "entries": entries, "index": 0}
+        if blocked is not None:
+            self.stats.bank_wait_cycles += 1
+            if self.model.armed and self.armed is None:
+                half, position = blocked
+                bucket, entries = half["waiting"].pop(position)
+                self.armed = {"half": half, "entries": entries, "index": 0, "bank": bucket[0], "read_at": cycle + 2}
+        return None
+
+    def drain_step(self, cycle):
+        stats = self.stats
+        stats.drain_cycles += 1
+
+        stalled = bool(self.issue_queue)
+
+        # compare the entry read last cycle with the open run
+        if self.read_data is not None and not stalled:
+            bucket, entry, first, last = self.read_data
+            self.read_data = None
+            run = self.run
+            if run and run[0][4] == entry[4] and len(run) < MERGE_LIMIT:
+                run.append(entry)
+            else:
+                if run:
+                    self.issue_queue.append(self.make_request(bucket, run, first=self.run_first, close=False))
+                    self.run_first = False
+                self.run = [entry]
+                if first:
+                    self.run_first = True
+            if last:
+                self.issue_queue.append(self.make_request(bucket, self.run, first=self.run_first, close=True))
+                self.run = []
+
+        # issue one completed run
+        if self.issue_queue:
+            request = self.issue_queue[0]
+            count = len(request["elements"])
+            if self.element_credits >= count and len(self.pending) < PENDING_FIFO:
+                self.issue_queue.popleft()
+                self.element_credits -= count
+                self.pending.append(request["elements"])
+                self.request_register = request
+                stats.reads += 1
+                stats.merged_entries += count
+                if request["close"]:
+                    half = request["half"]
+                    half["left"] -= 1
+                    if half["left"] == 0:
+                        self.halves.remove(half)
+                        self.release_toggle[half["part"]] ^= 1
+
+        # read the next entry of the current, the armed or the chosen bucket
+        if self.read_data is None:
+            armed = self.armed
+            if self.current is None and armed is not None and armed["read_at"] <= cycle:
+                bank = armed["bank"]
+                if not self.busy[bank] and self.channel.flag(bank, cycle - 1):
+                    self.busy[bank] = True
+                    self.busy_close_at[bank] = None
+                    self.current = armed
+                    self.armed = None
+            if self.current is None and self.chosen is not None:
+                self.current = self.chosen
+                self.chosen = None
+            bucket = self.current
+            if bucket is not None:
+                index = bucket["index"]
+                entries = bucket["entries"]
+                last = index + 1 == len(entries)
+                self.read_data = (bucket, entries[index], index == 0, last)
+                bucket["index"] = index + 1
+                if last:
+                    self.current = None
+            elif not self.issue_queue:
+                stats.drain_idle_cycles += 1
+
+        # choose the next bucket
+        if self.chosen is None:
+            self.chosen = self.choose(cycle)
+
+    def make_request(self, bucket, run, first, close):
+        head = run[0]
+        mask = 0
+        for entry in run:
+            mask |= 1 << entry[1]
+        word = (int(close) << 46) | (int(first) << 45) | (mask << 41) | (head[0] << 32) | head[4]
+        word |= parity(word) << 47
+        return {
+            "address": head[4],
+            "open": first,
+            "close": close,
+            "mask": mask,
+            "tag": head[0],
+            "word": word,
+            "elements": [(entry[0], entry[1]) for entry in run],
+            "half": bucket["half"],
+        }
+
+
+class Top:
+    def __init__(self, model):
+        self.model = model
+        self.host = model.host
+        self.lane_pipe = deque()
+        self.lanes = [deque() for _ in range(8)]
+        self.lane_reserved = 0
+        self.pointer = [0] * 8
+        self.credits = [0] * 8
+        self.credit_pipe = deque()
+        self.return_strip = [deque() for _ in range(8)]
+        self.return_queues = [deque() for _ in range(8)]
+        self.return_pointer = [0] * 8
+        self.window = model.window
+        self.valid = [False] * self.window
+        self.data = [0] * self.window
+        self.free = self.window
+        self.freed_next = 0
+        self.next_seq = 0
+        self.head = 0
+        self.output = None
+        self.read_pending = None
+        self.beats_in = deque()
+        self.age = 0
+
+    def request_credit_return(self, partition, when):
+        self.credit_pipe.append((when, partition))
+
+    def step(self, cycle):
+        model = self.model
+
+        # deliver the output beat
+        self.free += self.freed_next
+        self.freed_next = 0
+        if self.output is not None:
+            model.deliver(self.output, cycle)
+            self.output = None
+            self.freed_next += 8
+        if self.read_pending is not None:
+            self.output = self.read_pending
+            self.read_pending = None
+
+        # check the head row and read it
+        head = self.head
+        if all(self.valid[head:head + 8]):
+            row = [self.data[seq] for seq in range(head, head + 8)]
+            for seq in range(head, head + 8):
+                self.valid[seq] = False
+            self.read_pending = (head, row)
+            self.head = (head + 8) % self.window
+
+        # write one element per reorder bank
+        for partition, strip in enumerate(self.return_strip):
+            while strip and strip[0][0] <= cycle:
+                self.return_queues[partition].append(strip.popleft()[1])
+                if len(self.return_queues[partition]) > RETURN_QUEUE:
+                    raise ModelError(f"return queue {partition} overflow")
+        for bank in range(8):
+            start = self.return_pointer[bank]
+            for offset in range(8):
+                partition = (start + offset) % 8
+                queue = self.return_queues[partition]
+                found = None
+                for position, element in enumerate(queue):
+                    if element[0] & 7 == bank:
+                        found = position
+                        break
+                if found is None:
+                    continue
+                seq, word = queue[found]
+                del queue[found]
+                if model.inject_error and model.injected is None and seq == 100:
+                    word ^= 1
+                    model.injected = seq
+                self.data[seq] = word
+                self.valid[seq] = True
+                self.return_pointer[bank] = (partition + 1) % 8
+                model.partitions[partition].credit_arrivals.append(cycle + RETURN_CREDIT_DELAY)
+                break
+
+        # arbitrate the request crossbar
+        while self.credit_pipe and self.credit_pipe[0][0] <= cycle:
+            self.credits[self.credit_pipe.popleft()[1]] += 1
+        for partition in range(8):
+            if self.credits[partition] == 0:
+                continue
+            start = self.pointer[partition]
+            for offset in range(8):
+                lane = (start + offset) % 8
+                queue = self.lanes[lane]
+                found = None
+                for position, entry in enumerate(queue):
+                    if entry[0] == partition:
+                        found = position
+                        break
+                if found is None:
+                    continue
+                request = queue[found][1]
+                del queue[found]
+                self.credits[partition] -= 1
+                self.pointer[partition] = (lane + 1) % 8
+                model.partitions[partition].arriving.append((cycle + REQUEST_STRIP + 1, request))
+                break
+
+        # move address results into the lane queues
+        while self.lane_pipe and self.lane_pipe[0][0] <= cycle:
+            entries = self.lane_pipe.popleft()[1]
+            for lane, entry in enumerate(entries):
+                self.lanes[lane].append(entry)
+            self.lane_reserved -= 1
+
+        # accept one beat
+        beat = self.host.offer()
+        lane_room = max(len(queue) for queue in self.lanes) + self.lane_reserved < LANE_QUEUE
+        if beat is not None and model.enable and self.free >= 8 and lane_room:
+            self.host.taken()
+            self.free -= 8
+            seq = self.next_seq
+            self.next_seq = (seq + 8) % self.window
+            settings = model.settings
+            entries = []
+            for lane, index in enumerate(beat):
+                channel, row, bank, column, element = settings.map_index(index)
+                local = (row << 10) | (bank << 5) | column
+                entries.append((channel, (seq + lane, element, row, bank, local)))
+            self.lane_pipe.append((cycle + LANE_DELAY, entries))
+            self.lane_reserved += 1
+            model.accepted(seq, beat, cycle)
+
+
+class Model:
+    def __init__(self, seed, drain="both", row_slots=2, age_limit=14, bucket_parts=2, armed=False,
+                 window=WINDOW, settings=None, beats=None, inject_error=False):
+        self.rng = random.Random(seed)
+        self.drain = drain
+        self.row_slots = row_slots
+        self.age_limit = age_limit
+        self.bucket_parts = bucket_parts
+        self.armed = armed
+        self.window = window
+        self.settings = settings or Settings()
+        self.inject_error = inject_error
+        self.injected = None
+        self.enable = True
+        self.errors = []
+        self.stats = Stats()
+        self.host = Host(beats, self.rng)
+        self.top = Top(self)
+        self.partitions = [Partition(number, self) for number in range(8)]
+        self.phase = [self.rng.randrange(1, CH_PERIOD) for _ in range(8)]
+        self.outstanding = deque()
+        self.delivered = 0
+        self.checked = 0
+        self.mismatches = 0
+        self.window_start = 0
+        self.window_beats = 0
+        self.last_delivery = 0
+
+        # credits start after the receivers' 8-cycle wait
+        for number in range(8):
+            for credit in range(REQUEST_QUEUE):
+                self.top.request_credit_return(number, 8 + credit)
+            for credit in range(RETURN_QUEUE):
+                self.partitions[number].credit_arrivals.append(8 + credit)
+
+    def accepted(self, seq, beat, cycle):
+        self.outstanding.append((seq, list(beat), cycle))
+
+    def deliver(self, output, cycle):
+        head, row = output
+        seq, beat, accepted_at = self.outstanding.popleft()
+        if seq != head:
+            raise ModelError(f"beat order: expected seq {seq}, got {head}")
+        for lane in range(8):
+            if row[lane] != self.settings.expected(beat[lane]):
+                self.mismatches += 1
+                if len(self.errors) < 20:
+                    self.errors.append(f"element {seq + lane}: index {beat[lane]:#x} got {row[lane]:#018x} expected {self.settings.expected(beat[lane]):#018x}")
+        self.checked += 8
+        self.delivered += 1
+        self.last_delivery = cycle
+        if cycle >= self.window_start:
+            self.window_beats += 1
+
+    def run(self, cycles, warmup=0):
+        self.window_start = warmup
+        top = self.top
+        partitions = self.partitions
+        ch_time = [phase for phase in self.phase]
+        for cycle in range(cycles):
+            now = cycle * CORE_PERIOD
+            top.step(cycle)
+            for partition in partitions:
+                partition.core_step(cycle)
+            end = now + CORE_PERIOD
+            for number, partition in enumerate(partitions):
+                while ch_time[number] < end:
+                    partition.ch_step()
+                    ch_time[number] += CH_PERIOD
+            if self.errors:
+                raise ModelError(self.errors[0])
+            if self.host.beats is not None and not self.host.beats and not self.outstanding:
+                return cycle
+        return cycles
+
+    def figure(self, cycles, warmup):
+        return 8 * self.window_beats / (cycles - warmup)
+
+
+def random_indices(rng, count):
+    return [[rng.getrandbits(32) for _ in range(8)] for _ in range(count)]
+
+
+def same_bank_rows(settings, channel, bank, rows_wanted):
+    found = {}
+    index = 0
+    while len(found) < rows_wanted:
+        mapped = settings.map_index(index)
+        if mapped[0] == channel and mapped[2] == bank and mapped[1] not in found:
+            found[mapped[1]] = index
+        index += 1 << 7
+    return list(found.values())
+
+
+def directed_cases(rng):
+    cases = []
+    settings = Settings()
+
+    # one element for all eight lanes
+    cases.append(("eight lanes on one element", settings, [[0x1234] * 8 for _ in range(6)]))
+
+    # runs in one granule and a return to it
+    cases.append(("granule runs G H G", settings, [[0, 4, 0, 1, 2, 3, 4, 5]] * 4))
+
+    # three rows in one bank close a batch
+    rows = same_bank_rows(settings, 3, 5, 5)
+    cases.append(("rows beyond the slots", settings, [rows[:5] + rows[:3], rows[2:5] + rows[:5]] * 3))
+
+    # address wrap at 2^40
+    wrap = Settings(base=MASK40 + 1 - 64)
+    cases.append(("base wraps at 2^40", wrap, [list(range(8)), list(range(8, 16)), [0xFFFFFFFF] * 8]))
+
+    # other hash masks
+    masks = Settings(base=rng.getrandbits(40), hash_bank=[rng.getrandbits(22) for _ in range(5)],
+                     hash_ch=[rng.getrandbits(22) for _ in range(3)])
+    cases.append(("random hash masks", masks, random_indices(rng, 40)))
+
+    # a full window of one channel
+    hot = [[index for index in same_bank_rows(settings, 2, bank, 2)] for bank in range(8)]
+    cases.append(("one channel, two rows a bank", settings, [hot[beat % 8][:2] * 4 for beat in range(80)]))
+    return cases
+
+
+def selftest(args):
+    rng = random.Random(args.seed)
+    failures = 0
+
+    # run the directed cases
+    for name, settings, beats in directed_cases(rng):
+        for row_slots in (1, 2, 4):
+            model = Model(args.seed, drain=args.drain, row_slots=row_slots, settings=settings, beats=beats,
+                          inject_error=args.inject_error)
+            try:
+                model.run(20000)
+                done = model.delivered == len(beats) and model.mismatches == 0
+                if name == "eight lanes on one element":
+                    done = done and model.stats.reads * 2 <= model.stats.merged_entries
+            except ModelError as error:
+                print(f"selftest: {name}, row slots {row_slots}: {error}")
+                done = False
+            status = "pass" if done else "FAIL"
+            print(f"selftest: {name}, row slots {row_slots}: {model.delivered} of {len(beats)} beats, "
+                  f"{model.mismatches} wrong elements: {status}")
+            failures += not done
+
+    # run a short random stream at full rate
+    for drain, age_limit, parts, armed in (("single", 12, 2, False), ("both", 16, 2, False),
+                                           ("both", 12, 4, False), ("both", 16, 4, True)):
+        model = Model(args.seed, drain=drain, row_slots=args.row_slots, age_limit=age_limit,
+                      bucket_parts=parts, armed=armed, inject_error=args.inject_error)
+        try:
+            model.run(4000)
+            done = model.mismatches == 0 and model.delivered > 0
+        except ModelError as error:
+            print(f"selftest: random, drain {drain}, age limit {age_limit}, parts {parts}: {error}")
+            done = False
+        status = "pass" if done else "FAIL"
+        print(f"selftest: random, drain {drain}, age limit {age_limit}, parts {parts}: {model.checked} elements checked, "
+              f"{model.mismatches} wrong: {status}")
+        failures += not done
+
+    print("SELFTEST", "PASS" if failures == 0 else f"FAIL ({failures})")
+    return 0 if failures == 0 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Huchen-GE reference model")
+    parser.add_argument("--cycles", type=int, default=30000)
+    parser.add_argument("--warmup", type=int, default=3000)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--drain", choices=("both", "single"), default="both")
+    parser.add_argument("--row-slots", type=int, choices=(1, 2, 3, 4), default=2)
+    parser.add_argument("--age-limit", type=int, choices=range(12, 17), default=14)
+    parser.add_argument("--bucket-parts", type=int, choices=(2, 4), default=2)
+    parser.add_argument("--armed", action="store_true")
+    parser.add_argument("--window", type=int, choices=(512, 1024), default=WINDOW)
+    parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--inject-error", action="store_true")
+    args = parser.parse_args()
+
+    if args.selftest:
+        return selftest(args)
+
+    model = Model(args.seed, drain=args.drain, row_slots=args.row_slots, age_limit=args.age_limit,
+                  bucket_parts=args.bucket_parts, armed=args.armed, window=args.window,
+                  inject_error=args.inject_error)
+    print(f"model: drain {args.drain}, row slots {args.row_slots}, age limit {args.age_limit}, "
+          f"bucket-store parts {args.bucket_parts}, armed {args.armed}, window {args.window}, "
+          f"{args.cycles} cycles, seed {args.seed}")
+    try:
+        model.run(args.cycles, args.warmup)
+    except ModelError as error:
+        print(f"model: ERROR {error}")
+        return 1
+    stats = model.stats
+    print(f"model: {model.checked} elements checked, {model.mismatches} wrong")
+    print(f"model: batches {stats.batches}, mean size {stats.batch_entries / max(stats.batches, 1):.1f}, "
+          f"closes {stats.close_reasons}")
+    print(f"model: entries per read {stats.merged_entries / max(stats.reads, 1):.2f}, "
+          f"drain idle {stats.drain_idle_cycles / max(stats.drain_cycles, 1):.2f}, "
+          f"bank waits {stats.bank_wait_cycles / max(stats.drain_cycles, 1):.2f}")
+    print(f"FIGURE elements_per_cycle {model.figure(args.cycles, args.warmup):.3f}")
+    return 1 if model.mismatches else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
