@@ -37,6 +37,10 @@ LANE_QUEUE = 8
 RETURN_QUEUE = 8
 STORE_ENTRIES = 128
 
+# Register stages that a shorter pipeline can drop, one cycle each
+TRIMS = ("lane", "strip", "prefix", "tail", "return", "pending", "free")
+CHOICES = ("part", "oldest", "head")
+
 
 class ModelError(Exception):
     pass
@@ -114,6 +118,8 @@ class Stats:
         self.drain_idle_cycles = 0
         self.drain_cycles = 0
         self.close_reasons = {"full": 0, "row": 0, "age": 0, "idle": 0}
+        self.closed_waiting = 0
+        self.closed_most = 0
 
 
 # Channel controller as the testbench models it, with ch_req_ready always 1
@@ -172,8 +178,8 @@ class Partition:
         self.closed = deque()
 
         # scatter
-        self.scatter_busy_until = -1
-        self.scatter_job = None
+        self.scatter_jobs = []
+        self.read_free_at = 0
         self.part_owner_core = [True] * self.parts
         self.handoff_toggle = [0] * self.parts
         self.descriptor = [None] * self.parts
@@ -231,7 +237,7 @@ class Partition:
             element = self.fifo.popleft()
             self.fifo_read += 1
             self.out_credits -= 1
-            model.top.return_strip[self.number].append((cycle + RETURN_STRIP, element))
+            model.top.return_strip[self.number].append((cycle + model.return_strip, element))
 
         # see releases of bucket-store parts
         for part in range(self.parts):
@@ -243,59 +249,87 @@ class Partition:
                 self.release_seen[part] = visible
                 self.part_owner_core[part] = True
 
-        # scatter
-        if self.scatter_job is not None and cycle >= self.scatter_busy_until:
-            job = self.scatter_job
-            part = job["part"]
+        # hand off scattered batches
+        for job in [job for job in self.scatter_jobs if cycle >= job["handoff_at"]]:
+            self.scatter_jobs.remove(job)
+            part = job["parts"][0]
             self.descriptor[part] = job
             self.handoff_toggle[part] ^= 1
-            self.scatter_job = None
-        if self.scatter_job is None and self.closed:
+
+        # start the scatter of the oldest closed batch
+        if self.closed and self.scatter_can_start(cycle):
+            needed = -(-len(self.closed[0]) // self.part_size)
             free_parts = [part for part in range(self.parts) if self.part_owner_core[part]]
-            if free_parts:
+            if len(free_parts) >= needed:
                 batch = self.closed.popleft()
-                part = free_parts[0]
-                self.part_owner_core[part] = False
-                self.start_scatter(batch, part, cycle)
+                for part in free_parts[:needed]:
+                    self.part_owner_core[part] = False
+                self.start_scatter(batch, free_parts[:needed], cycle)
 
         # fill and close rules
         self.fill(cycle)
 
-    def start_scatter(self, batch, part, cycle):
+    # With overlap the prefix sum of the next batch runs under the staging reads of the last one.
+    def scatter_can_start(self, cycle):
+        if self.model.overlap:
+            return self.read_free_at - cycle <= self.model.prefix_cycles
+        return not self.scatter_jobs
+
+    def start_scatter(self, batch, parts, cycle):
+        model = self.model
         buckets = {}
         for slot, request in batch:
             buckets.setdefault((request[3], slot), []).append(request)
+            model.mark(request[0], "scatter", cycle)
         length = len(batch)
         self.batch_number += 1
-        self.scatter_job = {
-            "part": part,
+        read_start = max(cycle + model.prefix_cycles, self.read_free_at)
+        self.read_free_at = read_start + length
+        self.scatter_jobs.append({
+            "parts": parts,
             "order": self.batch_number,
             "buckets": buckets,
-            "staging_free_at": cycle + PREFIX_CYCLES + length,
-        }
-        self.scatter_busy_until = cycle + PREFIX_CYCLES + length + SCATTER_TAIL
+            "length": length,
+            "staging_free_at": read_start + length,
+            "handoff_at": read_start + length + model.scatter_tail,
+        })
         self.stats.batches += 1
         self.stats.batch_entries += length
 
-    def scatter_idle(self):
-        return self.scatter_job is None and not self.closed and any(self.part_owner_core)
+    def scatter_idle(self, cycle):
+        return self.scatter_can_start(cycle) and not self.closed and any(self.part_owner_core)
 
-    def close_batch(self, reason):
+    def close_batch(self, reason, cycle):
+        for slot, request in self.open_batch:
+            self.model.mark(request[0], "closed", cycle)
         self.closed.append(self.open_batch)
         self.open_batch = []
         self.row_table = [[] for _ in range(32)]
         self.stats.close_reasons[reason] += 1
 
+    # The window close is an upper bound: it sees the top's free count with no delay.
+    def age_limit(self):
+        if self.model.window_close and self.model.top.free < self.model.window_close:
+            return 12
+        return self.model.age_limit
+
     def fill(self, cycle):
         model = self.model
-        batch_limit = min(64, self.part_size)
-        if self.open_batch:
+        batch_limit = 64 if model.span else min(64, self.part_size)
+        if model.close_size:
+            batch_limit = min(batch_limit, model.close_size)
+
+        # With the closed-batch store full the open batch stays open and keeps filling.
+        held = model.staging_ring and model.closed_limit and len(self.closed) >= model.closed_limit
+        self.stats.closed_waiting += len(self.closed)
+        self.stats.closed_most = max(self.stats.closed_most, len(self.closed))
+        if self.open_batch and not held:
             if len(self.open_batch) >= batch_limit:
-                self.close_batch("full")
-            elif cycle - self.open_since >= model.age_limit:
-                self.close_batch("age")
-            elif self.scatter_idle():
-                self.close_batch("idle")
+                self.close_batch("full", cycle)
+            elif cycle - self.open_since >= self.age_limit():
+                self.close_batch("age", cycle)
+            elif self.scatter_idle(cycle):
+                self.close_batch("idle", cycle)
         if not self.request_queue:
             return
         request = self.request_queue[0]
@@ -307,20 +341,38 @@ class Partition:
             slot = len(slots)
         else:
             if self.open_batch:
-                self.close_batch("row")
+                if held:
+                    return
+                self.close_batch("row", cycle)
             slot = 0
-        if not self.open_batch:
-            scatter_reading = self.scatter_job is not None and cycle < self.scatter_job["staging_free_at"]
-            if len(self.closed) + scatter_reading >= 2:
+        if len(self.open_batch) >= batch_limit:
+            return
+        reading = [job for job in self.scatter_jobs if cycle < job["staging_free_at"]]
+        if model.staging_ring:
+            # As a ring the staging buffer holds any number of batches in its 128 entries.
+            used = len(self.open_batch) + sum(len(batch) for batch in self.closed) + sum(job["length"] for job in reading)
+            if used >= STORE_ENTRIES:
                 return
+        elif not self.open_batch and len(self.closed) + len(reading) >= 2:
+            return
+        if not self.open_batch:
             self.open_since = cycle
         if slot == len(self.row_table[bank]):
             self.row_table[bank].append(row)
         self.open_batch.append((slot, request))
         self.request_queue.popleft()
+        model.mark(request[0], "staging", cycle)
         self.model.top.request_credit_return(self.number, cycle + REQUEST_CREDIT_DELAY)
 
     # clk_ch side
+
+    def core_time(self, cycle):
+        return (self.model.phase[self.number] + cycle * CH_PERIOD) / CORE_PERIOD
+
+    def mark_entries(self, entries, event, cycle):
+        if self.model.trace is not None:
+            for entry in entries:
+                self.model.mark(entry[0], event, self.core_time(cycle))
 
     def ch_step(self):
         cycle = self.ch_cycle
@@ -330,17 +382,19 @@ class Partition:
         # accept the request register
         if self.request_register is not None:
             channel.accept(self.request_register, cycle)
+            self.mark_entries(self.request_register["elements"], "channel", cycle)
             if self.request_register["close"]:
                 self.busy_close_at[(self.request_register["address"] >> 5) & 31] = cycle
             self.request_register = None
 
         # take read data and split it into the element buffer
-        while channel.returns and channel.returns[0][0] + 2 <= cycle:
+        while channel.returns and channel.returns[0][0] + self.model.pop_delay <= cycle:
             data = channel.returns.popleft()[1]
             if not self.pending:
                 raise ModelError(f"partition {self.number}: read data without a pending entry")
             for seq, element in self.pending.popleft():
                 self.element_buffer.append((seq, data[element]))
+                self.model.mark(seq, "buffer", self.core_time(cycle))
 
         # move one element into the FIFO
         visible = self.read_sync[1]
@@ -362,8 +416,14 @@ class Partition:
             if visible != self.handoff_seen[part]:
                 self.handoff_seen[part] = visible
                 job = self.descriptor[part]
-                waiting = sorted(job["buckets"].items(), key=lambda item: (item[0][0], item[0][1]))
-                self.halves.append({"part": part, "order": job["order"], "waiting": waiting, "left": len(waiting), "ready_at": cycle + 1})
+                if self.model.choice == "part":
+                    waiting = sorted(job["buckets"].items(), key=lambda item: (item[0][0], item[0][1]))
+                else:
+                    waiting = list(job["buckets"].items())
+                for bucket, entries in waiting:
+                    self.mark_entries(entries, "handoff", cycle)
+                self.halves.append({"part": part, "parts": job["parts"], "order": job["order"], "waiting": waiting,
+                                    "left": len(waiting), "ready_at": cycle + 1})
                 self.halves.sort(key=lambda half: half["order"])
 
         # clear busy bits
@@ -378,7 +438,10 @@ class Partition:
     def choose(self, cycle):
         candidates = self.halves if self.model.drain == "both" else self.halves[:1]
         blocked = None
+        best = None
         armed_bank = self.armed["bank"] if self.armed is not None else None
+        head = self.model.top.head
+        window = self.model.window
         for half in candidates:
             if half["ready_at"] > cycle:
                 continue
@@ -390,10 +453,22 @@ class Partition:
                     if blocked is None:
                         blocked = (half, position)
                     continue
-                del half["waiting"][position]
-                self.busy[bank] = True
-                self.busy_close_at[bank] = None
-                return {"half": half, "entries": entries, "index": 0}
+                if self.model.choice != "head":
+                    best = (0, half, position)
+                    break
+                # The head choice is an upper bound: it sees the reorder head with no delay.
+                distance = min((entry[0] - head) % window for entry in entries)
+                if best is None or distance < best[0]:
+                    best = (distance, half, position)
+            if best is not None and self.model.choice != "head":
+                break
+        if best is not None:
+            half, position = best[1], best[2]
+            bucket, entries = half["waiting"].pop(position)
+            self.busy[bucket[0]] = True
+            self.busy_close_at[bucket[0]] = None
+            self.mark_entries(entries, "chosen", cycle)
+            return {"half": half, "entries": entries, "index": 0}
         if blocked is not None:
             self.stats.bank_wait_cycles += 1
             if self.model.armed and self.armed is None:
@@ -429,20 +504,24 @@ class Partition:
         # issue one completed run
         if self.issue_queue:
             request = self.issue_queue[0]
-            count = len(request["elements"])
-            if self.element_credits >= count and len(self.pending) < PENDING_FIFO:
+            if self.can_issue(request):
                 self.issue_queue.popleft()
-                self.element_credits -= count
-                self.pending.append(request["elements"])
-                self.request_register = request
-                stats.reads += 1
-                stats.merged_entries += count
-                if request["close"]:
-                    half = request["half"]
-                    half["left"] -= 1
-                    if half["left"] == 0:
-                        self.halves.remove(half)
-                        self.release_toggle[half["part"]] ^= 1
+                self.issue(request)
+
+        # issue the armed bucket's prepared request as soon as its flag is seen
+        elif self.model.preread and self.armed is not None and self.armed["read_at"] <= cycle:
+            armed = self.armed
+            bank = armed["bank"]
+            entries = armed["entries"]
+            single = len(entries) <= MERGE_LIMIT and all(entry[4] == entries[0][4] for entry in entries)
+            if single and not self.busy[bank] and self.channel.flag(bank, cycle - 1):
+                request = self.make_request(armed, entries, first=True, close=True)
+                if self.can_issue(request):
+                    self.busy[bank] = True
+                    self.busy_close_at[bank] = None
+                    self.mark_entries(entries, "chosen", cycle)
+                    self.armed = None
+                    self.issue(request)
 
         # read the next entry of the current, the armed or the chosen bucket
         if self.read_data is None:
@@ -452,6 +531,7 @@ class Partition:
                 if not self.busy[bank] and self.channel.flag(bank, cycle - 1):
                     self.busy[bank] = True
                     self.busy_close_at[bank] = None
+                    self.mark_entries(armed["entries"], "chosen", cycle)
                     self.current = armed
                     self.armed = None
             if self.current is None and self.chosen is not None:
@@ -472,6 +552,24 @@ class Partition:
         # choose the next bucket
         if self.chosen is None:
             self.chosen = self.choose(cycle)
+
+    def can_issue(self, request):
+        return self.element_credits >= len(request["elements"]) and len(self.pending) < PENDING_FIFO
+
+    def issue(self, request):
+        count = len(request["elements"])
+        self.element_credits -= count
+        self.pending.append(request["elements"])
+        self.request_register = request
+        self.stats.reads += 1
+        self.stats.merged_entries += count
+        if request["close"]:
+            half = request["half"]
+            half["left"] -= 1
+            if half["left"] == 0:
+                self.halves.remove(half)
+                for part in half["parts"]:
+                    self.release_toggle[part] ^= 1
 
     def make_request(self, bucket, run, first, close):
         head = run[0]
@@ -529,7 +627,8 @@ class Top:
         if self.output is not None:
             model.deliver(self.output, cycle)
             self.output = None
-            self.freed_next += 8
+            if not model.free_at_pop:
+                self.freed_next += 8
         if self.read_pending is not None:
             self.output = self.read_pending
             self.read_pending = None
@@ -542,6 +641,11 @@ class Top:
                 self.valid[seq] = False
             self.read_pending = (head, row)
             self.head = (head + 8) % self.window
+            model.popped(head, cycle)
+
+            # A popped row can be rewritten at once, because its data has been read.
+            if model.free_at_pop:
+                self.freed_next += 8
 
         # write one element per reorder bank
         for partition, strip in enumerate(self.return_strip):
@@ -568,6 +672,7 @@ class Top:
                     model.injected = seq
                 self.data[seq] = word
                 self.valid[seq] = True
+                model.mark(seq, "reorder", cycle)
                 self.return_pointer[bank] = (partition + 1) % 8
                 model.partitions[partition].credit_arrivals.append(cycle + RETURN_CREDIT_DELAY)
                 break
@@ -593,7 +698,7 @@ class Top:
                 del queue[found]
                 self.credits[partition] -= 1
                 self.pointer[partition] = (lane + 1) % 8
-                model.partitions[partition].arriving.append((cycle + REQUEST_STRIP + 1, request))
+                model.partitions[partition].arriving.append((cycle + model.request_strip + 1, request))
                 break
 
         # move address results into the lane queues
@@ -617,21 +722,48 @@ class Top:
                 channel, row, bank, column, element = settings.map_index(index)
                 local = (row << 10) | (bank << 5) | column
                 entries.append((channel, (seq + lane, element, row, bank, local)))
-            self.lane_pipe.append((cycle + LANE_DELAY, entries))
+            self.lane_pipe.append((cycle + model.lane_delay, entries))
             self.lane_reserved += 1
             model.accepted(seq, beat, cycle)
 
 
 class Model:
     def __init__(self, seed, drain="both", row_slots=2, age_limit=14, bucket_parts=2, armed=False,
-                 window=WINDOW, settings=None, beats=None, inject_error=False):
+                 window=WINDOW, settings=None, beats=None, inject_error=False, choice="part", span=False,
+                 overlap=False, close_size=0, trims=(), breakdown=False, staging_ring=False, preread=False,
+                 closed_limit=1, window_close=0):
         self.rng = random.Random(seed)
         self.drain = drain
         self.row_slots = row_slots
         self.age_limit = age_limit
         self.bucket_parts = bucket_parts
-        self.armed = armed
+        self.armed = armed or preread
+        self.preread = preread
         self.window = window
+        self.choice = choice
+        self.span = span
+        self.overlap = overlap
+        self.close_size = close_size
+        self.staging_ring = staging_ring
+        self.closed_limit = closed_limit
+        self.window_close = window_close
+
+        # pipeline depths, less the stages dropped
+        for trim in trims:
+            if trim not in TRIMS:
+                raise ValueError(f"unknown trim {trim}")
+        self.lane_delay = LANE_DELAY - ("lane" in trims)
+        self.request_strip = REQUEST_STRIP - ("strip" in trims)
+        self.prefix_cycles = PREFIX_CYCLES - ("prefix" in trims)
+        self.scatter_tail = SCATTER_TAIL - ("tail" in trims)
+        self.return_strip = RETURN_STRIP - ("return" in trims)
+        self.pop_delay = 2 - ("pending" in trims)
+        self.free_at_pop = "free" in trims
+
+        # event times of the slowest element of each beat
+        self.trace = {} if breakdown else None
+        self.event_sums = {}
+        self.traced_beats = 0
         self.settings = settings or Settings()
         self.inject_error = inject_error
         self.injected = None
@@ -659,6 +791,25 @@ class Model:
 
     def accepted(self, seq, beat, cycle):
         self.outstanding.append((seq, list(beat), cycle))
+        if self.trace is not None:
+            for lane in range(8):
+                self.trace[seq + lane] = {"accepted": cycle}
+
+    def mark(self, seq, event, time):
+        if self.trace is not None and seq in self.trace:
+            self.trace[seq][event] = time
+
+    def popped(self, head, cycle):
+        if self.trace is None:
+            return
+        events = [self.trace.pop(seq, {}) for seq in range(head, head + 8)]
+        if cycle < self.window_start or not all("reorder" in event for event in events):
+            return
+        slowest = dict(max(events, key=lambda event: event["reorder"]))
+        slowest["popped"] = cycle
+        for name, time in slowest.items():
+            self.event_sums[name] = self.event_sums.get(name, 0) + time - slowest["accepted"]
+        self.traced_beats += 1
 
     def deliver(self, output, cycle):
         head, row = output
@@ -749,38 +900,48 @@ def selftest(args):
     rng = random.Random(args.seed)
     failures = 0
 
-    # run the directed cases
+    # run the directed cases, also on eight parts with a staging ring
+    eight_parts = {"bucket_parts": 8, "overlap": True, "staging_ring": True, "trims": ("free", "tail"), "preread": True}
     for name, settings, beats in directed_cases(rng):
-        for row_slots in (1, 2, 4):
+        for row_slots, options in ((1, {}), (2, {}), (4, {}), (2, eight_parts)):
+            label = f"{name}, row slots {row_slots}" + (", eight parts" if options else "")
             model = Model(args.seed, drain=args.drain, row_slots=row_slots, settings=settings, beats=beats,
-                          inject_error=args.inject_error)
+                          inject_error=args.inject_error, **options)
             try:
                 model.run(20000)
                 done = model.delivered == len(beats) and model.mismatches == 0
                 if name == "eight lanes on one element":
                     done = done and model.stats.reads * 2 <= model.stats.merged_entries
             except ModelError as error:
-                print(f"selftest: {name}, row slots {row_slots}: {error}")
+                print(f"selftest: {label}: {error}")
                 done = False
             status = "pass" if done else "FAIL"
-            print(f"selftest: {name}, row slots {row_slots}: {model.delivered} of {len(beats)} beats, "
+            print(f"selftest: {label}: {model.delivered} of {len(beats)} beats, "
                   f"{model.mismatches} wrong elements: {status}")
             failures += not done
 
     # run a short random stream at full rate
-    for drain, age_limit, parts, armed in (("single", 12, 2, False), ("both", 16, 2, False),
-                                           ("both", 12, 4, False), ("both", 16, 4, True)):
-        model = Model(args.seed, drain=drain, row_slots=args.row_slots, age_limit=age_limit,
-                      bucket_parts=parts, armed=armed, inject_error=args.inject_error)
+    ring = {"overlap": True, "staging_ring": True, "trims": ("free", "tail")}
+    cases = (
+        ("drain single, age limit 12, parts 2", {"drain": "single", "age_limit": 12, "bucket_parts": 2}),
+        ("drain both, age limit 16, parts 2", {"age_limit": 16, "bucket_parts": 2}),
+        ("drain both, age limit 12, parts 4", {"age_limit": 12, "bucket_parts": 4}),
+        ("drain both, age limit 16, parts 4, armed", {"age_limit": 16, "bucket_parts": 4, "armed": True}),
+        ("parts 4, all trims, oldest first", {"bucket_parts": 4, "trims": TRIMS, "choice": "oldest"}),
+        ("parts 8, ring, overlap, span, prepared", dict(ring, bucket_parts=8, span=True, preread=True)),
+        ("parts 8, ring, overlap, head first, row slots 1", dict(ring, bucket_parts=8, choice="head", row_slots=1)),
+    )
+    for name, settings in cases:
+        settings = dict({"row_slots": args.row_slots}, **settings)
+        model = Model(args.seed, inject_error=args.inject_error, **settings)
         try:
             model.run(4000)
             done = model.mismatches == 0 and model.delivered > 0
         except ModelError as error:
-            print(f"selftest: random, drain {drain}, age limit {age_limit}, parts {parts}: {error}")
+            print(f"selftest: random, {name}: {error}")
             done = False
         status = "pass" if done else "FAIL"
-        print(f"selftest: random, drain {drain}, age limit {age_limit}, parts {parts}: {model.checked} elements checked, "
-              f"{model.mismatches} wrong: {status}")
+        print(f"selftest: random, {name}: {model.checked} elements checked, {model.mismatches} wrong: {status}")
         failures += not done
 
     print("SELFTEST", "PASS" if failures == 0 else f"FAIL ({failures})")
@@ -795,9 +956,21 @@ def main():
     parser.add_argument("--drain", choices=("both", "single"), default="both")
     parser.add_argument("--row-slots", type=int, choices=(1, 2, 3, 4), default=2)
     parser.add_argument("--age-limit", type=int, choices=range(12, 17), default=14)
-    parser.add_argument("--bucket-parts", type=int, choices=(2, 4), default=2)
+    parser.add_argument("--bucket-parts", type=int, choices=(2, 4, 8), default=2)
     parser.add_argument("--armed", action="store_true")
+    parser.add_argument("--preread", action="store_true", help="armed bucket with its request prepared")
     parser.add_argument("--window", type=int, choices=(512, 1024), default=WINDOW)
+    parser.add_argument("--choice", choices=CHOICES, default="part")
+    parser.add_argument("--span", action="store_true")
+    parser.add_argument("--overlap", action="store_true")
+    parser.add_argument("--staging-ring", action="store_true")
+    parser.add_argument("--closed-limit", type=int, default=1, metavar="N",
+                        help="closed batches held in a staging ring, 0 for no limit")
+    parser.add_argument("--close-size", type=int, choices=range(0, 65), default=0, metavar="N")
+    parser.add_argument("--trim", default="", help="comma list of " + ", ".join(TRIMS) + ", or all")
+    parser.add_argument("--window-close", type=int, default=0, metavar="N",
+                        help="age limit 12 while fewer than N window entries are free")
+    parser.add_argument("--breakdown", action="store_true")
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--inject-error", action="store_true")
     args = parser.parse_args()
@@ -805,12 +978,23 @@ def main():
     if args.selftest:
         return selftest(args)
 
-    model = Model(args.seed, drain=args.drain, row_slots=args.row_slots, age_limit=args.age_limit,
-                  bucket_parts=args.bucket_parts, armed=args.armed, window=args.window,
-                  inject_error=args.inject_error)
+    trims = TRIMS if args.trim == "all" else tuple(trim for trim in args.trim.split(",") if trim)
+    try:
+        model = Model(args.seed, drain=args.drain, row_slots=args.row_slots, age_limit=args.age_limit,
+                      bucket_parts=args.bucket_parts, armed=args.armed, window=args.window,
+                      inject_error=args.inject_error, choice=args.choice, span=args.span, overlap=args.overlap,
+                      close_size=args.close_size, trims=trims, breakdown=args.breakdown,
+                      staging_ring=args.staging_ring, preread=args.preread, closed_limit=args.closed_limit,
+                      window_close=args.window_close)
+    except ValueError as error:
+        parser.error(str(error))
     print(f"model: drain {args.drain}, row slots {args.row_slots}, age limit {args.age_limit}, "
           f"bucket-store parts {args.bucket_parts}, armed {args.armed}, window {args.window}, "
           f"{args.cycles} cycles, seed {args.seed}")
+    print(f"model: choice {args.choice}, span {args.span}, overlap {args.overlap}, staging ring {args.staging_ring}, "
+          f"preread {args.preread}, closed limit {args.closed_limit or '-'}, window close {args.window_close or '-'}, "
+          f"close size {args.close_size or '-'}, "
+          f"trims {','.join(trims) or '-'}")
     try:
         model.run(args.cycles, args.warmup)
     except ModelError as error:
@@ -819,10 +1003,15 @@ def main():
     stats = model.stats
     print(f"model: {model.checked} elements checked, {model.mismatches} wrong")
     print(f"model: batches {stats.batches}, mean size {stats.batch_entries / max(stats.batches, 1):.1f}, "
-          f"closes {stats.close_reasons}")
+          f"closes {stats.close_reasons}, closed batches waiting {stats.closed_waiting / max(stats.drain_cycles, 1) * CORE_PERIOD / CH_PERIOD:.2f} "
+          f"(most {stats.closed_most})")
     print(f"model: entries per read {stats.merged_entries / max(stats.reads, 1):.2f}, "
           f"drain idle {stats.drain_idle_cycles / max(stats.drain_cycles, 1):.2f}, "
           f"bank waits {stats.bank_wait_cycles / max(stats.drain_cycles, 1):.2f}")
+    if model.traced_beats:
+        order = ("staging", "closed", "scatter", "handoff", "chosen", "channel", "buffer", "reorder", "popped")
+        means = "  ".join(f"{name} {model.event_sums.get(name, 0) / model.traced_beats:.1f}" for name in order)
+        print(f"model: slowest element of a beat, mean cycles after acceptance: {means}")
     print(f"FIGURE elements_per_cycle {model.figure(args.cycles, args.warmup):.3f}")
     return 1 if model.mismatches else 0
 

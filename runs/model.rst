@@ -13,7 +13,7 @@ row that is not open and a request word with bad parity.
 Two Murphi models check the protocols: ``model/crossing.m`` (the partition's crossing between
 ``clk_core`` and ``clk_ch`` with both resets) and ``model/abort.m`` (the abort of one channel between
 the top and its partition). ``make -C model model`` runs both, the self-test and the throughput
-figure in about 15 s.
+figure in about 20 s.
 
 Pipeline depths assumed
 -----------------------
@@ -94,24 +94,169 @@ Arming the oldest waiting bucket, so that it skips the choice stage when its fla
 (``--armed``), gains only 0.05. The model reaches 5.0 only when the window grows as well: four
 bucket-store parts with a 1024-entry window (reorder banks of 128 x 64, 10-bit sequence numbers and
 tags) give 5.40. That changes the memory list of the requirements and the request and element words,
-so it is a decision for the specification. With the memories as listed, the best measured figure
-is 4.33, below the floor.
+so it is a decision for the specification. With the planned drain and pipeline, four parts give
+4.33 at best. The next section shows changes inside the memory list that reach the floor.
+
+Reaching the floor inside the requirements
+------------------------------------------
+
+The memory list, batches of up to 64 requests, the channel protocol and the 512-entry window are
+kept. Each
+change below is a model option. Figures are the mean of seeds 1, 2 and 3 (30,000 cycles, 3,000 of
+warm-up), ROW_SLOTS 2 unless stated. Seeds mostly differ by less than 0.05, so a gain under 0.03 is
+noise.
+
+Single changes on four parts show that no choice or close rule helps:
+
+=================================================================  ===============================  ======
+Change on four parts                                               Options                          Figure
+=================================================================  ===============================  ======
+none (reference)                                                   ``--bucket-parts 4``             4.27
+oldest request first (first arrival within a batch)                ``--choice oldest``              4.29
+bucket nearest the reorder head first, head seen with no delay     ``--choice head``                4.28
+batches up to 64 over two parts                                    ``--span``                       4.27
+age limit 12 or 16                                                 ``--age-limit``                  4.26, 4.25
+age limit 12 under 64 free window entries (else 16), no delay      ``--window-close 64``            4.28
+close at 8 requests                                                ``--close-size 8``               4.24
+armed bucket with its first request prepared                       ``--preread``                    4.35
+staging ring and overlapped scatter                                ``--staging-ring --overlap``     4.29
+all seven shorter stages below                                     ``--trim all``                   4.49
+=================================================================  ===============================  ======
+
+The slowest element of a beat waits about 22 cycles between hand-off and choice, and that wait is a
+busy bank. A third of the banks are busy at this load, each for about 21 cycles a bucket, and no
+choice order shortens that. The oldest bucket that waits on a bank already gets it first, because
+parts are taken oldest first. A head hint only reorders buckets whose banks are ready, and the drain
+is idle half of the time, so it has nothing to reorder. Smaller batches add hand-offs and gain
+nothing.
+
+The shorter stages (``--trim``) each remove one register stage:
+
+===========  ==================================================================  ======  ==============================
+Trim         Stage removed                                                       Figure  Fits 1.1 ns
+===========  ==================================================================  ======  ==============================
+``free``     the window is freed when the head row is read, not when the beat    4.29    yes, no logic added
+             leaves (the data is already out of the banks)
+``tail``     the hand-off toggle flips with the last bucket-store write          4.33    yes, the drain reads the part
+                                                                                         after the synchronizer
+``pending``  pending-FIFO pop register (head entry read ahead from the macro)    4.26    yes
+``strip``    one request-strip stage                                             4.28    to be checked at placement
+``return``   one return-strip stage                                              4.28    to be checked at placement
+``lane``     address add, hash and lane-queue write in one stage                 4.27    no, about 16 levels
+``prefix``   prefix sum over the 64 counts in one cycle                          4.33    no, six adder levels
+===========  ==================================================================  ======  ==============================
+
+The gain comes from combining three changes: eight bucket-store parts of 16 entries, the staging
+buffer used as one 128-entry ring, and an overlapped scatter. With overlap the prefix sum of the next
+batch runs during the last two staging reads of the current one, so staging reads run back to back.
+The idle close rule then closes a batch as soon as the scatter can take it, and batches shrink from
+6.8 to 3.0 requests. Small batches need more parts in flight, because a part is held until the
+close_row request of its last bucket, and they need the ring, because with two halves the fill
+stalls while one batch is in its prefix and another is being read. Each change alone gives nothing
+(eight parts 4.30, ring and overlap on four parts 4.29, overlap on eight parts without the ring
+3.19). The ring holds at most one closed batch, as two halves do. While that batch waits, the open
+batch is not closed and keeps filling.
+
+===============================================================  ======  ============
+Configuration                                                    Figure  Lowest seed
+===============================================================  ======  ============
+two halves (plan), drain both                                    3.41    3.40
+two halves, ring, overlap, ``free,tail``, prepared               3.58    3.58
+four parts, ``free,tail``, prepared                              4.49    4.46
+four parts, ``free,tail,pending``, prepared                      4.50    4.50
+four parts, ring, overlap, ``free,tail``, prepared               4.52    4.51
+four parts, ``free,tail,pending,strip,return``, prepared         4.53    4.52
+four parts, ring, overlap, the same five trims, prepared         4.59    4.57
+four parts, all trims, prepared                                  4.63    4.61
+eight parts, ring, overlap                                       4.57    4.54
+eight parts, ring, overlap, ROW_SLOTS 1                          4.59    4.57
+eight parts, ring, overlap, ``free``                             4.64    4.62
+eight parts, ring, overlap, ``free``, ROW_SLOTS 1                4.65    4.62
+eight parts, ring, overlap, ``free,tail``, ROW_SLOTS 4           4.63    4.57
+eight parts, ring, overlap, ``free``, prepared, ROW_SLOTS 1      4.80    4.79
+eight parts, ring, overlap, ``free,tail``, prepared              4.80    4.79
+eight parts, ring, overlap, all trims, prepared                  4.90    4.89
+two halves, 1024-entry window (requirement change)               3.68    3.67
+four parts, 1024-entry window (requirement change)               5.40    5.39
+===============================================================  ======  ============
+
+Options for the eight-part rows are ``--bucket-parts 8 --staging-ring --overlap``, with ``--trim``,
+``--preread`` and ``--row-slots`` as listed. A batch closes at 16 requests, the part size. With
+``--span`` a batch of up to 64 takes up to four parts, and the figures are the same, because batches
+are about three requests. A 100,000-cycle run with seed 4 gives 4.64 (``free``), 4.65 (``free``,
+ROW_SLOTS 1) and 4.78 (``free,tail``, prepared).
+
+The smallest change that reaches the floor with a margin is eight parts, the ring, overlap and
+``free``, at 4.64. It leaves about three cycles of round trip for stages that the RTL adds beyond the
+model. Four parts reach 4.53 only with every trim that can fit 1.1 ns and the prepared armed bucket
+(4.59 with the ring and overlap), which leaves one or two cycles and depends on the strip stages at
+placement. The aim of 5.0 is not reached inside the requirements. The best figure is 4.90, and it
+needs the ``lane`` and ``prefix`` trims, which are not expected to fit. Reorder banks of 128 x 64 (a 1024-entry window, 10-bit sequence numbers
+and tags) with four parts give 5.40. Two halves stay below 3.7 even with that window.
+
+Where the slowest element of a beat spends its time (seed 1, cycles after the beat is accepted):
+
+=============================  ===========  ========================  ============================
+Event                          four parts   eight parts, ring,        eight parts, ring, overlap,
+                                            overlap, ``free``         ``free,tail``, prepared
+=============================  ===========  ========================  ============================
+written into staging           12.9         11.4                      11.6
+batch closed                   21.0         15.1                      15.4
+scatter starts                 24.5         16.1                      16.4
+hand-off seen on ``clk_ch``    40.9         27.5                      27.1
+bucket chosen                  63.2         51.0                      49.7
+request accepted               65.9         53.7                      51.7
+read data in element buffer    89.3         77.1                      75.1
+written into the reorder bank  95.8         83.6                      81.8
+head row read                  116.2        109.1                     104.9
+=============================  ===========  ========================  ============================
+
+``--breakdown`` prints this line for any configuration.
+
+For the recommended configuration the RTL changes as follows:
+
+#. The bucket store is split into eight parts of 16 entries (part number in address bits 6:4). Each
+   part has its own descriptor, hand-off toggle and release toggle, so eight of each cross through
+   ``sync_cell`` instances. A batch closes at 16 requests. The drain takes the oldest handed-off part
+   first and, within it, the lowest bucket id whose bank is ready and not busy. A descriptor can hold
+   a waiting bit and a 4-bit start for each bucket, with a last-entry mark in bit 45 of the stored
+   entry in place of the count. That is 2,560 flops at ROW_SLOTS 2 and 1,280 at ROW_SLOTS 1, against
+   1,792 for two descriptors of 64 buckets with a 7-bit start and count, as planned.
+#. The staging buffer, still the one 128 x 64 memory, is used as a ring. The fill stalls only when all 128 entries are in
+   use. Each closed batch keeps its start and length. At most one closed batch waits with its counts,
+   and while it waits the open batch is not closed by age, idle or a third row (that request waits).
+#. The scatter starts the prefix sum of the waiting batch when the batch being read has at most two
+   reads left, and loads the new fill pointers behind the last pointer update. The close rule's
+   "scatter idle" becomes "the scatter can start a batch now and a part is free".
+#. The top frees a beat's eight sequence numbers when it reads the head row from the reorder banks.
+   The interface document's Index stream and Sequence numbers sections must state this, because it
+   changes when ``idx_ready`` rises.
+
+The prepared armed bucket (``--preread``, 4.80) is the next step. The drain keeps the oldest bucket
+that waits on its bank, with its single-granule request already formed, and loads that request into
+the request register in the cycle in which the registered flag shows the bank ready and not busy.
+This takes two cycles off the bank's turn-around and stays within the 5-cycle flag-to-request rule.
+Buckets of more than one granule take the normal path. The model does not check the RTL's timing of
+any of these stages, and ``crossing.m`` still models two parts. The protocol of each part is
+unchanged.
 
 Self-test
 ---------
 
-``python3 model/huchen_model.py --selftest`` runs six directed cases at ROW_SLOTS 1, 2 and 4, and four
-random runs of 4000 cycles at full rate (one half at a time and from both halves, age limits 12 and
-16, two and four parts). The directed cases are: eight lanes on one element (must merge to at most
-five elements a read), granule runs G, H, G in one beat, five rows in one bank of one channel, a base
-that wraps at 2^40, random hash masks and base, and 80 beats that all go to one channel with two rows
-a bank (full window). It printed ``SELFTEST PASS``.
+``python3 model/huchen_model.py --selftest`` runs six directed cases at ROW_SLOTS 1, 2 and 4 and once
+more on eight parts with the staging ring, and seven random runs of 4000 cycles at full rate (one
+half at a time and from both halves, age limits 12 and 16, two, four and eight parts, all trims,
+oldest-first and head-first choice, the ring with overlap, and the prepared armed bucket). The
+directed cases are: eight lanes on one element (must merge to at most five elements a read), granule
+runs G, H, G in one beat, five rows in one bank of one channel, a base that wraps at 2^40, random
+hash masks and base, and 80 beats that all go to one channel with two rows a bank (full window). It
+printed ``SELFTEST PASS``.
 
 With ``--inject-error`` one bit of the element with sequence number 100 is flipped in the return
 crossbar. The self-test then fails, as it must::
 
-  selftest: random, drain both, age limit 16, parts 2: element 100: index 0x9ff3078f got 0xba7ff89ea9eaeafc expected 0xba7ff89ea9eaeafd
-  SELFTEST FAIL (10)
+  selftest: random, parts 8, ring, overlap, span, prepared: element 100: index 0x9ff3078f got 0xba7ff89ea9eaeafc expected 0xba7ff89ea9eaeafd
+  SELFTEST FAIL (15)
 
 ``make model`` runs both and fails if the second one passes.
 
@@ -205,8 +350,8 @@ cross   Force the phase to STOPPED whenever both resets appear asserted (to give
 abort   Release ``rst_ch_n`` so that the partition raises ``status_ready``, and     Rule 3
         assert it again in the next cycle. A top that samples the level later
         misses the 1 and meets the next abort marker while still aborted.
-abort   Send the abort marker without holding all return credits. The marker       Marker only with all credits
-        enters the return queue behind an element.                                 (rule 1)
+abort   Send the abort marker without holding all return credits. The marker        Marker only with all credits
+        enters the return queue behind an element.                                  (rule 1)
 abort   Without the end marker, ``status_ready`` reaches the top before the marker  End marker, as in the interface
         leaves the return queue. The top stays aborted, and the next abort marker   document
         is unexpected.
