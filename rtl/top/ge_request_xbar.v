@@ -1,0 +1,95 @@
+// Request crossbar: lane queues and one arbiter per partition
+module ge_request_xbar (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+
+    input  wire         lane_valid,
+    input  wire [5:0]   lane_row,
+    input  wire [23:0]  lane_channel,
+    input  wire [271:0] lane_request,
+
+    input  wire [7:0]   station_ready,
+    input  wire [7:0]   aborted,
+
+    output wire [7:0]   grant_valid,
+    output wire [343:0] grant_request,
+    output wire [31:0]  lane_count,
+    output wire [7:0]   lane_error
+);
+
+    wire [63:0]  has_channel;
+    wire [63:0]  channel_grant;
+    wire [63:0]  accept_channel;
+    wire [319:0] pop_request;
+
+    genvar lane;
+    genvar port;
+    genvar bit_index;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+            wire routed_aborted;
+            wire [7:0] granted;
+
+            // requests for an aborted partition complete at once as errors
+            assign routed_aborted = aborted[lane_channel[3*lane +: 3]];
+            assign lane_error[lane] = lane_valid && routed_aborted;
+
+            for (port = 0; port < 8; port = port + 1) begin : g_granted
+                assign granted[port] = channel_grant[8*port + lane];
+            end
+
+            ge_lane_queue u_queue (
+                .clk            (clk),
+                .rst_n          (rst_n),
+                .test_mode      (test_mode),
+                .push           (lane_valid && !routed_aborted),
+                .push_channel   (lane_channel[3*lane +: 3]),
+                .push_request   ({lane_row, lane_request[34*lane +: 34]}),
+                .aborted        (aborted),
+                .has_channel    (has_channel[8*lane +: 8]),
+                .channel_grant  (granted),
+                .accept_channel (accept_channel[8*lane +: 8]),
+                .pop_request    (pop_request[40*lane +: 40]),
+                .count          (lane_count[4*lane +: 4])
+            );
+        end
+
+        // each partition grants one lane; the pointer moves only when the lane takes it
+        for (port = 0; port < 8; port = port + 1) begin : g_port
+            wire [7:0] asking;
+            wire [7:0] taken;
+
+            for (lane = 0; lane < 8; lane = lane + 1) begin : g_asking
+                assign asking[lane] = has_channel[8*lane + port] && station_ready[port];
+                assign taken[lane] = accept_channel[8*lane + port];
+            end
+
+            ge_rr_arbiter u_arbiter (
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .request (asking),
+                .advance (grant_valid[port]),
+                .grant   (channel_grant[8*port +: 8])
+            );
+
+            assign grant_valid[port] = |taken;
+
+            // sequence number is {row, lane}
+            for (bit_index = 0; bit_index < 43; bit_index = bit_index + 1) begin : g_bit
+                wire [7:0] column;
+                for (lane = 0; lane < 8; lane = lane + 1) begin : g_source
+                    if (bit_index >= 37) begin : g_row
+                        assign column[lane] = pop_request[40*lane + bit_index - 3];
+                    end else if (bit_index >= 34) begin : g_lane_index
+                        assign column[lane] = ((lane >> (bit_index - 34)) & 1) != 0;
+                    end else begin : g_word
+                        assign column[lane] = pop_request[40*lane + bit_index];
+                    end
+                end
+                assign grant_request[43*port + bit_index] = |(taken & column);
+            end
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,138 @@
+// Return queue of one partition
+module ge_return_queue (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_mode,
+
+    input  wire        elem_valid,
+    input  wire        elem_abort,
+    input  wire [72:0] elem_data,
+
+    output wire [7:0]  has_bank,
+    input  wire [7:0]  bank_grant,
+    output wire [7:0]  accept_bank,
+    output wire [5:0]  pop_row,
+    output wire [63:0] pop_data,
+
+    output wire        credit,
+    output wire        abort_event
+);
+
+    reg  [7:0]   valid;
+    wire [23:0]  bank;
+    wire [47:0]  row;
+    wire [511:0] data;
+    reg          marker_pending;
+    reg  [3:0]   start_count;
+    reg  [3:0]   credits_owed;
+
+    wire [7:0]   write;
+    wire [63:0]  bank_onehot;
+    wire [7:0]   eligible;
+    wire [7:0]   chosen;
+    wire [69:0]  pop_word;
+
+    // store elements in the lowest free slot and keep the marker as a flag
+    assign write = (elem_valid && !elem_abort) ? (~valid & (valid + 8'd1)) : 8'd0;
+
+    genvar s;
+    genvar b;
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : g_slot
+            assign bank_onehot[8*s +: 8] = valid[s] ? (8'd1 << bank[3*s +: 3]) : 8'd0;
+            assign eligible[s] = |(bank_onehot[8*s +: 8] & bank_grant);
+
+            // gate the slot's clock on its write
+            wire       slot_clock;
+            reg  [2:0]  slot_bank;
+            reg  [5:0]  slot_row;
+            reg  [63:0] slot_data;
+
+            clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (write[s]),
+                .test_enable (test_mode),
+                .gated_clk   (slot_clock)
+            );
+
+            always @(posedge slot_clock) begin
+                slot_bank <= elem_data[66:64];
+                slot_row <= elem_data[72:67];
+                slot_data <= elem_data[63:0];
+            end
+
+            assign bank[3*s +: 3] = slot_bank;
+            assign row[6*s +: 6] = slot_row;
+            assign data[64*s +: 64] = slot_data;
+        end
+
+        // banks asked for, and the bank of the slot that leaves
+        for (b = 0; b < 8; b = b + 1) begin : g_bank
+            wire [7:0] column;
+            for (s = 0; s < 8; s = s + 1) begin : g_column
+                assign column[s] = bank_onehot[8*s + b];
+            end
+            assign has_bank[b] = |column;
+            assign accept_bank[b] = |(column & chosen);
+        end
+
+        for (b = 0; b < 70; b = b + 1) begin : g_pop_bit
+            wire [7:0] column;
+            for (s = 0; s < 8; s = s + 1) begin : g_column
+                if (b < 64) begin : g_data
+                    assign column[s] = data[64*s + b];
+                end else begin : g_row
+                    assign column[s] = row[6*s + b - 64];
+                end
+            end
+            assign pop_word[b] = |(column & chosen);
+        end
+    endgenerate
+
+    // any granted slot may leave, since order within the queue does not matter
+    assign chosen = eligible & (~eligible + 8'd1);
+
+    assign pop_row = pop_word[69:64];
+    assign pop_data = pop_word[63:0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid <= 8'd0;
+        end else begin
+            valid <= (valid & ~chosen) | write;
+        end
+    end
+
+    // the marker is acted on once the queue is otherwise empty
+    assign abort_event = marker_pending && (valid == 8'd0);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            marker_pending <= 1'b0;
+        end else if (elem_valid && elem_abort) begin
+            marker_pending <= 1'b1;
+        end else if (abort_event) begin
+            marker_pending <= 1'b0;
+        end
+    end
+
+    // return eight credits from the ninth cycle after reset, then one per freed entry
+    assign credit = (credits_owed != 4'd0);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            start_count <= 4'd0;
+        end else if (start_count != 4'd8) begin
+            start_count <= start_count + 4'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credits_owed <= 4'd0;
+        end else begin
+            credits_owed <= credits_owed + ((start_count == 4'd7) ? 4'd8 : 4'd0) + {3'd0, |chosen} + {3'd0, abort_event} - {3'd0, credit};
+        end
+    end
+
+endmodule

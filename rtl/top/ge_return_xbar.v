@@ -1,0 +1,91 @@
+// Return crossbar: queues per partition, one arbiter per reorder bank
+module ge_return_xbar (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+
+    input  wire [7:0]   elem_valid,
+    input  wire [7:0]   elem_abort,
+    input  wire [583:0] elem_data,
+
+    output wire [7:0]   queue_credit,
+    output wire [7:0]   abort_event,
+
+    output wire [7:0]   write_enable,
+    output wire [47:0]  write_row,
+    output wire [511:0] write_data
+);
+
+    wire [63:0]  has_bank;
+    wire [63:0]  bank_grant;
+    wire [63:0]  accept_bank;
+    wire [47:0]  pop_row;
+    wire [511:0] pop_data;
+
+    genvar q;
+    genvar b;
+    genvar bit_index;
+    generate
+        for (q = 0; q < 8; q = q + 1) begin : g_queue
+            wire [7:0] granted;
+
+            for (b = 0; b < 8; b = b + 1) begin : g_granted
+                assign granted[b] = bank_grant[8*b + q];
+            end
+
+            ge_return_queue u_queue (
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .test_mode   (test_mode),
+                .elem_valid  (elem_valid[q]),
+                .elem_abort  (elem_abort[q]),
+                .elem_data   (elem_data[73*q +: 73]),
+                .has_bank    (has_bank[8*q +: 8]),
+                .bank_grant  (granted),
+                .accept_bank (accept_bank[8*q +: 8]),
+                .pop_row     (pop_row[6*q +: 6]),
+                .pop_data    (pop_data[64*q +: 64]),
+                .credit      (queue_credit[q]),
+                .abort_event (abort_event[q])
+            );
+        end
+
+        // each bank grants one queue; the pointer moves only when the queue takes it
+        for (b = 0; b < 8; b = b + 1) begin : g_bank
+            wire [7:0] asking;
+            wire [7:0] taken;
+
+            for (q = 0; q < 8; q = q + 1) begin : g_asking
+                assign asking[q] = has_bank[8*q + b];
+                assign taken[q] = accept_bank[8*q + b];
+            end
+
+            ge_rr_arbiter u_arbiter (
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .request (asking),
+                .advance (write_enable[b]),
+                .grant   (bank_grant[8*b +: 8])
+            );
+
+            assign write_enable[b] = |taken;
+
+            for (bit_index = 0; bit_index < 70; bit_index = bit_index + 1) begin : g_bit
+                wire [7:0] column;
+                for (q = 0; q < 8; q = q + 1) begin : g_column
+                    if (bit_index < 64) begin : g_data
+                        assign column[q] = pop_data[64*q + bit_index];
+                    end else begin : g_row
+                        assign column[q] = pop_row[6*q + bit_index - 64];
+                    end
+                end
+                if (bit_index < 64) begin : g_data_out
+                    assign write_data[64*b + bit_index] = |(taken & column);
+                end else begin : g_row_out
+                    assign write_row[6*b + bit_index - 64] = |(taken & column);
+                end
+            end
+        end
+    endgenerate
+
+endmodule

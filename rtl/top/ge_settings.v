@@ -1,0 +1,67 @@
+// Active settings in the core domain
+module ge_settings (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         cfg_rst_n,
+    input  wire         test_mode,
+
+    input  wire         ctrl_enable,
+    input  wire         apply_req,
+    input  wire [4:0]   age_limit,
+    input  wire [39:3]  base_shadow,
+    input  wire [175:0] hash_shadow,
+    input  wire         beat_in_flight,
+
+    output reg          apply_ack,
+    output wire         apply_pending,
+    output reg          enable,
+    output reg  [4:0]   age_limit_core,
+    output reg  [39:3]  base,
+    output reg  [175:0] hash
+);
+
+    wire copy;
+    wire settings_clock;
+
+    // copy only while no beat sits between its base add and its hash
+    assign apply_pending = apply_req ^ apply_ack;
+    assign copy = apply_pending && !beat_in_flight;
+
+    clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (copy && cfg_rst_n)),
+        .test_enable (test_mode),
+        .gated_clk   (settings_clock)
+    );
+
+    always @(posedge settings_clock) begin
+        if (!rst_n) begin
+            base <= 37'd0;
+            hash <= {22'h124924, 22'h092492, 22'h249249, 22'h084210, 22'h042108, 22'h021084, 22'h210842, 22'h108421};
+        end else begin
+            base <= base_shadow;
+            hash <= hash_shadow;
+        end
+    end
+
+    // a reset on either side drops a pending request without a copy
+    always @(posedge clk) begin
+        if (!rst_n || !cfg_rst_n) begin
+            apply_ack <= apply_req;
+        end else if (copy) begin
+            apply_ack <= ~apply_ack;
+        end
+    end
+
+    // enable and age limit follow the configuration side
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            enable <= 1'b0;
+            age_limit_core <= 5'd14;
+        end else begin
+            enable <= ctrl_enable && cfg_rst_n;
+            age_limit_core <= age_limit;
+        end
+    end
+
+endmodule

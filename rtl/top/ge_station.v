@@ -1,0 +1,140 @@
+// Partition station: strip pipeline, request credits and end marker
+module ge_station (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_mode,
+
+    input  wire        grant_valid,
+    input  wire [42:0] grant_request,
+    output wire        ready,
+
+    input  wire        aborted,
+    input  wire        abort_event,
+    output reg         end_done,
+
+    output reg         in_req_valid,
+    output reg         in_req_end,
+    output reg  [42:0] in_req_data,
+    input  wire        in_req_credit,
+
+    input  wire        out_elem_valid,
+    input  wire        out_elem_abort,
+    input  wire [72:0] out_elem_data,
+    input  wire        status_ready,
+    output reg         out_elem_credit,
+    input  wire        queue_credit,
+
+    output reg         elem_valid,
+    output reg         elem_abort,
+    output reg  [72:0] elem_data,
+    output reg         status_seen
+);
+
+    reg        centre_valid;
+    reg        centre_end;
+    reg [42:0] centre_data;
+    reg [4:0]  credits;
+    reg        credit_returned;
+    reg        status_station;
+
+    wire       send_end;
+    wire       load_request;
+    wire       take_credit;
+    wire [1:0] refund;
+    wire       centre_clock;
+    wire       station_clock;
+    wire       return_clock;
+
+    // stop requests while aborted and send the end marker once, behind the last request
+    assign ready = (credits != 5'd0) && !aborted;
+    assign send_end = aborted && !end_done && (credits != 5'd0) && !abort_event;
+    assign load_request = grant_valid && !abort_event;
+    assign take_credit = load_request || send_end;
+
+    // refund the credits of requests dropped from the strip registers, since they never reach the partition
+    assign refund = abort_event ? ({1'b0, centre_valid} + {1'b0, in_req_valid}) : 2'd0;
+
+    // count request credits from 0
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credits <= 5'd0;
+        end else begin
+            credits <= credits + {4'd0, credit_returned} + {3'd0, refund} - {4'd0, take_credit};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            end_done <= 1'b0;
+        end else if (abort_event) begin
+            end_done <= 1'b0;
+        end else if (send_end) begin
+            end_done <= 1'b1;
+        end
+    end
+
+    // centre register, then station register over the partition
+    always @(posedge clk) begin
+        if (!rst_n || abort_event) begin
+            centre_valid <= 1'b0;
+            in_req_valid <= 1'b0;
+        end else begin
+            centre_valid <= take_credit;
+            in_req_valid <= centre_valid;
+        end
+    end
+
+    clock_gate u_centre_gate (
+        .clk         (clk),
+        .enable      (take_credit),
+        .test_enable (test_mode),
+        .gated_clk   (centre_clock)
+    );
+
+    clock_gate u_station_gate (
+        .clk         (clk),
+        .enable      (centre_valid),
+        .test_enable (test_mode),
+        .gated_clk   (station_clock)
+    );
+
+    always @(posedge centre_clock) begin
+        centre_end <= send_end;
+        centre_data <= send_end ? 43'd0 : grant_request;
+    end
+
+    always @(posedge station_clock) begin
+        in_req_end <= centre_end;
+        in_req_data <= centre_data;
+    end
+
+    // return side: station registers, status one stage behind as the elements
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            elem_valid <= 1'b0;
+            status_station <= 1'b0;
+            status_seen <= 1'b0;
+            credit_returned <= 1'b0;
+            out_elem_credit <= 1'b0;
+        end else begin
+            elem_valid <= out_elem_valid;
+            status_station <= status_ready;
+            status_seen <= status_station;
+            credit_returned <= in_req_credit;
+            out_elem_credit <= queue_credit;
+        end
+    end
+
+    clock_gate u_return_gate (
+        .clk         (clk),
+        .enable      (out_elem_valid),
+        .test_enable (test_mode),
+        .gated_clk   (return_clock)
+    );
+
+    always @(posedge return_clock) begin
+        elem_abort <= out_elem_abort;
+        elem_data <= out_elem_data;
+    end
+
+endmodule
