@@ -1,0 +1,156 @@
+// Bucket drain and request issue
+module chan_drain (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        run,
+    input  wire        clear,
+    input  wire        next_valid,
+    input  wire        next_half,
+    input  wire [5:0]  next_start,
+    input  wire [6:0]  next_count,
+    output wire        next_taken,
+    output wire [1:0]  reading_half,
+    output wire        store_read,
+    output wire [6:0]  store_address,
+    input  wire [63:0] store_data,
+    input  wire        slot_free,
+    input  wire        pending_full,
+    input  wire        credit_return,
+    output wire        issue,
+    output wire [47:0] request,
+    output wire [57:0] pending_entry,
+    output wire        idle
+);
+
+    reg  [6:0]  read_address;
+    reg  [6:0]  read_left;
+    reg         data_valid;
+    reg         entry_first;
+    reg         entry_last;
+    reg         run_valid;
+    reg         run_first;
+    reg         run_closing;
+    reg  [31:0] run_granule;
+    reg  [3:0]  run_mask;
+    reg  [8:0]  run_tag;
+    reg  [2:0]  run_count;
+    reg  [54:0] run_pairs;
+    reg  [5:0]  credits;
+    wire [31:0] entry_granule;
+    wire [1:0]  entry_element;
+    wire [8:0]  entry_seq;
+    wire [3:0]  entry_mask;
+    wire        reading;
+    wire        run_open;
+    wire        credit_ok;
+    wire        issue_ok;
+    wire        merge_ok;
+    wire        granule_same;
+    wire        merge;
+    wire        start_run;
+    wire        consume;
+    wire        output_free;
+    wire [46:0] request_body;
+
+    assign entry_granule = store_data[31:0];
+    assign entry_element = store_data[33:32];
+    assign entry_seq = store_data[42:34];
+    assign entry_mask = 4'b0001 << entry_element;
+
+    // precompute everything that does not depend on the read data
+    assign reading = (read_left != 7'd0);
+    assign run_open = run_valid & ~run_closing;
+    assign credit_ok = ~run | (credits >= {3'd0, run_count});
+    assign issue_ok = run_valid & slot_free & credit_ok & ~pending_full;
+    assign merge_ok = run_open & (run_count != 3'd5);
+
+    // close the loop from the read data to the next read enable
+    assign granule_same = (entry_granule == run_granule);
+    assign merge = data_valid & merge_ok & granule_same;
+    assign consume = data_valid & (~run_valid | issue_ok | (merge_ok & granule_same));
+    assign issue = issue_ok & (run_closing | (data_valid & ~merge));
+    assign start_run = consume & ~merge;
+    assign output_free = ~data_valid | consume;
+
+    assign store_read = output_free & (reading | next_valid);
+    assign store_address = reading ? read_address : {next_half, next_start};
+    assign next_taken = output_free & ~reading & next_valid;
+    assign reading_half = {2{reading}} & {read_address[6], ~read_address[6]};
+
+    // step through the bucket, then start the next one without a gap
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_left <= 7'd0;
+            data_valid <= 1'b0;
+        end else begin
+            if (store_read) begin
+                if (reading) begin
+                    read_left <= read_left - 7'd1;
+                end else begin
+                    read_left <= next_count - 7'd1;
+                end
+            end
+            data_valid <= store_read | (data_valid & ~consume);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (store_read) begin
+            if (reading) begin
+                read_address[5:0] <= read_address[5:0] + 6'd1;
+                entry_first <= 1'b0;
+                entry_last <= (read_left == 7'd1);
+            end else begin
+                read_address <= {next_half, next_start + 6'd1};
+                entry_first <= 1'b1;
+                entry_last <= (next_count == 7'd1);
+            end
+        end
+    end
+
+    // gather the run of entries in one granule
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            run_valid <= 1'b0;
+        end else if (start_run) begin
+            run_valid <= 1'b1;
+        end else if (issue) begin
+            run_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start_run) begin
+            run_first <= entry_first;
+            run_closing <= entry_last;
+            run_granule <= entry_granule;
+            run_mask <= entry_mask;
+            run_tag <= entry_seq;
+            run_count <= 3'd1;
+            run_pairs <= {44'd0, entry_seq, entry_element};
+        end else if (merge) begin
+            run_closing <= entry_last;
+            run_mask <= run_mask | entry_mask;
+            run_count <= run_count + 3'd1;
+            run_pairs[11*run_count +: 11] <= {entry_seq, entry_element};
+        end
+    end
+
+    // form the request with even parity
+    assign request_body = {run_closing, run_first, run_mask, run_tag, run_granule};
+    assign request = {^request_body, request_body};
+    assign pending_entry = {run_count, run_pairs};
+
+    // count element-buffer credits
+    // Reads issued while the core side is stopped are discarded, so they take no credit.
+    always @(posedge clk) begin
+        if (!rst_n || clear) begin
+            credits <= 6'd32;
+        end else begin
+            credits <= credits - ((issue && run) ? {3'd0, run_count} : 6'd0) + {5'd0, credit_return};
+        end
+    end
+
+    assign idle = ~reading & ~data_valid & ~run_valid;
+
+endmodule

@@ -1,0 +1,190 @@
+// Batch fill with row slots and bucket counts
+module chan_fill #(
+    parameter ROW_SLOTS = 2
+) (
+    input  wire                    clk,
+    input  wire                    rst_n,
+    input  wire                    enable,
+    input  wire                    flush,
+    input  wire [4:0]              ctrl_age_limit,
+    input  wire                    head_valid,
+    input  wire                    head_end,
+    input  wire [42:0]             head_data,
+    output wire                    pop,
+    output reg                     staging_write,
+    output reg  [6:0]              staging_address,
+    output reg  [63:0]             staging_data,
+    input  wire                    scatter_idle,
+    input  wire                    scatter_can_start,
+    output wire                    close,
+    output wire                    close_half,
+    output wire [6:0]              close_size,
+    output wire [7*32*ROW_SLOTS-1:0] close_counts
+);
+
+    localparam BUCKETS = 32 * ROW_SLOTS;
+
+    reg  [4:0]            age_limit;
+    reg                   fill_half;
+    reg  [6:0]            size;
+    reg  [4:0]            age;
+    reg  [BUCKETS-1:0]    row_valid;
+    reg  [22*BUCKETS-1:0] rows;
+    reg  [7*BUCKETS-1:0]  counts;
+    wire [4:0]            bank;
+    wire [21:0]           row;
+    wire [31:0]           bank_select;
+    wire [BUCKETS-1:0]    bucket_select;
+    wire [ROW_SLOTS-1:0]  slot_valid;
+    wire [ROW_SLOTS-1:0]  slot_match;
+    reg                   hit;
+    reg  [1:0]            hit_slot;
+    reg                   has_free;
+    reg  [1:0]            free_slot;
+    wire [1:0]            slot;
+    wire                  request_ok;
+    wire                  conflict;
+    wire                  full;
+    wire                  age_reached;
+    wire                  close_wanted;
+    wire                  write;
+    integer               s;
+
+    // register the age limit
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            age_limit <= 5'd14;
+        end else begin
+            age_limit <= ctrl_age_limit;
+        end
+    end
+
+    // look up the row in its bank's slots
+    assign bank = head_data[9:5];
+    assign row = head_data[31:10];
+    assign bank_select = 32'd1 << bank;
+
+    genvar k;
+    genvar j;
+    generate
+        for (j = 0; j < ROW_SLOTS; j = j + 1) begin : g_slot
+            wire [31:0]     valid_terms;
+            wire [22*32-1:0] row_terms;
+            wire [21:0]     slot_row;
+
+            for (k = 0; k < 32; k = k + 1) begin : g_bank
+                assign valid_terms[k] = bank_select[k] & row_valid[k * ROW_SLOTS + j];
+                assign row_terms[22*k +: 22] = {22{bank_select[k]}} & rows[22 * (k * ROW_SLOTS + j) +: 22];
+            end
+
+            chan_or_reduce #(
+                .WIDTH (22),
+                .COUNT (32)
+            ) u_row (
+                .in  (row_terms),
+                .out (slot_row)
+            );
+
+            assign slot_valid[j] = |valid_terms;
+            assign slot_match[j] = slot_valid[j] & (slot_row == row);
+        end
+    endgenerate
+
+    always @(*) begin
+        hit = 1'b0;
+        hit_slot = 2'd0;
+        has_free = 1'b0;
+        free_slot = 2'd0;
+        for (s = ROW_SLOTS - 1; s >= 0; s = s - 1) begin
+            if (slot_match[s]) begin
+                hit = 1'b1;
+                hit_slot = s[1:0];
+            end
+            if (!slot_valid[s]) begin
+                has_free = 1'b1;
+                free_slot = s[1:0];
+            end
+        end
+    end
+
+    assign slot = hit ? hit_slot : free_slot;
+
+    // apply the close rules
+    assign request_ok = enable & head_valid & ~head_end;
+    assign conflict = request_ok & ~hit & ~has_free;
+    assign full = (size == 7'd64);
+    assign age_reached = (age >= age_limit);
+    assign close_wanted = full | conflict | age_reached | scatter_can_start;
+    assign close = enable & scatter_idle & (size != 7'd0) & close_wanted;
+    assign write = request_ok & ~conflict & ~full & ~close;
+
+    // drop end markers that arrive outside an abort
+    assign pop = write | (enable & head_valid & head_end);
+
+    assign close_half = fill_half;
+    assign close_size = size;
+    assign close_counts = counts;
+
+    // track the open batch
+    always @(posedge clk) begin
+        if (!rst_n || flush) begin
+            fill_half <= 1'b0;
+            size <= 7'd0;
+            age <= 5'd0;
+        end else if (close) begin
+            fill_half <= ~fill_half;
+            size <= 7'd0;
+            age <= 5'd0;
+        end else begin
+            if (write) begin
+                size <= size + 7'd1;
+            end
+            if (size == 7'd0) begin
+                age <= 5'd0;
+            end else if (age != 5'd31) begin
+                age <= age + 5'd1;
+            end
+        end
+    end
+
+    // claim a row slot and count the bucket
+    genvar b;
+    generate
+        for (b = 0; b < BUCKETS; b = b + 1) begin : g_bucket
+            localparam [31:0] SLOT = b % ROW_SLOTS;
+
+            assign bucket_select[b] = bank_select[b / ROW_SLOTS] & ({30'd0, slot} == SLOT);
+
+            always @(posedge clk) begin
+                if (!rst_n || flush || close) begin
+                    row_valid[b] <= 1'b0;
+                    counts[7*b +: 7] <= 7'd0;
+                end else if (write && bucket_select[b]) begin
+                    row_valid[b] <= 1'b1;
+                    counts[7*b +: 7] <= counts[7*b +: 7] + 7'd1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (write && !hit && bucket_select[b]) begin
+                    rows[22*b +: 22] <= row;
+                end
+            end
+        end
+    endgenerate
+
+    // write the staging entry with its slot
+    always @(posedge clk) begin
+        if (!rst_n || flush) begin
+            staging_write <= 1'b0;
+        end else begin
+            staging_write <= write;
+        end
+    end
+
+    always @(posedge clk) begin
+        staging_address <= {fill_half, size[5:0]};
+        staging_data <= {19'd0, slot, head_data};
+    end
+
+endmodule
