@@ -1,43 +1,165 @@
 {
   "top": "huchen_ge",
-  "files": ["rtl/common/*.v", "rtl/channel/*.v", "rtl/top/*.v"],
+  "files": [
+    "rtl/common/*.v",
+    "rtl/channel/*.v",
+    "rtl/top/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_cfg", "period_ns": 2.222, "target_ns": 2.222},
-    {"port": "clk_ch0", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ch1", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ch2", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ch3", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ch4", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ch5", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ch6", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ch7", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    },
+    {
+      "port": "clk_ch0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ch1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ch2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ch3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ch4",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ch5",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ch6",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ch7",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_ch0_n", "active": "low", "sync": false},
-    {"port": "rst_ch1_n", "active": "low", "sync": false},
-    {"port": "rst_ch2_n", "active": "low", "sync": false},
-    {"port": "rst_ch3_n", "active": "low", "sync": false},
-    {"port": "rst_ch4_n", "active": "low", "sync": false},
-    {"port": "rst_ch5_n", "active": "low", "sync": false},
-    {"port": "rst_ch6_n", "active": "low", "sync": false},
-    {"port": "rst_ch7_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ch0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ch1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ch2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ch3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ch4_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ch5_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ch6_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ch7_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "huchen_ge_tb",
-    "files": ["tb/huchen_ge_tb_pkg.sv", "tb/huchen_ge_tb_channel.sv", "tb/huchen_ge_tb.sv"],
-    "inc": ["tb"],
-    "plusargs": ["+test=workload"]
+    "files": [
+      "tb/huchen_ge_tb_pkg.sv",
+      "tb/huchen_ge_tb_channel.sv",
+      "tb/huchen_ge_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=backpressure_long +seed=3",
+      "+test=merge +seed=1",
+      "+test=two_rows +seed=3",
+      "+test=flag_rule +seed=1",
+      "+test=axi_apply +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_cfg +seed=1",
+      "+test=reset_channel +seed=1",
+      "+test=abort_wait +seed=1",
+      "+test=reset_all +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/huchen_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "huchen_channel"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "huchen_channel"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/huchen_ge/config.mk", "sdc": ["constraints/huchen_ge.func.sdc"]},
-  "goal": {"figure": "bench_elements_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/huchen_ge/config.mk",
+    "sdc": [
+      "constraints/huchen_ge.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_elements_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

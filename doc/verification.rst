@@ -1,0 +1,199 @@
+Huchen-GE verification
+======================
+
+The top-level testbench ``huchen_ge_tb`` places ``huchen_ge`` once, as ``dut``, and surrounds it with
+models of everything it talks to: the host on the north edge, an AXI4-Lite master on ``clk_cfg`` and the
+eight channel controllers on the south edge. It is written from the Huchen-GE interface document alone
+and never looks inside the design. Every element, request, response and handshake is checked as it
+crosses a port, and each run ends with ``BENCH PASS`` only if nothing failed.
+
+Files
+-----
+
+=============================  ==============================================================================
+File                           Contents
+=============================  ==============================================================================
+``tb/huchen_ge_tb_pkg.sv``     settings, address mapping and its inverse, memory model, random numbers,
+                               the sequence-number table that the channel models read, failure count
+``tb/huchen_ge_tb_channel.sv`` channel controller model, placed once for each channel
+``tb/huchen_ge_tb.sv``         clocks, resets, the design, host model, scoreboard, AXI4-Lite master and
+                               register model
+``tb/huchen_ge_tb_runs.svh``   the twelve runs, included by ``tb/huchen_ge_tb.sv``
+=============================  ==============================================================================
+
+You build it with Verilator (``--binary --timing``, include directory ``tb``) and select a run with
+``+test=NAME +seed=N``. The sign-off configuration appends ``+period_ns=1.111``, from which the bench
+derives ``clk_core`` and ``clk_cfg``. No run writes a file, and the bench has no DPI.
+
+Clocks and models
+-----------------
+
+``clk_core`` (1.111 ns) and ``clk_cfg`` (2.222 ns) come from one process, so every second ``clk_core``
+rising edge is a ``clk_cfg`` rising edge in the same time step. The eight channel clocks run at 1.0 ns,
+channel N starting 50 + 113 x N ps after time zero, so each has its own phase against ``clk_core``.
+``scan_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+Memory content is a pure function of the byte address: the 64-bit word at an 8-byte-aligned address is
+a 64-bit mix (splitmix finalizer) of address bits 39:3. The expected element of index i is therefore the
+word at ``BASE + 8 x index`` under the settings in force for its beat.
+
+Host
+~~~~
+
+The index driver offers beats from a queue, with an optional random gap, and holds ``idx_valid`` and
+``idx_data`` until ``idx_ready``. At each accepted beat the scoreboard records the eight indices, the
+active settings and, while an ``APPLY`` write is in progress, the settings that it will bring in, and it
+numbers the beat's sequence numbers as the interface document prescribes (``s`` = 8 x beats accepted
+since the last core reset, modulo 512). The element sink drives ``elem_ready`` always high, at random, or
+with long stalls, and compares each returned beat with the oldest one outstanding.
+
+A beat passes when all eight elements match one settings set. With two candidate sets, a beat accepted
+before the ``APPLY`` write was received must use the old set, and once a beat has used the new set no
+later beat may use the old one. An element flagged in ``elem_error`` must have zero data and belong to a
+channel whose reset was asserted before the element returned, with its beat accepted before that
+partition was seen ready again in ``STATUS`` (plus 30 ``clk_core`` cycles).
+
+Channel model
+~~~~~~~~~~~~~
+
+Each model accepts requests with ready held high, random, or stalled in long stretches, and returns the
+granule of every accepted request exactly 24 ``clk_ch`` cycles later, in order. In the ``merge`` run,
+channels 0 to 3 may hold returns longer and send them in bursts, which the interface allows because
+the latency is not bounded. The granule address is found from the tag: the model looks the tag up in the
+sequence-number table (of the current core-reset epoch, or the one before it) and accepts the request
+only if that index, under one of its settings sets, maps to this channel, to the requested granule and
+to an element in the mask. After a ``close_row`` request for bank b is accepted, ``ch_bank_ready[b]`` is
+low from the next cycle for 16 cycles, plus a fixed or random extension where a run asks for it. The
+model's reset drops every owed read and closes every row.
+
+The model fails the run on:
+
+- a request with ``open_row`` to a bank whose flag is low or whose row is still open,
+- a request without ``open_row`` to a bank with no open row, or to a row other than the open one,
+- bad parity, an empty mask, or a tag that does not match the granule and mask,
+- ``ch_req_valid`` at 1 in any cycle while the channel reset is asserted, or 20 ps after it asserts,
+- a request withdrawn or changed before ready,
+- in the ``flag_rule`` run, an ``open_row`` request that reaches the port more than 5 cycles after a
+  flag rises while requests of that bank are still to come.
+
+Port checks
+~~~~~~~~~~~
+
+=================================  ===============================================================
+Port                               Check
+=================================  ===============================================================
+``idx_ready``                      0 at every ``clk_core`` edge in core reset and 20 ps after it
+                                   asserts; no beat taken from 4 cycles after ``CTRL.ENABLE`` is
+                                   cleared until it is written 1; never more than 64 beats
+                                   outstanding
+``elem_valid``, ``elem_data``      0 in core reset; held stable until ``elem_ready``; one returned
+                                   beat for each accepted beat, in order
+``cfg_*`` outputs                  0 at every ``clk_cfg`` edge in configuration reset and 20 ps after
+                                   it asserts; ``bvalid`` and ``rvalid`` only for an owed transfer and
+                                   held stable until ready; responses and read data against the
+                                   register model
+``chN_*``                          see Channel model
+=================================  ===============================================================
+
+Runs
+----
+
+Each run prints its progress, ``FIGURE cycles`` (the ``clk_core`` cycles it took) and then ``BENCH PASS``
+or ``BENCH FAIL``. A watchdog ends a run that overruns its simulated time, and a run also fails when no
+element beat returns for 4 us (6 to 8 us in the runs with long stalls or channel resets) while the host
+is ready. The review numbers refer to the plan review table of the Huchen-GE design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What it covers
+     - Review fault
+   * - ``workload``
+     - Uniform random indices at full rate, every port ready. After 800 cycles of warm-up it counts the
+       elements returned over 3,000 ``clk_core`` cycles and prints ``FIGURE elements_per_cycle``.
+     - 1 throughput
+   * - ``backpressure``
+     - Mixed indices (uniform, clustered, bank conflicts, repeated) with 30% idle index cycles,
+       ``elem_ready`` at 50 to 90%, request ready at 40 to 95% with stalls of up to 6 cycles, and flags
+       kept low up to 6 cycles longer.
+     - 2 stale flag, 4 merged returns
+   * - ``backpressure_long``
+     - The element stream held for 800 cycles, which must leave exactly 64 beats outstanding; stalls of
+       up to 150 cycles on request ready and up to 250 on ``elem_ready``; flags of channels 0 to 3 low
+       for up to 166 cycles; channel 3 held for 400 cycles.
+     - 1 window drains, 2 stale flag
+   * - ``merge``
+     - With the channels held so that entries gather in one batch: G, H, G in one bank and row, which
+       must give exactly 7 reads with the four single reads before it; runs of four and five entries
+       of one granule, returned back to back (bursts on channels 0 to 3, random ready on 4 to 7), with
+       at least one pair of fully merged reads returned in consecutive cycles; repeated indices.
+     - 4 merged returns, 5 G, H, G
+   * - ``two_rows``
+     - Row patterns in one bank per channel (two rows, a third row that closes the batch, the next
+       batch's first request reusing the bank's slot), free-flowing and with the channel held; 64
+       requests of two rows in every bank to each of channels 1, 3, 4 and 6 while held; trickled
+       requests with ``AGE_LIMIT`` at 12 and 16 so that batches close by age.
+     - 2 stale flag, 3 slot reuse
+   * - ``flag_rule``
+     - Eight requests of one bank and two or three rows per channel, flags held low 64 cycles after
+       each ``close_row``. Each rising flag with requests still to come must reach that bank's
+       ``open_row`` request within 5 ``clk_ch`` cycles.
+     - 2 stale flag
+   * - ``axi_apply``
+     - Reset values of every register, SLVERR for unmapped addresses, ``STATUS`` writes and
+       ``AGE_LIMIT`` outside 12 to 16, unlisted bits, byte strobes, address bits 1:0, write address
+       and data in either order, held responses, a read and a write at once. Then, in mid-stream,
+       ``BASE`` left half written for 60 cycles (0x0F_FFFF_F000 to 0x10_0000_0000, and near the top of
+       the address space), new hash masks and ``APPLY``, five times; ``STATUS`` busy and idle;
+       ``ENABLE`` cleared and set again.
+     - 8 torn settings
+   * - ``reset_core``
+     - ``rst_core_n`` alone for 16 ``clk_core`` cycles, twelve times in mid-traffic, each assertion
+       92.5 ps later in the cycle than the one before, every third one after new settings were applied.
+       The host offers a beat through the reset, so one is there in the first cycle after it.
+     - 7 crossing resets
+   * - ``reset_cfg``
+     - ``rst_cfg_n`` alone for 4 ``clk_cfg`` cycles, twelve times, during register traffic and
+       non-default active settings. A read is offered in the first cycle after the reset, and beats
+       must stay refused until ``ENABLE`` is written again.
+     - 8 torn settings
+   * - ``reset_channel``
+     - Each ``rst_chN_n`` alone for 16 ``clk_ch`` cycles, twice per channel, in mid-traffic with the
+       assertion swept by 62.5 ps; every other time a request is held at the port. The partition must
+       be ready again within 2 us, after which its elements must be correct.
+     - 7 crossing resets, 9 reads in flight
+   * - ``abort_wait``
+     - A channel reset while the element stream has been held long enough for the window to fill, so
+       that elements of that channel wait at the top, five times. Those elements must come back correct
+       or as error elements, every other element correct and in order.
+     - 6 abort marker
+   * - ``reset_all``
+     - Every reset together, five times, from a random state (random traffic kind, stalls, gaps and
+       settings, register traffic), asserted and released in random orders within 2 ns. A read is
+       offered in the first cycle after the resets.
+     - 7 crossing resets
+
+Assumptions
+-----------
+
+The interface document leaves a few outcomes open, and the bench takes these:
+
+- A beat accepted between the receipt of an ``APPLY`` write and its response may use either settings
+  set, and the switch happens once.
+- ``CTRL.ENABLE`` cleared by a write or by ``rst_cfg_n`` stops beats within 4 ``clk_core`` cycles.
+- A channel that leaves reset after the core reset, in ``reset_all``, may be treated by the design as
+  an abort, and so may a channel reset asserted just ahead of the core reset. Its elements may then
+  come back as error elements until ``STATUS`` shows the partition ready.
+- Requests of one partition taken from one input lane keep their order into that partition's batch,
+  which the G, H, G count needs.
+- ``STATUS`` bit N shows the view that the top uses to steer requests, within 30 ``clk_core`` cycles.
+
+What is not covered
+-------------------
+
+The 5-cycle rule is checked only in ``flag_rule``, where nothing else is drained. Batch sizes and
+closing causes are not visible at the ports, so the runs create the cases (64 requests, a third row,
+closing by age) without proving that a given batch formed. Scan shift is left to the scan simulation,
+and the four-state reset check to its own script.

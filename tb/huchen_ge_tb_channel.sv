@@ -1,0 +1,225 @@
+// Huchen-GE channel controller model
+module huchen_ge_tb_channel (
+  input  logic [2:0]   channel,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [47:0]  req_data,
+  output logic [31:0]  bank_ready,
+  output logic         rd_valid,
+  output logic [255:0] rd_data
+);
+  import huchen_ge_tb_pkg::*;
+
+  typedef struct packed {
+    logic [63:0] accepted;
+    logic full_mask;
+    logic [255:0] data;
+  } owed_t;
+
+  owed_t owed [$];
+  logic [31:0] row_open;
+  logic [21:0] open_row [32];
+  int low_count [32];
+  int stall_count;
+  logic [63:0] cycle;
+
+  // request held without ready at the last edge
+  logic held_valid;
+  logic [47:0] held_data;
+
+  // 5-cycle rule: edge by which an open_row request must reach a bank whose flag rose
+  logic [63:0] flag_deadline [32];
+  logic [31:0] flag_watch;
+  logic [63:0] flag_rise [32];
+
+  // returns of the last edge, for bursts and back-to-back counting
+  logic returned_last;
+  logic full_returned_last;
+
+  initial begin
+    req_ready = 0;
+    bank_ready = '1;
+    rd_valid = 0;
+    rd_data = '0;
+    row_open = '0;
+    cycle = 0;
+    held_valid = 0;
+    flag_watch = '0;
+    stall_count = 0;
+    returned_last = 0;
+    full_returned_last = 0;
+    for (int b = 0; b < 32; b++)
+      low_count[b] = 0;
+  end
+
+  // Check the reset gating at every edge and just after assertion
+  always @(posedge clk)
+    if (!rst_n && req_valid)
+      fail($sformatf("channel %0d: request valid while its reset is asserted", channel));
+
+  always @(negedge rst_n) begin
+    #0.02;
+    if (!rst_n && req_valid)
+      fail($sformatf("channel %0d: request valid just after its reset asserted", channel));
+  end
+
+  function automatic void check_request(logic [47:0] data);
+    logic close_row;
+    logic open_row_bit;
+    logic [3:0] mask;
+    logic [8:0] tag;
+    logic [21:0] row;
+    logic [4:0] bank;
+    logic [34:0] granule;
+    owed_t read;
+    close_row = data[46];
+    open_row_bit = data[45];
+    mask = data[44:41];
+    tag = data[40:32];
+    row = data[31:10];
+    bank = data[9:5];
+
+    if (^data)
+      fail($sformatf("channel %0d: request %h has bad parity", channel, data));
+    if (mask == 0)
+      fail($sformatf("channel %0d: request %h has an empty mask", channel, data));
+
+    // Check the bank state
+    if (open_row_bit) begin
+      if (!bank_ready[bank])
+        fail($sformatf("channel %0d: open_row to bank %0d while its flag is low", channel, bank));
+      if (row_open[bank])
+        fail($sformatf("channel %0d: open_row to bank %0d while row %h is open", channel, bank, open_row[bank]));
+      row_open[bank] = 1;
+      open_row[bank] = row;
+    end else if (!row_open[bank]) begin
+      fail($sformatf("channel %0d: request without open_row to bank %0d, which has no open row", channel, bank));
+    end else if (open_row[bank] != row) begin
+      fail($sformatf("channel %0d: request to row %h of bank %0d, open row %h", channel, row, bank, open_row[bank]));
+    end
+
+    // Map the tag back to the granule
+    if (!resolve_request(channel, tag, data[31:0], mask, granule)) begin
+      fail($sformatf("channel %0d: tag %0d does not match granule %h, mask %b", channel, tag, data[31:0], mask));
+      granule = '0;
+    end
+
+    read.accepted = cycle;
+    read.full_mask = (mask == 4'hF);
+    read.data = memory_granule(granule);
+    owed.push_back(read);
+    reads[channel]++;
+
+    if (close_row)
+      row_open[bank] = 0;
+  endfunction
+
+  // The controller shares the channel reset, so owed reads and open rows go at once
+  always @(posedge clk or negedge rst_n) begin
+    logic accept;
+    logic [4:0] bank;
+
+    if (!rst_n) begin
+      owed.delete();
+      row_open = '0;
+      held_valid = 0;
+      flag_watch = '0;
+      returned_last = 0;
+      full_returned_last = 0;
+      stall_count = 0;
+      req_ready <= !ready_force_low[channel] && chance(ready_percent[channel]);
+      bank_ready <= '1;
+      for (int b = 0; b < 32; b++)
+        low_count[b] = 0;
+      rd_valid <= 0;
+    end else begin
+      cycle = cycle + 1;
+
+      // Check the request protocol
+      if (held_valid && (!req_valid || req_data != held_data))
+        fail($sformatf("channel %0d: request %h withdrawn or changed before ready", channel, held_data));
+      accept = req_valid && req_ready;
+      held_valid = req_valid && !req_ready;
+      held_data = req_data;
+      bank = req_data[9:5];
+
+      // Check the 5-cycle rule
+      for (int b = 0; b < 32; b++) begin
+        if (flag_watch[b]) begin
+          if (req_valid && req_data[45] && req_data[9:5] == 5'(b)) begin
+            flag_watch[b] = 0;
+            flag_rule_checks++;
+            if (int'(cycle - flag_rise[b]) > flag_rule_worst)
+              flag_rule_worst = int'(cycle - flag_rise[b]);
+            if (cycle > flag_deadline[b])
+              fail($sformatf("channel %0d: bank %0d flag rose at cycle %0d, open_row came %0d cycles later",
+                             channel, b, flag_rise[b], cycle - flag_rise[b]));
+          end else if (cycle > flag_deadline[b]) begin
+            flag_watch[b] = 0;
+            fail($sformatf("channel %0d: bank %0d flag rose at cycle %0d, open_row not there by %0d",
+                           channel, b, flag_rise[b], flag_deadline[b]));
+          end
+        end
+      end
+
+      // Count down closing banks
+      for (int b = 0; b < 32; b++) begin
+        if (low_count[b] > 0) begin
+          low_count[b]--;
+          if (low_count[b] == 0) begin
+            bank_ready[b] <= 1;
+            if (flag_rule_armed[channel] && requests_to_come[channel] > 0) begin
+              flag_watch[b] = 1;
+              flag_rise[b] = cycle;
+              flag_deadline[b] = cycle + 5;
+            end
+          end
+        end
+      end
+
+      if (accept) begin
+        check_request(req_data);
+        if (requests_to_come[channel] > 0)
+          requests_to_come[channel]--;
+        if (req_data[46]) begin
+          low_count[bank] = CLOSE_CYCLES + flag_extra_fixed[channel]
+                          + int'(random_below(flag_extra_max[channel] + 1));
+          bank_ready[bank] <= 0;
+        end
+      end
+
+      // Return read data in order, 24 cycles after acceptance or later in bursts
+      rd_valid <= 0;
+      if (owed.size() > 0 && cycle >= owed[0].accepted + READ_LATENCY - 1
+          && (!bunch_returns[channel] || returned_last || owed.size() >= 3
+              || cycle >= owed[0].accepted + 2 * READ_LATENCY)) begin
+        if (owed[0].full_mask && full_returned_last)
+          full_reads_back_to_back++;
+        full_returned_last = owed[0].full_mask;
+        returned_last = 1;
+        rd_valid <= 1;
+        rd_data <= owed[0].data;
+        void'(owed.pop_front());
+      end else begin
+        returned_last = 0;
+        full_returned_last = 0;
+      end
+
+      // Drive ready
+      if (ready_force_low[channel]) begin
+        req_ready <= 0;
+      end else if (stall_count > 0) begin
+        stall_count--;
+        req_ready <= 0;
+      end else if (stall_per_mille[channel] > 0 && random_below(1000) < stall_per_mille[channel]) begin
+        stall_count = 1 + int'(random_below(stall_max[channel]));
+        req_ready <= 0;
+      end else begin
+        req_ready <= chance(ready_percent[channel]);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,615 @@
+// Huchen-GE testbench runs
+
+  // Lane c of beat k carries entry k of channel c
+  logic [31:0] lane_entries [8][$];
+
+  task automatic send_lanes();
+    int beats;
+    logic [255:0] beat;
+    beats = 0;
+    for (int c = 0; c < 8; c++)
+      if (lane_entries[c].size() > beats)
+        beats = lane_entries[c].size();
+    for (int k = 0; k < beats; k++) begin
+      for (int c = 0; c < 8; c++)
+        beat[32*c +: 32] = k < lane_entries[c].size() ? lane_entries[c][k] : avoid_channel(c);
+      beat_queue.push_back(beat);
+    end
+    for (int c = 0; c < 8; c++)
+      lane_entries[c].delete();
+  endtask
+
+  // Held channels can stop the index stream, so give up waiting after 2000 cycles
+  task automatic wait_sent(input int extra = 0);
+    int cycles;
+    cycles = 0;
+    while ((beat_queue.size() > 0 || idx_valid) && cycles < 2000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    wait_core(extra);
+  endtask
+
+  task automatic shuffle(inout int order [10]);
+    int pick;
+    int value;
+    for (int r = 9; r > 0; r--) begin
+      pick = int'(random_below(r + 1));
+      value = order[r];
+      order[r] = order[pick];
+      order[pick] = value;
+    end
+  endtask
+
+  task automatic hold_channels(input bit low);
+    for (int c = 0; c < 8; c++)
+      ready_force_low[c] = low;
+  endtask
+
+  // Sustained throughput on uniform random indices
+  task automatic run_workload();
+    int first_beats;
+    logic [63:0] first_cycle;
+    real rate;
+    watchdog_ns = 12000.0;
+    start_up();
+    $display("%0.3f ns: workload warm-up", $realtime);
+    feed_kind = UNIFORM;
+    feeding = 1;
+    wait_core(800);
+    first_beats = delivered_beats;
+    first_cycle = core_cycle;
+    wait_core(3000);
+    rate = 8.0 * real'(delivered_beats - first_beats) / real'(core_cycle - first_cycle);
+    $display("%0.3f ns: measured over %0d cycles", $realtime, core_cycle - first_cycle);
+    $display("FIGURE elements_per_cycle %0.3f", rate);
+    drain();
+  endtask
+
+  // Short random stalls on every stream and flag
+  task automatic run_backpressure();
+    watchdog_ns = 12000.0;
+    start_up();
+    idx_gap_percent = 30;
+    elem_ready_percent = 70;
+    channel_stalls(40, 95, 20, 6, 6);
+    feed_kind = MIXED;
+    feeding = 1;
+    for (int phase = 0; phase < 3; phase++) begin
+      $display("%0.3f ns: short stalls, phase %0d", $realtime, phase);
+      wait_core(1000);
+      channel_stalls(40, 95, 20, 6, 6);
+      elem_ready_percent = 50 + 20 * phase;
+    end
+    drain();
+  endtask
+
+  // Long stalls: full window, stalled channels, long closing banks
+  task automatic run_backpressure_long();
+    watchdog_ns = 15000.0;
+    hang_limit_ns = 8000.0;
+    start_up();
+    feed_kind = MIXED;
+    feeding = 1;
+    wait_core(300);
+
+    $display("%0.3f ns: element stream held until the window is full", $realtime);
+    elem_force_low = 1;
+    wait_core(800);
+    if (expected.size() != 64)
+      fail($sformatf("%0d beats accepted with the element stream stalled, expected a full window of 64",
+                     expected.size()));
+    elem_force_low = 0;
+
+    $display("%0.3f ns: long channel and flag stalls", $realtime);
+    channel_stalls(70, 100, 4, 150, 0);
+    for (int c = 0; c < 4; c++)
+      flag_extra_max[c] = 150;
+    elem_stall_per_mille = 5;
+    elem_stall_max = 250;
+    elem_ready_percent = 90;
+    wait_core(1500);
+
+    $display("%0.3f ns: channel 3 held for 400 cycles", $realtime);
+    ready_force_low[3] = 1;
+    wait_core(400);
+    ready_force_low[3] = 0;
+    wait_core(300);
+    drain(40000.0);
+  endtask
+
+  // Merged reads: G, H, G and fully merged reads back to back
+  task automatic run_merge();
+    int base_reads [8];
+    int bank;
+    logic [21:0] row;
+    watchdog_ns = 12000.0;
+    start_up();
+    write_register(AGE_LIMIT, 16);
+
+    for (int round = 0; round < 2; round++) begin
+      $display("%0.3f ns: G, H, G round %0d", $realtime, round);
+      for (int c = 0; c < 8; c++) begin
+        bank = int'(random_below(32));
+        row = reachable_row(active, random_below(60000));
+        for (int k = 0; k < 4; k++)
+          lane_entries[c].push_back(aim(c, (bank + 1 + k) % 32, row, 3 * k, 0));
+        lane_entries[c].push_back(aim(c, bank, row, 7, int'(random_below(4))));
+        lane_entries[c].push_back(aim(c, bank, row, 9, int'(random_below(4))));
+        lane_entries[c].push_back(aim(c, bank, row, 7, int'(random_below(4))));
+        base_reads[c] = reads[c];
+      end
+      hold_channels(1);
+      send_lanes();
+      wait_sent(150);
+      hold_channels(0);
+      drain();
+      for (int c = 0; c < 8; c++)
+        if (reads[c] - base_reads[c] != 7)
+          fail($sformatf("channel %0d: %0d reads for 4 single reads and G, H, G, expected 7",
+                         c, reads[c] - base_reads[c]));
+    end
+
+    // Return half of the channels' reads in bursts, stall the other half's requests
+    for (int c = 0; c < 8; c++)
+      bunch_returns[c] = c < 4;
+    for (int round = 0; round < 3; round++) begin
+      $display("%0.3f ns: fully merged reads, round %0d", $realtime, round);
+      for (int c = 0; c < 8; c++) begin
+        bank = int'(random_below(32));
+        row = reachable_row(active, random_below(60000));
+        for (int k = 0; k < 4; k++)
+          lane_entries[c].push_back(aim(c, (bank + 1 + k) % 32, row, k, 1));
+        for (int e = 0; e < 5; e++)
+          lane_entries[c].push_back(aim(c, bank, row, 20, e % 4));
+        for (int column = 21; column < 25; column++)
+          for (int e = 0; e < 4; e++)
+            lane_entries[c].push_back(aim(c, bank, row, column, (column % 2 == 1) ? 3 - e : e));
+        ready_percent[c] = c < 4 ? 100 : 35;
+      end
+      hold_channels(1);
+      send_lanes();
+      wait_sent(150);
+      hold_channels(0);
+      drain();
+    end
+    if (full_reads_back_to_back == 0)
+      fail("no two fully merged reads were returned back to back");
+    $display("%0.3f ns: %0d fully merged reads returned right behind another", $realtime,
+             full_reads_back_to_back);
+
+    $display("%0.3f ns: repeated indices", $realtime);
+    channel_stalls(50, 100, 10, 8, 4);
+    feed_kind = DUPLICATE;
+    feeding = 1;
+    wait_core(500);
+    feed_kind = CLUSTERED;
+    wait_core(500);
+    drain();
+  endtask
+
+  // Batches: two rows in a bank, a third row, slot reuse, 64 requests, closing by age
+  task automatic run_two_rows();
+    int bank;
+    logic [21:0] rows [3];
+    int pattern [4][8] = '{'{0, 1, 0, 1, 0, 1, 0, 1}, '{0, 1, 2, 0, 1, 2, 2, 0},
+                           '{0, 1, 0, 2, 2, 1, 0, 1}, '{2, 0, 1, 0, 2, 1, 2, 0}};
+    int targets [4] = '{1, 3, 4, 6};
+    watchdog_ns = 10000.0;
+    start_up();
+
+    for (int round = 0; round < 6; round++) begin
+      $display("%0.3f ns: rows in one bank, round %0d", $realtime, round);
+      for (int c = 0; c < 8; c++) begin
+        bank = int'(random_below(32));
+        for (int r = 0; r < 3; r++)
+          rows[r] = reachable_row(active, random_below(60000));
+        for (int k = 0; k < 8; k++) begin
+          if (round >= 4 && k % 2 == 1)
+            lane_entries[c].push_back(aim(c, (bank + 5) % 32, rows[k % 3], k, 0));
+          lane_entries[c].push_back(aim(c, bank, rows[pattern[round % 4][k]], k % 5, k % 4));
+        end
+      end
+      if (round % 2 == 1)
+        hold_channels(1);
+      send_lanes();
+      wait_sent(round % 2 == 1 ? 120 : 0);
+      hold_channels(0);
+      if (round % 3 == 2)
+        drain();
+    end
+    drain();
+
+    $display("%0.3f ns: 64 requests to each of channels 1, 3, 4, 6", $realtime);
+    foreach (targets[t]) begin
+      logic [255:0] beat;
+      int target;
+      target = targets[t];
+      ready_force_low[target] = 1;
+      rows[0] = reachable_row(active, random_below(60000));
+      rows[1] = reachable_row(active, random_below(60000));
+      for (int k = 0; k < 8; k++)
+        beat[32*k +: 32] = aim(target, int'(random_below(32)), rows[0], k, 0);
+      beat_queue.push_back(beat);
+      for (int b = 0; b < 8; b++) begin
+        for (int k = 0; k < 8; k++)
+          beat[32*k +: 32] = aim(target, (8 * b + k) % 32, rows[b / 4], b, k % 4);
+        beat_queue.push_back(beat);
+      end
+    end
+    wait_sent(200);
+    hold_channels(0);
+    drain();
+
+    $display("%0.3f ns: batches closed by age", $realtime);
+    for (int limit = 12; limit <= 16; limit += 4) begin
+      write_register(AGE_LIMIT, limit);
+      hold_channels(limit == 12);
+      for (int k = 0; k < 12; k++) begin
+        for (int c = 0; c < 8; c++) begin
+          bank = int'(random_below(32));
+          lane_entries[c].push_back(aim(c, bank, reachable_row(active, random_below(3)), k, 0));
+        end
+        send_lanes();
+        wait_core(limit + 5);
+      end
+      wait_sent(60);
+      hold_channels(0);
+      drain();
+    end
+  endtask
+
+  // A rising flag reaches the waiting bucket's open_row request within 5 cycles
+  task automatic run_flag_rule();
+    int bank;
+    logic [21:0] rows [3];
+    int pattern [3][8] = '{'{0, 1, 0, 1, 0, 1, 0, 1}, '{0, 0, 0, 0, 1, 1, 1, 1}, '{0, 1, 2, 0, 1, 2, 0, 1}};
+    watchdog_ns = 6000.0;
+    start_up();
+    for (int c = 0; c < 8; c++) begin
+      flag_extra_fixed[c] = 48;
+      flag_rule_armed[c] = 1;
+    end
+    for (int round = 0; round < 3; round++) begin
+      $display("%0.3f ns: flag rule, round %0d", $realtime, round);
+      for (int c = 0; c < 8; c++) begin
+        bank = int'(random_below(32));
+        for (int r = 0; r < 3; r++)
+          rows[r] = reachable_row(active, random_below(60000));
+        for (int k = 0; k < 8; k++)
+          lane_entries[c].push_back(aim(c, bank, rows[pattern[round][k]], 2 * k, int'(random_below(4))));
+        requests_to_come[c] = 8;
+      end
+      send_lanes();
+      drain();
+    end
+    if (flag_rule_checks < 8)
+      fail($sformatf("the 5-cycle rule was checked only %0d times", flag_rule_checks));
+    $display("%0.3f ns: 5-cycle rule checked %0d times, slowest %0d cycles", $realtime, flag_rule_checks,
+             flag_rule_worst);
+  endtask
+
+  // Registers, responses, handshake orders and settings applied in mid-stream
+  task automatic run_axi_apply();
+    logic [11:0] writable [11] = '{CTRL, AGE_LIMIT, BASE_LO, BASE_HI, 12'h020, 12'h024, 12'h028, 12'h02C,
+                                   12'h030, 12'h034, 12'h038};
+    logic [11:0] unmapped [6] = '{12'h00C, 12'h018, 12'h01C, 12'h040, 12'h400, 12'hFFC};
+    logic [31:0] data;
+    logic [1:0] response;
+    settings_t next;
+    watchdog_ns = 10000.0;
+    start_up(0);
+
+    $display("%0.3f ns: reset values", $realtime);
+    for (int a = 0; a < 16; a++)
+      check_register(12'(4 * a));
+    foreach (unmapped[a])
+      check_register(unmapped[a]);
+
+    $display("%0.3f ns: error responses", $realtime);
+    foreach (unmapped[a])
+      write_register(unmapped[a], 32'hFFFF_FFFF);
+    write_register(STATUS, 32'hFFFF_FFFF);
+    write_register(AGE_LIMIT, 11);
+    write_register(AGE_LIMIT, 17);
+    write_register(AGE_LIMIT, 31);
+    check_register(AGE_LIMIT);
+    write_register(AGE_LIMIT, 12);
+    check_register(AGE_LIMIT);
+    write_register(AGE_LIMIT, 16);
+    check_register(AGE_LIMIT);
+
+    $display("%0.3f ns: unlisted bits, strobes and address bits 1:0", $realtime);
+    for (int a = 1; a < 11; a++) begin
+      if (writable[a] != AGE_LIMIT) begin
+        write_register(writable[a], 32'hFFFF_FFFF);
+        check_register(writable[a]);
+        write_register(writable[a], random32(), 4'(1 + random_below(15)));
+        check_register(writable[a] + 12'(random_below(4)));
+      end
+    end
+    write_register(AGE_LIMIT + 12'h003, 13, 4'h1);
+    check_register(AGE_LIMIT + 12'h002);
+
+    $display("%0.3f ns: handshake orders and held responses", $realtime);
+    write_register(BASE_LO, random32(), 4'hF, 1);
+    check_register(BASE_LO);
+    write_register(BASE_HI, random32(), 4'hF, 2, 3);
+    read_register(BASE_HI, data, 4);
+    fork
+      write_register(HASH_BANK0, random32(), 4'hF, 2, 2);
+      read_register(HASH_CH0, data, 3);
+    join
+    check_register(HASH_BANK0);
+    fork
+      write_register(12'h050, random32());
+      read_register(12'h050, data);
+    join
+
+    $display("%0.3f ns: settings rewritten in mid-stream", $realtime);
+    write_register(CTRL, 32'h1);
+    channel_stalls(70, 100, 0, 0, 4);
+    elem_ready_percent = 90;
+    feed_kind = MIXED;
+    feeding = 1;
+    for (int round = 0; round < 5; round++) begin
+      next = random_settings();
+      if (round == 0)
+        next.base = 40'h0F_FFFF_F000;
+      if (round == 1)
+        next.base = 40'h10_0000_0000;
+      if (round == 3)
+        next.base = 40'hFF_FFFF_FF00;
+      wait_core(100);
+
+      // Leave BASE half written for a while; nothing may change until APPLY
+      write_register(BASE_HI, {24'b0, next.base[39:32]}, 4'hF, round % 3);
+      wait_core(60);
+      write_register(BASE_LO, next.base[31:0], 4'hF, (round + 1) % 3);
+      for (int k = 0; k < 5; k++)
+        write_register(HASH_BANK0 + 12'(4 * k), {10'b0, next.bank_mask[k]});
+      for (int k = 0; k < 3; k++)
+        write_register(HASH_CH0 + 12'(4 * k), {10'b0, next.channel_mask[k]});
+      wait_core(60);
+      write_register(CTRL, 32'h3, 4'hF, round % 3, round % 2);
+      check_register(CTRL);
+    end
+
+    $display("%0.3f ns: STATUS while busy and idle", $realtime);
+    elem_force_low = 1;
+    wait_core(100);
+    read_register(STATUS, data);
+    if (!data[8] || data[7:0] != 8'hFF)
+      fail($sformatf("STATUS %h with beats outstanding, expected BUSY and all partitions ready", data));
+    elem_force_low = 0;
+
+    $display("%0.3f ns: ENABLE cleared in mid-stream", $realtime);
+    write_register(CTRL, 32'h0);
+    wait_core(200);
+    write_register(CTRL, 32'h1);
+    wait_core(200);
+    drain();
+    read_register(STATUS, data);
+    if (data[9:0] != 10'h0FF)
+      fail($sformatf("STATUS %h when idle, expected 0x0FF", data));
+    apply_settings(reset_settings(), 1);
+  endtask
+
+  // Configuration traffic in the background of the reset runs; CTRL is left alone
+  bit cfg_background = 0;
+
+  task automatic run_cfg_background();
+    logic [31:0] data;
+    logic [11:0] address;
+    forever begin
+      wait (cfg_background && rst_cfg_n);
+      repeat (4 + random_below(8))
+        @(posedge clk_cfg);
+      if (!(cfg_background && rst_cfg_n))
+        continue;
+      address = 12'(4 * (1 + random_below(15)));
+      if (chance(50))
+        read_register(address, data);
+      else if (address != STATUS && address != AGE_LIMIT && mapped(address))
+        write_register(address, random32());
+    end
+  endtask
+
+  // Core reset alone, 16 cycles, swept across the clock phases
+  task automatic run_reset_core();
+    watchdog_ns = 12000.0;
+    start_up();
+    channel_stalls(70, 100, 0, 0, 4);
+    elem_ready_percent = 85;
+    feed_kind = MIXED;
+    feeding = 1;
+    for (int k = 0; k < 12; k++) begin
+      if (k % 3 == 1)
+        apply_settings(random_settings());
+      wait_core(120 + random_below(120));
+      #(0.013 + 0.0925 * k);
+      $display("%0.3f ns: core reset %0d", $realtime, k);
+      rst_core_n = 0;
+      #(16.0 * period_ns);
+      rst_core_n = 1;
+    end
+    wait_core(300);
+    drain();
+  endtask
+
+  // Configuration reset alone, 4 cycles, during register traffic
+  task automatic run_reset_cfg();
+    logic [31:0] data;
+    watchdog_ns = 12000.0;
+    start_up();
+    apply_settings(random_settings());
+    fork
+      run_cfg_background();
+    join_none
+    channel_stalls(70, 100, 0, 0, 4);
+    elem_ready_percent = 85;
+    feed_kind = MIXED;
+    feeding = 1;
+    for (int k = 0; k < 12; k++) begin
+      cfg_background = 1;
+      wait_core(100 + random_below(100));
+      #(0.011 + 0.185 * k);
+      $display("%0.3f ns: configuration reset %0d", $realtime, k);
+      rst_cfg_n = 0;
+      #(8.0 * period_ns);
+      cfg_background = 0;
+      rst_cfg_n = 1;
+
+      // Access in the first cycle after the reset
+      read_register(CTRL, data, 0, 0);
+      check_register(BASE_LO);
+      wait_core(30);
+      write_register(CTRL, 32'h1);
+    end
+    cfg_background = 0;
+    wait_core(100);
+    drain();
+  endtask
+
+  // Channel resets alone, 16 cycles, swept across the clock phases
+  task automatic run_reset_channel();
+    int channel;
+    watchdog_ns = 14000.0;
+    hang_limit_ns = 6000.0;
+    start_up();
+    channel_stalls(75, 100, 0, 0, 4);
+    elem_ready_percent = 90;
+    feed_kind = MIXED;
+    feeding = 1;
+    for (int k = 0; k < 16; k++) begin
+      channel = k < 8 ? k : 15 - k;
+      wait_core(100 + random_below(100));
+
+      // Hold a request at the port on every other reset
+      if (k % 2 == 1) begin
+        ready_force_low[channel] = 1;
+        wait_core(12);
+      end
+      #(0.007 + 0.0625 * k);
+      $display("%0.3f ns: channel %0d reset", $realtime, channel);
+      channel_reset(channel);
+      ready_force_low[channel] = 0;
+      wait_partition_ready(channel);
+    end
+    wait_core(200);
+    drain();
+  endtask
+
+  // Channel reset while that channel's elements wait at the top
+  task automatic run_abort_wait();
+    int channel;
+    realtime start;
+    watchdog_ns = 12000.0;
+    hang_limit_ns = 6000.0;
+    start_up();
+    feed_kind = UNIFORM;
+    feeding = 1;
+    for (int k = 0; k < 5; k++) begin
+      channel = int'(random_below(8));
+      elem_force_low = 1;
+      start = $realtime;
+      while (expected.size() < 64 && $realtime - start < 3000.0)
+        @(posedge clk_core);
+      wait_core(150);
+      #(0.019 * k);
+      $display("%0.3f ns: channel %0d reset with a full window", $realtime, channel);
+      channel_reset(channel);
+      wait_core(k == 4 ? 0 : 80);
+      elem_force_low = 0;
+      elem_ready_percent = k % 2 == 0 ? 100 : 60;
+      wait_partition_ready(channel);
+      wait_core(150);
+    end
+    drain();
+  endtask
+
+  // Every reset together, from a random state
+  task automatic run_reset_all();
+    logic [31:0] data;
+    int order [10];
+    logic [7:0] late;
+    watchdog_ns = 12000.0;
+    start_up();
+    fork
+      run_cfg_background();
+    join_none
+    for (int k = 0; k < 5; k++) begin
+      channel_stalls(int'(random_below(60)), 100, int'(random_below(10)), 40, int'(random_below(20)));
+      elem_ready_percent = 50 + int'(random_below(51));
+      idx_gap_percent = int'(random_below(40));
+      feed_kind = int'(random_below(4));
+      feeding = 1;
+      if (k % 2 == 1)
+        apply_settings(random_settings());
+      cfg_background = 1;
+      wait_core(150 + random_below(450));
+
+      // Assert and release in random orders, each within 2 ns
+      for (int r = 0; r < 10; r++)
+        order[r] = r;
+      shuffle(order);
+      $display("%0.3f ns: all resets %0d", $realtime, k);
+      for (int r = 0; r < 10; r++) begin
+        #(0.2 * real'(random_below(3)));
+        if (order[r] == 8) begin
+          rst_core_n = 0;
+        end else if (order[r] == 9) begin
+          rst_cfg_n = 0;
+        end else begin
+          rst_ch_n[order[r]] = 0;
+
+          // A channel reset ahead of the core reset aborts the beats already accepted
+          if (rst_core_n) begin
+            abort_t abort;
+            abort.channel = 3'(order[r]);
+            abort.start = now_ps();
+            abort.stop = now_ps();
+            aborts.push_back(abort);
+          end
+        end
+      end
+      #(16.0 * period_ns);
+      cfg_background = 0;
+      shuffle(order);
+      late = '0;
+      for (int r = 0; r < 10; r++) begin
+        #(0.2 * real'(random_below(3)));
+        if (order[r] == 8) begin
+          rst_core_n = 1;
+        end else if (order[r] == 9) begin
+          rst_cfg_n = 1;
+        end else begin
+          rst_ch_n[order[r]] = 1;
+          late[order[r]] = rst_core_n;
+        end
+      end
+
+      // A channel that leaves reset after the core may be taken as aborted
+      for (int c = 0; c < 8; c++) begin
+        if (late[c]) begin
+          abort_t abort;
+          abort.channel = 3'(c);
+          abort.start = now_ps();
+          abort.stop = '1;
+          aborts.push_back(abort);
+        end
+      end
+
+      // Access in the first cycle after the configuration reset
+      read_register(CTRL, data, 0, 0);
+      write_register(CTRL, 32'h1);
+      for (int c = 0; c < 8; c++)
+        if (late[c])
+          wait_partition_ready(c);
+    end
+    channel_stalls(100, 100, 0, 0, 0);
+    elem_ready_percent = 100;
+    idx_gap_percent = 0;
+    wait_core(300);
+    drain();
+  endtask
