@@ -1,0 +1,116 @@
+# Huchen-GE build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD     := build
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" PARTITION_DIR=$(CHANNEL)
+
+level_args = DESIGN_CONFIG=flow/$(1)/config.mk \
+             RESULTS_DIR=$(BUILD)/$(1) LOG_DIR=$(BUILD)/$(1)/logs \
+             REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
+             $(if $($(1)_SDC),SDC_FILE=$($(1)_SDC)) $(if $($(1)_VERILOG),VERILOG_FILES="$($(1)_VERILOG)")
+
+# run one project stage in openroad: level, script, log name
+run_stage = $(ORFS) $(call level_args,$(1)) RUN_SCRIPT=flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(3) run
+
+CHANNEL := $(BUILD)/huchen_channel
+TOP     := $(BUILD)/huchen_ge
+
+CHANNEL_RTL := $(wildcard rtl/channel/*.v rtl/common/*.v)
+CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
+TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
+
+.PHONY: synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
+        image-channel abstract-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
+        ci-flow check-floorplan clean-channel clean-top
+
+# channel partition
+synth-channel: $(CHANNEL)/1_synth.odb
+floorplan-channel: $(CHANNEL)/2_floorplan.odb
+pdn-channel: $(CHANNEL)/3_pdn.odb
+scan-channel: $(CHANNEL)/4_scan.odb
+gplace-channel: $(CHANNEL)/5_global_place.odb
+place-channel: $(CHANNEL)/6_detail_place.odb
+abstract-channel: $(CHANNEL)/huchen_channel.lef
+
+$(CHANNEL)/1_synth.odb: $(CHANNEL_RTL) flow/huchen_channel/config.mk flow/synth.tcl
+	$(ORFS) $(call level_args,huchen_channel) synth
+
+$(CHANNEL)/2_floorplan.odb: $(CHANNEL)/1_synth.odb $(CHANNEL_SDC) flow/scripts/floorplan_channel.tcl flow/scripts/load.tcl
+	$(call run_stage,huchen_channel,floorplan_channel,2_floorplan)
+
+$(CHANNEL)/3_pdn.odb: $(CHANNEL)/2_floorplan.odb flow/scripts/pdn_channel.tcl
+	$(call run_stage,huchen_channel,pdn_channel,3_pdn)
+
+$(CHANNEL)/4_scan.odb: $(CHANNEL)/3_pdn.odb flow/scripts/scan_swap.tcl
+	$(call run_stage,huchen_channel,scan_swap,4_scan)
+
+$(CHANNEL)/5_global_place.odb: $(CHANNEL)/4_scan.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl
+	$(call run_stage,huchen_channel,global_place,5_global_place)
+
+$(CHANNEL)/6_detail_place.odb: $(CHANNEL)/5_global_place.odb flow/scripts/detail_place.tcl
+	$(call run_stage,huchen_channel,detail_place,6_detail_place)
+
+# One corner a session, from constraints without driving cells
+$(CHANNEL)/huchen_channel.lef: $(CHANNEL)/6_detail_place.odb flow/scripts/abstract.tcl
+	$(call run_stage,huchen_channel,abstract,7_abstract_slow) CORNER=WC ABSTRACT_CORNER=slow
+	$(call run_stage,huchen_channel,abstract,7_abstract_fast) CORNER=BC ABSTRACT_CORNER=fast
+
+image-channel: $(CHANNEL)/6_detail_place.odb
+	mkdir -p runs
+	$(call run_stage,huchen_channel,image,image) IMAGE_DATABASE=6_detail_place.odb \
+	  IMAGE_FILE=$(CURDIR)/runs/huchen_channel_place.png IMAGE_WIDTH=800
+
+# Landing checks: partition through global placement
+ci-flow: $(CHANNEL)/5_global_place.odb
+	status=0; \
+	$(call run_stage,huchen_channel,ci_checks,ci_checks) CHECK_DATABASE=5_global_place.odb CHECK_LEGALIZE=1 || status=1; \
+	python3 flow/check_floorplan.py --selftest --level huchen_channel --database $(CHANNEL)/5_global_place.odb || status=1; \
+	exit $$status
+
+check-floorplan: $(CHANNEL)/6_detail_place.odb
+	python3 flow/check_floorplan.py --level huchen_channel --database $<
+
+clean-channel:
+	rm -rf $(CHANNEL)
+
+# top, with the partitions as blocks
+synth-top: $(TOP)/1_synth.odb
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top: $(TOP)/3_pdn.odb
+scan-top: $(TOP)/4_scan.odb
+gplace-top: $(TOP)/5_global_place.odb
+place-top: $(TOP)/6_detail_place.odb
+
+TOP_SDC := $(or $(huchen_ge_SDC),constraints/huchen_ge.func.sdc)
+
+$(TOP)/1_synth.odb: $(TOP_RTL) $(CHANNEL)/huchen_channel.lef flow/huchen_ge/config.mk flow/synth.tcl
+	$(ORFS) $(call level_args,huchen_ge) synth
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(TOP_SDC) flow/scripts/floorplan_top.tcl flow/scripts/load.tcl
+	$(call run_stage,huchen_ge,floorplan_top,2_floorplan)
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/scripts/pdn_top.tcl
+	$(call run_stage,huchen_ge,pdn_top,3_pdn)
+
+$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb flow/scripts/scan_swap.tcl
+	$(call run_stage,huchen_ge,scan_swap,4_scan)
+
+$(TOP)/5_global_place.odb: $(TOP)/4_scan.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl
+	$(call run_stage,huchen_ge,global_place,5_global_place)
+
+$(TOP)/6_detail_place.odb: $(TOP)/5_global_place.odb flow/scripts/detail_place.tcl
+	$(call run_stage,huchen_ge,detail_place,6_detail_place)
+
+image-top: $(TOP)/6_detail_place.odb
+	mkdir -p runs
+	$(call run_stage,huchen_ge,image,image) IMAGE_DATABASE=6_detail_place.odb \
+	  IMAGE_FILE=$(CURDIR)/runs/huchen_ge_place.png IMAGE_WIDTH=1400
+
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,20 @@
+# Global placement and scan stitching
+
+source flow/scripts/load.tcl
+open_stage 4_scan.odb
+
+# Spread the cells
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Stitch the chains on the placed flops
+source flow/scripts/scan_stitch.tcl
+
+# Buffer long nets and fix slew, then look at the slow corner
+estimate_parasitics -placement
+repair_design
+global_connect
+report_design_area
+report_worst_slack -max
+report_tns
+
+write_db $::env(RESULTS_DIR)/5_global_place.odb
