@@ -25,7 +25,7 @@ CHANNEL_RTL := $(wildcard rtl/channel/*.v rtl/common/*.v)
 CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
-.PHONY: synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
+.PHONY: ci synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
         image-channel abstract-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
@@ -60,6 +60,7 @@ $(CHANNEL)/6_detail_place.odb: $(CHANNEL)/5_global_place.odb flow/scripts/detail
 $(CHANNEL)/huchen_channel.lef: $(CHANNEL)/6_detail_place.odb flow/scripts/abstract.tcl
 	$(call run_stage,huchen_channel,abstract,7_abstract_slow) CORNER=WC ABSTRACT_CORNER=slow
 	$(call run_stage,huchen_channel,abstract,7_abstract_fast) CORNER=BC ABSTRACT_CORNER=fast
+	$(call run_stage,huchen_channel,abstract,7_abstract_typical) CORNER=TC ABSTRACT_CORNER=typical
 
 image-channel: $(CHANNEL)/6_detail_place.odb
 	mkdir -p runs
@@ -114,3 +115,7 @@ image-top: $(TOP)/6_detail_place.odb
 
 clean-top:
 	rm -rf $(TOP)
+
+# Test command: what continuous integration runs
+ci:
+	bash flow/ci.sh

@@ -103,3 +103,8 @@ for {set chain 0} {$chain < 20} {incr chain} {
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_ch*_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# The configuration reset gates the AXI4-Lite handshake outputs, which the host
+# samples against clk_cfg, so an asserted reset has one clk_cfg period to reach
+# them rather than the 110 ps that the general bound leaves after the output delay.
+set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_cfg_n] -to $cfg_outputs

@@ -198,6 +198,23 @@ def check_layout(level, block, settings):
     return failures
 
 
+def item_key(level, failure):
+    """The open-item key of a failure: own checks use keys without a colon."""
+    kind = "chain_length" if re.search(r"chain .* holds \d+ flops", failure) else "other"
+    return f"{level}.floorplan.{kind}"
+
+
+def open_items(level):
+    """Rows of signoff/pending under this check's own keys."""
+    listed = {}
+    if os.path.exists("signoff/pending"):
+        for line in open("signoff/pending"):
+            words = line.split(None, 1)
+            if words and words[0].startswith(f"{level}.floorplan."):
+                listed[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return listed
+
+
 def run_checks(level, database, settings):
     import odb
 
@@ -256,11 +273,22 @@ def main():
 
     print(f"Checking {database} against {config}")
     failures = run_checks(args.level, database, settings)
+    listed = open_items(args.level)
+    missed = 0
     for failure in failures:
-        print(f"FAIL {failure}")
-    if failures:
+        key = item_key(args.level, failure)
+        if key in listed:
+            print(f"OPEN {failure} ({key}: {listed[key]})")
+        else:
+            print(f"FAIL {failure}")
+            missed += 1
+    keys = {item_key(args.level, failure) for failure in failures}
+    for key in sorted(set(listed) - keys):
+        print(f"FAIL open item {key} is listed, but nothing fails under it")
+        missed += 1
+    if missed:
         sys.exit(1)
-    print("PASS floorplan and scan targets")
+    print("OPEN floorplan and scan targets" if failures else "PASS floorplan and scan targets")
 
 
 if __name__ == "__main__":

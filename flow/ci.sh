@@ -1,0 +1,32 @@
+#!/bin/bash
+# Landing checks
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+out=build/ci
+mkdir -p "$out"
+
+# run one step, count it and go on
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed"
+    else
+        failed=$((failed + 1))
+        echo "--- $name FAILED (log $out/$name.log)"
+    fi
+    tail -n 25 "$out/$name.log"
+}
+
+step channel_function signoff run signoff/huchen_channel.toml --only lock,design,bench --out "$out/channel_function"
+step top_function signoff run signoff/huchen_ge.toml --only lock,design,bench --out "$out/top_function"
+step channel_flow make --no-print-directory ci-flow
+step channel_early signoff run signoff/huchen_channel.toml --early build/huchen_channel/5_global_place.odb --out "$out/channel_early"
+step top_synth make --no-print-directory abstract-channel synth-top
+step top_early signoff run signoff/huchen_ge.toml --early build/huchen_ge/1_2_yosys.v --out "$out/top_early"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
