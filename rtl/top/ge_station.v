@@ -51,8 +51,10 @@ module ge_station (
     assign load_request = grant_valid && !abort_event;
     assign take_credit = load_request || send_end;
 
-    // refund the credits of requests dropped from the strip registers, since they never reach the partition
-    assign refund = abort_event ? ({1'b0, centre_valid} + {1'b0, in_req_valid}) : 2'd0;
+    // refund the credit of a request dropped from the centre register
+    // The station register is not refunded, because the partition takes its request at the same edge
+    // and sinks it with a credit of its own.
+    assign refund = abort_event ? {1'b0, centre_valid} : 2'd0;
 
     // count request credits from 0
     always @(posedge clk) begin

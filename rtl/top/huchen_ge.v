@@ -148,6 +148,7 @@ module huchen_ge (
     wire [7:0]   abort_event;
     wire [7:0]   end_done;
     wire [7:0]   status_seen;
+    wire [7:0]   steering_ready;
 
     wire [7:0]   in_req_valid;
     wire [7:0]   in_req_end;
@@ -207,6 +208,11 @@ module huchen_ge (
     // top chains are stitched after placement
     assign scan_out[3:0] = 4'd0;
 
+    // show a partition ready once requests are steered to it again
+    // The abort scan can outlast the partition's own status_ready, and until it ends new requests for
+    // the partition still complete as errors.
+    assign steering_ready = status_seen & ~aborted;
+
     // configuration registers
     ge_cfg_regs u_cfg_regs (
         .clk             (cfg_clock),
@@ -230,7 +236,7 @@ module huchen_ge (
         .cfg_rready      (cfg_rready),
         .cfg_rdata       (cfg_rdata),
         .cfg_rresp       (cfg_rresp),
-        .partition_ready (status_seen),
+        .partition_ready (steering_ready),
         .busy            (busy),
         .apply_ack       (apply_ack),
         .ctrl_enable     (ctrl_enable),
