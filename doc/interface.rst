@@ -148,7 +148,7 @@ Offset   Name            Access  Reset       Description
 0x000    ``CTRL``        RW      0x0         bit 0 ``ENABLE``: the engine accepts index beats; bit 1
                                              ``APPLY``: write 1 to copy every shadow register into the
                                              active settings at the next beat boundary (reads 0)
-0x004    ``STATUS``      RO      \-          bits 7:0 partition N ready; bit 8 ``BUSY`` (some sequence
+0x004    ``STATUS``      RO      \-          bits 7:0 partition N served (ready and not aborted); bit 8 ``BUSY`` (some sequence
                                              number is outstanding); bit 9 ``APPLY_PENDING``
 0x008    ``AGE_LIMIT``   RW      14          bits 4:0, the batch age limit in ``clk_core`` cycles,
                                              12 to 16
@@ -301,8 +301,9 @@ the top drops channel N's requests from its lane queues and station, completes e
 number that it steered to channel N as an error element (zero data, ``elem_error`` set), and completes new
 requests for channel N the same way. It then sends one end marker to partition N behind the last request
 that it had sent there. The partition discards every request up to the end marker. Once the end marker is
-in and its channel side is running again, it raises ``status_ready``, and the top sends it requests again
-from the first cycle in which it sees ``status_ready`` at 1. ``status_ready`` passes the strip through no
+in and its channel side is running again, it raises ``status_ready``. The top sends it requests again
+once it sees ``status_ready`` at 1 and has finished marking the outstanding sequence numbers of channel N,
+which takes up to 64 ``clk_core`` cycles after the marker. ``STATUS`` bit N shows this combined state. ``status_ready`` passes the strip through no
 fewer pipeline stages than the elements, so the top never sees a stale 1 behind the marker.
 
 Crossing resets
