@@ -5,11 +5,10 @@ module chan_drain (
     input  wire        run,
     input  wire        clear,
     input  wire        next_valid,
-    input  wire        next_half,
-    input  wire [5:0]  next_start,
-    input  wire [6:0]  next_count,
+    input  wire [6:0]  next_address,
     output wire        next_taken,
-    output wire [1:0]  reading_half,
+    output wire        reading,
+    output wire [2:0]  reading_part,
     output wire        store_read,
     output wire [6:0]  store_address,
     input  wire [63:0] store_data,
@@ -23,10 +22,9 @@ module chan_drain (
 );
 
     reg  [6:0]  read_address;
-    reg  [6:0]  read_left;
     reg         data_valid;
     reg         entry_first;
-    reg         entry_last;
+    wire        entry_last;
     reg         run_valid;
     reg         run_first;
     reg         run_closing;
@@ -40,7 +38,6 @@ module chan_drain (
     wire [1:0]  entry_element;
     wire [8:0]  entry_seq;
     wire [3:0]  entry_mask;
-    wire        reading;
     wire        run_open;
     wire        credit_ok;
     wire        issue_ok;
@@ -56,9 +53,9 @@ module chan_drain (
     assign entry_element = store_data[33:32];
     assign entry_seq = store_data[42:34];
     assign entry_mask = 4'b0001 << entry_element;
+    assign entry_last = store_data[45];
 
     // precompute everything that does not depend on the read data
-    assign reading = (read_left != 7'd0);
     assign run_open = run_valid & ~run_closing;
     assign credit_ok = ~run | (credits >= {3'd0, run_count});
     assign issue_ok = run_valid & slot_free & credit_ok & ~pending_full;
@@ -72,39 +69,27 @@ module chan_drain (
     assign start_run = consume & ~merge;
     assign output_free = ~data_valid | consume;
 
+    // the bucket goes on until the entry marked last in bit 45
+    assign reading = data_valid & ~entry_last;
+    assign reading_part = read_address[6:4];
     assign store_read = output_free & (reading | next_valid);
-    assign store_address = reading ? read_address : {next_half, next_start};
+    assign store_address = reading ? read_address : next_address;
     assign next_taken = output_free & ~reading & next_valid;
-    assign reading_half = {2{reading}} & {read_address[6], ~read_address[6]};
 
     // step through the bucket, then start the next one without a gap
     always @(posedge clk) begin
         if (!rst_n) begin
-            read_left <= 7'd0;
             data_valid <= 1'b0;
         end else begin
-            if (store_read) begin
-                if (reading) begin
-                    read_left <= read_left - 7'd1;
-                end else begin
-                    read_left <= next_count - 7'd1;
-                end
-            end
             data_valid <= store_read | (data_valid & ~consume);
         end
     end
 
+    // The next address stays in the part, because an entry in a part's top slot is always a bucket's last.
     always @(posedge clk) begin
         if (store_read) begin
-            if (reading) begin
-                read_address[5:0] <= read_address[5:0] + 6'd1;
-                entry_first <= 1'b0;
-                entry_last <= (read_left == 7'd1);
-            end else begin
-                read_address <= {next_half, next_start + 6'd1};
-                entry_first <= 1'b1;
-                entry_last <= (next_count == 7'd1);
-            end
+            read_address <= {store_address[6:4], store_address[3:0] + 4'd1};
+            entry_first <= ~reading;
         end
     end
 
@@ -151,6 +136,6 @@ module chan_drain (
         end
     end
 
-    assign idle = ~reading & ~data_valid & ~run_valid;
+    assign idle = ~data_valid & ~run_valid;
 
 endmodule

@@ -2,35 +2,38 @@
 module chan_fill #(
     parameter ROW_SLOTS = 2
 ) (
-    input  wire                    clk,
-    input  wire                    rst_n,
-    input  wire                    enable,
-    input  wire                    flush,
-    input  wire [4:0]              ctrl_age_limit,
-    input  wire                    head_valid,
-    input  wire                    head_end,
-    input  wire [42:0]             head_data,
-    output wire                    pop,
-    output reg                     staging_write,
-    output reg  [6:0]              staging_address,
-    output reg  [63:0]             staging_data,
-    input  wire                    scatter_idle,
-    input  wire                    scatter_can_start,
-    output wire                    close,
-    output wire                    close_half,
-    output wire [6:0]              close_size,
-    output wire [7*32*ROW_SLOTS-1:0] close_counts
+    input  wire                      clk,
+    input  wire                      rst_n,
+    input  wire                      enable,
+    input  wire                      flush,
+    input  wire [4:0]                ctrl_age_limit,
+    input  wire                      head_valid,
+    input  wire                      head_end,
+    input  wire [42:0]               head_data,
+    output wire                      pop,
+    output reg                       staging_write,
+    output reg  [6:0]                staging_address,
+    output reg  [63:0]               staging_data,
+    input  wire                      staging_read,
+    input  wire                      scatter_free,
+    input  wire                      scatter_can_start,
+    output wire                      close,
+    output wire [6:0]                close_start,
+    output wire [4:0]                close_size,
+    output wire [5*32*ROW_SLOTS-1:0] close_counts
 );
 
     localparam BUCKETS = 32 * ROW_SLOTS;
 
     reg  [4:0]            age_limit;
-    reg                   fill_half;
-    reg  [6:0]            size;
+    reg  [6:0]            write_pointer;
+    reg  [7:0]            used;
+    reg  [6:0]            batch_start;
+    reg  [4:0]            size;
     reg  [4:0]            age;
     reg  [BUCKETS-1:0]    row_valid;
     reg  [22*BUCKETS-1:0] rows;
-    reg  [7*BUCKETS-1:0]  counts;
+    reg  [5*BUCKETS-1:0]  counts;
     wire [4:0]            bank;
     wire [21:0]           row;
     wire [31:0]           bank_select;
@@ -45,6 +48,7 @@ module chan_fill #(
     wire                  request_ok;
     wire                  conflict;
     wire                  full;
+    wire                  ring_full;
     wire                  age_reached;
     wire                  close_wanted;
     wire                  write;
@@ -107,42 +111,57 @@ module chan_fill #(
         end
     end
 
-    assign slot = hit ? hit_slot : free_slot;
-
     // apply the close rules
+    // A closed batch waits in the scatter until its prefix sum can start, and the open batch is held
+    // open meanwhile, so a request that finds its bank's slots full waits too.
     assign request_ok = enable & head_valid & ~head_end;
     assign conflict = request_ok & ~hit & ~has_free;
-    assign full = (size == 7'd64);
+    assign full = (size == 5'd16);
+    assign ring_full = used[7];
     assign age_reached = (age >= age_limit);
     assign close_wanted = full | conflict | age_reached | scatter_can_start;
-    assign close = enable & scatter_idle & (size != 7'd0) & close_wanted;
-    assign write = request_ok & ~conflict & ~full & ~close;
+    assign close = enable & scatter_free & (size != 5'd0) & close_wanted;
+
+    // a request that closes the batch opens the next one in the same cycle
+    assign write = request_ok & ~ring_full & (close | (~conflict & ~full));
+    assign slot = (close | ~hit) ? (close ? 2'd0 : free_slot) : hit_slot;
 
     // drop end markers that arrive outside an abort
     assign pop = write | (enable & head_valid & head_end);
 
-    assign close_half = fill_half;
+    assign close_start = batch_start;
     assign close_size = size;
     assign close_counts = counts;
 
-    // track the open batch
+    // track the ring and the open batch
     always @(posedge clk) begin
         if (!rst_n || flush) begin
-            fill_half <= 1'b0;
-            size <= 7'd0;
-            age <= 5'd0;
-        end else if (close) begin
-            fill_half <= ~fill_half;
-            size <= 7'd0;
+            write_pointer <= 7'd0;
+            used <= 8'd0;
+            batch_start <= 7'd0;
+            size <= 5'd0;
             age <= 5'd0;
         end else begin
             if (write) begin
-                size <= size + 7'd1;
+                write_pointer <= write_pointer + 7'd1;
             end
-            if (size == 7'd0) begin
+            used <= used + {7'd0, write} - {7'd0, staging_read};
+            if (close) begin
+                batch_start <= write_pointer;
+                size <= {4'd0, write};
                 age <= 5'd0;
-            end else if (age != 5'd31) begin
-                age <= age + 5'd1;
+            end else begin
+                if (size == 5'd0) begin
+                    batch_start <= write_pointer;
+                end
+                if (write) begin
+                    size <= size + 5'd1;
+                end
+                if (size == 5'd0) begin
+                    age <= 5'd0;
+                end else if (age != 5'd31) begin
+                    age <= age + 5'd1;
+                end
             end
         end
     end
@@ -156,17 +175,20 @@ module chan_fill #(
             assign bucket_select[b] = bank_select[b / ROW_SLOTS] & ({30'd0, slot} == SLOT);
 
             always @(posedge clk) begin
-                if (!rst_n || flush || close) begin
+                if (!rst_n || flush) begin
                     row_valid[b] <= 1'b0;
-                    counts[7*b +: 7] <= 7'd0;
+                    counts[5*b +: 5] <= 5'd0;
+                end else if (close) begin
+                    row_valid[b] <= write & bucket_select[b];
+                    counts[5*b +: 5] <= {4'd0, write & bucket_select[b]};
                 end else if (write && bucket_select[b]) begin
                     row_valid[b] <= 1'b1;
-                    counts[7*b +: 7] <= counts[7*b +: 7] + 7'd1;
+                    counts[5*b +: 5] <= counts[5*b +: 5] + 5'd1;
                 end
             end
 
             always @(posedge clk) begin
-                if (write && !hit && bucket_select[b]) begin
+                if (write && (close || !hit) && bucket_select[b]) begin
                     rows[22*b +: 22] <= row;
                 end
             end
@@ -183,7 +205,7 @@ module chan_fill #(
     end
 
     always @(posedge clk) begin
-        staging_address <= {fill_half, size[5:0]};
+        staging_address <= write_pointer;
         staging_data <= {19'd0, slot, head_data};
     end
 

@@ -1,4 +1,4 @@
-// Scatter from staging into the bucket store
+// Scatter from the staging ring into the bucket-store parts
 module chan_scatter #(
     parameter ROW_SLOTS = 2
 ) (
@@ -6,11 +6,11 @@ module chan_scatter #(
     input  wire                      rst_n,
     input  wire                      flush,
     input  wire                      accept,
-    input  wire                      accept_half,
-    input  wire [6:0]                accept_size,
-    input  wire [7*32*ROW_SLOTS-1:0] accept_counts,
-    input  wire [1:0]                half_free,
-    output wire                      idle,
+    input  wire [6:0]                accept_start,
+    input  wire [4:0]                accept_size,
+    input  wire [5*32*ROW_SLOTS-1:0] accept_counts,
+    input  wire [7:0]                part_free,
+    output wire                      free,
     output wire                      can_start,
     output wire                      staging_read,
     output wire [6:0]                staging_address,
@@ -19,92 +19,223 @@ module chan_scatter #(
     output reg  [6:0]                store_address,
     output reg  [63:0]               store_data,
     output wire                      descriptor_write,
-    output wire                      descriptor_half,
-    output wire [6*32*ROW_SLOTS-1:0] descriptor_start,
-    output wire [7*32*ROW_SLOTS-1:0] descriptor_count,
+    output wire [2:0]                descriptor_part,
+    output wire [32*ROW_SLOTS-1:0]   descriptor_waiting,
+    output wire [4*32*ROW_SLOTS-1:0] descriptor_start,
     output wire                      handoff,
-    output reg                       handoff_half
+    output wire [2:0]                handoff_part
 );
 
     localparam BUCKETS = 32 * ROW_SLOTS;
-    localparam [31:0] LAST_STEP = BUCKETS / 16 - 1;
+    localparam STEPS = ROW_SLOTS;
+    localparam [31:0] LAST_STEP = STEPS - 1;
+    localparam [4:0] LEAD = STEPS + 1;
 
     reg                  prefix_busy;
     reg                  prefix_done;
-    reg  [2:0]           step;
-    reg  [6:0]           total;
-    reg  [6:0]           size;
-    reg                  source_half;
-    reg  [7*BUCKETS-1:0] counts;
-    reg  [7*BUCKETS-1:0] starts;
-    wire [111:0]         step_starts;
-    wire [6:0]           step_total;
+    reg  [1:0]           step;
+    reg  [4:0]           total;
+    reg  [6:0]           batch_start;
+    reg  [4:0]           batch_size;
+    reg  [5*BUCKETS-1:0] counts;
+    reg  [5*BUCKETS-1:0] starts;
+    wire [111:0]         low_counts;
+    wire [111:0]         high_counts;
+    wire [111:0]         low_starts;
+    wire [111:0]         high_starts;
+    wire [6:0]           low_total;
+    wire [6:0]           high_total;
+    wire [159:0]         step_starts;
+    wire [4:0]           step_total;
+    wire                 last_step;
+    wire                 prefix_ready;
+    wire                 begin_batch;
+    wire [7:0]           part_open;
+    reg  [7:0]           part_claimed;
+    reg  [2:0]           open_part;
+    reg                  open_any;
+    integer              p;
 
     reg                  reading;
-    reg                  finishing;
-    reg  [6:0]           read_index;
-    reg  [6:0]           read_size;
-    reg                  read_half;
-    reg  [7*BUCKETS-1:0] pointers;
+    reg                  read_first;
+    reg  [6:0]           read_address;
+    reg  [4:0]           read_left;
+    reg  [2:0]           read_part;
+    wire                 read_last;
+    wire                 load;
+
+    reg  [5*BUCKETS-1:0] pointers;
+    reg  [5*BUCKETS-1:0] ends;
     reg                  entry_valid;
+    reg                  entry_new;
+    reg                  entry_batch_last;
+    reg  [2:0]           entry_part;
     reg                  last_valid;
     reg  [BUCKETS-1:0]   last_bucket;
-    reg  [6:0]           last_pointer;
+    reg  [4:0]           last_pointer;
+    reg                  store_batch_last;
+    reg  [2:0]           store_part;
     wire [4:0]           entry_bank;
     wire [1:0]           entry_slot;
     wire [BUCKETS-1:0]   entry_select;
-    wire [7*BUCKETS-1:0] pointer_terms;
-    wire [6:0]           pointer_read;
-    wire [6:0]           pointer;
-    wire                 write_start;
-    wire                 read_last;
+    wire [5*BUCKETS-1:0] pointer_terms;
+    wire [5*BUCKETS-1:0] end_terms;
+    wire [4:0]           pointer_read;
+    wire [4:0]           end_read;
+    wire [4:0]           pointer;
+    wire [4:0]           pointer_next;
+    wire                 bucket_last;
 
-    // a new batch may close once the previous one has left staging
-    assign idle = ~prefix_busy & ~prefix_done & ~reading;
-    assign can_start = idle & (|half_free);
+    // hold one closed batch in the prefix stage
+    assign free = ~prefix_busy & ~prefix_done;
 
-    // sum sixteen buckets a cycle
-    chan_prefix16 u_prefix (
-        .base   (total),
-        .counts (counts[111:0]),
-        .starts (step_starts),
-        .total  (step_total)
+    // allow the idle close once the batch can follow the current one without a gap
+    assign can_start = free & open_any & (~reading | (read_left <= LEAD));
+
+    // sum 32 buckets a cycle
+    chan_prefix16 u_prefix_low (
+        .base   ({2'd0, total}),
+        .counts (low_counts),
+        .starts (low_starts),
+        .total  (low_total)
     );
+
+    chan_prefix16 u_prefix_high (
+        .base   (7'd0),
+        .counts (high_counts),
+        .starts (high_starts),
+        .total  (high_total)
+    );
+
+    genvar i;
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : g_step
+            wire [6:0] high_start;
+
+            assign low_counts[7*i +: 7] = {2'd0, counts[5*i +: 5]};
+            assign high_counts[7*i +: 7] = {2'd0, counts[80 + 5*i +: 5]};
+            assign high_start = low_total + high_starts[7*i +: 7];
+            assign step_starts[5*i +: 5] = low_starts[7*i +: 5];
+            assign step_starts[80 + 5*i +: 5] = high_start[4:0];
+        end
+    endgenerate
+
+    assign step_total = low_total[4:0] + high_total[4:0];
+    assign last_step = ({30'd0, step} == LAST_STEP);
+    assign prefix_ready = prefix_done | (prefix_busy & last_step);
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
             prefix_busy <= 1'b0;
             prefix_done <= 1'b0;
-        end else if (idle && accept) begin
+        end else if (free && accept) begin
             prefix_busy <= 1'b1;
-        end else if (prefix_busy && ({29'd0, step} == LAST_STEP)) begin
+        end else if (prefix_busy && last_step) begin
             prefix_busy <= 1'b0;
-            prefix_done <= 1'b1;
-        end else if (write_start) begin
+            prefix_done <= ~begin_batch;
+        end else if (begin_batch) begin
             prefix_done <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (idle && accept) begin
-            step <= 3'd0;
-            total <= 7'd0;
-            size <= accept_size;
-            source_half <= accept_half;
-            counts <= accept_counts;
+        if (free && accept) begin
+            step <= 2'd0;
+            total <= 5'd0;
+            batch_start <= accept_start;
+            batch_size <= accept_size;
         end else if (prefix_busy) begin
-            step <= step + 3'd1;
+            step <= step + 2'd1;
             total <= step_total;
-            counts <= {counts[111:0], counts[7*BUCKETS-1:112]};
-            starts <= {step_starts, starts[7*BUCKETS-1:112]};
         end
     end
 
-    // start writing when the write side is free and a bucket-store half is free
-    assign write_start = prefix_done & ~reading & ~finishing & (|half_free);
-    assign descriptor_write = write_start;
-    assign descriptor_half = ~half_free[0];
-    assign descriptor_count = counts;
+    generate
+        if (STEPS == 1) begin : g_one_step
+            always @(posedge clk) begin
+                if (free && accept) begin
+                    counts <= accept_counts;
+                end
+                if (prefix_busy) begin
+                    starts <= step_starts;
+                end
+            end
+        end else begin : g_steps
+            always @(posedge clk) begin
+                if (free && accept) begin
+                    counts <= accept_counts;
+                end else if (prefix_busy) begin
+                    counts <= {counts[159:0], counts[5*BUCKETS-1:160]};
+                end
+                if (prefix_busy) begin
+                    starts <= {step_starts, starts[5*BUCKETS-1:160]};
+                end
+            end
+        end
+    endgenerate
+
+    // take the lowest part that is neither handed off nor being written
+    assign part_open = part_free & ~part_claimed;
+
+    always @(*) begin
+        open_any = 1'b0;
+        open_part = 3'd0;
+        for (p = 7; p >= 0; p = p - 1) begin
+            if (part_open[p]) begin
+                open_any = 1'b1;
+                open_part = p[2:0];
+            end
+        end
+    end
+
+    // start reading right behind the last read of the previous batch
+    assign read_last = (read_left == 5'd1);
+    assign begin_batch = prefix_ready & open_any & (~reading | read_last);
+
+    always @(posedge clk) begin
+        if (!rst_n || flush) begin
+            reading <= 1'b0;
+        end else if (begin_batch) begin
+            reading <= 1'b1;
+        end else if (read_last) begin
+            reading <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (begin_batch) begin
+            read_first <= 1'b1;
+            read_address <= batch_start;
+            read_left <= batch_size;
+            read_part <= open_part;
+        end else if (reading) begin
+            read_first <= 1'b0;
+            read_address <= read_address + 7'd1;
+            read_left <= read_left - 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || flush) begin
+            part_claimed <= 8'd0;
+        end else begin
+            part_claimed <= (part_claimed | ({7'd0, begin_batch} << open_part)) & ~({7'd0, handoff} << handoff_part);
+        end
+    end
+
+    assign staging_read = reading;
+    assign staging_address = read_address;
+
+    // load the new fill pointers and descriptor with the batch's first read
+    assign load = reading & read_first;
+    assign descriptor_write = load;
+    assign descriptor_part = read_part;
+
+    // place each entry at its bucket's fill pointer
+    // The pointer of the previous entry is written one cycle late, so an equal bucket takes the bypass.
+    // The first entry of a batch takes neither the bypass nor the late write of the batch before.
+    assign entry_bank = staging_data[9:5];
+    assign entry_slot = staging_data[44:43];
 
     genvar b;
     generate
@@ -112,64 +243,57 @@ module chan_scatter #(
             localparam [31:0] SLOT = b % ROW_SLOTS;
             localparam [31:0] BANK = b / ROW_SLOTS;
 
-            assign descriptor_start[6*b +: 6] = starts[7*b +: 6];
+            assign descriptor_waiting[b] = |counts[5*b +: 5];
+            assign descriptor_start[4*b +: 4] = starts[5*b +: 4];
             assign entry_select[b] = ({27'd0, entry_bank} == BANK) & ({30'd0, entry_slot} == SLOT);
-            assign pointer_terms[7*b +: 7] = {7{entry_select[b]}} & pointers[7*b +: 7];
+            assign pointer_terms[5*b +: 5] = {5{entry_select[b]}} & pointers[5*b +: 5];
+            assign end_terms[5*b +: 5] = {5{entry_select[b]}} & ends[5*b +: 5];
 
             always @(posedge clk) begin
-                if (write_start) begin
-                    pointers[7*b +: 7] <= starts[7*b +: 7];
-                end else if (last_valid && last_bucket[b]) begin
-                    pointers[7*b +: 7] <= last_pointer + 7'd1;
+                if (load) begin
+                    pointers[5*b +: 5] <= starts[5*b +: 5];
+                end else if (last_valid && !entry_new && last_bucket[b]) begin
+                    pointers[5*b +: 5] <= last_pointer + 5'd1;
+                end
+            end
+
+            // a bucket ends where the next one starts
+            if (b == BUCKETS - 1) begin : g_top
+                always @(posedge clk) begin
+                    if (load) begin
+                        ends[5*b +: 5] <= total;
+                    end
+                end
+            end else begin : g_below
+                always @(posedge clk) begin
+                    if (load) begin
+                        ends[5*b +: 5] <= starts[5*(b + 1) +: 5];
+                    end
                 end
             end
         end
     endgenerate
 
     chan_or_reduce #(
-        .WIDTH (7),
+        .WIDTH (5),
         .COUNT (BUCKETS)
     ) u_pointer (
         .in  (pointer_terms),
         .out (pointer_read)
     );
 
-    // read the closed staging half one entry a cycle
-    assign staging_read = reading;
-    assign staging_address = {read_half, read_index[5:0]};
-    assign read_last = (read_index == read_size - 7'd1);
+    chan_or_reduce #(
+        .WIDTH (5),
+        .COUNT (BUCKETS)
+    ) u_end (
+        .in  (end_terms),
+        .out (end_read)
+    );
 
-    always @(posedge clk) begin
-        if (!rst_n || flush) begin
-            reading <= 1'b0;
-            finishing <= 1'b0;
-        end else if (write_start) begin
-            reading <= 1'b1;
-        end else if (reading && read_last) begin
-            reading <= 1'b0;
-            finishing <= 1'b1;
-        end else if (handoff) begin
-            finishing <= 1'b0;
-        end
-    end
+    assign pointer = (last_valid && !entry_new && (last_bucket == entry_select)) ? (last_pointer + 5'd1) : pointer_read;
+    assign pointer_next = pointer + 5'd1;
+    assign bucket_last = (pointer_next == end_read);
 
-    always @(posedge clk) begin
-        if (write_start) begin
-            read_index <= 7'd0;
-            read_size <= size;
-            read_half <= source_half;
-            handoff_half <= ~half_free[0];
-        end else if (reading) begin
-            read_index <= read_index + 7'd1;
-        end
-    end
-
-    // hand off with the last bucket-store write
-    // The toggle may flip on the edge of the last write, because the channel side sees it two edges later.
-    assign handoff = finishing & ~entry_valid;
-
-    // place each entry at its bucket's fill pointer
-    // The pointer of the previous entry is written one cycle late, so an equal bucket takes the bypass.
     always @(posedge clk) begin
         if (!rst_n || flush) begin
             entry_valid <= 1'b0;
@@ -182,17 +306,29 @@ module chan_scatter #(
         end
     end
 
-    assign entry_bank = staging_data[9:5];
-    assign entry_slot = staging_data[44:43];
-    assign pointer = (last_valid && (last_bucket == entry_select)) ? (last_pointer + 7'd1) : pointer_read;
+    always @(posedge clk) begin
+        if (staging_read) begin
+            entry_new <= read_first;
+            entry_batch_last <= read_last;
+            entry_part <= read_part;
+        end
+    end
 
+    // mark the last entry of each bucket in bit 45
     always @(posedge clk) begin
         if (entry_valid) begin
             last_bucket <= entry_select;
             last_pointer <= pointer;
-            store_address <= {handoff_half, pointer[5:0]};
-            store_data <= staging_data;
+            store_address <= {entry_part, pointer[3:0]};
+            store_data <= {staging_data[63:46], bucket_last, staging_data[44:0]};
+            store_batch_last <= entry_batch_last;
+            store_part <= entry_part;
         end
     end
+
+    // hand off with the last bucket-store write
+    // The toggle may flip on the edge of the last write, because the channel side sees it two edges later.
+    assign handoff = store_write & store_batch_last;
+    assign handoff_part = store_part;
 
 endmodule

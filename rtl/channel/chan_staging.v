@@ -1,4 +1,4 @@
-// Staging buffer, two batches of 64 entries
+// Staging buffer, one ring of 128 entries
 module chan_staging (
     input  wire        clk,
     input  wire        write,

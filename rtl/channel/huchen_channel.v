@@ -71,10 +71,10 @@ module huchen_channel #(
     wire [63:0]          staging_read_data;
 
     wire                 batch_close;
-    wire                 batch_half;
-    wire [6:0]           batch_size;
-    wire [7*BUCKETS-1:0] batch_counts;
-    wire                 scatter_idle;
+    wire [6:0]           batch_start;
+    wire [4:0]           batch_size;
+    wire [5*BUCKETS-1:0] batch_counts;
+    wire                 scatter_free;
     wire                 scatter_can_start;
 
     wire                 store_write;
@@ -85,28 +85,25 @@ module huchen_channel #(
     wire [63:0]          store_read_data;
 
     wire                 descriptor_write;
-    wire                 descriptor_half;
-    wire [6*BUCKETS-1:0] descriptor_start;
-    wire [7*BUCKETS-1:0] descriptor_count;
+    wire [2:0]           descriptor_part;
+    wire [BUCKETS-1:0]   descriptor_waiting;
+    wire [4*BUCKETS-1:0] descriptor_start;
     wire                 handoff;
-    wire                 handoff_half;
-    wire [1:0]           handoff_toggle;
-    wire [1:0]           release_toggle;
-    wire [1:0]           half_free;
-    wire [6*BUCKETS-1:0] start0;
-    wire [7*BUCKETS-1:0] count0;
-    wire [6*BUCKETS-1:0] start1;
-    wire [7*BUCKETS-1:0] count1;
+    wire [2:0]           handoff_part;
+    wire [7:0]           handoff_toggle;
+    wire [7:0]           release_toggle;
+    wire [7:0]           part_free;
+    wire [8*BUCKETS-1:0] part_waiting;
+    wire [32*BUCKETS-1:0] part_start;
 
     wire [31:0]          bank_ready;
     wire                 close_accept;
     wire [4:0]           close_bank;
     wire                 next_valid;
-    wire                 next_half;
-    wire [5:0]           next_start;
-    wire [6:0]           next_count;
+    wire [6:0]           next_address;
     wire                 next_taken;
-    wire [1:0]           reading_half;
+    wire                 reading;
+    wire [2:0]           reading_part;
     wire                 slot_free;
     wire                 issue;
     wire [47:0]          request;
@@ -247,10 +244,11 @@ module huchen_channel #(
         .staging_write     (staging_write),
         .staging_address   (staging_write_address),
         .staging_data      (staging_write_data),
-        .scatter_idle      (scatter_idle),
+        .staging_read      (staging_read),
+        .scatter_free      (scatter_free),
         .scatter_can_start (scatter_can_start),
         .close             (batch_close),
-        .close_half        (batch_half),
+        .close_start       (batch_start),
         .close_size        (batch_size),
         .close_counts      (batch_counts)
     );
@@ -272,11 +270,11 @@ module huchen_channel #(
         .rst_n            (core_rst_n),
         .flush            (abort_active),
         .accept           (batch_close),
-        .accept_half      (batch_half),
+        .accept_start     (batch_start),
         .accept_size      (batch_size),
         .accept_counts    (batch_counts),
-        .half_free        (half_free),
-        .idle             (scatter_idle),
+        .part_free        (part_free),
+        .free             (scatter_free),
         .can_start        (scatter_can_start),
         .staging_read     (staging_read),
         .staging_address  (staging_read_address),
@@ -284,12 +282,12 @@ module huchen_channel #(
         .store_write      (store_write),
         .store_address    (store_write_address),
         .store_data       (store_write_data),
-        .descriptor_write (descriptor_write),
-        .descriptor_half  (descriptor_half),
-        .descriptor_start (descriptor_start),
-        .descriptor_count (descriptor_count),
-        .handoff          (handoff),
-        .handoff_half     (handoff_half)
+        .descriptor_write   (descriptor_write),
+        .descriptor_part    (descriptor_part),
+        .descriptor_waiting (descriptor_waiting),
+        .descriptor_start   (descriptor_start),
+        .handoff            (handoff),
+        .handoff_part       (handoff_part)
     );
 
     chan_handoff #(
@@ -299,20 +297,18 @@ module huchen_channel #(
         .test_mode        (test_mode),
         .run              (core_run),
         .clear            (core_clear),
-        .descriptor_write (descriptor_write),
-        .descriptor_half  (descriptor_half),
-        .descriptor_start (descriptor_start),
-        .descriptor_count (descriptor_count),
-        .handoff          (handoff),
-        .handoff_half     (handoff_half),
-        .release_toggle   (release_toggle),
-        .handoff_toggle   (handoff_toggle),
-        .half_free        (half_free),
-        .release_zero     (release_zero),
-        .start0           (start0),
-        .count0           (count0),
-        .start1           (start1),
-        .count1           (count1)
+        .descriptor_write   (descriptor_write),
+        .descriptor_part    (descriptor_part),
+        .descriptor_waiting (descriptor_waiting),
+        .descriptor_start   (descriptor_start),
+        .handoff            (handoff),
+        .handoff_part       (handoff_part),
+        .release_toggle     (release_toggle),
+        .handoff_toggle     (handoff_toggle),
+        .part_free          (part_free),
+        .release_zero       (release_zero),
+        .waiting            (part_waiting),
+        .start              (part_start)
     );
 
     chan_bucket_store u_bucket_store (
@@ -335,21 +331,18 @@ module huchen_channel #(
         .run            (channel_live),
         .clear          (channel_clear),
         .handoff_toggle (handoff_toggle),
-        .start0         (start0),
-        .count0         (count0),
-        .start1         (start1),
-        .count1         (count1),
+        .waiting        (part_waiting),
+        .start          (part_start),
         .release_toggle (release_toggle),
         .handoff_zero   (handoff_zero),
         .bank_ready     (bank_ready),
         .close_accept   (close_accept),
         .close_bank     (close_bank),
-        .reading_half   (reading_half),
+        .reading        (reading),
+        .reading_part   (reading_part),
         .next_taken     (next_taken),
         .next_valid     (next_valid),
-        .next_half      (next_half),
-        .next_start     (next_start),
-        .next_count     (next_count)
+        .next_address   (next_address)
     );
 
     chan_drain u_drain (
@@ -358,11 +351,10 @@ module huchen_channel #(
         .run           (channel_live),
         .clear         (channel_clear),
         .next_valid    (next_valid),
-        .next_half     (next_half),
-        .next_start    (next_start),
-        .next_count    (next_count),
+        .next_address  (next_address),
         .next_taken    (next_taken),
-        .reading_half  (reading_half),
+        .reading       (reading),
+        .reading_part  (reading_part),
         .store_read    (store_read),
         .store_address (store_read_address),
         .store_data    (store_read_data),

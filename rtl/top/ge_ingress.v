@@ -12,7 +12,8 @@ module ge_ingress (
     input  wire         enable,
     input  wire         apply_pending,
     input  wire [31:0]  lane_count,
-    input  wire         beat_leave,
+    input  wire         row_free,
+    input  wire         beats_held,
 
     output reg          beat_valid,
     output reg  [255:0] beat_index,
@@ -33,10 +34,10 @@ module ge_ingress (
 
     assign idx_ready = ready && rst_port_n;
     assign accept = idx_valid && idx_ready;
-    assign busy = (window_count != 7'd0);
+    assign busy = (window_count != 7'd0) || beats_held;
 
-    // beats between acceptance and release of their sequence numbers
-    assign window_next = window_count + {6'd0, accept} - {6'd0, beat_leave};
+    // beats between acceptance and the read of their reorder row
+    assign window_next = window_count + {6'd0, accept} - {6'd0, row_free};
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -22,7 +22,8 @@ module ge_reorder (
     input  wire         elem_ready,
     output wire [511:0] elem_data,
     output wire [7:0]   elem_error,
-    output wire         beat_leave
+    output wire         row_free,
+    output wire         beats_held
 );
 
     reg  [511:0] valid;
@@ -58,6 +59,7 @@ module ge_reorder (
     wire         skid_load;
     wire         out_clock;
     wire         skid_clock;
+    wire         beat_leave;
 
     genvar b;
     genvar r;
@@ -144,6 +146,11 @@ module ge_reorder (
     // a scan mark is applied a cycle later, only to a row still held and an entry still empty
     assign scan_set_offset = scan_set_row - head_row;
     assign scan_set_live = ({1'b0, scan_set_offset} < live_count);
+
+    // free the window at the head read
+    // The row is copied into the read, output and skid registers, so a new beat may reuse it at once.
+    assign row_free = issue;
+    assign beats_held = (out_count != 2'd0);
 
     // count beats read and not yet taken, up to three
     assign beat_leave = elem_valid && elem_ready;

@@ -173,7 +173,8 @@ module huchen_ge (
     wire [5:0]   scan_set_row;
     wire         scan_live;
     wire [7:0]   scan_set;
-    wire         beat_leave;
+    wire         row_free;
+    wire         beats_held;
 
     // clock roots and reset synchronizers
     clock_mux u_core_clock_mux (
@@ -271,7 +272,8 @@ module huchen_ge (
         .enable        (enable),
         .apply_pending (apply_pending),
         .lane_count    (lane_count),
-        .beat_leave    (beat_leave),
+        .row_free      (row_free),
+        .beats_held    (beats_held),
         .beat_valid    (beat_valid),
         .beat_index    (beat_index),
         .lane_valid    (lane_valid),
@@ -400,7 +402,8 @@ module huchen_ge (
         .elem_ready   (elem_ready),
         .elem_data    (elem_data),
         .elem_error   (elem_error),
-        .beat_leave   (beat_leave)
+        .row_free     (row_free),
+        .beats_held   (beats_held)
     );
 
     // channel partitions
