@@ -4,7 +4,9 @@ module ge_age_order (
     input  wire [7:0] valid,
     input  wire [7:0] write,
     input  wire [7:0] eligible,
-    output wire [7:0] oldest
+    output wire [7:0] oldest,
+    input  wire [7:0] eligible_second,
+    output wire [7:0] oldest_second
 );
 
     // older[8s+j] is set when slot j entered before slot s
@@ -14,6 +16,7 @@ module ge_age_order (
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_slot
             assign oldest[s] = eligible[s] & ~(|(eligible & older[8*s +: 8]));
+            assign oldest_second[s] = eligible_second[s] & ~(|(eligible_second & older[8*s +: 8]));
 
             // take the present slots as older, and become younger than every later write
             always @(posedge clk) begin

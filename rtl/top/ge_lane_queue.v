@@ -12,8 +12,10 @@ module ge_lane_queue (
 
     output wire [7:0]  has_channel,
     input  wire [7:0]  channel_grant,
-    output wire [7:0]  accept_channel,
-    output wire [39:0] pop_request,
+    output wire [7:0]  accept_first,
+    output wire [7:0]  accept_second,
+    output wire [39:0] pop_first,
+    output wire [39:0] pop_second,
 
     output wire [3:0]  count
 );
@@ -25,7 +27,11 @@ module ge_lane_queue (
     wire [7:0]   write;
     wire [63:0]  channel_onehot;
     wire [7:0]   eligible;
+    wire [7:0]   eligible_second;
     wire [7:0]   oldest;
+    wire [7:0]   second;
+    wire [63:0]  first_terms;
+    wire [7:0]   first_channel;
     wire [7:0]   drop;
 
     // fill the lowest free slot
@@ -37,6 +43,8 @@ module ge_lane_queue (
         for (s = 0; s < 8; s = s + 1) begin : g_slot
             assign channel_onehot[8*s +: 8] = valid[s] ? (8'd1 << channel[3*s +: 3]) : 8'd0;
             assign eligible[s] = |(channel_onehot[8*s +: 8] & channel_grant);
+            assign first_terms[8*s +: 8] = oldest[s] ? channel_onehot[8*s +: 8] : 8'd0;
+            assign eligible_second[s] = eligible[s] & ~(|(channel_onehot[8*s +: 8] & first_channel));
             assign drop[s] = aborted[channel[3*s +: 3]];
 
             // gate the slot's clock on its write
@@ -60,14 +68,15 @@ module ge_lane_queue (
             assign request[40*s +: 40] = slot_request;
         end
 
-        // partitions asked for, and the partition of the slot that leaves
+        // partitions asked for, and the partitions of the two slots that leave
         for (b = 0; b < 8; b = b + 1) begin : g_channel
             wire [7:0] column;
             for (s = 0; s < 8; s = s + 1) begin : g_column
                 assign column[s] = channel_onehot[8*s + b];
             end
             assign has_channel[b] = |column;
-            assign accept_channel[b] = |(column & oldest);
+            assign first_channel[b] = |(column & oldest);
+            assign accept_second[b] = |(column & second);
         end
 
         for (b = 0; b < 40; b = b + 1) begin : g_pop_bit
@@ -75,17 +84,23 @@ module ge_lane_queue (
             for (s = 0; s < 8; s = s + 1) begin : g_column
                 assign column[s] = request[40*s + b];
             end
-            assign pop_request[b] = |(column & oldest);
+            assign pop_first[b] = |(column & oldest);
+            assign pop_second[b] = |(column & second);
         end
     endgenerate
 
-    // oldest slot among those whose partition granted this lane
+    assign accept_first = first_channel;
+
+    // oldest slot among those whose partition granted this lane, then the oldest for another partition
+    // Two slots leave in one cycle, so two partitions that grant the same lane are both served.
     ge_age_order u_age (
-        .clk      (clk),
-        .valid    (valid),
-        .write    (write),
-        .eligible (eligible),
-        .oldest   (oldest)
+        .clk             (clk),
+        .valid           (valid),
+        .write           (write),
+        .eligible        (eligible),
+        .oldest          (oldest),
+        .eligible_second (eligible_second),
+        .oldest_second   (second)
     );
 
     // update the slots and drop requests for an aborted partition
@@ -93,7 +108,7 @@ module ge_lane_queue (
         if (!rst_n) begin
             valid <= 8'd0;
         end else begin
-            valid <= (valid & ~oldest & ~drop) | write;
+            valid <= (valid & ~oldest & ~second & ~drop) | write;
         end
     end
 

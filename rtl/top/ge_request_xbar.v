@@ -20,8 +20,10 @@ module ge_request_xbar (
 
     wire [63:0]  has_channel;
     wire [63:0]  channel_grant;
-    wire [63:0]  accept_channel;
-    wire [319:0] pop_request;
+    wire [63:0]  accept_first;
+    wire [63:0]  accept_second;
+    wire [319:0] pop_first;
+    wire [319:0] pop_second;
 
     genvar lane;
     genvar port;
@@ -49,8 +51,10 @@ module ge_request_xbar (
                 .aborted        (aborted),
                 .has_channel    (has_channel[8*lane +: 8]),
                 .channel_grant  (granted),
-                .accept_channel (accept_channel[8*lane +: 8]),
-                .pop_request    (pop_request[40*lane +: 40]),
+                .accept_first   (accept_first[8*lane +: 8]),
+                .accept_second  (accept_second[8*lane +: 8]),
+                .pop_first      (pop_first[40*lane +: 40]),
+                .pop_second     (pop_second[40*lane +: 40]),
                 .count          (lane_count[4*lane +: 4])
             );
         end
@@ -59,10 +63,14 @@ module ge_request_xbar (
         for (port = 0; port < 8; port = port + 1) begin : g_port
             wire [7:0] asking;
             wire [7:0] taken;
+            wire [7:0] taken_first;
+            wire [7:0] taken_second;
 
             for (lane = 0; lane < 8; lane = lane + 1) begin : g_asking
                 assign asking[lane] = has_channel[8*lane + port] && station_ready[port];
-                assign taken[lane] = accept_channel[8*lane + port];
+                assign taken_first[lane] = accept_first[8*lane + port];
+                assign taken_second[lane] = accept_second[8*lane + port];
+                assign taken[lane] = taken_first[lane] | taken_second[lane];
             end
 
             ge_rr_arbiter u_arbiter (
@@ -78,16 +86,20 @@ module ge_request_xbar (
             // sequence number is {row, lane}
             for (bit_index = 0; bit_index < 43; bit_index = bit_index + 1) begin : g_bit
                 wire [7:0] column;
+                wire [7:0] column_second;
                 for (lane = 0; lane < 8; lane = lane + 1) begin : g_source
                     if (bit_index >= 37) begin : g_row
-                        assign column[lane] = pop_request[40*lane + bit_index - 3];
+                        assign column[lane] = pop_first[40*lane + bit_index - 3];
+                        assign column_second[lane] = pop_second[40*lane + bit_index - 3];
                     end else if (bit_index >= 34) begin : g_lane_index
                         assign column[lane] = ((lane >> (bit_index - 34)) & 1) != 0;
+                        assign column_second[lane] = column[lane];
                     end else begin : g_word
-                        assign column[lane] = pop_request[40*lane + bit_index];
+                        assign column[lane] = pop_first[40*lane + bit_index];
+                        assign column_second[lane] = pop_second[40*lane + bit_index];
                     end
                 end
-                assign grant_request[43*port + bit_index] = |(taken & column);
+                assign grant_request[43*port + bit_index] = |(taken_first & column) | |(taken_second & column_second);
             end
         end
     endgenerate
