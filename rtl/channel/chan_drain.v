@@ -45,9 +45,18 @@ module chan_drain (
     wire        granule_same;
     wire        merge;
     wire        start_run;
+    wire        fast;
+    wire        fast_issue;
+    wire        fast_credit_ok;
+    wire [2:0]  fast_count;
+    wire [2:0]  fast_position;
+    reg  [54:0] fast_pairs;
+    wire [2:0]  issue_count;
     wire        consume;
     wire        output_free;
     wire [46:0] request_body;
+    wire [46:0] run_body;
+    wire [46:0] fast_body;
 
     assign entry_granule = store_data[31:0];
     assign entry_element = store_data[33:32];
@@ -65,8 +74,17 @@ module chan_drain (
     assign granule_same = (entry_granule == run_granule);
     assign merge = data_valid & merge_ok & granule_same;
     assign consume = data_valid & (~run_valid | issue_ok | (merge_ok & granule_same));
-    assign issue = issue_ok & (run_closing | (data_valid & ~merge));
-    assign start_run = consume & ~merge;
+
+    // issue a run that ends with this entry straight from the read data
+    // This saves the run register on the bank turn-around, and most buckets are a single read.
+    assign fast = data_valid & entry_last & (~run_valid | (merge_ok & granule_same));
+    assign fast_position = run_valid ? run_count : 3'd0;
+    assign fast_count = fast_position + 3'd1;
+    assign fast_credit_ok = ~run | (credits >= {3'd0, fast_count});
+    assign fast_issue = fast & slot_free & fast_credit_ok & ~pending_full;
+
+    assign issue = (issue_ok & (run_closing | (data_valid & ~merge))) | fast_issue;
+    assign start_run = consume & ~merge & ~fast_issue;
     assign output_free = ~data_valid | consume;
 
     // the bucket goes on until the entry marked last in bit 45
@@ -95,7 +113,7 @@ module chan_drain (
 
     // gather the run of entries in one granule
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || fast_issue) begin
             run_valid <= 1'b0;
         end else if (start_run) begin
             run_valid <= 1'b1;
@@ -113,7 +131,7 @@ module chan_drain (
             run_tag <= entry_seq;
             run_count <= 3'd1;
             run_pairs <= {44'd0, entry_seq, entry_element};
-        end else if (merge) begin
+        end else if (merge && !fast_issue) begin
             run_closing <= entry_last;
             run_mask <= run_mask | entry_mask;
             run_count <= run_count + 3'd1;
@@ -122,9 +140,17 @@ module chan_drain (
     end
 
     // form the request with even parity
-    assign request_body = {run_closing, run_first, run_mask, run_tag, run_granule};
+    always @(*) begin
+        fast_pairs = run_valid ? run_pairs : 55'd0;
+        fast_pairs[11*fast_position +: 11] = {entry_seq, entry_element};
+    end
+
+    assign run_body = {run_closing, run_first, run_mask, run_tag, run_granule};
+    assign fast_body = {1'b1, run_valid ? run_first : entry_first, (run_valid ? run_mask : 4'd0) | entry_mask, run_valid ? run_tag : entry_seq, entry_granule};
+    assign request_body = fast ? fast_body : run_body;
     assign request = {^request_body, request_body};
-    assign pending_entry = {run_count, run_pairs};
+    assign issue_count = fast ? fast_count : run_count;
+    assign pending_entry = fast ? {fast_count, fast_pairs} : {run_count, run_pairs};
 
     // count element-buffer credits
     // Reads issued while the core side is stopped are discarded, so they take no credit.
@@ -132,7 +158,7 @@ module chan_drain (
         if (!rst_n || clear) begin
             credits <= 6'd32;
         end else begin
-            credits <= credits - ((issue && run) ? {3'd0, run_count} : 6'd0) + {5'd0, credit_return};
+            credits <= credits - ((issue && run) ? {3'd0, issue_count} : 6'd0) + {5'd0, credit_return};
         end
     end
 

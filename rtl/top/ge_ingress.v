@@ -59,8 +59,8 @@ module ge_ingress (
         end
     endgenerate
 
-    // register ready, counting this cycle's release one cycle late
-    assign ready_next = enable && !apply_pending && ((window_count + {6'd0, accept}) <= 7'd63) && (&lane_room);
+    // register ready, counting this cycle's accept and release
+    assign ready_next = enable && !apply_pending && (window_next <= 7'd63) && (&lane_room);
 
     always @(posedge clk) begin
         if (!rst_n) begin
