@@ -1,23 +1,25 @@
 // Exclusive prefix sum of eight bucket counts
-module chan_prefix8 (
-    input  wire [6:0]  base,
-    input  wire [55:0] counts,
-    output wire [55:0] starts,
-    output wire [6:0]  total
+module chan_prefix8 #(
+    parameter WIDTH = 5
+) (
+    input  wire [WIDTH-1:0]   base,
+    input  wire [8*WIDTH-1:0] counts,
+    output wire [8*WIDTH-1:0] starts,
+    output wire [WIDTH-1:0]   total
 );
 
-    wire [62:0] sums;
+    wire [9*WIDTH-1:0] sums;
 
-    assign sums[6:0] = base;
+    assign sums[WIDTH-1:0] = base;
 
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_count
-            assign starts[7*i +: 7] = sums[7*i +: 7];
-            assign sums[7*(i + 1) +: 7] = sums[7*i +: 7] + counts[7*i +: 7];
+            assign starts[WIDTH*i +: WIDTH] = sums[WIDTH*i +: WIDTH];
+            assign sums[WIDTH*(i + 1) +: WIDTH] = sums[WIDTH*i +: WIDTH] + counts[WIDTH*i +: WIDTH];
         end
     endgenerate
 
-    assign total = sums[62:56];
+    assign total = sums[8*WIDTH +: WIDTH];
 
 endmodule

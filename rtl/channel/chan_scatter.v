@@ -29,7 +29,7 @@ module chan_scatter #(
     localparam BUCKETS = 32 * ROW_SLOTS;
     localparam STEPS = ROW_SLOTS;
     localparam [31:0] LAST_STEP = STEPS - 1;
-    localparam [4:0] LEAD = STEPS + 1;
+    localparam [31:0] LEAD = STEPS + 1;
 
     reg                  prefix_busy;
     reg                  prefix_done;
@@ -39,12 +39,10 @@ module chan_scatter #(
     reg  [4:0]           batch_size;
     reg  [5*BUCKETS-1:0] counts;
     reg  [5*BUCKETS-1:0] starts;
-    wire [111:0]         low_counts;
-    wire [111:0]         high_counts;
-    wire [111:0]         low_starts;
-    wire [111:0]         high_starts;
-    wire [6:0]           low_total;
-    wire [6:0]           high_total;
+    wire [79:0]          low_starts;
+    wire [79:0]          high_starts;
+    wire [4:0]           low_total;
+    wire [4:0]           high_total;
     wire [159:0]         step_starts;
     wire [4:0]           step_total;
     wire                 last_step;
@@ -90,19 +88,23 @@ module chan_scatter #(
     assign free = ~prefix_busy & ~prefix_done;
 
     // allow the idle close once the batch can follow the current one without a gap
-    assign can_start = free & open_any & (~reading | (read_left <= LEAD));
+    assign can_start = free & open_any & (~reading | ({27'd0, read_left} <= LEAD));
 
     // sum 32 buckets a cycle
-    chan_prefix16 u_prefix_low (
-        .base   ({2'd0, total}),
-        .counts (low_counts),
+    chan_prefix16 #(
+        .WIDTH (5)
+    ) u_prefix_low (
+        .base   (total),
+        .counts (counts[79:0]),
         .starts (low_starts),
         .total  (low_total)
     );
 
-    chan_prefix16 u_prefix_high (
-        .base   (7'd0),
-        .counts (high_counts),
+    chan_prefix16 #(
+        .WIDTH (5)
+    ) u_prefix_high (
+        .base   (5'd0),
+        .counts (counts[159:80]),
         .starts (high_starts),
         .total  (high_total)
     );
@@ -110,17 +112,12 @@ module chan_scatter #(
     genvar i;
     generate
         for (i = 0; i < 16; i = i + 1) begin : g_step
-            wire [6:0] high_start;
-
-            assign low_counts[7*i +: 7] = {2'd0, counts[5*i +: 5]};
-            assign high_counts[7*i +: 7] = {2'd0, counts[80 + 5*i +: 5]};
-            assign high_start = low_total + high_starts[7*i +: 7];
-            assign step_starts[5*i +: 5] = low_starts[7*i +: 5];
-            assign step_starts[80 + 5*i +: 5] = high_start[4:0];
+            assign step_starts[80 + 5*i +: 5] = low_total + high_starts[5*i +: 5];
         end
     endgenerate
 
-    assign step_total = low_total[4:0] + high_total[4:0];
+    assign step_starts[79:0] = low_starts;
+    assign step_total = low_total + high_total;
     assign last_step = ({30'd0, step} == LAST_STEP);
     assign prefix_ready = prefix_done | (prefix_busy & last_step);
 
@@ -320,7 +317,7 @@ module chan_scatter #(
             last_bucket <= entry_select;
             last_pointer <= pointer;
             store_address <= {entry_part, pointer[3:0]};
-            store_data <= {staging_data[63:46], bucket_last, staging_data[44:0]};
+            store_data <= {18'd0, bucket_last, staging_data[44:0]};
             store_batch_last <= entry_batch_last;
             store_part <= entry_part;
         end

@@ -30,7 +30,6 @@ module ge_lane_queue (
     wire [7:0]   eligible_second;
     wire [7:0]   oldest;
     wire [7:0]   second;
-    wire [63:0]  first_terms;
     wire [7:0]   first_channel;
     wire [7:0]   drop;
 
@@ -43,7 +42,6 @@ module ge_lane_queue (
         for (s = 0; s < 8; s = s + 1) begin : g_slot
             assign channel_onehot[8*s +: 8] = valid[s] ? (8'd1 << channel[3*s +: 3]) : 8'd0;
             assign eligible[s] = |(channel_onehot[8*s +: 8] & channel_grant);
-            assign first_terms[8*s +: 8] = oldest[s] ? channel_onehot[8*s +: 8] : 8'd0;
             assign eligible_second[s] = eligible[s] & ~(|(channel_onehot[8*s +: 8] & first_channel));
             assign drop[s] = aborted[channel[3*s +: 3]];
 

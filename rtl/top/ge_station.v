@@ -51,8 +51,10 @@ module ge_station (
     assign load_request = grant_valid && !abort_event;
     assign take_credit = load_request || send_end;
 
-    // refund the credits of requests dropped from the strip registers, since they never reach the partition
-    assign refund = abort_event ? ({1'b0, centre_valid} + {1'b0, in_req_valid}) : 2'd0;
+    // refund the credit of a request dropped from the centre register, since it never reaches the partition
+    // The station register is captured by the partition on the same edge, so its request is sunk there and
+    // its credit comes back from the partition.
+    assign refund = abort_event ? {1'b0, centre_valid} : 2'd0;
 
     // count request credits from 0
     always @(posedge clk) begin
