@@ -10,9 +10,10 @@ module ge_return_queue (
 
     output wire [7:0]  has_bank,
     input  wire [7:0]  bank_grant,
-    output wire [7:0]  accept_bank,
-    output wire [5:0]  pop_row,
-    output wire [63:0] pop_data,
+    output wire [7:0]  accept_first,
+    output wire [7:0]  accept_second,
+    output wire [69:0] pop_first,
+    output wire [69:0] pop_second,
 
     output wire        credit,
     output wire        abort_event
@@ -30,7 +31,9 @@ module ge_return_queue (
     wire [63:0]  bank_onehot;
     wire [7:0]   eligible;
     wire [7:0]   chosen;
-    wire [69:0]  pop_word;
+    wire [7:0]   eligible_second;
+    wire [7:0]   second;
+    wire [1:0]   popped;
 
     // store elements in the lowest free slot and keep the marker as a flag
     assign write = (elem_valid && !elem_abort) ? (~valid & (valid + 8'd1)) : 8'd0;
@@ -41,6 +44,7 @@ module ge_return_queue (
         for (s = 0; s < 8; s = s + 1) begin : g_slot
             assign bank_onehot[8*s +: 8] = valid[s] ? (8'd1 << bank[3*s +: 3]) : 8'd0;
             assign eligible[s] = |(bank_onehot[8*s +: 8] & bank_grant);
+            assign eligible_second[s] = eligible[s] & ~(|(bank_onehot[8*s +: 8] & accept_first));
 
             // gate the slot's clock on its write
             wire       slot_clock;
@@ -73,7 +77,8 @@ module ge_return_queue (
                 assign column[s] = bank_onehot[8*s + b];
             end
             assign has_bank[b] = |column;
-            assign accept_bank[b] = |(column & chosen);
+            assign accept_first[b] = |(column & chosen);
+            assign accept_second[b] = |(column & second);
         end
 
         for (b = 0; b < 70; b = b + 1) begin : g_pop_bit
@@ -85,21 +90,22 @@ module ge_return_queue (
                     assign column[s] = row[6*s + b - 64];
                 end
             end
-            assign pop_word[b] = |(column & chosen);
+            assign pop_first[b] = |(column & chosen);
+            assign pop_second[b] = |(column & second);
         end
     endgenerate
 
     // any granted slot may leave, since order within the queue does not matter
+    // A second slot for another bank leaves in the same cycle, so two banks that grant this queue are both served.
     assign chosen = eligible & (~eligible + 8'd1);
-
-    assign pop_row = pop_word[69:64];
-    assign pop_data = pop_word[63:0];
+    assign second = eligible_second & (~eligible_second + 8'd1);
+    assign popped = {1'b0, |chosen} + {1'b0, |second};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             valid <= 8'd0;
         end else begin
-            valid <= (valid & ~chosen) | write;
+            valid <= (valid & ~chosen & ~second) | write;
         end
     end
 
@@ -131,7 +137,7 @@ module ge_return_queue (
         if (!rst_n) begin
             credits_owed <= 4'd0;
         end else begin
-            credits_owed <= credits_owed + ((start_count == 4'd7) ? 4'd8 : 4'd0) + {3'd0, |chosen} + {3'd0, abort_event} - {3'd0, credit};
+            credits_owed <= credits_owed + ((start_count == 4'd7) ? 4'd8 : 4'd0) + {2'd0, popped} + {3'd0, abort_event} - {3'd0, credit};
         end
     end
 

@@ -18,9 +18,10 @@ module ge_return_xbar (
 
     wire [63:0]  has_bank;
     wire [63:0]  bank_grant;
-    wire [63:0]  accept_bank;
-    wire [47:0]  pop_row;
-    wire [511:0] pop_data;
+    wire [63:0]  accept_first;
+    wire [63:0]  accept_second;
+    wire [559:0] pop_first;
+    wire [559:0] pop_second;
 
     genvar q;
     genvar b;
@@ -42,9 +43,10 @@ module ge_return_xbar (
                 .elem_data   (elem_data[73*q +: 73]),
                 .has_bank    (has_bank[8*q +: 8]),
                 .bank_grant  (granted),
-                .accept_bank (accept_bank[8*q +: 8]),
-                .pop_row     (pop_row[6*q +: 6]),
-                .pop_data    (pop_data[64*q +: 64]),
+                .accept_first  (accept_first[8*q +: 8]),
+                .accept_second (accept_second[8*q +: 8]),
+                .pop_first     (pop_first[70*q +: 70]),
+                .pop_second    (pop_second[70*q +: 70]),
                 .credit      (queue_credit[q]),
                 .abort_event (abort_event[q])
             );
@@ -54,10 +56,14 @@ module ge_return_xbar (
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             wire [7:0] asking;
             wire [7:0] taken;
+            wire [7:0] taken_first;
+            wire [7:0] taken_second;
 
             for (q = 0; q < 8; q = q + 1) begin : g_asking
                 assign asking[q] = has_bank[8*q + b];
-                assign taken[q] = accept_bank[8*q + b];
+                assign taken_first[q] = accept_first[8*q + b];
+                assign taken_second[q] = accept_second[8*q + b];
+                assign taken[q] = taken_first[q] | taken_second[q];
             end
 
             ge_rr_arbiter u_arbiter (
@@ -72,17 +78,17 @@ module ge_return_xbar (
 
             for (bit_index = 0; bit_index < 70; bit_index = bit_index + 1) begin : g_bit
                 wire [7:0] column;
+                wire [7:0] column_second;
+                wire       bit_value;
                 for (q = 0; q < 8; q = q + 1) begin : g_column
-                    if (bit_index < 64) begin : g_data
-                        assign column[q] = pop_data[64*q + bit_index];
-                    end else begin : g_row
-                        assign column[q] = pop_row[6*q + bit_index - 64];
-                    end
+                    assign column[q] = pop_first[70*q + bit_index];
+                    assign column_second[q] = pop_second[70*q + bit_index];
                 end
+                assign bit_value = |(taken_first & column) | |(taken_second & column_second);
                 if (bit_index < 64) begin : g_data_out
-                    assign write_data[64*b + bit_index] = |(taken & column);
+                    assign write_data[64*b + bit_index] = bit_value;
                 end else begin : g_row_out
-                    assign write_row[6*b + bit_index - 64] = |(taken & column);
+                    assign write_row[6*b + bit_index - 64] = bit_value;
                 end
             end
         end
