@@ -45,8 +45,9 @@ Port           Dir   Width  Description
 
 ``idx_ready`` is 0 while ``rst_core_n`` is asserted (from the asserting edge, combinationally gated),
 while the core logic is still in reset after it, while ``CTRL.ENABLE`` is 0, and while fewer than eight
-entries of the 512-entry sequence window are free. ``idx_valid`` must stay 1 with stable data until the
-beat is accepted.
+entries of the 512-entry sequence window are free. Entries are freed when a beat is read out of the
+reorder buffer, up to three beats before it leaves (see Sequence numbers). ``idx_valid`` must stay 1
+with stable data until the beat is accepted.
 
 Element stream (``clk_core``, north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,8 +149,8 @@ Offset   Name            Access  Reset       Description
 0x000    ``CTRL``        RW      0x0         bit 0 ``ENABLE``: the engine accepts index beats; bit 1
                                              ``APPLY``: write 1 to copy every shadow register into the
                                              active settings at the next beat boundary (reads 0)
-0x004    ``STATUS``      RO      \-          bits 7:0 partition N ready; bit 8 ``BUSY`` (some sequence
-                                             number is outstanding); bit 9 ``APPLY_PENDING``
+0x004    ``STATUS``      RO      \-          bits 7:0 partition N ready; bit 8 ``BUSY`` (some accepted
+                                             beat has not left yet); bit 9 ``APPLY_PENDING``
 0x008    ``AGE_LIMIT``   RW      14          bits 4:0, the batch age limit in ``clk_core`` cycles,
                                              12 to 16
 0x010    ``BASE_LO``     RW      0x0         shadow of ``BASE[31:0]``; bits 2:0 read 0 and are ignored
@@ -190,8 +191,10 @@ Sequence numbers
 
 Each accepted beat takes eight consecutive sequence numbers of the 512-entry window, index i getting
 ``s + i`` where ``s`` is a multiple of 8; numbering restarts at 0 after a core reset. Element i of every
-beat therefore lands in reorder bank i. A sequence number is freed when its beat leaves on the element
-stream.
+beat therefore lands in reorder bank i. The eight sequence numbers of a beat are freed together, in
+the cycle in which its row is read from the reorder banks. The beat then waits in the output and skid
+registers, so at most three beats that still have to leave on the element stream hold no window entry,
+and a new beat can reuse their reorder rows at once.
 
 Partition ports
 ---------------
@@ -254,9 +257,9 @@ Merging                                    consecutive entries of one bucket in 
 Order of reads on a channel                free within a batch; buckets of one bank keep one open row
                                            at a time
 Order of elements                          always the order of the indices
-Full window                                ``idx_ready`` is 0 until a beat leaves; a batch that is
-                                           still open is closed by its age limit, so the window
-                                           always drains
+Full window                                ``idx_ready`` is 0 until a beat is read from the reorder
+                                           buffer; a batch that is still open is closed by its age
+                                           limit, so the window always drains
 ``BASE`` or hash written in mid-stream     no effect until ``APPLY``; see Registers
 Element and abort marker                   the abort marker never passes an element of its channel
 Requests after an abort                    every request steered to an aborted channel is completed
