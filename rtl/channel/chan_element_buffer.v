@@ -17,6 +17,8 @@ module chan_element_buffer (
     wire [583:0] lane_elements;
     wire [31:0]  slot_write;
     wire [2335:0] slot_flat;
+    wire         buffer_empty;
+    wire [72:0]  buffer_element;
 
     // route element i to lane (write_pointer + i) mod 8
     genvar lane;
@@ -59,14 +61,17 @@ module chan_element_buffer (
     endgenerate
 
     // move one element a cycle into the element FIFO
-    assign move = run & (write_pointer != read_pointer) & ~fifo_full;
+    // An empty buffer passes the read's first element straight on, to save a cycle of return latency.
+    assign buffer_empty = (write_pointer == read_pointer);
+    assign move = run & ~fifo_full & (~buffer_empty | (write_count != 3'd0));
+    assign move_element = buffer_empty ? write_elements[72:0] : buffer_element;
 
     chan_select32 #(
         .WIDTH (73)
     ) u_read (
         .in    (slot_flat),
         .index (read_pointer[4:0]),
-        .out   (move_element)
+        .out   (buffer_element)
     );
 
     always @(posedge clk) begin

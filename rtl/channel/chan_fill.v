@@ -124,7 +124,7 @@ module chan_fill #(
 
     // a request that closes the batch opens the next one in the same cycle
     assign write = request_ok & ~ring_full & (close | (~conflict & ~full));
-    assign slot = (close | ~hit) ? (close ? 2'd0 : free_slot) : hit_slot;
+    assign slot = close ? 2'd0 : (hit ? hit_slot : free_slot);
 
     // drop end markers that arrive outside an abort
     assign pop = write | (enable & head_valid & head_end);
