@@ -112,8 +112,8 @@ module chan_fill #(
     end
 
     // apply the close rules
-    // A closed batch waits in the scatter until its prefix sum can start, and the open batch is held
-    // open meanwhile, so a request that finds its bank's slots full waits too.
+    // A closed batch waits in the scatter's prefix stage until its staging reads can start. The open
+    // batch is not closed meanwhile, so a request that finds its bank's slots full waits too.
     assign request_ok = enable & head_valid & ~head_end;
     assign conflict = request_ok & ~hit & ~has_free;
     assign full = (size == 5'd16);
