@@ -263,8 +263,10 @@ module huchen_ge_tb;
     next_sequence = next_sequence + 8;
     expected.push_back(beat);
     accepted_beats++;
-    if (expected.size() > 64)
-      fail($sformatf("%0d beats outstanding, more than the 512-entry window", expected.size()));
+    // A beat frees its window entries when its row is read, and up to three read beats still wait to leave
+    if (expected.size() > 67)
+      fail($sformatf("%0d beats outstanding, more than the 512-entry window and three read beats",
+                     expected.size()));
   endfunction
 
   function automatic bit error_allowed(logic [2:0] channel, logic [63:0] accepted);
