@@ -95,60 +95,72 @@ Request crossbar and stations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane has a queue of eight slots. For each partition one arbiter takes the oldest entry bound for it,
-choosing round-robin over the lanes, so a later entry passes a blocked head. Head-of-line blocking would
-cap an 8x8 switch near 62% of its peak. Behind the arbiter, a station above each partition holds the
-pipeline registers toward it, the request credit counter (16 credits, starting at 0) and the end-marker
-insertion.
+choosing round-robin over the lanes, so a later entry passes a blocked head. A lane queue can give two
+entries a cycle to two different partitions. Head-of-line blocking would cap an 8x8 switch near 62% of its
+peak, and with one entry a cycle a partition that granted an already-taken lane lost its turn in 24% of
+its cycles. Behind the arbiter, a station above each partition holds the pipeline registers toward it, the
+request credit counter (16 credits, starting at 0) and the end-marker insertion.
 
 Fill
 ~~~~
 
 The partition registers its north inputs on entry and keeps the requests in a 16-entry queue of flops.
-The fill keeps a row table of ``ROW_SLOTS`` entries {valid, row[21:0]} for each bank and a 7-bit counter
+The fill keeps a row table of ``ROW_SLOTS`` entries {valid, row[21:0]} for each bank and a 5-bit counter
 for each bucket {bank, slot}. It writes each request with its row slot ({slot[1:0], request[42:0]}) into
-the open half of the staging buffer. The slot must be stored with the entry because the row table already
-serves the next batch when the scatter reads it. A batch is closed by any of these:
+the staging buffer, which is filled and read as one ring of 128 entries and stalls the fill only when all
+128 are in use. The slot must be stored with the entry because the row table already serves the next batch
+when the scatter reads it. A batch is closed by any of these:
 
-- its 64th request
+- its 16th request, which fits one bucket-store part
 - a request whose row finds its bank's slots full, which then opens the next batch
 - its oldest request reaching ``ctrl_age_limit`` cycles (12 to 16)
-- an idle scatter while the batch is not empty
+- a scatter that can start a batch now, with a free bucket-store part, while the batch is not empty
+
+At most one closed batch waits for the scatter. While it waits, the open batch is not closed by the age,
+idle or row rule.
 
 Scatter
 ~~~~~~~
 
-The scatter forms the start of each bucket by a prefix sum over the counters, then reads the closed half
-of the staging buffer one entry a cycle and writes each entry into the free half of the bucket store at
-its bucket's fill pointer. The fill-pointer update is a single-cycle loop, with a bypass for two
-consecutive entries of one bucket.
+The scatter forms the start of each bucket by a prefix sum over the counters as soon as a batch closes,
+so the prefix of the next batch overlaps the last reads of the current one. It then reads the batch from
+the staging ring one entry a cycle, right behind the previous batch's last read, and writes each entry
+into a free part of the bucket store at its bucket's fill pointer. The fill-pointer update is a
+single-cycle loop, with a bypass for two consecutive entries of one bucket. The last entry of each bucket
+carries a mark in bit 45.
 
 Hand-off
 ~~~~~~~~
 
-Each bucket-store half has a descriptor of start[5:0] and count[6:0] for every bucket, held in
-``clk_core`` registers. The descriptor is written only while the half belongs to the core side, and is
-passed to ``clk_ch`` by a toggle through a ``sync_cell``. The channel side reads it only after the toggle
-has arrived, so its paths are bounded by a maximum delay with that reason written beside the constraint.
-The channel side returns a release toggle for each half after that half's last read has been issued, and
-meanwhile goes on with the other half.
+The bucket store is divided into eight parts of 16 entries (address bits 6:4). Each part has a descriptor
+of one waiting bit and a 4-bit start for every bucket, held in clock-gated ``clk_core`` registers. The
+descriptor is written only while the part belongs to the core side, and is passed to ``clk_ch`` by the
+part's own toggle through a ``sync_cell``, which flips with the part's last bucket-store write. The channel
+side reads the descriptor only after the toggle has arrived. It returns the part's release toggle after
+the part's last read, independently of the other parts.
+
+The reference model found that two halves of 64 entries, the plan's arrangement, hold the rate near 3.4
+elements a cycle, because a closed batch waits for a free half while the last bucket of the older half
+waits for its bank. Eight parts, the staging ring, the overlapped prefix and the release of a beat's window
+entries when its reorder row is read bring the model to 4.64 (see Throughput).
 
 Drain
 ~~~~~
 
-The drain chooses the next bucket among the non-empty buckets of both valid halves, preferring the older
-half. A bucket can be chosen when its bank's flag, as registered at the port, is 1 and its bank's busy bit
-is 0. The busy bit of a bank is set
-when one of its buckets is chosen. It is cleared only after that bucket's ``close_row`` request has been
-accepted and the registered flag has then been seen low. A bucket waiting on its bank never holds up the
-others.
+The drain chooses the next bucket among the waiting buckets of every part that it holds, oldest part
+first and then the lowest bucket. A bucket can be chosen when its bank's flag, as registered at the port,
+is 1 and its bank's busy bit is 0. The busy bit of a bank is set when one of its buckets is chosen. It is
+cleared only after that bucket's ``close_row`` request has been accepted and the registered flag has then
+been seen low. A bucket waiting on its bank never holds up the others.
 
-The drain reads the chosen bucket's entries in order. It merges consecutive entries of one granule into one
-read of at most five elements, with the element mask as the OR of their elements and the tag as the first
-sequence number. It issues the 48-bit request with ``open_row`` on the bucket's first read, ``close_row``
-on its last, and even parity. The bucket read, the granule compare and the choice of the next address form
-a single-cycle loop at 1.0 GHz. A read is issued only when the drain holds element credits for all its
-elements (32 credits, one for each entry of the element buffer) and a free entry of the pending-read FIFO.
-The pending entry is {count[2:0], five {seq[8:0], element[1:0]}}.
+The drain reads the chosen bucket's entries in order until the marked last entry. It merges consecutive
+entries of one granule into one read of at most five elements, with the element mask as the OR of their
+elements and the tag as the first sequence number. It issues the 48-bit request with ``open_row`` on the
+bucket's first read, ``close_row`` on its last, and even parity. A run that ends with the entry just read
+is issued straight from the read data. The bucket read, the granule compare and the choice of the next
+address form a single-cycle loop at 1.0 GHz. A read is issued only when the drain holds element credits
+for all its elements (32 credits, one for each entry of the element buffer) and a free entry of the
+pending-read FIFO. The pending entry is {count[2:0], five {seq[8:0], element[1:0]}}.
 
 A rising flag reaches the first request of a waiting bucket in at most 5 ``clk_ch`` cycles: input
 register, bucket choice, bucket read and request register.
@@ -168,10 +180,11 @@ Return crossbar and reorder
 
 The top has a return queue of eight slots for each partition. Reorder bank b holds the sequence numbers
 whose bits 2:0 are b, and one arbiter for each bank chooses over the partitions' queue entries for it, so a
-later entry passes a blocked head. The abort marker is the exception and leaves only an otherwise empty
-queue. Each bank is a ``sram_64x64`` addressed by seq[8:3], with a valid and an error flop for each entry.
+later entry passes a blocked head. A return queue can give two entries a cycle to two different banks.
+The abort marker is the exception and leaves only an otherwise empty queue. Each bank is a ``sram_64x64`` addressed by seq[8:3], with a valid and an error flop for each entry.
 The head check across the eight banks is a single-cycle loop. The head row is read into an output register
-with a skid for ``elem_ready``, and an error element leaves with zero data.
+with a skid for ``elem_ready``, and an error element leaves with zero data. The beat's eight sequence
+numbers are freed when its row is read, since the output and skid registers hold its data from then on.
 
 Configuration
 ~~~~~~~~~~~~~
