@@ -464,17 +464,30 @@ exactly once, as data or as an error, that no request completed as an error is l
 the partition reports ready again. It leaves out the other channels, the reorder banks' contents and the
 credit counts above the smallest size at which requests collide.
 
-The results are entered here when the models have run.
+Both models run with ``make -C model model`` (run M1, commit 7c8ddcf).
 
 ============  ============  ==========  ==========  ==============================================
 Model         States        Time        Result      Counterexamples and the tests made from them
 ============  ============  ==========  ==========  ==============================================
-crossing.m    not yet run   \-          \-          \-
-abort.m       not yet run   \-          \-          \-
+crossing.m    285,034       2 s         no error    five, all fixed in the protocol before the RTL
+abort.m       17,564        under 1 s   no error    three, all fixed in the protocol before the RTL
 ============  ============  ==========  ==========  ==============================================
 
-The choices that the models' writers had to make, and anything they find, will be added to this section
-and to the Huchen-GE interface document where it changes what is seen at the ports.
+The crossing handshake that the models settled is a Gray-coded phase on each side, RUN, STOPPED, CLEARED
+and READY, seen by the other side through one ``sync_cell`` a bit. A side leaves RUN on its own reset or
+when it sees the other side STOPPED. The channel side first finishes its open bucket, discards owed read
+data and waits until no read is owed. A side clears its crossing registers only once it sees the other
+side STOPPED or CLEARED, becomes READY only once it sees the other side's copies of its registers at zero,
+and runs again once it sees the other side READY, RUN or STOPPED. A reset never moves a phase back and
+never clears the crossing registers itself. In the abort protocol, the partition lowers ``status_ready``
+in the cycle in which it stops sending elements, and the top leaves the aborted state in the first cycle
+in which it sees ``status_ready`` at 1 after it has sent the end marker. Each counterexample is a case of
+``test=reset_core``, ``test=reset_channel`` or ``test=abort_wait`` (Huchen-GE verification plan).
+
+``crossing.m`` still models two bucket-store parts. The handshake of each of the eight parts is the same,
+so the model was not enlarged. In the RTL, a reset while a side is CLEARED or READY also zeroes its
+crossing registers, which random power-up states needed, and a channel reset that finds no request in
+the partition restarts the crossing without an abort. Neither addition is model-checked.
 
 RTL freeze
 ----------
