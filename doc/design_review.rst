@@ -130,7 +130,8 @@ Second review
 -------------
 
 The fixed plan was then read again for hazards of its own, working cases by hand (nothing was run). The
-five cases below were found, and each is now fixed in the plan and the specification.
+five cases below were found, and each is now fixed in the specification and the RTL. The runs that cover
+them are listed with their results in the Huchen-GE verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +179,8 @@ five cases below were found, and each is now fixed in the plan and the specifica
        in 79% of batches, the second waits about 20 ``clk_ch`` cycles, and a half then drains in about
        19 cycles instead of 9 (at least 17 on average) while a batch arrives every 16.
      - serious
-     - Fixed, with the batch size pending. The drain chooses ready buckets from both halves and releases each half after
-       its own last read, and the budget counts the wait. The batch size is chosen again from the
-       reference model's figure, which is not yet measured.
+     - Fixed in the microarchitecture. Draining both halves gave only 3.40 elements a cycle in the
+       reference model. The bucket store now has eight parts of 16 entries, each released after its own
+       last read, the staging buffer is a ring, the next prefix sum overlaps the current scatter, batches
+       close at 16 requests and a beat's window entries are freed when its row is read (model 4.64).
      - reference model throughput, ``test=workload``, goals check
