@@ -57,14 +57,18 @@ Channel model
 ~~~~~~~~~~~~~
 
 Each model accepts requests with ready held high, random, or stalled in long stretches, and returns the
-granule of every accepted request exactly 24 ``clk_ch`` cycles later, in order. In the ``merge`` run,
-channels 0 to 3 may hold returns longer and send them in bursts, which the interface allows because
-the latency is not bounded. The granule address is found from the tag: the model looks the tag up in the
-sequence-number table (of the current core-reset epoch, or the one before it) and accepts the request
-only if that index, under one of its settings sets, maps to this channel, to the requested granule and
-to an element in the mask. After a ``close_row`` request for bank b is accepted, ``ch_bank_ready[b]`` is
-low from the next cycle for 16 cycles, plus a fixed or random extension where a run asks for it. The
-model's reset drops every owed read and closes every row.
+granule of every accepted request 24 ``clk_ch`` cycles later, in order. In the ``merge`` run, channels 0
+to 3 may hold returns longer and send them in bursts, which the interface allows because the latency is
+not bounded. A run can also ask for refresh stalls, each 20 to 200 cycles long by default. No data returns
+during a stall, and the reads held back then come out one a cycle in order, so the latency of a read
+varies from 24 cycles to well over 200. The model can also stop its request port as soon as it has
+accepted the ``open_row`` request of a bucket with several reads, and start a refresh at that point, so
+that the bucket stays open with its reads owed until the run lets it go on. The granule address is found
+from the tag: the model looks the tag up in the sequence-number table (of the current core-reset epoch, or
+the one before it) and accepts the request only if that index, under one of its settings sets, maps to
+this channel, to the requested granule and to an element in the mask. After a ``close_row`` request for
+bank b is accepted, ``ch_bank_ready[b]`` is low from the next cycle for 16 cycles, plus a fixed or random
+extension where a run asks for it. The model's reset drops every owed read and closes every row.
 
 The model fails the run on:
 
@@ -73,6 +77,7 @@ The model fails the run on:
 - bad parity, an empty mask, or a tag that does not match the granule and mask,
 - ``ch_req_valid`` at 1 in any cycle while the channel reset is asserted, or 20 ps after it asserts,
 - a request withdrawn or changed before ready,
+- a row still open once every accepted beat has returned (checked at the end of each drain),
 - in the ``flag_rule`` run, an ``open_row`` request that reaches the port more than 5 cycles after a
   flag rises while requests of that bank are still to come.
 
@@ -101,7 +106,8 @@ Runs
 Each run prints its progress, ``FIGURE cycles`` (the ``clk_core`` cycles it took) and then ``BENCH PASS``
 or ``BENCH FAIL``. A watchdog ends a run that overruns its simulated time, and a run also fails when no
 element beat returns for 4 us (6 to 8 us in the runs with long stalls or channel resets) while the host
-is ready. The review numbers refer to the plan review table of the Huchen-GE design review.
+is ready. The review numbers refer to the plan review table of the Huchen-GE design review, and those
+marked "second review" to its second review table.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +158,18 @@ is ready. The review numbers refer to the plan review table of the Huchen-GE des
    * - ``reset_core``
      - ``rst_core_n`` alone for 16 ``clk_core`` cycles, twelve times in mid-traffic, each assertion
        92.5 ps later in the cycle than the one before, every third one after new settings were applied.
-       The host offers a beat through the reset, so one is there in the first cycle after it.
-     - 7 crossing resets
+       The host offers a beat through the reset, so one is there in the first cycle after it. Refresh
+       stalls of 20 to 200 cycles come at random (5 per 1000 ``clk_ch`` cycles). Before each reset the
+       traffic turns to bank conflicts, and the channels stop behind buckets with several reads, each
+       with a refresh of 100 to 200 cycles, until two channels hold an open bucket with reads owed (or
+       one, after 60 cycles). The buckets go on at the assertion, 12 cycles into the reset or 8 cycles
+       after it. Every fourth reset comes at the first such channel with a 40-cycle refresh, and the
+       bucket goes on only 48 cycles after the assertion, once its reads have returned. A late read
+       that the partition pairs with a new request shows as wrong data in a later element, and a
+       bucket left open fails on the next ``open_row`` to that bank or at the drain at the end. The
+       run fails unless every reset found an open bucket with reads owed and at least six resets had a
+       read return 40 or more ``clk_ch`` cycles after the release.
+     - 7 crossing resets, second review 1
    * - ``reset_cfg``
      - ``rst_cfg_n`` alone for 4 ``clk_cfg`` cycles, twelve times, during register traffic and
        non-default active settings. A read is offered in the first cycle after the reset, and beats
@@ -193,7 +209,8 @@ The interface document leaves a few outcomes open, and the bench takes these:
 What is not covered
 -------------------
 
-The 5-cycle rule is checked only in ``flag_rule``, where nothing else is drained. Batch sizes and
-closing causes are not visible at the ports, so the runs create the cases (64 requests, a third row,
-closing by age) without proving that a given batch formed. Scan shift is left to the scan simulation,
-and the four-state reset check to its own script.
+The 5-cycle rule is checked only in ``flag_rule``, where nothing else is drained. Only ``reset_core`` uses
+refresh stalls, and the other runs keep the 24-cycle latency (with the bursts of ``merge``). Batch sizes
+and closing causes are not visible at the ports, so the runs create the cases (64 requests, a third row,
+closing by age) without proving that a given batch formed. Scan shift is left to the scan simulation, and
+the four-state reset check to its own script.

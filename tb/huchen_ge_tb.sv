@@ -398,6 +398,7 @@ module huchen_ge_tb;
   // Core reset: nothing accepted before it returns, numbering and settings restart
   always @(negedge rst_core_n) begin
     core_reset_seen = 1;
+    core_in_reset = 1;
     expected.delete();
     next_sequence = 0;
     for (int s = 0; s < 512; s++) begin
@@ -410,6 +411,9 @@ module huchen_ge_tb;
     if (!rst_core_n && (idx_ready || elem_valid))
       fail("idx_ready or elem_valid still 1 just after core reset asserted");
   end
+
+  always @(posedge rst_core_n)
+    core_in_reset = 0;
 
   // Configuration reset: shadows and ENABLE return to reset values
   int cfg_resets = 0;
@@ -865,6 +869,11 @@ module huchen_ge_tb;
       end
     end
     wait_core(40);
+
+    // Check that every bucket was closed
+    for (int c = 0; c < 8; c++)
+      if (open_rows[c] != 0)
+        fail($sformatf("channel %0d: rows still open in banks %h with every beat returned", c, open_rows[c]));
   endtask
 
   task automatic finish_run();

@@ -14,6 +14,7 @@ module huchen_ge_tb_channel (
 
   typedef struct packed {
     logic [63:0] accepted;
+    logic before_reset;
     logic full_mask;
     logic [255:0] data;
   } owed_t;
@@ -23,7 +24,9 @@ module huchen_ge_tb_channel (
   logic [21:0] open_row [32];
   int low_count [32];
   int stall_count;
+  int refresh_count;
   logic [63:0] cycle;
+  logic [63:0] release_cycle;
 
   // request held without ready at the last edge
   logic held_valid;
@@ -48,6 +51,8 @@ module huchen_ge_tb_channel (
     held_valid = 0;
     flag_watch = '0;
     stall_count = 0;
+    refresh_count = 0;
+    release_cycle = 0;
     returned_last = 0;
     full_returned_last = 0;
     for (int b = 0; b < 32; b++)
@@ -64,6 +69,12 @@ module huchen_ge_tb_channel (
     if (!rst_n && req_valid)
       fail($sformatf("channel %0d: request valid just after its reset asserted", channel));
   end
+
+  function automatic int refresh_length();
+    refreshes[channel]++;
+    return refresh_shortest[channel]
+           + int'(random_below(refresh_longest[channel] - refresh_shortest[channel] + 1));
+  endfunction
 
   function automatic void check_request(logic [47:0] data);
     logic close_row;
@@ -107,6 +118,7 @@ module huchen_ge_tb_channel (
     end
 
     read.accepted = cycle;
+    read.before_reset = core_in_reset;
     read.full_mask = (mask == 4'hF);
     read.data = memory_granule(granule);
     owed.push_back(read);
@@ -129,6 +141,10 @@ module huchen_ge_tb_channel (
       returned_last = 0;
       full_returned_last = 0;
       stall_count = 0;
+      refresh_count = 0;
+      bucket_held[channel] = 0;
+      owed_reads[channel] = 0;
+      open_rows[channel] = '0;
       req_ready <= !ready_force_low[channel] && chance(ready_percent[channel]);
       bank_ready <= '1;
       for (int b = 0; b < 32; b++)
@@ -136,6 +152,13 @@ module huchen_ge_tb_channel (
       rd_valid <= 0;
     end else begin
       cycle = cycle + 1;
+
+      // Mark the reads owed across a core reset
+      if (core_in_reset) begin
+        release_cycle = cycle;
+        foreach (owed[i])
+          owed[i].before_reset = 1;
+      end
 
       // Check the request protocol
       if (held_valid && (!req_valid || req_data != held_data))
@@ -190,9 +213,16 @@ module huchen_ge_tb_channel (
         end
       end
 
+      // Hold every return back during a refresh
+      if (refresh_count > 0) begin
+        refresh_count--;
+      end else if (refresh_per_mille[channel] > 0 && random_below(1000) < refresh_per_mille[channel]) begin
+        refresh_count = refresh_length();
+      end
+
       // Return read data in order, 24 cycles after acceptance or later in bursts
       rd_valid <= 0;
-      if (owed.size() > 0 && cycle >= owed[0].accepted + READ_LATENCY - 1
+      if (refresh_count == 0 && owed.size() > 0 && cycle >= owed[0].accepted + READ_LATENCY - 1
           && (!bunch_returns[channel] || returned_last || owed.size() >= 3
               || cycle >= owed[0].accepted + 2 * READ_LATENCY)) begin
         if (owed[0].full_mask && full_returned_last)
@@ -201,14 +231,25 @@ module huchen_ge_tb_channel (
         returned_last = 1;
         rd_valid <= 1;
         rd_data <= owed[0].data;
+        if (owed[0].before_reset && cycle >= release_cycle + LATE_RETURN_CYCLES)
+          late_returns[channel]++;
         void'(owed.pop_front());
       end else begin
         returned_last = 0;
         full_returned_last = 0;
       end
 
+      // Stop behind a bucket with several reads, its reads held back by a refresh
+      if (!hold_open_bucket[channel] || row_open == 0) begin
+        bucket_held[channel] = 0;
+      end else if (!bucket_held[channel]) begin
+        bucket_held[channel] = 1;
+        if (refresh_count == 0)
+          refresh_count = refresh_length();
+      end
+
       // Drive ready
-      if (ready_force_low[channel]) begin
+      if (ready_force_low[channel] || bucket_held[channel]) begin
         req_ready <= 0;
       end else if (stall_count > 0) begin
         stall_count--;
@@ -219,6 +260,9 @@ module huchen_ge_tb_channel (
       end else begin
         req_ready <= chance(ready_percent[channel]);
       end
+
+      owed_reads[channel] = owed.size();
+      open_rows[channel] = row_open;
     end
   end
 

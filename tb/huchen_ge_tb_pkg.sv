@@ -43,6 +43,9 @@ package huchen_ge_tb_pkg;
   localparam int READ_LATENCY = 24;
   localparam int CLOSE_CYCLES = 16;
 
+  // A read owed across a core reset counts as late from this many clk_ch cycles after the release
+  localparam int LATE_RETURN_CYCLES = 40;
+
   function automatic settings_t reset_settings();
     settings_t settings;
     settings.base = '0;
@@ -191,10 +194,26 @@ package huchen_ge_tb_pkg;
   bit flag_rule_armed [8] = '{default: 0};
   int requests_to_come [8] = '{default: 0};
 
+  // Refresh stalls: every return is held back for the stall, then the returns leave in order
+  int refresh_per_mille [8] = '{default: 0};
+  int refresh_shortest [8] = '{default: 20};
+  int refresh_longest [8] = '{default: 200};
+
+  // Stop the request port behind the open_row of a bucket with several reads, and start a refresh
+  bit hold_open_bucket [8] = '{default: 0};
+
+  // Core reset as the channel models see it
+  bit core_in_reset = 1;
+
   // Channel model counters
   int reads [8] = '{default: 0};
   int full_reads_back_to_back = 0;
   int flag_rule_checks = 0;
   int flag_rule_worst = 0;
+  int refreshes [8] = '{default: 0};
+  int owed_reads [8] = '{default: 0};
+  logic [31:0] open_rows [8] = '{default: '0};
+  bit bucket_held [8] = '{default: 0};
+  int late_returns [8] = '{default: 0};
 
 endpackage

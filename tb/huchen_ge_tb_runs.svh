@@ -415,26 +415,97 @@
     end
   endtask
 
-  // Core reset alone, 16 cycles, swept across the clock phases
+  function automatic int total(int counts [8]);
+    int sum;
+    sum = 0;
+    for (int c = 0; c < 8; c++)
+      sum += counts[c];
+    return sum;
+  endfunction
+
+  // Core reset alone, 16 cycles, swept across the clock phases, with buckets open and reads owed
   task automatic run_reset_core();
-    watchdog_ns = 12000.0;
+    int held;
+    int held_resets;
+    int late_before;
+    int late_resets;
+    int release_cycles;
+    watchdog_ns = 14000.0;
     start_up();
     channel_stalls(70, 100, 0, 0, 4);
+    for (int c = 0; c < 8; c++)
+      refresh_per_mille[c] = 5;
     elem_ready_percent = 85;
     feed_kind = MIXED;
     feeding = 1;
+    held_resets = 0;
+    late_resets = 0;
+    late_before = 0;
     for (int k = 0; k < 12; k++) begin
       if (k % 3 == 1)
         apply_settings(random_settings());
-      wait_core(120 + random_below(120));
+      wait_core(200 + random_below(100));
+
+      // Count the previous reset if reads owed across it came back late
+      if (k > 0 && total(late_returns) > late_before)
+        late_resets++;
+
+      // Stop the channels behind buckets with several reads, with their reads held back for 100 to 200
+      // cycles, until two of them owe reads. Every fourth time hold them for 40 cycles and reset at the
+      // first, so that the reads come back before the buckets go on.
+      feed_kind = CONFLICT;
+      for (int c = 0; c < 8; c++) begin
+        refresh_shortest[c] = k % 4 == 3 ? 40 : 100;
+        refresh_longest[c] = k % 4 == 3 ? 40 : 200;
+        hold_open_bucket[c] = 1;
+      end
+      held = 0;
+      for (int cycles = 0; cycles < 300; cycles++) begin
+        @(posedge clk_core);
+        held = 0;
+        for (int c = 0; c < 8; c++)
+          if (bucket_held[c] && owed_reads[c] > 0)
+            held++;
+        if (held >= 2 || (held == 1 && (k % 4 == 3 || cycles >= 60)))
+          break;
+      end
+      if (held > 0)
+        held_resets++;
+      late_before = total(late_returns);
+
       #(0.013 + 0.0925 * k);
-      $display("%0.3f ns: core reset %0d", $realtime, k);
+      $display("%0.3f ns: core reset %0d, %0d channels stopped in a bucket with reads owed", $realtime, k, held);
       rst_core_n = 0;
+
+      // Let the buckets go on during the reset, at its release or after it
+      release_cycles = k % 4 == 3 ? 48 : 12 * (k % 4);
+      fork
+        begin
+          #(real'(release_cycles) * period_ns);
+          for (int c = 0; c < 8; c++)
+            hold_open_bucket[c] = 0;
+        end
+      join_none
       #(16.0 * period_ns);
       rst_core_n = 1;
+      feed_kind = MIXED;
+      for (int c = 0; c < 8; c++) begin
+        refresh_shortest[c] = 20;
+        refresh_longest[c] = 200;
+      end
     end
     wait_core(300);
+    if (total(late_returns) > late_before)
+      late_resets++;
     drain();
+
+    $display("%0.3f ns: %0d refresh stalls, %0d resets with a bucket stopped, %0d with reads returned %0d or more cycles after release",
+             $realtime, total(refreshes), held_resets, late_resets, LATE_RETURN_CYCLES);
+    if (held_resets < 12)
+      fail($sformatf("only %0d of 12 core resets came with a bucket of several reads open and reads owed", held_resets));
+    if (late_resets < 6)
+      fail($sformatf("only %0d of 12 core resets had reads returned %0d clk_ch cycles after their release",
+                     late_resets, LATE_RETURN_CYCLES));
   endtask
 
   // Configuration reset alone, 4 cycles, during register traffic
