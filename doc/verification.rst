@@ -10,16 +10,16 @@ crosses a port, and each run ends with ``BENCH PASS`` only if nothing failed.
 Files
 -----
 
-=============================  ==============================================================================
-File                           Contents
-=============================  ==============================================================================
-``tb/huchen_ge_tb_pkg.sv``     settings, address mapping and its inverse, memory model, random numbers,
-                               the sequence-number table that the channel models read, failure count
-``tb/huchen_ge_tb_channel.sv`` channel controller model, placed once for each channel
-``tb/huchen_ge_tb.sv``         clocks, resets, the design, host model, scoreboard, AXI4-Lite master and
-                               register model
-``tb/huchen_ge_tb_runs.svh``   the twelve runs, included by ``tb/huchen_ge_tb.sv``
-=============================  ==============================================================================
+==============================  =============================================================================
+File                            Contents
+==============================  =============================================================================
+``tb/huchen_ge_tb_pkg.sv``      settings, address mapping and its inverse, memory model, random numbers,
+                                the sequence-number table that the channel models read, failure count
+``tb/huchen_ge_tb_channel.sv``  channel controller model, placed once for each channel
+``tb/huchen_ge_tb.sv``          clocks, resets, the design, host model, scoreboard, AXI4-Lite master and
+                                register model
+``tb/huchen_ge_tb_runs.svh``    the twelve runs, included by ``tb/huchen_ge_tb.sv``
+==============================  =============================================================================
 
 You build it with Verilator (``--binary --timing``, include directory ``tb``) and select a run with
 ``+test=NAME +seed=N``. The sign-off configuration appends ``+period_ns=1.111``, from which the bench

@@ -9,17 +9,17 @@ parasitics and ideal clocks. No timing repair ran after placement.
 Sizes
 -----
 
-==========================  ==================  ====================
-Figure                      Planned             P1
-==========================  ==================  ====================
-partition cells (synthesis) 26,000              44,164
-partition flops             about 7,000         9,867 and 129 clock gates
-partition cell area         about 4,900 um2     6,630 um2 (796 um2 of memories)
-partition outline           68 x 133 um         84.672 x 169.020 um
-partition utilization       54%                 53.6%
-top cells of its own        18,000              58,508
-die                         620 x 177 um        746.9 x 213.8 um
-==========================  ==================  ====================
+============================  ==================  ==========================
+Figure                        Planned             P1
+============================  ==================  ==========================
+partition cells (synthesis)   26,000              44,164
+partition flops               about 7,000         9,867 and 129 clock gates
+partition cell area           about 4,900 um2     6,630 um2 (796 um2 of memories)
+partition outline             68 x 133 um         84.672 x 169.020 um
+partition utilization         54%                 53.6%
+top cells of its own          18,000              58,508
+die                           620 x 177 um        746.9 x 213.8 um
+============================  ==================  ==========================
 
 The partition is 1.7 times its estimate. The largest units are the element buffer (8,540 generic cells),
 the fill (6,095), the bucket choice (5,059) and the scatter (4,053). The top is 3.2 times its estimate,
