@@ -25,7 +25,7 @@ CHANNEL_RTL := $(wildcard rtl/channel/*.v rtl/common/*.v)
 CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
-.PHONY: ci synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
+.PHONY: ci restamp synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
         image-channel abstract-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
@@ -115,6 +115,10 @@ image-top: $(TOP)/6_detail_place.odb
 
 clean-top:
 	rm -rf $(TOP)
+
+# Date each unchanged source by its last commit, so that only changed content rebuilds
+restamp:
+	bash flow/restamp.sh
 
 # Test command: what continuous integration runs
 ci:

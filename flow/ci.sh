@@ -21,6 +21,9 @@ step() {
     tail -n 25 "$out/$name.log"
 }
 
+# rebuild a stage only when its inputs' content changed
+bash flow/restamp.sh
+
 step channel_function signoff run signoff/huchen_channel.toml --only lock,design,bench --out "$out/channel_function"
 step top_function signoff run signoff/huchen_ge.toml --only lock,design,bench --out "$out/top_function"
 step channel_flow make --no-print-directory ci-flow
