@@ -17,8 +17,8 @@ module chan_bucket_choice #(
     input  wire                        reading,
     input  wire [2:0]                  reading_part,
     input  wire                        next_taken,
-    output reg                         next_valid,
-    output reg  [6:0]                  next_address
+    output wire                        next_valid,
+    output wire [6:0]                  next_address
 );
 
     localparam BUCKETS = 32 * ROW_SLOTS;
@@ -32,21 +32,34 @@ module chan_bucket_choice #(
     reg  [31:0]          closing;
     reg  [31:0]          armed;
     wire [BUCKETS-1:0]   bank_open;
-    wire [8*BUCKETS-1:0] eligible;
-    wire [8*BUCKETS-1:0] candidate_terms;
-    wire [7:0]           has_eligible;
-    wire [7:0]           part_pick;
-    wire [BUCKETS-1:0]   candidates;
-    wire [BUCKETS-1:0]   pick;
-    wire                 pick_any;
     wire [7:0]           take;
     wire [7:0]           done;
     wire [7:0]           part_busy;
-    wire                 load;
-    wire [31:0]          pick_bank;
-    wire [32*BUCKETS-1:0] start_terms;
+
+    reg  [7:0]           first_valid;
+    reg  [8*5-1:0]       first_bank;
+    reg  [8*7-1:0]       first_bucket;
+    reg  [8*4-1:0]       first_start;
+    reg  [7:0]           second_valid;
+    reg  [8*5-1:0]       second_bank;
+    reg  [8*7-1:0]       second_bucket;
+    reg  [8*4-1:0]       second_start;
+    reg                  last_valid;
+    reg  [4:0]           last_bank;
+    wire [7:0]           use_second;
+    wire [7:0]           has_choice;
+    wire [7:0]           part_pick;
+    wire [8*5-1:0]       choice_bank;
+    wire [8*7-1:0]       choice_bucket;
+    wire [8*4-1:0]       choice_start;
+    wire [8*5-1:0]       bank_terms;
+    wire [8*7-1:0]       bucket_terms;
+    wire [8*4-1:0]       start_terms;
+    wire [4:0]           pick_bank;
+    wire [6:0]           pick_bucket;
     wire [3:0]           pick_start;
     reg  [2:0]           pick_part;
+    wire                 load;
     integer              q;
 
     assign handoff_zero = ~(|handoff_seen);
@@ -62,6 +75,23 @@ module chan_bucket_choice #(
         end
 
         for (p = 0; p < 8; p = p + 1) begin : g_part
+            wire [BUCKETS-1:0] eligible;
+            wire [31:0]        bank_has;
+            wire [31:0]        below_one;
+            wire [31:0]        below_two;
+            wire [31:0]        first_bank_hot;
+            wire [31:0]        second_bank_hot;
+            wire [BUCKETS-1:0] slot_first;
+            wire [BUCKETS-1:0] first_hot;
+            wire [BUCKETS-1:0] second_hot;
+            reg  [4:0]         first_bank_code;
+            reg  [4:0]         second_bank_code;
+            reg  [6:0]         first_bucket_code;
+            reg  [6:0]         second_bucket_code;
+            reg  [3:0]         first_start_code;
+            reg  [3:0]         second_start_code;
+            integer            n;
+
             // synchronize the hand-off toggle
             sync_cell u_handoff (
                 .clk (clk),
@@ -73,15 +103,84 @@ module chan_bucket_choice #(
             assign part_busy[p] = (next_valid & (next_address[6:4] == p)) | (reading & (reading_part == p));
             assign done[p] = part_valid[p] & ~(|pending[BUCKETS*p +: BUCKETS]) & ~part_busy[p];
 
-            // oldest part with a bucket whose bank is ready and not busy
-            assign eligible[BUCKETS*p +: BUCKETS] = pending[BUCKETS*p +: BUCKETS] & bank_open;
-            assign has_eligible[p] = |eligible[BUCKETS*p +: BUCKETS];
-            assign part_pick[p] = has_eligible[p] & ~(|(has_eligible & older[8*p +: 8]));
-            assign candidate_terms[BUCKETS*p +: BUCKETS] = {BUCKETS{part_pick[p]}} & eligible[BUCKETS*p +: BUCKETS];
+            // find the part's two lowest eligible banks
+            // The second one stands in when the first bank was taken in the cycle the pair was found.
+            assign eligible = pending[BUCKETS*p +: BUCKETS] & bank_open;
 
-            for (b = 0; b < BUCKETS; b = b + 1) begin : g_start
-                assign start_terms[4*(BUCKETS*p + b) +: 4] = {4{part_pick[p] & pick[b]}} & start[4*(BUCKETS*p + b) +: 4];
+            for (b = 0; b < 32; b = b + 1) begin : g_bank_has
+                assign bank_has[b] = |eligible[b * ROW_SLOTS +: ROW_SLOTS];
             end
+
+            chan_count_below u_below (
+                .in        (bank_has),
+                .below_one (below_one),
+                .below_two (below_two)
+            );
+
+            assign first_bank_hot = bank_has & ~below_one;
+            assign second_bank_hot = bank_has & below_one & ~below_two;
+
+            for (b = 0; b < BUCKETS; b = b + 1) begin : g_slot_first
+                if (b % ROW_SLOTS == 0) begin : g_low
+                    assign slot_first[b] = eligible[b];
+                end else begin : g_high
+                    assign slot_first[b] = eligible[b] & ~(|eligible[b - (b % ROW_SLOTS) +: (b % ROW_SLOTS)]);
+                end
+                assign first_hot[b] = first_bank_hot[b / ROW_SLOTS] & slot_first[b];
+                assign second_hot[b] = second_bank_hot[b / ROW_SLOTS] & slot_first[b];
+            end
+
+            // encode both as bank, bucket and start
+            always @(*) begin
+                first_bank_code = 5'd0;
+                second_bank_code = 5'd0;
+                for (n = 0; n < 32; n = n + 1) begin
+                    first_bank_code = first_bank_code | ({5{first_bank_hot[n]}} & n[4:0]);
+                    second_bank_code = second_bank_code | ({5{second_bank_hot[n]}} & n[4:0]);
+                end
+                first_bucket_code = 7'd0;
+                second_bucket_code = 7'd0;
+                first_start_code = 4'd0;
+                second_start_code = 4'd0;
+                for (n = 0; n < BUCKETS; n = n + 1) begin
+                    first_bucket_code = first_bucket_code | ({7{first_hot[n]}} & n[6:0]);
+                    second_bucket_code = second_bucket_code | ({7{second_hot[n]}} & n[6:0]);
+                    first_start_code = first_start_code | ({4{first_hot[n]}} & start[4*(BUCKETS*p + n) +: 4]);
+                    second_start_code = second_start_code | ({4{second_hot[n]}} & start[4*(BUCKETS*p + n) +: 4]);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n || clear) begin
+                    first_valid[p] <= 1'b0;
+                    second_valid[p] <= 1'b0;
+                end else begin
+                    first_valid[p] <= |bank_has;
+                    second_valid[p] <= |second_bank_hot;
+                end
+            end
+
+            always @(posedge clk) begin
+                first_bank[5*p +: 5] <= first_bank_code;
+                first_bucket[7*p +: 7] <= first_bucket_code;
+                first_start[4*p +: 4] <= first_start_code;
+                second_bank[5*p +: 5] <= second_bank_code;
+                second_bucket[7*p +: 7] <= second_bucket_code;
+                second_start[4*p +: 4] <= second_start_code;
+            end
+
+            // skip a bank taken in the last cycle, which the pair does not know yet
+            assign use_second[p] = last_valid & (first_bank[5*p +: 5] == last_bank);
+            assign has_choice[p] = use_second[p] ? second_valid[p] : first_valid[p];
+            assign choice_bank[5*p +: 5] = use_second[p] ? second_bank[5*p +: 5] : first_bank[5*p +: 5];
+            assign choice_bucket[7*p +: 7] = use_second[p] ? second_bucket[7*p +: 7] : first_bucket[7*p +: 7];
+            assign choice_start[4*p +: 4] = use_second[p] ? second_start[4*p +: 4] : first_start[4*p +: 4];
+
+            // oldest part with a choice
+            assign part_pick[p] = has_choice[p] & ~(|(has_choice & older[8*p +: 8]));
+            assign bank_terms[5*p +: 5] = {5{part_pick[p]}} & choice_bank[5*p +: 5];
+            assign bucket_terms[7*p +: 7] = {7{part_pick[p]}} & choice_bucket[7*p +: 7];
+            assign start_terms[4*p +: 4] = {4{part_pick[p]}} & choice_start[4*p +: 4];
 
             // order the parts by hand-off, lower part first when two arrive together
             for (b = 0; b < 8; b = b + 1) begin : g_older
@@ -96,13 +195,15 @@ module chan_bucket_choice #(
                 end
             end
 
-            always @(posedge clk) begin
-                if (!rst_n || clear) begin
-                    pending[BUCKETS*p +: BUCKETS] <= {BUCKETS{1'b0}};
-                end else if (take[p]) begin
-                    pending[BUCKETS*p +: BUCKETS] <= waiting[BUCKETS*p +: BUCKETS];
-                end else if (load && part_pick[p]) begin
-                    pending[BUCKETS*p +: BUCKETS] <= pending[BUCKETS*p +: BUCKETS] & ~pick;
+            for (b = 0; b < BUCKETS; b = b + 1) begin : g_pending
+                always @(posedge clk) begin
+                    if (!rst_n || clear) begin
+                        pending[BUCKETS*p + b] <= 1'b0;
+                    end else if (take[p]) begin
+                        pending[BUCKETS*p + b] <= waiting[BUCKETS*p + b];
+                    end else if (load && part_pick[p] && (pick_bucket == b)) begin
+                        pending[BUCKETS*p + b] <= 1'b0;
+                    end
                 end
             end
         end
@@ -126,23 +227,27 @@ module chan_bucket_choice #(
         end
     end
 
-    // choose the lowest bucket of the chosen part
+    // offer the chosen bucket to the drain straight from the registered pairs
     chan_or_reduce #(
-        .WIDTH (BUCKETS),
+        .WIDTH (5),
         .COUNT (8)
-    ) u_candidates (
-        .in  (candidate_terms),
-        .out (candidates)
+    ) u_pick_bank (
+        .in  (bank_terms),
+        .out (pick_bank)
     );
 
-    assign pick = candidates & (~candidates + {{(BUCKETS-1){1'b0}}, 1'b1});
-    assign pick_any = |candidates;
-    assign load = run & pick_any & (~next_valid | next_taken);
+    chan_or_reduce #(
+        .WIDTH (7),
+        .COUNT (8)
+    ) u_pick_bucket (
+        .in  (bucket_terms),
+        .out (pick_bucket)
+    );
 
     chan_or_reduce #(
         .WIDTH (4),
-        .COUNT (8*BUCKETS)
-    ) u_start (
+        .COUNT (8)
+    ) u_pick_start (
         .in  (start_terms),
         .out (pick_start)
     );
@@ -156,27 +261,25 @@ module chan_bucket_choice #(
         end
     end
 
+    assign next_valid = run & (|has_choice);
+    assign next_address = {pick_part, pick_start};
+    assign load = next_taken;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
-            next_valid <= 1'b0;
-        end else if (load) begin
-            next_valid <= 1'b1;
-        end else if (next_taken) begin
-            next_valid <= 1'b0;
+        if (!rst_n || clear) begin
+            last_valid <= 1'b0;
+        end else begin
+            last_valid <= load;
         end
     end
 
     always @(posedge clk) begin
-        if (load) begin
-            next_address <= {pick_part, pick_start};
-        end
+        last_bank <= pick_bank;
     end
 
     // busy from choice until the close_row request is accepted and the flag is then seen low
     generate
         for (b = 0; b < 32; b = b + 1) begin : g_bank
-            assign pick_bank[b] = load & (|pick[b * ROW_SLOTS +: ROW_SLOTS]);
-
             always @(posedge clk) begin
                 if (!rst_n) begin
                     busy[b] <= 1'b0;
@@ -187,7 +290,7 @@ module chan_bucket_choice #(
                     closing[b] <= 1'b0;
                     armed[b] <= 1'b0;
                 end else begin
-                    if (pick_bank[b]) begin
+                    if (load && (pick_bank == b)) begin
                         busy[b] <= 1'b1;
                     end
                     if (close_accept && (close_bank == b)) begin

@@ -6,11 +6,14 @@ module chan_fill #(
     input  wire                      rst_n,
     input  wire                      enable,
     input  wire                      flush,
+    input  wire                      sink,
     input  wire [4:0]                ctrl_age_limit,
     input  wire                      head_valid,
     input  wire                      head_end,
     input  wire [42:0]               head_data,
     output wire                      pop,
+    output wire                      taken,
+    output wire                      sink_end,
     output reg                       staging_write,
     output reg  [6:0]                staging_address,
     output reg  [63:0]               staging_data,
@@ -34,12 +37,28 @@ module chan_fill #(
     reg  [BUCKETS-1:0]    row_valid;
     reg  [22*BUCKETS-1:0] rows;
     reg  [5*BUCKETS-1:0]  counts;
+    reg                   held_valid;
+    reg                   held_end;
+    reg  [42:0]           held_data;
+    reg  [ROW_SLOTS-1:0]  slot_valid;
+    reg  [ROW_SLOTS-1:0]  slot_match;
+    wire                  held_pop;
     wire [4:0]            bank;
     wire [21:0]           row;
     wire [31:0]           bank_select;
     wire [BUCKETS-1:0]    bucket_select;
-    wire [ROW_SLOTS-1:0]  slot_valid;
-    wire [ROW_SLOTS-1:0]  slot_match;
+    wire [4:0]            next_bank;
+    wire [21:0]           next_row;
+    wire [31:0]           next_select;
+    wire [ROW_SLOTS-1:0]  next_valid;
+    wire [ROW_SLOTS-1:0]  next_match;
+    wire                  same_bank;
+    wire                  same_row;
+    wire [ROW_SLOTS-1:0]  written;
+    wire [ROW_SLOTS-1:0]  load_valid;
+    wire [ROW_SLOTS-1:0]  load_match;
+    wire [ROW_SLOTS-1:0]  keep_valid;
+    wire [ROW_SLOTS-1:0]  keep_match;
     reg                   hit;
     reg  [1:0]            hit_slot;
     reg                   has_free;
@@ -63,10 +82,10 @@ module chan_fill #(
         end
     end
 
-    // look up the row in its bank's slots
-    assign bank = head_data[9:5];
-    assign row = head_data[31:10];
-    assign bank_select = 32'd1 << bank;
+    // look up the queue head's row in its bank's slots, one cycle ahead of its turn
+    assign next_bank = head_data[9:5];
+    assign next_row = head_data[31:10];
+    assign next_select = 32'd1 << next_bank;
 
     genvar k;
     genvar j;
@@ -77,8 +96,8 @@ module chan_fill #(
             wire [21:0]     slot_row;
 
             for (k = 0; k < 32; k = k + 1) begin : g_bank
-                assign valid_terms[k] = bank_select[k] & row_valid[k * ROW_SLOTS + j];
-                assign row_terms[22*k +: 22] = {22{bank_select[k]}} & rows[22 * (k * ROW_SLOTS + j) +: 22];
+                assign valid_terms[k] = next_select[k] & row_valid[k * ROW_SLOTS + j];
+                assign row_terms[22*k +: 22] = {22{next_select[k]}} & rows[22 * (k * ROW_SLOTS + j) +: 22];
             end
 
             chan_or_reduce #(
@@ -89,10 +108,61 @@ module chan_fill #(
                 .out (slot_row)
             );
 
-            assign slot_valid[j] = |valid_terms;
-            assign slot_match[j] = slot_valid[j] & (slot_row == row);
+            assign next_valid[j] = |valid_terms;
+            assign next_match[j] = next_valid[j] & (slot_row == next_row);
+
+            // correct the lookup for this cycle's write and close
+            assign written[j] = write & same_bank & (slot == j);
+            assign load_valid[j] = ~flush & (close ? written[j] : (next_valid[j] | written[j]));
+            assign load_match[j] = ~flush & (written[j] ? same_row : (~close & next_match[j]));
+            assign keep_valid[j] = ~flush & ~close & slot_valid[j];
+            assign keep_match[j] = ~flush & ~close & slot_match[j];
         end
     endgenerate
+
+    assign same_bank = (next_bank == bank);
+    assign same_row = (next_row == row);
+
+    // hold the request being filed, with its lookup
+    // End markers that arrive outside an abort are dropped here.
+    assign held_pop = write | (enable & held_valid & held_end) | (sink & held_valid);
+    assign pop = head_valid & (~held_valid | held_pop);
+    assign taken = write;
+    assign sink_end = sink & held_valid & held_end;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            held_valid <= 1'b0;
+        end else if (pop) begin
+            held_valid <= 1'b1;
+        end else if (held_pop) begin
+            held_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pop) begin
+            held_end <= head_end;
+            held_data <= head_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slot_valid <= {ROW_SLOTS{1'b0}};
+            slot_match <= {ROW_SLOTS{1'b0}};
+        end else if (pop) begin
+            slot_valid <= load_valid;
+            slot_match <= load_match;
+        end else begin
+            slot_valid <= keep_valid;
+            slot_match <= keep_match;
+        end
+    end
+
+    assign bank = held_data[9:5];
+    assign row = held_data[31:10];
+    assign bank_select = 32'd1 << bank;
 
     always @(*) begin
         hit = 1'b0;
@@ -114,7 +184,7 @@ module chan_fill #(
     // apply the close rules
     // A closed batch waits in the scatter's prefix stage until its staging reads can start. The open
     // batch is not closed meanwhile, so a request that finds its bank's slots full waits too.
-    assign request_ok = enable & head_valid & ~head_end;
+    assign request_ok = enable & held_valid & ~held_end;
     assign conflict = request_ok & ~hit & ~has_free;
     assign full = (size == 5'd16);
     assign ring_full = used[7];
@@ -125,9 +195,6 @@ module chan_fill #(
     // a request that closes the batch opens the next one in the same cycle
     assign write = request_ok & ~ring_full & (close | (~conflict & ~full));
     assign slot = close ? 2'd0 : (hit ? hit_slot : free_slot);
-
-    // drop end markers that arrive outside an abort
-    assign pop = write | (enable & head_valid & head_end);
 
     assign close_start = batch_start;
     assign close_size = size;
@@ -206,7 +273,7 @@ module chan_fill #(
 
     always @(posedge clk) begin
         staging_address <= write_pointer;
-        staging_data <= {19'd0, slot, head_data};
+        staging_data <= {19'd0, slot, held_data};
     end
 
 endmodule

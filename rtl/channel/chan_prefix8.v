@@ -8,18 +8,40 @@ module chan_prefix8 #(
     output wire [WIDTH-1:0]   total
 );
 
-    wire [9*WIDTH-1:0] sums;
+    wire [8*WIDTH-1:0] span2;
+    wire [8*WIDTH-1:0] span4;
+    wire [8*WIDTH-1:0] span8;
 
-    assign sums[WIDTH-1:0] = base;
-
+    // add in three levels of doubling spans
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_count
-            assign starts[WIDTH*i +: WIDTH] = sums[WIDTH*i +: WIDTH];
-            assign sums[WIDTH*(i + 1) +: WIDTH] = sums[WIDTH*i +: WIDTH] + counts[WIDTH*i +: WIDTH];
+            if (i >= 1) begin : g_two
+                assign span2[WIDTH*i +: WIDTH] = counts[WIDTH*i +: WIDTH] + counts[WIDTH*(i - 1) +: WIDTH];
+            end else begin : g_one
+                assign span2[WIDTH*i +: WIDTH] = counts[WIDTH*i +: WIDTH];
+            end
+
+            if (i >= 2) begin : g_four
+                assign span4[WIDTH*i +: WIDTH] = span2[WIDTH*i +: WIDTH] + span2[WIDTH*(i - 2) +: WIDTH];
+            end else begin : g_two_only
+                assign span4[WIDTH*i +: WIDTH] = span2[WIDTH*i +: WIDTH];
+            end
+
+            if (i >= 4) begin : g_eight
+                assign span8[WIDTH*i +: WIDTH] = span4[WIDTH*i +: WIDTH] + span4[WIDTH*(i - 4) +: WIDTH];
+            end else begin : g_four_only
+                assign span8[WIDTH*i +: WIDTH] = span4[WIDTH*i +: WIDTH];
+            end
+
+            if (i == 0) begin : g_first
+                assign starts[WIDTH*i +: WIDTH] = base;
+            end else begin : g_rest
+                assign starts[WIDTH*i +: WIDTH] = base + span8[WIDTH*(i - 1) +: WIDTH];
+            end
         end
     endgenerate
 
-    assign total = sums[8*WIDTH +: WIDTH];
+    assign total = base + span8[7*WIDTH +: WIDTH];
 
 endmodule

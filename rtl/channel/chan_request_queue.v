@@ -7,9 +7,9 @@ module chan_request_queue (
     input  wire        in_req_end,
     input  wire [42:0] in_req_data,
     output wire        in_req_credit,
-    output wire        head_valid,
-    output wire        head_end,
-    output wire [42:0] head_data,
+    output reg         head_valid,
+    output reg         head_end,
+    output reg  [42:0] head_data,
     input  wire        pop
 );
 
@@ -24,7 +24,8 @@ module chan_request_queue (
     reg         start_done;
     reg  [4:0]  credits_owed;
     reg         credit;
-    wire [43:0] head;
+    wire        slot_used;
+    wire        head_load;
     wire        start_load;
     wire        credit_send;
 
@@ -50,6 +51,11 @@ module chan_request_queue (
         end
     end
 
+    // move the oldest slot into the head register
+    // The head is a register, so the fill's pop decision starts from flops.
+    assign slot_used = (count != 5'd0);
+    assign head_load = slot_used & (~head_valid | pop);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 4'd0;
@@ -59,19 +65,30 @@ module chan_request_queue (
             if (entry_valid) begin
                 write_pointer <= write_pointer + 4'd1;
             end
-            if (pop) begin
+            if (head_load) begin
                 read_pointer <= read_pointer + 4'd1;
             end
-            count <= count + {4'd0, entry_valid} - {4'd0, pop};
+            count <= count + {4'd0, entry_valid} - {4'd0, head_load};
         end
     end
 
-    assign head = slots[read_pointer];
-    assign head_valid = (count != 5'd0);
-    assign head_end = head[43];
-    assign head_data = head[42:0];
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+        end else if (head_load) begin
+            head_valid <= 1'b1;
+        end else if (pop) begin
+            head_valid <= 1'b0;
+        end
+    end
 
-    // wait 8 cycles after reset, then grant one credit a cycle for every entry
+    always @(posedge clk) begin
+        if (head_load) begin
+            {head_end, head_data} <= slots[read_pointer];
+        end
+    end
+
+    // wait 8 cycles after reset, then grant one credit a cycle for every freed slot
     assign start_load = ~start_done & (start_delay == 4'd7);
     assign credit_send = (credits_owed != 5'd0);
 
@@ -90,7 +107,7 @@ module chan_request_queue (
             credits_owed <= 5'd0;
             credit <= 1'b0;
         end else begin
-            credits_owed <= credits_owed + (start_load ? 5'd16 : 5'd0) + {4'd0, pop} - {4'd0, credit_send};
+            credits_owed <= credits_owed + (start_load ? 5'd16 : 5'd0) + {4'd0, head_load} - {4'd0, credit_send};
             credit <= credit_send;
         end
     end

@@ -39,6 +39,7 @@ module chan_scatter #(
     reg  [4:0]           batch_size;
     reg  [5*BUCKETS-1:0] counts;
     reg  [5*BUCKETS-1:0] starts;
+    wire [4:0]           step_base;
     wire [79:0]          low_starts;
     wire [79:0]          high_starts;
     wire [4:0]           low_total;
@@ -91,10 +92,13 @@ module chan_scatter #(
     assign can_start = free & open_any & (~reading | ({27'd0, read_left} <= LEAD));
 
     // sum 32 buckets a cycle
+    // A single step always starts from zero, so the running total stays off its path.
+    assign step_base = (STEPS == 1) ? 5'd0 : total;
+
     chan_prefix16 #(
         .WIDTH (5)
     ) u_prefix_low (
-        .base   (total),
+        .base   (step_base),
         .counts (counts[79:0]),
         .starts (low_starts),
         .total  (low_total)

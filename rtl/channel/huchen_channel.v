@@ -57,7 +57,8 @@ module huchen_channel #(
     wire                 head_end;
     wire [42:0]          head_data;
     wire                 queue_pop;
-    wire                 fill_pop;
+    wire                 fill_taken;
+    wire                 sink_end;
     wire                 abort_active;
     wire                 marker_request;
     wire                 marker_sent;
@@ -209,20 +210,17 @@ module huchen_channel #(
     always @(posedge core_clk) begin
         if (!core_rst_n || !core_run) begin
             accepted <= 1'b0;
-        end else if (fill_pop && !head_end) begin
+        end else if (fill_taken) begin
             accepted <= 1'b1;
         end
     end
-
-    // sink every request during an abort
-    assign queue_pop = fill_pop | (abort_active & head_valid);
 
     chan_abort u_abort (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
         .run            (core_run),
         .abort_start    (abort_start),
-        .end_popped     (abort_active & head_valid & head_end),
+        .end_popped     (sink_end),
         .marker_sent    (marker_sent),
         .active         (abort_active),
         .marker_request (marker_request),
@@ -236,11 +234,14 @@ module huchen_channel #(
         .rst_n             (core_rst_n),
         .enable            (partition_ready),
         .flush             (abort_active),
+        .sink              (abort_active),
         .ctrl_age_limit    (ctrl_age_limit),
         .head_valid        (head_valid),
         .head_end          (head_end),
         .head_data         (head_data),
-        .pop               (fill_pop),
+        .pop               (queue_pop),
+        .taken             (fill_taken),
+        .sink_end          (sink_end),
         .staging_write     (staging_write),
         .staging_address   (staging_write_address),
         .staging_data      (staging_write_data),
