@@ -50,13 +50,12 @@ module chan_bucket_choice #(
     wire [7:0]           has_choice;
     wire [7:0]           part_pick;
     wire [8*5-1:0]       choice_bank;
-    wire [8*7-1:0]       choice_bucket;
     wire [8*4-1:0]       choice_start;
     wire [8*5-1:0]       bank_terms;
-    wire [8*7-1:0]       bucket_terms;
     wire [8*4-1:0]       start_terms;
     wire [4:0]           pick_bank;
-    wire [6:0]           pick_bucket;
+    wire [8*32-1:0]      bank_hits;
+    wire [31:0]          bank_taken;
     wire [3:0]           pick_start;
     reg  [2:0]           pick_part;
     wire                 load;
@@ -173,13 +172,16 @@ module chan_bucket_choice #(
             assign use_second[p] = last_valid & (first_bank[5*p +: 5] == last_bank);
             assign has_choice[p] = use_second[p] ? second_valid[p] : first_valid[p];
             assign choice_bank[5*p +: 5] = use_second[p] ? second_bank[5*p +: 5] : first_bank[5*p +: 5];
-            assign choice_bucket[7*p +: 7] = use_second[p] ? second_bucket[7*p +: 7] : first_bucket[7*p +: 7];
             assign choice_start[4*p +: 4] = use_second[p] ? second_start[4*p +: 4] : first_start[4*p +: 4];
 
             // oldest part with a choice
             assign part_pick[p] = has_choice[p] & ~(|(has_choice & older[8*p +: 8]));
             assign bank_terms[5*p +: 5] = {5{part_pick[p]}} & choice_bank[5*p +: 5];
-            assign bucket_terms[7*p +: 7] = {7{part_pick[p]}} & choice_bucket[7*p +: 7];
+
+            // decode both banks ahead of the part choice
+            for (b = 0; b < 32; b = b + 1) begin : g_bank_hit
+                assign bank_hits[32*p + b] = part_pick[p] & (use_second[p] ? (second_bank[5*p +: 5] == b) : (first_bank[5*p +: 5] == b));
+            end
             assign start_terms[4*p +: 4] = {4{part_pick[p]}} & choice_start[4*p +: 4];
 
             // order the parts by hand-off, lower part first when two arrive together
@@ -201,7 +203,7 @@ module chan_bucket_choice #(
                         pending[BUCKETS*p + b] <= 1'b0;
                     end else if (take[p]) begin
                         pending[BUCKETS*p + b] <= waiting[BUCKETS*p + b];
-                    end else if (load && part_pick[p] && (pick_bucket == b)) begin
+                    end else if (load && part_pick[p] && (use_second[p] ? (second_bucket[7*p +: 7] == b) : (first_bucket[7*p +: 7] == b))) begin
                         pending[BUCKETS*p + b] <= 1'b0;
                     end
                 end
@@ -237,11 +239,11 @@ module chan_bucket_choice #(
     );
 
     chan_or_reduce #(
-        .WIDTH (7),
+        .WIDTH (32),
         .COUNT (8)
-    ) u_pick_bucket (
-        .in  (bucket_terms),
-        .out (pick_bucket)
+    ) u_bank_taken (
+        .in  (bank_hits),
+        .out (bank_taken)
     );
 
     chan_or_reduce #(
@@ -290,7 +292,7 @@ module chan_bucket_choice #(
                     closing[b] <= 1'b0;
                     armed[b] <= 1'b0;
                 end else begin
-                    if (load && (pick_bank == b)) begin
+                    if (load && bank_taken[b]) begin
                         busy[b] <= 1'b1;
                     end
                     if (close_accept && (close_bank == b)) begin

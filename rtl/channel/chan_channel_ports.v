@@ -12,8 +12,8 @@ module chan_channel_ports (
     input  wire         issue,
     input  wire [47:0]  request,
     output wire         slot_free,
-    output wire         close_accept,
-    output wire [4:0]   close_bank,
+    output reg          close_accept,
+    output reg  [4:0]   close_bank,
     output reg  [31:0]  bank_ready,
     output reg          read_valid,
     output reg  [255:0] read_data,
@@ -71,8 +71,20 @@ module chan_channel_ports (
     end
 
     assign slot_free = ~spare_valid;
-    assign close_accept = port_valid & ch_req_ready & port_data[46];
-    assign close_bank = port_data[9:5];
+    // report an accepted close_row a cycle late
+    // ch_req_ready arrives late in the cycle, and the busy bit waits for the flag to fall anyway.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            close_accept <= 1'b0;
+        end else begin
+            close_accept <= port_valid & ch_req_ready & port_data[46];
+        end
+    end
+
+    always @(posedge clk) begin
+        close_bank <= port_data[9:5];
+    end
+
     assign idle = ~port_valid & ~spare_valid;
 
     assign ch_req_valid = port_valid & rst_async_n;

@@ -51,10 +51,10 @@ module chan_request_queue (
         end
     end
 
-    // move the oldest slot into the head register
+    // move the oldest entry into the head register, straight from the input when no slot is used
     // The head is a register, so the fill's pop decision starts from flops.
     assign slot_used = (count != 5'd0);
-    assign head_load = slot_used & (~head_valid | pop);
+    assign head_load = (slot_used | entry_valid) & (~head_valid | pop);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -84,7 +84,7 @@ module chan_request_queue (
 
     always @(posedge clk) begin
         if (head_load) begin
-            {head_end, head_data} <= slots[read_pointer];
+            {head_end, head_data} <= slot_used ? slots[read_pointer] : {entry_end, entry_data};
         end
     end
 
