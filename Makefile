@@ -25,7 +25,7 @@ CHANNEL_RTL := $(wildcard rtl/channel/*.v rtl/common/*.v)
 CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
-.PHONY: ci restamp synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
+.PHONY: ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
         image-channel abstract-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
@@ -115,6 +115,15 @@ image-top: $(TOP)/6_detail_place.odb
 
 clean-top:
 	rm -rf $(TOP)
+
+# Single-cycle loops and channel outputs at placement
+loops-channel: $(CHANNEL)/6_detail_place.odb flow/scripts/loops.tcl
+	$(call run_stage,huchen_channel,loops,loops) LOOPS_DATABASE=6_detail_place.odb
+	grep '^LOOP' $(CHANNEL)/logs/loops.log
+
+loops-top: $(TOP)/6_detail_place.odb flow/scripts/loops.tcl
+	$(call run_stage,huchen_ge,loops,loops) LOOPS_DATABASE=6_detail_place.odb
+	grep '^LOOP' $(TOP)/logs/loops.log
 
 # Date each unchanged source by its last commit, so that only changed content rebuilds
 restamp:
