@@ -32,17 +32,18 @@ module chan_bucket_choice #(
     reg  [31:0]          closing;
     reg  [31:0]          armed;
     wire [BUCKETS-1:0]   bank_open;
+    wire [2*BUCKETS-1:0] slot_code;
     wire [7:0]           take;
     wire [7:0]           done;
     wire [7:0]           part_busy;
 
     reg  [7:0]           first_valid;
     reg  [8*5-1:0]       first_bank;
-    reg  [8*7-1:0]       first_bucket;
+    reg  [8*2-1:0]       first_slot;
     reg  [8*4-1:0]       first_start;
     reg  [7:0]           second_valid;
     reg  [8*5-1:0]       second_bank;
-    reg  [8*7-1:0]       second_bucket;
+    reg  [8*2-1:0]       second_slot;
     reg  [8*4-1:0]       second_start;
     reg                  last_valid;
     reg  [4:0]           last_bank;
@@ -54,8 +55,12 @@ module chan_bucket_choice #(
     wire [8*5-1:0]       bank_terms;
     wire [8*4-1:0]       start_terms;
     wire [4:0]           pick_bank;
-    wire [8*32-1:0]      bank_hits;
-    wire [31:0]          bank_taken;
+    wire [8*2-1:0]       slot_terms;
+    wire [1:0]           pick_slot;
+    reg  [2:0]           last_part;
+    reg  [1:0]           last_slot;
+    reg  [31:0]          recent;
+    wire [BUCKETS-1:0]   last_open;
     wire [3:0]           pick_start;
     reg  [2:0]           pick_part;
     wire                 load;
@@ -71,6 +76,8 @@ module chan_bucket_choice #(
     generate
         for (b = 0; b < BUCKETS; b = b + 1) begin : g_bucket
             assign bank_open[b] = bank_ready[b / ROW_SLOTS] & ~busy[b / ROW_SLOTS];
+            assign last_open[b] = ~recent[b / ROW_SLOTS];
+            assign slot_code[2*b +: 2] = b % ROW_SLOTS;
         end
 
         for (p = 0; p < 8; p = p + 1) begin : g_part
@@ -85,8 +92,8 @@ module chan_bucket_choice #(
             wire [BUCKETS-1:0] second_hot;
             reg  [4:0]         first_bank_code;
             reg  [4:0]         second_bank_code;
-            reg  [6:0]         first_bucket_code;
-            reg  [6:0]         second_bucket_code;
+            reg  [1:0]         first_slot_code;
+            reg  [1:0]         second_slot_code;
             reg  [3:0]         first_start_code;
             reg  [3:0]         second_start_code;
             integer            n;
@@ -104,7 +111,7 @@ module chan_bucket_choice #(
 
             // find the part's two lowest eligible banks
             // The second one stands in when the first bank was taken in the cycle the pair was found.
-            assign eligible = pending[BUCKETS*p +: BUCKETS] & bank_open;
+            assign eligible = pending[BUCKETS*p +: BUCKETS] & bank_open & last_open;
 
             for (b = 0; b < 32; b = b + 1) begin : g_bank_has
                 assign bank_has[b] = |eligible[b * ROW_SLOTS +: ROW_SLOTS];
@@ -129,7 +136,7 @@ module chan_bucket_choice #(
                 assign second_hot[b] = second_bank_hot[b / ROW_SLOTS] & slot_first[b];
             end
 
-            // encode both as bank, bucket and start
+            // encode both as bank, row slot and start
             always @(*) begin
                 first_bank_code = 5'd0;
                 second_bank_code = 5'd0;
@@ -137,13 +144,13 @@ module chan_bucket_choice #(
                     first_bank_code = first_bank_code | ({5{first_bank_hot[n]}} & n[4:0]);
                     second_bank_code = second_bank_code | ({5{second_bank_hot[n]}} & n[4:0]);
                 end
-                first_bucket_code = 7'd0;
-                second_bucket_code = 7'd0;
+                first_slot_code = 2'd0;
+                second_slot_code = 2'd0;
                 first_start_code = 4'd0;
                 second_start_code = 4'd0;
                 for (n = 0; n < BUCKETS; n = n + 1) begin
-                    first_bucket_code = first_bucket_code | ({7{first_hot[n]}} & n[6:0]);
-                    second_bucket_code = second_bucket_code | ({7{second_hot[n]}} & n[6:0]);
+                    first_slot_code = first_slot_code | ({2{first_hot[n]}} & slot_code[2*n +: 2]);
+                    second_slot_code = second_slot_code | ({2{second_hot[n]}} & slot_code[2*n +: 2]);
                     first_start_code = first_start_code | ({4{first_hot[n]}} & start[4*(BUCKETS*p + n) +: 4]);
                     second_start_code = second_start_code | ({4{second_hot[n]}} & start[4*(BUCKETS*p + n) +: 4]);
                 end
@@ -161,10 +168,10 @@ module chan_bucket_choice #(
 
             always @(posedge clk) begin
                 first_bank[5*p +: 5] <= first_bank_code;
-                first_bucket[7*p +: 7] <= first_bucket_code;
+                first_slot[2*p +: 2] <= first_slot_code;
                 first_start[4*p +: 4] <= first_start_code;
                 second_bank[5*p +: 5] <= second_bank_code;
-                second_bucket[7*p +: 7] <= second_bucket_code;
+                second_slot[2*p +: 2] <= second_slot_code;
                 second_start[4*p +: 4] <= second_start_code;
             end
 
@@ -177,11 +184,7 @@ module chan_bucket_choice #(
             // oldest part with a choice
             assign part_pick[p] = has_choice[p] & ~(|(has_choice & older[8*p +: 8]));
             assign bank_terms[5*p +: 5] = {5{part_pick[p]}} & choice_bank[5*p +: 5];
-
-            // decode both banks ahead of the part choice
-            for (b = 0; b < 32; b = b + 1) begin : g_bank_hit
-                assign bank_hits[32*p + b] = part_pick[p] & (use_second[p] ? (second_bank[5*p +: 5] == b) : (first_bank[5*p +: 5] == b));
-            end
+            assign slot_terms[2*p +: 2] = {2{part_pick[p]}} & (use_second[p] ? second_slot[2*p +: 2] : first_slot[2*p +: 2]);
             assign start_terms[4*p +: 4] = {4{part_pick[p]}} & choice_start[4*p +: 4];
 
             // order the parts by hand-off, lower part first when two arrive together
@@ -203,7 +206,7 @@ module chan_bucket_choice #(
                         pending[BUCKETS*p + b] <= 1'b0;
                     end else if (take[p]) begin
                         pending[BUCKETS*p + b] <= waiting[BUCKETS*p + b];
-                    end else if (load && part_pick[p] && (use_second[p] ? (second_bucket[7*p +: 7] == b) : (first_bucket[7*p +: 7] == b))) begin
+                    end else if (recent[b / ROW_SLOTS] && (last_part == p) && (last_slot == b % ROW_SLOTS)) begin
                         pending[BUCKETS*p + b] <= 1'b0;
                     end
                 end
@@ -239,11 +242,11 @@ module chan_bucket_choice #(
     );
 
     chan_or_reduce #(
-        .WIDTH (32),
+        .WIDTH (2),
         .COUNT (8)
-    ) u_bank_taken (
-        .in  (bank_hits),
-        .out (bank_taken)
+    ) u_pick_slot (
+        .in  (slot_terms),
+        .out (pick_slot)
     );
 
     chan_or_reduce #(
@@ -275,11 +278,25 @@ module chan_bucket_choice #(
         end
     end
 
+    // decode the taken bank into a register, so the late take meets only an AND
     always @(posedge clk) begin
+        if (!rst_n || clear) begin
+            recent <= 32'd0;
+        end else begin
+            recent <= {32{load}} & (32'd1 << pick_bank);
+        end
+    end
+
+    always @(posedge clk) begin
+        last_part <= pick_part;
         last_bank <= pick_bank;
+        last_slot <= pick_slot;
     end
 
     // busy from choice until the close_row request is accepted and the flag is then seen low
+    // The bucket taken in a cycle is marked busy and cleared from pending one cycle later, from
+    // registers, because the take arrives late from the bucket read. Meanwhile the last-taken bank
+    // is masked from the pairs and skipped by the part choice.
     generate
         for (b = 0; b < 32; b = b + 1) begin : g_bank
             always @(posedge clk) begin
@@ -292,7 +309,7 @@ module chan_bucket_choice #(
                     closing[b] <= 1'b0;
                     armed[b] <= 1'b0;
                 end else begin
-                    if (load && bank_taken[b]) begin
+                    if (recent[b]) begin
                         busy[b] <= 1'b1;
                     end
                     if (close_accept && (close_bank == b)) begin
