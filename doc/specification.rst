@@ -104,7 +104,10 @@ request credit counter (16 credits, starting at 0) and the end-marker insertion.
 Fill
 ~~~~
 
-The partition registers its north inputs on entry and keeps the requests in a 16-entry queue of flops.
+The partition registers its north inputs on entry and keeps the requests in a 16-entry queue of flops
+that ends in a head register. The fill holds the request that it is filing in a register of its own,
+with its row lookup done a cycle earlier on the queue's head and corrected for that cycle's write and
+close, so the pop decision starts from flops.
 The fill keeps a row table of ``ROW_SLOTS`` entries {valid, row[21:0]} for each bank and a 5-bit counter
 for each bucket {bank, slot}. It writes each request with its row slot ({slot[1:0], request[42:0]}) into
 the staging buffer, which is filled and read as one ring of 128 entries and stalls the fill only when all
@@ -162,8 +165,18 @@ address form a single-cycle loop at 1.0 GHz. A read is issued only when the drai
 for all its elements (32 credits, one for each entry of the element buffer) and a free entry of the
 pending-read FIFO. The pending entry is {count[2:0], five {seq[8:0], element[1:0]}}.
 
-A rising flag reaches the first request of a waiting bucket in at most 5 ``clk_ch`` cycles: input
-register, bucket choice, bucket read and request register.
+The bucket choice takes two cycles. The first finds each part's two lowest eligible banks and registers
+them, and the second picks the oldest part and drives the bucket read directly. The second candidate
+covers the bank taken in the cycle before. The taken bank is decoded into a register, and the busy and
+waiting bits follow from that register a cycle later, while the register masks the bank from the next
+search. The accepted ``close_row`` request is registered at the port before it reaches the busy bits.
+
+A rising flag must reach the first request of a waiting bucket in at most 5 ``clk_ch`` cycles: input
+register, bucket choice, bucket read and request register. The RTL meets this for a bucket whose first
+run is one entry or ends on the bucket's last entry. A bucket whose first two entries are different
+granules takes 6 cycles, because the first run is known to have ended only once the second entry has been
+read. This is an open item. The planned fix keeps the oldest waiting bucket armed, with its first run read
+ahead while its flag is low, and issues it in the cycle after the registered flag shows the bank ready.
 
 Return
 ~~~~~~
