@@ -65,7 +65,7 @@ $(CHANNEL)/huchen_channel.lef: $(CHANNEL)/6_detail_place.odb flow/scripts/abstra
 image-channel: $(CHANNEL)/6_detail_place.odb
 	mkdir -p runs
 	$(call run_stage,huchen_channel,image,image) IMAGE_DATABASE=6_detail_place.odb \
-	  IMAGE_FILE=$(CURDIR)/runs/huchen_channel_place.png IMAGE_WIDTH=800
+	  IMAGE_FILE=$(CURDIR)/runs/huchen_channel_place.png IMAGE_WIDTH=480
 
 # Landing checks: partition through global placement
 ci-flow: $(CHANNEL)/5_global_place.odb
