@@ -58,10 +58,12 @@ Channel model
 
 Each model accepts requests with ready held high, random, or stalled in long stretches, and returns the
 granule of every accepted request 24 ``clk_ch`` cycles later, in order. In the ``merge`` run, channels 0
-to 3 may hold returns longer and send them in bursts, which the interface allows because the latency is
-not bounded. A run can also ask for refresh stalls, each 20 to 200 cycles long by default. No data returns
-during a stall, and the reads held back then come out one a cycle in order, so the latency of a read
-varies from 24 cycles to well over 200. The model can also stop its request port as soon as it has
+to 3 hold the first read of a burst until it is 48 cycles old and then return every read that is due in
+consecutive cycles, which the interface allows because the latency is not bounded. Merged reads leave the
+partition several cycles apart, so without the bursts they would seldom return back to back. A run can
+also ask for refresh stalls, each 20 to 200 cycles long by default. No data returns during a stall, and
+the reads held back then come out one a cycle in order, so the latency of a read varies from 24 cycles to
+well over 200. The model can also stop its request port as soon as it has
 accepted the ``open_row`` request of a bucket with several reads, and start a refresh at that point, so
 that the bucket stays open with its reads owed until the run lets it go on. The granule address is found
 from the tag: the model looks the tag up in the sequence-number table (of the current core-reset epoch, or
@@ -89,8 +91,9 @@ Port                               Check
 =================================  ===============================================================
 ``idx_ready``                      0 at every ``clk_core`` edge in core reset and 20 ps after it
                                    asserts; no beat taken from 4 cycles after ``CTRL.ENABLE`` is
-                                   cleared until it is written 1; never more than 64 beats
-                                   outstanding
+                                   cleared until it is written 1; never more than 67 beats
+                                   outstanding (the window and three beats read from the
+                                   reorder banks)
 ``elem_valid``, ``elem_data``      0 in core reset; held stable until ``elem_ready``; one returned
                                    beat for each accepted beat, in order
 ``cfg_*`` outputs                  0 at every ``clk_cfg`` edge in configuration reset and 20 ps after
@@ -126,15 +129,21 @@ marked "second review" to its second review table.
        kept low up to 6 cycles longer.
      - 2 stale flag, 4 merged returns
    * - ``backpressure_long``
-     - The element stream held for 800 cycles, which must leave exactly 64 beats outstanding; stalls of
-       up to 150 cycles on request ready and up to 250 on ``elem_ready``; flags of channels 0 to 3 low
-       for up to 166 cycles; channel 3 held for 400 cycles.
+     - The element stream held for 800 cycles, which must leave 64 to 67 beats outstanding, because the
+       beats read from the reorder banks have freed their window entries; stalls of up to 150 cycles
+       on request ready and up to 250 on ``elem_ready``; flags of channels 0 to 3 low for up to 166
+       cycles; channel 3 held for 400 cycles.
      - 1 window drains, 2 stale flag
    * - ``merge``
      - With the channels held so that entries gather in one batch: G, H, G in one bank and row, which
-       must give exactly 7 reads with the four single reads before it; runs of four and five entries
-       of one granule, returned back to back (bursts on channels 0 to 3, random ready on 4 to 7), with
-       at least one pair of fully merged reads returned in consecutive cycles; repeated indices.
+       must give exactly 7 reads with the four single reads before it. Then, three times with the
+       channels held, twelve single requests to one bank, 10 cycles apart so that each closes its own
+       batch, take every bucket-store part, and that bank's busy bit keeps the drain at the first.
+       Next come 21 entries of five granules (one of five entries, four of four) in the same row of
+       another bank, which gather in batches of up to 16. The run prints the reads of the five
+       granules (six when a batch ends inside one) and fails unless two fully merged reads were
+       returned in consecutive cycles (bursts on channels 0 to 3, random ready on 4 to 7). Last,
+       repeated indices.
      - 4 merged returns, 5 G, H, G
    * - ``two_rows``
      - Row patterns in one bank per channel (two rows, a third row that closes the batch, the next

@@ -220,11 +220,12 @@ module huchen_ge_tb_channel (
         refresh_count = refresh_length();
       end
 
-      // Return read data in order, 24 cycles after acceptance or later in bursts
+      // Return read data in order, 24 cycles after acceptance or later in bursts. A burst starts only
+      // when its first read is twice the latency old, because merged reads leave the drain several
+      // cycles apart and would otherwise seldom return back to back.
       rd_valid <= 0;
       if (refresh_count == 0 && owed.size() > 0 && cycle >= owed[0].accepted + READ_LATENCY - 1
-          && (!bunch_returns[channel] || returned_last || owed.size() >= 3
-              || cycle >= owed[0].accepted + 2 * READ_LATENCY)) begin
+          && (!bunch_returns[channel] || returned_last || cycle >= owed[0].accepted + 2 * READ_LATENCY)) begin
         if (owed[0].full_mask && full_returned_last)
           full_reads_back_to_back++;
         full_returned_last = owed[0].full_mask;

@@ -96,9 +96,11 @@
     $display("%0.3f ns: element stream held until the window is full", $realtime);
     elem_force_low = 1;
     wait_core(800);
-    if (expected.size() != 64)
-      fail($sformatf("%0d beats accepted with the element stream stalled, expected a full window of 64",
-                     expected.size()));
+
+    // Beats already read from the reorder banks free their window entries while they wait to leave
+    if (expected.size() < 64 || expected.size() > 67)
+      fail($sformatf("%0d beats accepted with the element stream stalled, expected 64 to 67", expected.size()));
+    $display("%0.3f ns: %0d beats outstanding with the element stream stalled", $realtime, expected.size());
     elem_force_low = 0;
 
     $display("%0.3f ns: long channel and flag stalls", $realtime);
@@ -119,10 +121,15 @@
   endtask
 
   // Merged reads: G, H, G and fully merged reads back to back
+  localparam int MERGE_FILLERS = 12;
+
   task automatic run_merge();
     int base_reads [8];
     int bank;
     logic [21:0] row;
+    int banks [8];
+    logic [21:0] rows [8];
+    string merged_reads;
     watchdog_ns = 12000.0;
     start_up();
     write_register(AGE_LIMIT, 16);
@@ -155,23 +162,42 @@
       bunch_returns[c] = c < 4;
     for (int round = 0; round < 3; round++) begin
       $display("%0.3f ns: fully merged reads, round %0d", $realtime, round);
+      hold_channels(1);
       for (int c = 0; c < 8; c++) begin
-        bank = int'(random_below(32));
-        row = reachable_row(active, random_below(60000));
-        for (int k = 0; k < 4; k++)
-          lane_entries[c].push_back(aim(c, (bank + 1 + k) % 32, row, k, 1));
+        banks[c] = int'(random_below(32));
+        rows[c] = reachable_row(active, random_below(60000));
+        base_reads[c] = reads[c];
+      end
+
+      // Fill every bucket-store part with single requests to one other bank, spaced so that each closes
+      // its own batch. The bank's busy bit stops the drain at the first of them, so no part comes free
+      // and the next batch grows to 16 requests.
+      for (int k = 0; k < MERGE_FILLERS; k++) begin
+        for (int c = 0; c < 8; c++)
+          lane_entries[c].push_back(aim(c, (banks[c] + 1) % 32, rows[c], k, 0));
+        send_lanes();
+        wait_core(10);
+      end
+
+      // Five granules of one bank and row, of five and four entries, in one batch
+      for (int c = 0; c < 8; c++) begin
         for (int e = 0; e < 5; e++)
-          lane_entries[c].push_back(aim(c, bank, row, 20, e % 4));
+          lane_entries[c].push_back(aim(c, banks[c], rows[c], 20, e % 4));
         for (int column = 21; column < 25; column++)
           for (int e = 0; e < 4; e++)
-            lane_entries[c].push_back(aim(c, bank, row, column, (column % 2 == 1) ? 3 - e : e));
+            lane_entries[c].push_back(aim(c, banks[c], rows[c], column, (column % 2 == 1) ? 3 - e : e));
         ready_percent[c] = c < 4 ? 100 : 35;
       end
-      hold_channels(1);
       send_lanes();
-      wait_sent(150);
+      wait_sent(100);
       hold_channels(0);
       drain();
+
+      // Five reads mean that all 21 entries met in one bucket
+      merged_reads = "";
+      for (int c = 0; c < 8; c++)
+        merged_reads = $sformatf("%s %0d", merged_reads, reads[c] - base_reads[c] - MERGE_FILLERS);
+      $display("%0.3f ns: reads for the five granules, channels 0 to 7:%s", $realtime, merged_reads);
     end
     if (full_reads_back_to_back == 0)
       fail("no two fully merged reads were returned back to back");
