@@ -8,7 +8,8 @@ module ge_lane_queue (
     input  wire [2:0]  push_channel,
     input  wire [39:0] push_request,
 
-    input  wire [7:0]  aborted,
+    input  wire [7:0]  aborted_next,
+    output reg  [7:0]  aborted,
 
     output wire [7:0]  has_channel,
     input  wire [7:0]  channel_grant,
@@ -18,15 +19,34 @@ module ge_lane_queue (
     output wire [3:0]  count
 );
 
+    reg          unit_rst_n;
+
+    // Retime the core reset once in every unit, so that the reset net of the domain loads one register
+    // per unit across the die. All units leave reset on the same edge, a cycle after the synchronizer.
+    always @(posedge clk) begin
+        unit_rst_n <= rst_n;
+    end
+
     reg  [7:0]   valid;
-    wire [23:0]  channel;
+    wire [63:0]  slot_onehot;
     wire [319:0] request;
+    reg  [7:0]   asking;
+    reg  [7:0]   granted;
+    reg  [7:0]   popped_channel;
+    reg  [39:0]  popped_request;
 
     wire [7:0]   write;
+    wire [7:0]   kept;
+    wire [7:0]   present;
+    wire [7:0]   write_channel;
     wire [63:0]  channel_onehot;
     wire [7:0]   eligible;
     wire [7:0]   oldest;
     wire [7:0]   drop;
+    wire [7:0]   asking_next;
+    wire [7:0]   oldest_channel;
+    wire [39:0]  pop_word;
+    wire         pop_clock;
 
     // fill the lowest free slot
     assign write = push ? (~valid & (valid + 8'd1)) : 8'd0;
@@ -35,13 +55,14 @@ module ge_lane_queue (
     genvar b;
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_slot
-            assign channel_onehot[8*s +: 8] = valid[s] ? (8'd1 << channel[3*s +: 3]) : 8'd0;
-            assign eligible[s] = |(channel_onehot[8*s +: 8] & channel_grant);
-            assign drop[s] = aborted[channel[3*s +: 3]];
+            assign channel_onehot[8*s +: 8] = valid[s] ? slot_onehot[8*s +: 8] : 8'd0;
+            assign eligible[s] = |(channel_onehot[8*s +: 8] & granted);
+            assign drop[s] = |(slot_onehot[8*s +: 8] & aborted);
 
-            // gate the slot's clock on its write
+            // Gate the slot's clock on its write. The partition is kept one-hot, because it selects the
+            // slot for a grant in the loop that pops it.
             wire       slot_clock;
-            reg  [2:0]  slot_channel;
+            reg  [7:0]  slot_channel;
             reg  [39:0] slot_request;
 
             clock_gate u_slot_gate (
@@ -52,22 +73,22 @@ module ge_lane_queue (
             );
 
             always @(posedge slot_clock) begin
-                slot_channel <= push_channel;
+                slot_channel <= 8'd1 << push_channel;
                 slot_request <= push_request;
             end
 
-            assign channel[3*s +: 3] = slot_channel;
+            assign slot_onehot[8*s +: 8] = slot_channel;
             assign request[40*s +: 40] = slot_request;
         end
 
-        // partitions asked for, and the partition of the slot that leaves
+        // partitions asked for after this cycle, and the partition of the slot that leaves
         for (b = 0; b < 8; b = b + 1) begin : g_channel
             wire [7:0] column;
             for (s = 0; s < 8; s = s + 1) begin : g_column
                 assign column[s] = channel_onehot[8*s + b];
             end
-            assign has_channel[b] = |column;
-            assign accept_channel[b] = |(column & oldest);
+            assign asking_next[b] = (|(column & present)) || write_channel[b];
+            assign oldest_channel[b] = |(column & oldest);
         end
 
         for (b = 0; b < 40; b = b + 1) begin : g_pop_bit
@@ -75,7 +96,7 @@ module ge_lane_queue (
             for (s = 0; s < 8; s = s + 1) begin : g_column
                 assign column[s] = request[40*s + b];
             end
-            assign pop_request[b] = |(column & oldest);
+            assign pop_word[b] = |(column & oldest);
         end
     endgenerate
 
@@ -88,14 +109,65 @@ module ge_lane_queue (
         .oldest   (oldest)
     );
 
-    // update the slots and drop requests for an aborted partition
+    // copy the aborted flags beside the lane
     always @(posedge clk) begin
-        if (!rst_n) begin
-            valid <= 8'd0;
+        if (!unit_rst_n) begin
+            aborted <= 8'd0;
         end else begin
-            valid <= (valid & ~oldest & ~drop) | write;
+            aborted <= aborted_next;
         end
     end
+
+    // update the slots and drop requests for an aborted partition
+    assign kept = valid & ~oldest & ~drop;
+    assign present = valid & ~drop;
+    assign write_channel = (|write) ? (8'd1 << push_channel) : 8'd0;
+
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            valid <= 8'd0;
+        end else begin
+            valid <= kept | write;
+        end
+    end
+
+    // Register the request toward the partition arbiters and their grant, so that each crosses the
+    // die in a cycle of its own. The request still counts the slot that leaves in this cycle, which
+    // keeps the age order out of its path. A grant can then find its slot gone, and is dropped.
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            asking <= 8'd0;
+            granted <= 8'd0;
+        end else begin
+            asking <= asking_next;
+            granted <= channel_grant;
+        end
+    end
+
+    assign has_channel = asking;
+
+    // hold the leaving request for the stations
+    clock_gate u_pop_gate (
+        .clk         (clk),
+        .enable      (|oldest),
+        .test_enable (test_mode),
+        .gated_clk   (pop_clock)
+    );
+
+    always @(posedge pop_clock) begin
+        popped_request <= pop_word;
+    end
+
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            popped_channel <= 8'd0;
+        end else begin
+            popped_channel <= oldest_channel;
+        end
+    end
+
+    assign accept_channel = popped_channel;
+    assign pop_request = popped_request;
 
     assign count = {3'd0, valid[0]} + {3'd0, valid[1]} + {3'd0, valid[2]} + {3'd0, valid[3]} + {3'd0, valid[4]} + {3'd0, valid[5]} + {3'd0, valid[6]} + {3'd0, valid[7]};
 

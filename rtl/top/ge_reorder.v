@@ -11,10 +11,11 @@ module ge_reorder (
 
     input  wire         lane_valid,
     input  wire [5:0]   lane_row,
-    input  wire [7:0]   lane_error,
+    input  wire [23:0]  lane_channel,
+    input  wire [7:0]   aborted_next,
 
-    input  wire [5:0]   scan_row,
-    output wire         scan_live,
+    input  wire [5:0]   scan_row_next,
+    output reg          scan_live,
     input  wire [7:0]   scan_set,
     input  wire [5:0]   scan_set_row,
 
@@ -25,9 +26,20 @@ module ge_reorder (
     output wire         beat_leave
 );
 
+    reg          unit_rst_n;
+
+    // Retime the core reset once in every unit, so that the reset net of the domain loads one register
+    // per unit across the die. All units leave reset on the same edge, a cycle after the synchronizer.
+    always @(posedge clk) begin
+        unit_rst_n <= rst_n;
+    end
+
     reg  [511:0] valid;
     reg  [511:0] error;
     reg  [63:0]  head_onehot;
+    reg  [7:0]   aborted;
+    reg  [5:0]   scan_row;
+    wire [7:0]   lane_error;
     reg  [5:0]   head_row;
     reg  [6:0]   live_count;
     reg  [1:0]   out_count;
@@ -42,7 +54,10 @@ module ge_reorder (
     reg  [7:0]   skid_error;
 
     wire [63:0]  row_full;
-    wire         head_full;
+    reg          head_full;
+    wire [63:0]  head_onehot_next;
+    wire         full_at_head;
+    wire         full_after_head;
     wire         issue;
     wire [7:0]   head_error;
     wire [511:0] read_data;
@@ -62,6 +77,18 @@ module ge_reorder (
     genvar b;
     genvar r;
 
+    // Copy the aborted flags and the scan row of the abort unit, so that the lane errors and the scan
+    // window are decided here from local registers.
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            aborted <= 8'd0;
+            scan_row <= 6'd0;
+        end else begin
+            aborted <= aborted_next;
+            scan_row <= scan_row_next;
+        end
+    end
+
     // rows completed as errors by the lanes and by the abort scan
     assign lane_decode = 64'd1 << lane_row;
     assign scan_decode = scan_set_live ? (64'd1 << scan_set_row) : 64'd0;
@@ -69,6 +96,9 @@ module ge_reorder (
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             wire [63:0] bank_error;
+
+            // a request steered to an aborted partition completes at once as an error
+            assign lane_error[b] = lane_valid && aborted[lane_channel[3*b +: 3]];
 
             // bank b holds the sequence numbers with seq[2:0] = b
             sram_64x64 u_sram (
@@ -97,7 +127,7 @@ module ge_reorder (
 
                 // the error bit is meaningful only while the entry is valid
                 always @(posedge clk) begin
-                    if (!rst_n || (issue && head_onehot[r])) begin
+                    if (!unit_rst_n || (issue && head_onehot[r])) begin
                         valid[64*b + r] <= 1'b0;
                     end else if (set_data || set_error) begin
                         valid[64*b + r] <= 1'b1;
@@ -115,12 +145,25 @@ module ge_reorder (
         end
     endgenerate
 
+    // Register whether the head row is full, from the row that will be the head, so that the head
+    // check loop runs from one register. A row written in this cycle is seen full a cycle late.
+    assign head_onehot_next = {head_onehot[62:0], head_onehot[63]};
+    assign full_at_head = |(row_full & head_onehot);
+    assign full_after_head = |(row_full & head_onehot_next);
+
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            head_full <= 1'b0;
+        end else begin
+            head_full <= issue ? full_after_head : full_at_head;
+        end
+    end
+
     // head check: pop the head row once all eight banks hold it and the output has room
-    assign head_full = |(row_full & head_onehot);
     assign issue = head_full && (out_count != 2'd3);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             head_onehot <= 64'd1;
             head_row <= 6'd0;
         end else if (issue) begin
@@ -131,7 +174,7 @@ module ge_reorder (
 
     // rows whose channels are in the table and that are not yet popped
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             live_count <= 7'd0;
         end else begin
             live_count <= live_count + {6'd0, lane_valid} - {6'd0, issue};
@@ -139,9 +182,16 @@ module ge_reorder (
     end
 
     assign scan_offset = scan_row - head_row;
-    assign scan_live = ({1'b0, scan_offset} < live_count);
 
-    // a scan mark is applied a cycle later, only to a row still held and an entry still empty
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            scan_live <= 1'b0;
+        end else begin
+            scan_live <= ({1'b0, scan_offset} < live_count);
+        end
+    end
+
+    // a scan mark is applied two cycles after the read, only to a row still held and an entry still empty
     assign scan_set_offset = scan_set_row - head_row;
     assign scan_set_live = ({1'b0, scan_set_offset} < live_count);
 
@@ -151,7 +201,7 @@ module ge_reorder (
     assign read_move = read_valid && (out_free || !skid_valid);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             out_count <= 2'd0;
             read_valid <= 1'b0;
         end else begin
@@ -168,7 +218,7 @@ module ge_reorder (
 
     // output register fed from the skid register first, then from the memory
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             out_valid <= 1'b0;
             skid_valid <= 1'b0;
         end else if (out_free) begin

@@ -10,13 +10,21 @@ module ge_request_xbar (
     input  wire [271:0] lane_request,
 
     input  wire [7:0]   station_ready,
-    input  wire [7:0]   aborted,
+    input  wire [7:0]   aborted_next,
 
+    output wire [7:0]   grant_issued,
     output wire [7:0]   grant_valid,
     output wire [343:0] grant_request,
-    output wire [31:0]  lane_count,
-    output wire [7:0]   lane_error
+    output wire [31:0]  lane_count
 );
+
+    reg          unit_rst_n;
+
+    // Retime the core reset once in every unit, so that the reset net of the domain loads one register
+    // per unit across the die. All units leave reset on the same edge, a cycle after the synchronizer.
+    always @(posedge clk) begin
+        unit_rst_n <= rst_n;
+    end
 
     wire [63:0]  has_channel;
     wire [63:0]  channel_grant;
@@ -30,10 +38,10 @@ module ge_request_xbar (
         for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
             wire routed_aborted;
             wire [7:0] granted;
+            wire [7:0] aborted;
 
-            // requests for an aborted partition complete at once as errors
+            // requests for an aborted partition complete at once as errors, in the reorder buffer
             assign routed_aborted = aborted[lane_channel[3*lane +: 3]];
-            assign lane_error[lane] = lane_valid && routed_aborted;
 
             for (port = 0; port < 8; port = port + 1) begin : g_granted
                 assign granted[port] = channel_grant[8*port + lane];
@@ -46,6 +54,7 @@ module ge_request_xbar (
                 .push           (lane_valid && !routed_aborted),
                 .push_channel   (lane_channel[3*lane +: 3]),
                 .push_request   ({lane_row, lane_request[34*lane +: 34]}),
+                .aborted_next   (aborted_next),
                 .aborted        (aborted),
                 .has_channel    (has_channel[8*lane +: 8]),
                 .channel_grant  (granted),
@@ -55,7 +64,7 @@ module ge_request_xbar (
             );
         end
 
-        // each partition grants one lane; the pointer moves only when the lane takes it
+        // each partition grants one of the asking lanes a cycle, and the request arrives two cycles later
         for (port = 0; port < 8; port = port + 1) begin : g_port
             wire [7:0] asking;
             wire [7:0] taken;
@@ -67,12 +76,13 @@ module ge_request_xbar (
 
             ge_rr_arbiter u_arbiter (
                 .clk     (clk),
-                .rst_n   (rst_n),
+                .rst_n   (unit_rst_n),
                 .request (asking),
-                .advance (grant_valid[port]),
+                .advance (1'b1),
                 .grant   (channel_grant[8*port +: 8])
             );
 
+            assign grant_issued[port] = |asking;
             assign grant_valid[port] = |taken;
 
             // sequence number is {row, lane}

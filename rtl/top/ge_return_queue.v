@@ -18,6 +18,14 @@ module ge_return_queue (
     output wire        abort_event
 );
 
+    reg          unit_rst_n;
+
+    // Retime the core reset once in every unit, so that the reset net of the domain loads one register
+    // per unit across the die. All units leave reset on the same edge, a cycle after the synchronizer.
+    always @(posedge clk) begin
+        unit_rst_n <= rst_n;
+    end
+
     reg  [7:0]   valid;
     wire [23:0]  bank;
     wire [47:0]  row;
@@ -25,12 +33,21 @@ module ge_return_queue (
     reg          marker_pending;
     reg  [3:0]   start_count;
     reg  [3:0]   credits_owed;
+    reg  [7:0]   asking;
+    reg  [7:0]   granted;
+    reg  [7:0]   popped_bank;
+    reg  [69:0]  popped_word;
 
     wire [7:0]   write;
+    wire [7:0]   kept;
+    wire [7:0]   write_bank;
     wire [63:0]  bank_onehot;
     wire [7:0]   eligible;
     wire [7:0]   chosen;
+    wire [7:0]   chosen_bank;
+    wire [7:0]   asking_next;
     wire [69:0]  pop_word;
+    wire         pop_clock;
 
     // store elements in the lowest free slot and keep the marker as a flag
     assign write = (elem_valid && !elem_abort) ? (~valid & (valid + 8'd1)) : 8'd0;
@@ -40,7 +57,7 @@ module ge_return_queue (
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_slot
             assign bank_onehot[8*s +: 8] = valid[s] ? (8'd1 << bank[3*s +: 3]) : 8'd0;
-            assign eligible[s] = |(bank_onehot[8*s +: 8] & bank_grant);
+            assign eligible[s] = |(bank_onehot[8*s +: 8] & granted);
 
             // gate the slot's clock on its write
             wire       slot_clock;
@@ -66,14 +83,14 @@ module ge_return_queue (
             assign data[64*s +: 64] = slot_data;
         end
 
-        // banks asked for, and the bank of the slot that leaves
+        // banks asked for after this cycle, and the bank of the slot that leaves
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             wire [7:0] column;
             for (s = 0; s < 8; s = s + 1) begin : g_column
                 assign column[s] = bank_onehot[8*s + b];
             end
-            assign has_bank[b] = |column;
-            assign accept_bank[b] = |(column & chosen);
+            assign asking_next[b] = (|(column & kept)) || write_bank[b];
+            assign chosen_bank[b] = |(column & chosen);
         end
 
         for (b = 0; b < 70; b = b + 1) begin : g_pop_bit
@@ -91,23 +108,60 @@ module ge_return_queue (
 
     // any granted slot may leave, since order within the queue does not matter
     assign chosen = eligible & (~eligible + 8'd1);
-
-    assign pop_row = pop_word[69:64];
-    assign pop_data = pop_word[63:0];
+    assign kept = valid & ~chosen;
+    assign write_bank = (|write) ? (8'd1 << elem_data[66:64]) : 8'd0;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             valid <= 8'd0;
         end else begin
-            valid <= (valid & ~chosen) | write;
+            valid <= kept | write;
         end
     end
+
+    // Register the request toward the bank arbiters and their grant, so that each crosses the die in a
+    // cycle of its own. A grant can then find its slot already gone, and is dropped.
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            asking <= 8'd0;
+            granted <= 8'd0;
+        end else begin
+            asking <= asking_next;
+            granted <= bank_grant;
+        end
+    end
+
+    assign has_bank = asking;
+
+    // hold the leaving element for the crossbar
+    clock_gate u_pop_gate (
+        .clk         (clk),
+        .enable      (|chosen),
+        .test_enable (test_mode),
+        .gated_clk   (pop_clock)
+    );
+
+    always @(posedge pop_clock) begin
+        popped_word <= pop_word;
+    end
+
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            popped_bank <= 8'd0;
+        end else begin
+            popped_bank <= chosen_bank;
+        end
+    end
+
+    assign accept_bank = popped_bank;
+    assign pop_row = popped_word[69:64];
+    assign pop_data = popped_word[63:0];
 
     // the marker is acted on once the queue is otherwise empty
     assign abort_event = marker_pending && (valid == 8'd0);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             marker_pending <= 1'b0;
         end else if (elem_valid && elem_abort) begin
             marker_pending <= 1'b1;
@@ -120,7 +174,7 @@ module ge_return_queue (
     assign credit = (credits_owed != 4'd0);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             start_count <= 4'd0;
         end else if (start_count != 4'd8) begin
             start_count <= start_count + 4'd1;
@@ -128,7 +182,7 @@ module ge_return_queue (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             credits_owed <= 4'd0;
         end else begin
             credits_owed <= credits_owed + ((start_count == 4'd7) ? 4'd8 : 4'd0) + {3'd0, |chosen} + {3'd0, abort_event} - {3'd0, credit};

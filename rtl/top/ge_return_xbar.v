@@ -11,10 +11,18 @@ module ge_return_xbar (
     output wire [7:0]   queue_credit,
     output wire [7:0]   abort_event,
 
-    output wire [7:0]   write_enable,
-    output wire [47:0]  write_row,
-    output wire [511:0] write_data
+    output reg  [7:0]   write_enable,
+    output reg  [47:0]  write_row,
+    output reg  [511:0] write_data
 );
+
+    reg          unit_rst_n;
+
+    // Retime the core reset once in every unit, so that the reset net of the domain loads one register
+    // per unit across the die. All units leave reset on the same edge, a cycle after the synchronizer.
+    always @(posedge clk) begin
+        unit_rst_n <= rst_n;
+    end
 
     wire [63:0]  has_bank;
     wire [63:0]  bank_grant;
@@ -50,10 +58,13 @@ module ge_return_xbar (
             );
         end
 
-        // each bank grants one queue; the pointer moves only when the queue takes it
+        // each bank grants one of the asking queues every cycle
         for (b = 0; b < 8; b = b + 1) begin : g_bank
-            wire [7:0] asking;
-            wire [7:0] taken;
+            wire [7:0]  asking;
+            wire [7:0]  taken;
+            wire        bank_write;
+            wire [69:0] bank_word;
+            wire        bank_clock;
 
             for (q = 0; q < 8; q = q + 1) begin : g_asking
                 assign asking[q] = has_bank[8*q + b];
@@ -62,13 +73,13 @@ module ge_return_xbar (
 
             ge_rr_arbiter u_arbiter (
                 .clk     (clk),
-                .rst_n   (rst_n),
+                .rst_n   (unit_rst_n),
                 .request (asking),
-                .advance (write_enable[b]),
+                .advance (1'b1),
                 .grant   (bank_grant[8*b +: 8])
             );
 
-            assign write_enable[b] = |taken;
+            assign bank_write = |taken;
 
             for (bit_index = 0; bit_index < 70; bit_index = bit_index + 1) begin : g_bit
                 wire [7:0] column;
@@ -79,10 +90,27 @@ module ge_return_xbar (
                         assign column[q] = pop_row[6*q + bit_index - 64];
                     end
                 end
-                if (bit_index < 64) begin : g_data_out
-                    assign write_data[64*b + bit_index] = |(taken & column);
-                end else begin : g_row_out
-                    assign write_row[6*b + bit_index - 64] = |(taken & column);
+                assign bank_word[bit_index] = |(taken & column);
+            end
+
+            // register the bank's write beside the reorder buffer
+            clock_gate u_write_gate (
+                .clk         (clk),
+                .enable      (bank_write),
+                .test_enable (test_mode),
+                .gated_clk   (bank_clock)
+            );
+
+            always @(posedge bank_clock) begin
+                write_row[6*b +: 6] <= bank_word[69:64];
+                write_data[64*b +: 64] <= bank_word[63:0];
+            end
+
+            always @(posedge clk) begin
+                if (!unit_rst_n) begin
+                    write_enable[b] <= 1'b0;
+                end else begin
+                    write_enable[b] <= bank_write;
                 end
             end
         end

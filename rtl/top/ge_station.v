@@ -4,9 +4,13 @@ module ge_station (
     input  wire        rst_n,
     input  wire        test_mode,
 
+    input  wire        grant_issued,
     input  wire        grant_valid,
     input  wire [42:0] grant_request,
-    output wire        ready,
+    output reg         ready,
+
+    input  wire [4:0]  age_limit,
+    output reg  [4:0]  ctrl_age_limit,
 
     input  wire        aborted,
     input  wire        abort_event,
@@ -30,26 +34,58 @@ module ge_station (
     output reg         status_seen
 );
 
+    reg          unit_rst_n;
+
+    // Retime the core reset once in every unit, so that the reset net of the domain loads one register
+    // per unit across the die. All units leave reset on the same edge, a cycle after the synchronizer.
+    always @(posedge clk) begin
+        unit_rst_n <= rst_n;
+    end
+
     reg        centre_valid;
     reg        centre_end;
     reg [42:0] centre_data;
     reg [4:0]  credits;
     reg        credit_returned;
     reg        status_station;
+    reg  [1:0] grant_age;
+    reg        grant_lost;
 
     wire       send_end;
     wire       load_request;
     wire       take_credit;
+    wire       lost_grant;
     wire [1:0] refund;
+    wire [4:0] credits_next;
     wire       centre_clock;
     wire       station_clock;
     wire       return_clock;
 
     // stop requests while aborted and send the end marker once, behind the last request
-    assign ready = (credits != 5'd0) && !aborted;
-    assign send_end = aborted && !end_done && (credits != 5'd0) && !abort_event;
-    assign load_request = grant_valid && !abort_event;
+    assign send_end = aborted && !end_done && (credits > {4'd0, grant_age[0]}) && !abort_event;
+    assign load_request = grant_valid && !aborted && !abort_event;
     assign take_credit = load_request || send_end;
+
+    // Take a request credit for every grant, two cycles ahead of the request, and give it back a cycle
+    // after the grant brought no request or the request was dropped by an abort. A grant is counted a
+    // cycle after it is made, so that the arbiter's loop ends in a register here.
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            grant_age <= 2'd0;
+        end else begin
+            grant_age <= {grant_age[0], grant_issued};
+        end
+    end
+
+    assign lost_grant = grant_age[1] && !load_request;
+
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            grant_lost <= 1'b0;
+        end else begin
+            grant_lost <= lost_grant;
+        end
+    end
 
     // refund the credit of a request dropped from the centre register
     // The station register is not refunded, because the partition takes its request at the same edge
@@ -57,16 +93,22 @@ module ge_station (
     assign refund = abort_event ? {1'b0, centre_valid} : 2'd0;
 
     // count request credits from 0
+    assign credits_next = credits + {4'd0, credit_returned} + {3'd0, refund} + {4'd0, grant_lost} - {4'd0, grant_age[0]} - {4'd0, send_end};
+
+    // Offer a grant only with a credit left whatever the arbiter does this cycle. With one credit,
+    // the offer therefore pauses for a cycle after each cycle in which it stood.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             credits <= 5'd0;
+            ready <= 1'b0;
         end else begin
-            credits <= credits + {4'd0, credit_returned} + {3'd0, refund} - {4'd0, take_credit};
+            credits <= credits_next;
+            ready <= ((credits_next > 5'd1) || ((credits_next == 5'd1) && !ready)) && !aborted && !abort_event;
         end
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             end_done <= 1'b0;
         end else if (abort_event) begin
             end_done <= 1'b0;
@@ -77,7 +119,7 @@ module ge_station (
 
     // centre register, then station register over the partition
     always @(posedge clk) begin
-        if (!rst_n || abort_event) begin
+        if (!unit_rst_n || abort_event) begin
             centre_valid <= 1'b0;
             in_req_valid <= 1'b0;
         end else begin
@@ -110,9 +152,18 @@ module ge_station (
         in_req_data <= centre_data;
     end
 
+    // Copy the age limit beside the partition, because one net to all eight would cross the die.
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            ctrl_age_limit <= 5'd14;
+        end else begin
+            ctrl_age_limit <= age_limit;
+        end
+    end
+
     // return side: station registers, status one stage behind as the elements
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             elem_valid <= 1'b0;
             status_station <= 1'b0;
             status_seen <= 1'b0;

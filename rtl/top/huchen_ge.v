@@ -117,6 +117,7 @@ module huchen_ge (
     wire         core_clock;
     wire         cfg_clock;
     wire         core_rst_n;
+    reg          core_unit_rst_n;
     wire         cfg_rst_n;
 
     wire         ctrl_enable;
@@ -125,6 +126,7 @@ module huchen_ge (
     wire         apply_pending;
     wire [4:0]   age_limit;
     wire [4:0]   age_limit_core;
+    wire [39:0]  age_limit_port;
     wire [39:3]  base_shadow;
     wire [175:0] hash_shadow;
     wire         enable;
@@ -139,12 +141,13 @@ module huchen_ge (
     wire [31:0]  lane_count;
     wire [23:0]  lane_channel;
     wire [271:0] lane_request;
-    wire [7:0]   lane_error;
 
     wire [7:0]   station_ready;
+    wire [7:0]   grant_issued;
     wire [7:0]   grant_valid;
     wire [343:0] grant_request;
     wire [7:0]   aborted;
+    wire [7:0]   aborted_next;
     wire [7:0]   abort_event;
     wire [7:0]   end_done;
     wire [7:0]   status_seen;
@@ -170,6 +173,7 @@ module huchen_ge (
     wire [511:0] write_data;
 
     wire [5:0]   scan_row;
+    wire [5:0]   scan_row_next;
     wire [23:0]  scan_channel;
     wire [5:0]   scan_set_row;
     wire         scan_live;
@@ -204,6 +208,12 @@ module huchen_ge (
         .test_mode (test_mode),
         .rst_out_n (cfg_rst_n)
     );
+
+    // Retime the core reset for the ingress and the settings, as every other core unit retimes it
+    // for itself, so that all of them leave reset on the same edge.
+    always @(posedge core_clock) begin
+        core_unit_rst_n <= core_rst_n;
+    end
 
     // top chains are stitched after placement
     assign scan_out[3:0] = 4'd0;
@@ -248,7 +258,7 @@ module huchen_ge (
 
     ge_settings u_settings (
         .clk            (core_clock),
-        .rst_n          (core_rst_n),
+        .rst_n          (core_unit_rst_n),
         .cfg_rst_n      (cfg_rst_n),
         .test_mode      (test_mode),
         .ctrl_enable    (ctrl_enable),
@@ -268,7 +278,7 @@ module huchen_ge (
     // ingress and address lanes
     ge_ingress u_ingress (
         .clk           (core_clock),
-        .rst_n         (core_rst_n),
+        .rst_n         (core_unit_rst_n),
         .rst_port_n    (rst_core_n),
         .test_mode     (test_mode),
         .idx_valid     (idx_valid),
@@ -309,11 +319,11 @@ module huchen_ge (
         .lane_channel  (lane_channel),
         .lane_request  (lane_request),
         .station_ready (station_ready),
-        .aborted       (aborted),
+        .aborted_next  (aborted_next),
+        .grant_issued  (grant_issued),
         .grant_valid   (grant_valid),
         .grant_request (grant_request),
-        .lane_count    (lane_count),
-        .lane_error    (lane_error)
+        .lane_count    (lane_count)
     );
 
     ge_channel_table u_channel_table (
@@ -334,9 +344,12 @@ module huchen_ge (
                 .clk             (core_clock),
                 .rst_n           (core_rst_n),
                 .test_mode       (test_mode),
+                .grant_issued    (grant_issued[port]),
                 .grant_valid     (grant_valid[port]),
                 .grant_request   (grant_request[43*port +: 43]),
                 .ready           (station_ready[port]),
+                .age_limit       (age_limit_core),
+                .ctrl_age_limit  (age_limit_port[5*port +: 5]),
                 .aborted         (aborted[port]),
                 .abort_event     (abort_event[port]),
                 .end_done        (end_done[port]),
@@ -380,7 +393,9 @@ module huchen_ge (
         .end_done     (end_done),
         .status_seen  (status_seen),
         .aborted      (aborted),
+        .aborted_next (aborted_next),
         .scan_row     (scan_row),
+        .scan_row_next (scan_row_next),
         .scan_channel (scan_channel),
         .scan_live    (scan_live),
         .scan_set     (scan_set),
@@ -397,8 +412,9 @@ module huchen_ge (
         .write_data   (write_data),
         .lane_valid   (lane_valid),
         .lane_row     (lane_row),
-        .lane_error   (lane_error),
-        .scan_row     (scan_row),
+        .lane_channel (lane_channel),
+        .aborted_next (aborted_next),
+        .scan_row_next (scan_row_next),
         .scan_live    (scan_live),
         .scan_set     (scan_set),
         .scan_set_row (scan_set_row),
@@ -428,7 +444,7 @@ module huchen_ge (
         .out_elem_abort  (out_elem_abort[0]),
         .out_elem_data   (out_elem_data[72:0]),
         .out_elem_credit (out_elem_credit[0]),
-        .ctrl_age_limit  (age_limit_core),
+        .ctrl_age_limit  (age_limit_port[4:0]),
         .status_ready    (status_ready[0]),
         .ch_req_valid    (ch0_req_valid),
         .ch_req_ready    (ch0_req_ready),
@@ -456,7 +472,7 @@ module huchen_ge (
         .out_elem_abort  (out_elem_abort[1]),
         .out_elem_data   (out_elem_data[145:73]),
         .out_elem_credit (out_elem_credit[1]),
-        .ctrl_age_limit  (age_limit_core),
+        .ctrl_age_limit  (age_limit_port[9:5]),
         .status_ready    (status_ready[1]),
         .ch_req_valid    (ch1_req_valid),
         .ch_req_ready    (ch1_req_ready),
@@ -484,7 +500,7 @@ module huchen_ge (
         .out_elem_abort  (out_elem_abort[2]),
         .out_elem_data   (out_elem_data[218:146]),
         .out_elem_credit (out_elem_credit[2]),
-        .ctrl_age_limit  (age_limit_core),
+        .ctrl_age_limit  (age_limit_port[14:10]),
         .status_ready    (status_ready[2]),
         .ch_req_valid    (ch2_req_valid),
         .ch_req_ready    (ch2_req_ready),
@@ -512,7 +528,7 @@ module huchen_ge (
         .out_elem_abort  (out_elem_abort[3]),
         .out_elem_data   (out_elem_data[291:219]),
         .out_elem_credit (out_elem_credit[3]),
-        .ctrl_age_limit  (age_limit_core),
+        .ctrl_age_limit  (age_limit_port[19:15]),
         .status_ready    (status_ready[3]),
         .ch_req_valid    (ch3_req_valid),
         .ch_req_ready    (ch3_req_ready),
@@ -540,7 +556,7 @@ module huchen_ge (
         .out_elem_abort  (out_elem_abort[4]),
         .out_elem_data   (out_elem_data[364:292]),
         .out_elem_credit (out_elem_credit[4]),
-        .ctrl_age_limit  (age_limit_core),
+        .ctrl_age_limit  (age_limit_port[24:20]),
         .status_ready    (status_ready[4]),
         .ch_req_valid    (ch4_req_valid),
         .ch_req_ready    (ch4_req_ready),
@@ -568,7 +584,7 @@ module huchen_ge (
         .out_elem_abort  (out_elem_abort[5]),
         .out_elem_data   (out_elem_data[437:365]),
         .out_elem_credit (out_elem_credit[5]),
-        .ctrl_age_limit  (age_limit_core),
+        .ctrl_age_limit  (age_limit_port[29:25]),
         .status_ready    (status_ready[5]),
         .ch_req_valid    (ch5_req_valid),
         .ch_req_ready    (ch5_req_ready),
@@ -596,7 +612,7 @@ module huchen_ge (
         .out_elem_abort  (out_elem_abort[6]),
         .out_elem_data   (out_elem_data[510:438]),
         .out_elem_credit (out_elem_credit[6]),
-        .ctrl_age_limit  (age_limit_core),
+        .ctrl_age_limit  (age_limit_port[34:30]),
         .status_ready    (status_ready[6]),
         .ch_req_valid    (ch6_req_valid),
         .ch_req_ready    (ch6_req_ready),
@@ -624,7 +640,7 @@ module huchen_ge (
         .out_elem_abort  (out_elem_abort[7]),
         .out_elem_data   (out_elem_data[583:511]),
         .out_elem_credit (out_elem_credit[7]),
-        .ctrl_age_limit  (age_limit_core),
+        .ctrl_age_limit  (age_limit_port[39:35]),
         .status_ready    (status_ready[7]),
         .ch_req_valid    (ch7_req_valid),
         .ch_req_ready    (ch7_req_ready),
