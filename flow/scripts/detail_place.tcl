@@ -4,7 +4,8 @@ source flow/scripts/load.tcl
 open_stage 5_global_place.odb
 
 # Legalize and check
-detailed_placement
+# Allow long moves: in the top's strip a repair buffer found no free site within the default reach (DPL-0036).
+detailed_placement -max_displacement {100 20}
 optimize_mirroring
 check_placement -verbose
 
