@@ -267,7 +267,7 @@ module huchen_ge (
         .age_limit      (age_limit),
         .base_shadow    (base_shadow),
         .hash_shadow    (hash_shadow),
-        .beat_in_flight (beat_valid),
+        .beat_in_flight (beat_valid || lane_valid),
         .apply_ack      (apply_ack),
         .apply_pending  (apply_pending),
         .enable         (enable),
