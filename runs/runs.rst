@@ -52,3 +52,47 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - p1_placement.rst
+   * - P2a
+     - 3b20f11
+     - huchen_channel
+     - detailed placement
+     - -552
+     - -112.4
+     - -8.7 (SS)
+     - \-
+     - \-
+     - 5,548 (synthesis)
+     - p2_partition_timing.rst
+   * - P2a
+     - 3b20f11
+     - huchen_ge
+     - detailed placement
+     - -2209
+     - -7463.9
+     - -1428 (SS)
+     - \-
+     - \-
+     - \-
+     - p3_placement.rst
+   * - P2d
+     - b88da5c
+     - huchen_channel
+     - detailed placement
+     - +9.6
+     - 0
+     - -8.7 (SS)
+     - \-
+     - \-
+     - 6,672
+     - p2_partition_timing.rst
+   * - P3
+     - dcf5b0c
+     - huchen_ge
+     - detailed placement
+     - -292
+     - -86.9
+     - -12.2 (SS)
+     - \-
+     - \-
+     - \-
+     - p3_placement.rst
