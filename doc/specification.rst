@@ -309,17 +309,21 @@ to south, mirrored so that their pins face east into the logic. The column is 95
 Fill and scatter sit in the north half, drain and return in the south half, and the channel port
 registers along the south edge. ``clk_core`` enters at mid-north and ``clk_ch`` at mid-south.
 
-These sizes are the plan's. The first synthesis fixes them, and the floorplan scripts take the partition
-size from that run. The measured figures are entered below, each with the run that produced it.
+These sizes are the plan's. The floorplan scripts take the partition size from the synthesized area, so
+the first synthesis fixed them. The measured figures are below, each with its run (runs/runs.rst). The
+partition is larger than planned mainly through its element buffer, the descriptors of the eight
+bucket-store parts and the pipelining of the fill and the bucket choice. The top is larger through the
+two-entry lane and return queues, the registered grants and the channel table, all of which the rate or
+the clock needs.
 
 ====================  ==============  ====================  ====================
 Figure                Planned         Measured              Run
 ====================  ==============  ====================  ====================
-partition cells       26,000          not yet measured      \-
-partition flops       about 7,000     not yet measured      \-
-top cells             18,000          not yet measured      \-
-partition size        68 x 133 um     not yet measured      \-
-die size              620 x 177 um    not yet measured      \-
+partition cells       26,000          39,600                P3
+partition flops       about 7,000     about 8,250           P3
+top cells             18,000          about 87,450          P3
+partition size        68 x 133 um     80.8 x 159.8 um       P3
+die size              620 x 177 um    715.8 x 204.7 um      P3
 ====================  ==============  ====================  ====================
 
 Clocking and timing budgets
@@ -422,9 +426,9 @@ that produced it.
 ====================================  ======================  ====================  ==========
 Figure                                Target                  Measured              Run
 ====================================  ======================  ====================  ==========
-reference model, elements per cycle   at least 4.5, aim 5.0   not yet run           \-
-batch size chosen                     about 10                not yet run           \-
-workload run, elements per cycle      at least 4.5, aim 5.0   not yet run           \-
+reference model, elements per cycle   at least 4.5, aim 5.0   4.64                  M1
+batch size chosen                     about 10                at most 16            M1
+workload run, elements per cycle      at least 4.5, aim 5.0   4.56                  bench4
 ====================================  ======================  ====================  ==========
 
 Power
