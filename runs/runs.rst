@@ -96,3 +96,14 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - p3_placement.rst
+   * - bench4
+     - dcf5b0c
+     - huchen_ge
+     - signoff --only design,bench: 24 of 25 items, FIGURE elements_per_cycle 4.563
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - p3_placement.rst
