@@ -783,13 +783,18 @@ module huchen_ge_tb;
         aborts[a].stop = now_ps() + 64'(30 * int'(period_ns * 1000.0));
   endtask
 
-  task automatic channel_reset(input int channel, input real length_ns = 16.0);
+  // Assert a channel reset, after which that channel may return error elements until it is ready again
+  function automatic void channel_abort(input int channel);
     abort_t abort;
     abort.channel = 3'(channel);
     abort.start = now_ps();
     abort.stop = '1;
     aborts.push_back(abort);
     rst_ch_n[channel] = 0;
+  endfunction
+
+  task automatic channel_reset(input int channel, input real length_ns = 16.0);
+    channel_abort(channel);
     #(length_ns);
     rst_ch_n[channel] = 1;
   endtask

@@ -704,6 +704,45 @@
         if (late[c])
           wait_partition_ready(c);
     end
+
+    // Overlap the resets so that each partition's crossing restart is caught in another cycle. Every
+    // channel reset asserts at once, channel N is released 16 + 4k + N/2 ns later, and the core reset
+    // asserts at 26 ns, which sweeps the release from 10 ns before the core reset to 1.5 ns after it. A
+    // second channel reset, from 12 to 28 ns into the core reset, ends 16 ns before it.
+    for (int k = 0; k < 3; k++) begin
+      realtime start;
+      wait_core(200 + random_below(200));
+      $display("%0.3f ns: overlapping resets %0d", $realtime, k);
+      start = $realtime;
+      for (int c = 0; c < 8; c++)
+        channel_abort(c);
+      fork
+        begin
+          #(16.0 + 4.0 * real'(k));
+          for (int c = 0; c < 8; c++) begin
+            rst_ch_n[c] = 1;
+            #0.5;
+          end
+        end
+        begin
+          #26.0;
+          rst_core_n = 0;
+          foreach (aborts[a])
+            if (aborts[a].stop == '1)
+              aborts[a].stop = now_ps();
+        end
+      join
+      #(start + 38.0 - $realtime);
+      for (int c = 0; c < 8; c++)
+        rst_ch_n[c] = 0;
+      #16.0;
+      for (int c = 0; c < 8; c++)
+        rst_ch_n[c] = 1;
+      #(start + 26.0 + 40.0 * period_ns - $realtime);
+      rst_core_n = 1;
+      for (int c = 0; c < 8; c++)
+        wait_partition_ready(c);
+    end
     channel_stalls(100, 100, 0, 0, 0);
     elem_ready_percent = 100;
     idx_gap_percent = 0;
