@@ -29,6 +29,7 @@ module huchen_channel_fourstate;
     integer channel_cycle = 0;
     reg     core_released = 1'b0;
     reg     channel_released = 1'b0;
+    reg     core_first = 1'b0;
 
     // Idle inputs: no requests or credits from the top, the channel controller ready
     huchen_channel dut (
@@ -89,17 +90,29 @@ module huchen_channel_fourstate;
         forever #(CHANNEL_PERIOD / 2) clk_ch = ~clk_ch;
     end
 
-    // Release each reset after its minimum length, both asserted from time zero
+    // Release each reset after its minimum length, or the core reset first and the channel reset after it
     initial begin
-        #(CHANNEL_RESET);
-        rst_ch_n = 1'b1;
-        channel_released = 1'b1;
-    end
-
-    initial begin
-        #(CORE_RESET);
-        rst_core_n = 1'b1;
-        core_released = 1'b1;
+        core_first = $test$plusargs("core_first");
+        if (core_first)
+            $display("%0.3f ns: both resets asserted, every flop and memory unknown; core reset released first",
+                     $realtime);
+        else
+            $display("%0.3f ns: both resets asserted, every flop and memory unknown; each released at its minimum",
+                     $realtime);
+        fork
+            begin
+                #(core_first ? CORE_RESET + 4.0 : CHANNEL_RESET);
+                rst_ch_n = 1'b1;
+                channel_released = 1'b1;
+                $display("%0.3f ns: rst_ch_n released", $realtime);
+            end
+            begin
+                #(CORE_RESET);
+                rst_core_n = 1'b1;
+                core_released = 1'b1;
+                $display("%0.3f ns: rst_core_n released", $realtime);
+            end
+        join
     end
 
     // Check the north ports on clk_core; valid, credit and status are gated during reset
@@ -132,11 +145,7 @@ module huchen_channel_fourstate;
     initial begin
         if ($value$plusargs("cycles=%d", cycles))
             $display("checking %0d clk_core cycles after the last release", cycles);
-        $display("%0.3f ns: both resets asserted, every flop and memory unknown", $realtime);
-        #(CHANNEL_RESET + 0.001);
-        $display("%0.3f ns: rst_ch_n released after 16 clk_ch cycles", $realtime);
-        #(CORE_RESET - CHANNEL_RESET);
-        $display("%0.3f ns: rst_core_n released after 16 clk_core cycles", $realtime);
+        wait (core_released && channel_released);
         repeat (cycles)
             @(posedge clk_core);
         #0.1;

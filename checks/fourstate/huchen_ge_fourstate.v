@@ -43,7 +43,8 @@ module huchen_ge_fourstate;
     integer channel_cycle [0:7];
     reg     core_released = 1'b0;
     reg     cfg_released = 1'b0;
-    reg     [7:0] channel_released = 8'd0;
+    reg     channel_released = 1'b0;
+    reg     core_first = 1'b0;
 
     // Idle inputs: no beats or transfers offered, the host and every channel controller ready
     huchen_ge dut (
@@ -183,37 +184,51 @@ module huchen_ge_fourstate;
                 forever #(CHANNEL_PERIOD / 2) clk_ch[c] = ~clk_ch[c];
             end
 
-            initial begin
+            initial
                 channel_cycle[c] = 0;
-                #(CHANNEL_RESET);
-                rst_ch_n[c] = 1'b1;
-                channel_released[c] = 1'b1;
-            end
 
             // Check the request port of channel c
             always @(posedge clk_ch[c]) begin
-                if (channel_released[c])
+                if (channel_released)
                     channel_cycle[c] = channel_cycle[c] + 1;
                 if (^ch_req_valid[c] === 1'bx)
                     unknown({"ch", DIGIT, "_req_valid"}, {"clk_ch", DIGIT}, channel_cycle[c],
-                            channel_released[c]);
+                            channel_released);
                 else if (ch_req_valid[c] && ^ch_req_data[48*c +: 48] === 1'bx)
                     unknown({"ch", DIGIT, "_req_data"}, {"clk_ch", DIGIT}, channel_cycle[c], 1'b1);
             end
         end
     endgenerate
 
-    // Release each reset after its minimum length, all asserted from time zero
+    // Release each reset after its minimum length, or the core reset first and the others after it
     initial begin
-        #(CFG_RESET);
-        rst_cfg_n = 1'b1;
-        cfg_released = 1'b1;
-    end
-
-    initial begin
-        #(CORE_RESET);
-        rst_core_n = 1'b1;
-        core_released = 1'b1;
+        core_first = $test$plusargs("core_first");
+        if (core_first)
+            $display("%0.3f ns: every reset asserted, every flop and memory unknown; core reset released first",
+                     $realtime);
+        else
+            $display("%0.3f ns: every reset asserted, every flop and memory unknown; each released at its minimum",
+                     $realtime);
+        fork
+            begin
+                #(core_first ? CORE_RESET + CFG_PERIOD : CFG_RESET);
+                rst_cfg_n = 1'b1;
+                cfg_released = 1'b1;
+                $display("%0.3f ns: rst_cfg_n released", $realtime);
+            end
+            begin
+                #(core_first ? CORE_RESET + 4.0 : CHANNEL_RESET);
+                rst_ch_n = 8'hFF;
+                channel_released = 1'b1;
+                $display("%0.3f ns: rst_ch0_n to rst_ch7_n released", $realtime);
+            end
+            begin
+                #(CORE_RESET);
+                rst_core_n = 1'b1;
+                core_released = 1'b1;
+                $display("%0.3f ns: rst_core_n released", $realtime);
+            end
+        join
     end
 
     // Check the streams on clk_core
@@ -252,13 +267,7 @@ module huchen_ge_fourstate;
     initial begin
         if ($value$plusargs("cycles=%d", cycles))
             $display("checking %0d clk_core cycles after the last release", cycles);
-        $display("%0.3f ns: every reset asserted, every flop and memory unknown", $realtime);
-        #(CFG_RESET + 0.001);
-        $display("%0.3f ns: rst_cfg_n released after 4 clk_cfg cycles", $realtime);
-        #(CHANNEL_RESET - CFG_RESET);
-        $display("%0.3f ns: rst_ch0_n to rst_ch7_n released after 16 clk_ch cycles", $realtime);
-        #(CORE_RESET - CHANNEL_RESET);
-        $display("%0.3f ns: rst_core_n released after 16 clk_core cycles", $realtime);
+        wait (core_released && cfg_released && channel_released);
         repeat (cycles)
             @(posedge clk_core);
         #0.1;

@@ -62,14 +62,18 @@ check() {
         return 1
     fi
 
-    echo "=== $name: simulating from an unknown state"
-    vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1
-    grep -v '\$finish called' "$out/$name.log"
-    if grep -q "^FOURSTATE PASS $level\$" "$out/$name.log"; then
-        return 0
-    fi
-    echo "FAIL: $name has unknown control outputs or did not finish (log $out/$name.log)"
-    return 1
+    # Simulate each release order from an unknown state
+    status=0
+    for order in minimum core_first; do
+        echo "=== $name: simulating, release order $order"
+        vvp -n "$out/$name.vvp" +$order > "$out/$name.$order.log" 2>&1
+        grep -v '\$finish called' "$out/$name.$order.log"
+        if ! grep -q "^FOURSTATE PASS $level\$" "$out/$name.$order.log"; then
+            echo "FAIL: $name has unknown control outputs or did not finish (log $out/$name.$order.log)"
+            status=1
+        fi
+    done
+    return $status
 }
 
 failed=0
