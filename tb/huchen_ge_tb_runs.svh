@@ -708,7 +708,7 @@
     // Overlap the resets so that each partition's crossing restart is caught in another cycle. Every
     // channel reset asserts at once, channel N is released 16 + 4k + N/2 ns later, and the core reset
     // asserts at 26 ns, which sweeps the release from 10 ns before the core reset to 1.5 ns after it. A
-    // second channel reset, from 12 to 28 ns into the core reset, ends 16 ns before it.
+    // second channel reset, from 12 to 28 ns into the core reset, ends well before it.
     for (int k = 0; k < 3; k++) begin
       realtime start;
       wait_core(200 + random_below(200));

@@ -3,7 +3,7 @@
 
 module huchen_channel_fourstate;
 
-    // Minimum reset lengths of the interface document, section Resets
+    // Clock periods and minimum reset lengths
     localparam real CORE_PERIOD = 1.111;
     localparam real CHANNEL_PERIOD = 1.0;
     localparam real CORE_RESET = 16 * CORE_PERIOD;
@@ -31,7 +31,7 @@ module huchen_channel_fourstate;
     reg     channel_released = 1'b0;
     reg     core_first = 1'b0;
 
-    // Idle inputs: no requests or credits from the top, the channel controller ready
+    // Hold every input idle, with the channel controller ready
     huchen_channel dut (
         .clk_core        (clk_core),
         .clk_ch          (clk_ch),
@@ -115,7 +115,7 @@ module huchen_channel_fourstate;
         join
     end
 
-    // Check the north ports on clk_core; valid, credit and status are gated during reset
+    // Check the north ports on clk_core, where valid, credit and status are gated during reset
     always @(posedge clk_core) begin
         if (core_released)
             core_cycle = core_cycle + 1;

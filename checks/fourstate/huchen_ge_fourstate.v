@@ -3,7 +3,7 @@
 
 module huchen_ge_fourstate;
 
-    // Minimum reset lengths of the interface document, section Resets
+    // Clock periods and minimum reset lengths
     localparam real CORE_PERIOD = 1.111;
     localparam real CFG_PERIOD = 2.222;
     localparam real CHANNEL_PERIOD = 1.0;
@@ -46,7 +46,7 @@ module huchen_ge_fourstate;
     reg     channel_released = 1'b0;
     reg     core_first = 1'b0;
 
-    // Idle inputs: no beats or transfers offered, the host and every channel controller ready
+    // Hold every input idle, with the host and each channel controller ready
     huchen_ge dut (
         .clk_core       (clk_core),
         .clk_cfg        (clk_cfg),
@@ -245,7 +245,7 @@ module huchen_ge_fourstate;
             unknown("elem_data", "clk_core", core_cycle, 1'b1);
     end
 
-    // Check the AXI4-Lite slave on clk_cfg; its outputs are all gated during reset
+    // Check the AXI4-Lite slave on clk_cfg, whose outputs are gated during reset
     always @(posedge clk_cfg) begin
         if (cfg_released)
             cfg_cycle = cfg_cycle + 1;
