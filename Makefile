@@ -25,7 +25,7 @@ CHANNEL_RTL := $(wildcard rtl/channel/*.v rtl/common/*.v)
 CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
-.PHONY: ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
+.PHONY: cts-channel route-channel final-channel views-channel cts-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
         image-channel abstract-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
@@ -66,6 +66,60 @@ image-channel: $(CHANNEL)/6_detail_place.odb
 	mkdir -p runs
 	$(call run_stage,huchen_channel,image,image) IMAGE_DATABASE=6_detail_place.odb \
 	  IMAGE_FILE=$(CURDIR)/runs/huchen_channel_place.png IMAGE_WIDTH=480
+
+# Clock tree, routing and finishing by the stock stages, from the project's placement
+include flow/layout.mk
+late_stage = $(ORFS) $(call level_args,$(1)) $(LATE_SETTINGS) $($(1)_LATE) PROJECT_SDC=$(CURDIR)/$(2) \
+             CLOCK_ROOTS="$($(1)_CLOCK_ROOTS)"
+CHANNEL_VIEWS := $(CHANNEL)/final
+
+cts-channel: $(CHANNEL)/4_cts.odb
+route-channel: $(CHANNEL)/5_route.odb
+final-channel: $(CHANNEL)/6_final.gds
+
+$(CHANNEL)/3_place.odb: $(CHANNEL)/6_detail_place.odb
+	cp $(CHANNEL_SDC) $(CHANNEL)/3_place.sdc
+	cp $< $@
+
+$(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-cts
+
+$(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/scripts/grt_pre.tcl
+	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-route
+
+$(CHANNEL)/6_final.gds: $(CHANNEL)/5_route.odb
+	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-finish
+	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-gds
+
+# Views of the routed partition for the top, one corner a session, from constraints without driving cells
+views-channel: $(CHANNEL_VIEWS)/huchen_channel.lef
+
+$(CHANNEL_VIEWS)/huchen_channel.lef: $(CHANNEL)/6_final.gds flow/scripts/abstract.tcl
+	$(call run_stage,huchen_channel,abstract,8_views_slow) CORNER=WC ABSTRACT_CORNER=slow \
+	  ABSTRACT_DATABASE=6_final.odb ABSTRACT_DIR=$(CURDIR)/$(CHANNEL_VIEWS)
+	$(call run_stage,huchen_channel,abstract,8_views_fast) CORNER=BC ABSTRACT_CORNER=fast \
+	  ABSTRACT_DATABASE=6_final.odb ABSTRACT_DIR=$(CURDIR)/$(CHANNEL_VIEWS)
+	$(call run_stage,huchen_channel,abstract,8_views_typical) CORNER=TC ABSTRACT_CORNER=typical \
+	  ABSTRACT_DATABASE=6_final.odb ABSTRACT_DIR=$(CURDIR)/$(CHANNEL_VIEWS)
+
+# Clock tree, routing and finishing of the top, with the routed partition's views
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.gds
+
+$(TOP)/3_place.odb: $(TOP)/6_detail_place.odb
+	cp $(TOP_SDC) $(TOP)/3_place.sdc
+	cp $< $@
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(CHANNEL_VIEWS)/huchen_channel.lef flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+	$(call late_stage,huchen_ge,$(TOP_SDC)) do-cts
+
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl
+	$(call late_stage,huchen_ge,$(TOP_SDC)) do-route
+
+$(TOP)/6_final.gds: $(TOP)/5_route.odb $(CHANNEL)/6_final.gds
+	$(call late_stage,huchen_ge,$(TOP_SDC)) do-finish
+	$(call late_stage,huchen_ge,$(TOP_SDC)) do-gds
 
 # Landing checks: partition through global placement
 ci-flow: $(CHANNEL)/5_global_place.odb

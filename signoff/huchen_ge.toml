@@ -24,9 +24,9 @@ sdc = ["constraints/huchen_ge.shift.sdc"]
 # hardened partition, placed eight times
 [[macro]]
 name = "huchen_channel"
-lef = "build/huchen_channel/huchen_channel.lef"
+lef = "build/huchen_channel/final/huchen_channel.lef"
 gds = "build/huchen_channel/6_final.gds"
-lib = { slow = "build/huchen_channel/huchen_channel_slow.lib", typical = "build/huchen_channel/huchen_channel_typical.lib", fast = "build/huchen_channel/huchen_channel_fast.lib" }
+lib = { slow = "build/huchen_channel/final/huchen_channel_slow.lib", typical = "build/huchen_channel/final/huchen_channel_typical.lib", fast = "build/huchen_channel/final/huchen_channel_fast.lib" }
 
 # register files: reorder banks at the top, staging and bucket stores inside the partitions
 [[macro]]

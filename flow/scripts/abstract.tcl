@@ -1,10 +1,14 @@
-# Abstract views of the placed partition
+# Abstract views of the partition
 
 source $::env(PLATFORM_TCL)
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_detail_place.odb
+set database [expr {[info exists ::env(ABSTRACT_DATABASE)] ? $::env(ABSTRACT_DATABASE) : "6_detail_place.odb"}]
+set routed [expr {$database eq "6_final.odb"}]
+set views [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $::env(RESULTS_DIR)}]
+file mkdir $views
+read_db $::env(RESULTS_DIR)/$database
 set corner $::env(ABSTRACT_CORNER)
 
 # Drop the driving cells, which write_timing_model would count into every arc
@@ -20,18 +24,37 @@ foreach line [split $constraints "\n"] {
 }
 close $target
 set ::env(SIGNOFF_ROLE) $corner
-read_sdc $stripped
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$routed} {
+  # Time the built tree with the extracted wires, and read the constraints against it
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $stripped
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $stripped
+  estimate_parasitics -placement
+}
 
 # Write the timing model of this corner, and the LEF once
 write_timing_model -library_name huchen_channel_$corner -cell_name huchen_channel \
-  $::env(RESULTS_DIR)/huchen_channel_$corner.lib
+  $views/huchen_channel_$corner.lib
 puts "Wrote huchen_channel_$corner.lib"
 
 # Drop the clock-tree arcs of a view written before the partition's tree is built. On the unbuffered
 # clock nets they read 1 to 2.5 ns, which the top would subtract from every check at a partition pin.
-set view $::env(RESULTS_DIR)/huchen_channel_$corner.lib
+if {$routed} {
+  # Record the mean register latency of each clock, which the top balances its own registers to
+  set latency [open $views/huchen_channel_latency_$corner.tcl w]
+  foreach clock {clk_core clk_ch} {
+    puts $latency "set ::partition_latency($clock,$corner) [mean_clock_arrival $clock]"
+    puts "Mean $clock latency at $corner: [mean_clock_arrival $clock] ps"
+  }
+  close $latency
+  write_abstract_lef -bloat_occupied_layers $views/huchen_channel.lef
+  exit
+}
+set view $views/huchen_channel_$corner.lib
 set source [open $view]
 set lines [split [read $source] "\n"]
 close $source
@@ -68,6 +91,6 @@ puts -nonewline $target [join $kept "\n"]
 close $target
 puts "Dropped the clock-tree arcs of the placement-stage view"
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/huchen_channel.lef
+  write_abstract_lef -bloat_occupied_layers $views/huchen_channel.lef
   puts "Wrote huchen_channel.lef"
 }

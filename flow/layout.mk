@@ -1,0 +1,36 @@
+# Settings of the stock stages after placement: clock tree, routing and finishing
+
+# Both corners in every stage
+LATE_SETTINGS = CORNERS="slow fast" SKIP_REPORT_METRICS=1
+
+# clock tree: repair only after the constraints are read again
+LATE_SETTINGS += SKIP_CTS_REPAIR_TIMING=1 \
+  PRE_CTS_TCL=$(CURDIR)/flow/scripts/cts_pre.tcl \
+  POST_CTS_TCL=$(CURDIR)/flow/scripts/cts_post.tcl \
+  CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}" \
+  CLOCK_GATE_BANDS=8
+
+# repair margins: hold keeps room for the few ps that flat timing reads worse
+LATE_SETTINGS += HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=5 TNS_END_PERCENT=100
+
+# routing: antenna repair after global and detailed routing
+LATE_SETTINGS += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_pre.tcl \
+  MAX_REPAIR_ANTENNAS_ITER_GRT=5 MAX_REPAIR_ANTENNAS_ITER_DRT=5
+
+# Liberty of each corner: the register files' typical views in both, the partition's own view of each corner
+huchen_channel_LATE = \
+  SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+huchen_ge_LATE = \
+  SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(CHANNEL_VIEWS)/huchen_channel_slow.lib' \
+  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(CHANNEL_VIEWS)/huchen_channel_fast.lib' \
+  ADDITIONAL_GDS=$(CURDIR)/$(CHANNEL)/6_final.gds \
+  PARTITION_LATENCY=$(CURDIR)/$(CHANNEL_VIEWS)
+
+# clock roots of each level: port, the clock mux beside it, and the ports timed at the pin, whose registers get an early branch
+huchen_channel_CLOCK_ROOTS = clk_ch u_channel_clock/u_mux ch_* clk_core u_core_clock/u_mux none
+huchen_ge_CLOCK_ROOTS = clk_core u_core_clock_mux/u_mux none clk_cfg u_cfg_clock_mux/u_mux none
+
+# balancing after the tree: delay cell, and how far the memories' clock leads the registers' (ps)
+LATE_SETTINGS += CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R MEMORY_CLOCK_LEAD=60
