@@ -197,7 +197,11 @@ marked "second review" to its second review table.
    * - ``reset_all``
      - Every reset together, five times, from a random state (random traffic kind, stalls, gaps and
        settings, register traffic), asserted and released in random orders within 2 ns. A read is
-       offered in the first cycle after the resets.
+       offered in the first cycle after the resets. Three more rounds overlap the resets: every channel
+       reset asserts, a core reset of 40 cycles is swept across each partition's release (from 10 ns
+       before to 1.5 ns after it), and a second channel reset falls inside the core reset. Every
+       partition must be ready again within 2 us, and no error element may follow a beat accepted after
+       the core reset asserted.
      - 7 crossing resets
 
 Assumptions
@@ -221,5 +225,17 @@ What is not covered
 The 5-cycle rule is checked only in ``flag_rule``, where nothing else is drained. Only ``reset_core`` uses
 refresh stalls, and the other runs keep the 24-cycle latency (with the bursts of ``merge``). Batch sizes
 and closing causes are not visible at the ports, so the runs create the cases (64 requests, a third row,
-closing by age) without proving that a given batch formed. Scan shift is left to the scan simulation, and
-the four-state reset check to its own script.
+closing by age) without proving that a given batch formed. Scan shift is left to the scan simulation.
+
+Four-state reset check
+----------------------
+
+``checks/fourstate/run.sh`` simulates each level in Icarus from an unknown state (every flop and memory
+at X), with every reset held for its minimum length and released in two orders (each at its own minimum,
+and the core reset first). For 300 ``clk_core`` cycles after the last release it samples every valid,
+ready, handshake and response output on its own clock and fails on any X or Z. Data outputs are checked
+only while their valid is high. ``elem_error`` and the request kind bits of ``ch_req_data`` are fields of
+a beat or request and stay unknown while their valid is low, because their registers have no reset. The
+script's ``--selftest`` runs it first on a copy of the channel port unit with the reset of its request
+valid removed, and passes only when both levels then fail. Icarus takes an unknown ``if`` condition as
+false, so some unknown values may not spread as far as in silicon.
