@@ -17,8 +17,11 @@ module chan_bucket_choice #(
     input  wire                        reading,
     input  wire [2:0]                  reading_part,
     input  wire                        next_taken,
+    input  wire                        drain_idle,
     output wire                        next_valid,
-    output wire [6:0]                  next_address
+    output wire [6:0]                  next_address,
+    output wire                        hold,
+    output wire                        abandon
 );
 
     localparam BUCKETS = 32 * ROW_SLOTS;
@@ -30,8 +33,9 @@ module chan_bucket_choice #(
     reg  [8*BUCKETS-1:0] pending;
     reg  [31:0]          busy;
     reg  [31:0]          closing;
-    reg  [31:0]          armed;
+    reg  [31:0]          closed;
     wire [BUCKETS-1:0]   bank_open;
+    wire [BUCKETS-1:0]   bank_waiting;
     wire [2*BUCKETS-1:0] slot_code;
     wire [7:0]           take;
     wire [7:0]           done;
@@ -45,6 +49,16 @@ module chan_bucket_choice #(
     reg  [8*5-1:0]       second_bank;
     reg  [8*2-1:0]       second_slot;
     reg  [8*4-1:0]       second_start;
+    reg  [7:0]           arm_valid;
+    reg  [8*5-1:0]       arm_bank;
+    reg  [8*2-1:0]       arm_slot;
+    reg  [8*4-1:0]       arm_start;
+    wire [7:0]           arm_pick;
+    wire                 any_choice;
+    wire                 arm_offer;
+    reg  [31:0]          armed;
+    reg  [2:0]           armed_part;
+    reg  [1:0]           armed_slot;
     reg                  last_valid;
     reg  [4:0]           last_bank;
     wire [7:0]           use_second;
@@ -76,6 +90,7 @@ module chan_bucket_choice #(
     generate
         for (b = 0; b < BUCKETS; b = b + 1) begin : g_bucket
             assign bank_open[b] = bank_ready[b / ROW_SLOTS] & ~busy[b / ROW_SLOTS];
+            assign bank_waiting[b] = ~bank_ready[b / ROW_SLOTS] & ~busy[b / ROW_SLOTS];
             assign last_open[b] = ~recent[b / ROW_SLOTS];
             assign slot_code[2*b +: 2] = b % ROW_SLOTS;
         end
@@ -96,6 +111,14 @@ module chan_bucket_choice #(
             reg  [1:0]         second_slot_code;
             reg  [3:0]         first_start_code;
             reg  [3:0]         second_start_code;
+            wire [BUCKETS-1:0] armable;
+            wire [31:0]        arm_has;
+            wire [31:0]        arm_bank_hot;
+            wire [BUCKETS-1:0] arm_slot_first;
+            wire [BUCKETS-1:0] arm_hot;
+            reg  [4:0]         arm_bank_code;
+            reg  [1:0]         arm_slot_code;
+            reg  [3:0]         arm_start_code;
             integer            n;
 
             // synchronize the hand-off toggle
@@ -106,7 +129,8 @@ module chan_bucket_choice #(
             );
 
             // release a part after its last bucket-store read has been issued
-            assign part_busy[p] = (next_valid & (next_address[6:4] == p)) | (reading & (reading_part == p));
+            assign part_busy[p] = (next_valid & (next_address[6:4] == p)) | (reading & (reading_part == p))
+                                | ((|armed) & (armed_part == p));
             assign done[p] = part_valid[p] & ~(|pending[BUCKETS*p +: BUCKETS]) & ~part_busy[p];
 
             // find the part's two lowest eligible banks
@@ -175,6 +199,52 @@ module chan_bucket_choice #(
                 second_start[4*p +: 4] <= second_start_code;
             end
 
+            // find the part's lowest bank that waits for its flag with no bucket in flight
+            // Its bucket is read ahead while the drain has nothing else to do.
+            assign armable = pending[BUCKETS*p +: BUCKETS] & bank_waiting & last_open;
+
+            for (b = 0; b < 32; b = b + 1) begin : g_arm_has
+                assign arm_has[b] = |armable[b * ROW_SLOTS +: ROW_SLOTS];
+            end
+
+            assign arm_bank_hot = arm_has & (~arm_has + 32'd1);
+
+            for (b = 0; b < BUCKETS; b = b + 1) begin : g_arm_slot
+                if (b % ROW_SLOTS == 0) begin : g_low
+                    assign arm_slot_first[b] = armable[b];
+                end else begin : g_high
+                    assign arm_slot_first[b] = armable[b] & ~(|armable[b - (b % ROW_SLOTS) +: (b % ROW_SLOTS)]);
+                end
+                assign arm_hot[b] = arm_bank_hot[b / ROW_SLOTS] & arm_slot_first[b];
+            end
+
+            always @(*) begin
+                arm_bank_code = 5'd0;
+                for (n = 0; n < 32; n = n + 1) begin
+                    arm_bank_code = arm_bank_code | ({5{arm_bank_hot[n]}} & n[4:0]);
+                end
+                arm_slot_code = 2'd0;
+                arm_start_code = 4'd0;
+                for (n = 0; n < BUCKETS; n = n + 1) begin
+                    arm_slot_code = arm_slot_code | ({2{arm_hot[n]}} & slot_code[2*n +: 2]);
+                    arm_start_code = arm_start_code | ({4{arm_hot[n]}} & start[4*(BUCKETS*p + n) +: 4]);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n || clear) begin
+                    arm_valid[p] <= 1'b0;
+                end else begin
+                    arm_valid[p] <= |arm_has;
+                end
+            end
+
+            always @(posedge clk) begin
+                arm_bank[5*p +: 5] <= arm_bank_code;
+                arm_slot[2*p +: 2] <= arm_slot_code;
+                arm_start[4*p +: 4] <= arm_start_code;
+            end
+
             // skip a bank taken in the last cycle, which the pair does not know yet
             assign use_second[p] = last_valid & (first_bank[5*p +: 5] == last_bank);
             assign has_choice[p] = use_second[p] ? second_valid[p] : first_valid[p];
@@ -182,10 +252,17 @@ module chan_bucket_choice #(
             assign choice_start[4*p +: 4] = use_second[p] ? second_start[4*p +: 4] : first_start[4*p +: 4];
 
             // oldest part with a choice
+            // or else the oldest part with a bucket to arm
+            // The arm pair needs no check against the last take, because the drain is idle only when
+            // no bucket was taken in the cycle before.
             assign part_pick[p] = has_choice[p] & ~(|(has_choice & older[8*p +: 8]));
-            assign bank_terms[5*p +: 5] = {5{part_pick[p]}} & choice_bank[5*p +: 5];
-            assign slot_terms[2*p +: 2] = {2{part_pick[p]}} & (use_second[p] ? second_slot[2*p +: 2] : first_slot[2*p +: 2]);
-            assign start_terms[4*p +: 4] = {4{part_pick[p]}} & choice_start[4*p +: 4];
+            assign arm_pick[p] = ~any_choice & arm_valid[p] & ~(|(arm_valid & older[8*p +: 8]));
+            assign bank_terms[5*p +: 5] = ({5{part_pick[p]}} & choice_bank[5*p +: 5])
+                                        | ({5{arm_pick[p]}} & arm_bank[5*p +: 5]);
+            assign slot_terms[2*p +: 2] = ({2{part_pick[p]}} & (use_second[p] ? second_slot[2*p +: 2] : first_slot[2*p +: 2]))
+                                        | ({2{arm_pick[p]}} & arm_slot[2*p +: 2]);
+            assign start_terms[4*p +: 4] = ({4{part_pick[p]}} & choice_start[4*p +: 4])
+                                         | ({4{arm_pick[p]}} & arm_start[4*p +: 4]);
 
             // order the parts by hand-off, lower part first when two arrive together
             for (b = 0; b < 8; b = b + 1) begin : g_older
@@ -206,6 +283,8 @@ module chan_bucket_choice #(
                         pending[BUCKETS*p + b] <= 1'b0;
                     end else if (take[p]) begin
                         pending[BUCKETS*p + b] <= waiting[BUCKETS*p + b];
+                    end else if (abandon && armed[b / ROW_SLOTS] && (armed_part == p) && ({30'd0, armed_slot} == b % ROW_SLOTS)) begin
+                        pending[BUCKETS*p + b] <= 1'b1;
                     end else if (recent[b / ROW_SLOTS] && (last_part == p) && (last_slot == b % ROW_SLOTS)) begin
                         pending[BUCKETS*p + b] <= 1'b0;
                     end
@@ -260,15 +339,39 @@ module chan_bucket_choice #(
     always @(*) begin
         pick_part = 3'd0;
         for (q = 0; q < 8; q = q + 1) begin
-            if (part_pick[q]) begin
+            if (part_pick[q] || arm_pick[q]) begin
                 pick_part = q[2:0];
             end
         end
     end
 
-    assign next_valid = run & (|has_choice);
+    // hold the armed bucket's first request until its registered flag is 1
+    // A bucket of a ready bank, or the core side stopping, makes the drain drop the armed bucket
+    // in a cycle of its own, and the bucket waits again with its bank free.
+    assign any_choice = |has_choice;
+    assign hold = |(armed & ~bank_ready);
+    assign abandon = hold & (~run | any_choice);
+    assign arm_offer = drain_idle & ~(|armed) & (|arm_valid);
+    assign next_valid = run & ((any_choice & ~hold) | (~any_choice & arm_offer));
     assign next_address = {pick_part, pick_start};
     assign load = next_taken;
+
+    always @(posedge clk) begin
+        if (!rst_n || clear || abandon) begin
+            armed <= 32'd0;
+        end else if (load && !any_choice) begin
+            armed <= 32'd1 << pick_bank;
+        end else begin
+            armed <= armed & ~bank_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load && !any_choice) begin
+            armed_part <= pick_part;
+            armed_slot <= pick_slot;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n || clear) begin
@@ -303,11 +406,13 @@ module chan_bucket_choice #(
                 if (!rst_n) begin
                     busy[b] <= 1'b0;
                     closing[b] <= 1'b0;
-                    armed[b] <= 1'b0;
-                end else if (armed[b] && !bank_ready[b]) begin
+                    closed[b] <= 1'b0;
+                end else if (abandon && armed[b]) begin
+                    busy[b] <= 1'b0;
+                end else if (closed[b] && !bank_ready[b]) begin
                     busy[b] <= 1'b0;
                     closing[b] <= 1'b0;
-                    armed[b] <= 1'b0;
+                    closed[b] <= 1'b0;
                 end else begin
                     if (recent[b]) begin
                         busy[b] <= 1'b1;
@@ -315,7 +420,7 @@ module chan_bucket_choice #(
                     if (close_accept && (close_bank == b)) begin
                         closing[b] <= 1'b1;
                     end
-                    armed[b] <= closing[b];
+                    closed[b] <= closing[b];
                 end
             end
         end

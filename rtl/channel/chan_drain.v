@@ -15,6 +15,8 @@ module chan_drain (
     input  wire        slot_free,
     input  wire        pending_full,
     input  wire        credit_return,
+    input  wire        hold,
+    input  wire        abandon,
     output wire        issue,
     output wire [47:0] request,
     output wire [57:0] pending_entry,
@@ -67,7 +69,7 @@ module chan_drain (
     // precompute everything that does not depend on the read data
     assign run_open = run_valid & ~run_closing;
     assign credit_ok = ~run | (credits >= {3'd0, run_count});
-    assign issue_ok = run_valid & slot_free & credit_ok & ~pending_full;
+    assign issue_ok = run_valid & slot_free & credit_ok & ~pending_full & ~hold;
     assign merge_ok = run_open & (run_count != 3'd5);
 
     // close the loop from the read data to the next read enable
@@ -81,7 +83,7 @@ module chan_drain (
     assign fast_position = run_valid ? run_count : 3'd0;
     assign fast_count = fast_position + 3'd1;
     assign fast_credit_ok = ~run | (credits >= {3'd0, fast_count});
-    assign fast_issue = fast & slot_free & fast_credit_ok & ~pending_full;
+    assign fast_issue = fast & slot_free & fast_credit_ok & ~pending_full & ~hold;
 
     assign issue = (issue_ok & (run_closing | (data_valid & ~merge))) | fast_issue;
     assign start_run = consume & ~merge & ~fast_issue;
@@ -96,7 +98,7 @@ module chan_drain (
 
     // step through the bucket, then start the next one without a gap
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || abandon) begin
             data_valid <= 1'b0;
         end else begin
             data_valid <= store_read | (data_valid & ~consume);
@@ -113,7 +115,7 @@ module chan_drain (
 
     // gather the run of entries in one granule
     always @(posedge clk) begin
-        if (!rst_n || fast_issue) begin
+        if (!rst_n || abandon || fast_issue) begin
             run_valid <= 1'b0;
         end else if (start_run) begin
             run_valid <= 1'b1;

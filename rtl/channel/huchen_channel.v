@@ -110,6 +110,8 @@ module huchen_channel #(
     wire [47:0]          request;
     wire [57:0]          pending_entry;
     wire                 drain_idle;
+    wire                 drain_hold;
+    wire                 drain_abandon;
     wire                 ports_idle;
 
     wire                 pending_full;
@@ -342,8 +344,11 @@ module huchen_channel #(
         .reading        (reading),
         .reading_part   (reading_part),
         .next_taken     (next_taken),
+        .drain_idle     (drain_idle),
         .next_valid     (next_valid),
-        .next_address   (next_address)
+        .next_address   (next_address),
+        .hold           (drain_hold),
+        .abandon        (drain_abandon)
     );
 
     chan_drain u_drain (
@@ -362,6 +367,8 @@ module huchen_channel #(
         .slot_free     (slot_free),
         .pending_full  (pending_full),
         .credit_return (element_move),
+        .hold          (drain_hold),
+        .abandon       (drain_abandon),
         .issue         (issue),
         .request       (request),
         .pending_entry (pending_entry),
