@@ -172,11 +172,23 @@ waiting bits follow from that register a cycle later, while the register masks t
 search. The accepted ``close_row`` request is registered at the port before it reaches the busy bits.
 
 A rising flag must reach the first request of a waiting bucket in at most 5 ``clk_ch`` cycles: input
-register, bucket choice, bucket read and request register. The RTL meets this for a bucket whose first
-run is one entry or ends on the bucket's last entry. A bucket whose first two entries are different
-granules takes 6 cycles, because the first run is known to have ended only once the second entry has been
-read. This is an open item. The planned fix keeps the oldest waiting bucket armed, with its first run read
-ahead while its flag is low, and issues it in the cycle after the registered flag shows the bank ready.
+register, bucket choice, bucket read and request register. Of the buckets chosen after their flag rises,
+only a bucket of one entry meets this, because its request is issued straight from the read data. Any
+other first run is known to have ended only once the entry after it has been read, or once its own last
+entry has been merged, and its request leaves from the run register at least a cycle too late. The drain
+therefore arms a bucket ahead of its flag.
+
+When the drain is idle and no bucket can be chosen, the choice takes the oldest part's lowest bucket whose
+bank has a flag of 0 and a busy bit of 0. A third search in the first choice cycle finds this bucket for
+each part. The armed bucket sets its bank's busy bit like any other choice. The drain reads its first run
+and then stops with every request held. In the cycle after the registered flag shows the bank ready, the
+first request is issued from the run register, so it reaches the port 3 cycles after the flag rises. The
+rest of the bucket follows as usual.
+
+The armed bucket is dropped when a bucket of a ready bank can be chosen, or when the core side stops. The
+drop takes a cycle of its own, in which the drain clears its read and run registers, the bucket is pending
+again and its bank's busy bit is cleared. The drain is not idle while it holds an armed bucket, so a bucket
+of another bank whose flag rises then reaches the port one cycle later than it would from an idle drain.
 
 Return
 ~~~~~~
