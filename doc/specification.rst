@@ -178,17 +178,18 @@ other first run is known to have ended only once the entry after it has been rea
 entry has been merged, and its request leaves from the run register at least a cycle too late. The drain
 therefore arms a bucket ahead of its flag.
 
-When the drain is idle and no bucket can be chosen, the choice takes the oldest part's lowest bucket whose
-bank has a flag of 0 and a busy bit of 0. A third search in the first choice cycle finds this bucket for
-each part. The armed bucket sets its bank's busy bit like any other choice. The drain reads its first run
-and then stops with every request held. In the cycle after the registered flag shows the bank ready, the
-first request is issued from the run register, so it reaches the port 3 cycles after the flag rises. The
-rest of the bucket follows as usual.
+A bucket is armed when the drain is idle and no part has an eligible bank. The choice then takes the oldest
+part's lowest bucket whose bank has a flag of 0 and a busy bit of 0, which a third search in the first
+choice cycle finds for each part. The armed bucket sets its bank's busy bit like any other choice. The
+drain reads its first run and stops with every request held. The hold is a register, cleared in the cycle
+after the registered flag shows the bank ready, so that the flag stays off the drain loop. The first
+request then leaves from the run register and reaches the port 4 cycles after the flag rises, and the rest
+of the bucket follows as usual.
 
-The armed bucket is dropped when a bucket of a ready bank can be chosen, or when the core side stops. The
-drop takes a cycle of its own, in which the drain clears its read and run registers, the bucket is pending
-again and its bank's busy bit is cleared. The drain is not idle while it holds an armed bucket, so a bucket
-of another bank whose flag rises then reaches the port one cycle later than it would from an idle drain.
+The armed bucket is dropped when a part has an eligible bank, or when the core side stops. In the cycle of
+the drop the drain clears its read and run registers, the bucket becomes pending again, its bank's busy bit
+is cleared and the eligible bucket is read. A bucket of another bank therefore reaches the port as early
+as it would from an idle drain, and arming costs no drain cycles.
 
 Return
 ~~~~~~

@@ -35,7 +35,7 @@ module chan_bucket_choice #(
     reg  [31:0]          closing;
     reg  [31:0]          closed;
     wire [BUCKETS-1:0]   bank_open;
-    wire [BUCKETS-1:0]   bank_waiting;
+    reg  [31:0]          bank_waiting;
     wire [2*BUCKETS-1:0] slot_code;
     wire [7:0]           take;
     wire [7:0]           done;
@@ -55,8 +55,13 @@ module chan_bucket_choice #(
     reg  [8*4-1:0]       arm_start;
     wire [7:0]           arm_pick;
     wire                 any_choice;
+    wire                 no_pair;
     wire                 arm_offer;
     reg  [31:0]          armed;
+    reg                  armed_any;
+    reg                  was_no_pair;
+    wire                 arm_taken;
+    wire                 ready_seen;
     reg  [2:0]           armed_part;
     reg  [1:0]           armed_slot;
     reg                  last_valid;
@@ -90,7 +95,6 @@ module chan_bucket_choice #(
     generate
         for (b = 0; b < BUCKETS; b = b + 1) begin : g_bucket
             assign bank_open[b] = bank_ready[b / ROW_SLOTS] & ~busy[b / ROW_SLOTS];
-            assign bank_waiting[b] = ~bank_ready[b / ROW_SLOTS] & ~busy[b / ROW_SLOTS];
             assign last_open[b] = ~recent[b / ROW_SLOTS];
             assign slot_code[2*b +: 2] = b % ROW_SLOTS;
         end
@@ -129,8 +133,8 @@ module chan_bucket_choice #(
             );
 
             // release a part after its last bucket-store read has been issued
-            assign part_busy[p] = (next_valid & (next_address[6:4] == p)) | (reading & (reading_part == p))
-                                | ((|armed) & (armed_part == p));
+            assign part_busy[p] = (next_valid & (part_pick[p] | arm_pick[p])) | (reading & (reading_part == p))
+                                | (armed_any & (armed_part == p));
             assign done[p] = part_valid[p] & ~(|pending[BUCKETS*p +: BUCKETS]) & ~part_busy[p];
 
             // find the part's two lowest eligible banks
@@ -201,7 +205,9 @@ module chan_bucket_choice #(
 
             // find the part's lowest bank that waits for its flag with no bucket in flight
             // Its bucket is read ahead while the drain has nothing else to do.
-            assign armable = pending[BUCKETS*p +: BUCKETS] & bank_waiting & last_open;
+            for (b = 0; b < BUCKETS; b = b + 1) begin : g_armable
+                assign armable[b] = pending[BUCKETS*p + b] & bank_waiting[b / ROW_SLOTS] & last_open[b];
+            end
 
             for (b = 0; b < 32; b = b + 1) begin : g_arm_has
                 assign arm_has[b] = |armable[b * ROW_SLOTS +: ROW_SLOTS];
@@ -253,10 +259,11 @@ module chan_bucket_choice #(
 
             // oldest part with a choice
             // or else the oldest part with a bucket to arm
-            // The arm pair needs no check against the last take, because the drain is idle only when
-            // no bucket was taken in the cycle before.
+            // Arming waits for a cycle in which no part has a pair, so that it stays off the path
+            // through the take check. The arm pair needs no take check of its own, because the
+            // drain is idle only when no bucket was taken in the cycle before.
             assign part_pick[p] = has_choice[p] & ~(|(has_choice & older[8*p +: 8]));
-            assign arm_pick[p] = ~any_choice & arm_valid[p] & ~(|(arm_valid & older[8*p +: 8]));
+            assign arm_pick[p] = no_pair & arm_valid[p] & ~(|(arm_valid & older[8*p +: 8]));
             assign bank_terms[5*p +: 5] = ({5{part_pick[p]}} & choice_bank[5*p +: 5])
                                         | ({5{arm_pick[p]}} & arm_bank[5*p +: 5]);
             assign slot_terms[2*p +: 2] = ({2{part_pick[p]}} & (use_second[p] ? second_slot[2*p +: 2] : first_slot[2*p +: 2]))
@@ -311,6 +318,17 @@ module chan_bucket_choice #(
         end
     end
 
+    // register the banks that wait for their flag, to keep the arm search off the flag and busy nets
+    // A bank taken in the cycle before is masked by the taken-bank register, and one taken in the
+    // current cycle leaves the drain busy, so the register is never one take behind when it is used.
+    always @(posedge clk) begin
+        if (!rst_n || clear) begin
+            bank_waiting <= 32'd0;
+        end else begin
+            bank_waiting <= ~bank_ready & ~busy & ~recent;
+        end
+    end
+
     // offer the chosen bucket to the drain straight from the registered pairs
     chan_or_reduce #(
         .WIDTH (5),
@@ -345,31 +363,46 @@ module chan_bucket_choice #(
         end
     end
 
-    // hold the armed bucket's first request until its registered flag is 1
-    // A bucket of a ready bank, or the core side stopping, makes the drain drop the armed bucket
-    // in a cycle of its own, and the bucket waits again with its bank free.
     assign any_choice = |has_choice;
-    assign hold = |(armed & ~bank_ready);
-    assign abandon = hold & (~run | any_choice);
-    assign arm_offer = drain_idle & ~(|armed) & (|arm_valid);
-    assign next_valid = run & ((any_choice & ~hold) | (~any_choice & arm_offer));
+    assign no_pair = ~(|first_valid);
+    assign arm_offer = no_pair & drain_idle & ~armed_any & (|arm_valid);
+    assign next_valid = run & ((any_choice & (~hold | abandon)) | arm_offer);
     assign next_address = {pick_part, pick_start};
     assign load = next_taken;
 
+    // hold the armed bucket's first request until its registered flag is 1
+    // Every arming register follows from the registered take, to keep the late take off them. The
+    // hold is cleared a cycle after the flag is seen, so the flag stays off the drain loop.
     always @(posedge clk) begin
-        if (!rst_n || clear || abandon) begin
-            armed <= 32'd0;
-        end else if (load && !any_choice) begin
-            armed <= 32'd1 << pick_bank;
+        if (!rst_n || clear) begin
+            was_no_pair <= 1'b0;
         end else begin
-            armed <= armed & ~bank_ready;
+            was_no_pair <= no_pair;
+        end
+    end
+
+    assign arm_taken = last_valid & was_no_pair;
+    assign hold = armed_any | arm_taken;
+    assign ready_seen = |((armed | ({32{arm_taken}} & recent)) & bank_ready);
+
+    // drop the armed bucket for a ready bank or a stopped core side
+    // The drain takes the ready bank's bucket in the same cycle, so arming never delays it.
+    assign abandon = armed_any & ~ready_seen & (~run | ~no_pair);
+
+    always @(posedge clk) begin
+        if (!rst_n || clear || abandon || ready_seen) begin
+            armed_any <= 1'b0;
+            armed <= 32'd0;
+        end else if (arm_taken) begin
+            armed_any <= 1'b1;
+            armed <= recent;
         end
     end
 
     always @(posedge clk) begin
-        if (load && !any_choice) begin
-            armed_part <= pick_part;
-            armed_slot <= pick_slot;
+        if (arm_taken) begin
+            armed_part <= last_part;
+            armed_slot <= last_slot;
         end
     end
 

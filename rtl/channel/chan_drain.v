@@ -87,28 +87,30 @@ module chan_drain (
 
     assign issue = (issue_ok & (run_closing | (data_valid & ~merge))) | fast_issue;
     assign start_run = consume & ~merge & ~fast_issue;
-    assign output_free = ~data_valid | consume;
+    assign output_free = ~data_valid | consume | abandon;
 
     // the bucket goes on until the entry marked last in bit 45
-    assign reading = data_valid & ~entry_last;
+    // A dropped armed bucket reads no further, and the next bucket is read in the same cycle.
+    assign reading = data_valid & ~entry_last & ~abandon;
     assign reading_part = read_address[6:4];
     assign store_read = output_free & (reading | next_valid);
-    assign store_address = reading ? read_address : next_address;
+    assign store_address = reading ? {read_address[6:4], read_address[3:0] + 4'd1} : next_address;
     assign next_taken = output_free & ~reading & next_valid;
 
     // step through the bucket, then start the next one without a gap
     always @(posedge clk) begin
-        if (!rst_n || abandon) begin
+        if (!rst_n) begin
             data_valid <= 1'b0;
         end else begin
-            data_valid <= store_read | (data_valid & ~consume);
+            data_valid <= store_read | (data_valid & ~consume & ~abandon);
         end
     end
 
     // The next address stays in the part, because an entry in a part's top slot is always a bucket's last.
+    // The register keeps the address just read, so the increment stays off the path from the choice.
     always @(posedge clk) begin
         if (store_read) begin
-            read_address <= {store_address[6:4], store_address[3:0] + 4'd1};
+            read_address <= store_address;
             entry_first <= ~reading;
         end
     end
