@@ -180,16 +180,18 @@ therefore arms a bucket ahead of its flag.
 
 A bucket is armed when the drain is idle and no part has an eligible bank. The choice then takes the oldest
 part's lowest bucket whose bank has a flag of 0 and a busy bit of 0, which a third search in the first
-choice cycle finds for each part. The armed bucket sets its bank's busy bit like any other choice. The
-drain reads its first run and stops with every request held. The hold is a register, cleared in the cycle
-after the registered flag shows the bank ready, so that the flag stays off the drain loop. The first
-request then leaves from the run register and reaches the port 4 cycles after the flag rises, and the rest
-of the bucket follows as usual.
+choice cycle finds for each part from a registered copy of the flags and busy bits. The armed bucket sets
+its bank's busy bit like any other choice. The drain reads its first run and stops with every request
+held. The hold ends in the cycle after the registered flag shows the bank ready, so that the flag stays off
+the drain loop. The first request then leaves from the run register and reaches the port 4 cycles after
+the flag rises, and the rest of the bucket follows as usual.
 
-The armed bucket is dropped when a part has an eligible bank, or when the core side stops. In the cycle of
-the drop the drain clears its read and run registers, the bucket becomes pending again, its bank's busy bit
-is cleared and the eligible bucket is read. A bucket of another bank therefore reaches the port as early
-as it would from an idle drain, and arming costs no drain cycles.
+The armed bucket is dropped when a part has an eligible bank, or when the core side stops, unless its own
+flag is seen ready in that cycle. In the cycle of the drop the drain clears its read and run registers,
+the bucket becomes pending again, its bank's busy bit is cleared and the eligible bucket is read. A bucket
+of another bank therefore reaches the port as early as it would from an idle drain, and arming costs no
+drain cycles. Only the armed bucket is sure to meet the 5-cycle rule. A bucket of another bank whose flag
+rises while a bucket is armed takes at least 6 cycles unless it holds a single entry.
 
 Return
 ~~~~~~

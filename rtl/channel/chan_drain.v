@@ -56,6 +56,7 @@ module chan_drain (
     wire [2:0]  issue_count;
     wire        consume;
     wire        output_free;
+    wire        continuing;
     wire [46:0] request_body;
     wire [46:0] run_body;
     wire [46:0] fast_body;
@@ -91,11 +92,12 @@ module chan_drain (
 
     // the bucket goes on until the entry marked last in bit 45
     // A dropped armed bucket reads no further, and the next bucket is read in the same cycle.
-    assign reading = data_valid & ~entry_last & ~abandon;
+    assign reading = data_valid & ~entry_last;
     assign reading_part = read_address[6:4];
-    assign store_read = output_free & (reading | next_valid);
-    assign store_address = reading ? {read_address[6:4], read_address[3:0] + 4'd1} : next_address;
-    assign next_taken = output_free & ~reading & next_valid;
+    assign continuing = reading & ~abandon;
+    assign store_read = output_free & (continuing | next_valid);
+    assign store_address = continuing ? {read_address[6:4], read_address[3:0] + 4'd1} : next_address;
+    assign next_taken = output_free & ~continuing & next_valid;
 
     // step through the bucket, then start the next one without a gap
     always @(posedge clk) begin
@@ -111,7 +113,7 @@ module chan_drain (
     always @(posedge clk) begin
         if (store_read) begin
             read_address <= store_address;
-            entry_first <= ~reading;
+            entry_first <= ~continuing;
         end
     end
 
