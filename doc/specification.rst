@@ -187,10 +187,10 @@ the drain loop. The first request then leaves from the run register and reaches 
 the flag rises, and the rest of the bucket follows as usual.
 
 The armed bucket is dropped when a part has an eligible bank, or when the core side stops, unless its own
-flag is seen ready in that cycle. In the cycle of the drop the drain clears its read and run registers,
-the bucket becomes pending again, its bank's busy bit is cleared and the eligible bucket is read. A bucket
-of another bank therefore reaches the port as early as it would from an idle drain, and arming costs no
-drain cycles. Only the armed bucket is sure to meet the 5-cycle rule. A bucket of another bank whose flag
+flag is seen ready in that cycle. In the cycle of the drop the drain clears its read and run registers and
+reads the eligible bucket. A cycle later the armed bucket becomes pending again and its bank's busy bit is
+cleared. A bucket of another bank therefore reaches the port as early as it would from an idle drain, and
+arming costs no drain cycles. Only the armed bucket is sure to meet the 5-cycle rule. A bucket of another bank whose flag
 rises while a bucket is armed takes at least 6 cycles unless it holds a single entry.
 
 Return

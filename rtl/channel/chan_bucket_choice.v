@@ -59,9 +59,10 @@ module chan_bucket_choice #(
     wire                 arm_offer;
     reg  [31:0]          armed;
     reg                  armed_any;
-    reg                  was_no_pair;
-    wire                 arm_taken;
+    reg                  arm_taken;
     wire                 ready_seen;
+    wire                 armed_ready;
+    reg                  dropped;
     reg  [2:0]           armed_part;
     reg  [1:0]           armed_slot;
     reg                  last_valid;
@@ -134,7 +135,7 @@ module chan_bucket_choice #(
 
             // release a part after its last bucket-store read has been issued
             assign part_busy[p] = (next_valid & (part_pick[p] | arm_pick[p])) | (reading & (reading_part == p))
-                                | (armed_any & (armed_part == p));
+                                | ((armed_any | dropped) & (armed_part == p));
             assign done[p] = part_valid[p] & ~(|pending[BUCKETS*p +: BUCKETS]) & ~part_busy[p];
 
             // find the part's two lowest eligible banks
@@ -290,7 +291,7 @@ module chan_bucket_choice #(
                         pending[BUCKETS*p + b] <= 1'b0;
                     end else if (take[p]) begin
                         pending[BUCKETS*p + b] <= waiting[BUCKETS*p + b];
-                    end else if (abandon && armed[b / ROW_SLOTS] && (armed_part == p) && ({30'd0, armed_slot} == b % ROW_SLOTS)) begin
+                    end else if (dropped && armed[b / ROW_SLOTS] && (armed_part == p) && ({30'd0, armed_slot} == b % ROW_SLOTS)) begin
                         pending[BUCKETS*p + b] <= 1'b1;
                     end else if (recent[b / ROW_SLOTS] && (last_part == p) && (last_slot == b % ROW_SLOTS)) begin
                         pending[BUCKETS*p + b] <= 1'b0;
@@ -371,30 +372,45 @@ module chan_bucket_choice #(
     assign load = next_taken;
 
     // hold the armed bucket's first request until its registered flag is 1
-    // Every arming register follows from the registered take, to keep the late take off them. The
-    // hold is cleared a cycle after the flag is seen, so the flag stays off the drain loop.
+    // Every arming register follows from the registered arm take, to keep the late take off them.
+    // The hold is cleared a cycle after the flag is seen, so the flag stays off the drain loop.
     always @(posedge clk) begin
         if (!rst_n || clear) begin
-            was_no_pair <= 1'b0;
+            arm_taken <= 1'b0;
         end else begin
-            was_no_pair <= no_pair;
+            arm_taken <= load & no_pair;
         end
     end
 
-    assign arm_taken = last_valid & was_no_pair;
     assign hold = armed_any | arm_taken;
-    assign ready_seen = |((armed | ({32{arm_taken}} & recent)) & bank_ready);
+    assign armed_ready = |(armed & bank_ready);
+    assign ready_seen = armed_ready | (arm_taken & (|(recent & bank_ready)));
 
     // drop the armed bucket for a ready bank or a stopped core side
-    // The drain takes the ready bank's bucket in the same cycle, so arming never delays it.
-    assign abandon = armed_any & ~ready_seen & (~run | ~no_pair);
+    // The drain takes the ready bank's bucket in the same cycle, so arming never delays it. The
+    // bucket is made pending again a cycle later, to keep the wide update off the drop.
+    assign abandon = armed_any & ~armed_ready & (~run | ~no_pair);
+
+    always @(posedge clk) begin
+        if (!rst_n || clear) begin
+            dropped <= 1'b0;
+        end else begin
+            dropped <= abandon;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n || clear || abandon || ready_seen) begin
             armed_any <= 1'b0;
-            armed <= 32'd0;
         end else if (arm_taken) begin
             armed_any <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || clear || dropped || ready_seen) begin
+            armed <= 32'd0;
+        end else if (arm_taken) begin
             armed <= recent;
         end
     end
@@ -440,7 +456,7 @@ module chan_bucket_choice #(
                     busy[b] <= 1'b0;
                     closing[b] <= 1'b0;
                     closed[b] <= 1'b0;
-                end else if (abandon && armed[b]) begin
+                end else if (dropped && armed[b]) begin
                     busy[b] <= 1'b0;
                 end else if (closed[b] && !bank_ready[b]) begin
                     busy[b] <= 1'b0;
