@@ -172,11 +172,26 @@ waiting bits follow from that register a cycle later, while the register masks t
 search. The accepted ``close_row`` request is registered at the port before it reaches the busy bits.
 
 A rising flag must reach the first request of a waiting bucket in at most 5 ``clk_ch`` cycles: input
-register, bucket choice, bucket read and request register. The RTL meets this for a bucket whose first
-run is one entry or ends on the bucket's last entry. A bucket whose first two entries are different
-granules takes 6 cycles, because the first run is known to have ended only once the second entry has been
-read. This is an open item. The planned fix keeps the oldest waiting bucket armed, with its first run read
-ahead while its flag is low, and issues it in the cycle after the registered flag shows the bank ready.
+register, bucket choice, bucket read and request register. Of the buckets chosen after their flag rises,
+only a bucket of one entry meets this, because its request is issued straight from the read data. Any
+other first run is known to have ended only once the entry after it has been read, or once its own last
+entry has been merged, and its request leaves from the run register at least a cycle too late. The drain
+therefore arms a bucket ahead of its flag.
+
+A bucket is armed when the drain is idle and no part has an eligible bank. The choice then takes the oldest
+part's lowest bucket whose bank has a flag of 0 and a busy bit of 0, which a third search in the first
+choice cycle finds for each part from a registered copy of the flags and busy bits. The armed bucket sets
+its bank's busy bit like any other choice. The drain reads its first run and stops with every request
+held. The hold ends in the cycle after the registered flag shows the bank ready, so that the flag stays off
+the drain loop. The first request then leaves from the run register and reaches the port 4 cycles after
+the flag rises, and the rest of the bucket follows as usual.
+
+The armed bucket is dropped when a part has an eligible bank, or when the core side stops, unless its own
+flag is seen ready in that cycle. In the cycle of the drop the drain clears its read and run registers and
+reads the eligible bucket. A cycle later the armed bucket becomes pending again and its bank's busy bit is
+cleared. A bucket of another bank therefore reaches the port as early as it would from an idle drain, and
+arming costs no drain cycles. Only the armed bucket is sure to meet the 5-cycle rule. A bucket of another bank whose flag
+rises while a bucket is armed takes at least 6 cycles unless it holds a single entry.
 
 Return
 ~~~~~~

@@ -15,6 +15,8 @@ module chan_drain (
     input  wire        slot_free,
     input  wire        pending_full,
     input  wire        credit_return,
+    input  wire        hold,
+    input  wire        abandon,
     output wire        issue,
     output wire [47:0] request,
     output wire [57:0] pending_entry,
@@ -54,6 +56,7 @@ module chan_drain (
     wire [2:0]  issue_count;
     wire        consume;
     wire        output_free;
+    wire        continuing;
     wire [46:0] request_body;
     wire [46:0] run_body;
     wire [46:0] fast_body;
@@ -67,7 +70,7 @@ module chan_drain (
     // precompute everything that does not depend on the read data
     assign run_open = run_valid & ~run_closing;
     assign credit_ok = ~run | (credits >= {3'd0, run_count});
-    assign issue_ok = run_valid & slot_free & credit_ok & ~pending_full;
+    assign issue_ok = run_valid & slot_free & credit_ok & ~pending_full & ~hold;
     assign merge_ok = run_open & (run_count != 3'd5);
 
     // close the loop from the read data to the next read enable
@@ -81,39 +84,42 @@ module chan_drain (
     assign fast_position = run_valid ? run_count : 3'd0;
     assign fast_count = fast_position + 3'd1;
     assign fast_credit_ok = ~run | (credits >= {3'd0, fast_count});
-    assign fast_issue = fast & slot_free & fast_credit_ok & ~pending_full;
+    assign fast_issue = fast & slot_free & fast_credit_ok & ~pending_full & ~hold;
 
     assign issue = (issue_ok & (run_closing | (data_valid & ~merge))) | fast_issue;
     assign start_run = consume & ~merge & ~fast_issue;
-    assign output_free = ~data_valid | consume;
+    assign output_free = ~data_valid | consume | abandon;
 
     // the bucket goes on until the entry marked last in bit 45
+    // A dropped armed bucket reads no further, and the next bucket is read in the same cycle.
     assign reading = data_valid & ~entry_last;
     assign reading_part = read_address[6:4];
-    assign store_read = output_free & (reading | next_valid);
-    assign store_address = reading ? read_address : next_address;
-    assign next_taken = output_free & ~reading & next_valid;
+    assign continuing = reading & ~abandon;
+    assign store_read = output_free & (continuing | next_valid);
+    assign store_address = continuing ? {read_address[6:4], read_address[3:0] + 4'd1} : next_address;
+    assign next_taken = output_free & ~continuing & next_valid;
 
     // step through the bucket, then start the next one without a gap
     always @(posedge clk) begin
         if (!rst_n) begin
             data_valid <= 1'b0;
         end else begin
-            data_valid <= store_read | (data_valid & ~consume);
+            data_valid <= store_read | (data_valid & ~consume & ~abandon);
         end
     end
 
     // The next address stays in the part, because an entry in a part's top slot is always a bucket's last.
+    // The register keeps the address just read, so the increment stays off the path from the choice.
     always @(posedge clk) begin
         if (store_read) begin
-            read_address <= {store_address[6:4], store_address[3:0] + 4'd1};
-            entry_first <= ~reading;
+            read_address <= store_address;
+            entry_first <= ~continuing;
         end
     end
 
     // gather the run of entries in one granule
     always @(posedge clk) begin
-        if (!rst_n || fast_issue) begin
+        if (!rst_n || abandon || fast_issue) begin
             run_valid <= 1'b0;
         end else if (start_run) begin
             run_valid <= 1'b1;
