@@ -1,13 +1,16 @@
 // Address generation lane
 module ge_addr_lane (
     input  wire         clk,
+    input  wire         test_mode,
     input  wire [31:0]  index,
-    input  wire [39:3]  base,
+    input  wire         base_load,
+    input  wire [39:3]  base_value,
     input  wire [175:0] hash,
     output reg  [2:0]   channel,
     output wire [33:0]  request
 );
 
+    reg  [39:3] base;
     reg  [39:3] address;
     wire [39:3] address_next;
     wire [21:0] row_next;
@@ -16,6 +19,19 @@ module ge_addr_lane (
     wire [21:0] row;
     wire [4:0]  bank;
     wire [4:0]  hashed_bank;
+    wire        base_clock;
+
+    // load the base with the active settings
+    clock_gate u_base_gate (
+        .clk         (clk),
+        .enable      (base_load),
+        .test_enable (test_mode),
+        .gated_clk   (base_clock)
+    );
+
+    always @(posedge base_clock) begin
+        base <= base_value;
+    end
 
     // add the scaled index to the base, modulo 2^40
     assign address_next = base + {5'd0, index};

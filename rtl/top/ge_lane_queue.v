@@ -32,7 +32,6 @@ module ge_lane_queue (
     reg  [7:0]   valid;
     wire [63:0]  slot_onehot;
     wire [319:0] request;
-    reg  [7:0]   asking;
     reg  [7:0]   granted;
     reg  [7:0]   popped_first_channel;
     reg  [7:0]   popped_second_channel;
@@ -144,20 +143,18 @@ module ge_lane_queue (
         end
     end
 
-    // Register the request toward the partition arbiters and their grants, so that each crosses the
+    // Register the grants here and the request beside the partition arbiters, so that each crosses the
     // die in a cycle of its own. The request still counts the slots that leave in this cycle, which
     // keeps the age order out of its path. A grant can then find its slot gone, and is dropped.
     always @(posedge clk) begin
         if (!unit_rst_n) begin
-            asking <= 8'd0;
             granted <= 8'd0;
         end else begin
-            asking <= asking_next;
             granted <= channel_grant;
         end
     end
 
-    assign has_channel = asking;
+    assign has_channel = asking_next;
 
     // hold the two leaving requests for the stations
     clock_gate u_first_gate (

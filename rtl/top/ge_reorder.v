@@ -41,6 +41,9 @@ module ge_reorder (
     reg  [7:0]   aborted;
     reg  [5:0]   scan_row;
     wire [7:0]   lane_error;
+    reg  [7:0]   lane_mark;
+    reg  [47:0]  lane_mark_row;
+    reg          row_release;
     reg  [5:0]   head_row;
     reg  [6:0]   live_count;
     reg  [1:0]   out_count;
@@ -68,13 +71,15 @@ module ge_reorder (
     wire         scan_set_live;
     wire         out_free;
     wire         read_move;
-    wire [63:0]  lane_decode;
+    wire [511:0] lane_decode;
     wire [63:0]  scan_decode;
     wire         out_load;
     wire         skid_load;
     wire         out_clock;
     wire         skid_clock;
     wire         beat_leave;
+    wire         head_full_next;
+    wire         room_kept;
 
     genvar b;
     genvar r;
@@ -91,16 +96,34 @@ module ge_reorder (
         end
     end
 
-    // rows completed as errors by the lanes and by the abort scan
-    assign lane_decode = 64'd1 << lane_row;
+    // rows completed as errors by the abort scan
     assign scan_decode = scan_set_live ? (64'd1 << scan_set_row) : 64'd0;
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             wire [63:0] bank_error;
 
-            // a request steered to an aborted partition completes at once as an error
+            // a request steered to an aborted partition completes as an error
             assign lane_error[b] = lane_valid && aborted[lane_channel[3*b +: 3]];
+
+            // Mark the lane error a cycle late from a row copy of the bank's own, so that the lane row
+            // crosses to the banks in a cycle of its own. The entry cannot be written or popped meanwhile,
+            // because no request was sent for it and its row is not full without it.
+            always @(posedge clk) begin
+                if (!unit_rst_n) begin
+                    lane_mark[b] <= 1'b0;
+                end else begin
+                    lane_mark[b] <= lane_error[b];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (lane_error[b]) begin
+                    lane_mark_row[6*b +: 6] <= lane_row;
+                end
+            end
+
+            assign lane_decode[64*b +: 64] = lane_mark[b] ? (64'd1 << lane_mark_row[6*b +: 6]) : 64'd0;
 
             // bank b holds the sequence numbers with seq[2:0] = b
             sram_64x64 u_sram (
@@ -125,7 +148,7 @@ module ge_reorder (
 
                 assign bank_error[r] = error[64*b + r];
                 assign set_data = write_decode[r];
-                assign set_error = (lane_error[b] && lane_decode[r]) || (scan_set[b] && scan_decode[r] && !valid[64*b + r]);
+                assign set_error = lane_decode[64*b + r] || (scan_set[b] && scan_decode[r] && !valid[64*b + r]);
 
                 // the error bit is meaningful only while the entry is valid
                 always @(posedge clk) begin
@@ -152,12 +175,13 @@ module ge_reorder (
     assign head_onehot_next = {head_onehot[62:0], head_onehot[63]};
     assign full_at_head = |(row_full & head_onehot);
     assign full_after_head = |(row_full & head_onehot_next);
+    assign head_full_next = issue ? full_after_head : full_at_head;
 
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             head_full <= 1'b0;
         end else begin
-            head_full <= issue ? full_after_head : full_at_head;
+            head_full <= head_full_next;
         end
     end
 
@@ -199,7 +223,19 @@ module ge_reorder (
 
     // free the window at the head read
     // The row is copied into the read, output and skid registers, so a new beat may reuse it at once.
-    assign row_free = issue;
+    // The ingress takes the read from a register that predicts it from the next head and output count,
+    // so that it equals issue in every cycle and the long net to the ingress starts at a flop.
+    assign room_kept = !((out_count == 2'd3) || ((out_count == 2'd2) && issue));
+
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            row_release <= 1'b0;
+        end else begin
+            row_release <= head_full_next && (room_kept || beat_leave);
+        end
+    end
+
+    assign row_free = row_release;
     assign beats_held = (out_count != 2'd0);
 
     // count beats read and not yet taken, up to three

@@ -70,16 +70,28 @@ module ge_request_xbar (
 
         // each partition grants one of the asking lanes a cycle, and the request arrives two cycles later
         for (port = 0; port < 8; port = port + 1) begin : g_port
+            wire [7:0] lane_asks;
+            reg  [7:0] asked;
             wire [7:0] asking;
             wire [7:0] taken;
             wire [7:0] taken_first;
             wire [7:0] taken_second;
 
             for (lane = 0; lane < 8; lane = lane + 1) begin : g_asking
-                assign asking[lane] = has_channel[8*lane + port] && station_ready[port];
+                assign lane_asks[lane] = has_channel[8*lane + port];
+                assign asking[lane] = asked[lane] && station_ready[port];
                 assign taken_first[lane] = accept_first[8*lane + port];
                 assign taken_second[lane] = accept_second[8*lane + port];
                 assign taken[lane] = taken_first[lane] | taken_second[lane];
+            end
+
+            // register the lanes' requests beside the arbiter
+            always @(posedge clk) begin
+                if (!unit_rst_n) begin
+                    asked <= 8'd0;
+                end else begin
+                    asked <= lane_asks;
+                end
             end
 
             ge_rr_arbiter u_arbiter (

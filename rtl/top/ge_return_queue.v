@@ -16,7 +16,8 @@ module ge_return_queue (
     output wire [69:0] pop_second,
 
     output wire        credit,
-    output wire        abort_event
+    output reg         abort_event,
+    output wire        abort_event_next
 );
 
     reg          unit_rst_n;
@@ -32,9 +33,9 @@ module ge_return_queue (
     wire [47:0]  row;
     wire [511:0] data;
     reg          marker_pending;
+    wire         marker_pending_next;
     reg  [3:0]   start_count;
     reg  [3:0]   credits_owed;
-    reg  [7:0]   asking;
     reg  [7:0]   granted;
     reg  [7:0]   popped_first_bank;
     reg  [7:0]   popped_second_bank;
@@ -117,7 +118,7 @@ module ge_return_queue (
             for (s = 0; s < 8; s = s + 1) begin : g_column
                 assign column[s] = bank_onehot[8*s + b];
             end
-            assign asking_next[b] = (|(column & kept)) || write_bank[b];
+            assign asking_next[b] = (|column) || write_bank[b];
             assign first_bank[b] = |(column & chosen);
             assign second_bank[b] = |(column & second);
         end
@@ -151,19 +152,18 @@ module ge_return_queue (
         end
     end
 
-    // Register the request toward the bank arbiters and their grants, so that each crosses the die in a
-    // cycle of its own. A grant can then find its slot already gone, and is dropped.
+    // Register the grants here and the request beside the bank arbiters, so that each crosses the die
+    // in a cycle of its own. The request still counts the slots that leave in this cycle, which keeps
+    // the pick out of its path. A grant can then find its slot already gone, and is dropped.
     always @(posedge clk) begin
         if (!unit_rst_n) begin
-            asking <= 8'd0;
             granted <= 8'd0;
         end else begin
-            asking <= asking_next;
             granted <= bank_grant;
         end
     end
 
-    assign has_bank = asking;
+    assign has_bank = asking_next;
 
     // hold the two leaving elements for the crossbar
     clock_gate u_first_gate (
@@ -204,16 +204,21 @@ module ge_return_queue (
     assign pop_second = popped_second;
 
     // the marker is acted on once the queue is otherwise empty
-    assign abort_event = marker_pending && (valid == 8'd0);
+    // The event is a register loaded from the next marker and slots, so that it equals the plain decode
+    // in every cycle and its nets across the strip start at a flop. The abort unit takes the next value.
+    assign marker_pending_next = (elem_valid && elem_abort) || (marker_pending && !abort_event);
+    assign abort_event_next = unit_rst_n && marker_pending_next && ((kept | write) == 8'd0);
 
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             marker_pending <= 1'b0;
-        end else if (elem_valid && elem_abort) begin
-            marker_pending <= 1'b1;
-        end else if (abort_event) begin
-            marker_pending <= 1'b0;
+        end else begin
+            marker_pending <= marker_pending_next;
         end
+    end
+
+    always @(posedge clk) begin
+        abort_event <= abort_event_next;
     end
 
     // return eight credits from the ninth cycle after reset, then one per freed entry

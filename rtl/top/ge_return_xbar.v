@@ -10,6 +10,7 @@ module ge_return_xbar (
 
     output wire [7:0]   queue_credit,
     output wire [7:0]   abort_event,
+    output wire [7:0]   abort_event_next,
 
     output reg  [7:0]   write_enable,
     output reg  [47:0]  write_row,
@@ -56,13 +57,15 @@ module ge_return_xbar (
                 .pop_first     (pop_first[70*q +: 70]),
                 .pop_second    (pop_second[70*q +: 70]),
                 .credit        (queue_credit[q]),
-                .abort_event   (abort_event[q])
+                .abort_event   (abort_event[q]),
+                .abort_event_next (abort_event_next[q])
             );
         end
 
         // each bank grants one of the asking queues every cycle
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             wire [7:0]  asking;
+            reg  [7:0]  asked;
             wire [7:0]  taken_first;
             wire [7:0]  taken_second;
             wire        bank_write;
@@ -75,11 +78,19 @@ module ge_return_xbar (
                 assign taken_second[q] = accept_second[8*q + b];
             end
 
-            ge_rr_arbiter u_arbiter (
+            // register the queues' requests beside the arbiter
+            always @(posedge clk) begin
+                if (!unit_rst_n) begin
+                    asked <= 8'd0;
+                end else begin
+                    asked <= asking;
+                end
+            end
+
+            ge_bank_arbiter u_arbiter (
                 .clk     (clk),
                 .rst_n   (unit_rst_n),
-                .request (asking),
-                .advance (1'b1),
+                .request (asked),
                 .grant   (bank_grant[8*b +: 8])
             );
 

@@ -16,30 +16,36 @@ module ge_settings (
     output wire         apply_pending,
     output reg          enable,
     output reg  [4:0]   age_limit_core,
-    output reg  [39:3]  base,
+    output wire         base_load,
+    output wire [39:3]  base_value,
     output reg  [175:0] hash
 );
 
     wire copy;
+    wire load;
     wire settings_clock;
 
     // copy only while no beat sits between its base add and its hash
     assign apply_pending = apply_req ^ apply_ack;
     assign copy = apply_pending && !beat_in_flight;
 
+    // Each address lane keeps its own base register, loaded on this same enable, because one net from
+    // here to all eight would cross the strip ahead of the add.
+    assign load = !rst_n || (copy && cfg_rst_n);
+    assign base_load = load;
+    assign base_value = rst_n ? base_shadow : 37'd0;
+
     clock_gate u_settings_gate (
         .clk         (clk),
-        .enable      (!rst_n || (copy && cfg_rst_n)),
+        .enable      (load),
         .test_enable (test_mode),
         .gated_clk   (settings_clock)
     );
 
     always @(posedge settings_clock) begin
         if (!rst_n) begin
-            base <= 37'd0;
             hash <= {22'h124924, 22'h092492, 22'h249249, 22'h084210, 22'h042108, 22'h021084, 22'h210842, 22'h108421};
         end else begin
-            base <= base_shadow;
             hash <= hash_shadow;
         end
     end

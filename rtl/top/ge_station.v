@@ -14,7 +14,7 @@ module ge_station (
 
     input  wire        aborted,
     input  wire        abort_event,
-    output reg         end_done,
+    output wire        end_done_next,
 
     output reg         in_req_valid,
     output reg         in_req_end,
@@ -31,7 +31,8 @@ module ge_station (
     output reg         elem_valid,
     output reg         elem_abort,
     output reg  [72:0] elem_data,
-    output reg         status_seen
+    output reg         status_seen,
+    output wire        status_seen_next
 );
 
     reg          unit_rst_n;
@@ -42,6 +43,7 @@ module ge_station (
         unit_rst_n <= rst_n;
     end
 
+    reg        end_done;
     reg        centre_valid;
     reg        centre_end;
     reg [42:0] centre_data;
@@ -107,14 +109,11 @@ module ge_station (
         end
     end
 
+    // the abort unit takes the next state of the flag
+    assign end_done_next = unit_rst_n && !abort_event && (send_end || end_done);
+
     always @(posedge clk) begin
-        if (!unit_rst_n) begin
-            end_done <= 1'b0;
-        end else if (abort_event) begin
-            end_done <= 1'b0;
-        end else if (send_end) begin
-            end_done <= 1'b1;
-        end
+        end_done <= end_done_next;
     end
 
     // centre register, then station register over the partition
@@ -162,6 +161,8 @@ module ge_station (
     end
 
     // return side: station registers, status one stage behind as the elements
+    assign status_seen_next = unit_rst_n && status_station;
+
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             elem_valid <= 1'b0;

@@ -130,7 +130,8 @@ module huchen_ge (
     wire [39:3]  base_shadow;
     wire [175:0] hash_shadow;
     wire         enable;
-    wire [39:3]  base;
+    wire         base_load;
+    wire [39:3]  base_value;
     wire [175:0] hash;
     wire         busy;
 
@@ -149,8 +150,10 @@ module huchen_ge (
     wire [7:0]   aborted;
     wire [7:0]   aborted_next;
     wire [7:0]   abort_event;
-    wire [7:0]   end_done;
+    wire [7:0]   abort_event_next;
+    wire [7:0]   end_done_next;
     wire [7:0]   status_seen;
+    wire [7:0]   status_seen_next;
     wire [7:0]   steering_ready;
 
     wire [7:0]   in_req_valid;
@@ -272,7 +275,8 @@ module huchen_ge (
         .apply_pending  (apply_pending),
         .enable         (enable),
         .age_limit_core (age_limit_core),
-        .base           (base),
+        .base_load      (base_load),
+        .base_value     (base_value),
         .hash           (hash)
     );
 
@@ -301,12 +305,14 @@ module huchen_ge (
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
             ge_addr_lane u_addr_lane (
-                .clk     (core_clock),
-                .index   (beat_index[32*lane +: 32]),
-                .base    (base),
-                .hash    (hash),
-                .channel (lane_channel[3*lane +: 3]),
-                .request (lane_request[34*lane +: 34])
+                .clk        (core_clock),
+                .test_mode  (test_mode),
+                .index      (beat_index[32*lane +: 32]),
+                .base_load  (base_load),
+                .base_value (base_value),
+                .hash       (hash),
+                .channel    (lane_channel[3*lane +: 3]),
+                .request    (lane_request[34*lane +: 34])
             );
         end
     endgenerate
@@ -354,7 +360,7 @@ module huchen_ge (
                 .ctrl_age_limit  (age_limit_port[5*port +: 5]),
                 .aborted         (aborted[port]),
                 .abort_event     (abort_event[port]),
-                .end_done        (end_done[port]),
+                .end_done_next   (end_done_next[port]),
                 .in_req_valid    (in_req_valid[port]),
                 .in_req_end      (in_req_end[port]),
                 .in_req_data     (in_req_data[43*port +: 43]),
@@ -368,7 +374,8 @@ module huchen_ge (
                 .elem_valid      (return_valid[port]),
                 .elem_abort      (return_abort[port]),
                 .elem_data       (return_data[73*port +: 73]),
-                .status_seen     (status_seen[port])
+                .status_seen     (status_seen[port]),
+                .status_seen_next (status_seen_next[port])
             );
         end
     endgenerate
@@ -383,6 +390,7 @@ module huchen_ge (
         .elem_data    (return_data),
         .queue_credit (queue_credit),
         .abort_event  (abort_event),
+        .abort_event_next (abort_event_next),
         .write_enable (write_enable),
         .write_row    (write_row),
         .write_data   (write_data)
@@ -392,8 +400,9 @@ module huchen_ge (
         .clk          (core_clock),
         .rst_n        (core_rst_n),
         .abort_event  (abort_event),
-        .end_done     (end_done),
-        .status_seen  (status_seen),
+        .abort_event_next (abort_event_next),
+        .end_done_next (end_done_next),
+        .status_seen_next (status_seen_next),
         .aborted      (aborted),
         .aborted_next (aborted_next),
         .scan_row     (scan_row),
