@@ -403,10 +403,10 @@ fill, scatter and drain (3.5 B, B = 10)                        35
 hand-off                                                       3
 channel ports                                                  3
 channel (24 ``clk_ch`` cycles)                                 22
-return and reorder                                             15
-subtotal                                                       90
+return and reorder                                             16
+subtotal                                                       91
 bank wait, second bucket of a bank                             10
-total                                                          100
+total                                                          101
 =============================================================  ======================
 
 The bank wait is counted because 10 random requests over 32 banks put two requests in one bank in 79% of
@@ -416,7 +416,7 @@ arrives every 16 cycles, so a drain that took one half at a time would fall behi
 chooses ready buckets from both halves and releases each half after its own last read, so the wait in one
 half overlaps the reads of the other.
 
-With the bank wait, a batch of 10 leaves 2 cycles of margin and a batch of 12 (107 cycles) does not fit.
+With the bank wait, a batch of 10 leaves 1 cycle of margin and a batch of 12 (108 cycles) does not fit.
 The batch size, and with it the default of ``AGE_LIMIT``, is chosen with the reference model, which
 measures the rate with the testbench's channel model (read data 24 ``clk_ch`` cycles after acceptance,
 flag low for 16 cycles after a ``close_row``). The workload run (``test=workload``) then measures the

@@ -84,7 +84,7 @@ module ge_abort (
     endgenerate
 
     // Register the table read before the match, as the reorder buffer registers scan_live. It checks
-    // again that the row is still held when the mark arrives, two cycles after the read.
+    // again that the row is still held when the mark arrives, three cycles after the read.
     always @(posedge clk) begin
         read_channel <= scan_channel;
         read_scanning <= scanning;

@@ -3,12 +3,11 @@ module ge_bank_arbiter (
     input  wire       clk,
     input  wire       rst_n,
     input  wire [7:0] request,
-    output wire [7:0] grant
+    output reg  [7:0] grant
 );
 
     reg  [7:0] mask;
-    reg  [7:0] granted_last;
-    reg  [7:0] granted_before;
+    reg  [7:0] grant_before;
     wire [7:0] fresh;
     wire [7:0] fresh_masked;
     wire [7:0] request_masked;
@@ -16,9 +15,9 @@ module ge_bank_arbiter (
     wire [7:0] request_pick;
     wire [7:0] winner;
 
-    // A queue granted in the last two cycles still asks until its pop reaches the request register, so
+    // A queue granted in the last two cycles still asks until its pop reaches its request register, so
     // it wins only when no other queue asks. This keeps a stale request from taking the bank.
-    assign fresh = request & ~(granted_last | granted_before);
+    assign fresh = request & ~(grant | grant_before);
 
     // first requester at or above the pointer, else the first overall
     assign fresh_masked = fresh & mask;
@@ -26,17 +25,16 @@ module ge_bank_arbiter (
     assign fresh_pick = (|fresh_masked) ? (fresh_masked & (~fresh_masked + 8'd1)) : (fresh & (~fresh + 8'd1));
     assign request_pick = (|request_masked) ? (request_masked & (~request_masked + 8'd1)) : (request & (~request + 8'd1));
     assign winner = (|fresh) ? fresh_pick : request_pick;
-    assign grant = winner;
 
-    // keep the last two grants and move the pointer past the winner
+    // register the grant beside the bank, then move the pointer past the winner
     always @(posedge clk) begin
         if (!rst_n) begin
-            granted_last <= 8'd0;
-            granted_before <= 8'd0;
+            grant <= 8'd0;
+            grant_before <= 8'd0;
             mask <= 8'hff;
         end else begin
-            granted_last <= winner;
-            granted_before <= granted_last;
+            grant <= winner;
+            grant_before <= grant;
             if (|request) begin
                 mask <= ~(winner | (winner - 8'd1));
             end

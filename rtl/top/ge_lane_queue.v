@@ -41,7 +41,6 @@ module ge_lane_queue (
     wire [7:0]   write;
     wire [7:0]   kept;
     wire [7:0]   present;
-    wire [7:0]   write_channel;
     wire [63:0]  channel_onehot;
     wire [7:0]   eligible;
     wire [7:0]   oldest;
@@ -94,7 +93,7 @@ module ge_lane_queue (
             for (s = 0; s < 8; s = s + 1) begin : g_column
                 assign column[s] = channel_onehot[8*s + b];
             end
-            assign asking_next[b] = (|(column & present)) || write_channel[b];
+            assign asking_next[b] = |(column & present);
             assign first_channel[b] = |(column & oldest);
             assign second_channel[b] = |(column & second);
         end
@@ -133,7 +132,7 @@ module ge_lane_queue (
     // update the slots and drop requests for an aborted partition
     assign kept = valid & ~oldest & ~second & ~drop;
     assign present = valid & ~drop;
-    assign write_channel = (|write) ? (8'd1 << push_channel) : 8'd0;
+
 
     always @(posedge clk) begin
         if (!unit_rst_n) begin

@@ -10,9 +10,8 @@ module ge_reorder (
     input  wire [511:0] write_data,
 
     input  wire         lane_valid,
-    input  wire [5:0]   lane_row,
-    input  wire [23:0]  lane_channel,
-    input  wire [7:0]   aborted_next,
+    input  wire [7:0]   lane_refused,
+    input  wire [47:0]  refused_row,
 
     input  wire [5:0]   scan_row_next,
     output reg          scan_live,
@@ -38,9 +37,9 @@ module ge_reorder (
     reg  [511:0] valid;
     reg  [511:0] error;
     reg  [63:0]  head_onehot;
-    reg  [7:0]   aborted;
     reg  [5:0]   scan_row;
-    wire [7:0]   lane_error;
+    reg  [7:0]   scan_mark;
+    reg  [5:0]   scan_mark_row;
     reg  [7:0]   lane_mark;
     reg  [47:0]  lane_mark_row;
     reg          row_release;
@@ -84,42 +83,44 @@ module ge_reorder (
     genvar b;
     genvar r;
 
-    // Copy the aborted flags and the scan row of the abort unit, so that the lane errors and the scan
-    // window are decided here from local registers.
+    // copy the scan row of the abort unit, so that the scan window is decided from local registers
     always @(posedge clk) begin
         if (!unit_rst_n) begin
-            aborted <= 8'd0;
             scan_row <= 6'd0;
         end else begin
-            aborted <= aborted_next;
             scan_row <= scan_row_next;
         end
     end
 
+    // Take the scan marks into a register here, three cycles after the read, so that they cross from
+    // the abort unit in a cycle of their own. The row check and the empty-entry check are made on arrival.
+    always @(posedge clk) begin
+        scan_mark <= scan_set;
+        scan_mark_row <= scan_set_row;
+    end
+
     // rows completed as errors by the abort scan
-    assign scan_decode = scan_set_live ? (64'd1 << scan_set_row) : 64'd0;
+    assign scan_decode = scan_set_live ? (64'd1 << scan_mark_row) : 64'd0;
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             wire [63:0] bank_error;
 
-            // a request steered to an aborted partition completes as an error
-            assign lane_error[b] = lane_valid && aborted[lane_channel[3*b +: 3]];
-
-            // Mark the lane error a cycle late from a row copy of the bank's own, so that the lane row
-            // crosses to the banks in a cycle of its own. The entry cannot be written or popped meanwhile,
-            // because no request was sent for it and its row is not full without it.
+            // A request steered to an aborted partition completes as an error. Its mark arrives two
+            // cycles after the lane, from a register beside the lanes and then a row copy of the bank's
+            // own. The entry cannot be written or popped meanwhile, because no request was sent for it
+            // and its row is not full without it.
             always @(posedge clk) begin
                 if (!unit_rst_n) begin
                     lane_mark[b] <= 1'b0;
                 end else begin
-                    lane_mark[b] <= lane_error[b];
+                    lane_mark[b] <= lane_refused[b];
                 end
             end
 
             always @(posedge clk) begin
-                if (lane_error[b]) begin
-                    lane_mark_row[6*b +: 6] <= lane_row;
+                if (lane_refused[b]) begin
+                    lane_mark_row[6*b +: 6] <= refused_row[6*b +: 6];
                 end
             end
 
@@ -148,7 +149,7 @@ module ge_reorder (
 
                 assign bank_error[r] = error[64*b + r];
                 assign set_data = write_decode[r];
-                assign set_error = lane_decode[64*b + r] || (scan_set[b] && scan_decode[r] && !valid[64*b + r]);
+                assign set_error = lane_decode[64*b + r] || (scan_mark[b] && scan_decode[r] && !valid[64*b + r]);
 
                 // the error bit is meaningful only while the entry is valid
                 always @(posedge clk) begin
@@ -217,8 +218,8 @@ module ge_reorder (
         end
     end
 
-    // a scan mark is applied two cycles after the read, only to a row still held and an entry still empty
-    assign scan_set_offset = scan_set_row - head_row;
+    // a scan mark is applied only to a row still held and an entry still empty
+    assign scan_set_offset = scan_mark_row - head_row;
     assign scan_set_live = ({1'b0, scan_set_offset} < live_count);
 
     // free the window at the head read

@@ -12,6 +12,8 @@ module ge_request_xbar (
     input  wire [7:0]   station_ready,
     input  wire [7:0]   aborted_next,
 
+    output reg  [7:0]   lane_refused,
+    output reg  [47:0]  refused_row,
     output wire [7:0]   grant_issued,
     output wire [7:0]   grant_valid,
     output wire [343:0] grant_request,
@@ -42,8 +44,23 @@ module ge_request_xbar (
             wire [7:0] granted;
             wire [7:0] aborted;
 
-            // requests for an aborted partition complete at once as errors, in the reorder buffer
+            // requests for an aborted partition complete as errors in the reorder buffer
+            // Hold each refused request's row beside the lanes, so that the mark crosses to the banks from a flop.
             assign routed_aborted = aborted[lane_channel[3*lane +: 3]];
+
+            always @(posedge clk) begin
+                if (!unit_rst_n) begin
+                    lane_refused[lane] <= 1'b0;
+                end else begin
+                    lane_refused[lane] <= lane_valid && routed_aborted;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (lane_valid && routed_aborted) begin
+                    refused_row[6*lane +: 6] <= lane_row;
+                end
+            end
 
             for (port = 0; port < 8; port = port + 1) begin : g_granted
                 assign granted[port] = channel_grant[8*port + lane];
@@ -77,8 +94,11 @@ module ge_request_xbar (
             wire [7:0] taken_first;
             wire [7:0] taken_second;
 
+            // Ask for every arriving request beside the arbiter, also one that an abort drops, so that the
+            // lane's channel reaches the request register in one hop. The aborted partition's station
+            // offers no grants, and a grant without a slot is dropped.
             for (lane = 0; lane < 8; lane = lane + 1) begin : g_asking
-                assign lane_asks[lane] = has_channel[8*lane + port];
+                assign lane_asks[lane] = has_channel[8*lane + port] || (lane_valid && (lane_channel[3*lane +: 3] == port));
                 assign asking[lane] = asked[lane] && station_ready[port];
                 assign taken_first[lane] = accept_first[8*lane + port];
                 assign taken_second[lane] = accept_second[8*lane + port];

@@ -36,6 +36,7 @@ module ge_return_queue (
     wire         marker_pending_next;
     reg  [3:0]   start_count;
     reg  [3:0]   credits_owed;
+    reg  [7:0]   asking;
     reg  [7:0]   granted;
     reg  [7:0]   popped_first_bank;
     reg  [7:0]   popped_second_bank;
@@ -118,7 +119,7 @@ module ge_return_queue (
             for (s = 0; s < 8; s = s + 1) begin : g_column
                 assign column[s] = bank_onehot[8*s + b];
             end
-            assign asking_next[b] = (|column) || write_bank[b];
+            assign asking_next[b] = (|(column & kept)) || write_bank[b];
             assign first_bank[b] = |(column & chosen);
             assign second_bank[b] = |(column & second);
         end
@@ -152,18 +153,20 @@ module ge_return_queue (
         end
     end
 
-    // Register the grants here and the request beside the bank arbiters, so that each crosses the die
-    // in a cycle of its own. The request still counts the slots that leave in this cycle, which keeps
-    // the pick out of its path. A grant can then find its slot already gone, and is dropped.
+    // Register the request toward the bank arbiters and their grants, so that each crosses the die in a
+    // cycle of its own. The arbiters register their grants too, so a grant reaches the queue two cycles
+    // after the request and can find its slot already gone. It is then dropped.
     always @(posedge clk) begin
         if (!unit_rst_n) begin
+            asking <= 8'd0;
             granted <= 8'd0;
         end else begin
+            asking <= asking_next;
             granted <= bank_grant;
         end
     end
 
-    assign has_bank = asking_next;
+    assign has_bank = asking;
 
     // hold the two leaving elements for the crossbar
     clock_gate u_first_gate (

@@ -62,10 +62,9 @@ module ge_return_xbar (
             );
         end
 
-        // each bank grants one of the asking queues every cycle
+        // each bank grants one of the asking queues every cycle, from a register beside the bank
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             wire [7:0]  asking;
-            reg  [7:0]  asked;
             wire [7:0]  taken_first;
             wire [7:0]  taken_second;
             wire        bank_write;
@@ -78,19 +77,10 @@ module ge_return_xbar (
                 assign taken_second[q] = accept_second[8*q + b];
             end
 
-            // register the queues' requests beside the arbiter
-            always @(posedge clk) begin
-                if (!unit_rst_n) begin
-                    asked <= 8'd0;
-                end else begin
-                    asked <= asking;
-                end
-            end
-
             ge_bank_arbiter u_arbiter (
                 .clk     (clk),
                 .rst_n   (unit_rst_n),
-                .request (asked),
+                .request (asking),
                 .grant   (bank_grant[8*b +: 8])
             );
 

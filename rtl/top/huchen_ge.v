@@ -171,6 +171,8 @@ module huchen_ge (
     wire [583:0] return_data;
     wire [7:0]   queue_credit;
 
+    wire [7:0]   lane_refused;
+    wire [47:0]  refused_row;
     wire [7:0]   write_enable;
     wire [47:0]  write_row;
     wire [511:0] write_data;
@@ -328,6 +330,8 @@ module huchen_ge (
         .lane_request  (lane_request),
         .station_ready (station_ready),
         .aborted_next  (aborted_next),
+        .lane_refused  (lane_refused),
+        .refused_row   (refused_row),
         .grant_issued  (grant_issued),
         .grant_valid   (grant_valid),
         .grant_request (grant_request),
@@ -422,9 +426,8 @@ module huchen_ge (
         .write_row    (write_row),
         .write_data   (write_data),
         .lane_valid   (lane_valid),
-        .lane_row     (lane_row),
-        .lane_channel (lane_channel),
-        .aborted_next (aborted_next),
+        .lane_refused (lane_refused),
+        .refused_row  (refused_row),
         .scan_row_next (scan_row_next),
         .scan_live    (scan_live),
         .scan_set     (scan_set),
