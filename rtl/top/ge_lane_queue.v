@@ -133,7 +133,6 @@ module ge_lane_queue (
     assign kept = valid & ~oldest & ~second & ~drop;
     assign present = valid & ~drop;
 
-
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             valid <= 8'd0;
