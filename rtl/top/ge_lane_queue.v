@@ -32,7 +32,6 @@ module ge_lane_queue (
     reg  [7:0]   valid;
     wire [63:0]  slot_onehot;
     wire [319:0] request;
-    reg  [7:0]   asking;
     reg  [7:0]   granted;
     reg  [7:0]   popped_first_channel;
     reg  [7:0]   popped_second_channel;
@@ -42,7 +41,6 @@ module ge_lane_queue (
     wire [7:0]   write;
     wire [7:0]   kept;
     wire [7:0]   present;
-    wire [7:0]   write_channel;
     wire [63:0]  channel_onehot;
     wire [7:0]   eligible;
     wire [7:0]   oldest;
@@ -95,7 +93,7 @@ module ge_lane_queue (
             for (s = 0; s < 8; s = s + 1) begin : g_column
                 assign column[s] = channel_onehot[8*s + b];
             end
-            assign asking_next[b] = (|(column & present)) || write_channel[b];
+            assign asking_next[b] = |(column & present);
             assign first_channel[b] = |(column & oldest);
             assign second_channel[b] = |(column & second);
         end
@@ -134,7 +132,6 @@ module ge_lane_queue (
     // update the slots and drop requests for an aborted partition
     assign kept = valid & ~oldest & ~second & ~drop;
     assign present = valid & ~drop;
-    assign write_channel = (|write) ? (8'd1 << push_channel) : 8'd0;
 
     always @(posedge clk) begin
         if (!unit_rst_n) begin
@@ -144,20 +141,18 @@ module ge_lane_queue (
         end
     end
 
-    // Register the request toward the partition arbiters and their grants, so that each crosses the
+    // Register the grants here and the request beside the partition arbiters, so that each crosses the
     // die in a cycle of its own. The request still counts the slots that leave in this cycle, which
     // keeps the age order out of its path. A grant can then find its slot gone, and is dropped.
     always @(posedge clk) begin
         if (!unit_rst_n) begin
-            asking <= 8'd0;
             granted <= 8'd0;
         end else begin
-            asking <= asking_next;
             granted <= channel_grant;
         end
     end
 
-    assign has_channel = asking;
+    assign has_channel = asking_next;
 
     // hold the two leaving requests for the stations
     clock_gate u_first_gate (

@@ -10,9 +10,8 @@ module ge_reorder (
     input  wire [511:0] write_data,
 
     input  wire         lane_valid,
-    input  wire [5:0]   lane_row,
-    input  wire [23:0]  lane_channel,
-    input  wire [7:0]   aborted_next,
+    input  wire [7:0]   lane_refused,
+    input  wire [47:0]  refused_row,
 
     input  wire [5:0]   scan_row_next,
     output reg          scan_live,
@@ -38,9 +37,12 @@ module ge_reorder (
     reg  [511:0] valid;
     reg  [511:0] error;
     reg  [63:0]  head_onehot;
-    reg  [7:0]   aborted;
     reg  [5:0]   scan_row;
-    wire [7:0]   lane_error;
+    reg  [7:0]   scan_mark;
+    reg  [5:0]   scan_mark_row;
+    reg  [7:0]   lane_mark;
+    reg  [47:0]  lane_mark_row;
+    reg          row_release;
     reg  [5:0]   head_row;
     reg  [6:0]   live_count;
     reg  [1:0]   out_count;
@@ -68,39 +70,61 @@ module ge_reorder (
     wire         scan_set_live;
     wire         out_free;
     wire         read_move;
-    wire [63:0]  lane_decode;
+    wire [511:0] lane_decode;
     wire [63:0]  scan_decode;
     wire         out_load;
     wire         skid_load;
     wire         out_clock;
     wire         skid_clock;
     wire         beat_leave;
+    wire         head_full_next;
+    wire         room_kept;
 
     genvar b;
     genvar r;
 
-    // Copy the aborted flags and the scan row of the abort unit, so that the lane errors and the scan
-    // window are decided here from local registers.
+    // copy the scan row of the abort unit, so that the scan window is decided from local registers
     always @(posedge clk) begin
         if (!unit_rst_n) begin
-            aborted <= 8'd0;
             scan_row <= 6'd0;
         end else begin
-            aborted <= aborted_next;
             scan_row <= scan_row_next;
         end
     end
 
-    // rows completed as errors by the lanes and by the abort scan
-    assign lane_decode = 64'd1 << lane_row;
-    assign scan_decode = scan_set_live ? (64'd1 << scan_set_row) : 64'd0;
+    // Take the scan marks into a register here, three cycles after the read, so that they cross from
+    // the abort unit in a cycle of their own. The row check and the empty-entry check are made on arrival.
+    always @(posedge clk) begin
+        scan_mark <= scan_set;
+        scan_mark_row <= scan_set_row;
+    end
+
+    // rows completed as errors by the abort scan
+    assign scan_decode = scan_set_live ? (64'd1 << scan_mark_row) : 64'd0;
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             wire [63:0] bank_error;
 
-            // a request steered to an aborted partition completes at once as an error
-            assign lane_error[b] = lane_valid && aborted[lane_channel[3*b +: 3]];
+            // A request steered to an aborted partition completes as an error. Its mark arrives two
+            // cycles after the lane, from a register beside the lanes and then a row copy of the bank's
+            // own. The entry cannot be written or popped meanwhile, because no request was sent for it
+            // and its row is not full without it.
+            always @(posedge clk) begin
+                if (!unit_rst_n) begin
+                    lane_mark[b] <= 1'b0;
+                end else begin
+                    lane_mark[b] <= lane_refused[b];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (lane_refused[b]) begin
+                    lane_mark_row[6*b +: 6] <= refused_row[6*b +: 6];
+                end
+            end
+
+            assign lane_decode[64*b +: 64] = lane_mark[b] ? (64'd1 << lane_mark_row[6*b +: 6]) : 64'd0;
 
             // bank b holds the sequence numbers with seq[2:0] = b
             sram_64x64 u_sram (
@@ -125,7 +149,7 @@ module ge_reorder (
 
                 assign bank_error[r] = error[64*b + r];
                 assign set_data = write_decode[r];
-                assign set_error = (lane_error[b] && lane_decode[r]) || (scan_set[b] && scan_decode[r] && !valid[64*b + r]);
+                assign set_error = lane_decode[64*b + r] || (scan_mark[b] && scan_decode[r] && !valid[64*b + r]);
 
                 // the error bit is meaningful only while the entry is valid
                 always @(posedge clk) begin
@@ -152,12 +176,13 @@ module ge_reorder (
     assign head_onehot_next = {head_onehot[62:0], head_onehot[63]};
     assign full_at_head = |(row_full & head_onehot);
     assign full_after_head = |(row_full & head_onehot_next);
+    assign head_full_next = issue ? full_after_head : full_at_head;
 
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             head_full <= 1'b0;
         end else begin
-            head_full <= issue ? full_after_head : full_at_head;
+            head_full <= head_full_next;
         end
     end
 
@@ -193,13 +218,25 @@ module ge_reorder (
         end
     end
 
-    // a scan mark is applied two cycles after the read, only to a row still held and an entry still empty
-    assign scan_set_offset = scan_set_row - head_row;
+    // a scan mark is applied only to a row still held and an entry still empty
+    assign scan_set_offset = scan_mark_row - head_row;
     assign scan_set_live = ({1'b0, scan_set_offset} < live_count);
 
     // free the window at the head read
     // The row is copied into the read, output and skid registers, so a new beat may reuse it at once.
-    assign row_free = issue;
+    // The ingress takes the read from a register that predicts it from the next head and output count,
+    // so that it equals issue in every cycle and the long net to the ingress starts at a flop.
+    assign room_kept = !((out_count == 2'd3) || ((out_count == 2'd2) && issue));
+
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
+            row_release <= 1'b0;
+        end else begin
+            row_release <= head_full_next && (room_kept || beat_leave);
+        end
+    end
+
+    assign row_free = row_release;
     assign beats_held = (out_count != 2'd0);
 
     // count beats read and not yet taken, up to three

@@ -16,7 +16,8 @@ module ge_return_queue (
     output wire [69:0] pop_second,
 
     output wire        credit,
-    output wire        abort_event
+    output reg         abort_event,
+    output wire        abort_event_next
 );
 
     reg          unit_rst_n;
@@ -32,6 +33,7 @@ module ge_return_queue (
     wire [47:0]  row;
     wire [511:0] data;
     reg          marker_pending;
+    wire         marker_pending_next;
     reg  [3:0]   start_count;
     reg  [3:0]   credits_owed;
     reg  [7:0]   asking;
@@ -152,7 +154,8 @@ module ge_return_queue (
     end
 
     // Register the request toward the bank arbiters and their grants, so that each crosses the die in a
-    // cycle of its own. A grant can then find its slot already gone, and is dropped.
+    // cycle of its own. The arbiters register their grants too, so a grant reaches the queue two cycles
+    // after the request and can find its slot already gone. It is then dropped.
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             asking <= 8'd0;
@@ -204,16 +207,21 @@ module ge_return_queue (
     assign pop_second = popped_second;
 
     // the marker is acted on once the queue is otherwise empty
-    assign abort_event = marker_pending && (valid == 8'd0);
+    // The event is a register loaded from the next marker and slots, so that it equals the plain decode
+    // in every cycle and its nets across the strip start at a flop. The abort unit takes the next value.
+    assign marker_pending_next = (elem_valid && elem_abort) || (marker_pending && !abort_event);
+    assign abort_event_next = unit_rst_n && marker_pending_next && ((kept | write) == 8'd0);
 
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             marker_pending <= 1'b0;
-        end else if (elem_valid && elem_abort) begin
-            marker_pending <= 1'b1;
-        end else if (abort_event) begin
-            marker_pending <= 1'b0;
+        end else begin
+            marker_pending <= marker_pending_next;
         end
+    end
+
+    always @(posedge clk) begin
+        abort_event <= abort_event_next;
     end
 
     // return eight credits from the ninth cycle after reset, then one per freed entry

@@ -10,6 +10,7 @@ module ge_return_xbar (
 
     output wire [7:0]   queue_credit,
     output wire [7:0]   abort_event,
+    output wire [7:0]   abort_event_next,
 
     output reg  [7:0]   write_enable,
     output reg  [47:0]  write_row,
@@ -56,11 +57,12 @@ module ge_return_xbar (
                 .pop_first     (pop_first[70*q +: 70]),
                 .pop_second    (pop_second[70*q +: 70]),
                 .credit        (queue_credit[q]),
-                .abort_event   (abort_event[q])
+                .abort_event   (abort_event[q]),
+                .abort_event_next (abort_event_next[q])
             );
         end
 
-        // each bank grants one of the asking queues every cycle
+        // each bank grants one of the asking queues every cycle, from a register beside the bank
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             wire [7:0]  asking;
             wire [7:0]  taken_first;
@@ -75,11 +77,10 @@ module ge_return_xbar (
                 assign taken_second[q] = accept_second[8*q + b];
             end
 
-            ge_rr_arbiter u_arbiter (
+            ge_bank_arbiter u_arbiter (
                 .clk     (clk),
                 .rst_n   (unit_rst_n),
                 .request (asking),
-                .advance (1'b1),
                 .grant   (bank_grant[8*b +: 8])
             );
 
