@@ -44,5 +44,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export GRID_PIN_LAYER    = M7
 
-# placement
-export PLACE_DENSITY = 0.60
+# placement: the top's units talk across the strip, so the placer weights the critical nets
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 1

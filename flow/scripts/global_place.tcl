@@ -3,8 +3,13 @@
 source flow/scripts/load.tcl
 open_stage 4_scan.odb
 
-# Spread the cells
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Spread the cells, weighting the critical nets where the level asks for it
+set timing_args {}
+if {[info exists ::env(GPL_TIMING_DRIVEN)] && $::env(GPL_TIMING_DRIVEN)} {
+  estimate_parasitics -placement
+  set timing_args -timing_driven
+}
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$timing_args
 
 # Stitch the chains on the placed flops
 source flow/scripts/scan_stitch.tcl

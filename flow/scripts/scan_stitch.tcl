@@ -1,5 +1,37 @@
 # Scan chain stitching by location
 
+# Remove a net that reaches no load, with the cells that only drive it, back to the constant.
+# A buffer left behind would drive a second net named after the port in any netlist written out.
+proc remove_unloaded {net} {
+  while {$net != "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver == ""} {
+      return
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+  }
+  if {$net != "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -114,16 +146,7 @@ foreach spec $::env(SCAN_CHAINS) {
     set constant [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
-    if {$constant != "NULL" && [llength [$constant getBTerms]] == 0} {
-      foreach iterm [$constant getITerms] {
-        set driver [$iterm getInst]
-        if {[string match TIE* [[$driver getMaster] getName]] && [llength [$constant getITerms]] == 1} {
-          odb::dbInst_destroy $driver
-          odb::dbNet_destroy $constant
-          break
-        }
-      }
-    }
+    remove_unloaded $constant
     puts "Scan chain $index ($port): [llength $chain] flops"
   }
 }
