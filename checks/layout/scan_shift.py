@@ -643,9 +643,8 @@ def simulate(design, chains, netlists, work, seed):
     bench = os.path.join(work, "scan_tb.sv")
     write_testbench(bench, design, chains, cycles, seed)
 
-    # Tie test_mode and scan_en in the bench and flatten, so the functional logic folds away
     objects = os.path.join(work, "obj")
-    command = ["verilator", "--binary", "--timing", "--top-module", "scan_tb", "--flatten", "-j", "4",
+    command = ["verilator", "--binary", "--timing", "--top-module", "scan_tb", "-j", "4",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-Wno-COMBDLY",
                "-Wno-LATCH", "-Wno-TIMESCALEMOD", "-Wno-PINMISSING",
                "--x-assign", "0", "--x-initial", "0", "-O1", "--Mdir", objects,
