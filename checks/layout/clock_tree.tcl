@@ -214,6 +214,7 @@ foreach port [get_ports *] {
 }
 if {[llength $scheduled_pins]} {
     set cells [get_cells -of_objects $scheduled_pins]
+
     # A later search frees the path ends of the one before, so each is read at once
     set found 0
     foreach direction {to from} {
@@ -234,9 +235,9 @@ if {[llength $scheduled_pins]} {
 if {$selftest} {
     set expected 0
     foreach pattern {{*beyond +-*} {*is a port register*} {*matches no clock sink*}} {
-        set found [lsearch -inline -glob $failures $pattern]
-        if {$found ne ""} {
-            puts "  expected failure: $found"
+        set match [lsearch -inline -glob $failures $pattern]
+        if {$match ne ""} {
+            puts "  expected failure: $match"
             incr expected
         }
     }
