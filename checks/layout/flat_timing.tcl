@@ -40,6 +40,10 @@ set hold_total [total_negative_slack -min]
 puts [format "RESULT %s %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $level $mode $corner \
           [expr {min($setup_worst, 0)}] $setup_total [expr {min($hold_worst, 0)}] $hold_total]
 puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_worst $hold_worst]
+if {$setup_worst > 1e6 || $hold_worst > 1e6} {
+    puts "FAIL flat timing $level $mode $corner: no constrained path"
+    exit 1
+}
 
 # Show the worst endpoints of a failing check
 set failed 0

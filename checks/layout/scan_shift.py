@@ -356,7 +356,7 @@ class Design:
         return None
 
     def kind(self, cell):
-        """scan, flop, buffer, inverter, gate, clock_gate, logic or other."""
+        """scan, flop, buffer, inverter, clock_gate, logic or other."""
         data = self.library.get(cell)
         if data is None:
             return "other"
@@ -408,7 +408,7 @@ class Design:
         return found
 
     def trace_chain(self, index):
-        """Flops of one chain: [(path, instance, clock root)], the inversion count, and the flops' paths."""
+        """Flops of one chain as (partition path, instance, clock root), and whether the chain inverts."""
         stack = [(self.top, "", None)]
         net = f"scan_in[{index}]"
         parity = 0
@@ -778,12 +778,11 @@ def break_chain(level, netlist, partition_netlist, work):
     source = partition_netlist if level == "huchen_ge" else netlist
     with open(source) as handle:
         text = handle.read()
-    flops = list(re.finditer(r"^ (SDFH\w+) (\\?\S+)\s+\(([^;]*?)\.SE\(scan_en\)", text, re.M | re.S))
+    flops = list(re.finditer(r"^ (SDFH\w+) (\\?\S+)\s+\([^;]*?(\.SE\([^)]*\))", text, re.M | re.S))
     if not flops:
-        raise CheckError(f"no scan flop with SE on scan_en in {source}")
+        raise CheckError(f"no scan flop with a scan enable in {source}")
     victim = flops[len(flops) // 2]
-    start = victim.end() - len(".SE(scan_en)")
-    broken = text[:start] + ".SE(1'b0)" + text[victim.end():]
+    broken = text[:victim.start(3)] + ".SE(1'b0)" + text[victim.end(3):]
     target = os.path.join(work, os.path.basename(os.path.dirname(source)) + "_broken.v")
     with open(target, "w") as handle:
         handle.write(broken)
