@@ -101,7 +101,7 @@ if [ ! -f "$database" ]; then
     exit 1
 fi
 
-# Settings shared by the sta sessions
+# Settings common to every sta session
 export FLAT_LEVEL=$level
 export FLAT_PARTITION_NETLIST=${netlist[huchen_channel]:-${netlist[$level]}}
 export FLAT_TOP_NETLIST=${netlist[huchen_ge]:-}
