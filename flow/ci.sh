@@ -24,8 +24,8 @@ step() {
 # rebuild a stage only when its inputs' content changed
 bash flow/restamp.sh
 
-step channel_function signoff run signoff/huchen_channel.toml --only lock,design,bench --out "$out/channel_function"
-step top_function signoff run signoff/huchen_ge.toml --only lock,design,bench --out "$out/top_function"
+step channel_function signoff run signoff/huchen_channel.toml --only lock,design,bench,coverage --out "$out/channel_function"
+step top_function signoff run signoff/huchen_ge.toml --only lock,design,bench,coverage --out "$out/top_function"
 step channel_flow make --no-print-directory ci-flow
 step channel_early signoff run signoff/huchen_channel.toml --early build/huchen_channel/5_global_place.odb --out "$out/channel_early"
 step top_synth make --no-print-directory abstract-channel synth-top
