@@ -14,9 +14,9 @@ LATE_SETTINGS += SKIP_CTS_REPAIR_TIMING=1 \
 # repair margins: hold keeps room for the few ps that flat timing reads worse
 LATE_SETTINGS += HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=5 TNS_END_PERCENT=100
 
-# routing: antenna repair after global and detailed routing
+# routing: the kit has no antenna rules, so no antenna repair
 LATE_SETTINGS += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_pre.tcl \
-  MAX_REPAIR_ANTENNAS_ITER_GRT=5 MAX_REPAIR_ANTENNAS_ITER_DRT=5
+  SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Liberty of each corner: the register files' typical views in both, the partition's own view of each corner
 huchen_channel_LATE = \
@@ -32,5 +32,5 @@ huchen_ge_LATE = \
 huchen_channel_CLOCK_ROOTS = clk_ch u_channel_clock/u_mux ch_* clk_core u_core_clock/u_mux none
 huchen_ge_CLOCK_ROOTS = clk_core u_core_clock_mux/u_mux none clk_cfg u_cfg_clock_mux/u_mux none
 
-# balancing after the tree: delay cell, and how far the memories' clock leads the registers' (ps)
-LATE_SETTINGS += CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R MEMORY_CLOCK_LEAD=60
+# balancing after the tree: delay cell, how far the memories' clock leads the registers', and the lead of a gated branch that gets delay (ps)
+LATE_SETTINGS += CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R MEMORY_CLOCK_LEAD=60 CLOCK_GATE_TOLERANCE=20

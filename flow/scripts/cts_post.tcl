@@ -67,6 +67,31 @@ proc delay_branch {name target} {
   puts [format "%s: %d delay buffers, mean arrival %.1f ps against %.1f" $name $added $arrival $target]
 }
 
+# Put delay buffers in front of each clock gate whose sinks come out well ahead of a target
+proc delay_gates {port target step} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach band [$block getInsts] {
+    if {![string match ${port}_gates_* [$band getName]]} continue
+    foreach iterm [[[$band findITerm Y] getNet] getITerms] {
+      set gate [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
+      set deficit [expr {$target - [mean_arrival [sinks_below [[$gate findITerm GCLK] getNet]]]}]
+      for {set i 0} {$i < int($deficit / $step)} {incr i} {
+        set input [[$gate findITerm CLK] getNet]
+        set delay [sta::sta_to_db_inst [insert_buffer -net [get_nets [$input getName]] \
+          -load_pins [sta::find_pin "[$gate getName]/CLK"] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+          -buffer_name ${port}_gate_delay]]
+        $delay setLocation {*}[$gate getLocation]
+        $delay setPlacementStatus PLACED
+        incr count
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts "$port: $count delay buffers in front of clock gates whose branches led by over $step ps"
+}
+
 # Balance each root's branches: registers to the gated branches, memories ahead of them, and a
 # level with partitions to the partitions' pin arrival plus their own mean latency.
 if {[info exists ::env(PARTITION_LATENCY)]} {
@@ -78,6 +103,8 @@ foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
   set gated [expr {$gate_root eq "NULL" ? {} : [sinks_below [[$gate_root findITerm Y] getNet]]}]
   set reference [expr {[llength $gated] ? [mean_arrival $gated] : 0.0}]
   if {$reference > 0} {
+    delay_gates $port $reference $::env(CLOCK_GATE_TOLERANCE)
+    set reference [mean_arrival $gated]
     delay_branch ${port}_registers $reference
     delay_branch ${port}_memories [expr {$reference - $::env(MEMORY_CLOCK_LEAD)}]
   }
