@@ -365,6 +365,34 @@ Skew outside the written schedule must stay within 100 ps on ``clk_core`` and 80
 Scheduled offsets stay within plus or minus 150 ps, and none is placed at a port register. The skew
 schedule lists each offset over 20 ps with its path's slack with and without it.
 
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+The tree builder alone hangs every clock gate at the leaves of the register tree and builds three more
+levels behind it, so gated flops, about three quarters of each level's flops, ended 100 to 200 ps after
+the free ones (run C1). The top of each tree is therefore built by ``flow/scripts/cts_pre.tcl`` before
+the tree builder runs:
+
+- The clock mux is placed beside its pin and uses the SLVT cell.
+- A BUFx24 root beside the mux drives the branches: the clock gates, the register files, the partitions
+  (top only), the port registers (registers within three gates of a ``ch_`` port) and the other
+  registers.
+- The clock gates are fed in eight bands from south to north, each from one buffer at the centroid of
+  its gates, so that a gated branch starts about 150 ps after the pin.
+- The tree builder then builds exactly the branch nets and the gated nets.
+
+After the tree, ``flow/scripts/cts_post.tcl`` adds BUFx2 delay buffers in front of each clock gate whose
+branch leads the gated mean by over 20 ps, in front of the free registers to the gated mean, and in
+front of the register files to 60 ps ahead of it. At the top, the level's own sinks are delayed to the
+partitions' pin arrival plus the partition's mean register latency, which the partition's views record,
+and ``clk_cfg`` follows ``clk_core``'s total.
+
+The plan's aim of every ``clk_ch`` sink within 50 ps of the port registers is not met. A gated branch
+takes about 140 ps after its band buffer (gate and three levels), so the other sinks sit 80 to 100 ps
+after the port registers. This is a scheduled offset (``checks/layout/skew_schedule.txt``), within the
+plus or minus 150 ps of the schedule and not at a port register, and it costs hold buffers on the paths
+from the port registers into the partition.
+
 Channel ports
 ~~~~~~~~~~~~~
 
