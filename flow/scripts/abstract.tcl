@@ -5,7 +5,7 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 set database [expr {[info exists ::env(ABSTRACT_DATABASE)] ? $::env(ABSTRACT_DATABASE) : "6_detail_place.odb"}]
-set routed [expr {$database eq "6_final.odb"}]
+set routed [expr {$database in {4_cts.odb 6_final.odb}}]
 set views [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $::env(RESULTS_DIR)}]
 file mkdir $views
 read_db $::env(RESULTS_DIR)/$database
@@ -26,8 +26,12 @@ close $target
 set ::env(SIGNOFF_ROLE) $corner
 source $::env(SET_RC_TCL)
 if {$routed} {
-  # Time the built tree with the extracted wires, and read the constraints against it
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  # Time the built tree with the extracted wires (estimated ones before routing), and read the constraints against it
+  if {$database eq "6_final.odb"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+  } else {
+    estimate_parasitics -placement
+  }
   set ::clock_tree_built 1
   read_sdc $stripped
   set_propagated_clock [all_clocks]
