@@ -103,17 +103,20 @@ foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
     set top [[split_loads $top $loads BUFx24_ASAP7_75t_SL ${port}_local $x $y] getName]
   }
 
-  # Feed the clock gates in bands from south to north, so that gated branches start early
+  # Feed the clock gates in bands along the core's long side, so that gated branches start early
   set gate_top [[split_loads $top [lmap gate $gates {lindex $gate 0}] BUFx24_ASAP7_75t_SL ${port}_gate_root $x $y] getName]
   set bands $::env(CLOCK_GATE_BANDS)
-  set height [expr {[$core yMax] - [$core yMin]}]
+  set across [expr {[$core dx] > [$core dy]}]
+  set low [expr {$across ? [$core xMin] : [$core yMin]}]
+  set length [expr {$across ? [$core dx] : [$core dy]}]
   for {set band 0} {$band < $bands} {incr band} {
     set members {}
     set sum_x 0
     set sum_y 0
     foreach gate $gates {
       lassign [[lindex $gate 1] getLocation] gate_x gate_y
-      if {min($bands - 1, int(($gate_y - [$core yMin]) * $bands / $height)) == $band} {
+      set position [expr {$across ? $gate_x : $gate_y}]
+      if {min($bands - 1, int(($position - $low) * $bands / $length)) == $band} {
         lappend members [lindex $gate 0]
         incr sum_x $gate_x
         incr sum_y $gate_y
