@@ -199,6 +199,34 @@
         merged_reads = $sformatf("%s %0d", merged_reads, reads[c] - base_reads[c] - MERGE_FILLERS);
       $display("%0.3f ns: reads for the five granules, channels 0 to 7:%s", $realtime, merged_reads);
     end
+
+    // Sixteen fully merged reads for each channel, held back by a refresh of 100 cycles and then
+    // returned one a cycle. Their 64 elements are twice what the partition can hold, so they only fit
+    // when the reads wait for room in the element buffer.
+    $display("%0.3f ns: sixteen fully merged reads per channel behind a refresh", $realtime);
+    hold_channels(1);
+    for (int c = 0; c < 8; c++) begin
+      rows[c] = reachable_row(active, random_below(60000));
+      for (int g = 0; g < 16; g++)
+        for (int e = 0; e < 4; e++)
+          lane_entries[c].push_back(aim(c, (banks[c] + 2 + g) % 32, rows[c], g, e));
+      ready_percent[c] = 100;
+      refresh_shortest[c] = 100;
+      refresh_longest[c] = 100;
+    end
+    send_lanes();
+    wait_sent(100);
+    for (int c = 0; c < 8; c++)
+      refresh_per_mille[c] = 1000;
+    hold_channels(0);
+    wait_core(3);
+    for (int c = 0; c < 8; c++) begin
+      refresh_per_mille[c] = 0;
+      refresh_shortest[c] = 20;
+      refresh_longest[c] = 200;
+    end
+    drain();
+
     if (full_reads_back_to_back == 0)
       fail("no two fully merged reads were returned back to back");
     $display("%0.3f ns: %0d fully merged reads returned right behind another", $realtime,
