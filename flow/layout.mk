@@ -15,7 +15,7 @@ LATE_SETTINGS += HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=5 TNS_END_PERCENT=100
 
 # routing: the kit has no antenna rules, so no antenna repair
 LATE_SETTINGS += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_pre.tcl \
-  SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
+  SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/drt_post.tcl
 
 # Level settings. The top's hold is left unrepaired in this pass: its gated branches still spread over
 # 400 ps, and repairing that by buffers would not end in time (a hold margin of -1000 ps skips it).
