@@ -25,7 +25,7 @@ CHANNEL_RTL := $(wildcard rtl/channel/*.v rtl/common/*.v)
 CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
-.PHONY: signoff cts-channel route-channel final-channel views-channel cts-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
+.PHONY: signoff schedule-channel cts-channel route-channel final-channel views-channel cts-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
         image-channel abstract-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
@@ -182,6 +182,12 @@ loops-top: $(TOP)/6_detail_place.odb flow/scripts/loops.tcl
 # Date each unchanged source by its last commit, so that only changed content rebuilds
 restamp:
 	bash flow/restamp.sh
+
+# Skew schedule of the routed partition: each offset's worst slack with and without it, at SS
+schedule-channel: $(CHANNEL)/6_final.gds
+	$(ORFS) $(call level_args,huchen_channel) CORNER=WC SIGNOFF_ROLE=slow RUN_SCRIPT=checks/layout/schedule_slack.tcl \
+	  RUN_LOG_NAME_STEM=schedule_slack LEVEL=huchen_channel DATABASE=$(CHANNEL)/6_final.odb \
+	  SPEF=$(CHANNEL)/6_final.spef SDC=$(CHANNEL_SDC) SCHEDULE=checks/layout/skew_schedule.txt run
 
 # Both levels to GDS, the sign-off command on each and the project's own checks
 signoff:

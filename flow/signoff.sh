@@ -30,6 +30,9 @@ step top_signoff signoff run signoff/huchen_ge.toml --record --out "$out/huchen_
 
 # the project's own checks
 step fourstate bash checks/fourstate/run.sh
+step channel_layout bash checks/layout/run_all.sh huchen_channel build
+step top_layout bash checks/layout/run_all.sh huchen_ge build
+step channel_schedule make --no-print-directory schedule-channel
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
