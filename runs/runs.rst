@@ -107,3 +107,47 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - p3_placement.rst
+   * - C1a to C1f
+     - b88da5c, flow 275238a to 169b4c4
+     - huchen_channel
+     - clock tree (C1e to detailed routing, stopped)
+     - -77 (before repair), -7.0 (global route, C1e)
+     - \-
+     - -135 (before repair)
+     - 0 (C1e)
+     - 18,102 after the first pass (C1e, stopped)
+     - \-
+     - c1_clock_tree.rst
+   * - C2
+     - f5df067, flow 5c0cf24 and 169b4c4
+     - huchen_channel
+     - GDS
+     - -22.7 (global route)
+     - -0.71
+     - met (global route)
+     - 0
+     - 0
+     - 6,949
+     - c2_partition_route.rst
+   * - S1
+     - f5df067, flow 5c0cf24 and 169b4c4
+     - huchen_channel
+     - signoff run, both modes: SIGNOFF FAIL (slack, electrical, clocks open)
+     - -9.4
+     - -0.03
+     - -47.4 (shift, FF)
+     - \-
+     - pass
+     - 6,949
+     - c2_partition_route.rst
+   * - T1
+     - 89de9a2, flow 5c0cf24 to 2de3b96
+     - huchen_ge
+     - global routing, stopped with overflow
+     - -107.9 (placement), -32.4 (clock tree)
+     - -0.19 (placement), -2.22 (clock tree)
+     - -432 (not repaired)
+     - 56,240 after ten extra iterations
+     - \-
+     - \-
+     - t1_top_route.rst

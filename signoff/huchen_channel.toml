@@ -64,8 +64,15 @@ reason = "crossing handshake states, hand-off and release toggles and the elemen
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_handoff.start*", "*u_handoff.count*", "*u_element_fifo.slots*"]
-reason = "descriptors held stable until their release toggle returns, and FIFO words read only behind the synchronized write pointer"
+from = ["*u_handoff.g_part*.part_start*", "*u_handoff.g_part*.part_waiting*", "*u_element_fifo.slots*"]
+reason = "hand-off descriptors (start pointers and waiting masks) held stable until their release toggle returns, and FIFO words read only behind the synchronized write pointer"
+
+# The clk_ch port registers get an early branch of their own, about 70 ps ahead of the gated element
+# buffer and bucket choice, so that the channel outputs meet 350 ps after the pin (specification,
+# Clock trees as built).
+[[timing.offset]]
+name = ["u_channel_ports/*"]
+reason = "channel port registers clocked on an early branch for the 350 ps output budget at the clk_ch pin"
 
 # scan chains are stitched after placement
 [[inserted]]
