@@ -471,7 +471,7 @@ Figure                                Target                  Measured          
 ====================================  ======================  ====================  ==========
 reference model, elements per cycle   at least 4.5, aim 5.0   4.64                  M1
 batch size chosen                     about 10                at most 16            M1
-workload run, elements per cycle      at least 4.5, aim 5.0   4.56                  bench4
+workload run, elements per cycle      at least 4.5, aim 5.0   4.496 (missed)        S1
 ====================================  ======================  ====================  ==========
 
 Power
