@@ -1,25 +1,9 @@
 #!/bin/bash
 # Landing checks
 cd "$(dirname "$0")/.."
-passed=0
-failed=0
 out=build/ci
 mkdir -p "$out"
-
-# run one step, count it and go on
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- $name passed"
-    else
-        failed=$((failed + 1))
-        echo "--- $name FAILED (log $out/$name.log)"
-    fi
-    tail -n 25 "$out/$name.log"
-}
+source flow/steps.sh
 
 # rebuild a stage only when its inputs' content changed
 bash flow/restamp.sh

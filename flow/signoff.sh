@@ -1,25 +1,9 @@
 #!/bin/bash
 # Sign-off of both levels
 cd "$(dirname "$0")/.."
-passed=0
-failed=0
 out=build/signoff
 mkdir -p "$out"
-
-# run one step, count it and go on
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- $name passed"
-    else
-        failed=$((failed + 1))
-        echo "--- $name FAILED (log $out/$name.log)"
-    fi
-    tail -n 30 "$out/$name.log"
-}
+source flow/steps.sh
 
 # build both levels to GDS
 step build make --no-print-directory final-channel views-channel final-top
