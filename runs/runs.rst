@@ -147,7 +147,7 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - -107.9 (placement), -32.4 (clock tree)
      - -0.19 (placement), -2.22 (clock tree)
      - -432 (not repaired)
-     - 56,240 after ten extra iterations
+     - 51,732 after fifteen extra iterations, falling slowly
      - \-
      - \-
      - t1_top_route.rst

@@ -55,6 +55,10 @@ Global routing started with overflow and was still in its extra iterations when 
 
    congestion-5.rpt     total overflow 164,140
    congestion-10.rpt    total overflow  56,240
+   congestion-15.rpt    total overflow  51,732
+
+Each report lists at most 20,000 gcells, so these totals are lower bounds. The fall had nearly stopped by
+the fifteenth extra iteration, so the run would not have converged.
 
 The overflowing gcells lie mostly between y = 120 and 160 um, along the north edges of the partitions,
 where each partition's north pins meet the strip. Over a partition the top has only M7, because the

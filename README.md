@@ -41,7 +41,7 @@ partitions' north edges when this pass ended (run T1), so it has no GDS or sign-
 
 - Rate: the workload run gives 4.496 elements a cycle against the 4.5 floor. The armed bucket raised it to
   4.661, and the cycle that the top's registered return arbiters add to every element took it back down.
-- Top routing: global routing still overflowed (56,240 after ten extra iterations), mostly along the
+- Top routing: global routing still overflowed (51,732 after fifteen extra iterations, falling slowly), mostly along the
   partitions' north edges, where each partition's north pins meet the strip and only M7 crosses a
   partition. Pin spreading along the partition edges, a taller strip or a lower density are the next
   steps (runs/t1_top_route.rst).
