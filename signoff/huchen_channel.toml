@@ -71,8 +71,8 @@ reason = "hand-off descriptors (start pointers and waiting masks) held stable un
 # buffer and bucket choice, so that the channel outputs meet 350 ps after the pin (specification,
 # Clock trees as built).
 [[timing.offset]]
-name = ["u_channel_ports/*"]
-reason = "channel port registers clocked on an early branch for the 350 ps output budget at the clk_ch pin"
+name = ["u_channel_ports/*", "u_drain/run_pairs*"]
+reason = "channel port registers, and the run pairs that feed ch_req_data straight, clocked on an early branch for the 350 ps output budget at the clk_ch pin"
 
 # scan chains are stitched after placement
 [[inserted]]

@@ -17,7 +17,7 @@ partitions' north edges when this pass ended (run T1), so it has no GDS or sign-
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | 4.496 (bench `test=workload`, seed 1, missed by 0.004); 4.661 with the armed bucket before the top's added return cycle; 4.64 in the reference model | S1, 2de3b96; flagfix bench, a84c952; M1, 7c8ddcf |
+| Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | 4.496 (bench `test=workload`, seed 1, missed by 0.004); 4.661 with the armed bucket before the top's added return cycle; 4.64 in the reference model | S1, f5df067; flagfix bench, a84c952; M1, 7c8ddcf |
 | Partition setup at SS | within 5% at placement, met at sign-off | +54.2 ps at placement; -9.4 ps at sign-off on 11 channel outputs, -3.0 ps on 2 internal paths | C2, S1, f5df067 |
 | Partition hold | met at SS and FF | met in func mode; -47.4 ps in shift mode (FF) into the element FIFO's synchronizers | S1 |
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -107.9 ps on two lane-grant endpoints, TNS -0.19 ns (missed) | T1, 89de9a2 |
