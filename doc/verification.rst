@@ -142,7 +142,9 @@ marked "second review" to its second review table.
        Next come 21 entries of five granules (one of five entries, four of four) in the same row of
        another bank, which gather in batches of up to 16. The run prints the reads of the five
        granules (six when a batch ends inside one) and fails unless two fully merged reads were
-       returned in consecutive cycles (bursts on channels 0 to 3, random ready on 4 to 7). Last,
+       returned in consecutive cycles (bursts on channels 0 to 3, random ready on 4 to 7). Then 64
+       fully merged elements a channel are held behind a 100-cycle refresh and returned one read a
+       cycle, which the partition can only hold if the drain keeps to its 32 element credits. Last,
        repeated indices.
      - 4 merged returns, 5 G, H, G
    * - ``two_rows``
