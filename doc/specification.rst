@@ -552,7 +552,8 @@ the partition restarts the crossing without an abort. Neither addition is model-
 RTL freeze
 ----------
 
-The RTL is not frozen yet. Until it is, the units, the channel side's reset sequence and the batch size
-can still change, and coverage is not part of CI. At freeze the sign-off outline joins the locked limits,
+The RTL is not frozen yet, because the top has not been routed. Until it is, the units, the channel
+side's reset sequence and the batch size can still change. Coverage is part of CI and reaches 100% of
+lines and branches on both levels. At freeze the sign-off outline joins the locked limits,
 and later changes to the architecture go through the same review as the plan (see the Huchen-GE design
 review document).
