@@ -35,7 +35,7 @@ partitions' north edges when this pass ended (run T1), so it has no GDS or sign-
 | DRC, LVS, IR drop, antennas | as specified | partition passes (S1); top not routed | S1 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels | S1, CI |
 | Mutants | 26 of 30, 14 of 20 in control | partition 26 and 17 (passes); top 24 and 18 (missed) | S1, mutants run |
-| Cells | 26,000 a partition, 18,000 top (estimates) | about 49,000 a routed partition (39,600 synthesized at ROW_SLOTS 1); about 87,000 top | C2, P3 |
+| Cells | 26,000 a partition, 18,000 top (estimates) | about 49,000 a routed partition (42,577 synthesized at ROW_SLOTS 1); about 87,000 top | C2, S1, P3 |
 
 ## Open items
 
