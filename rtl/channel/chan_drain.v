@@ -52,7 +52,7 @@ module chan_drain (
     wire        fast_credit_ok;
     wire [2:0]  fast_count;
     wire [2:0]  fast_position;
-    reg  [54:0] fast_pairs;
+    wire [54:0] fast_pairs;
     wire [2:0]  issue_count;
     wire        consume;
     wire        output_free;
@@ -136,20 +136,31 @@ module chan_drain (
             run_mask <= entry_mask;
             run_tag <= entry_seq;
             run_count <= 3'd1;
-            run_pairs <= {44'd0, entry_seq, entry_element};
         end else if (merge && !fast_issue) begin
             run_closing <= entry_last;
             run_mask <= run_mask | entry_mask;
             run_count <= run_count + 3'd1;
-            run_pairs[11*run_count +: 11] <= {entry_seq, entry_element};
         end
     end
 
+    // Write each pair slot by a constant index. Yosys with read_slang drops a part-select write with a variable base.
+    genvar slot;
+    generate
+        for (slot = 0; slot < 5; slot = slot + 1) begin : g_pair
+            always @(posedge clk) begin
+                if (start_run) begin
+                    run_pairs[11*slot +: 11] <= (slot == 0) ? {entry_seq, entry_element} : 11'd0;
+                end else if (merge && !fast_issue && run_count == slot) begin
+                    run_pairs[11*slot +: 11] <= {entry_seq, entry_element};
+                end
+            end
+
+            assign fast_pairs[11*slot +: 11] = (fast_position == slot) ? {entry_seq, entry_element} :
+                                               run_valid ? run_pairs[11*slot +: 11] : 11'd0;
+        end
+    endgenerate
+
     // form the request with even parity
-    always @(*) begin
-        fast_pairs = run_valid ? run_pairs : 55'd0;
-        fast_pairs[11*fast_position +: 11] = {entry_seq, entry_element};
-    end
 
     assign run_body = {run_closing, run_first, run_mask, run_tag, run_granule};
     assign fast_body = {1'b1, run_valid ? run_first : entry_first, (run_valid ? run_mask : 4'd0) | entry_mask, run_valid ? run_tag : entry_seq, entry_granule};
