@@ -81,8 +81,11 @@ $(CHANNEL)/3_place.odb: $(CHANNEL)/6_detail_place.odb
 	cp $(CHANNEL_SDC) $(CHANNEL)/3_place.sdc
 	cp $< $@
 
-$(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+# The tree and functional repair, then hold repair in shift mode at the fast corner
+$(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/shift_hold.tcl
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-cts
+	$(call run_stage,huchen_channel,shift_hold,4_shift_hold) CORNER=BC SIGNOFF_ROLE=fast \
+	  SDC_FILE=constraints/huchen_channel.shift.sdc SHIFT_HOLD_MARGIN=10
 
 $(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/scripts/grt_pre.tcl
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-route

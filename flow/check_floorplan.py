@@ -171,13 +171,25 @@ def check_layout(level, block, settings):
         net = inst.findITerm("SI").getNet()
         if net is not None:
             loads.setdefault(net.getName(), []).append(inst)
+    # Step over a port or hold buffer that is the only load of a chain net
+    def pass_buffers(net):
+        for _ in range(64):
+            if net is None or net.getName() in loads:
+                return net
+            sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            if len(sinks) != 1 or not re.match(r"(BUF|HB)", sinks[0].getInst().getMaster().getName()):
+                return net
+            outputs = [iterm for iterm in sinks[0].getInst().getITerms() if iterm.isOutputSignal()]
+            net = outputs[0].getNet() if outputs else None
+        return net
+
     chains = []
     seen = set()
     for bterm in block.getBTerms():
         if not bterm.getName().startswith("scan_in") or bterm.getNet() is None:
             continue
         length = 0
-        net = bterm.getNet()
+        net = pass_buffers(bterm.getNet())
         while net is not None and net.getName() in loads:
             following = [inst for inst in loads[net.getName()] if inst.getName() not in seen]
             if len(following) != 1:
@@ -185,7 +197,7 @@ def check_layout(level, block, settings):
             inst = following[0]
             seen.add(inst.getName())
             length += 1
-            net = inst.findITerm("QN").getNet()
+            net = pass_buffers(inst.findITerm("QN").getNet())
         chains.append((bterm.getName(), length))
     for name, length in chains:
         print(f"chain {name}: {length} flops")

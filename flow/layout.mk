@@ -17,13 +17,11 @@ LATE_SETTINGS += HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=5 TNS_END_PERCENT=100
 LATE_SETTINGS += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_pre.tcl \
   SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/drt_post.tcl
 
-# Level settings. The top's hold is left unrepaired in this pass: its gated branches still spread over
-# 400 ps, and repairing that by buffers would not end in time (a hold margin of -1000 ps skips it).
-# Liberty of each corner: the register files' typical views in both, the partition's own view of each corner
+# Level settings. Liberty of each corner: the register files' typical views in both, the partition's own view of each corner
 huchen_channel_LATE = CLOCK_GATE_BANDS=8 \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-huchen_ge_LATE = CLOCK_GATE_BANDS=24 HOLD_SLACK_MARGIN=-1000 \
+huchen_ge_LATE = CLOCK_GATE_BANDS=24 \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(CHANNEL_VIEWS)/huchen_channel_slow.lib' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(CHANNEL_VIEWS)/huchen_channel_fast.lib' \
   ADDITIONAL_GDS=$(CURDIR)/$(CHANNEL)/6_final.gds \

@@ -33,7 +33,7 @@ export FLOOR_UTILIZATION = 54
 export DIE_ASPECT        = 3.5
 export PARTITION_COUNT   = 8
 export CHANNEL_WIDTH     = 10
-export STRIP_HEIGHT      = 44
+export STRIP_HEIGHT      = 110
 export MACRO_HALO_X      = 2.16
 export MACRO_HALO_Y      = 1.08
 

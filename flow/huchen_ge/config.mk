@@ -45,5 +45,5 @@ export MAX_ROUTING_LAYER = M7
 export GRID_PIN_LAYER    = M7
 
 # placement: the top's units talk across the strip, so the placer weights the critical nets
-export PLACE_DENSITY     = 0.60
+export PLACE_DENSITY     = 0.50
 export GPL_TIMING_DRIVEN = 1

@@ -1,0 +1,26 @@
+# Hold repair in shift mode
+
+set ::clock_tree_built 1
+source flow/scripts/load.tcl
+open_stage 4_cts.odb
+
+# Time the built tree in shift mode
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
+
+# Repair hold with the delay cells. The functional repair leaves the crossings into the synchronizers
+# alone, but in shift mode scan_clk clocks both sides through trees of different latency.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Report what is left
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
+report_checks -path_delay min -group_path_count 5 -format end
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
