@@ -26,7 +26,7 @@ CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
 .PHONY: signoff schedule-channel cts-channel route-channel final-channel views-channel cts-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
-        image-channel abstract-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
+        image-channel abstract-channel cts-views-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
 # channel partition
@@ -105,7 +105,21 @@ $(CHANNEL_VIEWS)/huchen_channel.lef: $(CHANNEL)/6_final.gds flow/scripts/abstrac
 	$(call run_stage,huchen_channel,abstract,8_views_typical) CORNER=TC ABSTRACT_CORNER=typical \
 	  ABSTRACT_DATABASE=6_final.odb ABSTRACT_DIR=$(CURDIR)/$(CHANNEL_VIEWS)
 
-# Clock tree, routing and finishing of the top, with the routed partition's views
+# Views of the partition's clock-tree stage, which let the top build its tree while the partition routes
+CTS_VIEWS := $(CHANNEL)/cts_views
+cts-views-channel: $(CTS_VIEWS)/huchen_channel.lef
+
+$(CTS_VIEWS)/huchen_channel.lef: $(CHANNEL)/4_cts.odb flow/scripts/abstract.tcl
+	$(call run_stage,huchen_channel,abstract,7_cts_views_slow) CORNER=WC ABSTRACT_CORNER=slow \
+	  ABSTRACT_DATABASE=4_cts.odb ABSTRACT_DIR=$(CURDIR)/$(CTS_VIEWS)
+	$(call run_stage,huchen_channel,abstract,7_cts_views_fast) CORNER=BC ABSTRACT_CORNER=fast \
+	  ABSTRACT_DATABASE=4_cts.odb ABSTRACT_DIR=$(CURDIR)/$(CTS_VIEWS)
+	$(call run_stage,huchen_channel,abstract,7_cts_views_typical) CORNER=TC ABSTRACT_CORNER=typical \
+	  ABSTRACT_DATABASE=4_cts.odb ABSTRACT_DIR=$(CURDIR)/$(CTS_VIEWS)
+
+# Clock tree, routing and finishing of the top, with the routed partition's views by default.
+# TOP_VIEWS=$(CTS_VIEWS) starts the top early; pass it to every later top stage of that build too.
+TOP_VIEWS ?= $(CHANNEL_VIEWS)
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
 final-top: $(TOP)/6_final.gds
@@ -114,7 +128,7 @@ $(TOP)/3_place.odb: $(TOP)/6_detail_place.odb
 	cp $(TOP_SDC) $(TOP)/3_place.sdc
 	cp $< $@
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(CHANNEL_VIEWS)/huchen_channel.lef flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-cts
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl

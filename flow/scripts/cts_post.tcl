@@ -130,6 +130,10 @@ report_worst_slack -min
 # Repair setup and hold, then legalize. Hold repair may use the delay cells, which the platform's
 # ban on the weakest cells (*xp*) would otherwise keep out: each scan hop needs one.
 unset_dont_use [get_lib_cells */HB*]
+
+# Let repair size and swap the scan flops, which synthesis may not use, so that the channel
+# port registers can take a faster twin
+unset_dont_use [get_lib_cells */SDFH*]
 if {![info exists ::env(CTS_REPAIR)] || $::env(CTS_REPAIR)} {
   repair_timing_helper
   detailed_placement

@@ -21,34 +21,38 @@ proc split_loads {net pins cell name x y} {
   return [[$buffer findITerm Y] getNet]
 }
 
-# Find the registers within a few gates of the ports that match a pattern
+# Find the registers within a few gates of the ports that match a pattern.
+# Buffers and inverters, such as the port buffers, do not count as gates.
 proc port_registers {pattern} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-    set nets [list [$bterm getNet]]
-    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
-      set next {}
-      foreach net $nets {
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          if {[$master isBlock]} continue
-          if {[$master isSequential]} {
-            dict set found [$inst getName] 1
-            continue
-          }
-          # Follow inputs forward and outputs backward through plain gates
-          foreach other [$inst getITerms] {
-            if {[$other getNet] eq "NULL" || [$other getNet] eq $net} continue
-            if {[$other getSigType] ne "SIGNAL"} continue
-            if {[$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
-              lappend next [$other getNet]
-            }
+    set work [list [list [$bterm getNet] 0]]
+    set visited {}
+    while {[llength $work]} {
+      lassign [lindex $work 0] net depth
+      set work [lrange $work 1 end]
+      if {[dict exists $visited $net]} continue
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        set next_depth [expr {[regexp {^(BUF|INV|HB)} [$master getName]] ? $depth : $depth + 1}]
+        if {$next_depth >= 3} continue
+        # Follow inputs forward and outputs backward through plain gates
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [$other getNet] eq $net} continue
+          if {[$other getSigType] ne "SIGNAL"} continue
+          if {[$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend work [list [$other getNet] $next_depth]
           }
         }
       }
-      set nets $next
     }
   }
   return [dict keys $found]
