@@ -292,25 +292,28 @@ flop area                           7,000 scan flops (SDFHx1, 0.36 um2)         
 other cells                         about 19,000 at about 0.08 um2                               1,550 um2
 macro area                          2 x 8.36 x 33.6 + 8.36 x 28.0                                800 um2
 partition core                      (4,100 + 800) / 0.54                                         9,070 um2
-strip height                        at least 36 um for the 28 um reorder macros with 4 um        44 um
-                                    halos, widened to give the crossing wires a third of the
-                                    tracks
-partition size                      8 w + 7 x 10 + 6 = 3.5 (h + 44), with w x h = 9,070          68 x 133 um
-die                                 8 x 68 + 70 + 6, and 133 + 44                                620 x 177 um
+strip height                        at least 36 um for the 28 um reorder macros with 4 um        110 um
+                                    halos, then set by the crossing wires (below)
+partition size                      8 w + 7 x 10 + 6 = 3.5 (h + 110), with w x h = 9,070         85 x 107 um
+die                                 8 x 85 + 70 + 6, and 107 + 110                               758 x 217 um
 ==================================  ===========================================================  ============
 
-The strip carries about 300 element wires and 180 request wires across each side of the centre. The
-partitions take M1 to M6 and the top's M7 runs north to south only, so these wires run on M4 and M6. The
-44 um strip has about 900 M4 and 680 M6 tracks, so the crossing takes about a third of them. The 339
-channel pins of a partition along its 68 um south edge use about a quarter of the M5 tracks there.
+The partitions take M1 to M6 and the top's M7 runs north to south only, so every wire along the strip
+runs on M2, M4 or M6 inside the strip. The plan counted about 300 element wires and 180 request wires
+across each side of the centre and gave the strip 44 um. The top's own logic came out at about 3.4 times
+its estimate, and a 44.8 um strip overflowed in global routing (run T1). On that placement about 2,650
+nets crossed the centre line (half-perimeter estimate), against about 2,150 tracks on M2, M4 and M6 after
+the platform's 25% routing adjustment. The strip is therefore 110 um high (``STRIP_HEIGHT``), which gives
+about 5,300 such tracks, and the partitions become lower and wider so that the die stays at 3.5:1. The 339
+channel pins of a partition along its south edge use about a sixth of the M5 tracks there.
 
 .. code-block:: text
 
     north: idx_, elem_, cfg_, clk_core, clk_cfg and test pins in the centre third
    +----------------------------------------------------------------------------+
-   | st0 | st1 | st2 | st3 | lanes, reorder banks, cfg | st4 | st5 | st6 | st7 |  top strip, 44 um
+   | st0 | st1 | st2 | st3 | lanes, reorder banks, cfg | st4 | st5 | st6 | st7 |  top strip, 110 um
    +----+--+----+--+----+--+----+--+----+--+----+--+----+--+----+---------------+
-   | P0 |  | P1 |  | P2 |  | P3 |  | P4 |  | P5 |  | P6 |  | P7 |  68 x 133 um, 10 um channels
+   | P0 |  | P1 |  | P2 |  | P3 |  | P4 |  | P5 |  | P6 |  | P7 |  85 x 107 um, 10 um channels
    +----+--+----+--+----+--+----+--+----+--+----+--+----+--+----+
     south: ch0_ to ch7_ and clk_ch0 to clk_ch7, each under its partition
 
@@ -337,8 +340,8 @@ Figure                Planned         Measured              Run
 partition cells       26,000          39,600                P3
 partition flops       about 7,000     about 8,250           P3
 top cells             18,000          about 87,450          P3
-partition size        68 x 133 um     80.8 x 159.8 um       P3
-die size              620 x 177 um    715.8 x 204.7 um      P3
+partition size        85 x 107 um     99.4 x 136.6 um       C3
+die size              758 x 217 um    864.4 x 247.3 um      T2
 ====================  ==============  ====================  ====================
 
 Clocking and timing budgets
@@ -481,7 +484,8 @@ The partitions use M1 to M6, their grid included, with the grid's pins on M6. Th
 ends its grid in M7 straps over the whole die, joined to the partitions' M6 pins. The chip grid feeds
 the M7 straps from above at its own pitch, 40 um in both directions, so ``power.sources`` places the
 feed points on the M7 straps at the crossings of that 40 um grid and never on every strap. That gives
-16 columns by 5 rows of feed points for each supply over the 620 x 177 um die.
+22 columns by 7 rows of feed points for each supply over the 864.4 x 247.3 um die of run T2, which
+flow/power_sources.py writes into the top's sign-off configuration from the power grid stage.
 
 The 3% static drop per rail is divided between the levels, because their drops add. A partition may
 drop 1.0% and the top 2.0%. The drop is computed with the macros at 4 mW (128x64) and 2.5 mW (64x64),
