@@ -35,9 +35,11 @@ export CHANNEL_WIDTH     = 10
 export MACRO_HALO_X      = 2.16
 export MACRO_HALO_Y      = 1.08
 export BANK_GAP          = 6.48
+export BANK_PIN_CHANNEL  = 10.8
 
 # scan: clock, scan_in indices and the edge that their pins are on
 export SCAN_CHAINS = clk_core:0,1,2:north clk_cfg:3:north
+export SCAN_GROUP_BY_CLOCK_NET = 1
 
 # power grid and routing
 export MIN_ROUTING_LAYER = M2

@@ -68,7 +68,9 @@ set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set pitch [expr {$bank_width + $::env(BANK_GAP)}]
 set row_width [expr {8 * $bank_width + 7 * $::env(BANK_GAP)}]
 set first [snap_down [expr {($width - $row_width) / 2.0}] 0.054]
-set bank_y [snap_down [expr {$core_top - $bank_height}] $row_height]
+# Leave a channel between them and the pin edge: against the edge, the wires of the pins above them could
+# only run along the strip on M6 over the banks, and global routing overflowed there.
+set bank_y [snap_down [expr {$core_top - $::env(BANK_PIN_CHANNEL) - $bank_height}] $row_height]
 set index 0
 foreach inst $banks {
   set orient [expr {$index < 4 ? "MY" : "R0"}]

@@ -110,19 +110,44 @@ if {$unknown > 0} {
 # Order each clock's flops in bands of rows, snaking east and west from the edge of its scan pins,
 # and cut them into as many chains of equal length as the clock has scan_in ports.
 set band [expr {int(5.4 * $dbu)}]
+proc snake_key {x y band edge} {
+  set row [expr {$y / $band}]
+  if {$edge == "north"} {
+    set row [expr {-$row}]
+  }
+  return [list $row [expr {($row % 2) ? -$x : $x}]]
+}
 foreach spec $::env(SCAN_CHAINS) {
   lassign [split $spec :] port indices edge
-  set keyed {}
+
+  # Group the flops by clock net where the level asks for it, so that few hops cross from one gated
+  # branch to another, whose skew would need a hold buffer on the hop
+  set groups [dict create]
+  set by_net [expr {[info exists ::env(SCAN_GROUP_BY_CLOCK_NET)] && $::env(SCAN_GROUP_BY_CLOCK_NET)}]
   foreach inst [dict get $chains $port] {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    if {$edge == "north"} {
-      set row [expr {-$row}]
-    }
-    set column [expr {($row % 2) ? -$x : $x}]
-    lappend keyed [list $row $column $inst]
+    dict lappend groups [expr {$by_net ? [[[$inst findITerm CLK] getNet] getName] : "all"}] $inst
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  set group_keys {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend group_keys [list {*}[snake_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band $edge] $net]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 0 [lsort -integer -index 1 $group_keys]] {
+    set keyed {}
+    foreach inst [dict get $groups [lindex $group 2]] {
+      lassign [$inst getLocation] x y
+      lappend keyed [list {*}[snake_key $x $y $band $edge] $inst]
+    }
+    lappend ordered {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  }
   set indices [split $indices ,]
   set length [expr {int(ceil([llength $ordered] / double([llength $indices])))}]
 
