@@ -80,10 +80,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; the RTL has the ports with scan_out tied low"
-
-# tool: read_slang drops the writes to run_pairs[11*run_count +: 11] and
-# fast_pairs[11*fast_position +: 11], so merged reads lose their sequence
-# numbers in the mutated copy and the unmutated bench fails
-[[mutants.keep]]
-module = "chan_drain"
-reason = "Yosys with read_slang reads its part-selects with a variable base as no write at all, which the unmutated bench catches as wrong elements"

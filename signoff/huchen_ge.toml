@@ -137,10 +137,3 @@ sources.VSS = [
     ["M7", 531.008, 206.92], ["M7", 574.208, 206.92], ["M7", 617.408, 206.92], ["M7", 649.808, 206.92],
     ["M7", 693.008, 206.92], ["M7", 736.208, 206.92],
 ]
-
-# tool: read_slang drops the writes to run_pairs[11*run_count +: 11] and
-# fast_pairs[11*fast_position +: 11], so merged reads lose their sequence
-# numbers in the mutated copy and the unmutated bench fails
-[[mutants.keep]]
-module = "chan_drain"
-reason = "Yosys with read_slang reads its part-selects with a variable base as no write at all, which the unmutated bench catches as wrong elements"
