@@ -36,6 +36,7 @@ module huchen_ge_tb_channel (
   logic [63:0] flag_deadline [32];
   logic [31:0] flag_watch;
   logic [63:0] flag_rise [32];
+  logic [63:0] rose_at [32];
 
   // returns of the last edge, for bursts and back-to-back counting
   logic returned_last;
@@ -55,8 +56,10 @@ module huchen_ge_tb_channel (
     release_cycle = 0;
     returned_last = 0;
     full_returned_last = 0;
-    for (int b = 0; b < 32; b++)
+    for (int b = 0; b < 32; b++) begin
       low_count[b] = 0;
+      rose_at[b] = 0;
+    end
   end
 
   // Check the reset gating at every edge and just after assertion
@@ -69,6 +72,22 @@ module huchen_ge_tb_channel (
     if (!rst_n && req_valid)
       fail($sformatf("channel %0d: request valid just after its reset asserted", channel));
   end
+
+  // The 5-cycle rule binds only while the drain is otherwise idle. A bucket of several reads meets it
+  // only when nothing else waits, because a bucket of another bank may be armed in its place.
+  function automatic bit flag_rule_applies(int bank);
+    if (!flag_rule_armed[channel] || requests_to_come[channel][bank] == 0)
+      return 0;
+    for (int b = 0; b < 32; b++) begin
+      if (b == bank)
+        continue;
+      if (requests_to_come[channel][b] > 0 && !single_read_banks[channel][bank])
+        return 0;
+      if (rose_at[b] != 0 && cycle - rose_at[b] <= 32)
+        return 0;
+    end
+    return 1;
+  endfunction
 
   function automatic int refresh_length();
     refreshes[channel]++;
@@ -193,21 +212,27 @@ module huchen_ge_tb_channel (
           low_count[b]--;
           if (low_count[b] == 0) begin
             bank_ready[b] <= 1;
-            if (flag_rule_armed[channel] && requests_to_come[channel] > 0) begin
+
+            // Two flags that rise close together compete for the drain, so neither is bound
+            if (flag_rule_applies(b)) begin
               flag_watch[b] = 1;
               flag_rise[b] = cycle;
               flag_deadline[b] = cycle + 5;
             end
+            for (int other = 0; other < 32; other++)
+              if (other != b)
+                flag_watch[other] = 0;
+            rose_at[b] = cycle;
           end
         end
       end
 
       if (accept) begin
         check_request(req_data);
-        if (requests_to_come[channel] > 0)
-          requests_to_come[channel]--;
+        if (requests_to_come[channel][bank] > 0)
+          requests_to_come[channel][bank]--;
         if (req_data[46]) begin
-          low_count[bank] = CLOSE_CYCLES + flag_extra_fixed[channel]
+          low_count[bank] = CLOSE_CYCLES + flag_extra_fixed[channel] + flag_extra_bank[channel][bank]
                           + int'(random_below(flag_extra_max[channel] + 1));
           bank_ready[bank] <= 0;
         end

@@ -190,9 +190,13 @@ package huchen_ge_tb_pkg;
   bit ready_force_low [8] = '{default: 0};
   int flag_extra_max [8] = '{default: 0};
   int flag_extra_fixed [8] = '{default: 0};
+  int flag_extra_bank [8][32] = '{default: '{default: 0}};
   bit bunch_returns [8] = '{default: 0};
   bit flag_rule_armed [8] = '{default: 0};
-  int requests_to_come [8] = '{default: 0};
+  int requests_to_come [8][32] = '{default: '{default: 0}};
+
+  // Banks whose buckets hold one entry each, because every request to them has its own row
+  logic [31:0] single_read_banks [8] = '{default: '0};
 
   // Refresh stalls: every return is held back for the stall, then the returns leave in order
   int refresh_per_mille [8] = '{default: 0};

@@ -118,6 +118,33 @@
     ready_force_low[3] = 0;
     wait_core(300);
     drain(40000.0);
+
+    // Four held partitions gather only elements of reorder bank 0, the other lanes going to the four running
+    // channels. Once released they return them together, and bank 0 takes one a cycle, so their return
+    // queues fill up to their eight credits.
+    channel_stalls(100, 100, 0, 0, 0);
+    elem_stall_per_mille = 0;
+    elem_ready_percent = 100;
+    wait_core(200);
+    for (int round = 0; round < 2; round++) begin
+      logic [255:0] beat;
+      logic [21:0] row;
+      $display("%0.3f ns: return queues of channels %0d to %0d filled through one reorder bank", $realtime,
+               4 * round, 4 * round + 3);
+      for (int c = 4 * round; c < 4 * round + 4; c++)
+        ready_force_low[c] = 1;
+      row = reachable_row(active, random_below(60000));
+      for (int k = 0; k < 60; k++) begin
+        beat[31:0] = aim(4 * round + k % 4, k / 4, row, k % 4, 0);
+        for (int i = 1; i < 8; i++)
+          beat[32*i +: 32] = aim(4 * (1 - round) + int'(random_below(4)), int'(random_below(32)),
+                                 reachable_row(active, random_below(60000)), int'(random_below(32)), i % 4);
+        beat_queue.push_back(beat);
+      end
+      wait_sent(100);
+      hold_channels(0);
+      drain();
+    end
   endtask
 
   // Merged reads: G, H, G and fully merged reads back to back
@@ -193,10 +220,15 @@
       hold_channels(0);
       drain();
 
-      // Five reads mean that all 21 entries met in one bucket
+      // Five reads mean that all 21 entries met in one bucket, and each batch that ends inside a granule
+      // adds one. More than seven mean that entries of one granule in one bucket went out as separate reads.
       merged_reads = "";
-      for (int c = 0; c < 8; c++)
+      for (int c = 0; c < 8; c++) begin
         merged_reads = $sformatf("%s %0d", merged_reads, reads[c] - base_reads[c] - MERGE_FILLERS);
+        if (reads[c] - base_reads[c] - MERGE_FILLERS > 7)
+          fail($sformatf("channel %0d: %0d reads for 21 entries in five granules", c,
+                         reads[c] - base_reads[c] - MERGE_FILLERS));
+      end
       $display("%0.3f ns: reads for the five granules, channels 0 to 7:%s", $realtime, merged_reads);
     end
 
@@ -316,9 +348,12 @@
   // A rising flag reaches the waiting bucket's open_row request within 5 cycles
   task automatic run_flag_rule();
     int bank;
+    int banks [8];
+    int base_reads [8];
+    int row_base;
     logic [21:0] rows [3];
     int pattern [3][8] = '{'{0, 1, 0, 1, 0, 1, 0, 1}, '{0, 0, 0, 0, 1, 1, 1, 1}, '{0, 1, 2, 0, 1, 2, 0, 1}};
-    watchdog_ns = 6000.0;
+    watchdog_ns = 9000.0;
     start_up();
     for (int c = 0; c < 8; c++) begin
       flag_extra_fixed[c] = 48;
@@ -332,11 +367,80 @@
           rows[r] = reachable_row(active, random_below(60000));
         for (int k = 0; k < 8; k++)
           lane_entries[c].push_back(aim(c, bank, rows[pattern[round][k]], 2 * k, int'(random_below(4))));
-        requests_to_come[c] = 8;
+        requests_to_come[c][bank] = 8;
       end
       send_lanes();
       drain();
     end
+
+    // Twenty granules of one row arrive a request a cycle, so buckets of several reads wait in every part
+    $display("%0.3f ns: flag rule, twenty granules of one row", $realtime);
+    for (int c = 0; c < 8; c++) begin
+      bank = int'(random_below(32));
+      rows[0] = reachable_row(active, random_below(60000));
+      for (int k = 0; k < 20; k++)
+        lane_entries[c].push_back(aim(c, bank, rows[0], k, int'(random_below(4))));
+      requests_to_come[c][bank] = 20;
+    end
+    send_lanes();
+    drain();
+
+    // One-read buckets of a second bank, whose flags rise while a bucket of the first may be armed
+    $display("%0.3f ns: flag rule, one-read buckets beside another bank", $realtime);
+    for (int c = 0; c < 8; c++) begin
+      bank = int'(random_below(31));
+      rows[0] = reachable_row(active, random_below(60000));
+      row_base = int'(random_below(60000));
+      for (int k = 0; k < 8; k++) begin
+        lane_entries[c].push_back(aim(c, bank, rows[0], k, int'(random_below(4))));
+        lane_entries[c].push_back(aim(c, bank + 1, reachable_row(active, row_base + k), k, int'(random_below(4))));
+      end
+      requests_to_come[c][bank] = 8;
+      requests_to_come[c][bank + 1] = 8;
+      single_read_banks[c] = 32'd1 << (bank + 1);
+      flag_extra_bank[c][bank] = 40;
+      banks[c] = bank;
+    end
+    send_lanes();
+    drain();
+    for (int c = 0; c < 8; c++) begin
+      single_read_banks[c] = '0;
+      flag_extra_bank[c][banks[c]] = 0;
+    end
+
+    // Seven batches wait on one closed bank, each in its own part, and the eighth part takes another bank
+    $display("%0.3f ns: flag rule, seven parts waiting on one bank", $realtime);
+    for (int c = 0; c < 8; c++) begin
+      banks[c] = int'(random_below(32));
+      flag_extra_bank[c][banks[c]] = 400;
+      requests_to_come[c][banks[c]] = 8;
+      base_reads[c] = reads[c];
+    end
+    row_base = int'(random_below(60000));
+    for (int k = 0; k < 8; k++) begin
+      for (int c = 0; c < 8; c++)
+        lane_entries[c].push_back(aim(c, banks[c], reachable_row(active, row_base + k), k, 0));
+      send_lanes();
+
+      // Start once every channel has closed the bank
+      if (k == 0)
+        for (int cycles = 0; cycles < 300 && total(reads) < total(base_reads) + 8; cycles++)
+          @(posedge clk_core);
+      wait_core(12);
+    end
+    for (int c = 0; c < 8; c++) begin
+      lane_entries[c].push_back(aim(c, (banks[c] + 16) % 32, reachable_row(active, row_base), 9, 0));
+      base_reads[c] = reads[c];
+    end
+    send_lanes();
+    wait_core(150);
+    for (int c = 0; c < 8; c++) begin
+      if (reads[c] != base_reads[c] + 1)
+        fail($sformatf("channel %0d: a request to another bank waited behind seven batches of a closed bank", c));
+      flag_extra_bank[c][banks[c]] = 0;
+    end
+    drain();
+
     if (flag_rule_checks < 8)
       fail($sformatf("the 5-cycle rule was checked only %0d times", flag_rule_checks));
     $display("%0.3f ns: 5-cycle rule checked %0d times, slowest %0d cycles", $realtime, flag_rule_checks,
@@ -599,6 +703,8 @@
   // Channel resets alone, 16 cycles, swept across the clock phases
   task automatic run_reset_channel();
     int channel;
+    int beats_before;
+    realtime start;
     watchdog_ns = 14000.0;
     hang_limit_ns = 6000.0;
     start_up();
@@ -617,9 +723,19 @@
       end
       #(0.007 + 0.0625 * k);
       $display("%0.3f ns: channel %0d reset", $realtime, channel);
+      beats_before = accepted_beats;
       channel_reset(channel);
       ready_force_low[channel] = 0;
       wait_partition_ready(channel);
+
+      // The partition shows ready only once the top has completed every outstanding sequence number of
+      // the channel, so the beats accepted before the reset leave at the usual pace
+      start = $realtime;
+      while (delivered_beats < beats_before && $realtime - start < 1000.0)
+        @(posedge clk_core);
+      if (delivered_beats < beats_before)
+        fail($sformatf("channel %0d: %0d beats accepted before its reset still outstanding 1 us after it was ready",
+                       channel, beats_before - delivered_beats));
     end
     wait_core(200);
     drain();
