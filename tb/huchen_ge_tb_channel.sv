@@ -37,6 +37,7 @@ module huchen_ge_tb_channel (
   logic [31:0] flag_watch;
   logic [63:0] flag_rise [32];
   logic [63:0] rose_at [32];
+  logic [31:0] closed_for_more;
 
   // returns of the last edge, for bursts and back-to-back counting
   logic returned_last;
@@ -51,6 +52,7 @@ module huchen_ge_tb_channel (
     cycle = 0;
     held_valid = 0;
     flag_watch = '0;
+    closed_for_more = '0;
     stall_count = 0;
     refresh_count = 0;
     release_cycle = 0;
@@ -76,7 +78,7 @@ module huchen_ge_tb_channel (
   // The 5-cycle rule binds only while the drain is otherwise idle. A bucket of several reads meets it
   // only when nothing else waits, because a bucket of another bank may be armed in its place.
   function automatic bit flag_rule_applies(int bank);
-    if (!flag_rule_armed[channel] || requests_to_come[channel][bank] == 0)
+    if (!flag_rule_armed[channel] || requests_to_come[channel][bank] == 0 || !closed_for_more[bank])
       return 0;
     for (int b = 0; b < 32; b++) begin
       if (b == bank)
@@ -157,6 +159,7 @@ module huchen_ge_tb_channel (
       row_open = '0;
       held_valid = 0;
       flag_watch = '0;
+      closed_for_more = '0;
       returned_last = 0;
       full_returned_last = 0;
       stall_count = 0;
@@ -223,6 +226,7 @@ module huchen_ge_tb_channel (
               if (other != b)
                 flag_watch[other] = 0;
             rose_at[b] = cycle;
+            closed_for_more[b] = 0;
           end
         end
       end
@@ -232,6 +236,8 @@ module huchen_ge_tb_channel (
         if (requests_to_come[channel][bank] > 0)
           requests_to_come[channel][bank]--;
         if (req_data[46]) begin
+          // Watch the flag only when this bucket closed it, so that the next bucket is already waiting
+          closed_for_more[bank] = requests_to_come[channel][bank] > 0;
           low_count[bank] = CLOSE_CYCLES + flag_extra_fixed[channel] + flag_extra_bank[channel][bank]
                           + int'(random_below(flag_extra_max[channel] + 1));
           bank_ready[bank] <= 0;
