@@ -229,6 +229,23 @@ refresh stalls, and the other runs keep the 24-cycle latency (with the bursts of
 and closing causes are not visible at the ports, so the runs create the cases (64 requests, a third row,
 closing by age) without proving that a given batch formed. Scan shift is left to the scan simulation.
 
+The mutant check leaves these drawn mutants alive:
+
+- The top's crossing state for a core reset cleared by the other side (``other_clear``, channel 0) is
+  visible: ``reset_all`` with seed 3 flags channel-0 errors after the core reset, while the unmutated
+  design passes seeds 1 to 5. Sign-off runs seed 1, which misses it.
+- A finer sweep of overlapping resets (six rounds, releases 2 ns apart) missed that mutant and failed the
+  unmutated design with seed 5 ("channel 6: request valid while its reset is asserted", exactly on a
+  ``clk_ch6`` edge). The overlapping rounds of ``reset_all`` start on a ``clk_core`` edge and can assert
+  a channel reset on a channel clock edge, so the bench itself has a race there. The sweep is not in the
+  bench.
+- The top's crossing state ``CLEARED`` (channel 6): no failing sequence was found with seeds 2 to 5.
+- In the partition, a stuck ``fast_pairs`` slot above the read's count, ``store_data`` loaded every cycle,
+  a channel reset synchronizer's second stage on the inverted clock, and the top's channel-port
+  ``bank_ready`` register without the channel reset have no effect at the ports. The clock mux with
+  ``scan_clk`` ORed into ``clk_ch`` shows only when ``scan_clk`` toggles in functional mode, which no run
+  does.
+
 Four-state reset check
 ----------------------
 
