@@ -26,7 +26,7 @@ CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
 .PHONY: signoff schedule-channel cts-channel route-channel final-channel views-channel cts-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
-        image-channel abstract-channel cts-views-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
+        image-channel abstract-channel cts-views-channel eco-hold-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
 # channel partition
@@ -89,6 +89,14 @@ $(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/layout.mk flow/scripts/cts_pre
 
 $(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/scripts/grt_pre.tcl
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-route
+
+# Shift-mode hold ECO at both corners on the extracted routed wires. It is not in the build: its
+# detailed routing reported 1.5 million violations in the first pass of run C3 and was stopped.
+ECO_HOLD_CHANNEL = cp constraints/huchen_channel.shift.sdc $(CHANNEL)/shift.sdc && \
+  $(call run_stage,huchen_channel,eco_hold,5_4_eco_hold) $(LATE_SETTINGS) $($(1)_LATE) ECO_HOLD_MARGIN=15
+
+eco-hold-channel:
+	$(call ECO_HOLD_CHANNEL,huchen_channel)
 
 $(CHANNEL)/6_final.gds: $(CHANNEL)/5_route.odb
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-finish
