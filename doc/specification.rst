@@ -319,7 +319,10 @@ channel pins of a partition along its south edge use about a sixth of the M5 tra
 
 Each station (st0 to st7) sits over its partition's north pins with its credit counters and pipeline
 registers. The lanes, the reorder banks with their valid and error bits, and the output register form one
-cluster at the centre under the north pins, so the head loop stays local.
+cluster at the centre under the north pins, so the head loop stays local. A channel of 10.8 um is left
+between the banks and the north edge (``BANK_PIN_CHANNEL``), because the wires of the pins above the
+banks must turn along the edge there: with the banks against the edge, global routing overflowed on M6
+over them (run T2).
 
 Inside a partition, requests flow north to south and elements south to north. The staging buffer, the
 bucket store and the pending-read FIFO stand in one column along the west edge, in that order from north
@@ -499,6 +502,11 @@ holds at most 3,500 flops. Each partition has one chain of ``clk_core`` flops an
 flops, and the top has three chains of ``clk_core`` flops and one of ``clk_cfg`` flops. The RTL has the
 scan ports with ``scan_out`` tied to 0, and the chains are stitched after placement. A simulation shifts
 a pattern through every chain in ``shift`` mode.
+
+Chains are stitched by location, in bands of rows that snake from the edge of the scan pins. At the top,
+the flops of one clock net are kept together (``SCAN_GROUP_BY_CLOCK_NET``), so that few hops join two
+gated branches, whose skew would need a hold buffer on the hop. In run T3 this cut the hold endpoints
+that the tree stage found from 16,020 to 4,904.
 
 Because each partition domain is one chain, each domain must stay at or below 3,500 flops. Note that a
 count of the registers under Data path exceeds this in two places. The partition's ``clk_core`` side

@@ -151,3 +151,36 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t1_top_route.rst
+   * - C3
+     - 32fd11a, flow 0d80479 and 59fe291
+     - huchen_channel
+     - GDS
+     - -15.1 (global route)
+     - \-
+     - met (func, global route)
+     - 0
+     - 0
+     - 7,041
+     - c3_partition_route.rst
+   * - S2
+     - 32fd11a, flow 0d80479 and 59fe291
+     - huchen_channel
+     - signoff run, both modes: SIGNOFF FAIL (slack open, electrical row stale)
+     - -18.7
+     - -0.22
+     - -81.0 (shift, SS)
+     - \-
+     - pass
+     - 7,041
+     - c3_partition_route.rst
+   * - T2
+     - 32fd11a, flow 59fe291
+     - huchen_ge
+     - global routing, failed with 8 overflows over the reorder banks
+     - -2.0 (placement), -37.9 (clock tree)
+     - -0.002 (placement), -0.55 (clock tree)
+     - -119.6 (clock tree)
+     - 8 after thirty extra iterations
+     - \-
+     - \-
+     - t3_top_route.rst
