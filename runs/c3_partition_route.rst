@@ -52,9 +52,42 @@ its pending row had nothing left under it. Slack stays open::
    fail hold/shift/TT: -0.072249 ns, same path; 352 endpoints
    fail hold/shift/FF: -0.06379 ns, same path; 365 endpoints
 
-The shift-mode hold repair after the tree ran at the fast corner only and on estimated wires, so at the
-slow corner, where the two trees' latencies differ the most in absolute terms, the crossings from the
-hand-off into the bucket choice miss by up to 81 ps once routed.
+In shift mode ``scan_clk`` enters at the north edge and reaches the ``clk_ch`` mux at the south edge
+through two wire buffers that the repair of long wires added after the tree (``u_channel_clock/wire8707``
+and ``wire8708``, 91 ps at SS). The ``clk_ch`` tree then runs about 180 ps behind the ``clk_core`` tree,
+and the hand-off's part registers (``clk_core``, 253 ps) miss hold into the bucket choice (``clk_ch``,
+433 ps) by up to 81 ps. The shift-mode repair after the tree ran at the fast corner only and on estimated
+wires, before those buffers existed, so it did not see this.
+
+A post-route ECO (``make eco-hold-channel``, ``flow/scripts/eco_hold.tcl``) read the routed partition in
+shift mode at both corners with extracted wires, found 373 endpoints (-49.1 ps), and inserted 367 hold
+buffers (+15.0 ps). Its incremental global route ended with congestion, and its detailed routing reported
+1,523,085 violations at 90% of the first pass, so it was stopped and the layout kept as routed. The session
+probably held routing guides only for the 734 nets that it had rerouted, which was not checked. The ECO
+stays out of the build.
+
+Own checks
+----------
+
+==================================  =====================  ===============================================
+Check                               Limit                  C3
+==================================  =====================  ===============================================
+scan shift, 2 chains                every bit, at most     0 mismatches; 4,029 and 4,345 flops (missed)
+                                    3,500 flops
+flat timing, func                   met at SS and FF       setup -18.7 ps at SS; FF passes
+flat timing, shift                  met at SS and FF       hold -20.0 ps at FF; SS passes (+24.6 ps, where
+                                                           sign-off reads -81.0 ps, cause not found)
+clock tree                          skew 80 ps ``clk_ch``  ``clk_ch`` 186.6 to 276.5 ps, skew 141.0 ps
+                                    outside the schedule   (missed); ``clk_core`` 178.5 to 263.2, 84.7 ps
+utilization                         54 +-3%                60.1% (missed)
+hold-buffer area                    under 8%               9.27%, 6,452 buffers (missed)
+SLVT cells                          at most 28%            23.18%
+four-state reset                    no X on controls       pass on both levels
+==================================  =====================  ===============================================
+
+The ``clk_ch`` skew grew from 78.8 ps (C2) because the port-register branch now also takes the registers
+behind the port buffers and inverters, 42 more than before, and that branch runs about 90 ps ahead of the
+rest.
 
 =============================  ==============  ==============
 Figure                         S1 (C2)         S2 (C3)
