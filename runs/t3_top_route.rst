@@ -67,3 +67,10 @@ Global routing's repair added 1,656 more hold buffers in T3. What it left, with 
 
 The hold misses on the scan inputs of the partitions cannot be repaired by the flow, because the nets
 that join a top port straight to a partition pin are kept free of buffers.
+
+The setup miss from the ingress is mostly drive, not distance alone: the beat register's output passes a
+``BUFx2`` into a 45 fF wire (293 ps slew) and then an ``INVx1`` that takes 328 ps into another long wire,
+on its way to lane 2's bank hash. The beat registers also sit on a late gated branch (707 ps against the
+586 ps target), because the delay put in front of ``u_ingress/u_beat_gate`` and a leaf buffer of 135 ps
+add up. Global routing's repair ended with ``RSZ-0062`` (unable to repair all setup violations) after 23
+minutes, most of them spent on hold.
