@@ -102,28 +102,29 @@ $(CHANNEL)/6_final.gds: $(CHANNEL)/5_route.odb
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-finish
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-gds
 
-# Views of the routed partition for the top, one corner a session, from constraints without driving cells
+# Partition views for the top, one corner a session, from constraints without driving cells:
+# stage database, views folder, log name
+define channel_views
+	$(call run_stage,huchen_channel,abstract,$(3)_slow) CORNER=WC ABSTRACT_CORNER=slow \
+	  ABSTRACT_DATABASE=$(1) ABSTRACT_DIR=$(CURDIR)/$(2)
+	$(call run_stage,huchen_channel,abstract,$(3)_fast) CORNER=BC ABSTRACT_CORNER=fast \
+	  ABSTRACT_DATABASE=$(1) ABSTRACT_DIR=$(CURDIR)/$(2)
+	$(call run_stage,huchen_channel,abstract,$(3)_typical) CORNER=TC ABSTRACT_CORNER=typical \
+	  ABSTRACT_DATABASE=$(1) ABSTRACT_DIR=$(CURDIR)/$(2)
+endef
+
+# Views of the routed partition
 views-channel: $(CHANNEL_VIEWS)/huchen_channel.lef
 
 $(CHANNEL_VIEWS)/huchen_channel.lef: $(CHANNEL)/6_final.gds flow/scripts/abstract.tcl
-	$(call run_stage,huchen_channel,abstract,8_views_slow) CORNER=WC ABSTRACT_CORNER=slow \
-	  ABSTRACT_DATABASE=6_final.odb ABSTRACT_DIR=$(CURDIR)/$(CHANNEL_VIEWS)
-	$(call run_stage,huchen_channel,abstract,8_views_fast) CORNER=BC ABSTRACT_CORNER=fast \
-	  ABSTRACT_DATABASE=6_final.odb ABSTRACT_DIR=$(CURDIR)/$(CHANNEL_VIEWS)
-	$(call run_stage,huchen_channel,abstract,8_views_typical) CORNER=TC ABSTRACT_CORNER=typical \
-	  ABSTRACT_DATABASE=6_final.odb ABSTRACT_DIR=$(CURDIR)/$(CHANNEL_VIEWS)
+	$(call channel_views,6_final.odb,$(CHANNEL_VIEWS),8_views)
 
 # Views of the partition's clock-tree stage, which let the top build its tree while the partition routes
 CTS_VIEWS := $(CHANNEL)/cts_views
 cts-views-channel: $(CTS_VIEWS)/huchen_channel.lef
 
 $(CTS_VIEWS)/huchen_channel.lef: $(CHANNEL)/4_cts.odb flow/scripts/abstract.tcl
-	$(call run_stage,huchen_channel,abstract,7_cts_views_slow) CORNER=WC ABSTRACT_CORNER=slow \
-	  ABSTRACT_DATABASE=4_cts.odb ABSTRACT_DIR=$(CURDIR)/$(CTS_VIEWS)
-	$(call run_stage,huchen_channel,abstract,7_cts_views_fast) CORNER=BC ABSTRACT_CORNER=fast \
-	  ABSTRACT_DATABASE=4_cts.odb ABSTRACT_DIR=$(CURDIR)/$(CTS_VIEWS)
-	$(call run_stage,huchen_channel,abstract,7_cts_views_typical) CORNER=TC ABSTRACT_CORNER=typical \
-	  ABSTRACT_DATABASE=4_cts.odb ABSTRACT_DIR=$(CURDIR)/$(CTS_VIEWS)
+	$(call channel_views,4_cts.odb,$(CTS_VIEWS),7_cts_views)
 
 # Clock tree, routing and finishing of the top, with the routed partition's views by default.
 # TOP_VIEWS=$(CTS_VIEWS) starts the top early; pass it to every later top stage of that build too.

@@ -7,15 +7,18 @@ load_design 5_route.odb shift.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires for both corners
+# Extract the routed wires and read them for both corners
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco_hold.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_hold.spef
+proc read_extracted {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco_hold.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_hold.spef
+  }
+  report_worst_slack -min
+  report_worst_slack -max
 }
-report_worst_slack -min
-report_worst_slack -max
+read_extracted
 
 # Take out the fillers and record the cells left, by name, so that only new cells move
 remove_fillers
@@ -78,13 +81,7 @@ global_connect
 check_placement -verbose
 
 # Report the result with the new wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco_hold.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_hold.spef
-}
-report_worst_slack -min
-report_worst_slack -max
+read_extracted
 report_checks -path_delay min -group_path_count 5 -format end
 
 write_db $::env(RESULTS_DIR)/5_route.odb
