@@ -184,3 +184,14 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t3_top_route.rst
+   * - T3
+     - 32fd11a, flow 0f73669
+     - huchen_ge
+     - detailed routing, unfinished when this pass ended (58,513 violations after the first pass)
+     - -14.9 (placement), -37.9 (clock tree), -152.8 (global route)
+     - -0.02 (placement), -0.68 (clock tree), -1.03 (global route)
+     - -63.4 (clock tree and global route)
+     - 0
+     - \-
+     - \-
+     - t3_top_route.rst

@@ -74,3 +74,18 @@ on its way to lane 2's bank hash. The beat registers also sit on a late gated br
 586 ps target), because the delay put in front of ``u_ingress/u_beat_gate`` and a leaf buffer of 135 ps
 add up. Global routing's repair ended with ``RSZ-0062`` (unable to repair all setup violations) after 23
 minutes, most of them spent on hold.
+
+Detailed routing
+----------------
+
+Detailed routing at 7 threads took about 50 minutes a pass on the top and reported 58,513 violations
+after its first pass (the partition's first pass had 18,713). It had not finished when this pass ended,
+so the top has no GDS and no sign-off run, and the views of the routed partition were never read at the
+top. The function groups of ``signoff run signoff/huchen_ge.toml`` (lock, design, bench, coverage and
+mutants) were run on their own and pass: 25 of 25 bench items, 28 of 30 and 19 of 20 mutants.
+
+Not done
+--------
+
+- Detailed routing, GDS, the sign-off run and the project's layout checks of the top.
+- Hold at the partitions' scan inputs, and the ingress-to-lane setup.
