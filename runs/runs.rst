@@ -187,7 +187,7 @@ standard-cell area without fill. A dash means that the stage did not produce the
    * - T3
      - 32fd11a, flow 0f73669
      - huchen_ge
-     - detailed routing, unfinished when this pass ended (58,513 violations after the first pass)
+     - detailed routing: 0 violations, then stopped by the stage's check for unrouted nets (no database written)
      - -14.9 (placement), -37.9 (clock tree), -152.8 (global route)
      - -0.02 (placement), -0.68 (clock tree), -1.03 (global route)
      - -63.4 (clock tree and global route)

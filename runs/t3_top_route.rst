@@ -78,11 +78,12 @@ minutes, most of them spent on hold.
 Detailed routing
 ----------------
 
-Detailed routing at 7 threads took about 50 minutes a pass on the top and reported 58,513 violations
-after its first pass (the partition's first pass had 18,713). It had not finished when this pass ended,
-so the top has no GDS and no sign-off run, and the views of the routed partition were never read at the
-top. The function groups of ``signoff run signoff/huchen_ge.toml`` (lock, design, bench, coverage and
-mutants) were run on their own and pass: 25 of 25 bench items, 28 of 30 and 19 of 20 mutants.
+Detailed routing at 7 threads went from 58,513 violations after its first pass to 12,785 after the
+second and ended with 0, after 3 hours 28 minutes (peak 31.9 GB). The stock stage then stopped on its
+own check, ``Error: detail_route.tcl, 79 Design has unrouted nets.``, before writing its database, so
+the top has no routed database, GDS or sign-off run from this pass, and which nets stayed unrouted was
+not found. The function groups of ``signoff run signoff/huchen_ge.toml`` (lock, design, bench, coverage
+and mutants) were run on their own and pass: 25 of 25 bench items, 28 of 30 and 19 of 20 mutants.
 
 Not done
 --------

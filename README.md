@@ -10,8 +10,9 @@ partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 
 The design is not signed off. The channel partition has been routed to GDS and run through the whole
 `signoff` command (run S2): 25 groups pass, and shift-mode hold and a few setup paths stay open. The top
-now has a 110 um strip, placed within its target and routed globally without overflow (run T3); its
-detailed routing, GDS and sign-off run are listed below as far as they got.
+now has a 110 um strip, placed within its target and routed globally without overflow (run T3). Its
+detailed routing reached 0 violations, but the stage stopped on unrouted nets without writing a
+database, so the top has no GDS or sign-off run yet.
 
 ## Targets and measured results
 
