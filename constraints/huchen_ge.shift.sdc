@@ -59,3 +59,10 @@ set_output_delay {*}$shift_clock -min 0 [all_outputs]
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_ch*_n}]
 set_max_delay 5000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# Hold between the top's clk_core and clk_cfg trees: a shifting scan flop does not
+# load its data input, and no chain crosses trees, so those paths are false for hold
+# here (the proof and its conditions are in shift_crossings.tcl, checked at every read).
+# The partitions' own trees are judged in the partition's run.
+source [file join [file dirname [info script]] shift_crossings.tcl]
+shift_tree_crossings {u_core_clock_mux/u_mux/Y u_cfg_clock_mux/u_mux/Y}

@@ -508,6 +508,18 @@ the flops of one clock net are kept together (``SCAN_GROUP_BY_CLOCK_NET``), so t
 gated branches, whose skew would need a hold buffer on the hop. In run T3 this cut the hold endpoints
 that the tree stage found from 16,020 to 4,904.
 
+In ``shift`` mode every clock mux selects ``scan_clk``, so the functional crossings between trees that
+are asynchronous in ``func`` (``clk_core`` and ``clk_ch`` in the partition, ``clk_core`` and ``clk_cfg``
+at the top) are timed as if synchronous, against two insertion delays that are balanced each to its own
+pin and not to each other. While shifting, a scan flop loads its scan input and not its data input, and
+no chain crosses trees. The shift constraints therefore declare hold false from the registers of one tree
+into the data inputs of another tree's scan flops, and only where the scan enable reads a constant 1
+under the mode's case analysis (``constraints/shift_crossings.tcl``, which stops the constraints' read if
+a tree has no such flop, as it does with ``scan_en`` held at 0). Scan inputs, enables, macro pins and
+setup stay timed. In run S2, before this, all 351 shift-mode hold misses of the partition at SS were such
+crossings, from the hand-off's part registers into the bucket choice; the same layout reads +11.3 ps of
+shift-mode hold at SS in OpenROAD with the new constraints (run S3 gives sign-off's figures).
+
 Because each partition domain is one chain, each domain must stay at or below 3,500 flops. Note that a
 count of the registers under Data path exceeds this in two places. The partition's ``clk_core`` side
 holds the row table, the counters and fill pointers, both bucket-store descriptors (1,664 flops) and the
