@@ -16,7 +16,11 @@
 #   - a target is the data input D of a register whose scan enable SE reads a constant 1
 #     under this mode's case analysis, so the proof is evaluated on the netlist at every
 #     read of the constraints;
-#   - scan inputs, enables, macro pins and every register without SE at 1 stay timed.
+#   - a target is also the data input of a synchronizer's first stage (the u_stage1 flop of
+#     sync_cell, a DFFHQN cell with no scan), which samples the other tree asynchronously
+#     in function by design (its crossing has no hold check in func either), is in no
+#     chain, and whose second stage resolves a value taken early or late;
+#   - scan inputs, enables, macro pins and every other register stay timed.
 # Setup on these paths stays timed at the shift period. A clock cell of a kind not
 # listed below, a root that is missing, or a tree without a proven target stops the
 # read with an error, so the exception never stands unproven.
@@ -76,22 +80,33 @@ namespace eval ::shift_crossings {
         return [list $cells $leaves]
     }
 
-    # The D pin of a register whose SE pin is a constant 1, or nothing
-    proc shifting_data_pin {cell} {
+    # The D pin of a register whose SE pin is a constant 1, or of a synchronizer's first
+    # stage, with its kind; or nothing
+    proc excepted_data_pin {cell} {
         set data ""
+        set has_enable 0
         set enabled 0
         foreach pin [get_pins -of_objects $cell] {
             switch -- [get_property $pin lib_pin_name] {
                 D  { set data $pin }
-                SE { set enabled [expr {[sta::pin_sim_logic_value $pin] eq "1"}] }
+                SE {
+                    set has_enable 1
+                    set enabled [expr {[sta::pin_sim_logic_value $pin] eq "1"}]
+                }
             }
         }
-        return [expr {$enabled ? $data : ""}]
+        if {$data eq ""} { return {} }
+        if {$enabled} { return [list $data shifting] }
+        if {!$has_enable && [string match */u_stage1 [get_full_name $cell]]
+            && [string match DFFHQN* [get_property $cell ref_name]]} {
+            return [list $data synchronizer]
+        }
+        return {}
     }
 }
 
 # roots: clock mux output pins, one a tree. Declares hold false from every other tree's
-# registers into the data inputs of each tree's shifting scan flops.
+# registers into the data inputs of each tree's shifting scan flops and synchronizer first stages.
 proc shift_tree_crossings {roots} {
     set trees {}
     foreach root $roots {
@@ -99,13 +114,19 @@ proc shift_tree_crossings {roots} {
         if {$pin eq ""} { error "shift_tree_crossings: no clock root $root" }
         lassign [::shift_crossings::trace $pin] cells leaves
         set targets {}
+        set kinds [dict create shifting 0 synchronizer 0]
         set timed 0
         foreach cell $cells {
-            set data [::shift_crossings::shifting_data_pin $cell]
-            if {$data eq ""} { incr timed } else { lappend targets $data }
+            set excepted [::shift_crossings::excepted_data_pin $cell]
+            if {![llength $excepted]} {
+                incr timed
+            } else {
+                lappend targets [lindex $excepted 0]
+                dict incr kinds [lindex $excepted 1]
+            }
         }
-        if {![llength $targets]} { error "shift_tree_crossings: no register behind $root has its scan enable at 1" }
-        puts "shift_tree_crossings: $root: [llength $cells] registers, [llength $targets] shifting data inputs, $timed registers left timed, [llength $leaves] other sinks"
+        if {![dict get $kinds shifting]} { error "shift_tree_crossings: no register behind $root has its scan enable at 1" }
+        puts "shift_tree_crossings: $root: [llength $cells] registers, [dict get $kinds shifting] shifting data inputs, [dict get $kinds synchronizer] synchronizer first stages, $timed registers left timed, [llength $leaves] other sinks"
         lappend trees [list $root $cells $targets]
     }
     foreach tree $trees {
@@ -115,7 +136,8 @@ proc shift_tree_crossings {roots} {
             if {[lindex $other 0] ne $root} { lappend sources {*}[lindex $other 1] }
         }
         if {[llength $sources]} {
-            # data inputs that a shifting flop does not load, from the registers of the other trees
+            # data inputs that a shifting flop does not load, and synchronizers' first stages,
+            # from the registers of the other trees
             set_false_path -hold -from $sources -to $targets
         }
     }
