@@ -258,3 +258,15 @@ a beat or request and stay unknown while their valid is low, because their regis
 script's ``--selftest`` runs it first on a copy of the channel port unit with the reset of its request
 valid removed, and passes only when both levels then fail. Icarus takes an unknown ``if`` condition as
 false, so some unknown values may not spread as far as in silicon.
+
+Timing exceptions inside one clock
+----------------------------------
+
+The only false paths inside one clock are those of shift mode between clock trees
+(``constraints/shift_crossings.tcl``, Scan in the Huchen-GE specification). Their proof is a condition
+on the netlist that the constraints evaluate at every read: each excepted end is the data input of a
+scan flop whose scan enable is a constant 1 under the mode's case analysis, or the data input of a
+synchronizer's first stage (``sync_cell``), and each start is a register of another tree. The read
+stops when a tree has no flop with its scan enable at 1; it did so with ``scan_en`` held at 0 in a copy
+of the partition's shift constraints (runs/s3_shift_constraints.rst). That scan chains never cross
+trees is checked where they are stitched and by the scan simulation, which shifts every chain.

@@ -173,6 +173,28 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - pass
      - 7,041
      - c3_partition_route.rst
+   * - S3
+     - 32fd11a (layout of C3), constraints 09cf5aa
+     - huchen_channel
+     - signoff run, both modes: SIGNOFF OPEN (26 groups pass, slack open)
+     - -18.7
+     - -0.22
+     - -20.0 (shift, FF)
+     - \-
+     - pass
+     - 7,041
+     - s3_shift_constraints.rst
+   * - S4
+     - 32fd11a (layout of C3), constraints b63b3bc
+     - huchen_channel
+     - signoff run, both modes: SIGNOFF OPEN (26 groups pass, slack open)
+     - -18.7
+     - -0.22
+     - -2.2 (shift, FF)
+     - \-
+     - pass
+     - 7,041
+     - s3_shift_constraints.rst
    * - T2
      - 32fd11a, flow 59fe291
      - huchen_ge

@@ -4,9 +4,9 @@ huchen_channel,bench_elements_per_cycle,4.496
 huchen_channel,cell_area_um2,7040.97
 huchen_channel,core_area_um2,13127.6
 huchen_channel,die_area_um2,13574.6
-huchen_channel,excepted_endpoints,938
-huchen_channel,exceptions,12
-huchen_channel,hold_slack_ns,-0.080994
+huchen_channel,excepted_endpoints,1391
+huchen_channel,exceptions,13
+huchen_channel,hold_slack_ns,-0.002169
 huchen_channel,max_delays_ns,6
 huchen_channel,period_ns,1.111
 huchen_channel,power_mw,37.1228

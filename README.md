@@ -9,7 +9,8 @@ partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 ![Routed channel partition](runs/huchen_channel_route.png)
 
 The design is not signed off. The channel partition has been routed to GDS and run through the whole
-`signoff` command (run S2): 25 groups pass, and shift-mode hold and a few setup paths stay open. The top
+`signoff` command (runs S2 to S4): 26 groups pass, and slack stays open on a few setup paths and one
+shift-mode hold path. The top
 now has a 110 um strip, placed within its target and routed globally without overflow (run T3). Its
 detailed routing reached 0 violations, but the stage stopped on unrouted nets without writing a
 database, so the top has no GDS or sign-off run yet.
@@ -19,9 +20,9 @@ database, so the top has no GDS or sign-off run yet.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | 4.496 (bench `test=workload`, seed 1, missed by 0.004); 4.661 with the armed bucket before the top's added return cycle; 4.64 in the reference model | S2, 32fd11a; flagfix bench, a84c952; M1, 7c8ddcf |
-| Partition setup at SS | within 5% at placement, met at sign-off | +31.6 ps at placement; at sign-off -18.7 ps on 44 register-file reads and -3.5 ps on 9 channel outputs | C3, S2, 32fd11a |
-| Partition hold | met at SS, TT and FF in both modes | met in func mode; -81.0 ps (SS), -72.2 (TT), -63.8 (FF) in shift mode, hand-off into the bucket choice | S2 |
-| Partition electrical | Liberty and SDC limits, a buffer at every port | passes (scan-enable tree, port buffers) | S2 |
+| Partition setup at SS | within 5% at placement, met at sign-off | +31.6 ps at placement; at sign-off -18.7 ps on 44 register-file reads and -3.5 ps on 9 channel outputs | C3, S4, 32fd11a |
+| Partition hold | met at SS, TT and FF in both modes | met in func mode; in shift mode met at SS and TT, -2.2 ps at FF (scan_in[1] into its first flop); S2 read -81.0 ps (SS) before the shift constraints excepted hold between clock trees into shifting scan flops | S4, constraints b63b3bc |
+| Partition electrical | Liberty and SDC limits, a buffer at every port | passes (scan-enable tree, port buffers) | S2, S4 |
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 (T1 51,732 on a 44.8 um strip; T2 8 with the banks against the pin edge) | T3 |
 | Top setup and hold at global routing | met | setup -152.8 ps (ingress to lanes); hold -63.4 ps (scan inputs of the partitions) | T3 |
@@ -44,13 +45,16 @@ database, so the top has no GDS or sign-off run yet.
 
 - Rate: the workload run gives 4.496 elements a cycle against the 4.5 floor. The armed bucket raised it to
   4.661, and the cycle that the top's registered return arbiters add to every element took it back down.
-- Partition shift-mode hold: the flow repairs it after the tree at FF on estimated wires, which leaves
-  81 ps at SS once routed. A post-route ECO (`make eco-hold-channel`) inserted the 367 buffers but its
-  detailed routing reported 1.5 million violations in its first pass and was stopped, so it is not in
-  the build (runs/c3_partition_route.rst).
-- Partition: 44 register-file reads miss setup by up to 18.7 ps and 9 channel outputs by 3.5 ps; hold
-  buffers take 9.27% of the cell area, utilization ends at 60.1%, and the `clk_ch` skew outside the
-  schedule is 141 ps.
+- Partition slack (run S4): 44 register-file reads miss setup by up to 18.7 ps, through two hold
+  buffers that func-mode repair put on them; 9 channel outputs miss by 3.5 ps; and in shift mode
+  `scan_in[1]` misses hold into its first flop by 2.2 ps at FF. All need a change to the layout. A
+  post-route ECO (`make eco-hold-channel`) inserted 367 buffers, but its detailed routing reported
+  1.5 million violations in its first pass and was stopped, so it is not in the build
+  (runs/c3_partition_route.rst). The shift-mode misses of run S2 (-81 ps at SS) were all crossings between
+  the two clock trees into flops that do not load their data input while shifting; the shift
+  constraints now except exactly those (runs/s3_shift_constraints.rst).
+- Partition: hold buffers take 9.27% of the cell area, utilization ends at 60.1%, and the `clk_ch` skew
+  outside the schedule is 141 ps.
 - Top: setup misses by 152.8 ps from the ingress to the lanes at global routing, and the partitions'
   scan inputs miss hold by 63 ps, since the nets from the top's ports straight to partition pins carry
   no buffer. The top's own sinks spread over about 190 ps.
