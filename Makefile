@@ -26,7 +26,7 @@ CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
 .PHONY: signoff schedule-channel cts-channel route-channel final-channel views-channel cts-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
-        image-channel abstract-channel cts-views-channel eco-hold-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
+        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
 # channel partition
@@ -87,8 +87,9 @@ $(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/layout.mk flow/scripts/cts_pre
 	$(call run_stage,huchen_channel,shift_hold,4_shift_hold) CORNER=BC SIGNOFF_ROLE=fast \
 	  SDC_FILE=constraints/huchen_channel.shift.sdc SHIFT_HOLD_MARGIN=10
 
-$(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/scripts/grt_pre.tcl
+$(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-route
+	$(ECO_VT_CHANNEL)
 
 # Shift-mode hold ECO at both corners on the extracted routed wires. It is not in the build: its
 # detailed routing reported 1.5 million violations in the first pass of run C3 and was stopped.
@@ -97,6 +98,18 @@ ECO_HOLD_CHANNEL = cp constraints/huchen_channel.shift.sdc $(CHANNEL)/shift.sdc 
 
 eco-hold-channel:
 	$(call ECO_HOLD_CHANNEL,huchen_channel)
+
+# Post-route ECO by threshold-voltage swaps, which leave the wires as routed, one corner a session:
+# hold in shift mode at FF first (slower twins on the missing paths), then setup in func mode at SS,
+# then reports of hold at FF in both modes
+eco_vt_stage = $(call run_stage,huchen_channel,eco_vt,$(1)) CORNER=$(2) SIGNOFF_ROLE=$(3) SDC_FILE=$(4) ECO_VT_MODE=$(5)
+ECO_VT_CHANNEL = $(call eco_vt_stage,5_5_eco_vt_shift,BC,fast,constraints/huchen_channel.shift.sdc,shift) ECO_VT_HOLD_MARGIN=3 && \
+  $(call eco_vt_stage,5_6_eco_vt_func,WC,slow,$(CHANNEL_SDC),func) ECO_VT_SETUP_MARGIN=3 && \
+  $(call eco_vt_stage,5_7_eco_vt_report,BC,fast,$(CHANNEL_SDC),report) && \
+  $(call eco_vt_stage,5_8_eco_vt_report,BC,fast,constraints/huchen_channel.shift.sdc,report)
+
+eco-vt-channel:
+	$(ECO_VT_CHANNEL)
 
 $(CHANNEL)/6_final.gds: $(CHANNEL)/5_route.odb
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-finish
