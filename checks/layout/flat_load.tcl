@@ -50,11 +50,14 @@ switch -- $corner {
 }
 set ::env(SIGNOFF_ROLE) $corner
 suppress_msg 1212
+# Clock gates without the conditions that stop OpenSTA's edges behind a gate held enabled (shift mode)
+source [file join [file dirname [info script]] .. .. flow scripts icg_liberty.tcl]
 foreach vt {R L SL} {
     foreach name [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
                       OA_${vt}VT_${tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
                       SEQ_${vt}VT_${tag}_nldm_220123.lib] {
-        read_liberty [need_file $platform/lib/NLDM/asap7sc7p5t_$name]
+        read_liberty [icg_timed_liberty [need_file $platform/lib/NLDM/asap7sc7p5t_$name] \
+                          [file join [setting FLAT_WORK] liberty_[pid]]]
     }
 }
 foreach memory {fakeregfile_128x64 fakeregfile_64x64} {

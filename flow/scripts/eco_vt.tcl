@@ -16,8 +16,9 @@
 # reference register from the tree's arrivals when the constraints are read.
 set ::clock_tree_built 1
 source $::env(PLATFORM_TCL)
+source flow/scripts/icg_liberty.tcl
 foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+  read_liberty [icg_timed_liberty $lib $::env(OBJECTS_DIR)/liberty]
 }
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(SET_RC_TCL)
