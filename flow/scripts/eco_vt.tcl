@@ -5,6 +5,7 @@
 # masters only, and the finishing stage extracts and streams the result again. One corner is loaded,
 # as sign-off times one corner a session (CORNER and SIGNOFF_ROLE, with SDC_FILE). ECO_VT_MODE picks
 # what is done:
+#   extract  the routed wires' parasitics, for the other sessions (threshold swaps leave them valid);
 #   shift  hold at the fast corner in shift mode, by swaps to slower twins along each missing path, with
 #          ECO_VT_HOLD_MARGIN (ps);
 #   func   setup at the slow corner in func mode, by swaps to faster twins along each missing path, with
@@ -24,9 +25,18 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco_vt_$::env(ECO_VT_MODE)_$::env(SIGNOFF_ROLE).spef
-read_spef $::env(OBJECTS_DIR)/eco_vt_$::env(ECO_VT_MODE)_$::env(SIGNOFF_ROLE).spef
+
+# Extraction rewrites the wires' encoding in the session (run C3e's first pass wrote a database whose
+# wires then broke the routing and GDS checks), so it runs in a session of its own that writes only
+# the parasitics, and every other session reads them.
+set spef $::env(OBJECTS_DIR)/eco_vt.spef
+if {$::env(ECO_VT_MODE) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  puts "ECO parasitics written to $spef"
+  exit
+}
+read_spef $spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -117,7 +127,7 @@ switch -- $::env(ECO_VT_MODE) {
     swap_along min $::env(ECO_VT_HOLD_MARGIN)
   }
   default {
-    error "ECO_VT_MODE must be shift, func or report"
+    error "ECO_VT_MODE must be extract, shift, func or report"
   }
 }
 

@@ -3,8 +3,9 @@
 # Read the previous stage's database with its timing views and constraints.
 proc open_stage {database} {
   source $::env(PLATFORM_TCL)
+  source flow/scripts/icg_liberty.tcl
   foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+    read_liberty [icg_timed_liberty $lib $::env(OBJECTS_DIR)/liberty]
   }
   read_db $::env(RESULTS_DIR)/$database
   read_sdc $::env(SDC_FILE)
