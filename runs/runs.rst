@@ -195,6 +195,50 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - pass
      - 7,041
      - s3_shift_constraints.rst
+   * - C3e
+     - 32fd11a, flow 180e839
+     - huchen_channel
+     - post-route threshold-voltage ECO (6 swaps), finishing, GDS, views
+     - -3.5 (own extraction)
+     - -0.02
+     - -0.2 (shift, FF)
+     - \-
+     - \-
+     - 7,041
+     - c3e_partition_eco.rst
+   * - S5
+     - 32fd11a, flow a60db56 (ECO of the stock Liberty, 3 ps margins)
+     - huchen_channel
+     - signoff run, stopped after its slack group
+     - -1.1
+     - \-
+     - -2.2 (shift, FF)
+     - \-
+     - \-
+     - \-
+     - c3e_partition_eco.rst
+   * - S6
+     - 32fd11a, ECO database written after extraction
+     - huchen_channel
+     - signoff run: routing, DRC and the GDS's wires fail (wires rewritten by the extraction)
+     - -1.1
+     - \-
+     - -0.25 (shift, FF)
+     - \-
+     - fail
+     - \-
+     - c3e_partition_eco.rst
+   * - S7
+     - 32fd11a (layout of C3e), flow 180e839
+     - huchen_channel
+     - signoff run, both modes: SIGNOFF OPEN (every group but slack passes)
+     - -3.5 (output), -1.1 (register)
+     - -0.02
+     - -0.25 (shift, FF)
+     - \-
+     - pass
+     - 7,041
+     - c3e_partition_eco.rst
    * - T2
      - 32fd11a, flow 59fe291
      - huchen_ge
