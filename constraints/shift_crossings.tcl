@@ -22,8 +22,9 @@
 #     chain, and whose second stage resolves a value taken early or late;
 #   - scan inputs, enables, macro pins and every other register stay timed.
 # Setup on these paths stays timed at the shift period. A clock cell of a kind not
-# listed below, a root that is missing, or a tree without a proven target stops the
-# read with an error, so the exception never stands unproven.
+# listed below, a root that is missing, or a tree whose scan flops have no scan enable
+# at 1 stops the read with an error, so the exception never stands unproven. A tree
+# without any scan flop (a netlist from before scan insertion) gets no exception.
 
 namespace eval ::shift_crossings {
     variable registers {SDF* DFF* ASYNC_DFF* DHL* DLL*}
@@ -97,6 +98,7 @@ namespace eval ::shift_crossings {
         }
         if {$data eq ""} { return {} }
         if {$enabled} { return [list $data shifting] }
+        if {$has_enable} { return [list "" scan] }
         if {!$has_enable && [string match */u_stage1 [get_full_name $cell]]
             && [string match DFFHQN* [get_property $cell ref_name]]} {
             return [list $data synchronizer]
@@ -116,14 +118,25 @@ proc shift_tree_crossings {roots} {
         set targets {}
         set kinds [dict create shifting 0 synchronizer 0]
         set timed 0
+        set scan 0
         foreach cell $cells {
             set excepted [::shift_crossings::excepted_data_pin $cell]
             if {![llength $excepted]} {
                 incr timed
+            } elseif {[lindex $excepted 1] eq "scan"} {
+                incr timed
+                incr scan
             } else {
                 lappend targets [lindex $excepted 0]
                 dict incr kinds [lindex $excepted 1]
             }
+        }
+        set scan [expr {$scan + [dict get $kinds shifting]}]
+        if {$scan == 0} {
+            # A netlist from before scan insertion has no scan flop: nothing shifts, so nothing is excepted
+            puts "shift_tree_crossings: $root: no scan flop (a netlist before scan insertion), nothing excepted"
+            lappend trees [list $root $cells {}]
+            continue
         }
         if {![dict get $kinds shifting]} { error "shift_tree_crossings: no register behind $root has its scan enable at 1" }
         puts "shift_tree_crossings: $root: [llength $cells] registers, [dict get $kinds shifting] shifting data inputs, [dict get $kinds synchronizer] synchronizer first stages, $timed registers left timed, [llength $leaves] other sinks"
@@ -135,7 +148,7 @@ proc shift_tree_crossings {roots} {
         foreach other $trees {
             if {[lindex $other 0] ne $root} { lappend sources {*}[lindex $other 1] }
         }
-        if {[llength $sources]} {
+        if {[llength $sources] && [llength $targets]} {
             # data inputs that a shifting flop does not load, and synchronizers' first stages,
             # from the registers of the other trees
             set_false_path -hold -from $sources -to $targets

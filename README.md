@@ -20,8 +20,8 @@ database, so the top has no GDS or sign-off run yet.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | 4.496 (bench `test=workload`, seed 1, missed by 0.004); 4.661 with the armed bucket before the top's added return cycle; 4.64 in the reference model | S2, 32fd11a; flagfix bench, a84c952; M1, 7c8ddcf |
-| Partition setup at SS | within 5% at placement, met at sign-off | +31.6 ps at placement; at sign-off -18.7 ps on 44 register-file reads and -3.5 ps on 9 channel outputs | C3, S4, 32fd11a |
-| Partition hold | met at SS, TT and FF in both modes | met in func mode; in shift mode met at SS and TT, -2.2 ps at FF (scan_in[1] into its first flop); S2 read -81.0 ps (SS) before the shift constraints excepted hold between clock trees into shifting scan flops | S4, constraints b63b3bc |
+| Partition setup at SS | within 5% at placement, met at sign-off | +31.6 ps at placement; at sign-off -1.1 ps on one input path and -3.5 ps on 9 channel outputs, after a threshold-voltage ECO (S4: -18.7 ps on 44 register-file reads) | C3, C3e, S7, flow 180e839 |
+| Partition hold | met at SS, TT and FF in both modes | met in func mode; in shift mode met at SS and TT, -0.25 ps at FF (scan_in[1] into its first flop); S2 read -81.0 ps (SS) before the shift constraints excepted hold between clock trees into shifting scan flops | S7, constraints b63b3bc |
 | Partition electrical | Liberty and SDC limits, a buffer at every port | passes (scan-enable tree, port buffers) | S2, S4 |
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 (T1 51,732 on a 44.8 um strip; T2 8 with the banks against the pin edge) | T3 |
@@ -45,12 +45,13 @@ database, so the top has no GDS or sign-off run yet.
 
 - Rate: the workload run gives 4.496 elements a cycle against the 4.5 floor. The armed bucket raised it to
   4.661, and the cycle that the top's registered return arbiters add to every element took it back down.
-- Partition slack (run S4): 44 register-file reads miss setup by up to 18.7 ps, through two hold
-  buffers that func-mode repair put on them; 9 channel outputs miss by 3.5 ps; and in shift mode
-  `scan_in[1]` misses hold into its first flop by 2.2 ps at FF. All need a change to the layout. A
-  post-route ECO (`make eco-hold-channel`) inserted 367 buffers, but its detailed routing reported
-  1.5 million violations in its first pass and was stopped, so it is not in the build
-  (runs/c3_partition_route.rst). The shift-mode misses of run S2 (-81 ps at SS) were all crossings between
+- Partition slack (run S7, every other group passes): 9 channel outputs miss setup by up to 3.5 ps,
+  one input path by 1.1 ps, and `scan_in[1]` misses hold into its first flop by 0.25 ps at FF. A
+  post-route ECO by threshold-voltage swaps, which keep the wires (`eco-vt-channel`, part of the route
+  stage), took setup from -18.7 to -1.1 ps; what is left needs another or a larger cell, and so a
+  routing change. A post-route ECO with hold buffers (`make eco-hold-channel`) rerouted the whole block
+  and was stopped at 1.5 million violations, so it is not in the build (runs/c3e_partition_eco.rst,
+  runs/c3_partition_route.rst). The shift-mode misses of run S2 (-81 ps at SS) were all crossings between
   the two clock trees into flops that do not load their data input while shifting; the shift
   constraints now except exactly those (runs/s3_shift_constraints.rst).
 - Partition: hold buffers take 9.27% of the cell area, utilization ends at 60.1%, and the `clk_ch` skew
