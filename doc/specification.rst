@@ -518,7 +518,12 @@ under the mode's case analysis (``constraints/shift_crossings.tcl``, which stops
 a tree has no such flop, as it does with ``scan_en`` held at 0). Scan inputs, enables, macro pins and
 setup stay timed. In run S2, before this, all 351 shift-mode hold misses of the partition at SS were such
 crossings, from the hand-off's part registers into the bucket choice; the same layout reads +11.3 ps of
-shift-mode hold at SS in OpenROAD with the new constraints (run S3 gives sign-off's figures).
+shift-mode hold at SS in OpenROAD with the new constraints, and sign-off then met it at SS and TT (runs S3
+and S4). Synchronizers' first stages (``sync_cell``, no scan) are excepted the same way, since they sample
+the other tree asynchronously in function by design. The project's own sessions read the sequential
+Liberty without the clock gates' enable conditions (``flow/scripts/icg_liberty.tcl``), as sign-off does:
+OpenSTA passes no edge through a gate held enabled, which in shift mode left every gated register
+untimed.
 
 Because each partition domain is one chain, each domain must stay at or below 3,500 flops. Note that a
 count of the registers under Data path exceeds this in two places. The partition's ``clk_core`` side
@@ -576,8 +581,10 @@ the partition restarts the crossing without an abort. Neither addition is model-
 RTL freeze
 ----------
 
-The RTL is not frozen yet, because the top has not been routed. Until it is, the units, the channel
-side's reset sequence and the batch size can still change. Coverage is part of CI and reaches 100% of
+The RTL is not frozen yet. The top is routed (run T3) and its first sign-off run (S8) calls for an RTL
+change: the raw core reset reaches the enables of 40 clock gates in the stations through logic. The rate
+(4.496 against 4.5) and the scan-chain count (more chains need more scan ports) may call for others.
+Until the freeze, the units, the channel side's reset sequence and the batch size can still change. Coverage is part of CI and reaches 100% of
 lines and branches on both levels. At freeze the sign-off outline joins the locked limits,
 and later changes to the architecture go through the same review as the plan (see the Huchen-GE design
 review document).

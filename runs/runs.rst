@@ -251,13 +251,24 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - t3_top_route.rst
    * - T3
-     - 32fd11a, flow 0f73669
+     - 32fd11a, flow 0f73669 (detailed routing again with flow bdc1af2)
      - huchen_ge
-     - detailed routing: 0 violations, then stopped by the stage's check for unrouted nets (no database written)
-     - -14.9 (placement), -37.9 (clock tree), -152.8 (global route)
-     - -0.02 (placement), -0.68 (clock tree), -1.03 (global route)
-     - -63.4 (clock tree and global route)
+     - GDS: detailed routing 0 violations (the first attempt stopped on its unrouted-net check), finishing, merge with C3e
+     - -14.9 (placement), -37.9 (clock tree), -152.8 (global route), -95.6 (S8)
+     - -0.02 (placement), -0.68 (clock tree), -1.03 (global route), -1.65 (S8)
+     - -63.4 (global route), -107.5 (S8, SS)
+     - 0
      - 0
      - \-
+     - t3_top_route.rst
+   * - S8
+     - 32fd11a (layout of T3 with C3e), configuration 9e30ea2
+     - huchen_ge
+     - signoff run, both modes: see t3_top_route.rst (slack, electrical, IR drop, crossings open)
+     - -95.6
+     - -1.65
+     - -107.5 (func, SS)
+     - \-
+     - see record
      - \-
      - t3_top_route.rst

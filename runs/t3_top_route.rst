@@ -78,15 +78,67 @@ minutes, most of them spent on hold.
 Detailed routing
 ----------------
 
-Detailed routing at 7 threads went from 58,513 violations after its first pass to 12,785 after the
-second and ended with 0, after 3 hours 28 minutes (peak 31.9 GB). The stock stage then stopped on its
-own check, ``Error: detail_route.tcl, 79 Design has unrouted nets.``, before writing its database, so
-the top has no routed database, GDS or sign-off run from this pass, and which nets stayed unrouted was
-not found. The function groups of ``signoff run signoff/huchen_ge.toml`` (lock, design, bench, coverage
-and mutants) were run on their own and pass: 25 of 25 bench items, 28 of 30 and 19 of 20 mutants.
+The first detailed routing at 7 threads went from 58,513 violations after its first pass to 12,785 after
+the second and ended with 0, after 3 hours 28 minutes (peak 31.9 GB). The stock stage then stopped on
+its own check, ``Error: detail_route.tcl, 79 Design has unrouted nets.``, before writing its database.
+
+The cause: the partitions stand on the die's south edge, and 2,744 top ports lie over their partition's
+pins, the two shapes overlapping on M5, so the router draws no wire for those nets, and the stage's
+check counts a net with two terminals and no wire as unrouted. The routing stage's post hook
+(``flow/scripts/drt_post.tcl``) now gives each such net a stub on its layer inside the overlap and lists
+any other net left without wires. Detailed routing was run again from the same global routing, at 8
+threads: the same passes (58,513, 12,785, 10,351, 289, 13, 5, 5, 0 violations), 3 hours 20 minutes
+(peak 31.3 GB), and::
+
+   Stub wires on nets whose terminals overlap on one layer: 2744
+   Nets with two or more terminals and no wire after the stubs: 0
+
+Finishing and the GDS merge with the partition (``make final-top
+TOP_VIEWS=build/huchen_channel/cts_views``) then took 11 minutes. The GDS was merged again with the
+partition of run C3e (its threshold-voltage ECO) before the sign-off run.
+
+.. image:: huchen_ge_route.png
+
+Sign-off run S8
+---------------
+
+``signoff run signoff/huchen_ge.toml --record``, -j 8, on T3's GDS merged with the partition of run
+C3e, with the partition's routed views (``build/huchen_channel/final``). A first attempt at -j 12 was
+ended by the kernel's out-of-memory killer (its main process held 11.8 GB, beside other runs); S8 ran
+alone with the CI run. Results as the groups reported them (``build/signoff_T3``)::
+
+   OPEN  size         1 of 2: 83945 cells (at most 54000), buffers and ties aside
+   OPEN  crossings    2 of 4: rst_core_n reaches g_station[0].u_station.u_return_gate.u_icg.ENA, which is no flip-flop (and 39 more);
+                              rst_ch0_n reaches u_channel0.rst_ch_n, which is no flip-flop (and 7 more)
+   OPEN  parasitics   0 of 3: 8 of 105605 loaded nets have no or partial parasitics: clk_ch0 ... clk_ch7
+   OPEN  electrical   6 of 13: slew 235 pins over at SS, worst u_cfg_regs/w_data[12]/D 0.5943 ns (at most 0.32);
+                              2742 ports meet logic with no buffer or pad between: ch0_bank_ready[0] ...
+   OPEN  slack        34 of 42: setup/func/SS -0.095627 ns, u_ingress/beat_index[82]/QN to g_lane[2].u_addr_lane/channel[0]/D, 80 endpoints
+                               output_setup/func/SS -0.023302 ns, u_channel2/scan_out[1] to scan_out[9]
+                               hold/func/SS -0.10752 ns, scan_in[7] to u_channel1/scan_in[1], 9 endpoints
+                               hold/shift/SS -0.032795 ns, scan_in[3] to u_cfg_regs/aw_word[8]/SI, 26 endpoints
+                               hold/shift/FF -0.00825 ns, idx_valid to u_ingress/window_count[3]/D, 39 endpoints
+   OPEN  ir           0 of 2: drop/VDD 9.2549 % (at most 2), 64.8 mV at u_reorder/g_bank[4].u_sram/u_macro
+   PASS  lock, design, structure, placement, grid, equiv, bench, coverage, mutants
+   FAIL  gatesim, rtl, macros, corners, power: only 'nothing fails under the pending row: remove the row'
+         (rows written before the top had a routed database; they are removed)
+
+Groups that had not reported when this pass stopped (routing, DRC, LVS, clocks and the constraint
+groups among them) keep their pending rows with that reason. The run's record line was not reached
+either, so runs/signoff.csv has no figures of the top.
+
+The project's layout checks of the top (``checks/layout/run_all.sh huchen_ge build``) ran beside the
+first attempt, with the partition of C3e's first ECO pass: all 20 chains shift with 0 mismatches and
+17 of them exceed 3,500 flops; flat timing fails in both modes (func setup -95.6 ps, func hold -126.7
+ps at SS; shift hold -224.2 ps, which also counts crossings between the top's and the partitions'
+trees); ``clk_core`` reaches its registers 424.2 to 655.6 ps after the pin (skew 231.4 ps); the shares
+pass.
 
 Not done
 --------
 
-- Detailed routing, GDS, the sign-off run and the project's layout checks of the top.
-- Hold at the partitions' scan inputs, and the ingress-to-lane setup.
+- Hold at the partitions' scan inputs, the ingress-to-lane setup, IR drop at the strip's banks, slew on
+  the configuration registers and the scan-enable tree, and the stations' clock-gate enables that take
+  the raw core reset.
+- The partition views that the top's tree and repair used came from C3's clock-tree stage; the next top
+  run should use the routed views of one corner a session.

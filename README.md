@@ -8,12 +8,15 @@ partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 
 ![Routed channel partition](runs/huchen_channel_route.png)
 
-The design is not signed off. The channel partition has been routed to GDS and run through the whole
-`signoff` command (runs S2 to S4): 26 groups pass, and slack stays open on a few setup paths and one
-shift-mode hold path. The top
-now has a 110 um strip, placed within its target and routed globally without overflow (run T3). Its
-detailed routing reached 0 violations, but the stage stopped on unrouted nets without writing a
-database, so the top has no GDS or sign-off run yet.
+![Routed top](runs/huchen_ge_route.png)
+
+The design is not signed off. The channel partition has been routed to GDS, mended by a post-route
+threshold-voltage ECO and run through the whole `signoff` command (run S7): every group passes except
+slack, which misses by 3.5 ps on 9 channel outputs, 1.1 ps on one input path and 0.25 ps of shift-mode
+hold. The top, with the eight partitions, is routed to GDS (run T3: 0 violations, 2,744 nets that join a
+top port lying over a partition pin get a stub) and has had its first `signoff` run (S8), which misses
+setup by 95.6 ps, hold on the partitions' scan inputs by 107.5 ps, IR drop (9.3% against 2%) and slew,
+among others (signoff/pending, runs/t3_top_route.rst).
 
 ## Targets and measured results
 
@@ -26,8 +29,10 @@ database, so the top has no GDS or sign-off run yet.
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 (T1 51,732 on a 44.8 um strip; T2 8 with the banks against the pin edge) | T3 |
 | Top setup and hold at global routing | met | setup -152.8 ps (ingress to lanes); hold -63.4 ps (scan inputs of the partitions) | T3 |
+| Top setup and hold at sign-off | met | setup -95.6 ps at SS (80 endpoints, ingress to lanes); func hold -107.5 ps (partitions' scan inputs); shift hold -32.8 ps at SS | S8, T3 |
+| Top IR drop | at most 2% | 9.25% (VDD) at the reorder banks in the strip | S8 |
 | `clk_ch` insertion, partition | at most 350 ps | 186.6 to 276.5 ps | C3 (own clock-tree check) |
-| `clk_core` insertion through the hierarchy | at most 595 ps | partition 178.5 to 263.2 ps; top's own sinks 567 to 756 ps (T2) | C3, T2 |
+| `clk_core` insertion through the hierarchy | at most 595 ps | 424.2 to 655.6 ps through the hierarchy, skew 231.4 ps (own clock-tree check; partition 178.5 to 263.2 ps) | T3, C3 |
 | Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | 141.0 ps (missed) and 84.7 ps in the partition | C3 |
 | Channel outputs | 350 ps after the `clk_ch` pin | 9 of 128 outputs miss by up to 3.5 ps | S2 |
 | Hold-buffer area | under 8% of standard-cell area | 9.27% in the partition (missed) | C3 |
@@ -35,8 +40,8 @@ database, so the top has no GDS or sign-off run yet.
 | Partition utilization | 54% | 53.0% at placement, 60.1% routed (missed) | C3 |
 | Channels between partitions | at most 12 um | 10.368 um | T3 |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
-| Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,050, 6,050 and 6,048 (missed); partition chains shift with 0 mismatches | C3, T3 |
-| DRC, LVS, IR drop | as specified | partition passes (S2) | S2 |
+| Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,050, 6,050 and 6,048 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, T3 |
+| DRC, LVS, IR drop | as specified | partition passes (S7); top IR drop missed, see above | S7, S8 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels | S2, CI |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19; top 28 and 19 (both pass) | mutants runs on dc659a5 |
 | Cells | 26,000 a partition, 18,000 top (estimates) | about 49,700 a routed partition (42,577 synthesized at ROW_SLOTS 1); about 87,000 top | C3, P3 |
@@ -56,9 +61,14 @@ database, so the top has no GDS or sign-off run yet.
   constraints now except exactly those (runs/s3_shift_constraints.rst).
 - Partition: hold buffers take 9.27% of the cell area, utilization ends at 60.1%, and the `clk_ch` skew
   outside the schedule is 141 ps.
-- Top: setup misses by 152.8 ps from the ingress to the lanes at global routing, and the partitions'
-  scan inputs miss hold by 63 ps, since the nets from the top's ports straight to partition pins carry
-  no buffer. The top's own sinks spread over about 190 ps.
+- Top (run S8 on run T3): setup misses by 95.6 ps from the ingress's beat registers to the lanes (a
+  weak driver into a long wire, on a late gated branch); the partitions' scan inputs miss func-mode hold
+  by 107.5 ps, since the nets from the top's ports straight to partition pins carry no buffer; shift
+  hold misses by 32.8 ps; IR drop is 9.25% at the reorder banks; slew misses on the configuration
+  registers and the scan-enable tree; `rst_core_n` reaches 40 clock-gate enables in the stations through
+  logic (an RTL change); `clk_core` spreads 424 to 656 ps through the hierarchy. The partition's views
+  that the top's tree and repair used came from C3's clock-tree stage. Groups of S8 that had not ended
+  when this pass stopped are listed in signoff/pending.
 - The plan's 20 scan chains cannot hold the flops within 3,500 each at either level. More chains need
   more scan ports, which changes the interface that the plan fixes.
 - The top's own logic is about 4.9 times its estimate and the partition 1.5 times. Both were kept, because
@@ -67,7 +77,8 @@ database, so the top has no GDS or sign-off run yet.
   bucket whose flag rises can take 6 cycles unless it holds one entry (specification, Drain).
 - Surviving mutants, a visible one among them, and a race that a finer reset sweep showed in the bench
   are listed in the verification plan.
-- RTL freeze is not declared: the top has no sign-off run yet.
+- RTL freeze is not declared: the top's run S8 calls for an RTL change (the stations' clock-gate
+  enables take the raw core reset), and the rate and the scan-chain count may call for others.
 
 ## Test command
 
@@ -79,7 +90,7 @@ make ci
 design, bench and coverage checks of `signoff` on both levels, the flow of `huchen_channel` through global placement
 with its landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and `flow/check_floorplan.py` with its self-test), and `signoff run --early` on the placed
-partition and on the top's synthesized netlist. It took 22.6 minutes from a clean clone at commit e69ecba.
+partition and on the top's synthesized netlist. It took 17.8 minutes from a clean clone at commit 9e30ea2 (6 passed, 0 failed).
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
 
