@@ -62,16 +62,19 @@ set_input_delay -clock clk_ch -min 100 $channel_inputs
 set_output_delay -clock clk_ch -max 650 $channel_outputs
 set_output_delay -clock clk_ch -min -40 $channel_outputs
 
-# scan ports, against the clock of their own chain (0 clk_core, 1 clk_ch)
-set channel_clock [at_mean_arrival clk_ch]
+# scan ports, against the clock of their own chain (0 clk_core, 1 clk_ch). The clk_core chain's ports
+# count from the mean clk_core arrival, as the top's registers are balanced to it. The clk_ch chain's
+# ports count from the clk_ch edge at the pin, with the top's budget: clk_chN reaches no register of
+# the top, and its scan port is timed there from that edge (run S8 read -107.5 ps of func-mode hold at
+# a partition's scan_in[1] when the budget here counted from the mean arrival).
 set_input_delay {*}$core_clock -max 650 [get_ports {scan_in[0]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0]}]
-set_input_delay {*}$channel_clock -max 650 [get_ports {scan_in[1]}]
-set_input_delay {*}$channel_clock -min 0 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_ch -max 500 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_ch -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$core_clock -max 650 [get_ports {scan_out[0]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0]}]
-set_output_delay {*}$channel_clock -max 650 [get_ports {scan_out[1]}]
-set_output_delay {*}$channel_clock -min 0 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_ch -max 500 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_ch -min 0 [get_ports {scan_out[1]}]
 
 # Bound both resets instead of timing them against a clock, because each is
 # asserted asynchronously and released through the reset_sync of its own
