@@ -22,7 +22,7 @@ LATE_SETTINGS += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_pre.tcl \
 huchen_channel_LATE = CLOCK_GATE_BANDS=8 \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-huchen_ge_LATE = CLOCK_GATE_BANDS=24 \
+huchen_ge_LATE = CLOCK_GATE_BANDS=24 GRT_LAYER_ADJUSTMENT=0.20 \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_slow.lib' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib' \
   ADDITIONAL_GDS=$(CURDIR)/$(CHANNEL)/6_final.gds \

@@ -3,6 +3,14 @@
 # Take the platform's layer range and adjustment, which the project's own floorplan stage does not set
 source $::env(FASTROUTE_TCL)
 
+# A level may hold back less than the platform's 25% of each layer. At the top, the power grid's via
+# stacks take the horizontal tracks where the core's and the reorder banks' M5 straps meet the rails
+# beside the banks: run T5 ended global routing with 30 gcell edges one track over capacity, all in
+# those columns (x = 383.6, 421.2 and 464.6 um), at a mean usage of 17%.
+if {[info exists ::env(GRT_LAYER_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+}
+
 # The functional constraints hold the test pins constant, and the resizer leaves nets at a constant
 # alone, so the repair after global routing never buffered the test_mode and scan_enable trees: run
 # S10 read 0.346 ns at the partition's clock mux and the clock gates' SE pins, and the top's placed
