@@ -419,6 +419,23 @@ The channel inputs are valid 650 ps after the pin edge and held 100 ps. With the
 has about 440 ps for the input buffer and wire. Hold needs about 100 ps of added delay on each of the 290
 inputs (two HB4xp67 an input, under 2% of the partition's cell area).
 
+Scan ports
+~~~~~~~~~~
+
+In func mode the scan ports keep a budget against the clock of their own chain, so that they keep their
+hold checks. The top times its own chains and each partition's ``clk_core`` chain from the mean arrival
+of ``clk_core`` or ``clk_cfg`` with 500 ps each way, and each partition's ``clk_ch`` chain from the
+``clk_chN`` edge at the partition's pin, since ``clk_chN`` reaches no register of the top. The partition
+takes the same forms: its ``clk_core`` chain ports the north ports' 650 ps from the mean arrival, and its
+``clk_ch`` chain ports 500 ps from the ``clk_ch`` edge at the pin, so that the partition's own hold repair
+delays ``scan_in[1]`` by the ``clk_ch`` insertion delay. The sign-off command reads every scan port
+against the mean arrival, and only the locked limits may set a budget at the pin, so the partition's
+``clk_ch`` scan ports stand open in its sdc group (runs S11 to S13).
+
+The functional constraints hold ``test_mode`` and ``scan_en`` at 0. The repair after global routing
+releases both while it repairs slew, load and fanout, so that their buffer trees meet the limits, and
+holds them again before timing repair.
+
 Loops
 ~~~~~
 

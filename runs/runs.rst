@@ -338,3 +338,69 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - pass
      - \-
      - c4_t4_rebuild.rst
+   * - C6
+     - 98bc17f
+     - huchen_channel
+     - GDS, after the threshold-voltage ECO (from C4's placement)
+     - +0.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,060
+     - c6_t5_route.rst
+   * - S11
+     - 98bc17f (layout of C6)
+     - huchen_channel
+     - signoff run, both modes: FAIL (sdc: clk_ch scan port budget; slew and slack pending rows left over)
+     - +0.9
+     - \-
+     - met
+     - \-
+     - pass
+     - \-
+     - c6_t5_route.rst
+   * - S12
+     - 98bc17f (layout of C6)
+     - huchen_channel
+     - signoff run, both modes: FAIL (lock: the project set a port budget at the pin); every other group passes
+     - +0.9
+     - \-
+     - met
+     - \-
+     - pass
+     - \-
+     - c6_t5_route.rst
+   * - S13
+     - d8fec3d (layout of C6)
+     - huchen_channel
+     - signoff run, both modes: OPEN (sdc: clk_ch scan port budget, pending), 26 groups pass
+     - +0.9
+     - \-
+     - met
+     - \-
+     - pass
+     - \-
+     - c6_t5_route.rst
+   * - T5
+     - 98bc17f
+     - huchen_ge
+     - global routing with 25% held back: GRT-0116
+     - -22.4 (after the tree)
+     - -0.76
+     - -109.7 (SS, func)
+     - 30
+     - \-
+     - \-
+     - c6_t5_route.rst
+   * - T5
+     - d8fec3d
+     - huchen_ge
+     - global routing with 20% held back, from T5's clock tree
+     - -4.3
+     - -0.03
+     - -6.3 (SS, func)
+     - 0
+     - \-
+     - \-
+     - c6_t5_route.rst

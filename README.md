@@ -6,43 +6,43 @@ row so that a row is opened once per batch, and returns the elements in index or
 built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) as a top level, `huchen_ge`, with eight hardened channel
 partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 
-![Routed channel partition](runs/huchen_channel_route.png)
+![Routed channel partition, run C6](runs/huchen_channel_route.png)
 
-![Routed top](runs/huchen_ge_route.png)
+![Routed top, run T3 with the RTL before the reset changes](runs/huchen_ge_route.png)
 
-The design is not signed off. The channel partition is routed to GDS from the committed flow (run C5),
-mended by a post-route threshold-voltage ECO, and run through the whole `signoff` command (run S10):
-every group passes except electrical (slew up to 0.346 ns against 0.32 on four test-net pins) and slack
-(3.9 ps on 3 channel outputs, 3.7 ps on 2 register paths). The top was routed to GDS in run T3 with
-earlier RTL and had a first, incomplete `signoff` run (S8). Its RTL has since been changed so that the raw
-core reset reaches only synchronizers, and its power grid widened; with those, runs T4a and T4b reached
-global routing only, which failed on the scan-input nets at the south edge (runs/c4_t4_rebuild.rst,
-signoff/pending).
+The design is not signed off. The channel partition is routed to GDS from the committed flow (run C6)
+and run through the whole `signoff` command (run S13): `SIGNOFF OPEN`, with 26 groups passing, setup and
+hold met at every corner and slew within limits. Its one open item is the budget form of its two `clk_ch`
+scan ports, which the top times from the clock edge at the pin and the sign-off check reads against the
+mean clock arrival (signoff/pending). The top was routed to GDS in run T3 with earlier RTL and had a
+first, incomplete `signoff` run (S8). With the current RTL and grid, run T5 reached global routing with no
+overflow and setup and hold within 7 ps, and its detailed routing had not ended when this pass stopped
+(runs/c6_t5_route.rst, signoff/pending).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | 4.496 (bench `test=workload`, seed 1, missed by 0.004); 4.661 with the armed bucket before the top's added return cycle; 4.64 in the reference model | S2, 32fd11a; flagfix bench, a84c952; M1, 7c8ddcf |
-| Partition setup at SS | within 5% at placement, met at sign-off | +31.6 ps at placement (C3); at sign-off -3.9 ps on 3 channel outputs and -3.7 ps on 2 register paths, after a threshold-voltage ECO | C5, S10, flow c0b5728 |
-| Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner; S9 read -1.1 ps in func mode at SS before the ECO also mended func-mode hold; S2 read -81.0 ps (SS, shift) before the shift constraints excepted hold between clock trees into shifting scan flops | S10, C5 |
-| Partition electrical | Liberty and SDC limits, a buffer at every port | slew 0.346 ns against 0.32 on 4 pins at SS (scan clock at the `clk_ch` mux, clock-gate `SE` pins); 0.333 ns on 3 pins in S9 | S10, C5 |
+| Partition setup at SS | within 5% at placement, met at sign-off | +31.6 ps at placement (C3); +0.9 ps at sign-off, after a threshold-voltage ECO (S10 on C5: -3.9 ps) | C6, S13, flow 98bc17f |
+| Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner, +3.3 ps at SS in func mode (S13); S9 read -1.1 ps in func mode at SS before the ECO also mended func-mode hold; S2 read -81.0 ps (SS, shift) before the shift constraints excepted hold between clock trees into shifting scan flops | S13, C6 |
+| Partition electrical | Liberty and SDC limits, a buffer at every port | met; S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S13, C6 |
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
-| Top global routing | no overflow | 0 in T3; 410 and 421 in T4a and T4b, all on the scan-input nets released for hold repair (taken back) | T3; T4a, T4b |
-| Top setup and hold at global routing | met | setup -152.8 ps (ingress to lanes); hold -63.4 ps (scan inputs of the partitions) | T3 |
+| Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
+| Top setup and hold at global routing | met | setup -4.3 ps (a partition's `clk_core` scan output in func mode), hold -6.3 ps (a partition's `clk_core` scan input); T3 read -152.8 and -63.4 ps | T5 |
 | Top setup and hold at sign-off | met | setup -95.6 ps at SS (80 endpoints, ingress to lanes); func hold -107.5 ps (partitions' scan inputs); shift hold -32.8 ps at SS | S8, T3 |
 | Top IR drop | at most 2% | 9.25% (VDD) at the reorder banks in the strip (S8, old grid); the widened grid reads 10.7 mV at the banks against 24.8 mV in OpenROAD's own analysis of the placed top, not signed off | S8; T4b, 3c46e0a |
-| `clk_ch` insertion, partition | at most 350 ps | 184.8 to 273.6 ps | C5 (own clock-tree check) |
+| `clk_ch` insertion, partition | at most 350 ps | 179.8 to 268.6 ps | C6 (own clock-tree check) |
 | `clk_core` insertion through the hierarchy | at most 595 ps | 424.2 to 655.6 ps through the hierarchy, skew 231.4 ps (own clock-tree check; partition 178.5 to 263.2 ps) | T3, C3 |
-| Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | 138.2 ps (missed) and 85.9 ps in the partition | C5 |
-| Channel outputs | 350 ps after the `clk_ch` pin | 3 of 128 outputs miss by up to 3.9 ps | S10 |
-| Hold-buffer area | under 8% of standard-cell area | 9.54% in the partition (missed) | C5 |
-| SLVT share | at most 28% of cells | 23.09% partition (routed) | C5 |
-| Partition utilization | 54% | 53.0% at placement, 60.2% routed (missed) | C3, C5 |
+| Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | 137.3 ps (missed) and 84.8 ps in the partition | C6 |
+| Channel outputs | 350 ps after the `clk_ch` pin | met (S13); 3 of 128 missed by up to 3.9 ps in S10 | S13, C6 |
+| Hold-buffer area | under 8% of standard-cell area | 9.54% in the partition (missed) | C6 |
+| SLVT share | at most 28% of cells | 23.09% partition (routed) | C6 |
+| Partition utilization | 54% | 53.0% at placement, 60.2% routed (missed) | C3, C6 |
 | Channels between partitions | at most 12 um | 10.368 um | T3 |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
 | Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,050, 6,050 and 6,048 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, T3 |
-| DRC, LVS, IR drop | as specified | partition passes (S10); top IR drop missed, see above | S10, S8 |
+| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top IR drop missed, see above | S13, S8 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels | S2, CI |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19; top 28 and 19 (both pass) | mutants runs on dc659a5 |
 | Cells | 26,000 a partition, 18,000 top (estimates) | about 49,700 a routed partition (42,577 synthesized at ROW_SLOTS 1); about 87,000 top | C3, P3 |
@@ -54,22 +54,23 @@ signoff/pending).
   spread. In that build the partitions' element outputs waited for a return credit in 7 to 9% of the
   cycles in which they held an element, so the return credits are not the main limit; the specification's
   budget points at the 512-entry window over the round trip, which was not measured.
-- Partition (run S10 on run C5, every other group passes): 3 channel outputs miss setup by up to 3.9 ps and
-  2 register paths by 3.7 ps, whose cells are already the fastest twins, so they need another or a larger
-  cell and a routing change. Slew misses by up to 8% on the scan clock's input to the `clk_ch` mux and on
-  the clock gates' `SE` pins, test nets that the repair after global routing did not reach. A post-route
-  ECO with hold buffers (`make eco-hold-channel`) rerouted the whole block and was stopped at 1.5 million
-  violations, so it is not in the build (runs/c3_partition_route.rst).
-- Partition, project's own checks (run C5): hold buffers take 9.54% of the cell area, utilization ends at
-  60.2%, and the `clk_ch` skew outside the schedule is 138.2 ps.
+- Partition (run S13 on run C6, 26 groups pass): the sdc group reads the two `clk_ch` scan ports against
+  the mean `clk_ch` arrival, while they are budgeted from the clock edge at the pin, as the top times
+  them. A project file may not set a budget at the pin (run S12 failed the lock), and a budget against the
+  mean arrival that the check accepts missed setup by 337.8 ps on `scan_in[1]` in a probe run, so the
+  item stays open in signoff/pending. A post-route ECO with hold buffers (`make eco-hold-channel`)
+  rerouted the whole block and was stopped at 1.5 million violations, so it is not in the build
+  (runs/c3_partition_route.rst).
+- Partition, project's own checks (run C6): hold buffers take 9.54% of the cell area, utilization ends at
+  60.2%, and the `clk_ch` skew outside the schedule is 137.3 ps.
 - Top: the last routed top is T3 with the RTL before the reset changes, signed off in the incomplete run
   S8 (setup -95.6 ps, func hold -107.5 ps on the partitions' scan inputs, shift hold -32.8 ps, IR drop
-  9.25%, slew on the configuration registers and the scan-enable tree). The current RTL reached global
-  routing only (T4a, T4b). The partitions' scan inputs lie on the south edge under the top's ports, so
-  their hold cannot be bought with buffers at the top, which failed routing; it needs a budget inside the
-  partition that counts from the clock pin. In func mode a partition's `clk_core` chain output arrives
-  about 1,200 ps after the top's clock edge, against the top's 500 ps func-mode scan budget. The widened
-  grid has not been through the sign-off solver.
+  9.25%, slew on the configuration registers and the scan-enable tree). With the current RTL and grid,
+  run T5 routed globally with no overflow once 20% rather than 25% of each layer was held back (setup
+  -4.3 ps, hold -6.3 ps); its detailed routing had not ended when this pass stopped, so it has no GDS
+  and no sign-off run. After its clock tree, shift-mode hold at FF was left at -26.5 ps on a partition's
+  `clk_core` scan input, whose budget in the partition counts from the mean `scan_clk` arrival. The
+  widened grid has not been through the sign-off solver.
 - The channel resets and now the core reset reach only the partitions' reset pins at the top, which the
   `signoff` command reads as 'no flip-flop', since it does not look inside a hardened partition
   (a 'tool:' row in signoff/pending).
@@ -83,7 +84,7 @@ signoff/pending).
   are listed in the verification plan.
 - RTL freeze is not declared. The reset changes of commits 2eb1ca6 and 5dab8e2 answer run S8's crossings
   miss, but the rate and the scan-chain count may still call for RTL changes, and the current RTL has no
-  routed top.
+  routed and signed-off top.
 
 ## Test command
 
