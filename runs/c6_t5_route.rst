@@ -125,8 +125,18 @@ time; with no overflow it changed nothing. Timing repair after global routing le
 -6.3 ps (``u_channel2/scan_in[0]``, the partition's ``clk_core`` chain input, whose net from the top's
 port carries no buffer). The partitions' ``clk_ch`` scan inputs no longer appear among the hold misses.
 
+Detailed routing of T5 started at 12 threads from the global routing with no overflow. Its passes read
+62,209 violations after the first (run T3: 58,513) and 14,172 after the second (T3: 12,785), and the
+third pass stood at 11,799 at 80% after two hours, with a peak of about 33 GB. The stage had not ended
+when this pass stopped, so T5 has no routed database, no GDS and no sign-off run, and the top's routed
+picture is still run T3's.
+
 Other reads
 -----------
+
+- A run of the sign-off command's ir group alone on T5's global-routing database stopped with
+  ``extraction found no routed net``: the group needs routed wires, so the widened grid has no sign-off
+  figure yet.
 
 - signoff 1.6d's crossings group, run again on the placed top of run T4b in this pass, reads the raw
   core reset and the channel resets at the partitions' reset pins as 'no flip-flop', as before; the

@@ -396,7 +396,7 @@ standard-cell area without fill. A dash means that the stage did not produce the
    * - T5
      - d8fec3d
      - huchen_ge
-     - global routing with 20% held back, from T5's clock tree
+     - global routing with 20% held back, from T5's clock tree; detailed routing at its third pass (11,799 violations) when the pass stopped
      - -4.3
      - -0.03
      - -6.3 (SS, func)

@@ -67,10 +67,10 @@ overflow and setup and hold within 7 ps, and its detailed routing had not ended 
   S8 (setup -95.6 ps, func hold -107.5 ps on the partitions' scan inputs, shift hold -32.8 ps, IR drop
   9.25%, slew on the configuration registers and the scan-enable tree). With the current RTL and grid,
   run T5 routed globally with no overflow once 20% rather than 25% of each layer was held back (setup
-  -4.3 ps, hold -6.3 ps); its detailed routing had not ended when this pass stopped, so it has no GDS
+  -4.3 ps, hold -6.3 ps); its detailed routing was in its third pass (11,799 violations, after 62,209 and 14,172) when this pass stopped, so it has no GDS
   and no sign-off run. After its clock tree, shift-mode hold at FF was left at -26.5 ps on a partition's
   `clk_core` scan input, whose budget in the partition counts from the mean `scan_clk` arrival. The
-  widened grid has not been through the sign-off solver.
+  widened grid has not been through the sign-off solver, whose ir group needs routed wires.
 - The channel resets and now the core reset reach only the partitions' reset pins at the top, which the
   `signoff` command reads as 'no flip-flop', since it does not look inside a hardened partition
   (a 'tool:' row in signoff/pending).
@@ -96,7 +96,7 @@ make ci
 design, bench and coverage checks of `signoff` on both levels, the flow of `huchen_channel` through global placement
 with its landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and `flow/check_floorplan.py` with its self-test), and `signoff run --early` on the placed
-partition and on the top's synthesized netlist. It took 17.1 minutes from a clean clone at commit f31c806 (6 passed, 0 failed).
+partition and on the top's synthesized netlist. It took about 35 minutes from a clean clone at commit ed3438f (6 passed, 0 failed), beside a 12-thread detailed routing run; 17.1 minutes at commit f31c806 on an idle machine.
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
 
