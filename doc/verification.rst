@@ -232,8 +232,12 @@ closing by age) without proving that a given batch formed. Scan shift is left to
 The mutant check leaves these drawn mutants alive:
 
 - The top's crossing state for a core reset cleared by the other side (``other_clear``, channel 0) is
-  visible: ``reset_all`` with seed 3 flags channel-0 errors after the core reset, while the unmutated
-  design passes seeds 1 to 5. Sign-off runs seed 1, which misses it.
+  visible: ``reset_all`` with seed 3 flagged channel-0 errors after the core reset on earlier RTL, while
+  the unmutated design passed seeds 1 to 5. On the RTL of commit a9d6869 that no longer holds: a mutants
+  run of the top (``signoff run --only mutants``, default draw) with ``reset_all`` at seed 3 added to the
+  bench's runs left the mutant alive (survivor 108, ``other == READY`` stuck at 1 in ``other_clear``), and
+  the bench passed all 13 runs unmutated. The added run is not kept, and no run that kills the mutant is
+  known.
 - A finer sweep of overlapping resets (six rounds, releases 2 ns apart) missed that mutant and failed the
   unmutated design with seed 5 ("channel 6: request valid while its reset is asserted", exactly on a
   ``clk_ch6`` edge). The overlapping rounds of ``reset_all`` start on a ``clk_core`` edge and can assert
