@@ -26,7 +26,7 @@ CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
 .PHONY: signoff schedule-channel cts-channel route-channel final-channel views-channel cts-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
-        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
+        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-vt-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
 # channel partition
@@ -163,8 +163,27 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout
 	  SDC_FILE=constraints/huchen_ge.shift.sdc SHIFT_HOLD_MARGIN=10 \
 	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib'
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-route
+	$(ECO_VT_TOP)
+
+# Post-route ECO of the top by threshold-voltage swaps, as the partition's, one corner a session with the
+# partition's view of that corner: hold in shift mode at FF and in func mode at SS, then setup in func mode
+# at SS in two passes (a pass steps each cell one threshold at most), then reports of hold at FF in both
+# modes. Swaps reach only the top's own cells: a path between a top port and a partition pin has none.
+top_view_libs = ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_$(1).lib'
+eco_vt_top_stage = $(call run_stage,huchen_ge,eco_vt,$(1)) CORNER=$(2) SIGNOFF_ROLE=$(3) SDC_FILE=$(4) ECO_VT_MODE=$(5) \
+  $(call top_view_libs,$(3))
+ECO_VT_TOP = $(call eco_vt_top_stage,5_4_eco_vt_extract,WC,slow,$(TOP_SDC),extract) && \
+  $(call eco_vt_top_stage,5_5_eco_vt_shift,BC,fast,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=8 && \
+  $(call eco_vt_top_stage,5_5_eco_vt_hold_slow,WC,slow,$(TOP_SDC),hold) ECO_VT_HOLD_MARGIN=4 && \
+  $(call eco_vt_top_stage,5_6_eco_vt_func,WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 && \
+  $(call eco_vt_top_stage,5_6b_eco_vt_func,WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 && \
+  $(call eco_vt_top_stage,5_7_eco_vt_report,BC,fast,$(TOP_SDC),report) && \
+  $(call eco_vt_top_stage,5_8_eco_vt_report,BC,fast,constraints/huchen_ge.shift.sdc,report)
+
+eco-vt-top:
+	$(ECO_VT_TOP)
 
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(CHANNEL)/6_final.gds
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-finish
