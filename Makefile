@@ -26,7 +26,7 @@ CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
 .PHONY: signoff schedule-channel cts-channel route-channel final-channel views-channel cts-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
-        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-vt-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
+        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-vt-top image-route-channel image-route-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
 # channel partition
@@ -229,6 +229,18 @@ $(TOP)/5_global_place.odb: $(TOP)/4_scan.odb flow/scripts/global_place.tcl flow/
 
 $(TOP)/6_detail_place.odb: $(TOP)/5_global_place.odb flow/scripts/detail_place.tcl
 	$(call run_stage,huchen_ge,detail_place,6_detail_place)
+
+# Pictures of the routed levels
+image-route-channel: $(CHANNEL)/6_final.gds
+	mkdir -p runs
+	$(call run_stage,huchen_channel,image,image_route) IMAGE_DATABASE=6_final.odb \
+	  IMAGE_FILE=$(CURDIR)/runs/huchen_channel_route.png IMAGE_WIDTH=480
+
+# The top's is the finishing stage's routing picture, scaled down by ImageMagick: the project's picture
+# script draws the top's M8 and M9 straps over everything, since outside the GUI it cannot hide layers
+image-route-top: $(TOP)/6_final.gds
+	mkdir -p runs
+	convert $(TOP)/reports/final_routing.webp.png -resize 1400x $(CURDIR)/runs/huchen_ge_route.png
 
 image-top: $(TOP)/6_detail_place.odb
 	mkdir -p runs

@@ -404,3 +404,25 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - c6_t5_route.rst
+   * - T5
+     - 35456e2 (RTL 5dab8e2, grid 3c46e0a)
+     - huchen_ge
+     - GDS: detailed routing from T5's global routing (0 violations, 2 h 35 min at 12 threads, 35.7 GB), threshold ECO (97 swaps), finishing, merge with C6
+     - -104.6 (detailed route), -18.8 (ECO)
+     - -1.29 (detailed route), -0.03 (ECO)
+     - +10.7 (func, SS); -2.9 (shift, FF)
+     - 0
+     - 0
+     - \-
+     - t5_top_signoff.rst
+   * - S14
+     - 35456e2 (layout of T5 with C6)
+     - huchen_ge
+     - signoff run, both modes, every group: FAIL (pending rows left over; goals 4.496); open: size, crossings, parasitics, electrical, slack, ir (4.13%), drc (M7 width), clocks, levels; 19 groups pass
+     - -18.8
+     - \-
+     - -6.1 (shift, SS)
+     - \-
+     - 146 (M7.W.2)
+     - \-
+     - t5_top_signoff.rst

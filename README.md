@@ -8,16 +8,17 @@ partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 
 ![Routed channel partition, run C6](runs/huchen_channel_route.png)
 
-![Routed top, run T3 with the RTL before the reset changes](runs/huchen_ge_route.png)
+![Routed top, run T5](runs/huchen_ge_route.png)
 
 The design is not signed off. The channel partition is routed to GDS from the committed flow (run C6)
 and run through the whole `signoff` command (run S13): `SIGNOFF OPEN`, with 26 groups passing, setup and
 hold met at every corner and slew within limits. Its one open item is the budget form of its two `clk_ch`
 scan ports, which the top times from the clock edge at the pin and the sign-off check reads against the
-mean clock arrival (signoff/pending). The top was routed to GDS in run T3 with earlier RTL and had a
-first, incomplete `signoff` run (S8). With the current RTL and grid, run T5 reached global routing with no
-overflow and setup and hold within 7 ps, and its detailed routing had not ended when this pass stopped
-(runs/c6_t5_route.rst, signoff/pending).
+mean clock arrival (signoff/pending). The top with the current RTL is routed to GDS (run T5) and has had
+its first whole `signoff` run (S14): `SIGNOFF FAIL`, with 19 groups passing. Its misses are open items:
+setup -18.8 ps on one endpoint and shift-mode hold -6.1 ps at SS, slew on 162 pins, clock slew at TT,
+IR drop 4.13% against 2%, 146 DRC markers on the grid's 2.0 um M7 straps (wider than the deck's 640 nm),
+the workload rate, and the top's cell count (runs/t5_top_signoff.rst, signoff/pending).
 
 ## Targets and measured results
 
@@ -30,10 +31,10 @@ overflow and setup and hold within 7 ps, and its detailed routing had not ended 
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
 | Top setup and hold at global routing | met | setup -4.3 ps (a partition's `clk_core` scan output in func mode), hold -6.3 ps (a partition's `clk_core` scan input); T3 read -152.8 and -63.4 ps | T5 |
-| Top setup and hold at sign-off | met | setup -95.6 ps at SS (80 endpoints, ingress to lanes); func hold -107.5 ps (partitions' scan inputs); shift hold -32.8 ps at SS | S8, T3 |
-| Top IR drop | at most 2% | 9.25% (VDD) at the reorder banks in the strip (S8, old grid); the widened grid reads 10.7 mV at the banks against 24.8 mV in OpenROAD's own analysis of the placed top, not signed off | S8; T4b, 3c46e0a |
+| Top setup and hold at sign-off | met | setup -18.8 ps at SS (1 endpoint, after a threshold ECO from -104.6 ps); channel request outputs -0.95 ps; func hold met at every corner; shift hold -6.1 ps at SS and -2.9 ps at FF (1 endpoint each); S8 on T3 read setup -95.6 ps and func hold -107.5 ps | S14, T5 |
+| Top IR drop | at most 2% | 4.13% (VDD), worst inside the partitions; 9.25% at the reorder banks with the old grid (S8) | S14, T5 |
 | `clk_ch` insertion, partition | at most 350 ps | 179.8 to 268.6 ps | C6 (own clock-tree check) |
-| `clk_core` insertion through the hierarchy | at most 595 ps | 424.2 to 655.6 ps through the hierarchy, skew 231.4 ps (own clock-tree check; partition 178.5 to 263.2 ps) | T3, C3 |
+| `clk_core` insertion through the hierarchy | at most 595 ps | 437.6 to 658.5 ps through the hierarchy, skew 220.9 ps (own clock-tree check) | T5 |
 | Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | 137.3 ps (missed) and 84.8 ps in the partition | C6 |
 | Channel outputs | 350 ps after the `clk_ch` pin | met (S13); 3 of 128 missed by up to 3.9 ps in S10 | S13, C6 |
 | Hold-buffer area | under 8% of standard-cell area | 9.54% in the partition (missed) | C6 |
@@ -41,8 +42,8 @@ overflow and setup and hold within 7 ps, and its detailed routing had not ended 
 | Partition utilization | 54% | 53.0% at placement, 60.2% routed (missed) | C3, C6 |
 | Channels between partitions | at most 12 um | 10.368 um | T3 |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
-| Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,050, 6,050 and 6,048 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, T3 |
-| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top IR drop missed, see above | S13, S8 |
+| Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,050, 6,050 and 6,048 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, T5 |
+| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes, DRC has 146 M7.W.2 markers on the grid's M7 straps, IR drop missed (see above) | S13, S14 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels | S2, CI |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19; top 28 and 19 (both pass) | mutants runs on dc659a5 |
 | Cells | 26,000 a partition, 18,000 top (estimates) | about 49,700 a routed partition (42,577 synthesized at ROW_SLOTS 1); about 87,000 top | C3, P3 |
@@ -63,14 +64,15 @@ overflow and setup and hold within 7 ps, and its detailed routing had not ended 
   (runs/c3_partition_route.rst).
 - Partition, project's own checks (run C6): hold buffers take 9.54% of the cell area, utilization ends at
   60.2%, and the `clk_ch` skew outside the schedule is 137.3 ps.
-- Top: the last routed top is T3 with the RTL before the reset changes, signed off in the incomplete run
-  S8 (setup -95.6 ps, func hold -107.5 ps on the partitions' scan inputs, shift hold -32.8 ps, IR drop
-  9.25%, slew on the configuration registers and the scan-enable tree). With the current RTL and grid,
-  run T5 routed globally with no overflow once 20% rather than 25% of each layer was held back (setup
-  -4.3 ps, hold -6.3 ps); its detailed routing was in its third pass (11,799 violations, after 62,209 and 14,172) when this pass stopped, so it has no GDS
-  and no sign-off run. After its clock tree, shift-mode hold at FF was left at -26.5 ps on a partition's
-  `clk_core` scan input, whose budget in the partition counts from the mean `scan_clk` arrival. The
-  widened grid has not been through the sign-off solver, whose ir group needs routed wires.
+- Top (run S14 on run T5): setup -18.8 ps at SS on one crossbar clock-gate enable that threshold swaps
+  could not reach; 16 channel request outputs miss by up to 0.95 ps on paths with no top cell; shift-mode
+  hold -6.1 ps at SS and -2.9 ps at FF (a partition's `clk_core` scan input, whose budget in the partition
+  counts from the mean `scan_clk` arrival); slew over 0.32 ns on 162 pins at SS (routed wires longer than
+  the repair's estimate); clock slew 284 ps against 60 at TT on 518 clock pins; `clk_core` port-register
+  skew 82.7 ps against 55.6; IR drop 4.13% against 2%, now worst inside the partitions; the grid's 2.0 um
+  M7 straps break the deck's 640 nm M7 width (146 markers); the eight `clk_chN` nets read as without
+  parasitics. Each needs a second top run (about 4 hours from the clock tree, with 2.5 hours of detailed
+  routing, and 1.5 hours of sign-off); runs/t5_top_signoff.rst lists the causes to work on.
 - The channel resets and now the core reset reach only the partitions' reset pins at the top, which the
   `signoff` command reads as 'no flip-flop', since it does not look inside a hardened partition
   (a 'tool:' row in signoff/pending).
@@ -83,8 +85,7 @@ overflow and setup and hold within 7 ps, and its detailed routing had not ended 
 - Surviving mutants, a visible one among them, and a race that a finer reset sweep showed in the bench
   are listed in the verification plan.
 - RTL freeze is not declared. The reset changes of commits 2eb1ca6 and 5dab8e2 answer run S8's crossings
-  miss, but the rate and the scan-chain count may still call for RTL changes, and the current RTL has no
-  routed and signed-off top.
+  miss, but the rate and the scan-chain count may still call for RTL changes.
 
 ## Test command
 
@@ -96,14 +97,14 @@ make ci
 design, bench and coverage checks of `signoff` on both levels, the flow of `huchen_channel` through global placement
 with its landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and `flow/check_floorplan.py` with its self-test), and `signoff run --early` on the placed
-partition and on the top's synthesized netlist. It took about 35 minutes from a clean clone at commit ed3438f (6 passed, 0 failed), beside a 12-thread detailed routing run; 17.1 minutes at commit f31c806 on an idle machine.
+partition and on the top's synthesized netlist. It took 18.5 minutes from a clean clone at commit 35456e2 (6 passed, 0 failed), beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine.
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
 
 | Level | Targets, in order |
 |---|---|
 | `huchen_channel` | `synth-channel`, `floorplan-channel`, `pdn-channel`, `scan-channel`, `gplace-channel`, `place-channel`, `abstract-channel`, `loops-channel`, `image-channel`, `cts-channel`, `cts-views-channel`, `route-channel`, `final-channel`, `views-channel`, `schedule-channel`, `eco-vt-channel` (part of `route-channel`), `eco-hold-channel` (out of the build) |
-| `huchen_ge` | `synth-top`, `floorplan-top`, `pdn-top`, `scan-top`, `gplace-top`, `place-top`, `loops-top`, `image-top`, `cts-top`, `route-top`, `final-top` |
+| `huchen_ge` | `synth-top`, `floorplan-top`, `pdn-top`, `scan-top`, `gplace-top`, `place-top`, `loops-top`, `image-top`, `cts-top`, `route-top` (ends with `eco-vt-top`), `final-top`, `image-route-top` |
 
 `make signoff` builds both levels to GDS and runs `signoff` on each, the four-state reset check
 (`checks/fourstate/run.sh`), the layout checks (`checks/layout/run_all.sh`: scan shift through every
@@ -127,6 +128,7 @@ the two Murphi models, outside CI.
 | Icarus Verilog | the four-state reset check |
 | Rumur (Debian package `rumur`) | the Murphi protocol models, outside CI |
 | Python 3.11 | the reference model and the floorplan check |
+| ImageMagick (`convert`) | scaling the top's routed picture (`make image-route-top`), outside CI |
 
 ## Documents
 
