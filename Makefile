@@ -26,7 +26,7 @@ CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
 .PHONY: signoff schedule-channel cts-channel route-channel final-channel views-channel cts-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
-        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-vt-top image-route-channel image-route-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
+        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-vt-top eco-grid-top eco-clock-top image-route-channel image-route-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
 # channel partition
@@ -163,27 +163,51 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout
 	  SDC_FILE=constraints/huchen_ge.shift.sdc SHIFT_HOLD_MARGIN=10 \
 	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib'
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_grid.tcl flow/scripts/grid_top.tcl
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-route
 	$(ECO_VT_TOP)
+	$(ECO_GRID_TOP)
 
 # Post-route ECO of the top by threshold-voltage swaps, as the partition's, one corner a session with the
 # partition's view of that corner: hold in shift mode at FF and in func mode at SS, then setup in func mode
-# at SS in two passes (a pass steps each cell one threshold at most), then reports of hold at FF in both
-# modes. Swaps reach only the top's own cells: a path between a top port and a partition pin has none.
+# at SS in two passes (a pass steps each cell one threshold at most), hold in shift mode at SS (run S14 read
+# -6.1 ps there), then reports of hold at FF in both modes. Swaps reach only the top's own cells: a path
+# between a top port and a partition pin has none.
 top_view_libs = ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_$(1).lib'
 eco_vt_top_stage = $(call run_stage,huchen_ge,eco_vt,$(1)) CORNER=$(2) SIGNOFF_ROLE=$(3) SDC_FILE=$(4) ECO_VT_MODE=$(5) \
   $(call top_view_libs,$(3))
-ECO_VT_TOP = $(call eco_vt_top_stage,5_4_eco_vt_extract,WC,slow,$(TOP_SDC),extract) && \
-  $(call eco_vt_top_stage,5_5_eco_vt_shift,BC,fast,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=8 && \
-  $(call eco_vt_top_stage,5_5_eco_vt_hold_slow,WC,slow,$(TOP_SDC),hold) ECO_VT_HOLD_MARGIN=4 && \
-  $(call eco_vt_top_stage,5_6_eco_vt_func,WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 && \
-  $(call eco_vt_top_stage,5_6b_eco_vt_func,WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 && \
-  $(call eco_vt_top_stage,5_7_eco_vt_report,BC,fast,$(TOP_SDC),report) && \
-  $(call eco_vt_top_stage,5_8_eco_vt_report,BC,fast,constraints/huchen_ge.shift.sdc,report)
+# One pass of the chain; $(1) is appended to each log name
+eco_vt_top_chain = $(call eco_vt_top_stage,5_4_eco_vt_extract$(1),WC,slow,$(TOP_SDC),extract) && \
+  $(call eco_vt_top_stage,5_5_eco_vt_shift$(1),BC,fast,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=8 && \
+  $(call eco_vt_top_stage,5_5_eco_vt_hold_slow$(1),WC,slow,$(TOP_SDC),hold) ECO_VT_HOLD_MARGIN=4 && \
+  $(call eco_vt_top_stage,5_6_eco_vt_func$(1),WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 && \
+  $(call eco_vt_top_stage,5_6b_eco_vt_func$(1),WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 && \
+  $(call eco_vt_top_stage,5_6c_eco_vt_shift_slow$(1),WC,slow,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=4 && \
+  $(call eco_vt_top_stage,5_7_eco_vt_report$(1),BC,fast,$(TOP_SDC),report) && \
+  $(call eco_vt_top_stage,5_8_eco_vt_report$(1),BC,fast,constraints/huchen_ge.shift.sdc,report)
+ECO_VT_TOP = $(call eco_vt_top_chain,)
 
 eco-vt-top:
 	$(ECO_VT_TOP)
+
+# Post-route grid ECO of the top: the wide M7 straps that the top was routed with become groups of straps
+# within the deck's 640 nm, inside the same footprint (flow/scripts/eco_grid.tcl)
+ECO_GRID_TOP = $(call run_stage,huchen_ge,eco_grid,5_9_eco_grid)
+
+eco-grid-top:
+	$(ECO_GRID_TOP)
+
+# Post-route clock ECO of the top: clock nets with sinks slower than 50 ps at TT (the limit is 60) get
+# clones of their buffer for compact groups of sinks (flow/scripts/eco_clock.tcl), on the threshold
+# ECO's extracted wires; the threshold chain then runs again on the new arrivals. It is not in the build:
+# on run T5b it placed 213 clones, and its incremental detailed routing took 33 minutes and 38 GB for a
+# first pass that left 5,443 violations, and was stopped in its second pass (runs/t5b_top_eco.rst).
+ECO_CLOCK_TOP = $(call run_stage,huchen_ge,eco_clock,5_10_eco_clock) CORNER=TC SIGNOFF_ROLE=typical SDC_FILE=$(TOP_SDC) \
+  ECO_CLOCK_SLEW_PS=50 ECO_CLOCK_SPAN_UM=40 ECO_CLOCK_GROUP=16 $(call top_view_libs,typical) $(huchen_ge_LATE)
+
+eco-clock-top:
+	$(ECO_CLOCK_TOP)
+	$(call eco_vt_top_chain,_after_clock)
 
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(CHANNEL)/6_final.gds
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-finish

@@ -511,8 +511,11 @@ The partitions use M1 to M6, their grid included, with the grid's pins on M6. Th
 ends its grid in M7 straps over the whole die, joined to the partitions' M6 pins. The chip grid feeds
 the M7 straps from above at its own pitch, 40 um in both directions, so ``power.sources`` places the
 feed points on the M7 straps at the crossings of that 40 um grid and never on every strap. That gives
-22 columns by 7 rows of feed points for each supply over the 864.4 x 247.3 um die of run T2, which
-flow/power_sources.py writes into the top's sign-off configuration from the power grid stage.
+22 columns by 7 rows of bumps for each supply over the 864.4 x 247.3 um die of run T2. M7 may be at most
+640 nm wide, so each supply's M7 strap in a 10.8 um pitch is a group of three 0.544 um straps inside
+1.952 um, and a bump lands on a whole group: each bump feeds the three straps of the group nearest to it
+(462 feed points for each supply). flow/power_sources.py writes them into the top's sign-off
+configuration from the routed database.
 
 The 3% static drop per rail is divided between the levels, because their drops add. A partition may
 drop 1.0% and the top 2.0%. The drop is computed with the macros at 4 mW (128x64) and 2.5 mW (64x64),
