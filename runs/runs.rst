@@ -426,3 +426,58 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - 146 (M7.W.2)
      - \-
      - t5_top_signoff.rst
+   * - T5b
+     - 76a8359 (T5's routed database)
+     - huchen_ge
+     - GDS: the route stage's grid ECO (each 2.0 um M7 strap split into three 0.544 um straps inside its footprint) and a shift-mode hold pass at SS (1 swap); finishing, merge with C6
+     - -18.8 (ECO report)
+     - -0.02
+     - +9.1 (shift, SS); -2.9 (shift, FF)
+     - \-
+     - \-
+     - \-
+     - t5b_top_eco.rst
+   * - S15
+     - 76a8359 (layout of T5b with C6)
+     - huchen_ge
+     - signoff run, stopped after 38 minutes to free memory for the clock ECO; 14 groups had passed, ir 5.33% with one feed point a bump
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - t5b_top_eco.rst
+   * - T5b clock ECO
+     - 76a8359 (out of the build)
+     - huchen_ge
+     - 213 buffer clones on 78 clock nets; incremental detailed routing stopped in its second pass (5,443 violations after the first, 33 min, 38 GB)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5,443
+     - \-
+     - t5b_top_eco.rst
+   * - S16
+     - 76a8359 (layout of T5b with C6)
+     - huchen_ge
+     - signoff run killed by the out-of-memory killer after 25 minutes, beside the layout checks; its IR solver read 4.42% (VDD) and 4.50% (VSS)
+     - -18.7
+     - \-
+     - -8.4 (shift, FF)
+     - \-
+     - \-
+     - \-
+     - t5b_top_eco.rst
+   * - S17
+     - 76a8359 (layout of T5b with C6)
+     - huchen_ge
+     - signoff run, both modes, every group: OPEN, 20 groups pass (drc and lvs among them); open: size, crossings, ir (4.50%), parasitics, slack, clocks, electrical, levels, goals
+     - -18.7
+     - \-
+     - -8.4 (shift, FF)
+     - \-
+     - 0
+     - \-
+     - t5b_top_eco.rst

@@ -21,11 +21,11 @@ huchen_ge,core_area_um2,212858
 huchen_ge,die_area_um2,213791
 huchen_ge,excepted_endpoints,888
 huchen_ge,exceptions,11
-huchen_ge,hold_slack_ns,-0.006086
+huchen_ge,hold_slack_ns,-0.008416
 huchen_ge,max_delays_ns,8.222
 huchen_ge,period_ns,1.111
-huchen_ge,power_mw,389.491
-huchen_ge,setup_slack_ns,-0.018771
+huchen_ge,power_mw,389.485
+huchen_ge,setup_slack_ns,-0.018706
 huchen_ge,synth_cells,90468
 huchen_ge,timed_endpoints,80327
 huchen_ge,wire_length_um,1.37379e+06

@@ -8,17 +8,18 @@ partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 
 ![Routed channel partition, run C6](runs/huchen_channel_route.png)
 
-![Routed top, run T5](runs/huchen_ge_route.png)
+![Routed top, run T5b](runs/huchen_ge_route.png)
 
 The design is not signed off. The channel partition is routed to GDS from the committed flow (run C6)
 and run through the whole `signoff` command (run S13): `SIGNOFF OPEN`, with 26 groups passing, setup and
 hold met at every corner and slew within limits. Its one open item is the budget form of its two `clk_ch`
 scan ports, which the top times from the clock edge at the pin and the sign-off check reads against the
-mean clock arrival (signoff/pending). The top with the current RTL is routed to GDS (run T5) and has had
-its first whole `signoff` run (S14): `SIGNOFF FAIL`, with 19 groups passing. Its misses are open items:
-setup -18.8 ps on one endpoint and shift-mode hold -6.1 ps at SS, slew on 162 pins, clock slew at TT,
-IR drop 4.13% against 2%, 146 DRC markers on the grid's 2.0 um M7 straps (wider than the deck's 640 nm),
-the workload rate, and the top's cell count (runs/t5_top_signoff.rst, signoff/pending).
+mean clock arrival (signoff/pending). The top with the current RTL is routed to GDS (run T5); the route
+stage's grid ECO split its M7 straps to the deck's width and one more threshold pass mended shift hold at
+SS (run T5b), and its `signoff` run S17 gives `SIGNOFF OPEN`, with 20 groups passing, DRC and LVS
+among them. Its misses are open items: setup -18.7 ps on one endpoint, shift-mode hold -8.4 ps at FF on one port, slew on 162 pins, clock slew
+at TT, IR drop 4.42% against 2%, the workload rate, and the top's cell count (runs/t5b_top_eco.rst,
+signoff/pending).
 
 ## Targets and measured results
 
@@ -31,10 +32,10 @@ the workload rate, and the top's cell count (runs/t5_top_signoff.rst, signoff/pe
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
 | Top setup and hold at global routing | met | setup -4.3 ps (a partition's `clk_core` scan output in func mode), hold -6.3 ps (a partition's `clk_core` scan input); T3 read -152.8 and -63.4 ps | T5 |
-| Top setup and hold at sign-off | met | setup -18.8 ps at SS (1 endpoint, after a threshold ECO from -104.6 ps); channel request outputs -0.95 ps; func hold met at every corner; shift hold -6.1 ps at SS and -2.9 ps at FF (1 endpoint each); S8 on T3 read setup -95.6 ps and func hold -107.5 ps | S14, T5 |
-| Top IR drop | at most 2% | 4.13% (VDD), worst inside the partitions; 9.25% at the reorder banks with the old grid (S8) | S14, T5 |
+| Top setup and hold at sign-off | met | setup -18.7 ps at SS (1 endpoint, after a threshold ECO from -104.6 ps); channel request outputs -0.95 ps; func hold met at every corner; shift hold met at SS (S14: -6.1 ps) and -8.4 ps at FF (1 port into a partition pin; S14: -2.9 ps); S8 on T3 read setup -95.6 ps and func hold -107.5 ps | S17, T5b, 76a8359 |
+| Top IR drop | at most 2% | 4.50% (VSS) and 4.42% (VDD) on M7 straps within the deck's width, worst at a partition's centre (S17); 4.13% on 2.0 um straps that broke the deck (S14); 9.25% with one 0.544 um strap a pitch (S8): three grids missed | S17, T5b, 76a8359 |
 | `clk_ch` insertion, partition | at most 350 ps | 179.8 to 268.6 ps | C6 (own clock-tree check) |
-| `clk_core` insertion through the hierarchy | at most 595 ps | 437.6 to 658.5 ps through the hierarchy, skew 220.9 ps (own clock-tree check) | T5 |
+| `clk_core` insertion through the hierarchy | at most 595 ps | 437.5 to 658.4 ps through the hierarchy, skew 220.9 ps (own clock-tree check) | T5b |
 | Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | 137.3 ps (missed) and 84.8 ps in the partition | C6 |
 | Channel outputs | 350 ps after the `clk_ch` pin | met (S13); 3 of 128 missed by up to 3.9 ps in S10 | S13, C6 |
 | Hold-buffer area | under 8% of standard-cell area | 9.54% in the partition (missed) | C6 |
@@ -43,7 +44,7 @@ the workload rate, and the top's cell count (runs/t5_top_signoff.rst, signoff/pe
 | Channels between partitions | at most 12 um | 10.368 um | T3 |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
 | Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,050, 6,050 and 6,048 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, T5 |
-| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes, DRC has 146 M7.W.2 markers on the grid's M7 straps, IR drop missed (see above) | S13, S14 |
+| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes, DRC passes on the deck's sampled windows (435 of 2,175; S14 read 146 M7.W.2 markers on the 2.0 um straps), IR drop missed (see above) | S13, S17 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels | S2, CI |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19; top 28 and 19 (both pass) | mutants runs on dc659a5 |
 | Cells | 26,000 a partition, 18,000 top (estimates) | about 49,700 a routed partition (42,577 synthesized at ROW_SLOTS 1); about 87,000 top | C3, P3 |
@@ -64,15 +65,16 @@ the workload rate, and the top's cell count (runs/t5_top_signoff.rst, signoff/pe
   (runs/c3_partition_route.rst).
 - Partition, project's own checks (run C6): hold buffers take 9.54% of the cell area, utilization ends at
   60.2%, and the `clk_ch` skew outside the schedule is 137.3 ps.
-- Top (run S14 on run T5): setup -18.8 ps at SS on one crossbar clock-gate enable that threshold swaps
+- Top (run S17 on run T5b): setup -18.7 ps at SS on one crossbar clock-gate enable that threshold swaps
   could not reach; 16 channel request outputs miss by up to 0.95 ps on paths with no top cell; shift-mode
-  hold -6.1 ps at SS and -2.9 ps at FF (a partition's `clk_core` scan input, whose budget in the partition
-  counts from the mean `scan_clk` arrival); slew over 0.32 ns on 162 pins at SS (routed wires longer than
-  the repair's estimate); clock slew 284 ps against 60 at TT on 518 clock pins; `clk_core` port-register
-  skew 82.7 ps against 55.6; IR drop 4.13% against 2%, now worst inside the partitions; the grid's 2.0 um
-  M7 straps break the deck's 640 nm M7 width (146 markers); the eight `clk_chN` nets read as without
-  parasitics. Each needs a second top run (about 4 hours from the clock tree, with 2.5 hours of detailed
-  routing, and 1.5 hours of sign-off); runs/t5_top_signoff.rst lists the causes to work on.
+  hold -8.4 ps at FF on `scan_in[8]`, a port over a partition pin with no top cell between; slew over
+  0.32 ns on 162 pins at SS (routed wires longer than the repair's estimate); clock slew 284 ps against 60 at TT on 518 clock pins; `clk_core` port-register skew 82.5 ps against 55.6; IR drop 4.50%
+  against 2% after three grids (the top may use nothing above M7, and the chip feeds it only at the 40 um
+  bumps); the eight `clk_chN` nets read as without parasitics. A clock ECO that clones the overloaded
+  clock buffers (`make eco-clock-top`) is written but not in the build: its incremental detailed routing
+  left 5,443 violations after a 33-minute first pass at 38 GB and was stopped. The slew and clock misses
+  need a second top run from the clock tree (smaller clusters, a larger slew margin; about 4 hours and
+  1.5 hours of sign-off); runs/t5b_top_eco.rst gives the causes.
 - The channel resets and now the core reset reach only the partitions' reset pins at the top, which the
   `signoff` command reads as 'no flip-flop', since it does not look inside a hardened partition
   (a 'tool:' row in signoff/pending).
@@ -97,14 +99,14 @@ make ci
 design, bench and coverage checks of `signoff` on both levels, the flow of `huchen_channel` through global placement
 with its landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and `flow/check_floorplan.py` with its self-test), and `signoff run --early` on the placed
-partition and on the top's synthesized netlist. It took 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine.
+partition and on the top's synthesized netlist. It took 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine.
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
 
 | Level | Targets, in order |
 |---|---|
 | `huchen_channel` | `synth-channel`, `floorplan-channel`, `pdn-channel`, `scan-channel`, `gplace-channel`, `place-channel`, `abstract-channel`, `loops-channel`, `image-channel`, `cts-channel`, `cts-views-channel`, `route-channel`, `final-channel`, `views-channel`, `schedule-channel`, `eco-vt-channel` (part of `route-channel`), `eco-hold-channel` (out of the build) |
-| `huchen_ge` | `synth-top`, `floorplan-top`, `pdn-top`, `scan-top`, `gplace-top`, `place-top`, `loops-top`, `image-top`, `cts-top`, `route-top` (ends with `eco-vt-top`), `final-top`, `image-route-top` |
+| `huchen_ge` | `synth-top`, `floorplan-top`, `pdn-top`, `scan-top`, `gplace-top`, `place-top`, `loops-top`, `image-top`, `cts-top`, `route-top` (ends with `eco-vt-top` and `eco-grid-top`), `final-top`, `image-route-top`, `eco-clock-top` (out of the build) |
 
 `make signoff` builds both levels to GDS and runs `signoff` on each, the four-state reset check
 (`checks/fourstate/run.sh`), the layout checks (`checks/layout/run_all.sh`: scan shift through every
