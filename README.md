@@ -17,8 +17,8 @@ scan ports, which the top times from the clock edge at the pin and the sign-off 
 mean clock arrival (signoff/pending). The top with the current RTL is routed to GDS (run T5); the route
 stage's grid ECO split its M7 straps to the deck's width and one more threshold pass mended shift hold at
 SS (run T5b), and its `signoff` run S17 gives `SIGNOFF OPEN`, with 20 groups passing, DRC and LVS
-among them. Its misses are open items: setup -18.7 ps on one endpoint, shift-mode hold -8.4 ps at FF on one port, slew on 162 pins, clock slew
-at TT, IR drop 4.42% against 2%, the workload rate, and the top's cell count (runs/t5b_top_eco.rst,
+among them. Its misses are open items: setup -18.7 ps on one endpoint, shift-mode hold -8.4 ps at FF
+on one port, slew on 162 pins, clock slew at TT, IR drop 4.50% against 2%, the workload rate, and the top's cell count (runs/t5b_top_eco.rst,
 signoff/pending).
 
 ## Targets and measured results
