@@ -216,6 +216,10 @@ Return crossbar and reorder
 The top has a return queue of eight slots for each partition. Reorder bank b holds the sequence numbers
 whose bits 2:0 are b, and one arbiter for each bank chooses over the partitions' queue entries for it, so a
 later entry passes a blocked head. A return queue can give two entries a cycle to two different banks.
+The arbiters register their grants, and each queue registers its requests and the grants it receives,
+so that each crosses the strip in a cycle of its own. An arriving element asks for its bank from a
+one-hot copy of its bank in the station's register, in the cycle before it is written into a slot, so
+that its grant reaches the queue a cycle after the write rather than two.
 The abort marker is the exception and leaves only an otherwise empty queue. Each bank is a ``sram_64x64`` addressed by seq[8:3], with a valid and an error flop for each entry.
 The head check across the eight banks is a single-cycle loop. The head row is read into an output register
 with a skid for ``elem_ready``, and an error element leaves with zero data. The beat's eight sequence

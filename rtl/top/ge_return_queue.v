@@ -7,6 +7,7 @@ module ge_return_queue (
     input  wire        elem_valid,
     input  wire        elem_abort,
     input  wire [72:0] elem_data,
+    input  wire [7:0]  elem_bank,
 
     output wire [7:0]  has_bank,
     input  wire [7:0]  bank_grant,
@@ -45,7 +46,6 @@ module ge_return_queue (
 
     wire [7:0]   write;
     wire [7:0]   kept;
-    wire [7:0]   write_bank;
     wire [63:0]  bank_onehot;
     wire [7:0]   eligible;
     wire [7:0]   chosen;
@@ -119,7 +119,7 @@ module ge_return_queue (
             for (s = 0; s < 8; s = s + 1) begin : g_column
                 assign column[s] = bank_onehot[8*s + b];
             end
-            assign asking_next[b] = (|(column & kept)) || write_bank[b];
+            assign asking_next[b] = (|(column & kept)) || elem_bank[b];
             assign first_bank[b] = |(column & chosen);
             assign second_bank[b] = |(column & second);
         end
@@ -143,7 +143,6 @@ module ge_return_queue (
     assign chosen = eligible & (~eligible + 8'd1);
     assign popped = {1'b0, |chosen} + {1'b0, |second};
     assign kept = valid & ~chosen & ~second;
-    assign write_bank = (|write) ? (8'd1 << elem_data[66:64]) : 8'd0;
 
     always @(posedge clk) begin
         if (!unit_rst_n) begin
@@ -155,7 +154,8 @@ module ge_return_queue (
 
     // Register the request toward the bank arbiters and their grants, so that each crosses the die in a
     // cycle of its own. The arbiters register their grants too, so a grant reaches the queue two cycles
-    // after the request and can find its slot already gone. It is then dropped.
+    // after the request and can find its slot already gone. It is then dropped. An arriving element
+    // asks from the station's bank register, a cycle before its slot and the request register hold it.
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             asking <= 8'd0;
@@ -166,7 +166,7 @@ module ge_return_queue (
         end
     end
 
-    assign has_bank = asking;
+    assign has_bank = asking | elem_bank;
 
     // hold the two leaving elements for the crossbar
     clock_gate u_first_gate (

@@ -7,6 +7,7 @@ module ge_return_xbar (
     input  wire [7:0]   elem_valid,
     input  wire [7:0]   elem_abort,
     input  wire [583:0] elem_data,
+    input  wire [63:0]  elem_bank,
 
     output wire [7:0]   queue_credit,
     output wire [7:0]   abort_event,
@@ -50,6 +51,7 @@ module ge_return_xbar (
                 .elem_valid    (elem_valid[q]),
                 .elem_abort    (elem_abort[q]),
                 .elem_data     (elem_data[73*q +: 73]),
+                .elem_bank     (elem_bank[8*q +: 8]),
                 .has_bank      (has_bank[8*q +: 8]),
                 .bank_grant    (granted),
                 .accept_first  (accept_first[8*q +: 8]),

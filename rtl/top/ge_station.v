@@ -31,6 +31,7 @@ module ge_station (
     output reg         elem_valid,
     output reg         elem_abort,
     output reg  [72:0] elem_data,
+    output reg  [7:0]  elem_bank,
     output reg         status_seen,
     output wire        status_seen_next
 );
@@ -165,12 +166,14 @@ module ge_station (
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             elem_valid <= 1'b0;
+            elem_bank <= 8'd0;
             status_station <= 1'b0;
             status_seen <= 1'b0;
             credit_returned <= 1'b0;
             out_elem_credit <= 1'b0;
         end else begin
             elem_valid <= out_elem_valid;
+            elem_bank <= (out_elem_valid && !out_elem_abort) ? (8'd1 << out_elem_data[66:64]) : 8'd0;
             status_station <= status_ready;
             status_seen <= status_station;
             credit_returned <= in_req_credit;

@@ -169,6 +169,7 @@ module huchen_ge (
     wire [7:0]   return_valid;
     wire [7:0]   return_abort;
     wire [583:0] return_data;
+    wire [63:0]  return_bank;
     wire [7:0]   queue_credit;
 
     wire [7:0]   lane_refused;
@@ -378,6 +379,7 @@ module huchen_ge (
                 .elem_valid      (return_valid[port]),
                 .elem_abort      (return_abort[port]),
                 .elem_data       (return_data[73*port +: 73]),
+                .elem_bank       (return_bank[8*port +: 8]),
                 .status_seen     (status_seen[port]),
                 .status_seen_next (status_seen_next[port])
             );
@@ -392,6 +394,7 @@ module huchen_ge (
         .elem_valid   (return_valid),
         .elem_abort   (return_abort),
         .elem_data    (return_data),
+        .elem_bank    (return_bank),
         .queue_credit (queue_credit),
         .abort_event  (abort_event),
         .abort_event_next (abort_event_next),
