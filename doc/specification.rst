@@ -221,9 +221,11 @@ so that each crosses the strip in a cycle of its own. An arriving element asks f
 one-hot copy of its bank in the station's register, in the cycle before it is written into a slot, so
 that its grant reaches the queue a cycle after the write rather than two.
 The abort marker is the exception and leaves only an otherwise empty queue. Each bank is a ``sram_64x64`` addressed by seq[8:3], with a valid and an error flop for each entry.
-The head check across the eight banks is a single-cycle loop. The head row is read into an output register
-with a skid for ``elem_ready``, and an error element leaves with zero data. The beat's eight sequence
-numbers are freed when its row is read, since the output and skid registers hold its data from then on.
+The head check across the eight banks is a single-cycle loop. Whether the next head row is full is
+registered, and it counts the bank writes of the current cycle, so a row completed by a write is read
+in the next cycle. The head row is read into an output register with a skid for ``elem_ready``, and an
+error element leaves with zero data. The beat's eight sequence numbers are freed when its row is read,
+since the output and skid registers hold its data from then on.
 
 Configuration
 ~~~~~~~~~~~~~

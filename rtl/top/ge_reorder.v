@@ -57,6 +57,7 @@ module ge_reorder (
     reg  [7:0]   skid_error;
 
     wire [63:0]  row_full;
+    wire [511:0] filled;
     reg          head_full;
     wire [63:0]  head_onehot_next;
     wire         full_at_head;
@@ -142,6 +143,7 @@ module ge_reorder (
             wire [63:0] write_decode;
 
             assign write_decode = write_enable[b] ? (64'd1 << write_row[6*b +: 6]) : 64'd0;
+            assign filled[64*b +: 64] = valid[64*b +: 64] | write_decode;
 
             for (r = 0; r < 64; r = r + 1) begin : g_entry
                 wire set_data;
@@ -167,12 +169,13 @@ module ge_reorder (
         end
 
         for (r = 0; r < 64; r = r + 1) begin : g_row
-            assign row_full[r] = valid[r] && valid[64 + r] && valid[128 + r] && valid[192 + r] && valid[256 + r] && valid[320 + r] && valid[384 + r] && valid[448 + r];
+            assign row_full[r] = filled[r] && filled[64 + r] && filled[128 + r] && filled[192 + r] && filled[256 + r] && filled[320 + r] && filled[384 + r] && filled[448 + r];
         end
     endgenerate
 
     // Register whether the head row is full, from the row that will be the head, so that the head
-    // check loop runs from one register. A row written in this cycle is seen full a cycle late.
+    // check loop runs from one register. The check counts this cycle's writes from the crossbar's
+    // registers, so a row completed by a write is read in the next cycle. Error marks are seen a cycle late.
     assign head_onehot_next = {head_onehot[62:0], head_onehot[63]};
     assign full_at_head = |(row_full & head_onehot);
     assign full_after_head = |(row_full & head_onehot_next);
