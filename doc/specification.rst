@@ -502,13 +502,56 @@ flag low for 16 cycles after a ``close_row``). The workload run (``test=workload
 RTL and prints ``FIGURE elements_per_cycle``. The measured figures are entered below, each with the run
 that produced it.
 
-====================================  ======================  ====================  ==========
-Figure                                Target                  Measured              Run
-====================================  ======================  ====================  ==========
-reference model, elements per cycle   at least 4.5, aim 5.0   4.64                  M1
-batch size chosen                     about 10                at most 16            M1
-workload run, elements per cycle      at least 4.5, aim 5.0   4.496 (missed)        S1
-====================================  ======================  ====================  ==========
+====================================  ======================  ===========================  ======================
+Figure                                Target                  Measured                     Run
+====================================  ======================  ===========================  ======================
+reference model, elements per cycle   at least 4.5, aim 5.0   4.64                         M1
+batch size chosen                     about 10                at most 16                   M1
+workload run, elements per cycle      at least 4.5, aim 5.0   4.669 (seed 1)               bench5, commit e799d49
+workload run, seeds 1 to 5            at least 4.5            4.669, 4.672, 4.755, 4.691,  bench5, commit e799d49
+                                                              4.507
+workload run, before the return       at least 4.5            4.496 (missed); seeds 2 to   S17, RTL of 5dab8e2
+crossbar and head check changes                               5: 4.555, 4.448, 4.616,
+                                                              4.565
+====================================  ======================  ===========================  ======================
+
+The figure of one seed scatters by about 0.09 around the mean of its RTL, so compare RTL changes over
+many seeds. Over seeds 1 to 120 the workload run's mean is 4.562 with the RTL of commit 5dab8e2 and
+4.623 at commit e799d49, and 2 of those 120 seeds stay under 4.5 (22 before).
+
+Measured round trip
+~~~~~~~~~~~~~~~~~~~
+
+The window limits the rate. In the workload run of commit e799d49 (seed 1), ``idx_ready`` is low in
+1,246 of the 3,000 measured cycles: in 954 of them the window is full, and in the other 292 a lane
+queue lacks room. The window holds 62.2 beats on average and a beat holds its row for 106.2 cycles, so
+8 x 62.2 / 106.2 = 4.68 elements a cycle. The beat's slowest element spends those cycles as follows,
+averaged over 1,751 beats.
+
+=============================================================  ============  ============
+Step of the slowest element of a beat                          5dab8e2       e799d49
+=============================================================  ============  ============
+acceptance to the partition's request inputs                   10.0          9.8
+request queue and fill                                         3.4           3.3
+batch close, prefix sum and scatter                            8.4           8.2
+hand-off                                                       3.7           3.8
+bank wait, bucket choice and request issue                     23.7          23.9
+channel ports and channel                                      23.4          23.4
+element buffer, element FIFO and output register               4.4           4.0
+return crossbar to the reorder bank                            6.7           5.8
+last write to the head read, older beats included              26.8          24.0
+total                                                          110.5         106.2
+=============================================================  ============  ============
+
+Two steps exceed the budget above. The bank wait takes 22 of its 24 cycles waiting for a bank that an
+earlier bucket holds (10 in the budget), and the drain then issues the request about 2 cycles after the
+registered flag shows the bank ready and free. The budget also leaves out the in-order read: a beat that
+is complete still waits for the older beats, 24 cycles on average. Both follow mostly from the bank's
+16-cycle flag after each ``close_row``. A cycle taken off the request path before the bank is therefore
+absorbed by the bank wait, while a cycle taken off the return path after the channel shortens the round
+trip. In trials outside the design, one station register fewer on the request path moved the mean over
+120 seeds by 0.007, within its standard error, and lane queues of 12 slots removed the lane stalls but
+lengthened the crossbar step as much.
 
 Power
 -----

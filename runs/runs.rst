@@ -481,3 +481,25 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - 0
      - \-
      - t5b_top_eco.rst
+   * - bench5
+     - e799d49
+     - huchen_ge
+     - signoff --only lock,design,bench,coverage: 4 groups pass; bench 25 of 25 items, FIGURE elements_per_cycle 4.669; coverage 100% of 1,046 lines and 505 branches
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Huchen-GE specification, Throughput
+   * - bench6
+     - e799d49
+     - huchen_ge
+     - signoff --only mutants: 28 of 30 caught, 19 of 20 in control (pass); the three survivors are those that Huchen-GE verification lists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Huchen-GE verification, What is not covered

@@ -19,13 +19,15 @@ stage's grid ECO split its M7 straps to the deck's width and one more threshold 
 SS (run T5b), and its `signoff` run S17 gives `SIGNOFF OPEN`, with 20 groups passing, DRC and LVS
 among them. Its misses are open items: setup -18.7 ps on one endpoint, shift-mode hold -8.4 ps at FF
 on one port, slew on 162 pins, clock slew at TT, IR drop 4.50% against 2%, the workload rate, and the top's cell count (runs/t5b_top_eco.rst,
-signoff/pending).
+signoff/pending). The top's RTL has since changed in its return crossbar and head check (commits 5a6e4e0
+and e799d49), which brings the workload rate to 4.669 elements a cycle; the routed top of run T5b is of
+the RTL before them, so the top has to be built again from synthesis.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | 4.496 (bench `test=workload`, seed 1, missed by 0.004); 4.661 with the armed bucket before the top's added return cycle; 4.64 in the reference model | S2, 32fd11a; flagfix bench, a84c952; M1, 7c8ddcf |
+| Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | 4.669 (bench `test=workload`, seed 1; 4.669, 4.672, 4.755, 4.691 and 4.507 at seeds 1 to 5; mean 4.623 over seeds 1 to 120); 4.496 before the return crossbar and head check changes; 4.64 in the reference model | bench5, e799d49; S17, RTL of 5dab8e2; M1, 7c8ddcf |
 | Partition setup at SS | within 5% at placement, met at sign-off | +31.6 ps at placement (C3); +0.9 ps at sign-off, after a threshold-voltage ECO (S10 on C5: -3.9 ps) | C6, S13, flow 98bc17f |
 | Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner, +3.3 ps at SS in func mode (S13); S9 read -1.1 ps in func mode at SS before the ECO also mended func-mode hold; S2 read -81.0 ps (SS, shift) before the shift constraints excepted hold between clock trees into shifting scan flops | S13, C6 |
 | Partition electrical | Liberty and SDC limits, a buffer at every port | met; S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S13, C6 |
@@ -45,17 +47,19 @@ signoff/pending).
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
 | Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,050, 6,050 and 6,048 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, T5 |
 | DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes, DRC passes on the deck's sampled windows (435 of 2,175; S14 read 146 M7.W.2 markers on the 2.0 um straps), IR drop missed (see above) | S13, S17 |
-| Coverage | 90% of lines and branches | 100% and 100% on both levels | S2, CI |
-| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19; top 28 and 19 (both pass) | mutants runs on dc659a5 |
+| Coverage | 90% of lines and branches | 100% and 100% on both levels; the top's 1,046 lines and 505 branches at e799d49 | S2, CI, bench5 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 28 and 19 (both pass), the same survivors at e799d49 | mutants runs on dc659a5, bench6 |
 | Cells | 26,000 a partition, 18,000 top (estimates) | about 49,700 a routed partition (42,577 synthesized at ROW_SLOTS 1); about 87,000 top | C3, P3 |
 
 ## Open items
 
-- Rate: the workload run gives 4.496 elements a cycle against the 4.5 floor (seed 1). Seeds 2 to 5 of the
-  same run gave 4.448 to 4.616 in a Verilator build of commit 35b6dae, so the floor lies inside the run's
-  spread. In that build the partitions' element outputs waited for a return credit in 7 to 9% of the
-  cycles in which they held an element, so the return credits are not the main limit; the specification's
-  budget points at the 512-entry window over the round trip, which was not measured.
+- Rate: the workload run gives 4.669 elements a cycle at seed 1 and 4.507 to 4.755 at seeds 1 to 5
+  (commit e799d49), against the 4.5 floor and the 5.0 aim. A single seed scatters by about 0.09; over
+  seeds 1 to 120 the mean is 4.623 and 2 seeds stay under 4.5. The 512-entry window over the round trip
+  is the limit: of the slowest element's 106 cycles, 22 wait for a bank held by an earlier bucket and 24
+  wait for older beats at the reorder head (specification, Throughput). The two RTL changes that gained
+  the rate add logic on the return queues' requests to the bank arbiters and on the head check, which
+  no placement or sign-off of the top has timed yet.
 - Partition (run S13 on run C6, 26 groups pass): the sdc group reads the two `clk_ch` scan ports against
   the mean `clk_ch` arrival, while they are budgeted from the clock edge at the pin, as the top times
   them. A project file may not set a budget at the pin (run S12 failed the lock), and a budget against the
@@ -87,7 +91,8 @@ signoff/pending).
 - Surviving mutants, a visible one among them, and a race that a finer reset sweep showed in the bench
   are listed in the verification plan.
 - RTL freeze is not declared. The reset changes of commits 2eb1ca6 and 5dab8e2 answer run S8's crossings
-  miss, but the rate and the scan-chain count may still call for RTL changes.
+  miss, and commits 5a6e4e0 and e799d49 reach the rate, but the scan-chain count may still call for RTL
+  changes.
 
 ## Test command
 
