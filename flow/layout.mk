@@ -22,7 +22,14 @@ LATE_SETTINGS += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_pre.tcl \
 huchen_channel_LATE = CLOCK_GATE_BANDS=8 \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-huchen_ge_LATE = CLOCK_GATE_BANDS=24 GRT_LAYER_ADJUSTMENT=0.20 \
+# The top's clock slew at TT is limited to 60 ps: smaller leaf clusters, and after the tree each clock-gate
+# band and each leaf split into compact groups of at most CLOCK_GATE_GROUP or CLOCK_LEAF_GROUP sinks within
+# CLOCK_GATE_SPAN or CLOCK_LEAF_SPAN um of half-perimeter. More slew margin for the routed wires: run S17
+# read 0.379 ns on the crossbar's data pins against 0.32 ns with a margin of 10%.
+huchen_ge_LATE = CLOCK_GATE_BANDS=24 CLOCK_GATE_SPAN=40 CLOCK_GATE_GROUP=8 CLOCK_LEAF_SPAN=30 CLOCK_LEAF_GROUP=12 \
+  CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}" \
+  GRT_LAYER_ADJUSTMENT=0.20 SLEW_MARGIN=25 \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_slow.lib' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib' \
   ADDITIONAL_GDS=$(CURDIR)/$(CHANNEL)/6_final.gds \

@@ -92,6 +92,166 @@ proc delay_gates {port target step} {
   puts "$port: $count delay buffers in front of clock gates whose branches led by over $step ps"
 }
 
+# Halve a list of {item x y} along its longer side until each part spans at most span um
+# (half-perimeter) and holds at most size members
+proc compact_groups {members span size} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= 1 || ($width + $height <= $span * $dbu && [llength $members] <= $size)} {
+    return [list $members]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]] $span $size] \
+                 [compact_groups [lrange $sorted $half end] $span $size]]
+}
+
+proc group_centre {members} {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+# The tree builder's dummy loads: buffers whose output drives nothing
+proc dummy_load {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  set output [$inst findITerm Y]
+  return [expr {$output eq "NULL" || [$output getNet] eq "NULL"}]
+}
+
+# Split a leaf's sinks into compact groups and give each group but the one nearest the driver a clone of
+# the driving buffer, fed from the buffer's input, so that every sink keeps its depth. The tree builder
+# left a lane's register rows on one buffer across up to 120 um.
+proc split_sinks {net span size} {
+  set block [ord::get_db_block]
+  set driver ""
+  set members {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dummy_load $inst]} {
+      lappend dummies $inst
+      continue
+    }
+    set box [$inst getBBox]
+    lappend members [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $members] < 2} { return 0 }
+  set groups [compact_groups $members $span $size]
+  lassign [$driver getLocation] driver_x driver_y
+  set keep 0
+  set best ""
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [group_centre [lindex $groups $index]] group_x group_y
+    set distance [expr {abs($group_x - $driver_x) + abs($group_y - $driver_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set keep $index
+    }
+  }
+  # A driver far from the group that it keeps moves to that group
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$best > $span * $dbu / 2} {
+    lassign [group_centre [lindex $groups $keep]] group_x group_y
+    foreach inst [concat [list $driver] $dummies] {
+      $inst setLocation [expr {$group_x - [[$inst getMaster] getWidth] / 2}] \
+        [expr {$group_y - [[$inst getMaster] getHeight] / 2}]
+    }
+    incr ::clock_leaf_moves
+  }
+  set input [[$driver findITerm A] getNet]
+  set master [$driver getMaster]
+  set added 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $keep} continue
+    set name "[$driver getName]_split_$index"
+    set clone [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm Y] connect $output
+    lassign [group_centre [lindex $groups $index]] group_x group_y
+    $clone setLocation [expr {$group_x - [$master getWidth] / 2}] [expr {$group_y - [$master getHeight] / 2}]
+    $clone setPlacementStatus PLACED
+    foreach member [lindex $groups $index] {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr added
+  }
+  return $added
+}
+
+# Group the clock gates and split the leaves after the tree, where the tree builder has moved the gates
+# towards their registers
+if {[info exists ::env(CLOCK_GATE_SPAN)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set gate_buffers 0
+  set leaf_buffers 0
+  set leaf_nets 0
+  set ::clock_leaf_moves 0
+  foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
+    # A group of gates gets a buffer of its own behind the band's buffer, since clones fed from the
+    # bands' common net load it with every group and delay the gated branches
+    foreach band [$block getInsts] {
+      if {![regexp "^${port}_gates_\\d+\$" [$band getName]]} continue
+      set members {}
+      foreach iterm [[[$band findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set gate [$iterm getInst]
+        set box [$gate getBBox]
+        lappend members [list [sta::find_pin "[$gate getName]/[[$iterm getMTerm] getName]"] \
+          [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      set groups [compact_groups $members $::env(CLOCK_GATE_SPAN) $::env(CLOCK_GATE_GROUP)]
+      if {[llength $groups] < 2} continue
+      set index 0
+      foreach group $groups {
+        lassign [group_centre $group] group_x group_y
+        split_loads [[[$band findITerm Y] getNet] getName] [lmap member $group {lindex $member 0}] \
+          BUFx12f_ASAP7_75t_SL "[$band getName]_$index" $group_x $group_y
+        incr index
+        incr gate_buffers
+      }
+    }
+  }
+  # Leaves: nets of the tree's buffers that drive registers only
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set leaf 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [dummy_load [$iterm getInst]]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      incr loads
+    }
+    if {!$leaf || !$loads} continue
+    set added [split_sinks $net $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_GROUP)]
+    if {$added} {
+      incr leaf_buffers $added
+      incr leaf_nets
+    }
+  }
+  estimate_parasitics -placement
+  puts "Clock gates: $gate_buffers group buffers; leaves: $leaf_buffers buffer clones on $leaf_nets nets, $::clock_leaf_moves buffers moved to their sinks"
+}
+
 # Balance each root's branches: registers to the gated branches, memories ahead of them, and a
 # level with partitions to the partitions' pin arrival plus their own mean latency.
 if {[info exists ::env(PARTITION_LATENCY)]} {
