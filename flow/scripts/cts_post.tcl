@@ -228,7 +228,7 @@ if {[info exists ::env(CLOCK_GATE_SPAN)]} {
     }
   }
   # Leaves: nets of the tree's buffers that drive registers only
-  foreach net [$block getNets] {
+  foreach net [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? [$block getNets] : {}}] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
     set leaf 1
     set loads 0
