@@ -148,7 +148,12 @@ proc split_sinks {net span size} {
     lappend members [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $members] < 2} { return 0 }
-  set groups [compact_groups $members $span $size]
+  # With CLOCK_LEAF_SPLIT at 0 a leaf keeps its sinks and only its buffer may move
+  if {[info exists ::env(CLOCK_LEAF_SPLIT)] && !$::env(CLOCK_LEAF_SPLIT)} {
+    set groups [list $members]
+  } else {
+    set groups [compact_groups $members $span $size]
+  }
   lassign [$driver getLocation] driver_x driver_y
   set keep 0
   set best ""
