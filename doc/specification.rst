@@ -406,6 +406,21 @@ front of the register files to 60 ps ahead of it. At the top, the level's own si
 partitions' pin arrival plus the partition's mean register latency, which the partition's views record,
 and ``clk_cfg`` follows ``clk_core``'s total.
 
+The top's clock pins must see an edge of at most 60 ps at TT. The top has 24 bands, and a band buffer
+drove up to 30 gates over the strip's height, while the tree builder left some leaves with their
+registers spread over 120 um and moves clock gates towards their registers. So at the top, before the
+delay buffers go in, ``cts_post.tcl`` also:
+
+- gives each group of at most 8 gates within 40 um (half-perimeter) a BUFx12f of its own behind its
+  band buffer, by where the gates stand after the tree;
+- splits each leaf that drives only registers into groups of at most 12 within 30 um, each further
+  group on a clone of the leaf buffer fed from the same net, so that every register keeps its depth;
+- moves a leaf buffer that stands over 15 um from the group that it keeps to that group, with the
+  tree builder's dummy loads.
+
+On T5b's placement this took the clock pins over 60 ps at TT from 446 to 11 (placement parasitics,
+run T6).
+
 The plan's aim of every ``clk_ch`` sink within 50 ps of the port registers is not met. A gated branch
 takes about 140 ps after its band buffer (gate and three levels), so the other sinks sit 80 to 100 ps
 after the port registers. This is a scheduled offset (``checks/layout/skew_schedule.txt``), within the

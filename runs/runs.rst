@@ -503,3 +503,58 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - Huchen-GE verification, What is not covered
+   * - I1
+     - 76a8359 (T5b's final database)
+     - huchen_ge
+     - what-if static drop analyses, VSS, OpenROAD's solver with the sign-off feed points and S17's instance powers: 31.4 mV as built; 28.0 mV with twice the M7 copper; 17.9 mV with M5 to M7 at 1%; 2.8 mV with the via stacks as well
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - t6_clock_tree_ir.rst
+   * - T6A
+     - variant of 73d33d7 (gates grouped before the tree)
+     - huchen_ge
+     - global routing from T5b's placement; 228 clock pins over 60 ps at TT (T5: 831)
+     - -17.0
+     - -0.045
+     - -7.6
+     - 0
+     - \-
+     - \-
+     - t6_clock_tree_ir.rst
+   * - T6D
+     - variant of 73d33d7 (leaf buffers not moved)
+     - huchen_ge
+     - global routing from T5b's placement; 72 clock pins over 60 ps at TT
+     - -78.4
+     - -0.158
+     - -18.6
+     - 0
+     - \-
+     - \-
+     - t6_clock_tree_ir.rst
+   * - T6F
+     - 73d33d7
+     - huchen_ge
+     - global routing from T5b's placement; 31 clock pins over 60 ps at TT
+     - -48.7
+     - -0.100
+     - +3.6
+     - 0
+     - \-
+     - \-
+     - t6_clock_tree_ir.rst
+   * - T6G
+     - 0ef5fcd, without CLOCK_LEAF_SPAN
+     - huchen_ge
+     - global routing from T5b's placement, gates grouped after the tree and no leaf split; 196 clock pins over 60 ps at TT (worst 608 ps)
+     - -1.6
+     - -0.025
+     - +10.0
+     - 0
+     - \-
+     - \-
+     - t6_clock_tree_ir.rst

@@ -21,7 +21,9 @@ among them. Its misses are open items: setup -18.7 ps on one endpoint, shift-mod
 on one port, slew on 162 pins, clock slew at TT, IR drop 4.50% against 2%, the workload rate, and the top's cell count (runs/t5b_top_eco.rst,
 signoff/pending). The top's RTL has since changed in its return crossbar and head check (commits 5a6e4e0
 and e799d49), which brings the workload rate to 4.669 elements a cycle; the routed top of run T5b is of
-the RTL before them, so the top has to be built again from synthesis.
+the RTL before them, so the top has to be built again from synthesis. A new clock tree for the top (commit
+73d33d7) was tried on T5b's placement (run T6), and the top with the new RTL was built with it from
+synthesis to global routing (run T7); neither is routed in detail yet (runs/t6_clock_tree_ir.rst).
 
 ## Targets and measured results
 
@@ -76,9 +78,15 @@ the RTL before them, so the top has to be built again from synthesis.
   against 2% after three grids (the top may use nothing above M7, and the chip feeds it only at the 40 um
   bumps); the eight `clk_chN` nets read as without parasitics. A clock ECO that clones the overloaded
   clock buffers (`make eco-clock-top`) is written but not in the build: its incremental detailed routing
-  left 5,443 violations after a 33-minute first pass at 38 GB and was stopped. The slew and clock misses
-  need a second top run from the clock tree (smaller clusters, a larger slew margin; about 4 hours and
-  1.5 hours of sign-off); runs/t5b_top_eco.rst gives the causes.
+  left 5,443 violations after a 33-minute first pass at 38 GB and was stopped (runs/t5b_top_eco.rst).
+  The clock tree of commit 73d33d7 groups the clock gates and splits the leaves after the tree: on T5b's
+  placement the clock pins over 60 ps at TT at global routing went from 831 to 31 (run T6F), with hold
+  met there, but setup at global routing read 44 ps worse than T5's, and the cause was not traced. It
+  still needs detailed routing and sign-off.
+- IR drop at the top: what-if analyses on T5b (runs/t6_clock_tree_ir.rst) show that more M7 copper alone
+  cannot reach 2%. Twice the M7 copper gives 4.0%. The partitions' share lies in their own M6 supply
+  pins, and the strip's in the via stacks and rails beside the reorder banks, which still read 17.9 mV
+  with M5 to M7 at 1% of their resistance.
 - The channel resets and now the core reset reach only the partitions' reset pins at the top, which the
   `signoff` command reads as 'no flip-flop', since it does not look inside a hardened partition
   (a 'tool:' row in signoff/pending).
