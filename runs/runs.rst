@@ -558,3 +558,25 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t6_clock_tree_ir.rst
+   * - T6H
+     - b3fd77a, with CLOCK_LEAF_SPLIT=0
+     - huchen_ge
+     - global routing from T5b's placement, gates grouped after the tree, far leaf buffers moved, no leaf split; 77 clock pins over 60 ps at TT (worst 130 ps)
+     - -49.5
+     - -0.100
+     - -6.6
+     - 0
+     - \-
+     - \-
+     - t6_clock_tree_ir.rst
+   * - T7
+     - 73d33d7 (RTL of e799d49)
+     - huchen_ge
+     - synthesis (88,177 cells) to global routing with no overflow; setup -34.8 ps after repair; the hold repair found 5,739 endpoints and was stopped at -36.3 ps (2.06 ns), so no database was written
+     - -34.8
+     - -0.067
+     - -36.3
+     - 0
+     - \-
+     - \-
+     - t6_clock_tree_ir.rst

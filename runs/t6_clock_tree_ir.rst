@@ -80,6 +80,8 @@ T6D     gates grouped after the tree, leaves split into      33 (124 ps)    72 (
 T6F     as T6D, and far leaf buffers moved to their sinks    11 (100 ps)    31 (120 ps)     -48.7 / -0.100   +3.6
         (commit 73d33d7)
 T6G     gates grouped after the tree, leaves not split       45 (124 ps)    196 (608 ps)    -1.6 / -0.025    +10.0
+T6H     as T6G, and far leaf buffers moved to their sinks    23 (124 ps)    77 (130 ps)     -49.5 / -0.100   -6.6
+        (``CLOCK_LEAF_SPLIT=0``, commit b3fd77a)
 ======  ===================================================  =============  ==============  ===============  ======
 
 A variant that cloned the band buffers from the bands' common net (T6C) loaded that net with every
@@ -91,5 +93,29 @@ there, but setup at global routing is 44 ps worse than T5's. The worst endpoints
 budget in func mode (``scan_out[18]``), which counts from the mean ``clk_core`` arrival, and the request
 crossbar's slot clock-gate enables. T6G, with the gates grouped but no leaf split, met hold and read
 -1.6 ps of setup, better than T5, so the setup loss comes with the leaf clones; but its far leaf buffers
-(a lane's ``base`` row, 608 ps) stay. Moving the far leaf buffers without splitting the leaves was not
-tried. ``CLOCK_LEAF_SPAN`` switches the leaf step, so the next top run can take either form.
+(a lane's ``base`` row, 608 ps) stay. T6H moved 79 far leaf buffers to their registers and split no
+leaf, and its setup at global routing came out as T6F's (-49.5 ps, 0.100 ns), so the setup loss comes
+with moving leaf buffers away from where the tree builder balanced them, not with the clones.
+``CLOCK_LEAF_SPAN`` and ``CLOCK_LEAF_SPLIT`` switch the leaf steps. The committed settings keep T6F's
+form, which is the only one that brings the clock slew near its limit; the setup it costs is left to the
+repair after routing and the threshold ECO, and is an open question for the next top run.
+
+Top with the new RTL (run T7)
+-----------------------------
+
+Run T7 built the top from synthesis with the RTL of commit e799d49 (return crossbar and head check) and
+the clock tree of commit 73d33d7, to global routing, with the partition of run C6.
+
+- Synthesis: 88,177 cells (90,484 for T5's RTL).
+- Placement: setup -13.2 ps, TNS -0.015 ns (T3: -14.9 ps).
+- Clock tree: 83 gate group buffers, 847 leaf clones, 42 leaf buffers moved; 18 clock pins over 60 ps at
+  TT with placement parasitics (worst 97 ps).
+- Global routing: no overflow. Setup after the repair -34.8 ps (``scan_out[18]``), 0.067 ns on 66
+  endpoints.
+- Hold: the repair after global routing found 5,739 endpoints with hold misses (T6F on T5's placement:
+  479), mostly the crossbars' slot registers behind their slot clock gates and the reorder's skid
+  registers. After 4,830 iterations and about 5,000 hold buffers it still read -36.3 ps (2.06 ns in all),
+  and it was stopped there, so T7 has no global-routing database. The cause was not traced.
+
+T7 has to be run again; the hold misses after its tree need a look before detailed routing.
+

@@ -23,7 +23,8 @@ signoff/pending). The top's RTL has since changed in its return crossbar and hea
 and e799d49), which brings the workload rate to 4.669 elements a cycle; the routed top of run T5b is of
 the RTL before them, so the top has to be built again from synthesis. A new clock tree for the top (commit
 73d33d7) was tried on T5b's placement (run T6), and the top with the new RTL was built with it from
-synthesis to global routing (run T7); neither is routed in detail yet (runs/t6_clock_tree_ir.rst).
+synthesis into global routing (run T7), whose hold repair was stopped with 5,739 hold endpoints found and
+-36.3 ps left; neither is routed in detail yet (runs/t6_clock_tree_ir.rst).
 
 ## Targets and measured results
 
@@ -112,7 +113,7 @@ make ci
 design, bench and coverage checks of `signoff` on both levels, the flow of `huchen_channel` through global placement
 with its landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and `flow/check_floorplan.py` with its self-test), and `signoff run --early` on the placed
-partition and on the top's synthesized netlist. It took 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine.
+partition and on the top's synthesized netlist. It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine.
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
 
