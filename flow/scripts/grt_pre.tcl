@@ -45,3 +45,46 @@ proc ::repair_design_helper {} {
     set_case_analysis $value [get_ports $name]
   }
 }
+
+# Hold the clock trees' own cells in place through the stage. The repairs' legalization moves a few
+# of them by a fraction of a micron, and the incremental router then draws their nets again: in run
+# T7 the gate trunk's long net from wire19382 to wire19378 moved 0.43 um and came back 104 ps slower
+# at FF (73.9 ps of wire before), which put the gated registers' capture clock late and turned 680 ps
+# of hold misses into 204,734 ps on 5,739 endpoints. The walk starts at each clock's source and
+# passes through every cell that is not a register, a memory or a partition; the sinks stay free.
+proc ::fix_clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clk [all_clocks] {
+    foreach src [get_property $clk sources] {
+      set name [get_full_name $src]
+      set term [$block findBTerm $name]
+      if {$term eq "NULL"} { set term [$block findITerm $name] }
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} { lappend nets [$term getNet] }
+    }
+  }
+  set seen [dict create]
+  set fixed 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach it [$net getITerms] {
+      if {![$it isInputSignal]} continue
+      set inst [$it getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]} continue
+      if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "FIXED"} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  puts "grt_pre: held $fixed clock-tree cells in place (FIRM) over [dict size $seen] clock nets"
+  if {$fixed == 0} { error "grt_pre: no clock-tree cell found to hold" }
+}
+::fix_clock_tree_cells
