@@ -580,3 +580,25 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t6_clock_tree_ir.rst
+   * - T7P
+     - 73d33d7 (RTL of e799d49)
+     - huchen_ge
+     - probes on T7's clock-tree database: hold -32.6 ps after global routing, -96.3 ps (204.7 ns) after repair_design, legalization and incremental routing; cause a clock-trunk net re-routed 104 ps slower
+     - -263.7
+     - \-
+     - -96.3
+     - 0
+     - \-
+     - \-
+     - t7_top_new_rtl.rst
+   * - T7b
+     - 72df8d6 (RTL of e799d49)
+     - huchen_ge
+     - global routing again from T7's clock-tree database with the clock trees' cells held in place: 284 hold endpoints, 386 hold buffers, setup -58.1 ps after repair (``scan_out[18]``, 66 endpoints); detailed routing started
+     - -58.1
+     - -0.113
+     - +0.9
+     - 0
+     - \-
+     - \-
+     - t7_top_new_rtl.rst

@@ -115,7 +115,9 @@ the clock tree of commit 73d33d7, to global routing, with the partition of run C
 - Hold: the repair after global routing found 5,739 endpoints with hold misses (T6F on T5's placement:
   479), mostly the crossbars' slot registers behind their slot clock gates and the reorder's skid
   registers. After 4,830 iterations and about 5,000 hold buffers it still read -36.3 ps (2.06 ns in all),
-  and it was stopped there, so T7 has no global-routing database. The cause was not traced.
+  and it was stopped there, so T7 has no global-routing database.
 
-T7 has to be run again; the hold misses after its tree need a look before detailed routing.
+The cause was traced afterwards: the stage's legalization moved a clock-trunk buffer by 0.43 um and the
+incremental router drew the trunk's net again 104 ps slower. Commit 72df8d6 holds the trees' cells in
+place through the stage, and run T7b routed T7's clock-tree database again (runs/t7_top_new_rtl.rst).
 

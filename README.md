@@ -24,7 +24,10 @@ and e799d49), which brings the workload rate to 4.669 elements a cycle; the rout
 the RTL before them, so the top has to be built again from synthesis. A new clock tree for the top (commit
 73d33d7) was tried on T5b's placement (run T6), and the top with the new RTL was built with it from
 synthesis into global routing (run T7), whose hold repair was stopped with 5,739 hold endpoints found and
--36.3 ps left; neither is routed in detail yet (runs/t6_clock_tree_ir.rst).
+-36.3 ps left (runs/t6_clock_tree_ir.rst). The cause was a clock-trunk net that the stage's incremental
+router drew again 104 ps slower after a 0.43 um legalization move; with the clock trees' cells held in
+place (commit 72df8d6) the same database routed globally with 284 hold endpoints, all mended, and setup
+-58.1 ps (run T7b, runs/t7_top_new_rtl.rst).
 
 ## Targets and measured results
 
