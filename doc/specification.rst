@@ -421,6 +421,12 @@ delay buffers go in, ``cts_post.tcl`` also:
 On T5b's placement this took the clock pins over 60 ps at TT from 446 to 11 (placement parasitics,
 run T6).
 
+Global routing (``flow/scripts/grt_pre.tcl``) sets every cell of the clock trees to FIRM before it
+routes, so that the legalizations after its repairs move other cells and never a clock cell. In run T7
+a 0.43 um move of a gate-trunk buffer made the incremental router draw the trunk's net again 104 ps
+slower, and the gated registers behind it captured about 100 ps late: 5,739 hold endpoints against 284
+with the cells held (run T7b).
+
 The plan's aim of every ``clk_ch`` sink within 50 ps of the port registers is not met. A gated branch
 takes about 140 ps after its band buffer (gate and three levels), so the other sinks sit 80 to 100 ps
 after the port registers. This is a scheduled offset (``checks/layout/skew_schedule.txt``), within the
