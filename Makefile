@@ -26,7 +26,7 @@ CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
 .PHONY: signoff schedule-channel cts-channel route-channel final-channel views-channel cts-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
-        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-vt-top eco-grid-top eco-clock-top image-route-channel image-route-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
+        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-vt-top net-names-top eco-grid-top eco-clock-top image-route-channel image-route-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
 # channel partition
@@ -163,8 +163,9 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout
 	  SDC_FILE=constraints/huchen_ge.shift.sdc SHIFT_HOLD_MARGIN=10 \
 	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib'
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_grid.tcl flow/scripts/grid_top.tcl
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_grid.tcl flow/scripts/grid_top.tcl flow/scripts/net_names.tcl
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-route
+	$(NET_NAMES_TOP)
 	$(ECO_VT_TOP)
 	$(ECO_GRID_TOP)
 
@@ -189,6 +190,12 @@ ECO_VT_TOP = $(call eco_vt_top_chain,)
 
 eco-vt-top:
 	$(ECO_VT_TOP)
+
+# Nets that share an instance's name get their own before extraction (flow/scripts/net_names.tcl)
+NET_NAMES_TOP = $(call run_stage,huchen_ge,net_names,5_3b_net_names)
+
+net-names-top:
+	$(NET_NAMES_TOP)
 
 # Post-route grid ECO of the top: the wide M7 straps that the top was routed with become groups of straps
 # within the deck's 640 nm, inside the same footprint (flow/scripts/eco_grid.tcl)

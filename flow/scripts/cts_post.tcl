@@ -182,7 +182,9 @@ proc split_sinks {net span size} {
     if {$index == $keep} continue
     set name "[$driver getName]_split_$index"
     set clone [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    # The net must not share the clone's name: a SPEF reader takes 'name:node' for a pin of the
+    # instance of that name and drops the net's inner nodes (run T7b, 4,004 warnings in its ECO)
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$clone findITerm A] connect $input
     [$clone findITerm Y] connect $output
