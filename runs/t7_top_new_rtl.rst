@@ -58,3 +58,45 @@ Both runs end on the same setup endpoint, ``scan_out[18]``, the func-mode budget
 clk_core chain output at the top port. The setup repair at T7b ran with the trunk as the tree built it
 and left 66 endpoints; T7's figure came with a trunk 104 ps slower, which may have helped the paths
 into gated registers (not traced). Detailed routing started from T7b's database at 12 threads.
+
+Run T7b: detailed routing and the route stage's ECOs
+----------------------------------------------------
+
+Detailed routing from T7b's global routing at 12 threads took 2 h 38 min with a peak of 35.7 GB, and
+ended with 0 violations after eight passes:
+
+==========  ========  ========  ========  ========  ========  ========  ========  ========
+Pass         1         2         3         4         5         6         7         8
+==========  ========  ========  ========  ========  ========  ========  ========  ========
+T7b          62,660    13,840    11,253    419       41        3         3         0
+T5           62,209    14,172    11,895    391       37        11        11        0
+==========  ========  ========  ========  ========  ========  ========  ========  ========
+
+The first threshold ECO on the routed database printed 4,004 SPEF warnings (STA-1652, "pin ... not
+found"), all on the nets of the 847 clock-leaf clones that the tree step of commit 73d33d7 adds: each
+clone's output net had the clone's own name, so the reader took the net's inner nodes
+(``name:index``) for pins of the clone and lost them. That ECO was stopped. Commit 984aeca renames
+such nets in the route stage before the extraction (``make net-names-top``; 847 nets on T7b) and
+names the clones' nets apart in the tree step. The route stage then ran again from the routed database
+(``5_3_fillcell.odb``), with no SPEF warning:
+
+==============================================  ====================  ====================
+ECO step (one corner a session)                  Before                After
+==============================================  ====================  ====================
+shift-mode hold, FF (3 swaps)                    -8.4 ps               -4.7 ps
+func-mode hold, SS (no swap)                     +6.3 ps               +6.3 ps
+func-mode setup, SS, first pass (45 swaps)       -69.4 ps (0.569 ns)   -16.0 ps (0.105 ns)
+func-mode setup, SS, second pass (3 swaps)       -16.0 ps              -16.0 ps (0.102 ns)
+shift-mode hold, SS (23 swaps)                   -36.6 ps              -27.9 ps
+==============================================  ====================  ====================
+
+Shift-mode hold at SS is new against T5b (met there after one swap): the misses are the register
+interface's ``clk_cfg`` registers (``u_cfg_regs/w_data[21]`` -36.6 ps, ``read_resp[1]`` -25.1 ps,
+``w_full`` -17.5 ps before the swaps). The cause was not traced.
+
+After the ECO the worst setup endpoint is ``u_ingress/beat_index[152]`` (-16.0 ps; -13.2 and -11.8 ps
+on two more ``beat_index`` bits), and the 16 channel request outputs miss by 0.58 and 0.95 ps, as in
+run S17, on paths through the partition's view with no top cell. The shift-mode hold miss at FF is
+``u_channel6/scan_in[0]``, the partition's ``clk_core`` chain input, at -4.7 ps (S17: -8.4 ps on
+``u_channel2/scan_in[0]``). These are the ECO's own readings, not the sign-off command's; T7b has no
+sign-off run yet.

@@ -27,7 +27,11 @@ synthesis into global routing (run T7), whose hold repair was stopped with 5,739
 -36.3 ps left (runs/t6_clock_tree_ir.rst). The cause was a clock-trunk net that the stage's incremental
 router drew again 104 ps slower after a 0.43 um legalization move; with the clock trees' cells held in
 place (commit 72df8d6) the same database routed globally with 284 hold endpoints, all mended, and setup
--58.1 ps (run T7b, runs/t7_top_new_rtl.rst).
+-58.1 ps (run T7b). T7b is routed in detail with 0 violations and taken through the route stage's
+threshold ECO and grid ECO to GDS: in the ECO's own timing, setup -16.0 ps at SS (`u_ingress/beat_index`),
+func hold met, shift hold -4.7 ps at FF (`u_channel6/scan_in[0]`) and -27.9 ps at SS (the register
+interface's `clk_cfg` registers, cause not traced) (runs/t7_top_new_rtl.rst). T7b has no `signoff` run
+yet, so the sign-off figures below are still run S17's, of the RTL before the rate changes.
 
 ## Targets and measured results
 
@@ -39,7 +43,7 @@ place (commit 72df8d6) the same database routed globally with 284 hold endpoints
 | Partition electrical | Liberty and SDC limits, a buffer at every port | met; S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S13, C6 |
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
-| Top setup and hold at global routing | met | setup -4.3 ps (a partition's `clk_core` scan output in func mode), hold -6.3 ps (a partition's `clk_core` scan input); T3 read -152.8 and -63.4 ps | T5 |
+| Top setup and hold at global routing | met | T7b (rate RTL): setup -58.1 ps (`scan_out[18]`, a partition's `clk_core` scan output in func mode), hold +0.9 ps; T5: setup -4.3 ps, hold -6.3 ps; T3 read -152.8 and -63.4 ps | T7b, 72df8d6; T5 |
 | Top setup and hold at sign-off | met | setup -18.7 ps at SS (1 endpoint, after a threshold ECO from -104.6 ps); channel request outputs -0.95 ps; func hold met at every corner; shift hold met at SS (S14: -6.1 ps) and -8.4 ps at FF (1 port into a partition pin; S14: -2.9 ps); S8 on T3 read setup -95.6 ps and func hold -107.5 ps | S17, T5b, 76a8359 |
 | Top IR drop | at most 2% | 4.50% (VSS) and 4.42% (VDD) on M7 straps within the deck's width, worst at a partition's centre (S17); 4.13% on 2.0 um straps that broke the deck (S14); 9.25% with one 0.544 um strap a pitch (S8): three grids missed | S17, T5b, 76a8359 |
 | `clk_ch` insertion, partition | at most 350 ps | 179.8 to 268.6 ps | C6 (own clock-tree check) |
