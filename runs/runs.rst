@@ -605,7 +605,7 @@ standard-cell area without fill. A dash means that the stage did not produce the
    * - T7b
      - 984aeca (RTL of e799d49)
      - huchen_ge
-     - detailed routing (0 violations after 8 passes, 2 h 38 min at 12 threads, 35.7 GB), net names, threshold ECO (71 swaps), grid ECO and finishing to GDS; ECO's own timing: setup -16.0 ps at SS, shift hold -4.7 ps at FF and -27.9 ps at SS; no sign-off run yet
+     - detailed routing (0 violations after 8 passes, 2 h 38 min at 12 threads, 35.7 GB), net names, threshold ECO (74 swaps), grid ECO and finishing to GDS; ECO's own timing: setup -16.0 ps at SS, shift hold -4.7 ps at FF and -27.9 ps at SS; no sign-off run yet
      - -16.0
      - -0.102
      - -4.7

@@ -8,7 +8,7 @@ partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 
 ![Routed channel partition, run C6](runs/huchen_channel_route.png)
 
-![Routed top, run T5b](runs/huchen_ge_route.png)
+![Routed top, run T7b](runs/huchen_ge_route.png)
 
 The design is not signed off. The channel partition is routed to GDS from the committed flow (run C6)
 and run through the whole `signoff` command (run S13): `SIGNOFF OPEN`, with 26 groups passing, setup and
