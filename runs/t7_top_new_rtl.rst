@@ -100,3 +100,11 @@ run S17, on paths through the partition's view with no top cell. The shift-mode 
 ``u_channel6/scan_in[0]``, the partition's ``clk_core`` chain input, at -4.7 ps (S17: -8.4 ps on
 ``u_channel2/scan_in[0]``). These are the ECO's own readings, not the sign-off command's; T7b has no
 sign-off run yet.
+
+The grid ECO split the 160 M7 straps into 480 within the deck's width (the channels' M6 strap ends grew
+by at most 0.064 um), and finishing wrote T7b's GDS; ``runs/huchen_ge_route.png`` is T7b's routed
+picture. Not run on T7b: the ``signoff`` command, the project's own layout checks (scan shift, flat
+timing, clock tree, shares) and the IR analysis.
+
+Next: a full ``signoff`` run on T7b in both modes, then the shift-mode hold of the ``clk_cfg`` registers
+at SS, the setup of the ingress ``beat_index`` registers and the partitions' ``clk_core`` scan inputs.
