@@ -613,3 +613,25 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - 0
      - \-
      - t7_top_new_rtl.rst
+   * - S18
+     - 984aeca (layout of T7b with C6)
+     - huchen_ge
+     - signoff run killed by the out-of-memory killer after 23 minutes, beside the project's flat timing checks; 19 groups reported, 14 pass; slack: setup -15.8 ps at SS (idx_data into u_ingress/beat_index, 14 endpoints), channel request outputs -0.95 ps, shift hold -28.3 ps at SS (cfg inputs into u_cfg_regs) and -4.9 ps at FF (u_channel6/scan_in[0]); slew over 0.32 ns on 37 pins at SS
+     - -15.8
+     - -0.088
+     - -4.9 (shift, FF)
+     - \-
+     - \-
+     - \-
+     - t7_top_new_rtl.rst
+   * - LC7
+     - 984aeca (layout of T7b with C6)
+     - huchen_ge
+     - the project's layout checks: 20 chains shift with 0 mismatches (19 over 3,500 flops); flat func setup -9.5 ps at SS, func FF pass; flat shift hold -139.9 ps (SS); clk_core 432.2 to 671.4 ps, 239.2 ps of skew; shares pass (hold buffers 3.65%, SLVT 25.10%)
+     - -9.5
+     - -0.032
+     - -124.3 (shift)
+     - \-
+     - \-
+     - \-
+     - t7_top_new_rtl.rst

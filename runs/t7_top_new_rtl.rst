@@ -108,3 +108,52 @@ timing, clock tree, shares) and the IR analysis.
 
 Next: a full ``signoff`` run on T7b in both modes, then the shift-mode hold of the ``clk_cfg`` registers
 at SS, the setup of the ingress ``beat_index`` registers and the partitions' ``clk_core`` scan inputs.
+
+Run S18: sign-off on T7b, stopped, and the layout checks
+--------------------------------------------------------
+
+``signoff run signoff/huchen_ge.toml -j 12 --record`` on T7b's final database (signoff 1.6d) reported 19
+groups before the kernel's out-of-memory killer ended it 23 minutes in, while the project's flat timing
+checks ran beside it (46 of 47 GB in use); drc, lvs, routing, clocks, ir, levels and goals were not
+reported, and no report.json was written. The groups that reported:
+
+==============  ======================================================================================
+Group           S18 on T7b
+==============  ======================================================================================
+pass            lock, placement, design, structure, grid, equiv, bench, coverage, gatesim, rtl, macros,
+                corners, mutants, power
+size            open as before: 82,043 cells of the top's own against at most 54,000
+crossings       open as before: the resets at the partitions' pins ('tool:' rows)
+parasitics      open as before: the eight clk_chN stubs
+electrical      open: slew over 0.32 ns on 37 pins at SS (worst 0.415 ns, ``u_request_xbar`` lane 0
+                queue ``_1938_/B``; ten ``u_cfg_regs`` pins at 0.37 ns), 11 at TT and FF; 2,742 ports
+                with no buffer, as before
+slack           open: func setup -15.8 ps at SS (``idx_data[152]`` into ``u_ingress/beat_index[152]``,
+                14 endpoints, 0.088 ns in all); the 16 channel request outputs -0.95 ps; shift hold
+                -28.3 ps at SS on 9 endpoints (``cfg_wdata[21]`` into ``u_cfg_regs/w_data[21]``) and
+                -4.9 ps at FF (``scan_in[16]`` into ``u_channel6/scan_in[0]``); func hold met
+==============  ======================================================================================
+
+The setup misses are input paths from ``idx_data``, each with three HB4xp67 hold buffers (361 ps at SS
+on ``idx_data[152]``) that the hold repair at global routing placed, and 141 ps of hold slack at FF;
+the threshold ECO leaves hold buffers alone. The shift-mode hold misses at SS are the register
+interface's inputs: they are timed from the mean scan_clk arrival (597 ps at SS), and the ``clk_cfg``
+registers are clocked at 741 ps behind the clk_cfg root's delay chain of 15 buffers; the input buffers
+are at the slowest threshold already, so the paths need delay cells.
+
+The project's layout checks on T7b (``checks/layout/run_all.sh huchen_ge build``) ran at the same
+time and finished:
+
+======================  ==============================================================================
+Check                   T7b
+======================  ==============================================================================
+scan shift              all 20 chains shift with 0 mismatches; FAIL on chain lengths (19 chains over
+                        3,500 flops, as before)
+flat timing, func       SS: setup -9.5 ps (TNS -32.1 ps), hold met; FF: PASS
+flat timing, shift      hold -139.9 ps at SS and -124.3 ps at FF, the crossings between the top's and
+                        the partitions' trees, as before
+clock tree              FAIL: clk_core 432.2 to 671.4 ps with 239.2 ps of skew outside the schedule
+                        (against 595 ps and 100 ps); clk_cfg 585.9 to 678.3 ps; clk_chN skew 88.8 ps
+                        against 80; three schedule entries of the partition match no sink
+shares                  PASS: hold buffers 3.65% of standard-cell area, SLVT 25.10% of cells
+======================  ==============================================================================
