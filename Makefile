@@ -26,7 +26,7 @@ CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
 .PHONY: signoff schedule-channel cts-channel route-channel final-channel views-channel cts-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
-        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-vt-top net-names-top eco-grid-top eco-clock-top image-route-channel image-route-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
+        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-vt-top eco-hold-top net-names-top eco-grid-top eco-clock-top image-route-channel image-route-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
 # channel partition
@@ -163,26 +163,48 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout
 	  SDC_FILE=constraints/huchen_ge.shift.sdc SHIFT_HOLD_MARGIN=10 \
 	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib'
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_grid.tcl flow/scripts/grid_top.tcl flow/scripts/net_names.tcl
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_grid.tcl flow/scripts/grid_top.tcl flow/scripts/net_names.tcl flow/scripts/eco_hold_top.tcl
+	rm -f $(TOP)/objects/eco_hold_access.txt
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-route
 	$(NET_NAMES_TOP)
+	$(ECO_HOLD_TOP)
 	$(ECO_VT_TOP)
 	$(ECO_GRID_TOP)
 
+# Post-route slew and hold ECO of the top with buffers (flow/scripts/eco_hold_top.tcl): slew at SS and
+# shift-mode hold at SS, where run S18 read the clk_cfg registers' inputs 28.3 ps short, on the wires
+# extracted in a session of their own; only the changed nets are routed again. A run that stops on pins
+# without access point lists them for the next, which frees the wires around them: three runs at most.
+ECO_HOLD_STAGE = $(call run_stage,huchen_ge,eco_hold_top,5_4b_eco_hold) CORNER=WC SIGNOFF_ROLE=slow \
+  SDC_FILE=constraints/huchen_ge.shift.sdc ECO_HOLD_MARGIN=8 ECO_HOLD_SLEW_MARGIN=10 ECO_HOLD_CAP_MARGIN=10 \
+  ECO_HOLD_HALO_UM=1.0 ECO_HOLD_RETRY_HALO_UM=3.0 $(call top_view_libs,slow) $(huchen_ge_LATE)
+ECO_HOLD_TOP = $(call eco_vt_top_stage,5_4_eco_vt_extract_hold,WC,slow,$(TOP_SDC),extract) && \
+  { $(ECO_HOLD_STAGE) || $(ECO_HOLD_STAGE) || $(ECO_HOLD_STAGE); }
+
+eco-hold-top:
+	$(ECO_HOLD_TOP)
+
 # Post-route ECO of the top by threshold-voltage swaps, as the partition's, one corner a session with the
-# partition's view of that corner: hold in shift mode at FF and in func mode at SS, then setup in func mode
+# partition's view of that corner: hold in shift mode at FF (writing the hold buffers' room), the room in
+# func mode at FF, hold in func mode at SS, then setup in func mode
 # at SS in two passes (a pass steps each cell one threshold at most), hold in shift mode at SS (run S14 read
 # -6.1 ps there), then reports of hold at FF in both modes. Swaps reach only the top's own cells: a path
 # between a top port and a partition pin has none.
 top_view_libs = ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_$(1).lib'
 eco_vt_top_stage = $(call run_stage,huchen_ge,eco_vt,$(1)) CORNER=$(2) SIGNOFF_ROLE=$(3) SDC_FILE=$(4) ECO_VT_MODE=$(5) \
   $(call top_view_libs,$(3))
+# Hold buffers on missing setup paths may step to faster twins where both fast-corner sessions left them
+# at least 30 ps of hold slack, 10 ps less for each one already swapped on the path (flow/scripts/eco_vt.tcl)
+ECO_VT_ROOM = ECO_VT_ROOM_IN="$(TOP)/objects/hold_room_shift.txt $(TOP)/objects/hold_room_func.txt" \
+  ECO_VT_ROOM_PS=30 ECO_VT_ROOM_STEP_PS=10
 # One pass of the chain; $(1) is appended to each log name
 eco_vt_top_chain = $(call eco_vt_top_stage,5_4_eco_vt_extract$(1),WC,slow,$(TOP_SDC),extract) && \
-  $(call eco_vt_top_stage,5_5_eco_vt_shift$(1),BC,fast,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=8 && \
+  $(call eco_vt_top_stage,5_5_eco_vt_shift$(1),BC,fast,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=8 \
+    ECO_VT_ROOM_OUT=$(TOP)/objects/hold_room_shift.txt && \
+  $(call eco_vt_top_stage,5_5a_eco_vt_room$(1),BC,fast,$(TOP_SDC),report) ECO_VT_ROOM_OUT=$(TOP)/objects/hold_room_func.txt && \
   $(call eco_vt_top_stage,5_5_eco_vt_hold_slow$(1),WC,slow,$(TOP_SDC),hold) ECO_VT_HOLD_MARGIN=4 && \
-  $(call eco_vt_top_stage,5_6_eco_vt_func$(1),WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 && \
-  $(call eco_vt_top_stage,5_6b_eco_vt_func$(1),WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 && \
+  $(call eco_vt_top_stage,5_6_eco_vt_func$(1),WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 $(ECO_VT_ROOM) && \
+  $(call eco_vt_top_stage,5_6b_eco_vt_func$(1),WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 $(ECO_VT_ROOM) && \
   $(call eco_vt_top_stage,5_6c_eco_vt_shift_slow$(1),WC,slow,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=4 && \
   $(call eco_vt_top_stage,5_7_eco_vt_report$(1),BC,fast,$(TOP_SDC),report) && \
   $(call eco_vt_top_stage,5_8_eco_vt_report$(1),BC,fast,constraints/huchen_ge.shift.sdc,report)

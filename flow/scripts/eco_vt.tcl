@@ -12,6 +12,13 @@
 #          ECO_VT_SETUP_MARGIN (ps);
 #   report the corner's slack only, and nothing is written.
 # Every change is checked to be a swap between twins; anything else stops the stage before it writes.
+#
+# Hold buffers (HB*) are left alone, except in func mode where ECO_VT_ROOM_IN names hold-room files
+# that fast-corner sessions wrote (ECO_VT_ROOM_OUT): a hold buffer on a missing setup path may then step
+# to a faster twin if, in every file, the hold slack at its output is at least ECO_VT_ROOM_PS, less
+# ECO_VT_ROOM_STEP_PS for each hold buffer already swapped on the same path. Run S18 read input paths
+# with three hold buffers each (idx_data[152], 361 ps at SS) missing setup by 16 ps with 141 ps of hold
+# slack at FF; a faster twin of an HB4xp67 takes about 10 ps at FF and 40 ps at SS off the path.
 
 # Read the extracted wires before the constraints, as sign-off does: the port budgets take their
 # reference register from the tree's arrivals when the constraints are read.
@@ -73,6 +80,37 @@ report_checks -path_delay min -fields {slew cap} -digits 1
 # start, one threshold step at a time, until the endpoint has its margin. side is max (setup: faster
 # twins) or min (hold: slower twins). Clock cells, hold buffers and ports are left alone, and a swap
 # that makes the other side of this corner miss is undone.
+# Hold room of the hold buffers, from the files of ECO_VT_ROOM_IN: instance -> least slack over the files (ps)
+set ::hold_room [dict create]
+set ::room_files {}
+if {[info exists ::env(ECO_VT_ROOM_IN)] && $::env(ECO_VT_ROOM_IN) ne ""} {
+  foreach file $::env(ECO_VT_ROOM_IN) {
+    if {![file exists $file]} { error "ECO: hold-room file $file is missing" }
+    set seen [dict create]
+    set source [open $file]
+    foreach line [split [read $source] "\n"] {
+      if {$line eq ""} { continue }
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { error "ECO: unreadable line in $file: $line" }
+      lassign $line name room
+      dict set seen $name 1
+      if {![dict exists $::hold_room $name] || $room < [dict get $::hold_room $name]} { dict set ::hold_room $name $room }
+    }
+    close $source
+    lappend ::room_files $seen
+  }
+  puts "ECO hold room: [dict size $::hold_room] hold buffers from [llength $::room_files] files"
+}
+
+# May this hold buffer step to a faster twin, with used hold buffers swapped on its path already?
+proc hb_may_swap {name used} {
+  if {![llength $::room_files]} { return 0 }
+  foreach seen $::room_files {
+    if {![dict exists $seen $name]} { return 0 }
+  }
+  set room [dict get $::hold_room $name]
+  return [expr {$room - $used * $::env(ECO_VT_ROOM_STEP_PS) >= $::env(ECO_VT_ROOM_PS)}]
+}
+
 proc swap_along {side margin_ps} {
   set margin [sta::time_ui_sta $margin_ps]
   set order [expr {$side eq "max" ? {R L SL} : {SL L R}}]
@@ -90,6 +128,7 @@ proc swap_along {side margin_ps} {
   foreach {end pins} $ends {
     set target [get_pins -quiet $end]
     if {$target eq ""} { set target [get_ports $end] }
+    set hb_used 0
     foreach name $pins {
       set slack [get_property [lindex [find_timing_paths -path_delay $side -to $target] 0] slack]
       if {$slack >= $margin} { break }
@@ -97,7 +136,8 @@ proc swap_along {side margin_ps} {
       if {$pin eq "" || [get_property $pin direction] ne "output"} { continue }
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      if {[string match HB* $master]} { continue }
+      set is_hb [string match HB* $master]
+      if {$is_hb && ($side ne "max" || ![hb_may_swap [get_full_name $cell] $hb_used])} { continue }
       lassign [vt_base $master] base vt
       if {$base eq ""} { continue }
       set index [lsearch -exact $order $vt]
@@ -111,12 +151,17 @@ proc swap_along {side margin_ps} {
         continue
       }
       incr swaps
+      if {$is_hb} {
+        incr hb_used
+        incr ::hb_swaps
+      }
       puts "ECO swap [get_full_name $cell]: $master -> [get_name $twin] ($side at $end)"
     }
   }
   puts "ECO $side swaps: $swaps"
 }
 
+set ::hb_swaps 0
 switch -- $::env(ECO_VT_MODE) {
   report {
   }
@@ -147,7 +192,23 @@ foreach inst [$block getInsts] {
   incr changed
 }
 if {[dict size $before] != [llength [$block getInsts]]} { error "ECO: instances were removed" }
-puts "ECO threshold swaps in $::env(ECO_VT_MODE) mode: $changed"
+puts "ECO threshold swaps in $::env(ECO_VT_MODE) mode: $changed, of which hold buffers: $::hb_swaps"
+
+# Hold room of every hold buffer at this corner and mode: the least hold slack at its output (ps)
+if {[info exists ::env(ECO_VT_ROOM_OUT)] && $::env(ECO_VT_ROOM_OUT) ne ""} {
+  set target [open $::env(ECO_VT_ROOM_OUT) w]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} { continue }
+    set slack [get_property [get_pins [string map {\[ \\[ \] \\]} [$inst getName]]/Y] slack_min]
+    if {![string is double -strict $slack]} { continue }
+    puts $target "[list [$inst getName] [format %.2f [sta::time_sta_ui $slack]]]"
+    incr count
+  }
+  close $target
+  if {$count == 0} { error "ECO: no hold buffer with a hold slack for $::env(ECO_VT_ROOM_OUT)" }
+  puts "ECO hold room of $count hold buffers written to $::env(ECO_VT_ROOM_OUT)"
+}
 
 if {$::env(ECO_VT_MODE) ne "report"} {
   write_db $::env(RESULTS_DIR)/5_route.odb
