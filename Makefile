@@ -163,11 +163,9 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout
 	  SDC_FILE=constraints/huchen_ge.shift.sdc SHIFT_HOLD_MARGIN=10 \
 	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib'
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_grid.tcl flow/scripts/grid_top.tcl flow/scripts/net_names.tcl flow/scripts/eco_hold_top.tcl
-	rm -f $(TOP)/objects/eco_hold_access.txt
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_grid.tcl flow/scripts/grid_top.tcl flow/scripts/net_names.tcl
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-route
 	$(NET_NAMES_TOP)
-	$(ECO_HOLD_TOP)
 	$(ECO_VT_TOP)
 	$(ECO_GRID_TOP)
 
@@ -175,6 +173,10 @@ $(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_v
 # shift-mode hold at SS, where run S18 read the clk_cfg registers' inputs 28.3 ps short, on the wires
 # extracted in a session of their own; only the changed nets are routed again. A run that stops on pins
 # without access point lists them for the next, which frees the wires around them: three runs at most.
+# It is not in the build: on run T7b it placed 41 buffers and resized 8 cells, and its incremental
+# detailed routing of 897 nets took 45 minutes and 31 GB for a first pass that left 6,882 violations, and
+# was stopped in its second pass (runs/t7_top_new_rtl.rst). Run it as 'make eco-hold-top', then
+# 'make eco-vt-top eco-grid-top', on a routed top. A new run removes the list of pins first.
 ECO_HOLD_STAGE = $(call run_stage,huchen_ge,eco_hold_top,5_4b_eco_hold) CORNER=WC SIGNOFF_ROLE=slow \
   SDC_FILE=constraints/huchen_ge.shift.sdc ECO_HOLD_MARGIN=8 ECO_HOLD_SLEW_MARGIN=10 ECO_HOLD_CAP_MARGIN=10 \
   ECO_HOLD_HALO_UM=1.0 ECO_HOLD_RETRY_HALO_UM=3.0 $(call top_view_libs,slow) $(huchen_ge_LATE)
@@ -182,6 +184,7 @@ ECO_HOLD_TOP = $(call eco_vt_top_stage,5_4_eco_vt_extract_hold,WC,slow,$(TOP_SDC
   { $(ECO_HOLD_STAGE) || $(ECO_HOLD_STAGE) || $(ECO_HOLD_STAGE); }
 
 eco-hold-top:
+	rm -f $(TOP)/objects/eco_hold_access.txt
 	$(ECO_HOLD_TOP)
 
 # Post-route ECO of the top by threshold-voltage swaps, as the partition's, one corner a session with the
