@@ -198,11 +198,10 @@ puts "ECO threshold swaps in $::env(ECO_VT_MODE) mode: $changed, of which hold b
 if {[info exists ::env(ECO_VT_ROOM_OUT)] && $::env(ECO_VT_ROOM_OUT) ne ""} {
   set target [open $::env(ECO_VT_ROOM_OUT) w]
   set count 0
-  foreach inst [$block getInsts] {
-    if {![string match HB* [[$inst getMaster] getName]]} { continue }
-    set slack [get_property [get_pins [string map {\[ \\[ \] \\]} [$inst getName]]/Y] slack_min]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ HB*"] {
+    set slack [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min]
     if {![string is double -strict $slack]} { continue }
-    puts $target "[list [$inst getName] [format %.2f [sta::time_sta_ui $slack]]]"
+    puts $target "[list [get_full_name $cell] [format %.2f $slack]]"
     incr count
   }
   close $target
