@@ -190,7 +190,8 @@ eco-hold-top:
 # Post-route ECO of the top by threshold-voltage swaps, as the partition's, one corner a session with the
 # partition's view of that corner: hold in shift mode at FF (writing the hold buffers' room), the room in
 # func mode at FF, hold in func mode at SS, then setup in func mode
-# at SS in two passes (a pass steps each cell one threshold at most), hold in shift mode at SS (run S14 read
+# at SS in three passes (a pass steps each cell one threshold at most; run T7d's second pass left a
+# clock-gate enable 3.2 ps short after one step), hold in shift mode at SS (run S14 read
 # -6.1 ps there), then reports of hold at FF in both modes. Swaps reach only the top's own cells: a path
 # between a top port and a partition pin has none.
 top_view_libs = ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_$(1).lib'
@@ -208,6 +209,7 @@ eco_vt_top_chain = $(call eco_vt_top_stage,5_4_eco_vt_extract$(1),WC,slow,$(TOP_
   $(call eco_vt_top_stage,5_5_eco_vt_hold_slow$(1),WC,slow,$(TOP_SDC),hold) ECO_VT_HOLD_MARGIN=4 && \
   $(call eco_vt_top_stage,5_6_eco_vt_func$(1),WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 $(ECO_VT_ROOM) && \
   $(call eco_vt_top_stage,5_6b_eco_vt_func$(1),WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 $(ECO_VT_ROOM) && \
+  $(call eco_vt_top_stage,5_6d_eco_vt_func$(1),WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 $(ECO_VT_ROOM) && \
   $(call eco_vt_top_stage,5_6c_eco_vt_shift_slow$(1),WC,slow,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=4 && \
   $(call eco_vt_top_stage,5_7_eco_vt_report$(1),BC,fast,$(TOP_SDC),report) && \
   $(call eco_vt_top_stage,5_8_eco_vt_report$(1),BC,fast,constraints/huchen_ge.shift.sdc,report)
