@@ -678,11 +678,12 @@ the partition restarts the crossing without an abort. Neither addition is model-
 RTL freeze
 ----------
 
-The RTL is not frozen yet. Run S8 found the raw core reset at clock-gate enables and registers of the
-top, which commits 2eb1ca6 and 5dab8e2 changed (see Resets). The rate (4.496 against 4.5) and the
-scan-chain count (more chains need more scan ports) may call for other changes, and the current RTL has
-not been routed at the top.
-Until the freeze, the units, the channel side's reset sequence and the batch size can still change. Coverage is part of CI and reaches 100% of
-lines and branches on both levels. At freeze the sign-off outline joins the locked limits,
-and later changes to the architecture go through the same review as the plan (see the Huchen-GE design
-review document).
+The RTL is frozen at commit e799d49, the last commit that changes it. Run S19, the first full sign-off of
+the top with this RTL (routed as run T7b), calls for no RTL change: its misses are timing, slew and IR
+drop in the layout, the command's reading of the partitions' reset pins, and the cell count, which is kept
+because every part serves the rate (see Throughput). Two limits stay missed at freeze and are kept open,
+not met by RTL changes: the scan chains hold more than 3,500 flops at both levels, since more chains need
+more scan ports than the interface's 20, and the top's cell count. Coverage is part of CI and reaches 100%
+of lines and branches on both levels. From the freeze on, the units, the channel side's reset sequence
+and the batch size are fixed, and later changes to the architecture go through the same review as the
+plan (see the Huchen-GE design review document).

@@ -635,3 +635,36 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t7_top_new_rtl.rst
+   * - T7c
+     - 69d6716 (layout of T7b)
+     - huchen_ge
+     - buffer ECO on T7b's routed database: 41 buffers and 8 resized cells for slew and shift hold at SS; incremental detailed routing of 897 nets stopped twice on DRT-1231, then left 6,882 violations after a 48-minute first pass (31 GB) and was stopped; nothing written
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,882
+     - \-
+     - t7_top_new_rtl.rst
+   * - T7d
+     - 5946ed4 (layout of T7b)
+     - huchen_ge
+     - threshold ECO with hold-buffer room on T7b's routed database: 18 swaps (13 hold buffers), setup -15.8 to -1.8 ps at SS in the ECO's timing; grid ECO and finishing to GDS
+     - -1.8
+     - -0.014
+     - -4.9 (shift)
+     - \-
+     - \-
+     - \-
+     - t7_top_new_rtl.rst
+   * - S19
+     - 984aeca (layout of T7b with C6)
+     - huchen_ge
+     - signoff run, both modes, every group: OPEN, 21 groups pass (drc, lvs, routing and goals among them); open: size, crossings, ir (4.51%), parasitics, slack, clocks (clock slew at TT, 19 pins), electrical (slew, 37 pins), levels
+     - -15.8
+     - -0.088
+     - -4.9 (shift, FF)
+     - \-
+     - 0
+     - 15,424
+     - t7_top_new_rtl.rst

@@ -14,18 +14,18 @@ huchen_channel,setup_slack_ns,0.000873
 huchen_channel,synth_cells,42722
 huchen_channel,timed_endpoints,34402
 huchen_channel,wire_length_um,287704
-huchen_ge,bench_cycles,4004
-huchen_ge,bench_elements_per_cycle,4.496
-huchen_ge,cell_area_um2,15535
+huchen_ge,bench_cycles,3996
+huchen_ge,bench_elements_per_cycle,4.669
+huchen_ge,cell_area_um2,15423.5
 huchen_ge,core_area_um2,212858
 huchen_ge,die_area_um2,213791
-huchen_ge,excepted_endpoints,888
+huchen_ge,excepted_endpoints,1144
 huchen_ge,exceptions,11
-huchen_ge,hold_slack_ns,-0.008416
+huchen_ge,hold_slack_ns,-0.028257
 huchen_ge,max_delays_ns,8.222
 huchen_ge,period_ns,1.111
-huchen_ge,power_mw,389.485
-huchen_ge,setup_slack_ns,-0.018706
-huchen_ge,synth_cells,90468
-huchen_ge,timed_endpoints,80327
-huchen_ge,wire_length_um,1.37379e+06
+huchen_ge,power_mw,394.422
+huchen_ge,setup_slack_ns,-0.015832
+huchen_ge,synth_cells,88161
+huchen_ge,timed_endpoints,80583
+huchen_ge,wire_length_um,1.36485e+06

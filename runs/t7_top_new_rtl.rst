@@ -157,3 +157,101 @@ clock tree              FAIL: clk_core 432.2 to 671.4 ps with 239.2 ps of skew o
                         against 80; three schedule entries of the partition match no sink
 shares                  PASS: hold buffers 3.65% of standard-cell area, SLVT 25.10% of cells
 ======================  ==============================================================================
+
+Run T7c: a buffer ECO on T7b, stopped
+-------------------------------------
+
+Commit 69d6716 added a route-stage ECO with buffers (``flow/scripts/eco_hold_top.tcl``, ``make
+eco-hold-top``) for S18's slew and shift-mode hold misses. It ran on a copy of T7b's routed database,
+at SS in shift mode with the routed wires extracted in a session of their own. Its timing before the
+edits matched S18: shift hold -28.26 ps (S18: -28.257 ps) and the same slew list.
+
+- repair_design (slew and load margins of 10%) found 34 slew misses and resized 8 cells and placed 18
+  buffers on 26 nets.
+- Hold repair (margin 8 ps, hold buffers allowed) placed 23 hold buffers on the 23 ``u_cfg_regs`` inputs
+  under 8 ps, which brought its estimate to +8.2 ps.
+- Only the 49 new and resized cells were placed. Their nets were routed again, and so were the nets of
+  the 319 cells beside them, 695 nets in all.
+
+Detailed routing did not finish:
+
+- The first two runs stopped about 10% into the first pass with DRT-1231 (a pin without access point)
+  on ``u_channel_table/g_row[35].row_channel[10]/SE``, a scan-enable net that the slew repair had split.
+- A second ``detailed_route`` in the same session, with the wires of the 202 nets within 3 um of that
+  cell taken out, read 15,464 violations in the first third of its first pass and was stopped.
+- A third run freed those 202 nets before routing. It passed the pin and ended its first pass after
+  about 48 minutes with 6,882 violations, at 31 GB.
+- That run was stopped 4 minutes into the second pass to leave the memory to sign-off run S19 on T7b.
+  The stage writes nothing before its checks pass, so T7b's database was left as it was.
+
+Commit 829cb51 takes the stage out of the build. It stays as ``make eco-hold-top``, which runs again
+after DRT-1231 and frees the wires around the listed pins. Its checks on new and changed cells were
+not seen to fail.
+
+Run T7d: the threshold ECO with hold-buffer room on T7b
+-------------------------------------------------------
+
+S18's setup misses are input paths behind three HB4xp67 hold buffers, with more than 100 ps of hold
+slack at FF. Commit 69d6716 lets the threshold ECO step such a hold buffer to a faster twin when both
+fast-corner sessions give it room:
+
+- the shift-mode session at FF and a new func-mode session at FF write the least hold slack at each
+  hold buffer's output;
+- a swap needs at least 30 ps of room in both files, 10 ps more for each hold buffer already swapped on
+  the path. In the same session, a swap that would make hold at SS miss anywhere is undone, as before.
+
+The threshold chain ran again on a copy of T7b's routed database (run T7d). Commit 02031ec corrects the
+room files, which the first pass wrote 1e12 times too large. The 13 hold buffers it swapped have 119 to
+141 ps of room at FF in both modes, so the correct files allow the same swaps, and the third pass read
+files that had been rescaled.
+
+=====================================================  =========================  ==================
+ECO step (one corner a session)                          Setup at SS, func          Swaps
+=====================================================  =========================  ==================
+before (T7b as routed and ECO'd)                         -15.8 ps (TNS 0.088 ns)    \-
+first setup pass                                         -5.0 ps                    14 (13 hold buffers)
+second setup pass                                        -3.2 ps (TNS 0.015 ns)     1
+shift-mode hold at SS                                    \-                         1 (hold -28.3 ps stays)
+third setup pass (commit 5946ed4, run after the above)   -1.8 ps (TNS 0.014 ns)     3
+=====================================================  =========================  ==================
+
+After the ECO, all 14 ``beat_index`` endpoints meet setup in the ECO's timing. The worst setup endpoint
+is ``u_request_xbar/g_lane[2].u_queue/u_second_gate/u_icg/ENA`` at -1.8 ps, and the 16 channel request
+outputs still miss by up to 0.95 ps. The hold figures did not change:
+
+- func hold at FF +2.1 ps;
+- shift hold -4.9 ps at FF on ``u_channel6/scan_in[0]``, a port with no top cell;
+- shift hold -28.3 ps at SS on the ``clk_cfg`` inputs, which only delay cells can mend (run T7c).
+
+The grid ECO and finishing then wrote T7d's GDS.
+
+Run S19: sign-off on T7b
+------------------------
+
+``signoff run signoff/huchen_ge.toml -j 12 --record`` on T7b's final database (signoff 1.6d) ran alone
+except for run T7d's threshold sessions and finishing, which ran at three threads. It took 105 minutes
+and ended ``SIGNOFF OPEN``: 21 groups pass and 8 are open. runs/signoff.csv holds its figures.
+
+==============  ======================================================================================
+Group           S19 on T7b (S17 on T5b, the RTL before the rate changes)
+==============  ======================================================================================
+pass            lock, placement, design, structure, grid, equiv, bench, coverage, gatesim, rtl, macros,
+                power, mutants, corners, lvs, drc (the deck's sampled windows), exceptions, constrained,
+                sdc, routing, goals (the workload rate 4.669 against 4.5; S17: open at 4.496)
+size            82,043 cells of the top's own against at most 54,000 (S17: 83,945)
+crossings       the resets at the partitions' pins ('tool:' rows)
+parasitics      the eight clk_chN stubs
+electrical      slew over 0.32 ns on 37 pins at SS, 11 at TT and FF (S17: 162 at SS); 2,742 ports with
+                no buffer
+slack           func setup -15.8 ps at SS (14 endpoints, 0.088 ns; S17: -18.7 ps); channel request
+                outputs -0.95 ps; shift hold -28.3 ps at SS (9 endpoints; S17: met) and -4.9 ps at FF
+                (S17: -8.4 ps); func hold met at every corner
+clocks          clock slew at TT 99.1 ps against 60 ps on 19 of 18,521 clock pins, in both modes (S17:
+                284.3 ps on 518 pins); the clk_core port-register skew passes (S17: 82.5 ps against
+                55.6 ps)
+ir              4.43% on VDD and 4.51% on VSS against 2% (S17: 4.42% and 4.50%)
+levels          the partition's run S13 is OPEN
+==============  ======================================================================================
+
+No miss calls for a change of the RTL, so the RTL is frozen at commit e799d49 (specification, RTL
+freeze).
