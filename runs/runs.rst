@@ -668,3 +668,14 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - 0
      - 15,424
      - t7_top_new_rtl.rst
+   * - S20
+     - 5946ed4 (layout of T7d with C6)
+     - huchen_ge
+     - signoff --only slack,electrical: setup -1.8 ps at SS on 1 endpoint (a request-crossbar clock-gate enable); channel request outputs -0.95 ps; shift hold -28.3 ps at SS (8 endpoints) and -4.9 ps at FF; func hold met; slew as in S19
+     - -1.8
+     - -0.002
+     - -4.9 (shift, FF)
+     - \-
+     - \-
+     - \-
+     - t7_top_new_rtl.rst

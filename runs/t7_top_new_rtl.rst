@@ -255,3 +255,19 @@ levels          the partition's run S13 is OPEN
 
 No miss calls for a change of the RTL, so the RTL is frozen at commit e799d49 (specification, RTL
 freeze).
+
+Run S20: ``signoff run --only slack,electrical`` on T7d
+-------------------------------------------------------
+
+S20 ran the slack and electrical groups on T7d's final database in 10 minutes. Both groups stay open.
+
+- Setup: -1.8 ps at SS on 1 endpoint, ``u_request_xbar/g_lane[2].u_queue/u_second_gate/u_icg/ENA``
+  (0.0018 ns in all). This is the same figure as the ECO's own timing; S19 read -15.8 ps on 14 endpoints.
+- Channel request outputs: -0.95 ps on 16 endpoints.
+- Shift-mode hold: -28.3 ps at SS on 8 endpoints, 0.061 ns in all (S19: 9 endpoints), and -4.9 ps at FF
+  on ``u_channel6/scan_in[0]``.
+- Func-mode hold is met at every corner.
+- Slew and the port buffers read as in S19.
+
+The other groups were not run on T7d. T7d changes only the thresholds of 18 cells against T7b, so
+its layout is the same as T7b's: ``runs/huchen_ge_route.png`` stands for both.

@@ -14,24 +14,32 @@ The design is not signed off. The channel partition is routed to GDS from the co
 and run through the whole `signoff` command (run S13): `SIGNOFF OPEN`, with 26 groups passing, setup and
 hold met at every corner and slew within limits. Its one open item is the budget form of its two `clk_ch`
 scan ports, which the top times from the clock edge at the pin and the sign-off check reads against the
-mean clock arrival (signoff/pending). The top with the current RTL is routed to GDS (run T5); the route
-stage's grid ECO split its M7 straps to the deck's width and one more threshold pass mended shift hold at
-SS (run T5b), and its `signoff` run S17 gives `SIGNOFF OPEN`, with 20 groups passing, DRC and LVS
-among them. Its misses are open items: setup -18.7 ps on one endpoint, shift-mode hold -8.4 ps at FF
-on one port, slew on 162 pins, clock slew at TT, IR drop 4.50% against 2%, the workload rate, and the top's cell count (runs/t5b_top_eco.rst,
-signoff/pending). The top's RTL has since changed in its return crossbar and head check (commits 5a6e4e0
-and e799d49), which brings the workload rate to 4.669 elements a cycle; the routed top of run T5b is of
-the RTL before them, so the top has to be built again from synthesis. A new clock tree for the top (commit
-73d33d7) was tried on T5b's placement (run T6), and the top with the new RTL was built with it from
-synthesis into global routing (run T7), whose hold repair was stopped with 5,739 hold endpoints found and
--36.3 ps left (runs/t6_clock_tree_ir.rst). The cause was a clock-trunk net that the stage's incremental
-router drew again 104 ps slower after a 0.43 um legalization move; with the clock trees' cells held in
-place (commit 72df8d6) the same database routed globally with 284 hold endpoints, all mended, and setup
--58.1 ps (run T7b). T7b is routed in detail with 0 violations and taken through the route stage's
-threshold ECO and grid ECO to GDS: in the ECO's own timing, setup -16.0 ps at SS (`u_ingress/beat_index`),
-func hold met, shift hold -4.7 ps at FF (`u_channel6/scan_in[0]`) and -27.9 ps at SS (the register
-interface's `clk_cfg` registers, cause not traced) (runs/t7_top_new_rtl.rst). T7b has no `signoff` run
-yet, so the sign-off figures below are still run S17's, of the RTL before the rate changes.
+mean clock arrival (signoff/pending).
+
+The top with the rate RTL (commits 5a6e4e0 and e799d49, workload rate 4.669 elements a cycle) is built
+from synthesis with the clock tree of commit 73d33d7 and the clock trees' cells held in place through
+global routing (commit 72df8d6), routed in detail with 0 violations and taken through the route stage's
+threshold and grid ECOs to GDS (run T7b, runs/t7_top_new_rtl.rst). Its `signoff` run S19 gives
+`SIGNOFF OPEN` with 21 groups passing, DRC, LVS and routing among them. Its misses are open items:
+
+- setup -15.8 ps at SS on 14 index inputs behind hold buffers;
+- the 16 channel request outputs, -0.95 ps through the partition's view;
+- shift-mode hold -28.3 ps at SS on nine register-interface inputs, and -4.9 ps at FF on one scan port
+  into a partition;
+- slew on 37 pins at SS;
+- clock slew at TT, 99.1 ps on 19 of 18,521 clock pins (S17 on the old tree: 518 pins);
+- IR drop 4.51% against 2%;
+- the eight `clk_chN` stubs, the partitions' reset pins ('tool:') and the top's cell count.
+
+The RTL is frozen at commit e799d49, since S19 calls for no RTL change (specification, RTL freeze).
+
+The threshold ECO now also steps hold buffers to faster twins where both fast-corner sessions leave
+them hold room (commit 69d6716). On T7b (run T7d) that met the 14 index inputs and left -1.8 ps on one
+clock-gate enable in the ECO's own timing. Run S20, `signoff run --only slack,electrical` on T7d, reads
+the same: setup -1.8 ps at SS on that one endpoint, func hold met at every corner, and the channel
+request outputs, slew and shift-mode hold as in S19 (-28.3 ps at SS, now on 8 endpoints). A buffer ECO for the shift-hold and slew misses
+(run T7c, `make eco-hold-top`) placed its 41 buffers, but its incremental detailed routing did not
+finish: 6,882 violations after a 48-minute first pass. It is not in the build.
 
 ## Targets and measured results
 
@@ -44,10 +52,10 @@ yet, so the sign-off figures below are still run S17's, of the RTL before the ra
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
 | Top setup and hold at global routing | met | T7b (rate RTL): setup -58.1 ps (`scan_out[18]`, a partition's `clk_core` scan output in func mode), hold +0.9 ps; T5: setup -4.3 ps, hold -6.3 ps; T3 read -152.8 and -63.4 ps | T7b, 72df8d6; T5 |
-| Top setup and hold at sign-off | met | setup -18.7 ps at SS (1 endpoint, after a threshold ECO from -104.6 ps); channel request outputs -0.95 ps; func hold met at every corner; shift hold met at SS (S14: -6.1 ps) and -8.4 ps at FF (1 port into a partition pin; S14: -2.9 ps); S8 on T3 read setup -95.6 ps and func hold -107.5 ps | S17, T5b, 76a8359 |
-| Top IR drop | at most 2% | 4.50% (VSS) and 4.42% (VDD) on M7 straps within the deck's width, worst at a partition's centre (S17); 4.13% on 2.0 um straps that broke the deck (S14); 9.25% with one 0.544 um strap a pitch (S8): three grids missed | S17, T5b, 76a8359 |
+| Top setup and hold at sign-off | met | rate RTL (S19 on T7b): setup -15.8 ps at SS (14 index inputs behind hold buffers); channel request outputs -0.95 ps; func hold met at every corner; shift hold -28.3 ps at SS (9 register-interface inputs) and -4.9 ps at FF (1 port into a partition pin). With the hold-buffer swaps (S20 on T7d, slack group only): setup -1.8 ps at SS on 1 endpoint. Older RTL (S17 on T5b): setup -18.7 ps, shift hold -8.4 ps at FF | S19, T7b, 984aeca; S20, T7d, 5946ed4; S17, T5b |
+| Top IR drop | at most 2% | 4.51% (VSS) and 4.43% (VDD) on M7 straps within the deck's width, worst at a partition's centre (S19; S17 on T5b: 4.50% and 4.42%); 4.13% on 2.0 um straps that broke the deck (S14); 9.25% with one 0.544 um strap a pitch (S8): three grids missed | S19, T7b, 984aeca |
 | `clk_ch` insertion, partition | at most 350 ps | 179.8 to 268.6 ps | C6 (own clock-tree check) |
-| `clk_core` insertion through the hierarchy | at most 595 ps | 437.5 to 658.4 ps through the hierarchy, skew 220.9 ps (own clock-tree check) | T5b |
+| `clk_core` insertion through the hierarchy | at most 595 ps | 432.2 to 671.4 ps through the hierarchy, skew 239.2 ps outside the schedule against 100 ps (own clock-tree check; T5b: 437.5 to 658.4 ps, 220.9 ps) | LC7 on T7b |
 | Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | 137.3 ps (missed) and 84.8 ps in the partition | C6 |
 | Channel outputs | 350 ps after the `clk_ch` pin | met (S13); 3 of 128 missed by up to 3.9 ps in S10 | S13, C6 |
 | Hold-buffer area | under 8% of standard-cell area | 9.54% in the partition (missed) | C6 |
@@ -55,8 +63,8 @@ yet, so the sign-off figures below are still run S17's, of the RTL before the ra
 | Partition utilization | 54% | 53.0% at placement, 60.2% routed (missed) | C3, C6 |
 | Channels between partitions | at most 12 um | 10.368 um | T3 |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
-| Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,050, 6,050 and 6,048 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, T5 |
-| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes, DRC passes on the deck's sampled windows (435 of 2,175; S14 read 146 M7.W.2 markers on the 2.0 um straps), IR drop missed (see above) | S13, S17 |
+| Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,071, 6,071 and 6,070 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, LC7 on T7b |
+| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes and DRC passes on the deck's sampled windows (S19 on T7b, as S17 on T5b; S14 read 146 M7.W.2 markers on the 2.0 um straps), IR drop missed (see above) | S13, S19 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels; the top's 1,046 lines and 505 branches at e799d49 | S2, CI, bench5 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 28 and 19 (both pass), the same survivors at e799d49 | mutants runs on dc659a5, bench6 |
 | Cells | 26,000 a partition, 18,000 top (estimates) | about 49,700 a routed partition (42,577 synthesized at ROW_SLOTS 1); about 87,000 top | C3, P3 |
@@ -68,8 +76,8 @@ yet, so the sign-off figures below are still run S17's, of the RTL before the ra
   seeds 1 to 120 the mean is 4.623 and 2 seeds stay under 4.5. The 512-entry window over the round trip
   is the limit: of the slowest element's 106 cycles, 22 wait for a bank held by an earlier bucket and 24
   wait for older beats at the reorder head (specification, Throughput). The two RTL changes that gained
-  the rate add logic on the return queues' requests to the bank arbiters and on the head check, which
-  no placement or sign-off of the top has timed yet.
+  the rate add logic on the return queues' requests to the bank arbiters and on the head check. Run
+  S19 on the routed top (T7b) finds no miss on those paths.
 - Partition (run S13 on run C6, 26 groups pass): the sdc group reads the two `clk_ch` scan ports against
   the mean `clk_ch` arrival, while they are budgeted from the clock edge at the pin, as the top times
   them. A project file may not set a budget at the pin (run S12 failed the lock), and a budget against the
@@ -79,18 +87,27 @@ yet, so the sign-off figures below are still run S17's, of the RTL before the ra
   (runs/c3_partition_route.rst).
 - Partition, project's own checks (run C6): hold buffers take 9.54% of the cell area, utilization ends at
   60.2%, and the `clk_ch` skew outside the schedule is 137.3 ps.
-- Top (run S17 on run T5b): setup -18.7 ps at SS on one crossbar clock-gate enable that threshold swaps
-  could not reach; 16 channel request outputs miss by up to 0.95 ps on paths with no top cell; shift-mode
-  hold -8.4 ps at FF on `scan_in[8]`, a port over a partition pin with no top cell between; slew over
-  0.32 ns on 162 pins at SS (routed wires longer than the repair's estimate); clock slew 284 ps against 60 at TT on 518 clock pins; `clk_core` port-register skew 82.5 ps against 55.6; IR drop 4.50%
-  against 2% after three grids (the top may use nothing above M7, and the chip feeds it only at the 40 um
-  bumps); the eight `clk_chN` nets read as without parasitics. A clock ECO that clones the overloaded
-  clock buffers (`make eco-clock-top`) is written but not in the build: its incremental detailed routing
-  left 5,443 violations after a 33-minute first pass at 38 GB and was stopped (runs/t5b_top_eco.rst).
-  The clock tree of commit 73d33d7 groups the clock gates and splits the leaves after the tree: on T5b's
-  placement the clock pins over 60 ps at TT at global routing went from 831 to 31 (run T6F), with hold
-  met there, but setup at global routing read 44 ps worse than T5's, and the cause was not traced. It
-  still needs detailed routing and sign-off.
+- Top (run S19 on run T7b, the rate RTL):
+  - setup -15.8 ps at SS on 14 `idx_data` inputs, each behind three hold buffers that the repair at
+    global routing placed, with over 100 ps of hold slack at FF. The threshold ECO's hold-buffer swaps
+    met them on run T7d: run S20 (slack and electrical groups only) reads setup -1.8 ps at SS on one
+    request-crossbar clock-gate enable.
+  - 16 channel request outputs miss by up to 0.95 ps on paths with no top cell.
+  - Shift-mode hold -28.3 ps at SS on nine `cfg_*` inputs into the `clk_cfg` registers. The inputs are
+    timed from the mean scan_clk arrival, and those registers are clocked 144 ps after it, behind the
+    `clk_cfg` root's delay chain. Only delay cells can mend them. The buffer ECO (run T7c) did not finish
+    its incremental detailed routing (6,882 violations after a 48-minute first pass at 31 GB).
+  - Shift-mode hold -4.9 ps at FF on `scan_in[16]`, a port over a partition pin with no top cell between.
+  - Slew over 0.32 ns on 37 pins at SS.
+  - Clock slew 99.1 ps against 60 at TT on 19 of 18,521 clock pins. The `clk_core` port-register skew
+    now passes.
+  - IR drop 4.51% against 2% after three grids (the top may use nothing above M7, and the chip feeds it
+    only at the 40 um bumps).
+  - The eight `clk_chN` nets read as without parasitics.
+  - The project's own checks on T7b (run LC7): flat func setup -9.5 ps at SS; `clk_core` insertion 432.2
+    to 671.4 ps through the hierarchy with 239.2 ps of skew outside the schedule.
+  - A clock ECO that clones the overloaded clock buffers (`make eco-clock-top`) stays out of the build,
+    like the buffer ECO (runs/t5b_top_eco.rst).
 - IR drop at the top: what-if analyses on T5b (runs/t6_clock_tree_ir.rst) show that more M7 copper alone
   cannot reach 2%. Twice the M7 copper gives 4.0%. The partitions' share lies in their own M6 supply
   pins, and the strip's in the via stacks and rails beside the reorder banks, which still read 17.9 mV
@@ -106,9 +123,9 @@ yet, so the sign-off figures below are still run S17's, of the RTL before the ra
   bucket whose flag rises can take 6 cycles unless it holds one entry (specification, Drain).
 - Surviving mutants, a visible one among them, and a race that a finer reset sweep showed in the bench
   are listed in the verification plan.
-- RTL freeze is not declared. The reset changes of commits 2eb1ca6 and 5dab8e2 answer run S8's crossings
-  miss, and commits 5a6e4e0 and e799d49 reach the rate, but the scan-chain count may still call for RTL
-  changes.
+- RTL freeze is declared at commit e799d49 (specification, RTL freeze). The scan-chain limit and the top's
+  cell count stay missed: more chains need more scan ports than the interface's 20, and the logic serves
+  the rate.
 
 ## Test command
 
