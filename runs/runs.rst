@@ -649,7 +649,7 @@ standard-cell area without fill. A dash means that the stage did not produce the
    * - T7d
      - 5946ed4 (layout of T7b)
      - huchen_ge
-     - threshold ECO with hold-buffer room on T7b's routed database: 18 swaps (13 hold buffers), setup -15.8 to -1.8 ps at SS in the ECO's timing; grid ECO and finishing to GDS
+     - threshold ECO with hold-buffer room on T7b's routed database: 19 swaps (13 hold buffers), setup -15.8 to -1.8 ps at SS in the ECO's timing; grid ECO and finishing to GDS
      - -1.8
      - -0.014
      - -4.9 (shift)

@@ -269,5 +269,5 @@ S20 ran the slack and electrical groups on T7d's final database in 10 minutes. B
 - Func-mode hold is met at every corner.
 - Slew and the port buffers read as in S19.
 
-The other groups were not run on T7d. T7d changes only the thresholds of 18 cells against T7b, so
+The other groups were not run on T7d. T7d changes only the thresholds of 19 cells against T7b, so
 its layout is the same as T7b's: ``runs/huchen_ge_route.png`` stands for both.
