@@ -174,7 +174,7 @@ $(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_v
 # extracted in a session of their own; only the changed nets are routed again. A run that stops on pins
 # without access point lists them for the next, which frees the wires around them: three runs at most.
 # It is not in the build: on run T7b it placed 41 buffers and resized 8 cells, and its incremental
-# detailed routing of 897 nets took 45 minutes and 31 GB for a first pass that left 6,882 violations, and
+# detailed routing of 897 nets took about 48 minutes and 31 GB for a first pass that left 6,882 violations, and
 # was stopped in its second pass (runs/t7_top_new_rtl.rst). Run it as 'make eco-hold-top', then
 # 'make eco-vt-top eco-grid-top', on a routed top. A new run removes the list of pins first.
 ECO_HOLD_STAGE = $(call run_stage,huchen_ge,eco_hold_top,5_4b_eco_hold) CORNER=WC SIGNOFF_ROLE=slow \

@@ -679,3 +679,14 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t7_top_new_rtl.rst
+   * - LC8
+     - 5946ed4 (layout of T7d with C6)
+     - huchen_ge
+     - the project's layout checks: 20 chains shift with 0 mismatches (19 over 3,500 flops); flat func setup -1.8 ps at SS, func FF pass; flat shift hold -139.9 ps (SS); clock tree and shares as LC7
+     - -1.8
+     - -0.002
+     - -124.3 (shift)
+     - \-
+     - \-
+     - \-
+     - t7_top_new_rtl.rst

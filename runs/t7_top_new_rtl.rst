@@ -271,3 +271,11 @@ S20 ran the slack and electrical groups on T7d's final database in 10 minutes. B
 
 The other groups were not run on T7d. T7d changes only the thresholds of 19 cells against T7b, so
 its layout is the same as T7b's: ``runs/huchen_ge_route.png`` stands for both.
+
+The project's layout checks on T7d (run LC8, ``checks/layout/run_all.sh huchen_ge build`` on T7d's
+final database) ran beside a CI run:
+
+- All 20 chains shift with 0 mismatches. The check fails on the chain lengths, as on T7b.
+- Flat timing in func mode: setup -1.8 ps at SS (TNS 1.8 ps; LC7 on T7b: -9.5 ps), hold met, and FF passes.
+- Flat timing in shift mode: hold -139.9 ps at SS and -124.3 ps at FF, as on T7b.
+- The clock-tree check reads the same as on T7b, and shares pass.
