@@ -87,7 +87,7 @@ $(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/layout.mk flow/scripts/cts_pre
 	$(call run_stage,huchen_channel,shift_hold,4_shift_hold) CORNER=BC SIGNOFF_ROLE=fast \
 	  SDC_FILE=constraints/huchen_channel.shift.sdc SHIFT_HOLD_MARGIN=10
 
-$(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl
+$(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_slew_report.tcl
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-route
 	$(ECO_VT_CHANNEL)
 
@@ -163,7 +163,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout
 	  SDC_FILE=constraints/huchen_ge.shift.sdc SHIFT_HOLD_MARGIN=10 \
 	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib'
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_grid.tcl flow/scripts/grid_top.tcl flow/scripts/net_names.tcl
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_slew_report.tcl flow/scripts/eco_grid.tcl flow/scripts/grid_top.tcl flow/scripts/net_names.tcl
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-route
 	$(NET_NAMES_TOP)
 	$(ECO_VT_TOP)
@@ -188,9 +188,14 @@ eco-hold-top:
 	$(ECO_HOLD_TOP)
 
 # Post-route ECO of the top by threshold-voltage swaps, as the partition's, one corner a session with the
-# partition's view of that corner: hold in shift mode at FF (writing the hold buffers' room), the room in
+# partition's view of that corner: the clk_cfg root's delay chain stepped to faster twins for the
+# shift-mode hold into the clk_cfg registers at SS (at most six buffers: each step takes about 1.8 ps
+# from the cfg_rdata outputs' 15.1 ps of hold at FF, run Q1), the drivers of pins over the slew limit
+# at SS stepped to faster twins, hold in shift mode at FF (writing the
+# hold buffers' room), the room in
 # func mode at FF, hold in func mode at SS, then setup in func mode
-# at SS in three passes (a pass steps each cell one threshold at most; run T7d's second pass left a
+# at SS in three passes (a pass walks each missing endpoint's worst paths in turn, and steps a cell one
+# threshold a walk; run T7d's second pass, which walked one path an endpoint, left a
 # clock-gate enable 3.2 ps short after one step), hold in shift mode at SS (run S14 read
 # -6.1 ps there), then reports of hold at FF in both modes. Swaps reach only the top's own cells: a path
 # between a top port and a partition pin has none.
@@ -203,6 +208,9 @@ ECO_VT_ROOM = ECO_VT_ROOM_IN="$(TOP)/objects/hold_room_shift.txt $(TOP)/objects/
   ECO_VT_ROOM_PS=30 ECO_VT_ROOM_STEP_PS=10
 # One pass of the chain; $(1) is appended to each log name
 eco_vt_top_chain = $(call eco_vt_top_stage,5_4_eco_vt_extract$(1),WC,slow,$(TOP_SDC),extract) && \
+  $(call eco_vt_top_stage,5_4a_eco_vt_chain$(1),WC,slow,constraints/huchen_ge.shift.sdc,chain) ECO_VT_HOLD_MARGIN=8 \
+    ECO_VT_CHAIN='clk_cfg_root_delay*' ECO_VT_CHAIN_STEPS=6 && \
+  $(call eco_vt_top_stage,5_4c_eco_vt_slew$(1),WC,slow,$(TOP_SDC),slew) && \
   $(call eco_vt_top_stage,5_5_eco_vt_shift$(1),BC,fast,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=8 \
     ECO_VT_ROOM_OUT=$(TOP)/objects/hold_room_shift.txt && \
   $(call eco_vt_top_stage,5_5a_eco_vt_room$(1),BC,fast,$(TOP_SDC),report) ECO_VT_ROOM_OUT=$(TOP)/objects/hold_room_func.txt && \

@@ -11,6 +11,7 @@ bash flow/restamp.sh
 step channel_function signoff run signoff/huchen_channel.toml --only lock,design,bench,coverage --out "$out/channel_function"
 step top_function signoff run signoff/huchen_ge.toml --only lock,design,bench,coverage --out "$out/top_function"
 step channel_flow make --no-print-directory ci-flow
+step eco_selftest openroad -no_splash -no_init -exit checks/eco/slew_report_selftest.tcl
 step channel_early signoff run signoff/huchen_channel.toml --early build/huchen_channel/5_global_place.odb --out "$out/channel_early"
 step top_synth make --no-print-directory abstract-channel synth-top
 step top_early signoff run signoff/huchen_ge.toml --early build/huchen_ge/1_2_yosys.v --out "$out/top_early"

@@ -10,6 +10,12 @@
 #          missing path, with ECO_VT_HOLD_MARGIN (ps);
 #   func   setup at the slow corner in func mode, by swaps to faster twins along each missing path, with
 #          ECO_VT_SETUP_MARGIN (ps);
+#   chain  hold into the registers behind a clock root's delay chain (the instances ECO_VT_CHAIN names,
+#          which the tree step made), by stepping the chain's buffers to faster twins one at a time, so
+#          that those registers are clocked earlier, until the hold into them has ECO_VT_HOLD_MARGIN (ps)
+#          or ECO_VT_CHAIN_STEPS buffers have stepped;
+#   slew   slew over the limit at the loaded corner, by stepping the driver of each such pin to its
+#          faster twins;
 #   report the corner's slack only, and nothing is written.
 # Every change is checked to be a swap between twins; anything else stops the stage before it writes.
 #
@@ -25,6 +31,7 @@
 set ::clock_tree_built 1
 source $::env(PLATFORM_TCL)
 source flow/scripts/icg_liberty.tcl
+source flow/scripts/eco_slew_report.tcl
 foreach lib $::env(LIB_FILES) {
   read_liberty [icg_timed_liberty $lib $::env(OBJECTS_DIR)/liberty]
 }
@@ -111,6 +118,20 @@ proc hb_may_swap {name used} {
   return [expr {$room - $used * $::env(ECO_VT_ROOM_STEP_PS) >= $::env(ECO_VT_ROOM_PS)}]
 }
 
+# The data pins of a path, from its end back to its start (clock pins left out)
+proc data_pins {path} {
+  set pins {}
+  foreach pin [lreverse [[$path path] pins]] {
+    if {![sta::is_clock $pin]} { lappend pins [get_full_name $pin] }
+  }
+  return $pins
+}
+
+# Each endpoint is worked on until it has its margin, or until its worst path is one that was walked
+# already (at most 20 paths an endpoint): once the worst path is mended, the next worst path into the
+# same endpoint is walked too.
+# (Run T7d's three func passes each walked one path into u_request_xbar/g_lane[2].u_queue/u_second_gate
+# and left -1.8 ps, with the next path untouched.)
 proc swap_along {side margin_ps} {
   set margin [sta::time_ui_sta $margin_ps]
   set order [expr {$side eq "max" ? {R L SL} : {SL L R}}]
@@ -118,52 +139,160 @@ proc swap_along {side margin_ps} {
   set other_floor [expr {min([sta::worst_slack_cmd $other], 0.0)}]
   set ends {}
   foreach path [find_timing_paths -path_delay $side -group_path_count 10000 -slack_max $margin -sort_by_slack] {
-    set pins {}
-    foreach pin [lreverse [[$path path] pins]] {
-      if {![sta::is_clock $pin]} { lappend pins [get_full_name $pin] }
-    }
-    lappend ends [get_full_name [$path pin]] $pins
+    lappend ends [get_full_name [$path pin]] [data_pins $path]
   }
   set swaps 0
   foreach {end pins} $ends {
     set target [get_pins -quiet $end]
     if {$target eq ""} { set target [get_ports $end] }
     set hb_used 0
-    foreach name $pins {
-      set slack [get_property [lindex [find_timing_paths -path_delay $side -to $target] 0] slack]
-      if {$slack >= $margin} { break }
-      set pin [get_pins -quiet $name]
-      if {$pin eq "" || [get_property $pin direction] ne "output"} { continue }
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      set is_hb [string match HB* $master]
-      if {$is_hb && ($side ne "max" || ![hb_may_swap [get_full_name $cell] $hb_used])} { continue }
-      lassign [vt_base $master] base vt
-      if {$base eq ""} { continue }
-      set index [lsearch -exact $order $vt]
-      if {$index < 0 || $index == 2} { continue }
-      set twin [vt_twin $master [lindex $order [expr {$index + 1}]]]
-      if {$twin eq ""} { continue }
-      replace_cell $cell $twin
-      set after [get_property [lindex [find_timing_paths -path_delay $side -to $target] 0] slack]
-      if {$after <= $slack || [sta::worst_slack_cmd $other] < $other_floor} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        continue
+    set walked [list $pins]
+    while {1} {
+      foreach name $pins {
+        set slack [get_property [lindex [find_timing_paths -path_delay $side -to $target] 0] slack]
+        if {$slack >= $margin} { break }
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} { continue }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        set is_hb [string match HB* $master]
+        if {$is_hb && ($side ne "max" || ![hb_may_swap [get_full_name $cell] $hb_used])} { continue }
+        lassign [vt_base $master] base vt
+        if {$base eq ""} { continue }
+        set index [lsearch -exact $order $vt]
+        if {$index < 0 || $index == 2} { continue }
+        set twin [vt_twin $master [lindex $order [expr {$index + 1}]]]
+        if {$twin eq ""} { continue }
+        replace_cell $cell $twin
+        set after [get_property [lindex [find_timing_paths -path_delay $side -to $target] 0] slack]
+        if {$after <= $slack || [sta::worst_slack_cmd $other] < $other_floor} {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+        incr swaps
+        if {$is_hb} {
+          incr hb_used
+          incr ::hb_swaps
+        }
+        puts "ECO swap [get_full_name $cell]: $master -> [get_name $twin] ($side at $end)"
       }
-      incr swaps
-      if {$is_hb} {
-        incr hb_used
-        incr ::hb_swaps
-      }
-      puts "ECO swap [get_full_name $cell]: $master -> [get_name $twin] ($side at $end)"
+      set worst [lindex [find_timing_paths -path_delay $side -to $target] 0]
+      if {[get_property $worst slack] >= $margin} { break }
+      set pins [data_pins $worst]
+      if {$pins in $walked || [llength $walked] >= 20} { break }
+      lappend walked $pins
     }
   }
   puts "ECO $side swaps: $swaps"
 }
 
+# Step the buffers of a clock root's delay chain to faster twins, one at a time from the root, until
+# the hold into the registers behind the chain has its margin or steps_max buffers have stepped. The
+# chain's registers are traced from the chain's last output through buffers, inverters and clock gates.
+# A step is kept only where it raises that hold and leaves this session's setup at its floor.
+# Clocking them earlier takes hold from the paths that they launch, which the fast-corner sessions
+# after this one read and mend; steps_max bounds it. Run S20 read the shift-mode inputs of u_cfg_regs
+# at -28.3 ps at SS, clocked 144 ps after the mean scan_clk arrival behind the clk_cfg root's 15
+# BUFx2 (R) delay buffers; in sign-off timing of run T7d (what-if run Q1), five steps to LVT took that to
+# +3.6 ps at SS and the cfg_rdata outputs' hold at FF from 15.1 to 6.2 ps.
+proc swap_chain {pattern margin_ps steps_max} {
+  source constraints/shift_crossings.tcl
+  set margin [sta::time_ui_sta $margin_ps]
+  set chain [lsort [lmap cell [get_cells -quiet $pattern] {get_full_name $cell}]]
+  if {![llength $chain]} { error "ECO: no instance matches ECO_VT_CHAIN $pattern" }
+  set last [get_pins -of_objects [get_cells [lindex $chain end]] -filter "direction == output"]
+  lassign [::shift_crossings::trace $last] registers leaves
+  if {![llength $registers]} { error "ECO: no register behind the chain $pattern" }
+  set registers [lsort -unique $registers]
+  set floor [expr {min([sta::worst_slack_cmd max], 0.0)}]
+  proc worst_into {registers} {
+    return [get_property [lindex [find_timing_paths -path_delay min -to $registers] 0] slack]
+  }
+  proc worst_from {registers} {
+    return [get_property [lindex [find_timing_paths -path_delay min -from $registers] 0] slack]
+  }
+  puts "ECO chain $pattern: [llength $chain] buffers, [llength $registers] registers behind it"
+  puts "ECO chain: hold into them [format %.1f [worst_into $registers]] ps, from them [format %.1f [worst_from $registers]] ps"
+  set steps 0
+  foreach vt {L SL} {
+    foreach name $chain {
+      set slack [worst_into $registers]
+      if {$slack >= $margin || $steps >= $steps_max} { break }
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      lassign [vt_base $master] base old
+      if {$base eq "" || [lsearch -exact {R L SL} $old] >= [lsearch -exact {R L SL} $vt]} { continue }
+      set twin [vt_twin $master $vt]
+      if {$twin eq ""} { continue }
+      replace_cell $cell $twin
+      set after [worst_into $registers]
+      if {$after <= $slack || [sta::worst_slack_cmd max] < $floor} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        puts "ECO chain step $name undone: hold into the registers [format %.2f $slack] -> [format %.2f $after] ps, setup [format %.1f [sta::worst_slack_cmd max]] ps"
+        continue
+      }
+      incr steps
+      puts "ECO chain step $name: $master -> [get_name $twin]"
+    }
+  }
+  puts "ECO chain: $steps steps; hold into the registers [format %.1f [worst_into $registers]] ps, from them [format %.1f [worst_from $registers]] ps"
+}
+
+# Step the driver of each pin over its slew limit to a faster twin, one threshold at a time, while
+# its pins stay over. A step is kept only where the worst slew of its pins falls and this session's
+# setup and hold stay at their floors; the fast-corner sessions after this one read and mend hold.
+# Run S20 read 37 pins over 0.32 ns at SS on run T7d; stepping their drivers to SLVT left 13, the
+# worst from 0.415 to 0.393 ns (what-if run Q1): the rest lie on long wires.
+proc swap_slew {} {
+  set floors [list [expr {min([sta::worst_slack_cmd max], 0.0)}] [expr {min([sta::worst_slack_cmd min], 0.0)}]]
+  set over [slew_pins]
+  puts "ECO slew: [dict size $over] pins over their limit"
+  set swaps 0
+  foreach round {1 2} {
+    set drivers [dict create]
+    dict for {name slew} $over {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { continue }
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      foreach one $driver { dict lappend drivers [get_full_name [get_cells -of_objects $one]] $name }
+    }
+    dict for {name pins} $drivers {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {[sta::is_clock [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]]} { continue }
+      lassign [vt_base $master] base vt
+      if {$base eq "" || $vt eq "SL"} { continue }
+      set twin [vt_twin $master [expr {$vt eq "R" ? "L" : "SL"}]]
+      if {$twin eq ""} { continue }
+      set worst [tcl::mathfunc::max {*}[lmap pin $pins {dict get $over $pin}]]
+      replace_cell $cell $twin
+      set now [slew_pins]
+      set after [tcl::mathfunc::max 0 {*}[lmap pin $pins {expr {[dict exists $now $pin] ? [dict get $now $pin] : 0}}]]
+      if {$after >= $worst || [sta::worst_slack_cmd max] < [lindex $floors 0] || [sta::worst_slack_cmd min] < [lindex $floors 1]} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      set over $now
+      incr swaps
+      puts "ECO slew swap $name: $master -> [get_name $twin] ([llength $pins] pins, worst [format %.1f $worst] ps)"
+    }
+  }
+  puts "ECO slew: $swaps swaps, [dict size [slew_pins]] pins over their limit"
+}
+
 set ::hb_swaps 0
 switch -- $::env(ECO_VT_MODE) {
   report {
+  }
+  slew {
+    swap_slew
+  }
+  chain {
+    swap_chain $::env(ECO_VT_CHAIN) $::env(ECO_VT_HOLD_MARGIN) $::env(ECO_VT_CHAIN_STEPS)
   }
   func {
     swap_along max $::env(ECO_VT_SETUP_MARGIN)
@@ -172,7 +301,7 @@ switch -- $::env(ECO_VT_MODE) {
     swap_along min $::env(ECO_VT_HOLD_MARGIN)
   }
   default {
-    error "ECO_VT_MODE must be extract, hold, func or report"
+    error "ECO_VT_MODE must be extract, hold, func, chain, slew or report"
   }
 }
 
