@@ -132,8 +132,13 @@ proc data_pins {path} {
 # same endpoint is walked too.
 # (Run T7d's three func passes each walked one path into u_request_xbar/g_lane[2].u_queue/u_second_gate
 # and left -1.8 ps, with the next path untouched.)
+# Margins, path slacks (get_property) and find_timing_paths -slack_max are all in the interface's
+# time unit (ps here); only sta::worst_slack_cmd, used for the floors, is in seconds. From commit
+# a60db56 to commit 3913905 the margins were converted to seconds first, so that every margin acted
+# as 0: the ECO worked only on missing endpoints and stopped each one at a slack just above 0. Runs
+# C5, C6 and T5 to T7f were made so.
 proc swap_along {side margin_ps} {
-  set margin [sta::time_ui_sta $margin_ps]
+  set margin $margin_ps
   set order [expr {$side eq "max" ? {R L SL} : {SL L R}}]
   set other [expr {$side eq "max" ? "min" : "max"}]
   set other_floor [expr {min([sta::worst_slack_cmd $other], 0.0)}]
@@ -197,7 +202,7 @@ proc swap_along {side margin_ps} {
 # +3.6 ps at SS and the cfg_rdata outputs' hold at FF from 15.1 to 6.2 ps.
 proc swap_chain {pattern margin_ps steps_max} {
   source constraints/shift_crossings.tcl
-  set margin [sta::time_ui_sta $margin_ps]
+  set margin $margin_ps
   set chain [lsort [lmap cell [get_cells -quiet $pattern] {get_full_name $cell}]]
   if {![llength $chain]} { error "ECO: no instance matches ECO_VT_CHAIN $pattern" }
   set last [get_pins -of_objects [get_cells [lindex $chain end]] -filter "direction == output"]
@@ -228,7 +233,7 @@ proc swap_chain {pattern margin_ps steps_max} {
       set after [worst_into $registers]
       if {$after <= $slack || [sta::worst_slack_cmd max] < $floor} {
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        puts "ECO chain step $name undone: hold into the registers [format %.2f $slack] -> [format %.2f $after] ps, setup [format %.1f [sta::worst_slack_cmd max]] ps"
+        puts "ECO chain step $name undone: hold into the registers [format %.2f $slack] -> [format %.2f $after] ps, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
         continue
       }
       incr steps
