@@ -189,8 +189,9 @@ eco-hold-top:
 
 # Post-route ECO of the top by threshold-voltage swaps, as the partition's, one corner a session with the
 # partition's view of that corner: the clk_cfg root's delay chain stepped to faster twins for the
-# shift-mode hold into the clk_cfg registers at SS (at most six buffers: each step takes about 1.8 ps
-# from the cfg_rdata outputs' 15.1 ps of hold at FF, run Q1), the drivers of pins over the slew limit
+# shift-mode hold into the clk_cfg registers at SS (five steps at most: each takes about 1.8 ps from
+# the cfg_rdata outputs' 15.1 ps of hold at FF, run Q1, and a sixth moved the mean scan_clk arrival
+# and took 2.6 ps from scan_in[16]'s hold at FF, run T7g's first try), the drivers of pins over the slew limit
 # at SS stepped to faster twins, hold in shift mode at FF (writing the
 # hold buffers' room), the room in
 # func mode at FF, hold in func mode at SS, then setup in func mode
@@ -209,7 +210,7 @@ ECO_VT_ROOM = ECO_VT_ROOM_IN="$(TOP)/objects/hold_room_shift.txt $(TOP)/objects/
 # One pass of the chain; $(1) is appended to each log name
 eco_vt_top_chain = $(call eco_vt_top_stage,5_4_eco_vt_extract$(1),WC,slow,$(TOP_SDC),extract) && \
   $(call eco_vt_top_stage,5_4a_eco_vt_chain$(1),WC,slow,constraints/huchen_ge.shift.sdc,chain) ECO_VT_HOLD_MARGIN=8 \
-    ECO_VT_CHAIN='clk_cfg_root_delay*' ECO_VT_CHAIN_STEPS=6 && \
+    ECO_VT_CHAIN='clk_cfg_root_delay*' ECO_VT_CHAIN_STEPS=5 && \
   $(call eco_vt_top_stage,5_4c_eco_vt_slew$(1),WC,slow,$(TOP_SDC),slew) && \
   $(call eco_vt_top_stage,5_5_eco_vt_shift$(1),BC,fast,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=8 \
     ECO_VT_ROOM_OUT=$(TOP)/objects/hold_room_shift.txt && \

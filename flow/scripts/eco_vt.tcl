@@ -13,7 +13,7 @@
 #   chain  hold into the registers behind a clock root's delay chain (the instances ECO_VT_CHAIN names,
 #          which the tree step made), by stepping the chain's buffers to faster twins one at a time, so
 #          that those registers are clocked earlier, until the hold into them has ECO_VT_HOLD_MARGIN (ps)
-#          or ECO_VT_CHAIN_STEPS buffers have stepped;
+#          or the chain has ECO_VT_CHAIN_STEPS threshold steps in all;
 #   slew   slew over the limit at the loaded corner, by stepping the driver of each such pin to its
 #          faster twins;
 #   report the corner's slack only, and nothing is written.
@@ -192,14 +192,17 @@ proc swap_along {side margin_ps} {
 }
 
 # Step the buffers of a clock root's delay chain to faster twins, one at a time from the root, until
-# the hold into the registers behind the chain has its margin or steps_max buffers have stepped. The
+# the hold into the registers behind the chain has its margin or the chain has steps_max steps in all
+# (a buffer at LVT counts one, at SLVT two, so that a second run on the database adds none). The
 # chain's registers are traced from the chain's last output through buffers, inverters and clock gates.
 # A step is kept only where it raises that hold and leaves this session's setup at its floor.
 # Clocking them earlier takes hold from the paths that they launch, which the fast-corner sessions
 # after this one read and mend; steps_max bounds it. Run S20 read the shift-mode inputs of u_cfg_regs
 # at -28.3 ps at SS, clocked 144 ps after the mean scan_clk arrival behind the clk_cfg root's 15
 # BUFx2 (R) delay buffers; in sign-off timing of run T7d (what-if run Q1), five steps to LVT took that to
-# +3.6 ps at SS and the cfg_rdata outputs' hold at FF from 15.1 to 6.2 ps.
+# +3.6 ps at SS and the cfg_rdata outputs' hold at FF from 15.1 to 6.2 ps. A sixth step (run T7g's
+# first try) moved the mean scan_clk arrival that the shift-mode port budgets count from, and took
+# 2.6 ps more from the hold of scan_in[16] at FF, which has no cell that a swap could slow.
 proc swap_chain {pattern margin_ps steps_max} {
   source constraints/shift_crossings.tcl
   set margin $margin_ps
@@ -218,7 +221,14 @@ proc swap_chain {pattern margin_ps steps_max} {
   }
   puts "ECO chain $pattern: [llength $chain] buffers, [llength $registers] registers behind it"
   puts "ECO chain: hold into them [format %.1f [worst_into $registers]] ps, from them [format %.1f [worst_from $registers]] ps"
+  # Steps already taken count: each chain buffer at LVT counts one and at SLVT two
   set steps 0
+  foreach name $chain {
+    lassign [vt_base [get_property [get_cells $name] ref_name]] base vt
+    if {$base eq ""} { error "ECO: chain buffer $name has no threshold twins" }
+    incr steps [lsearch -exact {R L SL} $vt]
+  }
+  puts "ECO chain: $steps steps taken before this session"
   foreach vt {L SL} {
     foreach name $chain {
       set slack [worst_into $registers]
@@ -240,7 +250,7 @@ proc swap_chain {pattern margin_ps steps_max} {
       puts "ECO chain step $name: $master -> [get_name $twin]"
     }
   }
-  puts "ECO chain: $steps steps; hold into the registers [format %.1f [worst_into $registers]] ps, from them [format %.1f [worst_from $registers]] ps"
+  puts "ECO chain: $steps steps in all; hold into the registers [format %.1f [worst_into $registers]] ps, from them [format %.1f [worst_from $registers]] ps"
 }
 
 # Step the driver of each pin over its slew limit to a faster twin, one threshold at a time, while
