@@ -690,3 +690,47 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t7_top_new_rtl.rst
+   * - Q1
+     - b07830e (layout of T7d with C6)
+     - huchen_ge
+     - what-if timing on T7d with S20's parasitics, swaps in the session only: five clk_cfg delay buffers to LVT take shift hold at SS from -28.3 to +3.6 ps and the cfg_rdata outputs' hold at FF from 15.1 to 6.2 ps; slew drivers to SLVT leave 13 of 37 pins over; the 20 clock pins over 60 ps at TT are driven by SLVT buffers already
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - t7_top_new_rtl.rst
+   * - T7f
+     - 3913905 (layout of T7d)
+     - huchen_ge
+     - threshold ECO on T7d's routed database with the clk_cfg chain (5 buffers to LVT), slew (13 drivers) and per-endpoint walks (1 func swap), in the ECO's timing: setup -0.9 ps, shift hold at SS +3.4 ps; grid ECO and finishing to GDS
+     - -0.9
+     - -0.012
+     - -2.7 (shift, FF)
+     - \-
+     - \-
+     - \-
+     - t7_top_new_rtl.rst
+   * - S21
+     - 3836367 (layout of T7f with C6)
+     - huchen_ge
+     - signoff run, both modes, every group: OPEN, 21 groups pass; slack open only on the 16 channel request outputs (-0.95 ps) and scan_in[16] hold at FF (-2.7 ps); func setup and hold and shift hold at SS met; slew 13 pins; clock slew at TT 19 pins; crossings 'tool:' rows read the same
+     - -0.9
+     - -0.012
+     - -2.7 (shift, FF)
+     - \-
+     - 0
+     - 15,424
+     - t7_top_new_rtl.rst
+   * - T7g
+     - 8a7fdc6 (layout of T7f)
+     - huchen_ge
+     - threshold ECO with its margins applied (commit 3836367) on T7f: 72 swaps (32 shift hold at FF, 40 func setup under 8 ps); func hold at SS and FF +10.7 and +4.3 ps in the ECO's timing; a first try with a sixth chain step took scan_in[16]'s hold at FF to -5.3 ps and was stopped; grid ECO and finishing to GDS
+     - -0.9
+     - -0.012
+     - -2.7 (shift, FF)
+     - \-
+     - \-
+     - \-
+     - t7_top_new_rtl.rst

@@ -21,11 +21,11 @@ huchen_ge,core_area_um2,212858
 huchen_ge,die_area_um2,213791
 huchen_ge,excepted_endpoints,1144
 huchen_ge,exceptions,11
-huchen_ge,hold_slack_ns,-0.028257
+huchen_ge,hold_slack_ns,-0.002712
 huchen_ge,max_delays_ns,8.222
 huchen_ge,period_ns,1.111
-huchen_ge,power_mw,394.422
-huchen_ge,setup_slack_ns,-0.015832
+huchen_ge,power_mw,394.423
+huchen_ge,setup_slack_ns,-0.000947
 huchen_ge,synth_cells,88161
 huchen_ge,timed_endpoints,80583
 huchen_ge,wire_length_um,1.36485e+06

@@ -279,3 +279,151 @@ final database) ran beside a CI run:
 - Flat timing in func mode: setup -1.8 ps at SS (TNS 1.8 ps; LC7 on T7b: -9.5 ps), hold met, and FF passes.
 - Flat timing in shift mode: hold -139.9 ps at SS and -124.3 ps at FF, as on T7b.
 - The clock-tree check reads the same as on T7b, and shares pass.
+
+What-if run Q1: the clk_cfg delay chain, slew drivers and clock slew on T7d
+---------------------------------------------------------------------------
+
+Q1 timed T7d's final database in OpenSTA sessions set up as sign-off's: the command's own SPEF of
+run S20 for each corner, the project's SDC of each mode, one corner a session, with threshold swaps
+made in the session only (``replace_cell``); nothing was written. It reproduced S20's figures (shift
+hold -28.26 ps at SS and -4.87 ps at FF). The scripts stayed outside the repository.
+
+The ``clk_cfg`` registers are clocked behind the ``clk_cfg`` root's delay chain of 15 BUFx2 (RVT),
+which the tree step adds to balance ``clk_cfg`` to the partitions' total. In shift mode, the ``cfg_*``
+inputs are timed from the mean scan_clk arrival, so the chain's 144 ps at SS miss hold on them, and the
+``cfg_rdata`` outputs, launched from those registers, lose hold at FF when the chain is shortened:
+
+=======================  ======================  ======================  =====================
+Chain buffers stepped    Shift hold into the     Shift hold at FF on     Func mode, both
+                         clk_cfg registers, SS   cfg_rdata outputs       corners
+=======================  ======================  ======================  =====================
+none (T7d)               -28.3 ps                +15.1 ps                unchanged
+5 to LVT                 +3.6 ps                 +6.2 ps                 unchanged
+10 to LVT                +36.8 ps                -2.7 ps                 unchanged
+15 to LVT                +36.9 ps                -11.1 ps                unchanged
+=======================  ======================  ======================  =====================
+
+In func mode the ``cfg_*`` ports count from the mean ``clk_cfg`` arrival, which moves with the chain.
+A step to LVT takes about 6.4 ps off the chain at SS and 1.8 ps at FF, which is why the SS inputs and
+the FF outputs can both be met with five or six steps and not with more.
+
+Slew: stepping the drivers of S20's 37 pins over 0.32 ns at SS to SLVT left 13 pins over, worst 0.393
+ns (was 0.415 ns). Those 13 lie on long wires or behind drivers with no faster twin.
+
+Clock slew at TT: 20 clock pins over 60 ps on T7d, worst 99.1 ps at ``u_abort/scan_set[2]``. Their
+drivers are ``clkbuf_leaf_225_clk_core_registers19362`` (BUFx8, 15 sinks), the
+``g_lane[2].u_addr_lane/base_clock`` leaf buffer (BUFx12f, 8 sinks) and ``clk_cfg_gates_11`` (BUFx16f,
+2 sinks), all SLVT already. Threshold swaps cannot mend them: they need larger buffers or split leaves,
+and so new routing.
+
+Run T7f: the threshold ECO with the chain and slew steps on T7d
+---------------------------------------------------------------
+
+Commit 3913905 adds three things to the threshold ECO (flow/scripts/eco_vt.tcl):
+
+- a chain mode, run first, which steps the ``clk_cfg`` root's delay buffers to faster twins one at a time,
+  at SS in shift mode, until the hold into the registers behind the chain has 8 ps or six buffers have
+  stepped;
+- a slew mode at SS, which steps the driver of each pin over the slew limit to a faster twin while the
+  pin stays over;
+- in each func pass, an endpoint's next worst path is walked once its worst path is mended (T7d's passes
+  walked one path an endpoint).
+
+T7f is T7d's routed database (a copy of it) taken through ``make eco-vt-top`` with these sessions, then
+``make eco-grid-top``, and finished to GDS with the routed database and the partition held
+(``make -o build/huchen_ge/5_route.odb -o build/huchen_channel/6_final.gds final-top``). A
+build from a clean checkout runs the chain once after detailed routing, so it does not repeat T7f's
+history of three ECO chains exactly.
+
+The chain session stepped five buffers (``clk_cfg_root_delay19610`` to ``19614``) to LVT and took the
+hold into the 307 ``clk_cfg`` registers from -28.3 to +2.0 ps in the ECO's own timing. It stopped there,
+short of its 8 ps margin, because the ECO compared slacks in ps with margins converted to seconds, so
+that every margin of the threshold ECO acted as 0 (since commit a60db56, and so in runs C5, C6 and T5
+to T7f; commit 3836367 puts it right). In sign-off timing a sixth step gives +10.7 ps at SS and a
+seventh +16.6 ps (Q1 on T7f's database).
+The slew session made 13 swaps, and 13 pins stayed over.
+
+=====================================================  ====================  ====================
+ECO's own timing                                        T7d                   T7f
+=====================================================  ====================  ====================
+func setup, SS                                          -1.8 ps               -0.9 ps
+func hold, SS and FF                                    +6.2 and +2.1 ps      +6.2 and +2.1 ps
+shift hold, SS                                          -28.3 ps              +3.4 ps
+shift hold, FF (``u_channel6/scan_in[0]``)              -2.7 ps               -2.7 ps
+pins over the slew limit at SS                          37                    13
+=====================================================  ====================  ====================
+
+The ``scan_in[16]`` path into ``u_channel6`` holds two top cells, ``hold25927`` (BUFx2) and
+``wire4098`` (BUFx12f), both RVT already, so no swap can slow it; the -0.9 ps endpoint is the
+request-crossbar clock-gate enable, whose first func pass stepped its launching flop to SLVT and whose
+other cells have no faster twin or gave no gain.
+
+Run T7g: the threshold ECO with its margins applied, on T7f
+-----------------------------------------------------------
+
+T7f's chain session stopped at +2.0 ps against its 8 ps margin. The cause is that the threshold ECO
+converted its margins to seconds before comparing them with path slacks in ps and passing them to
+``find_timing_paths -slack_max``, which converts again, so every margin acted as 0 from commit a60db56
+on: the ECO worked only on missing endpoints and left each just above 0. Runs C5, C6 and T5 to T7f
+were made so. Commit 3836367 compares in ps.
+
+A first try of T7g, with the chain's limit of six buffers, took the sixth step (hold into the
+``clk_cfg`` registers +9.4 ps in the ECO's timing). That moved the mean scan_clk arrival that the
+shift-mode port budgets count from, and ``scan_in[16]``'s hold at FF went from -2.7 to -5.3 ps in the
+ECO's timing; that path has no cell that a swap could slow. The try was stopped. The chain's limit is
+now five threshold steps in all, counted over the chain as it stands (a buffer at LVT counts one, at
+SLVT two), so that a second run on a database adds none.
+
+T7g is a copy of T7f taken through ``make BUILD=build7g eco-vt-top`` with these changes, then the grid
+ECO and finishing, as T7f. In the ECO's own timing:
+
+=====================================================  ====================  ====================
+ECO's own timing                                        T7f                   T7g
+=====================================================  ====================  ====================
+swaps in the pass                                       19 (chain 5, slew     72 (shift hold at
+                                                        13, func 1)           FF 32, func 40)
+func setup, SS                                          -0.9 ps               -0.9 ps
+func hold, SS and FF                                    +6.2 and +2.1 ps      +10.7 and +4.3 ps
+shift hold, SS                                          +3.4 ps               +3.4 ps
+shift hold, FF (``u_channel6/scan_in[0]``)              -2.7 ps               -2.7 ps
+shift hold at FF, next endpoint                         +2.2 ps               +4.3 ps
+=====================================================  ====================  ====================
+
+The func pass stepped 21 cells to LVT and 19 to SLVT on endpoints under the 8 ps margin; the -0.9 ps
+endpoint, the request-crossbar clock-gate enable, has no cell left that a swap would speed. The shift
+pass at FF stepped 32 cells to slower twins: 31 scan flops, 13 of them ``u_cfg_regs/read_data`` flops
+behind the ``cfg_rdata`` outputs and the rest flops whose next flop in the chain was under the 8 ps
+margin, and one gate.
+
+Run S21: sign-off on T7f
+------------------------
+
+``signoff run signoff/huchen_ge.toml -j 12 --record`` on T7f's final database (signoff 1.6d) took 99
+minutes beside T7g's threshold sessions and finishing (three threads) and ended ``SIGNOFF OPEN``: 21
+groups pass and 8 are open, the same groups as S19 on T7b.
+
+==============  ======================================================================================
+Group           S21 on T7f (S19 on T7b)
+==============  ======================================================================================
+pass            lock, placement, design, structure, grid, equiv, bench, coverage, gatesim, rtl, macros,
+                power, mutants, corners, lvs, drc (435 of the die's 2,175 windows), exceptions,
+                constrained, sdc, routing, goals (4.669 elements a cycle)
+slack           40 of 42 items pass (S19: 38). Func setup and hold are met at every corner (S19: setup
+                -15.8 ps at SS) and shift hold at SS is met (S19: -28.3 ps). Open: the 16 channel
+                request outputs, -0.95 ps at SS through the partition's view (as S19), and shift hold
+                -2.7 ps at FF on ``scan_in[16]`` into ``u_channel6/scan_in[0]`` (S19: -4.9 ps)
+electrical      slew over 0.32 ns on 13 pins at SS (S19: 37), worst 0.394 ns (S19: 0.415 ns), and 11 at
+                TT and FF (as S19); 2,742 ports with no buffer (as S19)
+clocks          clock slew at TT 99.1 ps against 60 ps on 19 of 18,521 clock pins (as S19); 11 of 13
+                items pass
+crossings       the resets at the partitions' pins ('tool:' rows); signoff 1.6d reads them as in S19
+parasitics      the eight clk_chN stubs (as S19)
+ir              4.43% on VDD and 4.51% on VSS against 2% (as S19; the grid is the same)
+size            82,043 cells against at most 54,000 (as S19)
+levels          the partition's run S13 is OPEN
+==============  ======================================================================================
+
+The ``scan_in[16]`` path holds two top cells, ``hold25927`` (BUFx2) and ``wire4098`` (BUFx12f), both
+RVT: the earlier records' reading of it as a port with no top cell between was wrong. Its hold at FF
+in S21 (-2.7 ps) differs from S19's (-4.9 ps) through the reference register of the mean scan_clk
+arrival that its budget counts from, which the ECO's swaps moved; the path itself is unchanged.

@@ -19,27 +19,40 @@ mean clock arrival (signoff/pending).
 The top with the rate RTL (commits 5a6e4e0 and e799d49, workload rate 4.669 elements a cycle) is built
 from synthesis with the clock tree of commit 73d33d7 and the clock trees' cells held in place through
 global routing (commit 72df8d6), routed in detail with 0 violations and taken through the route stage's
-threshold and grid ECOs to GDS (run T7b, runs/t7_top_new_rtl.rst). Its `signoff` run S19 gives
-`SIGNOFF OPEN` with 21 groups passing, DRC, LVS and routing among them. Its misses are open items:
+threshold and grid ECOs to GDS (run T7b, runs/t7_top_new_rtl.rst). Three later passes of the threshold
+ECO on the routed database (runs T7d, T7f and T7g; threshold swaps only, so the wires are T7b's) took
+the top's timing misses down to two. Its `signoff` run S21 on T7f gives `SIGNOFF OPEN` with 21 groups
+passing, DRC, LVS and routing among them; func setup and hold are met at every corner, and shift-mode
+hold at SS is met. Its misses are open items:
 
-- setup -15.8 ps at SS on 14 index inputs behind hold buffers;
-- the 16 channel request outputs, -0.95 ps through the partition's view;
-- shift-mode hold -28.3 ps at SS on nine register-interface inputs, and -4.9 ps at FF on one scan port
-  into a partition;
-- slew on 37 pins at SS;
-- clock slew at TT, 99.1 ps on 19 of 18,521 clock pins (S17 on the old tree: 518 pins);
+- the 16 channel request outputs, -0.95 ps at SS through the partition's view, whose cells are all
+  SLVT already;
+- shift-mode hold -2.7 ps at FF on `scan_in[16]` into a partition, behind two top cells that are RVT
+  already;
+- slew on 13 pins at SS (37 in S19), and 2,742 ports that meet a partition pin with no top buffer;
+- clock slew at TT, 99.1 ps on 19 of 18,521 clock pins, on leaf buffers that are SLVT already;
 - IR drop 4.51% against 2%;
-- the eight `clk_chN` stubs, the partitions' reset pins ('tool:') and the top's cell count.
+- the eight `clk_chN` stubs, the partitions' reset pins ('tool:', read the same by signoff 1.6d in
+  S21) and the top's cell count.
 
-The RTL is frozen at commit e799d49, since S19 calls for no RTL change (specification, RTL freeze).
+The RTL is frozen at commit e799d49, since run S19 called for no RTL change (specification, RTL freeze).
 
-The threshold ECO now also steps hold buffers to faster twins where both fast-corner sessions leave
-them hold room (commit 69d6716). On T7b (run T7d) that met the 14 index inputs and left -1.8 ps on one
-clock-gate enable in the ECO's own timing. Run S20, `signoff run --only slack,electrical` on T7d, reads
-the same: setup -1.8 ps at SS on that one endpoint, func hold met at every corner, and the channel
-request outputs, slew and shift-mode hold as in S19 (-28.3 ps at SS, now on 8 endpoints). A buffer ECO for the shift-hold and slew misses
-(run T7c, `make eco-hold-top`) placed its 41 buffers, but its incremental detailed routing did not
-finish: 6,882 violations after a 48-minute first pass. It is not in the build.
+The threshold ECO's later passes (runs/t7_top_new_rtl.rst):
+
+- T7d (commit 69d6716) steps hold buffers on missing setup paths to faster twins where both fast-corner
+  sessions leave them hold room: setup at SS from -15.8 ps (S19) to -1.8 ps (S20).
+- T7f (commit 3913905) steps five of the `clk_cfg` root's 15 delay buffers to LVT, so that the
+  `clk_cfg` registers are clocked earlier and their shift-mode inputs meet hold at SS (S19: -28.3 ps),
+  steps the drivers of pins over the slew limit, and walks each missing endpoint's next paths. A
+  what-if run (Q1) in sign-off's own timing chose the five steps: more take hold from the `cfg_rdata`
+  outputs at FF.
+- T7g (commit 3836367) applies the ECO's margins, which had acted as 0 since the ECO was written: the
+  ECO compared slacks in ps with margins in seconds. In the ECO's own timing, func hold rose to +10.7 ps
+  at SS and +4.3 ps at FF with 72 more swaps, and the open items stayed as in S21.
+
+A buffer ECO for the shift-hold and slew misses (run T7c, `make eco-hold-top`) placed its 41 buffers,
+but its incremental detailed routing did not finish: 6,882 violations after a 48-minute first pass.
+It is not in the build.
 
 ## Targets and measured results
 
@@ -52,8 +65,8 @@ finish: 6,882 violations after a 48-minute first pass. It is not in the build.
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
 | Top setup and hold at global routing | met | T7b (rate RTL): setup -58.1 ps (`scan_out[18]`, a partition's `clk_core` scan output in func mode), hold +0.9 ps; T5: setup -4.3 ps, hold -6.3 ps; T3 read -152.8 and -63.4 ps | T7b, 72df8d6; T5 |
-| Top setup and hold at sign-off | met | rate RTL (S19 on T7b): setup -15.8 ps at SS (14 index inputs behind hold buffers); channel request outputs -0.95 ps; func hold met at every corner; shift hold -28.3 ps at SS (9 register-interface inputs) and -4.9 ps at FF (1 port into a partition pin). With the hold-buffer swaps (S20 on T7d, slack group only): setup -1.8 ps at SS on 1 endpoint. Older RTL (S17 on T5b): setup -18.7 ps, shift hold -8.4 ps at FF | S19, T7b, 984aeca; S20, T7d, 5946ed4; S17, T5b |
-| Top IR drop | at most 2% | 4.51% (VSS) and 4.43% (VDD) on M7 straps within the deck's width, worst at a partition's centre (S19; S17 on T5b: 4.50% and 4.42%); 4.13% on 2.0 um straps that broke the deck (S14); 9.25% with one 0.544 um strap a pitch (S8): three grids missed | S19, T7b, 984aeca |
+| Top setup and hold at sign-off | met | rate RTL, after three more threshold ECO passes (S21 on T7f): func setup and hold met at every corner, shift hold met at SS; channel request outputs -0.95 ps at SS (16 outputs, through the partition's view); shift hold -2.7 ps at FF (`scan_in[16]` into a partition pin). Before them (S19 on T7b): setup -15.8 ps at SS, shift hold -28.3 ps at SS and -4.9 ps at FF. Older RTL (S17 on T5b): setup -18.7 ps, shift hold -8.4 ps at FF | S21, T7f, 3836367; S19, T7b, 984aeca; S17, T5b |
+| Top IR drop | at most 2% | 4.51% (VSS) and 4.43% (VDD) on M7 straps within the deck's width, worst at a partition's centre (S19, and S21 on T7f; S17 on T5b: 4.50% and 4.42%); 4.13% on 2.0 um straps that broke the deck (S14); 9.25% with one 0.544 um strap a pitch (S8): three grids missed | S19, T7b, 984aeca; S21, T7f |
 | `clk_ch` insertion, partition | at most 350 ps | 179.8 to 268.6 ps | C6 (own clock-tree check) |
 | `clk_core` insertion through the hierarchy | at most 595 ps | 432.2 to 671.4 ps through the hierarchy, skew 239.2 ps outside the schedule against 100 ps (own clock-tree check; T5b: 437.5 to 658.4 ps, 220.9 ps) | LC7 on T7b |
 | Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | 137.3 ps (missed) and 84.8 ps in the partition | C6 |
@@ -64,7 +77,7 @@ finish: 6,882 violations after a 48-minute first pass. It is not in the build.
 | Channels between partitions | at most 12 um | 10.368 um | T3 |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
 | Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,071, 6,071 and 6,070 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, LC7 on T7b |
-| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes and DRC passes on the deck's sampled windows (S19 on T7b, as S17 on T5b; S14 read 146 M7.W.2 markers on the 2.0 um straps), IR drop missed (see above) | S13, S19 |
+| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes and DRC passes on the deck's sampled windows (S19 on T7b and S21 on T7f, as S17 on T5b; S14 read 146 M7.W.2 markers on the 2.0 um straps), IR drop missed (see above) | S13, S19, S21 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels; the top's 1,046 lines and 505 branches at e799d49 | S2, CI, bench5 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 28 and 19 (both pass), the same survivors at e799d49 | mutants runs on dc659a5, bench6 |
 | Cells | 26,000 a partition, 18,000 top (estimates) | about 49,700 a routed partition (42,577 synthesized at ROW_SLOTS 1); about 87,000 top | C3, P3 |
@@ -87,27 +100,36 @@ finish: 6,882 violations after a 48-minute first pass. It is not in the build.
   (runs/c3_partition_route.rst).
 - Partition, project's own checks (run C6): hold buffers take 9.54% of the cell area, utilization ends at
   60.2%, and the `clk_ch` skew outside the schedule is 137.3 ps.
-- Top (run S19 on run T7b, the rate RTL):
-  - setup -15.8 ps at SS on 14 `idx_data` inputs, each behind three hold buffers that the repair at
-    global routing placed, with over 100 ps of hold slack at FF. The threshold ECO's hold-buffer swaps
-    met them on run T7d: run S20 (slack and electrical groups only) reads setup -1.8 ps at SS on one
-    request-crossbar clock-gate enable.
-  - 16 channel request outputs miss by up to 0.95 ps on paths with no top cell.
-  - Shift-mode hold -28.3 ps at SS on nine `cfg_*` inputs into the `clk_cfg` registers. The inputs are
-    timed from the mean scan_clk arrival, and those registers are clocked 144 ps after it, behind the
-    `clk_cfg` root's delay chain. Only delay cells can mend them. The buffer ECO (run T7c) did not finish
-    its incremental detailed routing (6,882 violations after a 48-minute first pass at 31 GB).
-  - Shift-mode hold -4.9 ps at FF on `scan_in[16]`, a port over a partition pin with no top cell between.
-  - Slew over 0.32 ns on 37 pins at SS.
-  - Clock slew 99.1 ps against 60 at TT on 19 of 18,521 clock pins. The `clk_core` port-register skew
-    now passes.
+- Top (run S21 on run T7f, the rate RTL):
+  - 16 channel request outputs miss by up to 0.95 ps at SS, on paths through the partition's view from
+    its `clk_ch` pin with no top cell. All cells on the partition's side are SLVT, so a swap cannot mend
+    them: the partition needs its port registers clocked earlier or one buffer less on the path.
+  - Shift-mode hold -2.7 ps at FF on `scan_in[16]` into `u_channel6/scan_in[0]`, behind two top cells
+    (`hold25927`, BUFx2, and `wire4098`, BUFx12f) that are RVT already. Earlier records called this a
+    port with no top cell between, which was wrong. Only a delay cell, with new routing, or hold margin
+    at the partition's `scan_in[0]` can mend it.
+  - Slew over 0.32 ns on 13 pins at SS and 11 at TT and FF, on long wires or behind drivers with no
+    faster twin; buffers need new routing. The buffer ECO (run T7c) did not finish its incremental
+    detailed routing (6,882 violations after a 48-minute first pass at 31 GB).
+  - 2,742 top ports meet a partition pin with no top buffer, since the ports on the south edge lie over
+    the partition pins that they feed.
+  - Clock slew 99.1 ps against 60 at TT on 19 of 18,521 clock pins. Their leaf buffers are SLVT already
+    (what-if run Q1), so they need larger buffers or split leaves. The `clk_core` port-register skew
+    passes.
   - IR drop 4.51% against 2% after three grids (the top may use nothing above M7, and the chip feeds it
     only at the 40 um bumps).
   - The eight `clk_chN` nets read as without parasitics.
-  - The project's own checks on T7b (run LC7): flat func setup -9.5 ps at SS; `clk_core` insertion 432.2
-    to 671.4 ps through the hierarchy with 239.2 ps of skew outside the schedule.
+  - The project's own checks on T7d (run LC8): flat func setup -1.8 ps at SS; `clk_core` insertion 432.2
+    to 671.4 ps through the hierarchy with 239.2 ps of skew outside the schedule (run LC7 on T7b).
   - A clock ECO that clones the overloaded clock buffers (`make eco-clock-top`) stays out of the build,
     like the buffer ECO (runs/t5b_top_eco.rst).
+- The threshold ECO's margins (8 ps for setup, 4 and 8 ps for hold) acted as 0 from commit a60db56 to
+  commit 3913905, since it compared slacks in ps with margins in seconds. The partition of run C6 and
+  the top's runs T5 to T7f were made so; commit 3836367 puts it right, and run T7g is the first top made
+  with the margins applied. The partition has not been built again with them.
+- A build from a clean checkout runs the threshold ECO once after detailed routing; the top's runs T7d,
+  T7f and T7g each ran it again on the routed database, so a clean build does not repeat their swaps
+  exactly.
 - IR drop at the top: what-if analyses on T5b (runs/t6_clock_tree_ir.rst) show that more M7 copper alone
   cannot reach 2%. Twice the M7 copper gives 4.0%. The partitions' share lies in their own M6 supply
   pins, and the strip's in the via stacks and rails beside the reorder banks, which still read 17.9 mV
@@ -136,7 +158,8 @@ make ci
 `make ci` runs what continuous integration runs (`flow/ci.sh`, which prints `N passed, N failed`): the lock,
 design, bench and coverage checks of `signoff` on both levels, the flow of `huchen_channel` through global placement
 with its landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
-supplies, and `flow/check_floorplan.py` with its self-test), and `signoff run --early` on the placed
+supplies, and `flow/check_floorplan.py` with its self-test), the self-test of the threshold ECO's slew
+report reader (`checks/eco/slew_report_selftest.tcl`), and `signoff run --early` on the placed
 partition and on the top's synthesized netlist. It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine; 21 minutes at commit 6e6ba8d (6 passed, 0 failed), beside the project's layout checks of the top.
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
