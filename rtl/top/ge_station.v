@@ -31,7 +31,7 @@ module ge_station (
     output reg         elem_valid,
     output reg         elem_abort,
     output reg  [72:0] elem_data,
-    output reg  [7:0]  elem_bank,
+    output wire [7:0]  elem_bank,
     output reg         status_seen,
     output wire        status_seen_next
 );
@@ -51,6 +51,7 @@ module ge_station (
     reg [4:0]  credits;
     reg        credit_returned;
     reg        status_station;
+    reg  [7:0] elem_bank_held;
     reg  [1:0] grant_age;
     reg        grant_lost;
 
@@ -166,20 +167,27 @@ module ge_station (
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             elem_valid <= 1'b0;
-            elem_bank <= 8'd0;
+            elem_bank_held <= 8'd0;
             status_station <= 1'b0;
             status_seen <= 1'b0;
             credit_returned <= 1'b0;
             out_elem_credit <= 1'b0;
         end else begin
             elem_valid <= out_elem_valid;
-            elem_bank <= (out_elem_valid && !out_elem_abort) ? (8'd1 << out_elem_data[66:64]) : 8'd0;
+            elem_bank_held <= out_elem_abort ? 8'd0 : (8'd1 << out_elem_data[66:64]);
             status_station <= status_ready;
             status_seen <= status_station;
             credit_returned <= in_req_credit;
             out_elem_credit <= queue_credit;
         end
     end
+
+    // The element's bank, one-hot, for the return crossbar's bank arbiter a cycle ahead of the queue. The
+    // partition gates out_elem_valid with the raw core reset, so the bank register loads from the
+    // element's bank and abort flag alone, and the registered elem_valid qualifies it after the register.
+    // Sign-off run S21 read the raw core reset at the 64 bank registers of the earlier form, which loaded
+    // from out_elem_valid and the bank together.
+    assign elem_bank = elem_valid ? elem_bank_held : 8'd0;
 
     // Load the element registers every cycle. The partition gates out_elem_valid with the raw core
     // reset, so a clock gate enabled by it would take an unsynchronized reset into its latch.
