@@ -679,9 +679,19 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit e799d49, the last commit that changes it. Run S19, the first full sign-off of
-the top with this RTL (routed as run T7b), calls for no RTL change: its misses are timing, slew and IR
-drop in the layout, the command's reading of the partitions' reset pins, and the cell count, which is kept
-because every part serves the rate (see Throughput). Two limits stay missed at freeze and are kept open,
+the top with this RTL (routed as run T7b), was read as calling for no RTL change: its misses are timing,
+slew and IR drop in the layout, the crossings group's reading of the raw core reset, and the cell count,
+which is kept because every part serves the rate (see Throughput). That reading of the crossings group
+was wrong. Besides the partitions' reset pins, which the command cannot look behind, runs S19 and S21
+read the raw core reset at the stations' 64 elem_bank registers that commit 5a6e4e0 added: each samples
+the partition's out_elem_valid, which the partition gates with the raw reset, combined with the
+element's bank. So S21 gives the first RTL change after the freeze its reason. Commit 988b797 makes it in
+the station: the bank register loads from the element's bank and abort flag alone, and the registered
+elem_valid qualifies it after the register, so that the station's elem_bank output is the same cycle
+by cycle (by case analysis of the two forms; the workload run gives the same 4.669 elements a cycle in
+the same 3,996 cycles). With it the bench passes 25 of 25, coverage is 1,047 of 1,047 lines and 507 of
+507 branches, and mutants are caught 28 of 30 and 19 of 20, as before. The top has not been built
+through layout with it yet; runs T7b to T7g and their sign-off runs are of commit e799d49. Two limits stay missed at freeze and are kept open,
 not met by RTL changes: the scan chains hold more than 3,500 flops at both levels, since more chains need
 more scan ports than the interface's 20, and the top's cell count. Coverage is part of CI and reaches 100%
 of lines and branches on both levels. From the freeze on, the units, the channel side's reset sequence

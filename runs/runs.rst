@@ -713,7 +713,7 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - t7_top_new_rtl.rst
    * - S21
-     - 3836367 (layout of T7f with C6)
+     - 3913905 (layout of T7f with C6)
      - huchen_ge
      - signoff run, both modes, every group: OPEN, 21 groups pass; slack open only on the 16 channel request outputs (-0.95 ps) and scan_in[16] hold at FF (-2.7 ps); func setup and hold and shift hold at SS met; slew 13 pins; clock slew at TT 19 pins; crossings 'tool:' rows read the same
      - -0.9
@@ -730,6 +730,28 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - -0.9
      - -0.012
      - -2.7 (shift, FF)
+     - \-
+     - \-
+     - \-
+     - t7_top_new_rtl.rst
+   * - S22
+     - 8a7fdc6 (layout of T7g with C6)
+     - huchen_ge
+     - signoff run, both modes, every group: OPEN, 21 groups pass; every item as in S21 (power 394.425 mW against 394.423)
+     - -0.9
+     - -0.012
+     - -2.7 (shift, FF)
+     - \-
+     - 0
+     - 15,424
+     - t7_top_new_rtl.rst
+   * - T8
+     - 988b797
+     - huchen_ge
+     - the top with the station's bank register change, from synthesis through the clock tree and the shift-hold step (88,193 cells; func setup -1.21 ps, hold +9.88 ps after repair); stopped there
+     - -1.2
+     - -0.016
+     - +9.9
      - \-
      - \-
      - \-

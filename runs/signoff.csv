@@ -24,7 +24,7 @@ huchen_ge,exceptions,11
 huchen_ge,hold_slack_ns,-0.002712
 huchen_ge,max_delays_ns,8.222
 huchen_ge,period_ns,1.111
-huchen_ge,power_mw,394.423
+huchen_ge,power_mw,394.425
 huchen_ge,setup_slack_ns,-0.000947
 huchen_ge,synth_cells,88161
 huchen_ge,timed_endpoints,80583

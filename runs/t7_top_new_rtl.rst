@@ -427,3 +427,46 @@ The ``scan_in[16]`` path holds two top cells, ``hold25927`` (BUFx2) and ``wire40
 RVT: the earlier records' reading of it as a port with no top cell between was wrong. Its hold at FF
 in S21 (-2.7 ps) differs from S19's (-4.9 ps) through the reference register of the mean scan_clk
 arrival that its budget counts from, which the ECO's swaps moved; the path itself is unchanged.
+
+The crossings group reads the raw core reset at 72 places that are not a synchronizer's first stage
+and prints three, the partitions' ``rst_core_n`` pins; S19 read the same 72. Run T4b, before the rate
+RTL, read the eight partition pins alone, so the other 64 are new with the rate RTL. The crossings
+list of S21 puts the stations' 64 ``elem_bank`` registers of commit 5a6e4e0 under this entry; their
+data input combines the partition's ``out_elem_valid``, which the partition gates with the raw reset,
+with the element's bank. S19's record took the group for the command's reading of the pins alone and
+so found no reason for an RTL change; that reading was wrong (signoff/pending, specification, RTL
+freeze).
+
+Run S22: sign-off on T7g
+------------------------
+
+``signoff run signoff/huchen_ge.toml -j 12 --record`` on T7g's final database took 96 minutes and ended
+``SIGNOFF OPEN`` with the same 21 groups passing and the same 8 open as S21, item for item: the two
+slack items (channel request outputs -0.95 ps at SS, ``scan_in[16]`` hold -2.7 ps at FF), slew on 13
+pins at SS, clock slew at TT on 19 pins, 4.51% of IR drop, the ``clk_chN`` parasitics, the reset
+crossings, size and levels. runs/signoff.csv holds its figures, which differ from S21's only in
+power (394.425 against 394.423 mW). T7g's 72 further swaps therefore bought margin in the ECO's own
+timing (func hold at FF from +2.1 to +4.3 ps there) and changed no sign-off item; S22 did not print
+the margins of the items that pass.
+
+Run T8: the top with the station change, to the clock tree
+----------------------------------------------------------
+
+Commit 988b797 changes the station's bank register (specification, RTL freeze). T8 builds the top
+with it from synthesis, with the partition of run C6 held (``make -o`` on its final views and GDS,
+since the threshold ECO's changes of this session make the partition's route stage stale), through
+the clock tree and the shift-mode hold step (``make cts-top``), in a checkout of commit 988b797 with
+its own build folder. It stopped there, as planned: global and detailed routing take about four hours.
+
+======================================  ====================  ====================
+After the clock tree                    T7 (commit e799d49)   T8 (commit 988b797)
+======================================  ====================  ====================
+synthesized cells                       88,177                88,193
+design area, detailed placement         124,716 um2 (59%)     124,736 um2 (59%)
+func setup, SS, after repair            -1.21 ps              -1.21 ps
+func hold after repair                  +9.64 ps              +9.88 ps
+shift hold at the shift-hold step       -31.15 ps             -37.46 ps
+======================================  ====================  ====================
+
+The databases are kept outside the repository for the next build of the top; nothing of T8 is
+signed off.

@@ -21,9 +21,10 @@ from synthesis with the clock tree of commit 73d33d7 and the clock trees' cells 
 global routing (commit 72df8d6), routed in detail with 0 violations and taken through the route stage's
 threshold and grid ECOs to GDS (run T7b, runs/t7_top_new_rtl.rst). Three later passes of the threshold
 ECO on the routed database (runs T7d, T7f and T7g; threshold swaps only, so the wires are T7b's) took
-the top's timing misses down to two. Its `signoff` run S21 on T7f gives `SIGNOFF OPEN` with 21 groups
-passing, DRC, LVS and routing among them; func setup and hold are met at every corner, and shift-mode
-hold at SS is met. Its misses are open items:
+the top's timing misses down to two. Its `signoff` runs S21 on T7f and S22 on T7g, the current
+database, give `SIGNOFF OPEN` with 21 groups passing, DRC, LVS and routing among them, and read the
+same items; func setup and hold are met at every corner, and shift-mode hold at SS is met. The misses
+are open items:
 
 - the 16 channel request outputs, -0.95 ps at SS through the partition's view, whose cells are all
   SLVT already;
@@ -32,10 +33,20 @@ hold at SS is met. Its misses are open items:
 - slew on 13 pins at SS (37 in S19), and 2,742 ports that meet a partition pin with no top buffer;
 - clock slew at TT, 99.1 ps on 19 of 18,521 clock pins, on leaf buffers that are SLVT already;
 - IR drop 4.51% against 2%;
+- the raw core reset at the stations' 64 `elem_bank` registers, through the partitions'
+  `out_elem_valid`, which each partition gates with the raw reset (read in S19 and S21, and first
+  taken for the command's reading of the partitions' reset pins alone);
 - the eight `clk_chN` stubs, the partitions' reset pins ('tool:', read the same by signoff 1.6d in
   S21) and the top's cell count.
 
-The RTL is frozen at commit e799d49, since run S19 called for no RTL change (specification, RTL freeze).
+The RTL is frozen at commit e799d49 (specification, RTL freeze). S19 was read as calling for no RTL
+change, but its crossings group, like S21's, reads the raw core reset at the stations' `elem_bank`
+registers that commit 5a6e4e0 added. That is the reason for the first RTL change after the freeze,
+commit 988b797: the bank register loads from the element's bank and abort flag alone, and the
+registered `elem_valid` qualifies it after the register. The bench, coverage and mutants read as
+before on it, but the top has not been built through layout with it yet: the layouts and sign-off
+runs above are of commit e799d49. Run T8 builds the top with it through the clock tree (func setup
+-1.21 ps and hold +9.88 ps after repair, as T7), and stopped there.
 
 The threshold ECO's later passes (runs/t7_top_new_rtl.rst):
 
@@ -65,7 +76,7 @@ It is not in the build.
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
 | Top setup and hold at global routing | met | T7b (rate RTL): setup -58.1 ps (`scan_out[18]`, a partition's `clk_core` scan output in func mode), hold +0.9 ps; T5: setup -4.3 ps, hold -6.3 ps; T3 read -152.8 and -63.4 ps | T7b, 72df8d6; T5 |
-| Top setup and hold at sign-off | met | rate RTL, after three more threshold ECO passes (S21 on T7f): func setup and hold met at every corner, shift hold met at SS; channel request outputs -0.95 ps at SS (16 outputs, through the partition's view); shift hold -2.7 ps at FF (`scan_in[16]` into a partition pin). Before them (S19 on T7b): setup -15.8 ps at SS, shift hold -28.3 ps at SS and -4.9 ps at FF. Older RTL (S17 on T5b): setup -18.7 ps, shift hold -8.4 ps at FF | S21, T7f, 3836367; S19, T7b, 984aeca; S17, T5b |
+| Top setup and hold at sign-off | met | rate RTL, after three more threshold ECO passes (S21 on T7f, and S22 on T7g with the same items): func setup and hold met at every corner, shift hold met at SS; channel request outputs -0.95 ps at SS (16 outputs, through the partition's view); shift hold -2.7 ps at FF (`scan_in[16]` into a partition pin). Before them (S19 on T7b): setup -15.8 ps at SS, shift hold -28.3 ps at SS and -4.9 ps at FF. Older RTL (S17 on T5b): setup -18.7 ps, shift hold -8.4 ps at FF | S22, T7g, 8a7fdc6; S21, T7f, 3913905; S19, T7b, 984aeca; S17, T5b |
 | Top IR drop | at most 2% | 4.51% (VSS) and 4.43% (VDD) on M7 straps within the deck's width, worst at a partition's centre (S19, and S21 on T7f; S17 on T5b: 4.50% and 4.42%); 4.13% on 2.0 um straps that broke the deck (S14); 9.25% with one 0.544 um strap a pitch (S8): three grids missed | S19, T7b, 984aeca; S21, T7f |
 | `clk_ch` insertion, partition | at most 350 ps | 179.8 to 268.6 ps | C6 (own clock-tree check) |
 | `clk_core` insertion through the hierarchy | at most 595 ps | 432.2 to 671.4 ps through the hierarchy, skew 239.2 ps outside the schedule against 100 ps (own clock-tree check; T5b: 437.5 to 658.4 ps, 220.9 ps) | LC7 on T7b |
@@ -78,8 +89,8 @@ It is not in the build.
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
 | Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,071, 6,071 and 6,070 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, LC7 on T7b |
 | DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes and DRC passes on the deck's sampled windows (S19 on T7b and S21 on T7f, as S17 on T5b; S14 read 146 M7.W.2 markers on the 2.0 um straps), IR drop missed (see above) | S13, S19, S21 |
-| Coverage | 90% of lines and branches | 100% and 100% on both levels; the top's 1,046 lines and 505 branches at e799d49 | S2, CI, bench5 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 28 and 19 (both pass), the same survivors at e799d49 | mutants runs on dc659a5, bench6 |
+| Coverage | 90% of lines and branches | 100% and 100% on both levels; the top's 1,047 lines and 507 branches at 988b797 (1,046 and 505 at e799d49) | S2, CI, bench5; signoff --only on 988b797 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 28 and 19 (both pass), the same survivors at e799d49 and 988b797 | mutants runs on dc659a5, bench6 |
 | Cells | 26,000 a partition, 18,000 top (estimates) | about 49,700 a routed partition (42,577 synthesized at ROW_SLOTS 1); about 87,000 top | C3, P3 |
 
 ## Open items
@@ -100,7 +111,7 @@ It is not in the build.
   (runs/c3_partition_route.rst).
 - Partition, project's own checks (run C6): hold buffers take 9.54% of the cell area, utilization ends at
   60.2%, and the `clk_ch` skew outside the schedule is 137.3 ps.
-- Top (run S21 on run T7f, the rate RTL):
+- Top (runs S21 on T7f and S22 on T7g, the rate RTL of commit e799d49):
   - 16 channel request outputs miss by up to 0.95 ps at SS, on paths through the partition's view from
     its `clk_ch` pin with no top cell. All cells on the partition's side are SLVT, so a swap cannot mend
     them: the partition needs its port registers clocked earlier or one buffer less on the path.
@@ -134,9 +145,14 @@ It is not in the build.
   cannot reach 2%. Twice the M7 copper gives 4.0%. The partitions' share lies in their own M6 supply
   pins, and the strip's in the via stacks and rails beside the reorder banks, which still read 17.9 mV
   with M5 to M7 at 1% of their resistance.
-- The channel resets and now the core reset reach only the partitions' reset pins at the top, which the
-  `signoff` command reads as 'no flip-flop', since it does not look inside a hardened partition
-  (a 'tool:' row in signoff/pending).
+- The channel resets reach only the partitions' reset pins at the top, which the `signoff` command
+  reads as 'no flip-flop', since it does not look inside a hardened partition (a 'tool:' row in
+  signoff/pending). The core reset reaches those pins too, and also, through the partitions'
+  `out_elem_valid` (gated inside with the raw reset), the 64 `elem_bank` registers of the stations that
+  commit 5a6e4e0 added. On reset assertion they may sample that output's fall asynchronously, two cycles
+  before the synchronized core reset clears them. Commit 988b797 loads `elem_bank` from the element's
+  bank alone; the top must be built again with it before sign-off can read the change
+  (signoff/pending).
 - The plan's 20 scan chains cannot hold the flops within 3,500 each at either level. More chains need
   more scan ports, which changes the interface that the plan fixes.
 - The top's own logic is about 4.9 times its estimate and the partition 1.5 times. Both were kept, because
@@ -145,7 +161,8 @@ It is not in the build.
   bucket whose flag rises can take 6 cycles unless it holds one entry (specification, Drain).
 - Surviving mutants, a visible one among them, and a race that a finer reset sweep showed in the bench
   are listed in the verification plan.
-- RTL freeze is declared at commit e799d49 (specification, RTL freeze). The scan-chain limit and the top's
+- RTL freeze is declared at commit e799d49 (specification, RTL freeze); the reset reading above is the
+  reason for the first change after it, commit 988b797. The scan-chain limit and the top's
   cell count stay missed: more chains need more scan ports than the interface's 20, and the logic serves
   the rate.
 
