@@ -756,3 +756,14 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t7_top_new_rtl.rst
+   * - LC9
+     - ba32ffc (layout of T7g with C6)
+     - huchen_ge
+     - the project's layout checks on T7g: 20 chains shift with 0 mismatches (chain lengths fail as before); flat func setup +1.9 ps and hold -0.01 ps at SS (a partition output register into a station register); func FF pass; flat shift hold -139.9 ps (SS) and -123.8 ps (FF); clk_cfg 557.9 to 650.3 ps; shares pass
+     - +1.9
+     - 0.0
+     - -123.8 (shift)
+     - \-
+     - \-
+     - \-
+     - t7_top_new_rtl.rst

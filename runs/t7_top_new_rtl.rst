@@ -470,3 +470,23 @@ shift hold at the shift-hold step       -31.15 ps             -37.46 ps
 
 The databases are kept outside the repository for the next build of the top; nothing of T8 is
 signed off.
+
+Run LC9: the project's layout checks on T7g
+-------------------------------------------
+
+``checks/layout/run_all.sh huchen_ge build`` on T7g's final database with the partition of run C6 took
+20 minutes, beside a CI run, and fails, as on T7b and T7d:
+
+- Scan shift: all 20 chains shift with 0 mismatches; the check fails on the chain lengths (the top's
+  chains 0 to 2 hold 6,071, 6,071 and 6,070 flops, the partitions' 4,029 and 4,345, against 3,500).
+- Flat timing in func mode at SS: setup +1.9 ps (LC8 on T7d: -1.8 ps), and hold -0.01 ps on
+  ``g_station[2].u_station/elem_data[36]``, which samples a partition output register
+  (``u_channel2/u_element_output/data[36]``) with no top cell between, clocked 152 ps after it through
+  the hierarchy; the next endpoint has +2.6 ps. Sign-off, which times the partition by its views, reads
+  func hold met (S22). Func mode at FF passes.
+- Flat timing in shift mode: hold -139.9 ps at SS and -123.8 ps at FF, which counts the crossings
+  between the top's trees and the partitions' trees, as before.
+- Clock tree: ``clk_core`` 432.2 to 671.4 ps with 239.2 ps of skew outside the schedule, as on T7b;
+  ``clk_cfg`` 557.9 to 650.3 ps (LC7 on T7b: 585.9 to 678.3 ps), 28 ps earlier with the chain's five
+  steps.
+- Shares pass.

@@ -79,7 +79,7 @@ It is not in the build.
 | Top setup and hold at sign-off | met | rate RTL, after three more threshold ECO passes (S21 on T7f, and S22 on T7g with the same items): func setup and hold met at every corner, shift hold met at SS; channel request outputs -0.95 ps at SS (16 outputs, through the partition's view); shift hold -2.7 ps at FF (`scan_in[16]` into a partition pin). Before them (S19 on T7b): setup -15.8 ps at SS, shift hold -28.3 ps at SS and -4.9 ps at FF. Older RTL (S17 on T5b): setup -18.7 ps, shift hold -8.4 ps at FF | S22, T7g, 8a7fdc6; S21, T7f, 3913905; S19, T7b, 984aeca; S17, T5b |
 | Top IR drop | at most 2% | 4.51% (VSS) and 4.43% (VDD) on M7 straps within the deck's width, worst at a partition's centre (S19, and S21 on T7f; S17 on T5b: 4.50% and 4.42%); 4.13% on 2.0 um straps that broke the deck (S14); 9.25% with one 0.544 um strap a pitch (S8): three grids missed | S19, T7b, 984aeca; S21, T7f |
 | `clk_ch` insertion, partition | at most 350 ps | 179.8 to 268.6 ps | C6 (own clock-tree check) |
-| `clk_core` insertion through the hierarchy | at most 595 ps | 432.2 to 671.4 ps through the hierarchy, skew 239.2 ps outside the schedule against 100 ps (own clock-tree check; T5b: 437.5 to 658.4 ps, 220.9 ps) | LC7 on T7b |
+| `clk_core` insertion through the hierarchy | at most 595 ps | 432.2 to 671.4 ps through the hierarchy, skew 239.2 ps outside the schedule against 100 ps (own clock-tree check; T5b: 437.5 to 658.4 ps, 220.9 ps) | LC7 on T7b; LC9 on T7g (the same) |
 | Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | 137.3 ps (missed) and 84.8 ps in the partition | C6 |
 | Channel outputs | 350 ps after the `clk_ch` pin | met (S13); 3 of 128 missed by up to 3.9 ps in S10 | S13, C6 |
 | Hold-buffer area | under 8% of standard-cell area | 9.54% in the partition (missed) | C6 |
@@ -87,7 +87,7 @@ It is not in the build.
 | Partition utilization | 54% | 53.0% at placement, 60.2% routed (missed) | C3, C6 |
 | Channels between partitions | at most 12 um | 10.368 um | T3 |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
-| Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,071, 6,071 and 6,070 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, LC7 on T7b |
+| Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,071, 6,071 and 6,070 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, LC7 on T7b, LC9 on T7g |
 | DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes and DRC passes on the deck's sampled windows (S19 on T7b and S21 on T7f, as S17 on T5b; S14 read 146 M7.W.2 markers on the 2.0 um straps), IR drop missed (see above) | S13, S19, S21 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels; the top's 1,047 lines and 507 branches at 988b797 (1,046 and 505 at e799d49) | S2, CI, bench5; signoff --only on 988b797 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 28 and 19 (both pass), the same survivors at e799d49 and 988b797 | mutants runs on dc659a5, bench6 |
@@ -130,8 +130,11 @@ It is not in the build.
   - IR drop 4.51% against 2% after three grids (the top may use nothing above M7, and the chip feeds it
     only at the 40 um bumps).
   - The eight `clk_chN` nets read as without parasitics.
-  - The project's own checks on T7d (run LC8): flat func setup -1.8 ps at SS; `clk_core` insertion 432.2
-    to 671.4 ps through the hierarchy with 239.2 ps of skew outside the schedule (run LC7 on T7b).
+  - The project's own checks on T7g (run LC9): all 20 chains shift with 0 mismatches; flat func setup
+    +1.9 ps at SS, and flat func hold -0.01 ps at SS on one station register that samples a partition
+    output register with no top cell between (sign-off by the partition's views reads hold met);
+    `clk_core` insertion 432.2 to 671.4 ps through the hierarchy with 239.2 ps of skew outside the
+    schedule.
   - A clock ECO that clones the overloaded clock buffers (`make eco-clock-top`) stays out of the build,
     like the buffer ECO (runs/t5b_top_eco.rst).
 - The threshold ECO's margins (8 ps for setup, 4 and 8 ps for hold) acted as 0 from commit a60db56 to
@@ -177,7 +180,7 @@ design, bench and coverage checks of `signoff` on both levels, the flow of `huch
 with its landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and `flow/check_floorplan.py` with its self-test), the self-test of the threshold ECO's slew
 report reader (`checks/eco/slew_report_selftest.tcl`), and `signoff run --early` on the placed
-partition and on the top's synthesized netlist. It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine; 21 minutes at commit 6e6ba8d (6 passed, 0 failed), beside the project's layout checks of the top.
+partition and on the top's synthesized netlist. It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine; 21 minutes at commit 6e6ba8d (6 passed, 0 failed), beside the project's layout checks of the top; 22.8 minutes at commit f9ec02d (7 passed, 0 failed), beside sign-off run S22; 15.3 minutes at commit ba32ffc (7 passed, 0 failed), beside the layout checks of run LC9.
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
 
