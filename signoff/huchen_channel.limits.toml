@@ -44,3 +44,9 @@ modes = ["func"]
 input_ns = [0.100, 0.650]
 output_ns = [-0.040, 0.650]
 against = "pin"
+
+# Outline at RTL freeze: cells, taps and macros of the placed partition at 54% with the core margins
+# (99.4 x 136.6 um on the frozen RTL), and 3% for the changes that review findings call for
+[[goal]]
+figure = "die_area_um2"
+max = 14000

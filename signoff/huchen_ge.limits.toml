@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned 18,000 cells of the top's own; ceiling at twice that
-cells = 36000
+# The top's own logic was planned at 18,000 cells. The frozen RTL synthesizes to about 88,000
+# (two-entry lane and return queues, registered grants and the channel table that the rate needs),
+# so the planned size is corrected to that, with room for synthesis settings.
+cells = 100000
 
 # top share of the 3% static drop per rail; each partition holds the other 1%
 [limits]
@@ -69,3 +71,9 @@ against = "pin"
 [[goal]]
 figure = "bench_elements_per_cycle"
 min = 4.5
+
+# Outline at RTL freeze: 3.5:1, eight partitions at 54% placed utilization in one row, 10 um channels,
+# and the strip above them (864.4 x 247.3 um on the frozen RTL), and 3% for review changes
+[[goal]]
+figure = "die_area_um2"
+max = 220000
