@@ -343,3 +343,19 @@ signoff:
 # Test command: what continuous integration runs
 ci:
 	bash flow/ci.sh
+
+# Cells, flops and area of each unit from both levels' synthesized netlists, written into the
+# specification (Size by unit). The sources name what each netlist was synthesized from.
+UNIT_CHANNEL_NETLIST ?= $(CHANNEL)/1_2_yosys.v
+UNIT_TOP_NETLIST     ?= $(TOP)/1_2_yosys.v
+UNIT_CHANNEL_VIEW    ?= $(CHANNEL)/huchen_channel_slow.lib
+UNIT_CHANNEL_SOURCE  ?= commit $(shell git rev-parse --short HEAD)
+UNIT_TOP_SOURCE      ?= commit $(shell git rev-parse --short HEAD)
+UNIT_BREAKDOWN = python3 flow/unit_breakdown.py --platform $(FLOW_HOME)/platforms/asap7 --unread --spec doc/specification.rst
+
+.PHONY: unit-breakdown
+unit-breakdown:
+	python3 flow/unit_breakdown.py --selftest
+	$(UNIT_BREAKDOWN) --name huchen_channel --source "$(UNIT_CHANNEL_SOURCE)" $(UNIT_CHANNEL_NETLIST)
+	$(UNIT_BREAKDOWN) --name huchen_ge --source "$(UNIT_TOP_SOURCE)" --block $(UNIT_CHANNEL_VIEW) \
+	  --split u_request_xbar --split u_return_xbar $(UNIT_TOP_NETLIST)
