@@ -95,6 +95,12 @@ for {set chain 0} {$chain < 20} {incr chain} {
     set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# The scan ports carry no functional data here: scan_en holds every scan flop on its functional
+# input, so the scan inputs and outputs are test-only paths, timed in the shift mode alone. The
+# partition's constraints take the same exceptions.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
 # Bound every reset instead of timing it against a clock, because each is
 # asserted asynchronously and released through a reset_sync in every domain
 # that it reaches, the partitions' included. The bound also covers the

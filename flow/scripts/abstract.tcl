@@ -11,14 +11,16 @@ file mkdir $views
 read_db $::env(RESULTS_DIR)/$database
 set corner $::env(ABSTRACT_CORNER)
 
-# Drop the driving cells, which write_timing_model would count into every arc
+# Drop the driving cells, which write_timing_model would count into every arc, and the scan ports'
+# test-only exceptions, which would take out the arcs that the top's shift mode times
 set source [open $::env(SDC_FILE)]
 set constraints [read $source]
 close $source
 set stripped [file join $::env(OBJECTS_DIR) abstract_$corner.sdc]
 set target [open $stripped w]
 foreach line [split $constraints "\n"] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {![regexp {^\s*set_driving_cell\M} $line] &&
+      ![regexp {^\s*set_false_path -(from|to) \[get_ports scan_(in|out)\*\]\s*$} $line]} {
     puts $target $line
   }
 }
