@@ -3,6 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 BUILD     := build
+# threshold ECO passes after routing, each level's chain repeated until a pass makes no swap
+ECO_VT_PASSES ?= 4
 
 # The platform sets its own list, so ours goes on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -82,7 +84,8 @@ $(CHANNEL)/3_place.odb: $(CHANNEL)/6_detail_place.odb
 	cp $< $@
 
 # The tree and functional repair, then hold repair in shift mode at the fast corner
-$(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/shift_hold.tcl
+$(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/shift_hold.tcl \
+  flow/scripts/scan_restitch.tcl flow/scripts/scan_nets.tcl
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-cts
 	$(call run_stage,huchen_channel,shift_hold,4_shift_hold) CORNER=BC SIGNOFF_ROLE=fast \
 	  SDC_FILE=constraints/huchen_channel.shift.sdc SHIFT_HOLD_MARGIN=10
@@ -103,12 +106,20 @@ eco-hold-channel:
 # hold in shift mode at FF and in func mode at SS first (slower twins on the missing paths), then setup
 # in func mode at SS, then reports of hold at FF in both modes
 eco_vt_stage = $(call run_stage,huchen_channel,eco_vt,$(1)) CORNER=$(2) SIGNOFF_ROLE=$(3) SDC_FILE=$(4) ECO_VT_MODE=$(5)
-ECO_VT_CHANNEL = $(call eco_vt_stage,5_4_eco_vt_extract,WC,slow,$(CHANNEL_SDC),extract) && \
-  $(call eco_vt_stage,5_5_eco_vt_shift,BC,fast,constraints/huchen_channel.shift.sdc,hold) ECO_VT_HOLD_MARGIN=8 && \
-  $(call eco_vt_stage,5_5_eco_vt_hold_slow,WC,slow,$(CHANNEL_SDC),hold) ECO_VT_HOLD_MARGIN=4 && \
-  $(call eco_vt_stage,5_6_eco_vt_func,WC,slow,$(CHANNEL_SDC),func) ECO_VT_SETUP_MARGIN=8 && \
-  $(call eco_vt_stage,5_7_eco_vt_report,BC,fast,$(CHANNEL_SDC),report) && \
-  $(call eco_vt_stage,5_8_eco_vt_report,BC,fast,constraints/huchen_channel.shift.sdc,report)
+eco_vt_channel_chain = $(call eco_vt_stage,5_4_eco_vt_extract$(1),WC,slow,$(CHANNEL_SDC),extract) && \
+  $(call eco_vt_stage,5_5_eco_vt_shift$(1),BC,fast,constraints/huchen_channel.shift.sdc,hold) ECO_VT_HOLD_MARGIN=8 && \
+  $(call eco_vt_stage,5_5_eco_vt_hold_slow$(1),WC,slow,$(CHANNEL_SDC),hold) ECO_VT_HOLD_MARGIN=4 && \
+  $(call eco_vt_stage,5_6_eco_vt_func$(1),WC,slow,$(CHANNEL_SDC),func) ECO_VT_SETUP_MARGIN=8 && \
+  $(call eco_vt_stage,5_7_eco_vt_report$(1),BC,fast,$(CHANNEL_SDC),report) && \
+  $(call eco_vt_stage,5_8_eco_vt_report$(1),BC,fast,constraints/huchen_channel.shift.sdc,report)
+# Passes until one makes no swap, as at the top (ECO_VT_PASSES)
+ECO_VT_CHANNEL = for pass in $$(seq 1 $(ECO_VT_PASSES)); do \
+    $(call eco_vt_channel_chain,_$$pass) || exit 1; \
+    swaps=$$(cat $(CHANNEL)/logs/5_*eco_vt*_$$pass.log | \
+      awk '/^ECO threshold swaps in/ {sub(",", "", $$7); total += $$7} END {print total + 0}'); \
+    echo "ECO pass $$pass: $$swaps threshold swaps"; \
+    [ "$$swaps" -gt 0 ] || break; \
+  done
 
 eco-vt-channel:
 	$(ECO_VT_CHANNEL)
@@ -154,7 +165,8 @@ $(TOP)/3_place.odb: $(TOP)/6_detail_place.odb
 
 # The tree and functional repair, then hold repair in shift mode at each corner with the partition's view
 # of that corner. The scan inputs' hold binds at the slow corner, where the clock arrives latest.
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/shift_hold.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/shift_hold.tcl \
+  flow/scripts/scan_restitch.tcl flow/scripts/scan_nets.tcl
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-cts
 	$(call run_stage,huchen_ge,shift_hold,4_shift_hold_slow) CORNER=WC SIGNOFF_ROLE=slow \
 	  SDC_FILE=constraints/huchen_ge.shift.sdc SHIFT_HOLD_MARGIN=10 \
@@ -222,7 +234,15 @@ eco_vt_top_chain = $(call eco_vt_top_stage,5_4_eco_vt_extract$(1),WC,slow,$(TOP_
   $(call eco_vt_top_stage,5_6c_eco_vt_shift_slow$(1),WC,slow,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=4 && \
   $(call eco_vt_top_stage,5_7_eco_vt_report$(1),BC,fast,$(TOP_SDC),report) && \
   $(call eco_vt_top_stage,5_8_eco_vt_report$(1),BC,fast,constraints/huchen_ge.shift.sdc,report)
-ECO_VT_TOP = $(call eco_vt_top_chain,)
+# The stage runs the chain again until a pass makes no swap, at most ECO_VT_PASSES times, at the build's
+# fixed thread count. Runs T7d to T7g were such passes run by hand after the route stage.
+ECO_VT_TOP = for pass in $$(seq 1 $(ECO_VT_PASSES)); do \
+    $(call eco_vt_top_chain,_$$pass) || exit 1; \
+    swaps=$$(cat $(TOP)/logs/5_*eco_vt*_$$pass.log | \
+      awk '/^ECO threshold swaps in/ {sub(",", "", $$7); total += $$7} END {print total + 0}'); \
+    echo "ECO pass $$pass: $$swaps threshold swaps"; \
+    [ "$$swaps" -gt 0 ] || break; \
+  done
 
 eco-vt-top:
 	$(ECO_VT_TOP)

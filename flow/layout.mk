@@ -19,14 +19,23 @@ LATE_SETTINGS += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_pre.tcl \
   SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/drt_post.tcl
 
 # Level settings. Liberty of each corner: the register files' typical views in both, the partition's own view of each corner
-huchen_channel_LATE = CLOCK_GATE_BANDS=8 \
+# The partition's clk_ch port registers sit at the tree's mean with no scheduled offset: the gate bands
+# hang on the root, each compact group of gates gets a buffer of its own after the tree, and the gates
+# take a strong SLVT master, so that the gated branches come down to the port registers.
+huchen_channel_LATE = CLOCK_GATE_BANDS=8 CLOCK_GATE_SPAN=30 CLOCK_GATE_GROUP=6 CLOCK_GATE_DIRECT=1 \
+  CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL CLOCK_PORT_SPAN=24 CLOCK_PORT_GROUP=24 \
+  CLOCK_PORT_DELAYS=3 CLOCK_PORT_DELAY_CELL=BUFx4f_ASAP7_75t_SL \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 # The top's clock slew at TT is limited to 60 ps: smaller leaf clusters, and after the tree each clock-gate
 # band and each leaf split into compact groups of at most CLOCK_GATE_GROUP or CLOCK_LEAF_GROUP sinks within
 # CLOCK_GATE_SPAN or CLOCK_LEAF_SPAN um of half-perimeter. More slew margin for the routed wires: run S17
 # read 0.379 ns on the crossbar's data pins against 0.32 ns with a margin of 10%.
+# The clk_core trunk to the eight partition pins is a balanced binary tree of SLVT buffers on a spine
+# just above the partitions, with a repeater on any leg over CLOCK_TRUNK_SPAN um (specification, Clock
+# trees): about 250 ps from the pin, where the tree builder's trunk took 345 ps (run T8).
 huchen_ge_LATE = CLOCK_GATE_BANDS=24 CLOCK_GATE_SPAN=40 CLOCK_GATE_GROUP=8 CLOCK_LEAF_SPAN=30 CLOCK_LEAF_GROUP=12 \
+  CLOCK_TRUNK_SPAN=120 CLOCK_GATE_DIRECT=1 CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
   CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}" \
   GRT_LAYER_ADJUSTMENT=0.20 SLEW_MARGIN=25 \
@@ -38,6 +47,9 @@ huchen_ge_LATE = CLOCK_GATE_BANDS=24 CLOCK_GATE_SPAN=40 CLOCK_GATE_GROUP=8 CLOCK
 # clock roots of each level: port, the clock mux beside it, and the ports timed at the pin, whose registers get an early branch
 huchen_channel_CLOCK_ROOTS = clk_ch u_channel_clock/u_mux ch_* clk_core u_core_clock/u_mux none
 huchen_ge_CLOCK_ROOTS = clk_core u_core_clock_mux/u_mux none clk_cfg u_cfg_clock_mux/u_mux none
+
+# scan chains: after the tree, each chain keeps a leaf's flops together, so that few shift hops cross leaves
+LATE_SETTINGS += SCAN_ORDER_BY_LEAF=1
 
 # balancing after the tree: delay cell, how far the memories' clock leads the registers', and the lead of a gated branch that gets delay (ps)
 LATE_SETTINGS += CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R MEMORY_CLOCK_LEAD=60 CLOCK_GATE_TOLERANCE=20

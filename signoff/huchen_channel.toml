@@ -27,7 +27,8 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 # North ports face the top's station registers. Of the 1111 ps cycle, the
 # station and the strip take 650 ps, and the partition keeps 428 ps (after
 # 33 ps of uncertainty) for its entry and exit registers and their wires.
-# The scan ports take the same budget against their own chain's clock.
+# The scan ports take the same budget against their own chain's clock; in
+# this mode they are test-only paths (constraints, scan ports).
 [[timing.port]]
 name = ["in_req_*", "out_elem_*", "ctrl_*", "status_*", "scan_in*", "scan_out*"]
 modes = ["func"]
@@ -66,13 +67,6 @@ reason = "crossing handshake states, hand-off and release toggles and the elemen
 scheme = "qualified"
 from = ["*u_handoff.g_part*.part_start*", "*u_handoff.g_part*.part_waiting*", "*u_element_fifo.slots*"]
 reason = "hand-off descriptors (start pointers and waiting masks) held stable until their release toggle returns, and FIFO words read only behind the synchronized write pointer"
-
-# The clk_ch port registers get an early branch of their own, about 70 ps ahead of the gated element
-# buffer and bucket choice, so that the channel outputs meet 350 ps after the pin (specification,
-# Clock trees as built).
-[[timing.offset]]
-name = ["u_channel_ports/*", "u_drain/run_pairs*"]
-reason = "channel port registers, and the run pairs that feed ch_req_data straight, clocked on an early branch for the 350 ps output budget at the clk_ch pin"
 
 # scan chains are stitched after placement
 [[inserted]]

@@ -41,28 +41,45 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count * 1e12}]
 }
 
-# Put delay buffers in front of a branch's buffer until its sinks reach a target arrival
+# Take a delay buffer out again, joining its loads back to its input net
+proc remove_delay {delay} {
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+}
+
+# Put delay buffers in front of a branch's buffer, one at a time, until its sinks reach a target
+# arrival. A delay cell in front of a large branch buffer can take 80 ps, so a step that would leave
+# the branch further from the target than before is taken out again.
 proc delay_branch {name target} {
   set branch [[ord::get_db_block] findInst $name]
   if {$branch eq "NULL"} return
   set sinks [sinks_below [[$branch findITerm Y] getNet]]
   set arrival [mean_arrival $sinks]
-  set step 20.0
   set added 0
-  while {$target - $arrival > $step / 2 && $added < 40} {
-    set count [expr {$added ? 1 : max(1, int(($target - $arrival) / $step) - 1)}]
-    for {set i 0} {$i < $count} {incr i} {
-      set input [[$branch findITerm A] getNet]
-      set delay [sta::sta_to_db_inst [insert_buffer -net [get_nets [$input getName]] \
-        -load_pins [get_pins $name/A] -buffer_cell $::env(CLOCK_DELAY_CELL) -buffer_name ${name}_delay]]
-      $delay setLocation {*}[$branch getLocation]
-      $delay setPlacementStatus PLACED
-      incr added
-    }
+  while {$target - $arrival > 5.0 && $added < 40} {
+    set input [[$branch findITerm A] getNet]
+    set delay [sta::sta_to_db_inst [insert_buffer -net [get_nets [$input getName]] \
+      -load_pins [get_pins $name/A] -buffer_cell $::env(CLOCK_DELAY_CELL) -buffer_name ${name}_delay]]
+    $delay setLocation {*}[$branch getLocation]
+    $delay setPlacementStatus PLACED
     estimate_parasitics -placement
     set before $arrival
     set arrival [mean_arrival $sinks]
-    set step [expr {max(5.0, ($arrival - $before) / $count)}]
+    if {$arrival - $target > $target - $before} {
+      remove_delay $delay
+      estimate_parasitics -placement
+      set arrival $before
+      break
+    }
+    incr added
   }
   puts [format "%s: %d delay buffers, mean arrival %.1f ps against %.1f" $name $added $arrival $target]
 }
@@ -90,33 +107,6 @@ proc delay_gates {port target step} {
   }
   estimate_parasitics -placement
   puts "$port: $count delay buffers in front of clock gates whose branches led by over $step ps"
-}
-
-# Halve a list of {item x y} along its longer side until each part spans at most span um
-# (half-perimeter) and holds at most size members
-proc compact_groups {members span size} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set xs [lmap member $members {lindex $member 1}]
-  set ys [lmap member $members {lindex $member 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $members] <= 1 || ($width + $height <= $span * $dbu && [llength $members] <= $size)} {
-    return [list $members]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]] $span $size] \
-                 [compact_groups [lrange $sorted $half end] $span $size]]
-}
-
-proc group_centre {members} {
-  set sum_x 0
-  set sum_y 0
-  foreach member $members {
-    incr sum_x [lindex $member 1]
-    incr sum_y [lindex $member 2]
-  }
-  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
 }
 
 # The tree builder's dummy loads: buffers whose output drives nothing
@@ -259,6 +249,24 @@ if {[info exists ::env(CLOCK_GATE_SPAN)]} {
   puts "Clock gates: $gate_buffers group buffers; leaves: $leaf_buffers buffer clones on $leaf_nets nets, $::clock_leaf_moves buffers moved to their sinks"
 }
 
+# Delay the port registers' hand-built branch by a fixed number of cells, which the placement-stage
+# estimate cannot judge: measured on global routing instead (runs/c7_partition_rebuild.rst)
+if {[info exists ::env(CLOCK_PORT_DELAYS)]} {
+  foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
+    set branch [$block findInst ${port}_ports]
+    if {$branch eq "NULL"} continue
+    for {set i 0} {$i < $::env(CLOCK_PORT_DELAYS)} {incr i} {
+      set input [[$branch findITerm A] getNet]
+      set delay [sta::sta_to_db_inst [insert_buffer -net [get_nets [$input getName]] \
+        -load_pins [get_pins ${port}_ports/A] -buffer_cell $::env(CLOCK_PORT_DELAY_CELL) -buffer_name ${port}_ports_delay]]
+      $delay setLocation {*}[$branch getLocation]
+      $delay setPlacementStatus PLACED
+    }
+    puts "${port}_ports: $::env(CLOCK_PORT_DELAYS) delay cells $::env(CLOCK_PORT_DELAY_CELL)"
+  }
+  estimate_parasitics -placement
+}
+
 # Balance each root's branches: registers to the gated branches, memories ahead of them, and a
 # level with partitions to the partitions' pin arrival plus their own mean latency.
 if {[info exists ::env(PARTITION_LATENCY)]} {
@@ -266,10 +274,19 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
 }
 set level_total {}
 foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
-  set gate_root [$block findInst ${port}_gate_root]
-  set gated [expr {$gate_root eq "NULL" ? {} : [sinks_below [[$gate_root findITerm Y] getNet]]}]
+  set gated {}
+  foreach band [$block getInsts] {
+    if {[regexp "^${port}_gates_\\d+\$" [$band getName]]} {
+      lappend gated {*}[sinks_below [[$band findITerm Y] getNet]]
+    }
+  }
   set reference [expr {[llength $gated] ? [mean_arrival $gated] : 0.0}]
   if {$reference > 0} {
+    # The plain registers' tree can come out later than the gated branches, and only the gates can wait
+    set plain [$block findInst ${port}_registers]
+    if {$plain ne "NULL"} {
+      set reference [expr {max($reference, [mean_arrival [sinks_below [[$plain findITerm Y] getNet]]])}]
+    }
     delay_gates $port $reference $::env(CLOCK_GATE_TOLERANCE)
     set reference [mean_arrival $gated]
     delay_branch ${port}_registers $reference
@@ -284,6 +301,11 @@ foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
   }
 }
 detailed_placement
+
+# Order each scan chain by clock-tree leaf, now that the leaves are known
+if {[info exists ::env(SCAN_ORDER_BY_LEAF)] && $::env(SCAN_ORDER_BY_LEAF)} {
+  source flow/scripts/scan_restitch.tcl
+}
 
 # Source the constraints again, so that the north port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -58,6 +58,64 @@ proc port_registers {pattern} {
   return [dict keys $found]
 }
 
+# Halve a list of {item x y} along its longer side until each part spans at most span um
+# (half-perimeter) and holds at most size members
+proc compact_groups {members span size} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= 1 || ($width + $height <= $span * $dbu && [llength $members] <= $size)} {
+    return [list $members]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]] $span $size] \
+                 [compact_groups [lrange $sorted $half end] $span $size]]
+}
+
+proc group_centre {members} {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+# Build a balanced binary trunk from a net to block pins in a row: each node halves its pins by x and
+# drives each half from a buffer at the half's centre on the spine, with a repeater on any leg longer
+# than span um. Equal legs on each level keep the pins' arrivals together without a tree builder.
+proc build_trunk {net members name spine span} {
+  if {[llength $members] <= 2} return
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver ""
+  foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  lassign [$driver getLocation] from_x from_y
+  set sorted [lsort -integer -index 1 $members]
+  set half [expr {[llength $sorted] / 2}]
+  set index 0
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set centre 0
+    foreach member $part { incr centre [lindex $member 1] }
+    set centre [expr {$centre / [llength $part]}]
+    set pins [lmap member $part {lindex $member 0}]
+    set leg [expr {(abs($centre - $from_x) + abs($spine - $from_y)) / double($dbu)}]
+    set feed $net
+    if {$leg > $span} {
+      set feed [[split_loads $feed $pins BUFx24_ASAP7_75t_SL ${name}_${index}_repeater \
+        [expr {($centre + $from_x) / 2}] [expr {($spine + $from_y) / 2}]] getName]
+    }
+    set child [[split_loads $feed $pins BUFx24_ASAP7_75t_SL ${name}_$index $centre $spine] getName]
+    build_trunk $child $part ${name}_$index $spine $span
+    incr index
+  }
+}
+
 foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
   # Move the clock mux beside its pin and use its fast variant
   set inst [$block findInst $mux]
@@ -77,6 +135,8 @@ foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
   set memories {}
   set partitions {}
   set port_pins {}
+  set port_insts {}
+  set memory_insts {}
   set registers {}
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -84,31 +144,75 @@ foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
     set pin [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
     if {[[$load getMaster] isBlock] && [string match fake* [[$load getMaster] getName]]} {
       lappend memories $pin
+      dict set memory_insts $pin $iterm
     } elseif {[[$load getMaster] isBlock]} {
       lappend partitions $pin
     } elseif {[string match ICG* [[$load getMaster] getName]]} {
       lappend gates [list $pin $load]
     } elseif {[dict exists $ports [$load getName]]} {
       lappend port_pins $pin
+      dict set port_insts $pin $load
     } else {
       lappend registers $pin
     }
   }
   puts "$port: [llength $gates] clock gates, [llength $memories] memory pins, [llength $partitions] partitions, [llength $port_pins] port registers, [llength $registers] other registers"
 
-  # Drive every branch from one strong buffer beside the mux
-  set loads [concat [lmap gate $gates {lindex $gate 0}] $memories $port_pins $registers]
+  # Give the clock gates a strong low-Vt master where the level asks for one: the stock gate takes
+  # about 65 ps at SS, the largest step on a gated branch
+  if {[info exists ::env(CLOCK_GATE_CELL)]} {
+    foreach gate $gates {
+      replace_cell [get_cells [[lindex $gate 1] getName]] $::env(CLOCK_GATE_CELL)
+    }
+    puts "$port: [llength $gates] clock gates resized to $::env(CLOCK_GATE_CELL)"
+  }
+
+  # Feed the port registers from the mux, ahead of the root buffer, where the level asks for it, so
+  # that they sit at the tree's mean without a scheduled offset
+  set port_loads $port_pins
+  set early_ports [expr {[llength $port_pins] && [info exists ::env(CLOCK_PORTS_FROM_MUX)] && $::env(CLOCK_PORTS_FROM_MUX)}]
+  if {$early_ports} {
+    lappend tree_nets [[split_loads [$root getName] $port_pins BUFx24_ASAP7_75t_SL ${port}_ports $x $y] getName]
+    set port_loads {}
+  }
+
+  # Drive every other branch from one strong buffer beside the mux
+  set loads [concat [lmap gate $gates {lindex $gate 0}] $memories $port_loads $registers]
   set top [[split_loads [$root getName] [concat $loads $partitions] BUFx24_ASAP7_75t_SL ${port}_root $x $y] getName]
 
   # Partitions hang on a trunk of their own. The level's own sinks follow a buffer in front of which
   # the balancing delay goes once the tree is built.
   if {[llength $partitions]} {
-    lappend tree_nets [[split_loads $top $partitions BUFx24_ASAP7_75t_SL ${port}_partitions $x $y] getName]
+    set trunk [[split_loads $top $partitions BUFx24_ASAP7_75t_SL ${port}_partitions $x $y] getName]
+    if {[info exists ::env(CLOCK_TRUNK_SPAN)]} {
+      # Drop from the pin to a spine just above the partitions' north edge, then halve to the pins
+      set members {}
+      set spine 0
+      foreach pin $partitions {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend members [list $pin $pin_x $pin_y]
+        set spine [expr {max($spine, $pin_y)}]
+      }
+      set spine [expr {$spine + int(2.16 * [$block getDbUnitsPerMicron])}]
+      set centre [[split_loads $trunk $partitions BUFx24_ASAP7_75t_SL ${port}_trunk $x $spine] getName]
+      build_trunk $centre $members ${port}_trunk $spine $::env(CLOCK_TRUNK_SPAN)
+      puts "$port: trunk to [llength $partitions] partition pins on a spine at y = [expr {$spine / double([$block getDbUnitsPerMicron])}] um"
+    } else {
+      lappend tree_nets $trunk
+    }
     set top [[split_loads $top $loads BUFx24_ASAP7_75t_SL ${port}_local $x $y] getName]
   }
 
-  # Feed the clock gates in bands along the core's long side, so that gated branches start early
-  set gate_top [[split_loads $top [lmap gate $gates {lindex $gate 0}] BUFx24_ASAP7_75t_SL ${port}_gate_root $x $y] getName]
+  # Feed the clock gates in bands along the core's long side, so that gated branches start early.
+  # With CLOCK_GATE_DIRECT the bands hang on the root itself, one buffer fewer on every gated branch.
+  if {[info exists ::env(CLOCK_GATE_DIRECT)] && $::env(CLOCK_GATE_DIRECT)} {
+    set gate_top $top
+  } else {
+    set gate_top [[split_loads $top [lmap gate $gates {lindex $gate 0}] BUFx24_ASAP7_75t_SL ${port}_gate_root $x $y] getName]
+  }
   set bands $::env(CLOCK_GATE_BANDS)
   set across [expr {[$core dx] > [$core dy]}]
   set low [expr {$across ? [$core xMin] : [$core yMin]}]
@@ -133,9 +237,40 @@ foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
   }
 
   # Give the memories, the port registers and the other registers trees of their own
-  foreach {kind pins} [list memories $memories ports $port_pins registers $registers] {
-    if {[llength $pins]} {
-      lappend tree_nets [[split_loads $top $pins BUFx16f_ASAP7_75t_SL ${port}_$kind $x $y] getName]
+  foreach {kind pins cell} [list memories $memories BUFx16f_ASAP7_75t_SL ports $port_loads BUFx24_ASAP7_75t_SL \
+      registers $registers BUFx16f_ASAP7_75t_SL] {
+    if {![llength $pins]} continue
+    set branch_x $x
+    set branch_y $y
+    if {$kind eq "memories" && [llength $pins] <= 4} {
+      # Sit among a few memory clock pins, so that the strong root drives the long wire
+      lassign [group_centre [lmap pin $pins {
+        set box [[dict get $memory_insts $pin] getBBox]
+        list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }]] branch_x branch_y
+    }
+    set branch [[split_loads $top $pins $cell ${port}_$kind $branch_x $branch_y] getName]
+
+    # Port registers along the edge get one level of leaves, compact groups with a buffer each, in
+    # place of the tree builder's three levels
+    if {$kind eq "ports" && [info exists ::env(CLOCK_PORT_GROUP)]} {
+      set members [lmap pin $pins {
+        set box [[dict get $port_insts $pin] getBBox]
+        list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }]
+      set index 0
+      foreach group [compact_groups $members $::env(CLOCK_PORT_SPAN) $::env(CLOCK_PORT_GROUP)] {
+        lassign [group_centre $group] group_x group_y
+        split_loads $branch [lmap member $group {lindex $member 0}] BUFx12f_ASAP7_75t_SL ${port}_ports_$index $group_x $group_y
+        incr index
+      }
+      puts "$port: [llength $pins] port registers on $index leaf buffers"
+      continue
+    }
+    # A few memory clock pins hang on their branch buffer alone, which leaves them early enough for
+    # the balancing to set their lead; the tree builder put two levels in front of three pins
+    if {$kind ne "memories" || [llength $pins] > 4} {
+      lappend tree_nets $branch
     }
   }
 
