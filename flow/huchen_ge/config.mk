@@ -31,6 +31,7 @@ export CLOCK_GATE_MIN_FLOPS    = 16
 export FLOOR_UTILIZATION = 54
 export DIE_ASPECT        = 3.5
 export PARTITION_COUNT   = 8
+export PARTITION_EDGE_ROWS = 2
 export CHANNEL_WIDTH     = 10
 export MACRO_HALO_X      = 2.16
 export MACRO_HALO_Y      = 1.08

@@ -39,7 +39,7 @@ set channel [expr {round($::env(CHANNEL_WIDTH) / 0.432) * 0.432}]
 set count $::env(PARTITION_COUNT)
 set width [expr {$count * $partition_width + ($count - 1) * $channel}]
 set height [snap_up [expr {$width / $::env(DIE_ASPECT)}] 0.54]
-set strip [expr {$height - $partition_height}]
+set strip [expr {$height - $partition_height - $::env(PARTITION_EDGE_ROWS) * $row_height}]
 puts [format "Die %.3f x %.3f um, partitions %.3f x %.3f um, strip %.2f um" \
   $width $height $partition_width $partition_height $strip]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
@@ -55,11 +55,15 @@ initialize_floorplan -site $::env(PLACE_SITE) \
   -core_area [list 0 0 $width $core_top]
 source $::env(MAKE_TRACKS)
 
-# Put the partitions flush with the south edge, west to east in channel order
+# Put the partitions along the south edge, west to east in channel order, two rows above the edge.
+# A partition blocks M1 to M6 over its whole outline, so a port lying on its pin at the edge met it
+# with no wire, and the clk_chN nets read as having no parasitics. The gap gives each south port a
+# short M5 wire of its own up to the pin.
+set partition_y [expr {$::env(PARTITION_EDGE_ROWS) * $row_height}]
 set index 0
 foreach inst $partitions {
   set x [expr {$index * ($partition_width + $channel)}]
-  place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0
   incr index
 }
 
@@ -85,7 +89,7 @@ tapcell -distance 25 \
   -halo_width_x [expr {$channel / 2.0}] \
   -halo_width_y $::env(MACRO_HALO_Y)
 
-# Put each channel's pins on the south edge exactly under the partition pin that they feed
+# Put each channel's pins on the south edge straight under the partition pin that they feed
 set south 0
 foreach inst $partitions {
   foreach iterm [$inst getITerms] {
@@ -94,7 +98,7 @@ foreach inst $partitions {
       continue
     }
     set box [$iterm getBBox]
-    if {[$box yMin] > 0} {
+    if {[$box yMin] > round($partition_y * $dbu)} {
       continue
     }
     foreach bterm [$net getBTerms] {
