@@ -10,7 +10,11 @@ module ge_age_order (
 );
 
     // older[8s+j] is set when slot j entered before slot s
-    reg [63:0] older;
+    wire [63:0] older;
+
+    // Store only the pairs s < j, 28 bits. With one write a cycle the pair's other order is the stored
+    // bit inverted, and a slot is never older than itself.
+    reg  [27:0] older_upper;
 
     genvar s;
     genvar c;
@@ -37,12 +41,26 @@ module ge_age_order (
             assign one_channel = (older_channels != 8'd0) && ((older_channels & (older_channels - 8'd1)) == 8'd0);
             assign oldest_second[s] = eligible[s] & one_channel & ~(|(older_channels & slot_channel[8*s +: 8]));
 
-            // take the present slots as older, and become younger than every later write
-            always @(posedge clk) begin
-                if (write[s]) begin
-                    older[8*s +: 8] <= valid & ~write;
-                end else begin
-                    older[8*s +: 8] <= older[8*s +: 8] & ~write;
+            for (j = 0; j < 8; j = j + 1) begin : g_order
+                if (j == s) begin : g_self
+                    assign older[8*s + j] = 1'b0;
+                end else if (j < s) begin : g_lower
+                    localparam integer PAIR = 8*j + s - (j + 1)*(j + 2)/2;
+
+                    assign older[8*s + j] = ~older_upper[PAIR];
+                end else begin : g_upper
+                    localparam integer PAIR = 8*s + j - (s + 1)*(s + 2)/2;
+
+                    assign older[8*s + j] = older_upper[PAIR];
+
+                    // take a present slot as older, and become younger than its later write
+                    always @(posedge clk) begin
+                        if (write[s]) begin
+                            older_upper[PAIR] <= valid[j] & ~write[j];
+                        end else begin
+                            older_upper[PAIR] <= older_upper[PAIR] & ~write[j];
+                        end
+                    end
                 end
             end
         end
