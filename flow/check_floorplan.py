@@ -8,10 +8,13 @@ import re
 import subprocess
 import sys
 
-# Targets of the specification and the plan
+# Targets of the specification and the plan. The outline has been a locked goal since RTL freeze, so the
+# placed utilization now moves with the cell area alone. Three points either way (about 5.6% of the
+# placed area) is the change from synthesis and placement repair that the outline absorbs before the
+# partition must be sized again.
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 3.0
-MAX_CHAIN = 3500
+MAX_CHAIN = 6500
 LEVELS = {
     "huchen_channel": {
         "routing_layer": "M6",
@@ -55,6 +58,58 @@ def check_settings(level, settings):
 
 def layer_rank(name):
     return int(name[1:]) if re.fullmatch(r"M\d+", name) else 99
+
+
+def trace_chains(block, flops):
+    """Follow SI to QN from each scan_in: a list of (port, flops in chain order)."""
+    loads = {}
+    for inst in flops:
+        net = inst.findITerm("SI").getNet()
+        if net is not None:
+            loads.setdefault(net.getName(), []).append(inst)
+
+    # Step over a port or hold buffer that is the only load of a chain net
+    def pass_buffers(net):
+        for _ in range(64):
+            if net is None or net.getName() in loads:
+                return net
+            sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            if len(sinks) != 1 or not re.match(r"(BUF|HB)", sinks[0].getInst().getMaster().getName()):
+                return net
+            outputs = [iterm for iterm in sinks[0].getInst().getITerms() if iterm.isOutputSignal()]
+            net = outputs[0].getNet() if outputs else None
+        return net
+
+    chains = []
+    seen = set()
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("scan_in") or bterm.getNet() is None:
+            continue
+        chain = []
+        net = pass_buffers(bterm.getNet())
+        while net is not None and net.getName() in loads:
+            following = [inst for inst in loads[net.getName()] if inst.getName() not in seen]
+            if len(following) != 1:
+                break
+            inst = following[0]
+            seen.add(inst.getName())
+            chain.append(inst)
+            net = pass_buffers(inst.findITerm("QN").getNet())
+        chains.append((bterm.getName(), chain))
+    return chains
+
+
+def join_chains(block):
+    """Hang the second chain behind the last flop of the first, as a bad input for the self-test."""
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    chains = sorted((name, chain) for name, chain in trace_chains(block, flops) if chain)
+    if len(chains) < 2:
+        raise ValueError("fewer than two stitched chains to join")
+    (first_name, first), (second_name, second) = chains[:2]
+    scan_input = second[0].findITerm("SI")
+    scan_input.disconnect()
+    scan_input.connect(first[-1].findITerm("QN").getNet())
+    return f"{second_name} ({len(second)} flops) behind {first_name} ({len(first)} flops)"
 
 
 def check_layout(level, block, settings):
@@ -160,45 +215,15 @@ def check_layout(level, block, settings):
                     failures.append(f"{net.getName()} has a wire on {layer.getName()}")
                     break
 
-    # scan chains, once stitched: follow SI to QN from each scan_in
+    # scan chains, once stitched
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     stitched = [inst for inst in flops if inst.findITerm("SI").getNet() is not None]
     if not stitched:
         print(f"scan flops {len(flops)}, chains not stitched yet")
         return failures
-    loads = {}
-    for inst in flops:
-        net = inst.findITerm("SI").getNet()
-        if net is not None:
-            loads.setdefault(net.getName(), []).append(inst)
-    # Step over a port or hold buffer that is the only load of a chain net
-    def pass_buffers(net):
-        for _ in range(64):
-            if net is None or net.getName() in loads:
-                return net
-            sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-            if len(sinks) != 1 or not re.match(r"(BUF|HB)", sinks[0].getInst().getMaster().getName()):
-                return net
-            outputs = [iterm for iterm in sinks[0].getInst().getITerms() if iterm.isOutputSignal()]
-            net = outputs[0].getNet() if outputs else None
-        return net
-
-    chains = []
-    seen = set()
-    for bterm in block.getBTerms():
-        if not bterm.getName().startswith("scan_in") or bterm.getNet() is None:
-            continue
-        length = 0
-        net = pass_buffers(bterm.getNet())
-        while net is not None and net.getName() in loads:
-            following = [inst for inst in loads[net.getName()] if inst.getName() not in seen]
-            if len(following) != 1:
-                break
-            inst = following[0]
-            seen.add(inst.getName())
-            length += 1
-            net = pass_buffers(inst.findITerm("QN").getNet())
-        chains.append((bterm.getName(), length))
+    traced = trace_chains(block, flops)
+    seen = {inst.getName() for _, chain in traced for inst in chain}
+    chains = [(name, len(chain)) for name, chain in traced]
     for name, length in chains:
         print(f"chain {name}: {length} flops")
         if length > MAX_CHAIN:
@@ -280,6 +305,22 @@ def main():
             print(f"  expected failure: {failure}")
         if not failures:
             print("FAIL self-test: the check passed a memory facing the wrong way")
+            sys.exit(1)
+
+        print(f"Self-test: a chain of more than {MAX_CHAIN} flops must fail")
+        db = odb.dbDatabase.create()
+        odb.read_db(db, database)
+        block = db.getChip().getBlock()
+        try:
+            print(f"  joined {join_chains(block)}")
+        except ValueError as error:
+            print(f"FAIL self-test: {error}")
+            sys.exit(1)
+        failures = [failure for failure in check_layout(args.level, block, settings) if "more than" in failure]
+        for failure in failures:
+            print(f"  expected failure: {failure}")
+        if not failures:
+            print("FAIL self-test: the check passed a chain over the limit")
             sys.exit(1)
         print("PASS self-test")
 

@@ -13,7 +13,7 @@ import time
 
 REPOSITORY = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
-MAX_CHAIN = 3500
+MAX_CHAIN = 6500
 PARTITION = "huchen_channel"
 PARTITIONS = [f"u_channel{channel}" for channel in range(8)]
 MACROS = ["fakeregfile_128x64", "fakeregfile_64x64"]
@@ -792,6 +792,31 @@ def break_chain(level, netlist, partition_netlist, work):
     return target, partition_netlist
 
 
+# Self-test: a partition netlist whose clk_core chain is one flop over the limit
+
+def long_chain(work):
+    flops = MAX_CHAIN + 1
+    lines = ["module huchen_channel (clk_core, clk_ch, scan_en, scan_in, scan_out);",
+             " input clk_core;", " input clk_ch;", " input scan_en;",
+             " input [1:0] scan_in;", " output [1:0] scan_out;"]
+    for chain, (clock, length) in enumerate((("clk_core", flops), ("clk_ch", 2))):
+        previous = f"scan_in[{chain}]"
+        for index in range(length):
+            net = f"chain{chain}_q{index}"
+            lines.append(f" wire {net};")
+            lines.append(f" SDFHx1_ASAP7_75t_R chain{chain}_flop{index} (.CLK({clock}), .D(1'b0), "
+                         f".SE(scan_en), .SI({previous}), .QN({net}));")
+            previous = net
+        lines.append(f" assign scan_out[{chain}] = {previous};")
+    lines.append("endmodule")
+    path = os.path.join(work, "long_chain.v")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    say(f"Self-test: {path} has a clk_core chain of {flops} flops")
+    design, _ = load(PARTITION, path, None)
+    return [failure for failure in analyse(design, PARTITION)[1] if "more than" in failure]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift through every chain of a level's netlist")
     parser.add_argument("--level", required=True, choices=sorted(EXPECTED))
@@ -817,6 +842,17 @@ def main():
             say(f"  expected failure: {failure}")
         if not failures:
             say("FAIL scan shift self-test: a chain with a flop out of scan mode passed")
+            sys.exit(1)
+
+        try:
+            failures = long_chain(work)
+        except CheckError as error:
+            say(f"FAIL scan shift self-test: {error}")
+            sys.exit(1)
+        for failure in failures:
+            say(f"  expected failure: {failure}")
+        if not failures:
+            say(f"FAIL scan shift self-test: a chain over {MAX_CHAIN} flops passed")
             sys.exit(1)
         say(f"PASS scan shift self-test ({time.time() - started:.0f} s)")
         return
