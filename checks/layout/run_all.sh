@@ -96,10 +96,13 @@ else
     done
     parasitics=spef
 fi
-if [ ! -f "$database" ]; then
-    echo "FAIL layout checks: $database is missing"
-    exit 1
-fi
+placed_database=$build/$level/6_detail_place.odb
+for file in "$database" "$placed_database"; do
+    if [ ! -f "$file" ]; then
+        echo "FAIL layout checks: $file is missing"
+        exit 1
+    fi
+done
 
 # Settings common to every sta session
 export FLAT_LEVEL=$level
@@ -130,8 +133,8 @@ if [ $selftest -eq 1 ]; then
         sta -no_splash -exit "$here/clock_tree.tcl" > "$work/clock_selftest.log" 2>&1
     record "clock tree self-test" "$work/clock_selftest.log" $?
 
-    python3 "$here/shares.py" --level "$level" --database "$database" --work "$work/shares_selftest" \
-        --selftest > "$work/shares_selftest.log" 2>&1
+    python3 "$here/shares.py" --level "$level" --database "$database" --placed-database "$placed_database" \
+        --work "$work/shares_selftest" --selftest > "$work/shares_selftest.log" 2>&1
     record "shares self-test" "$work/shares_selftest.log" $?
 fi
 
@@ -168,8 +171,9 @@ FLAT_PROPAGATE=1 FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/$level.fun
     sta -no_splash -exit "$here/clock_tree.tcl" > "$work/clock_tree.log" 2>&1
 record "clock tree" "$work/clock_tree.log" $?
 
-# Area and cell shares
-python3 "$here/shares.py" --level "$level" --database "$database" > "$work/shares.log" 2>&1
+# Area and cell shares, utilization of the placed database
+python3 "$here/shares.py" --level "$level" --database "$database" --placed-database "$placed_database" \
+    > "$work/shares.log" 2>&1
 record "shares" "$work/shares.log" $?
 
 echo
