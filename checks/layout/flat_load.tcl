@@ -117,13 +117,13 @@ if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
 
-# Bound the crossings inside each partition as its own constraints do, because
-# the top's constraints see the partitions as blocks and leave them untimed.
-if {$level eq "huchen_ge" && $mode eq "func"} {
-    foreach channel {0 1 2 3 4 5 6 7} {
-        set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ch$channel]
-        set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ch$channel] -to [get_clocks clk_core]
-        set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ch$channel]
-        set_false_path -hold -from [get_clocks clk_ch$channel] -to [get_clocks clk_core]
+# Apply the partition's own exceptions on each instance, because the top's constraints see the
+# partitions as blocks and leave their crossings to the partition's run
+if {$level eq "huchen_ge"} {
+    set partition_sdc [need_file [setting FLAT_PARTITION_SDC \
+        [file join [file dirname [info script]] .. .. constraints huchen_channel.$mode.sdc]]]
+    source [file join [file dirname [info script]] partition_exceptions.tcl]
+    foreach partition $partitions {
+        apply_partition_exceptions $partition_sdc $partition
     }
 }

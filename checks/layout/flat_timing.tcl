@@ -2,9 +2,47 @@
 
 set check_name "flat timing"
 
-# Self-test: the same constraints with every clock ten times faster must fail setup
-set selftest [expr {[info exists ::env(FLAT_SELFTEST)] && $::env(FLAT_SELFTEST)}]
-if {$selftest} {
+# Self-tests: the same constraints with every clock ten times faster must fail setup, and the top
+# without its partitions' exceptions must fail setup on a crossing between clk_core and a clk_chN
+set selftest [expr {[info exists ::env(FLAT_SELFTEST)] ? $::env(FLAT_SELFTEST) : ""}]
+if {$selftest eq "1"} {
+    set selftest clocks
+}
+if {$selftest ni {"" 0 clocks exceptions}} {
+    puts "FAIL flat timing self-test: FLAT_SELFTEST=$selftest is neither clocks nor exceptions"
+    exit 1
+}
+if {$selftest eq "0"} {
+    set selftest ""
+}
+if {$selftest eq "exceptions" && (![info exists ::env(FLAT_LEVEL)] || $::env(FLAT_LEVEL) ne "huchen_ge")} {
+    puts "FAIL flat timing self-test: the partitions' exceptions are tested at the top only"
+    exit 1
+}
+if {$selftest eq "exceptions"} {
+    set work $::env(FLAT_WORK)
+    file mkdir $work
+    set partition_sdc [expr {[info exists ::env(FLAT_PARTITION_SDC)] ? $::env(FLAT_PARTITION_SDC) :
+                             [file join [file dirname [info script]] .. .. constraints huchen_channel.func.sdc]}]
+    set handle [open $partition_sdc]
+    set text [string map [list "\\\n" " "] [read $handle]]
+    close $handle
+    set kept {}
+    set removed 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(set_false_path|set_max_delay|set_min_delay|set_multicycle_path|shift_tree_crossings)\M} $line]} {
+            incr removed
+            continue
+        }
+        lappend kept $line
+    }
+    set ::env(FLAT_PARTITION_SDC) [file join $work [file rootname [file tail $partition_sdc]].no_exceptions.sdc]
+    set handle [open $::env(FLAT_PARTITION_SDC) w]
+    puts $handle [join $kept "\n"]
+    close $handle
+    puts "Self-test: $removed exceptions taken out of the partition constraints in $::env(FLAT_PARTITION_SDC)"
+}
+if {$selftest eq "clocks"} {
     set work $::env(FLAT_WORK)
     file mkdir $work
     set handle [open $::env(FLAT_SDC)]
@@ -44,25 +82,95 @@ if {$setup_worst > 1e6 || $hold_worst > 1e6} {
     puts "FAIL flat timing $level $mode $corner: no constrained path"
     exit 1
 }
+if {$level eq "huchen_ge"} {
+    set clock_failures [check_partition_clocks]
+    if {[llength $clock_failures]} {
+        foreach failure $clock_failures {
+            puts "FAIL $failure"
+        }
+        puts "FAIL flat timing $level $mode $corner: partition clocks"
+        exit 1
+    }
+}
+
+# Count the missing endpoints by where their paths start and end, the top or a partition
+proc block_of {pin} {
+    if {[regexp {^(u_channel[0-7])/} [get_full_name $pin] -> partition]} {
+        return $partition
+    }
+    return top
+}
+proc count_misses {kind} {
+    set classes [dict create]
+    set ends [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+        set from [block_of [get_property $end startpoint]]
+        set to [block_of [get_property $end endpoint]]
+        if {$from eq "top" && $to eq "top"} {
+            set class "top to top"
+        } elseif {$from eq "top"} {
+            set class "top to a partition"
+        } elseif {$to eq "top"} {
+            set class "a partition to the top"
+        } elseif {$from eq $to} {
+            set class "inside a partition"
+        } else {
+            set class "a partition to another"
+        }
+        set slack [get_property $end slack]
+        if {![dict exists $classes $class] || $slack < [lindex [dict get $classes $class] 1]} {
+            set example "[get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]"
+            set count [expr {[dict exists $classes $class] ? [lindex [dict get $classes $class] 0] : 0}]
+            dict set classes $class [list $count $slack $example]
+        }
+        dict set classes $class [lreplace [dict get $classes $class] 0 0 [expr {[lindex [dict get $classes $class] 0] + 1}]]
+    }
+    set check [expr {$kind eq "max" ? "setup" : "hold"}]
+    puts "$check misses: [llength $ends] endpoints"
+    dict for {class values} $classes {
+        lassign $values count slack example
+        puts [format "  %-24s %6d endpoints, worst %.1f ps, from %s" $class $count $slack $example]
+        puts [format "RESULT %s %s %s %s_misses \"%s\" %d worst %.1f" $::level $::mode $::corner $check $class $count $slack]
+    }
+}
 
 # Show the worst endpoints of a failing check
 set failed 0
 if {$setup_worst < 0} {
     report_checks -path_delay max -format end -group_path_count 5
     report_checks -path_delay max -fields {slew cap fanout} -digits 1
+    if {$selftest eq ""} {
+        count_misses max
+    }
     set failed 1
 }
 if {$hold_worst < 0} {
     report_checks -path_delay min -format end -group_path_count 5
     report_checks -path_delay min -digits 1
+    if {$selftest eq ""} {
+        count_misses min
+    }
     set failed 1
 }
-if {$selftest} {
+if {$selftest eq "clocks"} {
     if {$setup_worst < 0} {
         puts "PASS flat timing self-test: setup fails with the faster clocks"
         exit 0
     }
     puts "FAIL flat timing self-test: setup passes with clocks ten times faster"
+    exit 1
+}
+if {$selftest eq "exceptions"} {
+    set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    set clocks [list [get_name [get_property $worst startpoint_clock]] [get_name [get_property $worst endpoint_clock]]]
+    puts "Self-test: worst setup path from [get_full_name [get_property $worst startpoint]] ([lindex $clocks 0])\
+          to [get_full_name [get_property $worst endpoint]] ([lindex $clocks 1])"
+    if {$setup_worst < 0 && [lindex $clocks 0] ne [lindex $clocks 1] &&
+        [llength [lsearch -all -regexp $clocks {^(clk_core|clk_ch[0-7])$}]] == 2} {
+        puts "PASS flat timing self-test: setup fails on a partition crossing without the partition's exceptions"
+        exit 0
+    }
+    puts "FAIL flat timing self-test: without the partition's exceptions setup does not fail on a partition crossing"
     exit 1
 }
 if {$failed} {
