@@ -104,6 +104,31 @@ for file in "$database" "$placed_database"; do
     fi
 done
 
+# The partition's last sign-off report, as flow/signoff.sh writes it
+report=$build/signoff/huchen_channel/report.json
+
+# The names that the partition's sign-off configuration clocks apart ([[timing.offset]]), which are
+# the clk_ch schedule of the clock-tree check
+offsets=$work/timing_offsets.txt
+python3 - signoff/huchen_channel.toml "$offsets" << 'EOF'
+import sys
+import tomllib
+
+with open(sys.argv[1], "rb") as handle:
+    config = tomllib.load(handle)
+names = []
+for entry in config.get("timing", {}).get("offset", []):
+    names += [entry["name"]] if isinstance(entry["name"], str) else entry["name"]
+with open(sys.argv[2], "w") as handle:
+    handle.write("".join(f"{name}\n" for name in names))
+print(f"Offset names of {sys.argv[1]}: {', '.join(names) or 'none'}")
+EOF
+if [ $? -ne 0 ]; then
+    echo "FAIL layout checks: the offset names of signoff/huchen_channel.toml cannot be read"
+    exit 1
+fi
+export CLOCK_OFFSETS=$offsets
+
 # Settings common to every sta session
 export FLAT_LEVEL=$level
 export FLAT_PARTITION_NETLIST=${netlist[huchen_channel]:-${netlist[$level]}}
@@ -125,11 +150,26 @@ if [ $selftest -eq 1 ]; then
         --work "$work/scan_selftest" --selftest > "$work/scan_selftest.log" 2>&1
     record "scan shift self-test" "$work/scan_selftest.log" $?
 
-    FLAT_SELFTEST=1 FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/$level.func.sdc \
+    FLAT_SELFTEST=clocks FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/$level.func.sdc \
+        FLAT_PARTITION_SDC=constraints/huchen_channel.func.sdc \
         sta -no_splash -exit "$here/flat_timing.tcl" > "$work/flat_selftest.log" 2>&1
     record "flat timing self-test" "$work/flat_selftest.log" $?
 
+    # the partitions' exceptions, without parasitics to keep the session short
+    if [ "$level" = huchen_ge ]; then
+        FLAT_SELFTEST=exceptions FLAT_PARASITICS=none FLAT_PROPAGATE=1 FLAT_MODE=func FLAT_CORNER=slow \
+            FLAT_SDC=constraints/$level.func.sdc FLAT_PARTITION_SDC=constraints/huchen_channel.func.sdc \
+            sta -no_splash -exit "$here/flat_timing.tcl" > "$work/flat_exceptions_selftest.log" 2>&1
+        record "flat exceptions self-test" "$work/flat_exceptions_selftest.log" $?
+
+        python3 "$here/channel_resets.py" --netlist "${netlist[huchen_ge]}" \
+            --partition-netlist "${netlist[huchen_channel]}" --report "$report" --build "$build" \
+            --work "$work/resets_selftest" --selftest > "$work/resets_selftest.log" 2>&1
+        record "channel resets self-test" "$work/resets_selftest.log" $?
+    fi
+
     CLOCK_SELFTEST=1 FLAT_PROPAGATE=1 FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/$level.func.sdc \
+        FLAT_PARTITION_SDC=constraints/huchen_channel.func.sdc \
         sta -no_splash -exit "$here/clock_tree.tcl" > "$work/clock_selftest.log" 2>&1
     record "clock tree self-test" "$work/clock_selftest.log" $?
 
@@ -146,19 +186,29 @@ python3 "$here/scan_shift.py" --level "$level" --netlist "${netlist[$level]}" "$
     --work "$work/scan" > "$work/scan.log" 2>&1
 record "scan shift" "$work/scan.log" $?
 
-# Flat timing, one sta session a mode and corner, four at a time
+# Flat timing, one sta session a mode and corner. A top session takes about 7 GB, so the top runs
+# two at a time.
 echo "Flat timing of $level: func and shift at slow and fast"
-pids=()
+sessions=4
+[ "$level" = huchen_ge ] && sessions=2
+runs=()
 for mode in func shift; do
     for corner in slow fast; do
+        runs+=("$mode $corner")
+    done
+done
+for ((first = 0; first < ${#runs[@]}; first += sessions)); do
+    pids=()
+    for run in "${runs[@]:first:sessions}"; do
+        read -r mode corner <<< "$run"
         FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=constraints/$level.$mode.sdc \
+            FLAT_PARTITION_SDC=constraints/huchen_channel.$mode.sdc \
             sta -no_splash -exit "$here/flat_timing.tcl" > "$work/flat_${mode}_$corner.log" 2>&1 &
         pids+=($!)
     done
-done
-index=0
-for mode in func shift; do
-    for corner in slow fast; do
+    index=0
+    for run in "${runs[@]:first:sessions}"; do
+        read -r mode corner <<< "$run"
         wait "${pids[$index]}"
         record "flat timing $mode $corner" "$work/flat_${mode}_$corner.log" $?
         index=$((index + 1))
@@ -168,8 +218,17 @@ done
 # Clock tree at the slow corner
 echo "Clock tree of $level"
 FLAT_PROPAGATE=1 FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/$level.func.sdc \
+    FLAT_PARTITION_SDC=constraints/huchen_channel.func.sdc \
     sta -no_splash -exit "$here/clock_tree.tcl" > "$work/clock_tree.log" 2>&1
 record "clock tree" "$work/clock_tree.log" $?
+
+# Channel resets at the top, and the partition's own crossings
+if [ "$level" = huchen_ge ]; then
+    python3 "$here/channel_resets.py" --netlist "${netlist[huchen_ge]}" \
+        --partition-netlist "${netlist[huchen_channel]}" --report "$report" --build "$build" \
+        > "$work/resets.log" 2>&1
+    record "channel resets" "$work/resets.log" $?
+fi
 
 # Area and cell shares, utilization of the placed database
 python3 "$here/shares.py" --level "$level" --database "$database" --placed-database "$placed_database" \
