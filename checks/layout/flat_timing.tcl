@@ -75,9 +75,9 @@ set setup_worst [worst_slack -max]
 set setup_total [total_negative_slack -max]
 set hold_worst [worst_slack -min]
 set hold_total [total_negative_slack -min]
-puts [format "RESULT %s %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $level $mode $corner \
+puts [format "RESULT %s %s %s setup_wns %.2f setup_tns %.1f hold_wns %.2f hold_tns %.1f" $level $mode $corner \
           [expr {min($setup_worst, 0)}] $setup_total [expr {min($hold_worst, 0)}] $hold_total]
-puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_worst $hold_worst]
+puts [format "worst setup slack %.2f ps, worst hold slack %.2f ps" $setup_worst $hold_worst]
 if {$setup_worst > 1e6 || $hold_worst > 1e6} {
     puts "FAIL flat timing $level $mode $corner: no constrained path"
     exit 1
@@ -100,13 +100,27 @@ proc block_of {pin} {
     }
     return top
 }
+proc unit_of {pin} {
+    set parts [split [get_full_name $pin] /]
+    set depth [expr {[regexp {^u_channel[0-7]$} [lindex $parts 0]] ? 2 : 1}]
+    if {[llength $parts] <= $depth} {
+        return [expr {$depth == 2 ? "[lindex $parts 0] ports" : "ports"}]
+    }
+    regsub -all {\[[0-9]+\]} [join [lrange $parts 0 [expr {$depth - 1}]] /] {[*]} unit
+    regsub {^u_channel[0-7]/} $unit {u_channel*/} unit
+    return $unit
+}
 proc count_misses {kind} {
     set classes [dict create]
+    set pairs [dict create]
     set ends [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
     foreach end $ends {
+        dict incr pairs "[unit_of [get_property $end startpoint]] to [unit_of [get_property $end endpoint]]"
         set from [block_of [get_property $end startpoint]]
         set to [block_of [get_property $end endpoint]]
-        if {$from eq "top" && $to eq "top"} {
+        if {$::level eq "huchen_channel"} {
+            set class "the partition"
+        } elseif {$from eq "top" && $to eq "top"} {
             set class "top to top"
         } elseif {$from eq "top"} {
             set class "top to a partition"
@@ -129,8 +143,13 @@ proc count_misses {kind} {
     puts "$check misses: [llength $ends] endpoints"
     dict for {class values} $classes {
         lassign $values count slack example
-        puts [format "  %-24s %6d endpoints, worst %.1f ps, from %s" $class $count $slack $example]
-        puts [format "RESULT %s %s %s %s_misses \"%s\" %d worst %.1f" $::level $::mode $::corner $check $class $count $slack]
+        puts [format "  %-24s %6d endpoints, worst %.2f ps, from %s" $class $count $slack $example]
+        puts [format "RESULT %s %s %s %s_misses \"%s\" %d worst %.2f" $::level $::mode $::corner $check $class $count $slack]
+    }
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $pairs]
+    puts "$check misses by unit, the [expr {min(12, [dict size $pairs])}] largest of [dict size $pairs]:"
+    foreach {pair count} [lrange $ranked 0 23] {
+        puts [format "  %6d  %s" $count $pair]
     }
 }
 
