@@ -483,7 +483,7 @@ if {$level eq "huchen_ge"} {
         foreach sink $clock_sinks {
             lassign $sink name value
             if {[regexp {^u_channel[0-7]/} $name]} {
-                set unit "u_channel0 to u_channel7"
+                set unit "partitions"
             } elseif {[llength [split $name /]] < 3} {
                 set unit "top level"
             } else {

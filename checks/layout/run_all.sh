@@ -238,7 +238,7 @@ record "shares" "$work/shares.log" $?
 echo
 echo "Layout checks of $level (logs in $work)"
 printf '%s\n' "${results[@]}"
-grep -h '^RESULT' "$work"/flat_*_*.log "$work/clock_tree.log" 2>/dev/null
+grep -h "^RESULT" "$work"/flat_{func,shift}_{slow,fast}.log "$work/clock_tree.log" 2>/dev/null
 if [ $status -ne 0 ]; then
     echo "FAIL layout checks $level"
     exit 1
