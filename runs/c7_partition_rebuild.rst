@@ -1,0 +1,61 @@
+Partition clock tree without a scheduled offset, runs X1 to X4 and C7
+=====================================================================
+
+The revised plan allows no scheduled offset at the partition's ``clk_ch`` port registers. They must sit
+within 50 ps of every other ``clk_ch`` sink, with the memory clock pins as the one listed exception, and
+the channel outputs must still be valid 350 ps after the pin. Run C6 met the outputs with an early branch
+for the port registers, listed under ``[[timing.offset]]``: routed, the port registers came at 180 to
+212 ps and the gated branches up to 269 ps, 137.3 ps of skew outside the schedule against 80 ps.
+
+Runs X1 to X4 took C6's placement (``3_place.odb``) through the clock-tree stage with changed tree
+settings, each read by a probe session at SS on global-routing parasitics (the functional SDC, the
+flow's Liberty). The same probe on C6's own tree-stage database read the port registers at 202.9 ps
+against 198.5 ps after routing and the element buffer at 262.5 against 248.6 ps, so global routing
+predicts the routed tree within about 15 ps. The placement-stage estimate, which the balancing in
+``cts_post.tcl`` uses, does not: it read C6's tree at 115.8 to 314.9 ps.
+
+Clock paths
+-----------
+
+C6's paths at SS, on its routed wires, show where the time goes::
+
+     25.5   27.5 ^ u_channel_clock/u_mux/Y (AO22x2_ASAP7_75t_SL)
+     28.1   55.6 ^ clk_ch_root/Y (BUFx24_ASAP7_75t_SL)
+     22.8   ...  ^ clk_ch_gate_root/Y (BUFx24_ASAP7_75t_SL)
+     32.2   ...  ^ clk_ch_gates_1/Y (BUFx16f_ASAP7_75t_SL)
+     64.6   ...  ^ u_element_buffer/g_slot[0].u_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+The clock gate itself took 64.6 ps, most of it for the slow edge from its band buffer, which drives the
+gates of a band across the partition's width. The balancing's delay cell (BUFx2) took 72 to 90 ps in
+front of a BUFx16f branch buffer, so one cell could overshoot its target by more than the gap it closed.
+
+================  ===========================================================  ==========================================
+Run               Change                                                       clk_ch at SS on global routing (ps)
+================  ===========================================================  ==========================================
+C6 (reference)    early port branch, listed offset                             ports 202.9, element buffer 262.5,
+                                                                               bucket choice 260.6, drain 267.6
+X1                port branch from the mux, gate bands on the root, gates      mux 40 to 47 ps with two loads; one delay
+                  ICGx4 SLVT                                                   cell of 90 ps on the register branch;
+                                                                               ports 199.5, bucket choice 288.3
+X2                port branch behind the root again, a buffer for each         all sinks 196 to 239, ports 222.4, element
+                  compact group of up to 6 gates, delay cells that overshoot   buffer 224.1; gate 15.7 ps (was 56.6);
+                  taken out again                                              memory pins 193 to 206 (lead about 20)
+X3                port registers on one level of 24 leaf buffers, memory       ports 144.7 (127 to 234), element buffer
+                  pins on their branch buffer alone                            221.2; memory pins 212 to 238
+X4                two delay cells on the port branch, the memory branch        ports 173.1 (159 to 236), element buffer
+                  buffer among the memory pins                                 224.2, bucket choice 215.0, drain 219.7,
+                                                                               element FIFO 197.0; memory pins 148 to 164
+================  ===========================================================  ==========================================
+
+X4's mean over all ``clk_ch`` registers is about 214 ps, so its earliest port registers (159 ps) sit
+55 ps before it, outside the sign-off command's 50 ps window for registers on port paths. The flow
+takes three delay cells (commit 792a8ae), about 15 ps more, and so leaves the port registers above the
+plan's 170 ps. Meeting both needs the gated and free branches about 35 ps shorter, which neither the
+gate's master nor the bands gave.
+
+Each run also ordered the scan chains by clock-tree leaf after the tree (``scan_restitch.tcl``): the hops
+between leaves fell from 6,226 to 721 (X1) and 732 (X3, X4). The tree stage's hold buffers in functional
+and shift mode were 1,559 and 358 in C6, 529 and 97 in X1, 1,361 and 117 in X2, 79 and 228 in X3 and 897
+and 225 in X4; they depend on the skew between the port registers and the rest as much as on the chains.
+
+The probe scripts are not part of the repository.

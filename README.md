@@ -82,8 +82,8 @@ It is not in the build.
 | `clk_core` insertion through the hierarchy | at most 595 ps | 432.2 to 671.4 ps through the hierarchy, skew 239.2 ps outside the schedule against 100 ps (own clock-tree check; T5b: 437.5 to 658.4 ps, 220.9 ps) | LC7 on T7b; LC9 on T7g (the same) |
 | Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | 137.3 ps (missed) and 84.8 ps in the partition | C6 |
 | Channel outputs | 350 ps after the `clk_ch` pin | met (S13); 3 of 128 missed by up to 3.9 ps in S10 | S13, C6 |
-| Hold-buffer area | under 8% of standard-cell area | 9.54% in the partition (missed) | C6 |
-| SLVT share | at most 28% of cells | 23.09% partition (routed) | C6 |
+| Hold-buffer area | under 8% of standard-cell area | partition 9.54% (missed); top 3.65% | C6; T7g with C6 (own layout checks of commit db905c2) |
+| SLVT share | at most 28% of cells | partition 23.09% (routed); top 25.13% | C6; T7g with C6 (own layout checks of commit db905c2) |
 | Partition utilization | 54% | 53.0% at placement, 60.2% routed (missed) | C3, C6 |
 | Channels between partitions | at most 12 um | 10.368 um | T3 |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
