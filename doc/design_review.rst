@@ -184,3 +184,66 @@ them are listed with their results in the Huchen-GE verification plan.
        last read, the staging buffer is a ring, the next prefix sum overlaps the current scatter, batches
        close at 16 requests and a beat's window entries are freed when its row is read (model 4.64).
      - reference model throughput, ``test=workload``, goals check
+
+Review of the revisions after the first full pass
+-------------------------------------------------
+
+The revisions that the first full pass called for (sizes, chain length, scan ports in func mode, the flag
+rule, the port-register tree, utilization and the chip's feed grid) were read again against the
+requirements by a reader who had no part in them. Four serious faults and one moderate one were found,
+numbered on from the plan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status and fix
+     - Test or run
+   * - 15
+     - The floorplan kept the first estimate (7,000 flops, 68 x 133 um), which leaves 0.044 um2 for each
+       cell beside the flops of a 42,600-cell partition.
+     - serious
+     - Fixed. The floorplan gives the measured sizes: a 99.36 x 136.62 um partition at 53.0% placed
+       (runs C6 and C7) and an 864.4 x 247.3 um die (run T7g). The clk_core trunk to P0 and P7 is about
+       490 um (Manhattan), against its 250 ps budget.
+     - The locked ``die_area_um2`` goals of both levels (goals group); the clock-tree check's trunk
+       figure (251.1 to 371.3 ps on T7g, missed; the next top's trunk is built by
+       ``cts_pre.tcl``)
+   * - 16
+     - Counting 54% on the routed partition made it larger than the target allows (about 50% placed),
+       and CI checks utilization on the placed design.
+     - serious
+     - Fixed. 54 +-3% is counted on the placed partition, and the routed figure is reported beside it.
+     - CI floorplan check (53.0% on C7's placement); layout check ``shares.py`` (C6: 53.0% placed,
+       60.2% routed)
+   * - 17
+     - The revised flag rule held only while the port had nothing else to send. A 12-read bucket of
+       bank 3 in progress when bank 7's flag rises delays bank 7's first request by about 11 cycles.
+     - serious
+     - Open. The channel model checks every rising flag in every run, and the drain is changed so that
+       a bucket in progress yields the next port slot (Drain).
+     - Every bench run; ``test=flag_midbucket``
+   * - 18
+     - Raising the top's cell figure to 88,000 leaves about 60,000 added cells unexplained by the
+       queues and the channel table.
+     - serious
+     - Fixed. The specification breaks both levels down by unit from the netlist (Size by unit): the 16
+       eight-slot queues, the 16-source selects and the channel table take 61,176 of the top's cells.
+       The age matrix's redundant half is removed (commit a769386, 86,577 cells); the other state without
+       a function is listed there.
+     - ``make unit-breakdown`` on runs C6 and T8
+   * - 19
+     - The output budget sum was given as 310 to 330 ps, which is 319 to 338 ps. The rule that every
+       other clk_ch sink is within 50 ps of the port registers contradicted the memory clock pins'
+       60 ps early offset.
+     - moderate
+     - Fixed in the plan and the specification. The memory clock pins are the one listed offset. The
+       port registers miss the 170 ps budget: on C6's placement they come at about 173 ps with every
+       other sink within 63 ps, and the flow adds 15 ps to keep them within the sign-off command's
+       window around the mean (runs X4 and C7).
+     - The partition's clock-tree check (port registers at most 170 ps after the pin); the skew
+       schedule document
+

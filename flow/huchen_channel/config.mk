@@ -30,6 +30,8 @@ export CLOCK_GATE_MIN_FLOPS = 16
 
 # floorplan: the partition's share of the 3.5:1 die
 export FLOOR_UTILIZATION = 54
+# the outline at RTL freeze (runs C6 and C7), which FLOOR_UTILIZATION gave the frozen RTL
+export PARTITION_OUTLINE = 99.36 136.62
 export DIE_ASPECT        = 3.5
 export PARTITION_COUNT   = 8
 export CHANNEL_WIDTH     = 10

@@ -56,6 +56,15 @@ set width [snap_up $width 0.432]
 set height [snap_up [expr {$core_area / ($width - 2 * $margin_x) + 2 * $margin_y}] 0.54]
 puts [format "Partition %.3f x %.3f um, core area target %.1f um2" $width $height $core_area]
 
+# Keep the outline of RTL freeze, which the locked die_area_um2 goal holds, once the level names it;
+# the utilization then follows the cells
+if {[info exists ::env(PARTITION_OUTLINE)]} {
+  lassign $::env(PARTITION_OUTLINE) width height
+  set core [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y)}]
+  puts [format "Partition outline of RTL freeze %.3f x %.3f um, about %.1f%% of its core before taps" \
+    $width $height [expr {100.0 * ($cell_area + $macro_area) / $core}]]
+}
+
 # Create the die, the rows and the tracks
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $width $height] \
