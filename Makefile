@@ -343,3 +343,105 @@ signoff:
 # Test command: what continuous integration runs
 ci:
 	bash flow/ci.sh
+
+# Views of both levels, the skew schedule document and the checks of both, from the final databases.
+# They read the finished levels and build neither; the runs that made the databases are named here.
+VIEWS        := $(BUILD)/views
+VIEWS_RUNS   ?= huchen_channel=C6 huchen_ge=T7g
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+SCHEDULE_DIR := $(VIEWS)/schedule
+
+.PHONY: views views-channel-own views-top skew-schedule schedule-selftest
+
+views_tag = $(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC))
+# Liberty of the level's sessions: the top reads the partition's views, as its flow and sign-off do
+views_libs = $(if $(filter huchen_ge,$(1)),$(call top_view_libs,$(2)))
+# The files of one level's views
+view_files = $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).gds \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib $(VIEWS)/$(1)/$(1)_$(corner).spef \
+               $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1)_$(corner).$(mode).sdc))
+
+# One corner a session: the func session writes Liberty, SPEF and func constraints, and at SS the LEF and
+# netlist too; the shift session writes the shift constraints on that SPEF
+define view_corner
+$(VIEWS)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/6_final.odb flow/scripts/views_write.tcl constraints/$(1).func.sdc
+	$(ORFS) $(call level_args,$(1)) CORNER=$(call views_tag,$(2)) SIGNOFF_ROLE=$(2) $$(call views_libs,$(1),$(2)) \
+	  RUN_SCRIPT=flow/scripts/views_write.tcl RUN_LOG_NAME_STEM=views_$(2)_func VIEWS_MODE=func \
+	  VIEWS_DIR=$(CURDIR)/$(VIEWS)/$(1) VIEWS_DATABASE=$(BUILD)/$(1)/6_final.odb VIEWS_SDC=constraints/$(1).func.sdc run
+
+$(VIEWS)/$(1)/$(1)_$(2).spef $(VIEWS)/$(1)/$(1)_$(2).func.sdc: $(VIEWS)/$(1)/$(1)_$(2).lib
+
+$(VIEWS)/$(1)/$(1)_$(2).shift.sdc: $(VIEWS)/$(1)/$(1)_$(2).lib constraints/$(1).shift.sdc constraints/shift_crossings.tcl
+	$(ORFS) $(call level_args,$(1)) CORNER=$(call views_tag,$(2)) SIGNOFF_ROLE=$(2) $$(call views_libs,$(1),$(2)) \
+	  RUN_SCRIPT=flow/scripts/views_write.tcl RUN_LOG_NAME_STEM=views_$(2)_shift VIEWS_MODE=shift \
+	  VIEWS_DIR=$(CURDIR)/$(VIEWS)/$(1) VIEWS_DATABASE=$(BUILD)/$(1)/6_final.odb VIEWS_SDC=constraints/$(1).shift.sdc run
+endef
+
+define view_level
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(1),$(corner))))
+
+$(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v: $(VIEWS)/$(1)/$(1)_slow.lib
+
+# The finishing stage writes the GDS with the database, merged with the cells' and partitions' layouts
+$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.odb
+	mkdir -p $(VIEWS)/$(1)
+	cp $(BUILD)/$(1)/6_final.gds $$@
+
+# Read every view back once: the abstract and Liberty in OpenROAD, the netlist, parasitics and
+# constraints of each corner in OpenSTA, the GDS in KLayout
+$(VIEWS)/$(1)/readback.log: $(call view_files,$(1)) flow/scripts/views_read.tcl flow/scripts/views_link.tcl flow/scripts/views_gds.py
+	$(ORFS) $(call level_args,$(1)) CORNER=WC SIGNOFF_ROLE=slow RUN_SCRIPT=flow/scripts/views_read.tcl \
+	  RUN_LOG_NAME_STEM=views_readback VIEWS_DIR=$(CURDIR)/$(VIEWS)/$(1) VIEW_CORNERS="$(VIEW_CORNERS)" run
+	cp $(BUILD)/$(1)/logs/views_readback.log $$@.part
+	set -o pipefail; for corner in $(VIEW_CORNERS); do \
+	  VIEWS_LEVEL=$(1) VIEWS_CORNER=$$$$corner VIEWS_DIR=$(VIEWS)/$(1) VIEW_MODES="$(VIEW_MODES)" \
+	    VIEWS_PARTITION_DIR=$(VIEWS)/huchen_channel PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    sta -no_splash -exit flow/scripts/views_link.tcl 2>&1 | tee -a $$@.part || exit 1; done
+	set -o pipefail; klayout -b -r flow/scripts/views_gds.py -rd gds=$(VIEWS)/$(1)/$(1).gds \
+	  -rd lef=$(VIEWS)/$(1)/$(1).lef -rd cell=$(1) 2>&1 | tee -a $$@.part
+	mv $$@.part $$@
+endef
+
+$(eval $(call view_level,huchen_channel))
+$(eval $(call view_level,huchen_ge))
+
+# The partition views that the top's flow and sign-off read against the partition's own
+$(VIEWS)/partition_compare.log: $(VIEWS)/huchen_channel/readback.log flow/scripts/views_compare.py
+	python3 flow/scripts/views_compare.py --used $(CHANNEL_VIEWS) --own $(VIEWS)/huchen_channel \
+	  --corners "$(VIEW_CORNERS)" | tee $@.part
+	mv $@.part $@
+
+views-channel-own: $(VIEWS)/huchen_channel/readback.log
+views-top: $(VIEWS)/huchen_ge/readback.log
+views: $(VIEWS)/huchen_channel/readback.log $(VIEWS)/huchen_ge/readback.log $(VIEWS)/partition_compare.log
+
+# Skew schedule: one session a level and corner; a session that breaks the schedule's rules still
+# writes its results, which end with END, and the document lists the broken rules and fails
+schedule_session = $(ORFS) $(call level_args,$(1)) CORNER=$(call views_tag,$(2)) SIGNOFF_ROLE=$(2) \
+  $(call views_libs,$(1),$(2)) RUN_SCRIPT=checks/layout/schedule_slack.tcl RUN_LOG_NAME_STEM=schedule_$(2) \
+  LEVEL=$(1) DATABASE=$(BUILD)/$(1)/6_final.odb SPEF=$(BUILD)/$(1)/6_final.spef SDC=constraints/$(1).func.sdc \
+  SCHEDULE=checks/layout/skew_schedule.txt SCHEDULE_TOML=signoff/$(1).toml PARTITION_LATENCY=$(CURDIR)/$(TOP_VIEWS)
+
+define schedule_level
+$(SCHEDULE_DIR)/$(1)_slow.tsv: $(BUILD)/$(1)/6_final.odb checks/layout/schedule_slack.tcl checks/layout/skew_schedule.txt signoff/$(1).toml
+	mkdir -p $(SCHEDULE_DIR)
+	-$$(call schedule_session,$(1),slow) SCHEDULE_OUT=$(CURDIR)/$$@.part run
+	grep -q '^END' $$@.part && mv $$@.part $$@
+
+$(SCHEDULE_DIR)/$(1)_fast.tsv: $(SCHEDULE_DIR)/$(1)_slow.tsv
+	-$$(call schedule_session,$(1),fast) SCHEDULE_OUT=$(CURDIR)/$$@.part SCHEDULE_GROUPS=$(CURDIR)/$$< run
+	grep -q '^END' $$@.part && mv $$@.part $$@
+endef
+
+$(eval $(call schedule_level,huchen_channel))
+$(eval $(call schedule_level,huchen_ge))
+
+skew-schedule: $(foreach level,huchen_channel huchen_ge,$(SCHEDULE_DIR)/$(level)_slow.tsv $(SCHEDULE_DIR)/$(level)_fast.tsv)
+	python3 flow/scripts/skew_schedule_doc.py --results $(SCHEDULE_DIR) \
+	  --database huchen_channel=$(CHANNEL)/6_final.odb --database huchen_ge=$(TOP)/6_final.odb \
+	  $(foreach run,$(VIEWS_RUNS),--run $(run)) --output doc/skew_schedule.rst
+
+# The schedule check on a partition whose registers behind the data inputs run 200 ps late
+schedule-selftest:
+	$(call schedule_session,huchen_channel,slow) SCHEDULE_SELFTEST=1 RUN_LOG_NAME_STEM=schedule_selftest run
