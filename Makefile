@@ -419,7 +419,7 @@ views: $(VIEWS)/huchen_channel/readback.log $(VIEWS)/huchen_ge/readback.log $(VI
 # Skew schedule: one session a level and corner; a session that breaks the schedule's rules still
 # writes its results, which end with END, and the document lists the broken rules and fails
 schedule_session = $(ORFS) $(call level_args,$(1)) CORNER=$(call views_tag,$(2)) SIGNOFF_ROLE=$(2) \
-  $(call views_libs,$(1),$(2)) RUN_SCRIPT=checks/layout/schedule_slack.tcl RUN_LOG_NAME_STEM=schedule_$(2) \
+  $(call views_libs,$(1),$(2)) RUN_SCRIPT=checks/layout/schedule_slack.tcl RUN_LOG_NAME_STEM=schedule_$(2)$(3) \
   LEVEL=$(1) DATABASE=$(BUILD)/$(1)/6_final.odb SPEF=$(BUILD)/$(1)/6_final.spef SDC=constraints/$(1).func.sdc \
   SCHEDULE=checks/layout/skew_schedule.txt SCHEDULE_TOML=signoff/$(1).toml PARTITION_LATENCY=$(CURDIR)/$(TOP_VIEWS)
 
@@ -444,4 +444,4 @@ skew-schedule: $(foreach level,huchen_channel huchen_ge,$(SCHEDULE_DIR)/$(level)
 
 # The schedule check on a partition whose registers behind the data inputs run 200 ps late
 schedule-selftest:
-	$(call schedule_session,huchen_channel,slow) SCHEDULE_SELFTEST=1 RUN_LOG_NAME_STEM=schedule_selftest run
+	$(call schedule_session,huchen_channel,slow,_selftest) SCHEDULE_SELFTEST=1 run
