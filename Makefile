@@ -391,15 +391,17 @@ $(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.odb
 # Read every view back once: the abstract and Liberty in OpenROAD, the netlist, parasitics and
 # constraints of each corner in OpenSTA, the GDS in KLayout
 $(VIEWS)/$(1)/readback.log: $(call view_files,$(1)) flow/scripts/views_read.tcl flow/scripts/views_link.tcl flow/scripts/views_gds.py
+	set -o pipefail; status=0; \
 	$(ORFS) $(call level_args,$(1)) CORNER=WC SIGNOFF_ROLE=slow RUN_SCRIPT=flow/scripts/views_read.tcl \
-	  RUN_LOG_NAME_STEM=views_readback VIEWS_DIR=$(CURDIR)/$(VIEWS)/$(1) VIEW_CORNERS="$(VIEW_CORNERS)" run
-	cp $(BUILD)/$(1)/logs/views_readback.log $$@.part
-	set -o pipefail; for corner in $(VIEW_CORNERS); do \
+	  RUN_LOG_NAME_STEM=views_readback VIEWS_DIR=$(CURDIR)/$(VIEWS)/$(1) VIEW_CORNERS="$(VIEW_CORNERS)" run || status=1; \
+	cp $(BUILD)/$(1)/logs/views_readback.log $$@.part; \
+	for corner in $(VIEW_CORNERS); do \
 	  VIEWS_LEVEL=$(1) VIEWS_CORNER=$$$$corner VIEWS_DIR=$(VIEWS)/$(1) VIEW_MODES="$(VIEW_MODES)" \
 	    VIEWS_PARTITION_DIR=$(VIEWS)/huchen_channel PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    sta -no_splash -exit flow/scripts/views_link.tcl 2>&1 | tee -a $$@.part || exit 1; done
-	set -o pipefail; klayout -b -r flow/scripts/views_gds.py -rd gds=$(VIEWS)/$(1)/$(1).gds \
-	  -rd lef=$(VIEWS)/$(1)/$(1).lef -rd cell=$(1) 2>&1 | tee -a $$@.part
+	    sta -no_splash -exit flow/scripts/views_link.tcl 2>&1 | tee -a $$@.part || status=1; done; \
+	klayout -b -r flow/scripts/views_gds.py -rd gds=$(VIEWS)/$(1)/$(1).gds -rd lef=$(VIEWS)/$(1)/$(1).lef \
+	  -rd cell=$(1) 2>&1 | tee -a $$@.part || status=1; \
+	if [ $$$$status -ne 0 ]; then echo "FAIL views read-back $(1): see $$@.part"; exit 1; fi
 	mv $$@.part $$@
 endef
 
@@ -414,7 +416,7 @@ $(VIEWS)/partition_compare.log: $(VIEWS)/huchen_channel/readback.log flow/script
 
 views-channel-own: $(VIEWS)/huchen_channel/readback.log
 views-top: $(VIEWS)/huchen_ge/readback.log
-views: $(VIEWS)/huchen_channel/readback.log $(VIEWS)/huchen_ge/readback.log $(VIEWS)/partition_compare.log
+views: $(VIEWS)/huchen_channel/readback.log $(VIEWS)/partition_compare.log $(VIEWS)/huchen_ge/readback.log
 
 # Skew schedule: one session a level and corner; a session that breaks the schedule's rules still
 # writes its results, which end with END, and the document lists the broken rules and fails

@@ -28,9 +28,11 @@ top = layout.cell(cell)
 box = top.dbbox()
 print(f"Top cell {cell}: {box.width():.3f} x {box.height():.3f} um from ({box.left:.3f}, {box.bottom:.3f}); "
       f"LEF size {width:.3f} x {height:.3f} um")
-if abs(box.left) > 0.001 or abs(box.bottom) > 0.001 or abs(box.width() - width) > 0.001 \
-        or abs(box.height() - height) > 0.001:
-    fail("the top cell's extent differs from the LEF's size")
+beyond = {"west": -box.left, "south": -box.bottom, "east": box.right - width, "north": box.top - height}
+beyond = {side: distance for side, distance in beyond.items() if abs(distance) > 0.001}
+if beyond:
+    fail("the top cell's extent differs from the LEF's size: "
+         + ", ".join(f"{distance:+.3f} um on the {side}" for side, distance in beyond.items()))
 
 # Every referenced cell must have a layout, but the kit's register files, which have none
 empty = []

@@ -90,13 +90,16 @@ proc read_parasitics {path} {
       lappend loaded $name
     }
   }
-  if {[llength $loaded]} {
-    fail "[file tail $path] leaves [llength $loaded] nets with loads without parasitics, first driver [lindex $loaded 0]"
-  }
-  return $unannotated
+  return [list $unannotated $loaded]
 }
+set failures {}
 set spef [need $views/${level}_$corner.spef]
-puts "SPEF [file tail $spef]: [read_parasitics $spef] drivers without parasitics, none with a load"
+lassign [read_parasitics $spef] unannotated loaded
+puts "SPEF [file tail $spef]: $unannotated drivers without parasitics, [llength $loaded] of them with loads"
+if {[llength $loaded]} {
+  lappend failures "[file tail $spef] leaves [llength $loaded] nets with loads without parasitics, driven by\
+    [join [lsort $loaded] {, }]"
+}
 
 # Constraints of each mode on their own, timed with the parasitics
 foreach mode $modes {
@@ -106,11 +109,19 @@ foreach mode $modes {
   read_sdc $sdc
   set clocks [all_clocks]
   if {![llength $clocks]} {
-    fail "[file tail $sdc] defines no clock"
+    lappend failures "[file tail $sdc] defines no clock"
+    continue
   }
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "SDC %s: %d clocks (%s), worst setup %.2f ps, worst hold %.2f ps" [file tail $sdc] [llength $clocks] \
           [join [lsort [lmap clock $clocks {get_name $clock}]] " "] $setup $hold]
+}
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "FAIL views link $level $corner"
+  exit 1
 }
 puts "PASS views link $level $corner"

@@ -40,6 +40,10 @@ if {$master eq ""} {
   fail "$level.lef has no macro $level"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set width [$master getWidth]
+set height [$master getHeight]
+set failures {}
+set outside {}
 set directions {}
 set layers {}
 set supplies {}
@@ -56,15 +60,24 @@ foreach mterm [$master getMTerms] {
     }
     set on_layers [lsort -unique $on_layers]
     if {$on_layers ne $top_layer} {
-      fail "supply pin [$mterm getName] is on [join $on_layers {, }], not on $top_layer alone"
+      lappend failures "supply pin [$mterm getName] is on [join $on_layers {, }], not on $top_layer alone"
     }
-    lappend supplies "[$mterm getName] ($type, $shapes shapes on $top_layer)"
+    lappend supplies "[$mterm getName] ($type, $shapes shapes on [join $on_layers {, }])"
     continue
   }
   dict incr directions [$mterm getIoType]
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       dict incr layers [[$box getTechLayer] getName]
+    }
+  }
+}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $width || [$box yMax] > $height} {
+        dict incr outside [$mterm getName]
+      }
     }
   }
 }
@@ -81,10 +94,14 @@ if {![dict size $directions]} {
   fail "$level.lef has no signal pin"
 }
 if {[llength $supplies] < 2} {
-  fail "$level.lef has [llength $supplies] supply pins, not VDD and VSS"
+  lappend failures "$level.lef has [llength $supplies] supply pins, not VDD and VSS"
 }
 if {![dict exists $obstructions $top_layer]} {
-  fail "$level.lef has no obstruction on $top_layer"
+  lappend failures "$level.lef has no obstruction on $top_layer"
+}
+if {[dict size $outside]} {
+  lappend failures "$level.lef: [tcl::mathop::+ {*}[dict values $outside]] pin shapes of [dict size $outside] pins\
+    reach outside the macro's size, first [lindex [dict keys $outside] 0]"
 }
 set lef_pins [lsort [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName]}}]]
 
@@ -117,8 +134,15 @@ foreach corner $corners {
   puts "Liberty ${level}_$corner: [llength $pins] pins, [tcl::mathop::+ {*}[dict values $roles]] arc sets ($roles)"
   set missing [lmap pin $lef_pins {expr {$pin in $pins ? [continue] : $pin}}]
   if {[llength $missing]} {
-    fail "${level}_$corner.lib lacks [llength $missing] pins of the LEF, first [lindex $missing 0]"
+    lappend failures "${level}_$corner.lib lacks [llength $missing] pins of the LEF, first [lindex $missing 0]"
   }
 }
 
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "FAIL views read-back $level: LEF and Liberty"
+  exit 1
+}
 puts "PASS views read-back $level: LEF and Liberty"
