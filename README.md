@@ -199,6 +199,31 @@ has a `--selftest` or a bad input that it was seen to fail on.
 `build/` rebuilds only the stages whose inputs changed. `make -C model model` runs the reference model and
 the two Murphi models, outside CI.
 
+## Views
+
+`make views` writes the views of both levels from their final databases into `build/views/huchen_channel/`
+and `build/views/huchen_ge/`: the GDS, an abstract LEF with the supply pins on the grid's top layer (M6 in
+the partition, M7 at the top), Liberty and SPEF at SS, TT and FF, the netlist, and the SDC of each mode at
+each corner. Each Liberty is written in an OpenROAD session with one corner loaded, from the functional
+constraints without their driving cells, as the partition's views for the top are
+(`flow/scripts/views_write.tcl`). The target then reads every view back once, in OpenROAD, OpenSTA and
+KLayout (`readback.log` beside the views), and compares the partition views that the top's flow and
+sign-off read (`build/huchen_channel/final/`) with the partition's own
+(`build/views/partition_compare.log`). It reads the finished databases and builds neither, so run `make
+final-channel views-channel final-top` first. On runs C6 and T7g at `NUM_CORES=2` the views took about 28
+minutes and their read-backs about 11 more, a top session at most about 5 minutes and 3.4 GB; the
+partition's views pass and match those the top reads, and the top's read-back fails on its south pins,
+which reach 0.12 um outside its outline, and on the `clk_chN` nets, which its SPEF leaves without
+parasitics (Huchen-GE integration, Views). Nothing under `build/views/` is committed.
+
+`make skew-schedule` times each clock offset of both levels at SS and FF and writes the skew schedule
+document, `doc/skew_schedule.rst` (about 17 minutes on C6 and T7g). It fails while an offset breaks the
+schedule's rules, as on those runs, where the partition's `clk_ch` port registers run 55.4 ps ahead of the
+clock's mean and the top's `clk_core` register branch, which holds 21 port registers, 31.3 ps behind it.
+`make schedule-selftest` shows the check failing on a partition whose registers behind the data inputs run
+200 ps late. What the chip team needs to place and connect the block is in the Huchen-GE integration
+document, `doc/integration.rst`.
+
 ## Tools
 
 | Tool | Used for |
