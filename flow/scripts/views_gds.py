@@ -1,4 +1,4 @@
-# GDS read-back of a level's view, run as: klayout -b -r views_gds.py -rd gds=FILE -rd lef=FILE -rd cell=NAME
+# GDS read-back of a level
 
 import re
 import sys
@@ -11,7 +11,7 @@ def fail(message):
     sys.exit(1)
 
 
-# Read the layout and the abstract's size
+# Read the layout and the abstract's size. KLayout's -rd options set gds, lef and cell.
 print(f"Reading {gds}")
 layout = pya.Layout()
 layout.read(gds)
