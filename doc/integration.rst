@@ -31,7 +31,7 @@ Instance           Origin (um)       Size (um)           Channel pins
 ``u_channel7``     (765.072, 0)      99.360 x 136.620    ``ch7_*``, ``clk_ch7``, ``rst_ch7_n``
 =================  ================  ==================  =============================================
 
-The partitions stand 9.936 um apart. The 110 um strip above them holds the top's own logic and the
+The partitions stand 9.936 um apart. The 110.7 um strip above them holds the top's own logic and the
 eight reorder banks.
 
 Pins
@@ -84,8 +84,8 @@ Clock            Pin     Period       Uncertainty  Relation
 ===============  ======  ===========  ===========  ==============================================
 
 Hold uncertainty is 8 ps on every clock. Paths between ``clk_cfg`` and ``clk_core`` are timed as
-synchronous, so you must deliver the two with aligned rising edges and with their pins' skew inside the
-33 ps of uncertainty. Every path between ``clk_core`` and a channel clock passes a synchronizer, and the
+synchronous, with the two pins' rising edges aligned: any skew that your clock network adds between the
+two pins comes straight off the slack of those paths. Every path between ``clk_core`` and a channel clock passes a synchronizer, and the
 constraints bound those crossings to 1 ns with clock latency ignored. ``scan_clk`` reaches no register in
 functional mode, since ``test_mode`` at 0 holds every clock mux on its functional clock.
 
@@ -305,8 +305,10 @@ at TT and by 0.75 early at FF, so **all memory timing is an estimate**. These fi
   among them the partition's drain loop, whose budget takes the scaled 343 ps from read clock to
   output out of its 1 ns cycle;
 - the register files' clock pins, which run about 60 ps ahead of the gated registers so that the
-  scaled 75 ps input hold at SS is met by the clock rather than by buffers; the skew schedule document
-  gives the slack of each memory group with and without that lead;
+  scaled 75 ps input hold at SS is met by the clock rather than by buffers. Against each clock's mean
+  they lead by 51.2 ps (``clk_core``) and 28.7 ps (``clk_ch``) in the partition and by 25.6 ps at the
+  top at SS (runs C6 and T7g), and the skew schedule document gives the slack of each memory group with
+  and without that lead;
 - the static drop, which takes the register files' power as fixed figures.
 
 The kit ships these cells without layout, so the register files are empty cells in both GDS views
