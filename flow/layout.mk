@@ -32,10 +32,11 @@ huchen_channel_LATE = CLOCK_GATE_BANDS=8 CLOCK_GATE_SPAN=30 CLOCK_GATE_GROUP=6 C
 # CLOCK_GATE_SPAN or CLOCK_LEAF_SPAN um of half-perimeter. More slew margin for the routed wires: run S17
 # read 0.379 ns on the crossbar's data pins against 0.32 ns with a margin of 10%.
 # The clk_core trunk to the eight partition pins is a balanced binary tree of SLVT buffers on a spine
-# just above the partitions, with a repeater on any leg over CLOCK_TRUNK_SPAN um (specification, Clock
-# trees): about 250 ps from the pin, where the tree builder's trunk took 345 ps (run T8).
+# just above the partitions, with repeaters at most CLOCK_TRUNK_SPAN um apart (specification, Clock
+# trees). BUFx24 nodes 110 um apart took 72 ps a stage, mostly the long wire into the next BUFx24's
+# input, and reached the partition pins at 367 ps (run X5).
 huchen_ge_LATE = CLOCK_GATE_BANDS=24 CLOCK_GATE_SPAN=40 CLOCK_GATE_GROUP=8 CLOCK_LEAF_SPAN=30 CLOCK_LEAF_GROUP=12 \
-  CLOCK_TRUNK_SPAN=120 CLOCK_GATE_DIRECT=1 CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
+  CLOCK_TRUNK_SPAN=55 CLOCK_TRUNK_CELL=BUFx12f_ASAP7_75t_SL CLOCK_GATE_DIRECT=1 CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
   CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}" \
   GRT_LAYER_ADJUSTMENT=0.20 SLEW_MARGIN=25 \

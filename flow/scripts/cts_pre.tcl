@@ -106,11 +106,13 @@ proc build_trunk {net members name spine span} {
     set pins [lmap member $part {lindex $member 0}]
     set leg [expr {(abs($centre - $from_x) + abs($spine - $from_y)) / double($dbu)}]
     set feed $net
-    if {$leg > $span} {
-      set feed [[split_loads $feed $pins BUFx24_ASAP7_75t_SL ${name}_${index}_repeater \
-        [expr {($centre + $from_x) / 2}] [expr {($spine + $from_y) / 2}]] getName]
+    set repeaters [expr {int(ceil($leg / $span)) - 1}]
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set share [expr {double($step) / ($repeaters + 1)}]
+      set feed [[split_loads $feed $pins $::env(CLOCK_TRUNK_CELL) ${name}_${index}_repeater$step \
+        [expr {$from_x + ($centre - $from_x) * $share}] [expr {$from_y + ($spine - $from_y) * $share}]] getName]
     }
-    set child [[split_loads $feed $pins BUFx24_ASAP7_75t_SL ${name}_$index $centre $spine] getName]
+    set child [[split_loads $feed $pins $::env(CLOCK_TRUNK_CELL) ${name}_$index $centre $spine] getName]
     build_trunk $child $part ${name}_$index $spine $span
     incr index
   }
@@ -197,7 +199,14 @@ foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
         set spine [expr {max($spine, $pin_y)}]
       }
       set spine [expr {$spine + int(2.16 * [$block getDbUnitsPerMicron])}]
-      set centre [[split_loads $trunk $partitions BUFx24_ASAP7_75t_SL ${port}_trunk $x $spine] getName]
+      set feed $trunk
+      set drop [expr {abs($y - $spine) / double([$block getDbUnitsPerMicron])}]
+      set repeaters [expr {int(ceil($drop / $::env(CLOCK_TRUNK_SPAN))) - 1}]
+      for {set step 1} {$step <= $repeaters} {incr step} {
+        set feed [[split_loads $feed $partitions $::env(CLOCK_TRUNK_CELL) ${port}_trunk_drop$step $x \
+          [expr {$y + ($spine - $y) * $step / ($repeaters + 1)}]] getName]
+      }
+      set centre [[split_loads $feed $partitions $::env(CLOCK_TRUNK_CELL) ${port}_trunk $x $spine] getName]
       build_trunk $centre $members ${port}_trunk $spine $::env(CLOCK_TRUNK_SPAN)
       puts "$port: trunk to [llength $partitions] partition pins on a spine at y = [expr {$spine / double([$block getDbUnitsPerMicron])}] um"
     } else {

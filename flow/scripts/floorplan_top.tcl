@@ -103,7 +103,7 @@ foreach inst $partitions {
     }
     foreach bterm [$net getBTerms] {
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0] -pin_size {0.024 0.24}
+      place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0] -pin_size {0.024 0.24} -force_to_die_boundary
       incr south
     }
   }
