@@ -59,3 +59,59 @@ and shift mode were 1,559 and 358 in C6, 529 and 97 in X1, 1,361 and 117 in X2, 
 and 225 in X4; they depend on the skew between the port registers and the rest as much as on the chains.
 
 The probe scripts are not part of the repository.
+
+Top trunk, runs X5 and X6
+-------------------------
+
+The tree builder's ``clk_core`` trunk reached the partitions' pins between 251.1 ps (``u_channel3``)
+and 371.3 ps (``u_channel7``) on the routed T7g (run LC10), against 250 ps. Runs X5 and X6 took T8's
+placement (commit 988b797, with C6's views) through the clock-tree stage with the balanced trunk of
+``cts_pre.tcl`` and read it on placement parasitics at SS. X5 used BUFx24 nodes about 110 um apart, and
+each stage took about 72 ps, most of it the long wire into the next BUFx24's large input::
+
+     24.6   78.0 ^ clk_core_partitions/Y (BUFx24_ASAP7_75t_SL)
+     72.4  150.4 ^ clk_core_trunk/Y (BUFx24_ASAP7_75t_SL)
+     71.6  221.9 ^ clk_core_trunk_1_repeater/Y (BUFx24_ASAP7_75t_SL)
+     72.9  294.8 ^ clk_core_trunk_1/Y (BUFx24_ASAP7_75t_SL)
+     72.5  367.3 ^ clk_core_trunk_1_1/Y (BUFx24_ASAP7_75t_SL)
+     10.6  378.0 ^ u_channel7/clk_core (huchen_channel)
+
+X6 put BUFx12f repeaters at most 55 um apart on every leg. The balancing then read the partition pins'
+mean at about 333 ps (a level total of 565.9 ps with the partition's 232.7 ps), against 345 ps for the
+tree builder's trunk on the same placement (T8). Neither meets 250 ps. The trunk runs about 540 um from
+the pin to P0 and P7, and at placement the estimate puts clock wires on M5 (19 ohm/um). M6 and M7 have
+about 12 ohm/um, and a wide non-default rule on those layers would halve it again; that is the next
+attempt, and it needs routing to judge. X5's tree also left the free registers 43 ps after the gated
+branches, and post-tree setup read -74.4 ps before hold repair (T8: -1.21 ps after repair), so the
+balancing now delays the gates to the later of the two (commit 792a8ae).
+
+Feed grid, run Q2
+-----------------
+
+The revised plan feeds the top from the chip's M8 straps, one VDD and one VSS strap every 20 um over the
+whole die, wherever they cross an M7 strap of their own net. Run Q2 ran the sign-off ir group alone on
+T7g with those points (``flow/power_sources.py``, commit 6522721)::
+
+    OPEN  ir           1 of 2 items passed, 1340 s
+            fail drop/VSS: 2.2366 % (at most 2), 15.7 mV at u_reorder/g_bank[1].u_sram/hold25748 (402.489, 206.28)
+
+VDD reads 1.30%. With the bumps on M7 every 40 um, S21 read 4.43% and 4.51%, worst at a partition's
+centre. The partitions no longer hold the worst drop. The worst now lies beside the reorder banks, where
+the what-if analyses of runs/t6_clock_tree_ir.rst put the strip's share in the single-cut via stacks
+and rails (17.9 mV with M5 to M7 at 1% of their resistance). The next top grid therefore needs more via
+stacks or straps over the rows beside the banks; the partitions' M6 supply pins are not changed.
+
+Layout checks, run LC10
+-----------------------
+
+The project's layout checks with the revised targets (commit db905c2) ran on T7g with C6. All 20 chains
+shift with 0 mismatches and now pass the 6,500-flop limit. The partition reads 53.0% placed and 60.2%
+routed, which passes. Its ``clk_ch`` port registers (48 ``port_data`` registers) come 181.7 to 187.9 ps
+after the pin against 170 ps. Its skew outside the schedule is 84.0 ps against 80 ps with C6's listed
+port-register offset, and 88.8 ps with the register files as the only offset (the earlier check, which
+read the schedule file's entries, gave 137.3 ps). The top's trunk reaches the partition
+pins at 251.1 to 371.3 ps. Flat timing now applies each partition's own exceptions at its instances and
+reads shift-mode hold -139.95 ps at SS: 631 endpoints run from top ports into the partitions' port
+registers (each level times its scan ports from its own mean ``scan_clk`` arrival), 221 from the
+partitions' element outputs into the stations, and 98 from the partitions' port registers to top
+outputs. The new channel-reset check passes.

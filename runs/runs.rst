@@ -767,3 +767,91 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t7_top_new_rtl.rst
+   * - Q2
+     - 6522721 (layout of T7g with C6)
+     - huchen_ge
+     - sign-off ir group alone with the chip's M8 feed grid (3,120 VDD and 2,880 VSS points): VDD 1.30%, VSS 2.24% against 2%, worst beside the reorder banks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c7_partition_rebuild.rst
+   * - X1
+     - working tree of 792a8ae
+     - huchen_channel
+     - clock tree stage on C6's placement: port branch from the mux, gate bands on the root, ICGx4 SLVT gates; read at SS on global routing: ports 199.5 ps, bucket choice 288.3 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c7_partition_rebuild.rst
+   * - X2
+     - working tree of 792a8ae
+     - huchen_channel
+     - as X1 with the port branch behind the root, a buffer per compact group of gates and the delay-cell guard: clk_ch sinks 196 to 239 ps, ports 222.4 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c7_partition_rebuild.rst
+   * - X3
+     - working tree of 792a8ae
+     - huchen_channel
+     - as X2 with the port registers on one level of 24 leaf buffers: ports 144.7 ps, element buffer 221.2 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c7_partition_rebuild.rst
+   * - X4
+     - working tree of 792a8ae
+     - huchen_channel
+     - as X3 with two delay cells on the port branch and the memory branch among the memory pins: ports 173.1 ps (159 to 236), other sinks up to 236 ps, memory pins 148 to 164 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c7_partition_rebuild.rst
+   * - X5
+     - 792a8ae (top of T8, C6 views)
+     - huchen_ge
+     - clock tree stage with the balanced clk_core trunk of BUFx24 nodes: 72 ps a stage, 367 ps to u_channel7 at placement; post-tree setup -74.4 ps before hold repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c7_partition_rebuild.rst
+   * - X6
+     - 5012ae5 (top of T8, C6 views)
+     - huchen_ge
+     - clock tree stage with BUFx12f repeaters at most 55 um apart: the partition pins' mean about 333 ps at placement (level total 565.9 ps)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c7_partition_rebuild.rst
+   * - LC10
+     - db905c2 (layout of T7g with C6)
+     - both
+     - the project's layout checks with the revised targets: chains pass (6,500), utilization 53.0% placed; partition clk_ch skew 84.0 ps and 48 port registers 181.7 to 187.9 ps after the pin (170); top trunk 251.1 to 371.3 ps (250); flat shift hold -139.95 ps (SS) with each partition's exceptions applied; channel resets pass
+     - +1.85
+     - \-
+     - -139.95 (shift)
+     - \-
+     - \-
+     - \-
+     - c7_partition_rebuild.rst
