@@ -91,8 +91,8 @@ set drivers {}
 set stripped [file join $::env(OBJECTS_DIR) views_${mode}_$corner.sdc]
 
 # Copy the files that the constraints source from their own folder beside the copy
-foreach helper [glob -nocomplain [file join [file dirname $sdc] *.tcl]] {
-  file copy -force $helper $::env(OBJECTS_DIR)
+foreach support [glob -nocomplain [file join [file dirname $sdc] *.tcl]] {
+  file copy -force $support $::env(OBJECTS_DIR)
 }
 set target [open $stripped w]
 foreach line [split $constraints "\n"] {
