@@ -30,8 +30,32 @@ source $::env(SET_RC_TCL)
 
 # Look for unconstrained endpoints, unclocked registers, loops and bad generated clocks
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
+check_setup -verbose -no_clock -loops -generated_clocks -multiple_clock
 set setup_report [sta::redirect_string_end]
+
+# The scan inputs are test-only paths in func mode, so a chain's first scan input, which only a scan_in
+# port reaches, is left unconstrained by design. Any other unconstrained endpoint is a fault.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set endpoint_report [sta::redirect_string_end]
+set excepted 0
+foreach line [split $endpoint_report "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    if {[string trim $line] ne "" && ![regexp {unconstrained endpoints} $line]} {
+      append setup_report "$line\n"
+    }
+    continue
+  }
+  set pin [sta::find_pin $name]
+  set starts [expr {$pin eq "NULL" ? {} : [get_full_name [get_fanin -to $pin -startpoints_only]]}]
+  set others [lsearch -all -inline -not -glob $starts {scan_in\[*\]}]
+  if {[string match */SI $name] && [llength $starts] && ![llength $others]} {
+    incr excepted
+  } else {
+    append setup_report "unconstrained endpoint $name\n"
+  }
+}
+puts "Unconstrained scan inputs behind the scan_in exception: $excepted"
 if {[string trim $setup_report] != ""} {
   puts $setup_report
   puts "FAIL check_setup reports problems"
