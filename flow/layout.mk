@@ -24,7 +24,7 @@ LATE_SETTINGS += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_pre.tcl \
 # take a strong SLVT master, so that the gated branches come down to the port registers.
 huchen_channel_LATE = CLOCK_GATE_BANDS=8 CLOCK_GATE_SPAN=30 CLOCK_GATE_GROUP=6 CLOCK_GATE_DIRECT=1 \
   CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL CLOCK_PORT_SPAN=24 CLOCK_PORT_GROUP=24 \
-  CLOCK_PORT_DELAYS=3 CLOCK_PORT_DELAY_CELL=BUFx4f_ASAP7_75t_SL \
+  CLOCK_PORT_DELAYS=4 CLOCK_PORT_DELAY_CELL=BUFx4f_ASAP7_75t_SL SLEW_MARGIN=20 \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 # The top's clock slew at TT is limited to 60 ps: smaller leaf clusters, and after the tree each clock-gate
