@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Scan shift simulation
+# Scan shift and scan port structure
 
 import argparse
 import gzip
@@ -319,9 +319,11 @@ class Design:
         self.loads = {}
         self.clock_cache = {}
         self.problems = []
+        self.unknown = {}
         for name, module in modules.items():
             drivers = {}
             loads = {}
+            unknown = {}
             for port, direction in module.ports.items():
                 for bit in port_bits(module, port):
                     if direction == "input":
@@ -338,11 +340,14 @@ class Design:
                             drivers.setdefault(bit, []).append(("cell", index, pin_bit))
                         elif direction == "input":
                             loads.setdefault(bit, []).append(("cell", index, pin_bit))
+                        else:
+                            unknown.setdefault(bit, []).append(("cell", index, pin_bit))
             for left, right in module.assigns:
                 drivers.setdefault(left, []).append(("assign", right))
                 loads.setdefault(right, []).append(("assign", left))
             self.drivers[name] = drivers
             self.loads[name] = loads
+            self.unknown[name] = unknown
 
     def is_bus(self, cell, pin):
         return cell in self.modules and pin in self.modules[cell].vectors
@@ -469,6 +474,65 @@ class Design:
             return f"assign from {driver[1]}"
         cell, instance, _ = self.modules[module_name].instances[driver[1]]
         return f"{instance} ({cell}) pin {driver[2]}"
+
+    # fanout through buffers, inverters and assigns
+
+    def fanout(self, module_name, net):
+        """Endpoints reached from a net with their inversion, the buffers and inverters passed, and nets
+        that are not driven once."""
+        module = self.modules[module_name]
+        endpoints = []
+        stages = {"buffer": 0, "inverter": 0}
+        problems = []
+        stack = [(net, 0, 0)]
+        seen = set()
+        while stack:
+            net, parity, depth = stack.pop()
+            if net in seen:
+                problems.append(f"net {net} is reached twice")
+                continue
+            seen.add(net)
+            if depth > 64:
+                raise CheckError(f"net {net} in {module_name} is more than 64 buffers from its port")
+            drivers = self.drivers[module_name].get(net, [])
+            if len(drivers) != 1:
+                described = ", ".join(self.describe_driver(module_name, driver) for driver in drivers)
+                problems.append(f"net {net} has {len(drivers)} drivers: {described}")
+            for load in self.loads[module_name].get(net, []):
+                if load[0] == "port":
+                    endpoints.append(("port", load[1], parity))
+                elif load[0] == "assign":
+                    stack.append((load[1], parity, depth + 1))
+                else:
+                    _, index, pin = load
+                    cell, _, connections = module.instances[index]
+                    kind = self.kind(cell)
+                    if kind in ("buffer", "inverter"):
+                        stages[kind] += 1
+                        _, sink = self.single_pins(cell)
+                        for bit in connections.get(sink, []):
+                            stack.append((bit, parity ^ (kind == "inverter"), depth + 1))
+                    else:
+                        endpoints.append(("pin", index, pin, parity))
+            for _, index, pin in self.unknown[module_name].get(net, []):
+                endpoints.append(("unknown", index, pin, parity))
+        return endpoints, stages, problems
+
+    def describe_endpoint(self, module_name, endpoint):
+        if endpoint[0] == "port":
+            return f"output {endpoint[1]}"
+        cell, instance, _ = self.modules[module_name].instances[endpoint[1]]
+        suffix = " (direction unknown)" if endpoint[0] == "unknown" else ""
+        return f"{instance} ({cell}) pin {endpoint[2]}{suffix}"
+
+    def describe_net(self, module_name, net):
+        """What drives a net, for a pin that the port does not reach."""
+        if net.startswith("1'b"):
+            return f"tied to {net}"
+        drivers = self.drivers[module_name].get(net, [])
+        if not drivers:
+            return f"net {net} has no driver"
+        return f"net {net} from " + ", ".join(self.describe_driver(module_name, driver) for driver in drivers)
 
     # clock tracing, backward from a clock pin to a port of the level
 
@@ -719,6 +783,133 @@ def analyse(design, level):
     return chains, failures
 
 
+# Scan enable and scan input structure
+
+SHOWN = 5
+
+
+def counted(number, noun):
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
+
+
+def listed(items):
+    shown = ", ".join(items[:SHOWN])
+    return shown + (f" and {len(items) - SHOWN} more" if len(items) > SHOWN else "")
+
+
+def structure_modules(design):
+    """The level, and at the top the partition module, which all eight instances share."""
+    return [design.top] + ([PARTITION] if design.top != PARTITION and PARTITION in design.modules else [])
+
+
+def check_scan_enable(design, module_name, flagged):
+    """scan_en reaches every scan flop's SE pin uninverted, and at the top every partition's scan_en
+    pin, through buffers and inverters, and reaches nothing else."""
+    module = design.modules[module_name]
+    if module.ports.get("scan_en") != "input":
+        return [f"{module_name} has no scan_en input"]
+    endpoints, stages, problems = design.fanout(module_name, "scan_en")
+    failures = [f"scan_en of {module_name}: {problem}" for problem in problems]
+    flops = {index for index, (cell, _, _) in enumerate(module.instances) if design.kind(cell) == "scan"}
+    partitions = {index for index, (cell, _, _) in enumerate(module.instances) if cell == PARTITION}
+    reached = set()
+    reached_partitions = set()
+    inverted = []
+    other = []
+    for endpoint in endpoints:
+        if endpoint[0] == "pin" and ((endpoint[1] in flops and endpoint[2] == "SE") or
+                                     (endpoint[1] in partitions and endpoint[2] == "scan_en")):
+            instance = module.instances[endpoint[1]][1]
+            if endpoint[3]:
+                inverted.append(endpoint[1])
+                flagged.setdefault("enable inverted", set()).add((module_name, instance))
+            elif endpoint[1] in flops:
+                reached.add(endpoint[1])
+            else:
+                reached_partitions.add(endpoint[1])
+        else:
+            other.append(design.describe_endpoint(module_name, endpoint))
+            if endpoint[0] != "port":
+                flagged.setdefault("enable other", set()).add((module_name, module.instances[endpoint[1]][1]))
+    missing = sorted(flops - reached - set(inverted))
+    unreached_partitions = sorted(partitions - reached_partitions - set(inverted))
+    for index in missing + unreached_partitions:
+        flagged.setdefault("enable missing", set()).add((module_name, module.instances[index][1]))
+
+    partition_text = f", {len(reached_partitions)} of {len(partitions)} partition scan_en pins" if partitions else ""
+    say(f"scan enable {module_name}: {len(reached)} of {len(flops)} scan flop SE pins{partition_text}, "
+        f"through {stages['buffer']} buffers and {stages['inverter']} inverters; {len(inverted)} inverted, "
+        f"{len(missing) + len(unreached_partitions)} not reached, {len(other)} other loads")
+    if inverted:
+        names = [f"{module.instances[index][1]} ({module.instances[index][0]})" for index in inverted]
+        failures.append(f"scan_en of {module_name} reaches {counted(len(inverted), 'pin')} through an odd "
+                        f"number of inverters: {listed(names)}")
+    if missing or unreached_partitions:
+        names = []
+        for index in missing + unreached_partitions:
+            cell, instance, connections = module.instances[index]
+            pin = "SE" if index in flops else "scan_en"
+            bits = connections.get(pin, [])
+            names.append(f"{instance} ({cell}) pin {pin}, " +
+                         (design.describe_net(module_name, bits[0]) if bits else "unconnected"))
+        failures.append(f"{counted(len(names), 'scan enable pin')} of {module_name} not driven from scan_en: "
+                        f"{listed(names)}")
+    if other:
+        failures.append(f"scan_en of {module_name} reaches {counted(len(other), 'other pin')} (no scan flop SE"
+                        f"{' or partition scan_en' if partitions else ''}): {listed(other)}")
+    return failures
+
+
+def check_scan_inputs(design, module_name, flagged):
+    """Each scan_in port reaches one scan flop's SI pin, or at the top one partition's scan_in pin,
+    through buffers and inverters, and nothing else."""
+    module = design.modules[module_name]
+    if module.ports.get("scan_in") != "input":
+        return [f"{module_name} has no scan_in input"]
+    failures = []
+    counts = {"flops": 0, "partitions": 0, "buffer": 0, "inverter": 0, "other": 0}
+    ports = port_bits(module, "scan_in")
+    for port in ports:
+        endpoints, stages, problems = design.fanout(module_name, port)
+        failures += [f"{port} of {module_name}: {problem}" for problem in problems]
+        counts["buffer"] += stages["buffer"]
+        counts["inverter"] += stages["inverter"]
+        scan = 0
+        other = []
+        for endpoint in endpoints:
+            if endpoint[0] == "pin":
+                cell = module.instances[endpoint[1]][0]
+                if design.kind(cell) == "scan" and endpoint[2] == "SI":
+                    counts["flops"] += 1
+                    scan += 1
+                    continue
+                if cell == PARTITION and endpoint[2].startswith("scan_in["):
+                    counts["partitions"] += 1
+                    scan += 1
+                    continue
+            other.append(design.describe_endpoint(module_name, endpoint))
+            if endpoint[0] != "port":
+                flagged.setdefault("input other", set()).add((module_name, module.instances[endpoint[1]][1]))
+        counts["other"] += len(other)
+        if scan != 1:
+            failures.append(f"{port} of {module_name} reaches {counted(scan, 'scan input')}, not one")
+        if other:
+            failures.append(f"{port} of {module_name} reaches {counted(len(other), 'other pin')} (no scan input): "
+                            f"{listed(other)}")
+    partition_text = f" and {counts['partitions']} partition scan_in pins" if module_name != PARTITION else ""
+    say(f"scan inputs {module_name}: {len(ports)} ports reach {counts['flops']} scan flop SI pins{partition_text}, "
+        f"through {counts['buffer']} buffers and {counts['inverter']} inverters; {counts['other']} other loads")
+    return failures
+
+
+def structure(design, flagged):
+    failures = []
+    for module_name in structure_modules(design):
+        failures += check_scan_enable(design, module_name, flagged)
+        failures += check_scan_inputs(design, module_name, flagged)
+    return failures
+
+
 def load(level, netlist, partition_netlist):
     modules = {}
     netlists = [netlist]
@@ -747,12 +938,14 @@ def load(level, netlist, partition_netlist):
     return Design(modules, level, library), netlists
 
 
-def run(level, netlist, partition_netlist, work, seed):
+def run(level, netlist, partition_netlist, work, seed, flagged=None):
     """Return the list of failures."""
     os.makedirs(work, exist_ok=True)
+    flagged = {} if flagged is None else flagged
     try:
         design, netlists = load(level, netlist, partition_netlist)
         chains, failures = analyse(design, level)
+        failures += structure(design, flagged)
         if len(chains) != len(EXPECTED[level]):
             failures.append("the simulation needs every chain traced")
             return failures
@@ -787,9 +980,83 @@ def break_chain(level, netlist, partition_netlist, work):
     with open(target, "w") as handle:
         handle.write(broken)
     say(f"Self-test: {victim.group(2)} in a copy of {source} has SE tied low")
+    name = victim.group(2).lstrip("\\")
     if level == "huchen_ge":
-        return netlist, target
-    return target, partition_netlist
+        return netlist, target, name
+    return target, partition_netlist, name
+
+
+# Self-test: faults in the scan enable and scan input trees of the level's own netlist
+
+INSTANCE = re.compile(r"^ (\w+) (\\\S+|\S+)\s+\((.*?)\);", re.M | re.S)
+
+
+def connect(text, match, pin, net):
+    """The netlist with one pin of a matched instance moved to another net."""
+    body, count = re.subn(rf"\.{pin}\([^()]*\)", lambda _: f".{pin}({net})", match.group(3))
+    if count != 1:
+        raise CheckError(f"{match.group(2)} has no single pin {pin}")
+    return text[:match.start(3)] + body + text[match.end(3):]
+
+
+def pin_net(match, pin):
+    found = re.search(rf"\.{pin}\(([^()]*)\)", match.group(3))
+    if not found:
+        raise CheckError(f"{match.group(2)} has no pin {pin}")
+    return found.group(1).strip() + (" " if found.group(1).startswith("\\") else "")
+
+
+def instance_name(match):
+    return match.group(2).lstrip("\\")
+
+
+def break_structure(netlist, work):
+    with open(netlist) as handle:
+        text = handle.read()
+    instances = list(INSTANCE.finditer(text))
+    flops = [match for match in instances if match.group(1).startswith("SDFH")]
+    gates = [match for match in instances if re.match(r"(NAND2|NOR2)x", match.group(1))]
+    clock_gates = [match for match in instances if match.group(1).startswith("ICG")]
+    if len(flops) < 6 or len(gates) < 2 or not clock_gates:
+        raise CheckError(f"{netlist} has too few scan flops, gates or clock gates for the self-test")
+    ports = sorted(set(re.findall(r"\(scan_in\[(\d+)\]\)", text)), key=int)
+    if not ports:
+        raise CheckError(f"no scan_in port is connected in {netlist}")
+    port = f"scan_in[{ports[-1]}]"
+
+    # Pick the victims
+    driven = flops[len(flops) // 3]
+    paired = flops[len(flops) // 4]
+    inverted = flops[2 * len(flops) // 3]
+    source = gates[len(gates) // 3]
+    fed = gates[len(gates) // 2]
+    gate = clock_gates[len(clock_gates) // 2]
+    expected = {"enable missing": instance_name(driven), "input other": instance_name(fed),
+                "enable inverted": instance_name(inverted), "enable other": instance_name(gate)}
+
+    # Apply the edits from the end of the file, so that earlier matches keep their offsets
+    enable = pin_net(inverted, "SE")
+    pair = pin_net(paired, "SE")
+    edits = [(driven, "SE", pin_net(source, "Y")), (fed, "A", port), (inverted, "SE", "selftest_enable_n"),
+             (paired, "SE", "selftest_pair_second"), (gate, "SE", "scan_en")]
+    for match, pin, net in sorted(edits, key=lambda edit: edit[0].start(), reverse=True):
+        text = connect(text, match, pin, net)
+    added = (" wire selftest_enable_n;\n wire selftest_pair_first;\n wire selftest_pair_second;\n"
+             f" INVx1_ASAP7_75t_R selftest_inverter (.A({enable}), .Y(selftest_enable_n));\n"
+             f" INVx1_ASAP7_75t_R selftest_pair_inverter1 (.A({pair}), .Y(selftest_pair_first));\n"
+             " INVx1_ASAP7_75t_R selftest_pair_inverter2 (.A(selftest_pair_first), .Y(selftest_pair_second));\n")
+    end = text.rindex("endmodule")
+    text = text[:end] + added + text[end:]
+    target = os.path.join(work, os.path.basename(os.path.dirname(netlist)) + "_structure.v")
+    with open(target, "w") as handle:
+        handle.write(text)
+    say(f"Self-test: a copy of {netlist} in {target} with")
+    say(f"  {instance_name(driven)} SE driven by {instance_name(source)} ({source.group(1)})")
+    say(f"  {instance_name(fed)} ({fed.group(1)}) pin A on {port}")
+    say(f"  {instance_name(inverted)} SE through one inverter from scan_en")
+    say(f"  {instance_name(gate)} ({gate.group(1)}) SE on scan_en in place of test_mode")
+    say(f"  {instance_name(paired)} SE through two inverters from scan_en, which passes")
+    return target, expected, instance_name(paired)
 
 
 # Self-test: a partition netlist whose clk_core chain is one flop over the limit
@@ -818,7 +1085,8 @@ def long_chain(work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Scan shift through every chain of a level's netlist")
+    parser = argparse.ArgumentParser(
+        description="Scan shift through every chain of a level's netlist, and the scan_en and scan_in trees")
     parser.add_argument("--level", required=True, choices=sorted(EXPECTED))
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--partition-netlist")
@@ -833,15 +1101,40 @@ def main():
         shutil.rmtree(work, ignore_errors=True)
         os.makedirs(work)
         try:
-            netlist, partition = break_chain(args.level, args.netlist, args.partition_netlist, work)
+            netlist, partition, victim = break_chain(args.level, args.netlist, args.partition_netlist, work)
         except (CheckError, OSError) as error:
             say(f"FAIL scan shift self-test: {error}")
             sys.exit(1)
-        failures = [failure for failure in run(args.level, netlist, partition, work, args.seed) if "bits differ" in failure]
+        flagged = {}
+        failures = run(args.level, netlist, partition, work, args.seed, flagged)
+        shifted = [failure for failure in failures if "bits differ" in failure]
+        for failure in shifted + [failure for failure in failures if "not driven from scan_en" in failure]:
+            say(f"  expected failure: {failure}")
+        if not shifted:
+            say("FAIL scan shift self-test: a chain with a flop out of scan mode passed")
+            sys.exit(1)
+        if (PARTITION, victim) not in flagged.get("enable missing", set()):
+            say(f"FAIL scan shift self-test: the scan enable check passed {victim} with SE tied low")
+            sys.exit(1)
+
+        try:
+            netlist, expected, paired = break_structure(args.netlist, work)
+            partition = args.partition_netlist if args.level == "huchen_ge" else None
+            design, _ = load(args.level, netlist, partition)
+            flagged = {}
+            failures = structure(design, flagged)
+        except (CheckError, OSError) as error:
+            say(f"FAIL scan shift self-test: {error}")
+            sys.exit(1)
         for failure in failures:
             say(f"  expected failure: {failure}")
-        if not failures:
-            say("FAIL scan shift self-test: a chain with a flop out of scan mode passed")
+        missed = [f"{kind} {instance}" for kind, instance in expected.items()
+                  if (args.level, instance) not in flagged.get(kind, set())]
+        if missed:
+            say(f"FAIL scan shift self-test: the structure checks passed {', '.join(missed)}")
+            sys.exit(1)
+        if any((args.level, paired) in instances for instances in flagged.values()):
+            say(f"FAIL scan shift self-test: {paired}, with SE through two inverters, failed")
             sys.exit(1)
 
         try:
