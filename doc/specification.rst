@@ -707,9 +707,11 @@ time them in the shift mode alone. The ports keep an input and output delay agai
 their own chain's clock (650 ps in the partition, 500 ps at the top), which the sign-off command reads
 as their budget.
 
-The exceptions rest on the scan enable reaching every scan flop's SE pin through buffers only, and on
-each scan input reaching only SI pins and partition scan inputs. The scan shift check reads both from
-the final netlists (``checks/layout/scan_shift.py``).
+The exceptions rest on the scan enable reaching every scan flop's SE pin, and at the top the partitions'
+``scan_en`` pins, through buffers and pairs of inverters and nothing else, and on each scan input reaching
+exactly one SI pin or partition scan input with no other load. The scan shift check reads both from the
+final netlists (``checks/layout/scan_shift.py``): on C7 8,374 of 8,374 SE pins and 2 scan inputs, on
+T7g 18,517 SE pins, 8 partition pins and 20 scan inputs, all passing.
 
 The partition's timing views are written without the two exceptions, so that the top's shift mode keeps
 the arcs of the partition's scan ports.
