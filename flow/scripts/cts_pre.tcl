@@ -139,6 +139,7 @@ foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
   set port_pins {}
   set port_insts {}
   set memory_insts {}
+  set register_insts {}
   set registers {}
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -156,6 +157,7 @@ foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
       dict set port_insts $pin $load
     } else {
       lappend registers $pin
+      dict set register_insts $pin $iterm
     }
   }
   puts "$port: [llength $gates] clock gates, [llength $memories] memory pins, [llength $partitions] partitions, [llength $port_pins] port registers, [llength $registers] other registers"
@@ -251,10 +253,14 @@ foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
     if {![llength $pins]} continue
     set branch_x $x
     set branch_y $y
-    if {$kind eq "memories" && [llength $pins] <= 4} {
-      # Sit among a few memory clock pins, so that the strong root drives the long wire
+    # Sit among a few memory clock pins, or at the centre of the plain registers, so that the strong
+    # root drives the long wire: the register branch's buffer at the mux took 102 ps into the tree
+    # builder's first buffer at the registers' centre once routed (run C7)
+    set sites [expr {$kind eq "memories" && [llength $pins] <= 4 ? $memory_insts :
+                     ($kind eq "registers" ? $register_insts : {})}]
+    if {[dict size $sites]} {
       lassign [group_centre [lmap pin $pins {
-        set box [[dict get $memory_insts $pin] getBBox]
+        set box [[dict get $sites $pin] getBBox]
         list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
       }]] branch_x branch_y
     }
