@@ -115,3 +115,51 @@ reads shift-mode hold -139.95 ps at SS: 631 endpoints run from top ports into th
 registers (each level times its scan ports from its own mean ``scan_clk`` arrival), 221 from the
 partitions' element outputs into the stations, and 98 from the partitions' port registers to top
 outputs. The new channel-reset check passes.
+
+Partition rebuild, runs C7 and S23
+----------------------------------
+
+Run C7 built the partition from synthesis with the frozen RTL and the flow of commit a23fcd0: the tree of
+X4 with three delay cells on the port branch, the chains ordered by leaf, the scan ports as test-only
+paths, and the threshold ECO repeated until a pass made no swap (23 swaps in the first pass, none in the
+second). The outline is C6's, 99.36 x 136.62 um. Detailed routing ended with 0 violations.
+
+The sign-off run S23 reads ``SIGNOFF FAIL`` with 25 groups passing::
+
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.002934 ns (at least 0), u_channel_ports/bank_ready[12]$_SDFF_PN0_/QN to u_bucket_choice/second_start[7]$_DFF_P_/D; 2 of 17067 endpoints miss
+    FAIL  clocks       10 of 13 items passed
+            fail port_skew/func/SS/clk_ch: 0.059191 ns (at most 0.05), u_channel_ports/read_data[152]$_DFF_P_/CLK at 0.1675, mean 0.2267; 244 of 340 port registers over
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 3 pins over; worst u_channel_clock/u_mux/B2 0.3329 ns (at most 0.32)
+            fail slew/func/FF: 21 pins over; worst u_element_buffer/u_read/_5031_/A 0.3342 ns (at most 0.32)
+
+The sdc group now passes (22 of 22), which was S13's one open item. The project's layout checks on C7
+(run LC11) read:
+
+==========================  ==================  ==================
+Figure                      C6                  C7
+==========================  ==================  ==================
+hold-buffer area            9.54% (missed)      2.36% (1,651 buffers)
+SLVT cells                  23.09%              25.98%
+utilization placed, routed  53.0%, 60.2%        53.0%, 56.3%
+cell area (sign-off)        7,060 um2           6,549 um2
+clk_ch insertion            179.8 to 268.6 ps   167.5 to 282.4 ps
+port_data registers         181.7 to 187.9 ps   172.5 to 184.3 ps
+clk_ch skew outside         88.8 ps             114.9 ps
+clk_core skew outside       84.8 ps             109.0 ps
+==========================  ==================  ==================
+
+The hold buffers fell to a quarter, since the port registers no longer run 70 ps early and few shift hops
+cross leaves. The clock tree missed in two ways. The port registers came at 167.5 ps against a mean of
+226.7 ps, because the routed gated and free branches ran later than global routing had estimated. And
+the free registers' branch buffer, placed at the mux, drove the long wire to the tree builder's first
+buffer at the registers' centre and took 102 ps once routed (50 ps at global routing)::
+
+     23.8 1046.6 ^ clk_ch_root/Y (BUFx24_ASAP7_75t_SL)
+    102.1 1148.7 ^ clk_ch_registers/Y (BUFx16f_ASAP7_75t_SL)
+     27.1 1175.8 ^ clkbuf_0_clk_ch_registers2422/Y (BUFx8_ASAP7_75t_SL)
+
+which put ``u_bucket_choice`` registers at up to 282.4 ps. Commit 97cf9da adds a fourth delay cell to the
+port branch and 20% slew margin in the repairs; commit 63cbf8b places the free registers' branch buffer
+at their centre. Run C7b rebuilds the partition from C7's placement with both.

@@ -855,3 +855,36 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - c7_partition_rebuild.rst
+   * - C7
+     - a23fcd0
+     - huchen_channel
+     - GDS from synthesis, frozen RTL, tree without the port offset, chains ordered by leaf, ECO passes to convergence (23 swaps, then 0)
+     - -2.9
+     - -0.004
+     - +8.2
+     - 0
+     - 0
+     - 6,549
+     - c7_partition_rebuild.rst
+   * - S23
+     - a23fcd0 (layout of C7)
+     - huchen_channel
+     - signoff run, both modes: FAIL (slack: setup -2.9 ps on 2 endpoints; clocks: clk_ch port registers 59.2 ps from the mean at SS; electrical: slew on 3 pins at SS, 21 at FF), 25 groups pass, sdc passes
+     - -2.9
+     - -0.004
+     - +8.2
+     - \-
+     - 0
+     - 6,549
+     - c7_partition_rebuild.rst
+   * - LC11
+     - b9808db (layout of C7)
+     - huchen_channel
+     - the project's layout checks: hold buffers 2.36%, SLVT 25.98%, utilization 53.0% placed and 56.3% routed, chains shift with 0 mismatches; clk_ch 167.5 to 282.4 ps (skew 114.9 ps), port_data registers 172.5 to 184.3 ps (170), clk_core skew 109.0 ps; flat func setup -2.9 ps at SS
+     - -2.9
+     - -0.004
+     - 0.0
+     - \-
+     - \-
+     - 6,549
+     - c7_partition_rebuild.rst
