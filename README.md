@@ -10,60 +10,34 @@ partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 
 ![Routed top, run T7b](runs/huchen_ge_route.png)
 
-The design is not signed off. The channel partition is routed to GDS from the committed flow (run C6)
-and run through the whole `signoff` command (run S13): `SIGNOFF OPEN`, with 26 groups passing, setup and
-hold met at every corner and slew within limits. Its one open item is the budget form of its two `clk_ch`
-scan ports, which the top times from the clock edge at the pin and the sign-off check reads against the
-mean clock arrival (signoff/pending).
+The design is not signed off. Both levels are routed to GDS from the committed flow and run through the
+whole `signoff` command in both modes, and the work now closes what stays open, class by class.
 
-The top with the rate RTL (commits 5a6e4e0 and e799d49, workload rate 4.669 elements a cycle) is built
-from synthesis with the clock tree of commit 73d33d7 and the clock trees' cells held in place through
-global routing (commit 72df8d6), routed in detail with 0 violations and taken through the route stage's
-threshold and grid ECOs to GDS (run T7b, runs/t7_top_new_rtl.rst). Three later passes of the threshold
-ECO on the routed database (runs T7d, T7f and T7g; threshold swaps only, so the wires are T7b's) took
-the top's timing misses down to two. Its `signoff` runs S21 on T7f and S22 on T7g, the current
-database, give `SIGNOFF OPEN` with 21 groups passing, DRC, LVS and routing among them, and read the
-same items; func setup and hold are met at every corner, and shift-mode hold at SS is met. The misses
-are open items:
+The partition was built again from synthesis (run C7, runs/c7_partition_rebuild.rst) with a clock tree
+that has no scheduled offset at its `clk_ch` port registers, scan chains ordered by clock-tree leaf, the
+scan ports as test-only paths in func mode, and the threshold ECO repeated until a pass makes no swap.
+Its hold buffers fell from 9.54% to 2.36% of the cell area and its sdc group now passes. Its sign-off
+run S23 reads `SIGNOFF FAIL` on three items: setup -2.9 ps at SS on two paths out of the channel input
+registers, the port registers 59.2 ps before the `clk_ch` mean (at most 50), and slew a few mV over the
+limit on 3 pins at SS and 21 at FF. Run C7b, built from C7's placement with the fixes for these, is
+described in the same record.
 
-- the 16 channel request outputs, -0.95 ps at SS through the partition's view, whose cells are all
-  SLVT already;
-- shift-mode hold -2.7 ps at FF on `scan_in[16]` into a partition, behind two top cells that are RVT
-  already;
-- slew on 13 pins at SS (37 in S19), and 2,742 ports that meet a partition pin with no top buffer;
-- clock slew at TT, 99.1 ps on 19 of 18,521 clock pins, on leaf buffers that are SLVT already;
-- IR drop 4.51% against 2%;
-- the raw core reset at the stations' 64 `elem_bank` registers, through the partitions'
-  `out_elem_valid`, which each partition gates with the raw reset (read in S19 and S21, and first
-  taken for the command's reading of the partitions' reset pins alone);
-- the eight `clk_chN` stubs, the partitions' reset pins ('tool:', read the same by signoff 1.6d in
-  S21) and the top's cell count.
+The top's current database is T7g (the rate RTL of commit e799d49 with C6's partition), signed off in
+run S22: `SIGNOFF OPEN` with 21 groups passing, func setup and hold met at every corner, and these
+misses, each in signoff/pending with its cause:
 
-The RTL is frozen at commit e799d49 (specification, RTL freeze). S19 was read as calling for no RTL
-change, but its crossings group, like S21's, reads the raw core reset at the stations' `elem_bank`
-registers that commit 5a6e4e0 added. That is the reason for the first RTL change after the freeze,
-commit 988b797: the bank register loads from the element's bank and abort flag alone, and the
-registered `elem_valid` qualifies it after the register. The bench, coverage and mutants read as
-before on it, but the top has not been built through layout with it yet: the layouts and sign-off
-runs above are of commit e799d49. Run T8 builds the top with it through the clock tree (func setup
--1.21 ps and hold +9.88 ps after repair, as T7), and stopped there.
+- the 16 channel request outputs, -0.95 ps at SS through the partition's view;
+- shift-mode hold -2.7 ps at FF on `scan_in[16]` into a partition;
+- slew on 13 pins at SS, and clock slew at TT on 19 of 18,521 clock pins;
+- IR drop: with the chip's M8 feed grid of the revised plan, VDD 1.30% and VSS 2.24% against 2%, worst
+  beside the reorder banks (run Q2; 4.51% with bumps on M7 every 40 um);
+- the `clk_chN` nets without parasitics, and the core reset at the stations' `elem_bank` registers.
 
-The threshold ECO's later passes (runs/t7_top_new_rtl.rst):
-
-- T7d (commit 69d6716) steps hold buffers on missing setup paths to faster twins where both fast-corner
-  sessions leave them hold room: setup at SS from -15.8 ps (S19) to -1.8 ps (S20).
-- T7f (commit 3913905) steps five of the `clk_cfg` root's 15 delay buffers to LVT, so that the
-  `clk_cfg` registers are clocked earlier and their shift-mode inputs meet hold at SS (S19: -28.3 ps),
-  steps the drivers of pins over the slew limit, and walks each missing endpoint's next paths. A
-  what-if run (Q1) in sign-off's own timing chose the five steps: more take hold from the `cfg_rdata`
-  outputs at FF.
-- T7g (commit 3836367) applies the ECO's margins, which had acted as 0 since the ECO was written: the
-  ECO compared slacks in ps with margins in seconds. In the ECO's own timing, func hold rose to +10.7 ps
-  at SS and +4.3 ps at FF with 72 more swaps, and the open items stayed as in S21.
-
-A buffer ECO for the shift-hold and slew misses (run T7c, `make eco-hold-top`) placed its 41 buffers,
-but its incremental detailed routing did not finish: 6,882 violations after a 48-minute first pass.
-It is not in the build.
+The top has not yet been built with the changes since T7g: the station's bank register (commit
+988b797), the age order that stores only an upper triangle (commit a769386, 86,577 cells in
+synthesis), the partitions two rows above the south edge so that every south port gets a wire (commit
+a23fcd0), the balanced `clk_core` trunk (runs X5 and X6 at the clock-tree stage, still over its
+250 ps budget at placement), and the M8 feed grid.
 
 ## Targets and measured results
 
@@ -95,79 +69,28 @@ It is not in the build.
 
 ## Open items
 
-- Rate: the workload run gives 4.669 elements a cycle at seed 1 and 4.507 to 4.755 at seeds 1 to 5
-  (commit e799d49), against the 4.5 floor and the 5.0 aim. A single seed scatters by about 0.09; over
-  seeds 1 to 120 the mean is 4.623 and 2 seeds stay under 4.5. The 512-entry window over the round trip
-  is the limit: of the slowest element's 106 cycles, 22 wait for a bank held by an earlier bucket and 24
-  wait for older beats at the reorder head (specification, Throughput). The two RTL changes that gained
-  the rate add logic on the return queues' requests to the bank arbiters and on the head check. Run
-  S19 on the routed top (T7b) finds no miss on those paths.
-- Partition (run S13 on run C6, 26 groups pass): the sdc group reads the two `clk_ch` scan ports against
-  the mean `clk_ch` arrival, while they are budgeted from the clock edge at the pin, as the top times
-  them. A project file may not set a budget at the pin (run S12 failed the lock), and a budget against the
-  mean arrival that the check accepts missed setup by 337.8 ps on `scan_in[1]` in a probe run, so the
-  item stays open in signoff/pending. A post-route ECO with hold buffers (`make eco-hold-channel`)
-  rerouted the whole block and was stopped at 1.5 million violations, so it is not in the build
-  (runs/c3_partition_route.rst).
-- Partition, project's own checks (run C6): hold buffers take 9.54% of the cell area, utilization ends at
-  60.2%, and the `clk_ch` skew outside the schedule is 137.3 ps.
-- Top (runs S21 on T7f and S22 on T7g, the rate RTL of commit e799d49):
-  - 16 channel request outputs miss by up to 0.95 ps at SS, on paths through the partition's view from
-    its `clk_ch` pin with no top cell. All cells on the partition's side are SLVT, so a swap cannot mend
-    them: the partition needs its port registers clocked earlier or one buffer less on the path.
-  - Shift-mode hold -2.7 ps at FF on `scan_in[16]` into `u_channel6/scan_in[0]`, behind two top cells
-    (`hold25927`, BUFx2, and `wire4098`, BUFx12f) that are RVT already. Earlier records called this a
-    port with no top cell between, which was wrong. Only a delay cell, with new routing, or hold margin
-    at the partition's `scan_in[0]` can mend it.
-  - Slew over 0.32 ns on 13 pins at SS and 11 at TT and FF, on long wires or behind drivers with no
-    faster twin; buffers need new routing. The buffer ECO (run T7c) did not finish its incremental
-    detailed routing (6,882 violations after a 48-minute first pass at 31 GB).
-  - 2,742 top ports meet a partition pin with no top buffer, since the ports on the south edge lie over
-    the partition pins that they feed.
-  - Clock slew 99.1 ps against 60 at TT on 19 of 18,521 clock pins. Their leaf buffers are SLVT already
-    (what-if run Q1), so they need larger buffers or split leaves. The `clk_core` port-register skew
-    passes.
-  - IR drop 4.51% against 2% after three grids (the top may use nothing above M7, and the chip feeds it
-    only at the 40 um bumps).
-  - The eight `clk_chN` nets read as without parasitics.
-  - The project's own checks on T7g (run LC9): all 20 chains shift with 0 mismatches; flat func setup
-    +1.9 ps at SS, and flat func hold -0.01 ps at SS on one station register that samples a partition
-    output register with no top cell between (sign-off by the partition's views reads hold met);
-    `clk_core` insertion 432.2 to 671.4 ps through the hierarchy with 239.2 ps of skew outside the
-    schedule.
-  - A clock ECO that clones the overloaded clock buffers (`make eco-clock-top`) stays out of the build,
-    like the buffer ECO (runs/t5b_top_eco.rst).
-- The threshold ECO's margins (8 ps for setup, 4 and 8 ps for hold) acted as 0 from commit a60db56 to
-  commit 3913905, since it compared slacks in ps with margins in seconds. The partition of run C6 and
-  the top's runs T5 to T7f were made so; commit 3836367 puts it right, and run T7g is the first top made
-  with the margins applied. The partition has not been built again with them.
-- A build from a clean checkout runs the threshold ECO once after detailed routing; the top's runs T7d,
-  T7f and T7g each ran it again on the routed database, so a clean build does not repeat their swaps
-  exactly.
-- IR drop at the top: what-if analyses on T5b (runs/t6_clock_tree_ir.rst) show that more M7 copper alone
-  cannot reach 2%. Twice the M7 copper gives 4.0%. The partitions' share lies in their own M6 supply
-  pins, and the strip's in the via stacks and rails beside the reorder banks, which still read 17.9 mV
-  with M5 to M7 at 1% of their resistance.
-- The channel resets reach only the partitions' reset pins at the top, which the `signoff` command
-  reads as 'no flip-flop', since it does not look inside a hardened partition (a 'tool:' row in
-  signoff/pending). The core reset reaches those pins too, and also, through the partitions'
-  `out_elem_valid` (gated inside with the raw reset), the 64 `elem_bank` registers of the stations that
-  commit 5a6e4e0 added. On reset assertion they may sample that output's fall asynchronously, two cycles
-  before the synchronized core reset clears them. Commit 988b797 loads `elem_bank` from the element's
-  bank alone; the top must be built again with it before sign-off can read the change
-  (signoff/pending).
-- The plan's 20 scan chains cannot hold the flops within 3,500 each at either level. More chains need
-  more scan ports, which changes the interface that the plan fixes.
-- The top's own logic is about 4.9 times its estimate and the partition 1.5 times. Both were kept, because
-  the queues and the eight-part bucket store are what reach the rate; the specification gives the reason.
-- Only the armed bucket is sure to meet the 5-cycle bank-flag rule; with several banks waiting, another
-  bucket whose flag rises can take 6 cycles unless it holds one entry (specification, Drain).
-- Surviving mutants, a visible one among them, and a race that a finer reset sweep showed in the bench
-  are listed in the verification plan.
-- RTL freeze is declared at commit e799d49 (specification, RTL freeze); the reset reading above is the
-  reason for the first change after it, commit 988b797. The scan-chain limit and the top's
-  cell count stay missed: more chains need more scan ports than the interface's 20, and the logic serves
-  the rate.
+Every item is in signoff/pending with its figure and cause; the main ones:
+
+- Rate: 4.669 elements a cycle at seed 1 and 4.507 to 4.755 at seeds 1 to 5 (mean 4.623 over seeds 1
+  to 120), against the 4.5 floor and the 5.0 aim (specification, Throughput).
+- The 5-cycle bank-flag rule holds only for a bucket prepared ahead of its flag. The testbench now checks
+  every rising flag in every run and has a directed case of a flag rising in the middle of a long bucket;
+  on today's RTL these runs fail, and they are kept as misses until the drain change lands. That change
+  (a bucket in progress yields the next port slot) is written but not merged: its first form grew the
+  partition's cells by 7.7%, which the locked outline cannot take (about 58% placed against 54 +-3%).
+- Partition (runs C7 and S23): the port registers at 172.5 to 184.3 ps after the `clk_ch` pin against the
+  plan's 170 ps, and `clk_ch` skew outside the schedule 114.9 ps against 80 ps, behind a branch buffer
+  that took 102 ps once routed (fixed for C7b).
+- Top: the items above; the `clk_core` trunk, 251.1 to 371.3 ps to the partition pins against 250 ps
+  (run LC10); flat shift-mode hold -139.95 ps at SS, from the two levels' different scan-clock references
+  and the partitions' element outputs (run LC10); the 2,742 south ports meet the partitions' port buffers
+  with no top buffer.
+- The channel resets reach only the partitions' reset pins, which the `signoff` command reads as 'no
+  flip-flop' ('tool:' row); the project's check `checks/layout/channel_resets.py` stands in (passes on
+  T7g).
+- Surviving mutants and the bench's known gaps are listed in the verification plan.
+- RTL freeze is declared at commit e799d49 (specification, RTL freeze); commits 988b797 and a769386 are
+  the changes after it, each with its reason.
 
 ## Test command
 
