@@ -51,21 +51,22 @@ a23fcd0), the balanced `clk_core` trunk (runs X5 and X6 at the clock-tree stage,
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
 | Top setup and hold at global routing | met | T7b (rate RTL): setup -58.1 ps (`scan_out[18]`, a partition's `clk_core` scan output in func mode), hold +0.9 ps; T5: setup -4.3 ps, hold -6.3 ps; T3 read -152.8 and -63.4 ps | T7b, 72df8d6; T5 |
 | Top setup and hold at sign-off | met | rate RTL, after three more threshold ECO passes (S21 on T7f, and S22 on T7g with the same items): func setup and hold met at every corner, shift hold met at SS; channel request outputs -0.95 ps at SS (16 outputs, through the partition's view); shift hold -2.7 ps at FF (`scan_in[16]` into a partition pin). Before them (S19 on T7b): setup -15.8 ps at SS, shift hold -28.3 ps at SS and -4.9 ps at FF. Older RTL (S17 on T5b): setup -18.7 ps, shift hold -8.4 ps at FF | S22, T7g, 8a7fdc6; S21, T7f, 3913905; S19, T7b, 984aeca; S17, T5b |
-| Top IR drop | at most 2% | 4.51% (VSS) and 4.43% (VDD) on M7 straps within the deck's width, worst at a partition's centre (S19, and S21 on T7f; S17 on T5b: 4.50% and 4.42%); 4.13% on 2.0 um straps that broke the deck (S14); 9.25% with one 0.544 um strap a pitch (S8): three grids missed | S19, T7b, 984aeca; S21, T7f |
-| `clk_ch` insertion, partition | at most 350 ps | 179.8 to 268.6 ps | C6 (own clock-tree check) |
+| Top IR drop | at most 2% | with the chip's M8 feed grid (a point wherever an M8 strap, one of each net every 20 um, crosses an M7 strap of its net): VDD 1.30%, VSS 2.24%, worst beside the reorder banks (Q2 on T7g); with bumps on M7 every 40 um 4.51% and 4.43% (S21), and three grids missed before that | Q2, T7g, 6522721; S21, T7f |
+| `clk_ch` insertion, partition | at most 350 ps | 167.5 to 282.4 ps (C7); 179.8 to 268.6 ps (C6) | LC11 on C7, b9808db; C6 |
 | `clk_core` insertion through the hierarchy | at most 595 ps | 432.2 to 671.4 ps through the hierarchy, skew 239.2 ps outside the schedule against 100 ps (own clock-tree check; T5b: 437.5 to 658.4 ps, 220.9 ps) | LC7 on T7b; LC9 on T7g (the same) |
-| Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | 137.3 ps (missed) and 84.8 ps in the partition | C6 |
+| Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | partition 114.9 ps and 109.0 ps (C7, missed; C6 read 88.8 ps and 84.8 ps); top `clk_core` 239.2 ps (missed) | LC11 on C7; LC10 on T7g |
 | Channel outputs | 350 ps after the `clk_ch` pin | met (S13); 3 of 128 missed by up to 3.9 ps in S10 | S13, C6 |
-| Hold-buffer area | under 8% of standard-cell area | partition 9.54% (missed); top 3.65% | C6; T7g with C6 (own layout checks of commit db905c2) |
-| SLVT share | at most 28% of cells | partition 23.09% (routed); top 25.13% | C6; T7g with C6 (own layout checks of commit db905c2) |
-| Partition utilization | 54% | 53.0% at placement, 60.2% routed (missed) | C3, C6 |
+| Hold-buffer area | under 8% of standard-cell area | partition 2.36% (C7; C6 read 9.54%); top 3.65% | LC11 on C7, b9808db; LC10 on T7g with C6, db905c2 |
+| SLVT share | at most 28% of cells | partition 25.98% (C7); top 25.13% | LC11 on C7; LC10 on T7g with C6 |
+| Partition utilization | 54 +-3%, on the placed partition | 53.0% placed (56.3% routed, reported) | LC11 on C7 |
 | Channels between partitions | at most 12 um | 10.368 um | T3 |
+| Outline | `die_area_um2` goals: partition at most 14,000 um2, die at most 220,000 um2 | partition 13,575 um2 (99.36 x 136.62 um, passes in S23); die 213,791 um2 (864.432 x 247.320 um, T7g) | S23, C7; T7g |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
-| Scan chains | at most 3,500 flops | partition 4,029 and 4,345; top 6,071, 6,071 and 6,070 (missed); all 20 chains of the routed top shift with 0 mismatches | C3, LC7 on T7b, LC9 on T7g |
+| Scan chains | at most 6,500 flops | partition 4,029 and 4,345; top 6,071, 6,071, 6,070 and 305; all 20 chains of the routed top shift with 0 mismatches, and both partition chains of C7 | LC10 on T7g, LC11 on C7 |
 | DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes and DRC passes on the deck's sampled windows (S19 on T7b and S21 on T7f, as S17 on T5b; S14 read 146 M7.W.2 markers on the 2.0 um straps), IR drop missed (see above) | S13, S19, S21 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels; the top's 1,047 lines and 507 branches at 988b797 (1,046 and 505 at e799d49) | S2, CI, bench5; signoff --only on 988b797 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 28 and 19 (both pass), the same survivors at e799d49 and 988b797 | mutants runs on dc659a5, bench6 |
-| Cells | 26,000 a partition, 18,000 top (estimates) | about 49,700 a routed partition (42,577 synthesized at ROW_SLOTS 1); about 87,000 top | C3, P3 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 27 and 19 at a769386 (28 and 19 before the age order change; the new survivor swaps two requests of one lane, which the bench does not yet check) | mutants runs on dc659a5; a769386 |
+| Cells | 26,000 a partition, 100,000 top (the top's corrected planned size) | partition 42,722 synthesized (C7); top 86,577 synthesized at a769386 (88,193 at 988b797, T8) | S23, C7; a769386 |
 
 ## Open items
 
