@@ -14,14 +14,11 @@ module chan_bucket_choice #(
     input  wire [31:0]                 bank_ready,
     input  wire                        close_accept,
     input  wire [4:0]                  close_bank,
-    input  wire                        reading,
-    input  wire [2:0]                  reading_part,
+    input  wire [7:0]                  parts_held,
     input  wire                        next_taken,
-    input  wire                        drain_idle,
     output wire                        next_valid,
-    output wire [6:0]                  next_address,
-    output wire                        hold,
-    output wire                        abandon
+    output wire                        next_fresh,
+    output wire [6:0]                  next_address
 );
 
     localparam BUCKETS = 32 * ROW_SLOTS;
@@ -34,8 +31,12 @@ module chan_bucket_choice #(
     reg  [31:0]          busy;
     reg  [31:0]          closing;
     reg  [31:0]          closed;
+    reg  [31:0]          ready_last;
+    reg  [31:0]          fresh;
+    wire [31:0]          fresh_now;
+    wire [31:0]          bank_pending;
     wire [BUCKETS-1:0]   bank_open;
-    reg  [31:0]          bank_waiting;
+    wire [BUCKETS-1:0]   bank_fresh;
     wire [2*BUCKETS-1:0] slot_code;
     wire [7:0]           take;
     wire [7:0]           done;
@@ -49,22 +50,11 @@ module chan_bucket_choice #(
     reg  [8*5-1:0]       second_bank;
     reg  [8*2-1:0]       second_slot;
     reg  [8*4-1:0]       second_start;
-    reg  [7:0]           arm_valid;
-    reg  [8*5-1:0]       arm_bank;
-    reg  [8*2-1:0]       arm_slot;
-    reg  [8*4-1:0]       arm_start;
-    wire [7:0]           arm_pick;
+    reg  [7:0]           pair_fresh;
     wire                 any_choice;
-    wire                 no_pair;
-    wire                 arm_offer;
-    reg  [31:0]          armed;
-    reg                  armed_any;
-    reg                  arm_taken;
-    wire                 ready_seen;
-    wire                 armed_ready;
-    reg                  dropped;
-    reg  [2:0]           armed_part;
-    reg  [1:0]           armed_slot;
+    wire                 any_fresh;
+    wire [7:0]           fresh_choice;
+    wire [7:0]           pickable;
     reg                  last_valid;
     reg  [4:0]           last_bank;
     wire [7:0]           use_second;
@@ -96,12 +86,16 @@ module chan_bucket_choice #(
     generate
         for (b = 0; b < BUCKETS; b = b + 1) begin : g_bucket
             assign bank_open[b] = bank_ready[b / ROW_SLOTS] & ~busy[b / ROW_SLOTS];
+            assign bank_fresh[b] = fresh_now[b / ROW_SLOTS];
             assign last_open[b] = ~recent[b / ROW_SLOTS];
             assign slot_code[2*b +: 2] = b % ROW_SLOTS;
         end
 
         for (p = 0; p < 8; p = p + 1) begin : g_part
             wire [BUCKETS-1:0] eligible;
+            wire [BUCKETS-1:0] eligible_fresh;
+            wire               part_fresh;
+            wire [BUCKETS-1:0] search;
             wire [31:0]        bank_has;
             wire [31:0]        below_one;
             wire [31:0]        below_two;
@@ -116,14 +110,6 @@ module chan_bucket_choice #(
             reg  [1:0]         second_slot_code;
             reg  [3:0]         first_start_code;
             reg  [3:0]         second_start_code;
-            wire [BUCKETS-1:0] armable;
-            wire [31:0]        arm_has;
-            wire [31:0]        arm_bank_hot;
-            wire [BUCKETS-1:0] arm_slot_first;
-            wire [BUCKETS-1:0] arm_hot;
-            reg  [4:0]         arm_bank_code;
-            reg  [1:0]         arm_slot_code;
-            reg  [3:0]         arm_start_code;
             integer            n;
 
             // synchronize the hand-off toggle
@@ -133,17 +119,19 @@ module chan_bucket_choice #(
                 .q   (handoff_seen[p])
             );
 
-            // release a part after its last bucket-store read has been issued
-            assign part_busy[p] = (next_valid & (part_pick[p] | arm_pick[p])) | (reading & (reading_part == p))
-                                | ((armed_any | dropped) & (armed_part == p));
+            // release a part once the drain holds none of its entries
+            assign part_busy[p] = (next_valid & part_pick[p]) | parts_held[p];
             assign done[p] = part_valid[p] & ~(|pending[BUCKETS*p +: BUCKETS]) & ~part_busy[p];
 
-            // find the part's two lowest eligible banks
+            // find the part's two lowest eligible banks, fresh banks alone if it has any
             // The second one stands in when the first bank was taken in the cycle the pair was found.
             assign eligible = pending[BUCKETS*p +: BUCKETS] & bank_open & last_open;
+            assign eligible_fresh = eligible & bank_fresh;
+            assign part_fresh = |eligible_fresh;
+            assign search = part_fresh ? eligible_fresh : eligible;
 
             for (b = 0; b < 32; b = b + 1) begin : g_bank_has
-                assign bank_has[b] = |eligible[b * ROW_SLOTS +: ROW_SLOTS];
+                assign bank_has[b] = |search[b * ROW_SLOTS +: ROW_SLOTS];
             end
 
             chan_count_below u_below (
@@ -157,9 +145,9 @@ module chan_bucket_choice #(
 
             for (b = 0; b < BUCKETS; b = b + 1) begin : g_slot_first
                 if (b % ROW_SLOTS == 0) begin : g_low
-                    assign slot_first[b] = eligible[b];
+                    assign slot_first[b] = search[b];
                 end else begin : g_high
-                    assign slot_first[b] = eligible[b] & ~(|eligible[b - (b % ROW_SLOTS) +: (b % ROW_SLOTS)]);
+                    assign slot_first[b] = search[b] & ~(|search[b - (b % ROW_SLOTS) +: (b % ROW_SLOTS)]);
                 end
                 assign first_hot[b] = first_bank_hot[b / ROW_SLOTS] & slot_first[b];
                 assign second_hot[b] = second_bank_hot[b / ROW_SLOTS] & slot_first[b];
@@ -196,6 +184,10 @@ module chan_bucket_choice #(
             end
 
             always @(posedge clk) begin
+                pair_fresh[p] <= part_fresh;
+            end
+
+            always @(posedge clk) begin
                 first_bank[5*p +: 5] <= first_bank_code;
                 first_slot[2*p +: 2] <= first_slot_code;
                 first_start[4*p +: 4] <= first_start_code;
@@ -204,73 +196,19 @@ module chan_bucket_choice #(
                 second_start[4*p +: 4] <= second_start_code;
             end
 
-            // find the part's lowest bank that waits for its flag with no bucket in flight
-            // Its bucket is read ahead while the drain has nothing else to do.
-            for (b = 0; b < BUCKETS; b = b + 1) begin : g_armable
-                assign armable[b] = pending[BUCKETS*p + b] & bank_waiting[b / ROW_SLOTS] & last_open[b];
-            end
-
-            for (b = 0; b < 32; b = b + 1) begin : g_arm_has
-                assign arm_has[b] = |armable[b * ROW_SLOTS +: ROW_SLOTS];
-            end
-
-            assign arm_bank_hot = arm_has & (~arm_has + 32'd1);
-
-            for (b = 0; b < BUCKETS; b = b + 1) begin : g_arm_slot
-                if (b % ROW_SLOTS == 0) begin : g_low
-                    assign arm_slot_first[b] = armable[b];
-                end else begin : g_high
-                    assign arm_slot_first[b] = armable[b] & ~(|armable[b - (b % ROW_SLOTS) +: (b % ROW_SLOTS)]);
-                end
-                assign arm_hot[b] = arm_bank_hot[b / ROW_SLOTS] & arm_slot_first[b];
-            end
-
-            always @(*) begin
-                arm_bank_code = 5'd0;
-                for (n = 0; n < 32; n = n + 1) begin
-                    arm_bank_code = arm_bank_code | ({5{arm_bank_hot[n]}} & n[4:0]);
-                end
-                arm_slot_code = 2'd0;
-                arm_start_code = 4'd0;
-                for (n = 0; n < BUCKETS; n = n + 1) begin
-                    arm_slot_code = arm_slot_code | ({2{arm_hot[n]}} & slot_code[2*n +: 2]);
-                    arm_start_code = arm_start_code | ({4{arm_hot[n]}} & start[4*(BUCKETS*p + n) +: 4]);
-                end
-            end
-
-            always @(posedge clk) begin
-                if (!rst_n || clear) begin
-                    arm_valid[p] <= 1'b0;
-                end else begin
-                    arm_valid[p] <= |arm_has;
-                end
-            end
-
-            always @(posedge clk) begin
-                arm_bank[5*p +: 5] <= arm_bank_code;
-                arm_slot[2*p +: 2] <= arm_slot_code;
-                arm_start[4*p +: 4] <= arm_start_code;
-            end
-
             // skip a bank taken in the last cycle, which the pair does not know yet
             assign use_second[p] = last_valid & (first_bank[5*p +: 5] == last_bank);
             assign has_choice[p] = use_second[p] ? second_valid[p] : first_valid[p];
             assign choice_bank[5*p +: 5] = use_second[p] ? second_bank[5*p +: 5] : first_bank[5*p +: 5];
             assign choice_start[4*p +: 4] = use_second[p] ? second_start[4*p +: 4] : first_start[4*p +: 4];
 
-            // oldest part with a choice
-            // or else the oldest part with a bucket to arm
-            // Arming waits for a cycle in which no part has a pair, so that it stays off the path
-            // through the take check. The arm pair needs no take check of its own, because the
-            // drain is idle only when no bucket was taken in the cycle before.
-            assign part_pick[p] = has_choice[p] & ~(|(has_choice & older[8*p +: 8]));
-            assign arm_pick[p] = no_pair & arm_valid[p] & ~(|(arm_valid & older[8*p +: 8]));
-            assign bank_terms[5*p +: 5] = ({5{part_pick[p]}} & choice_bank[5*p +: 5])
-                                        | ({5{arm_pick[p]}} & arm_bank[5*p +: 5]);
-            assign slot_terms[2*p +: 2] = ({2{part_pick[p]}} & (use_second[p] ? second_slot[2*p +: 2] : first_slot[2*p +: 2]))
-                                        | ({2{arm_pick[p]}} & arm_slot[2*p +: 2]);
-            assign start_terms[4*p +: 4] = ({4{part_pick[p]}} & choice_start[4*p +: 4])
-                                         | ({4{arm_pick[p]}} & arm_start[4*p +: 4]);
+            // take the oldest part with a fresh choice, or else the oldest part with a choice
+            assign fresh_choice[p] = has_choice[p] & pair_fresh[p];
+            assign pickable[p] = any_fresh ? fresh_choice[p] : has_choice[p];
+            assign part_pick[p] = pickable[p] & ~(|(pickable & older[8*p +: 8]));
+            assign bank_terms[5*p +: 5] = {5{part_pick[p]}} & choice_bank[5*p +: 5];
+            assign slot_terms[2*p +: 2] = {2{part_pick[p]}} & (use_second[p] ? second_slot[2*p +: 2] : first_slot[2*p +: 2]);
+            assign start_terms[4*p +: 4] = {4{part_pick[p]}} & choice_start[4*p +: 4];
 
             // order the parts by hand-off, lower part first when two arrive together
             for (b = 0; b < 8; b = b + 1) begin : g_older
@@ -291,8 +229,6 @@ module chan_bucket_choice #(
                         pending[BUCKETS*p + b] <= 1'b0;
                     end else if (take[p]) begin
                         pending[BUCKETS*p + b] <= waiting[BUCKETS*p + b];
-                    end else if (dropped && armed[b / ROW_SLOTS] && (armed_part == p) && ({30'd0, armed_slot} == b % ROW_SLOTS)) begin
-                        pending[BUCKETS*p + b] <= 1'b1;
                     end else if (recent[b / ROW_SLOTS] && (last_part == p) && (last_slot == b % ROW_SLOTS)) begin
                         pending[BUCKETS*p + b] <= 1'b0;
                     end
@@ -319,14 +255,30 @@ module chan_bucket_choice #(
         end
     end
 
-    // register the banks that wait for their flag, to keep the arm search off the flag and busy nets
-    // A bank taken in the cycle before is masked by the taken-bank register, and one taken in the
-    // current cycle leaves the drain busy, so the register is never one take behind when it is used.
+    // mark a bank fresh when its flag rises while a bucket of it waits, until the bucket is taken
+    // The rise counts in the cycle in which the registered flag shows it, so that a fresh bank reaches
+    // the pairs without a register of its own.
+    generate
+        for (b = 0; b < 32; b = b + 1) begin : g_waiting
+            wire [8*ROW_SLOTS-1:0] bank_buckets;
+
+            for (p = 0; p < 8; p = p + 1) begin : g_part_bucket
+                assign bank_buckets[ROW_SLOTS*p +: ROW_SLOTS] = pending[BUCKETS*p + ROW_SLOTS*b +: ROW_SLOTS];
+            end
+
+            assign bank_pending[b] = |bank_buckets;
+        end
+    endgenerate
+
+    assign fresh_now = fresh | (bank_ready & ~ready_last);
+
     always @(posedge clk) begin
         if (!rst_n || clear) begin
-            bank_waiting <= 32'd0;
+            ready_last <= 32'd0;
+            fresh <= 32'd0;
         end else begin
-            bank_waiting <= ~bank_ready & ~busy & ~recent;
+            ready_last <= bank_ready;
+            fresh <= (fresh | (bank_ready & ~ready_last & bank_pending)) & ~recent;
         end
     end
 
@@ -358,69 +310,18 @@ module chan_bucket_choice #(
     always @(*) begin
         pick_part = 3'd0;
         for (q = 0; q < 8; q = q + 1) begin
-            if (part_pick[q] || arm_pick[q]) begin
+            if (part_pick[q]) begin
                 pick_part = q[2:0];
             end
         end
     end
 
     assign any_choice = |has_choice;
-    assign no_pair = ~(|first_valid);
-    assign arm_offer = no_pair & drain_idle & ~armed_any & (|arm_valid);
-    assign next_valid = run & ((any_choice & (~hold | abandon)) | arm_offer);
+    assign any_fresh = |fresh_choice;
+    assign next_valid = run & any_choice;
+    assign next_fresh = any_fresh;
     assign next_address = {pick_part, pick_start};
     assign load = next_taken;
-
-    // hold the armed bucket's first request until its registered flag is 1
-    // Every arming register follows from the registered arm take, to keep the late take off them.
-    // The hold is cleared a cycle after the flag is seen, so the flag stays off the drain loop.
-    always @(posedge clk) begin
-        if (!rst_n || clear) begin
-            arm_taken <= 1'b0;
-        end else begin
-            arm_taken <= load & no_pair;
-        end
-    end
-
-    assign hold = armed_any | arm_taken;
-    assign armed_ready = |(armed & bank_ready);
-    assign ready_seen = armed_ready | (arm_taken & (|(recent & bank_ready)));
-
-    // drop the armed bucket for a ready bank or a stopped core side
-    // The drain takes the ready bank's bucket in the same cycle, so arming never delays it. The
-    // bucket is made pending again a cycle later, to keep the wide update off the drop.
-    assign abandon = armed_any & ~armed_ready & (~run | ~no_pair);
-
-    always @(posedge clk) begin
-        if (!rst_n || clear) begin
-            dropped <= 1'b0;
-        end else begin
-            dropped <= abandon;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n || clear || abandon || ready_seen) begin
-            armed_any <= 1'b0;
-        end else if (arm_taken) begin
-            armed_any <= 1'b1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n || clear || dropped || ready_seen) begin
-            armed <= 32'd0;
-        end else if (arm_taken) begin
-            armed <= recent;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (arm_taken) begin
-            armed_part <= last_part;
-            armed_slot <= last_slot;
-        end
-    end
 
     always @(posedge clk) begin
         if (!rst_n || clear) begin
@@ -456,8 +357,6 @@ module chan_bucket_choice #(
                     busy[b] <= 1'b0;
                     closing[b] <= 1'b0;
                     closed[b] <= 1'b0;
-                end else if (dropped && armed[b]) begin
-                    busy[b] <= 1'b0;
                 end else if (closed[b] && !bank_ready[b]) begin
                     busy[b] <= 1'b0;
                     closing[b] <= 1'b0;

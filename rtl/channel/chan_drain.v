@@ -1,24 +1,25 @@
 // Bucket drain and request issue
-module chan_drain (
+module chan_drain #(
+    parameter HELD_DEPTH = 4
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        run,
     input  wire        clear,
     input  wire        next_valid,
+    input  wire        next_fresh,
     input  wire [6:0]  next_address,
     output wire        next_taken,
-    output wire        reading,
-    output wire [2:0]  reading_part,
+    output wire [7:0]  parts_held,
     output wire        store_read,
     output wire [6:0]  store_address,
     input  wire [63:0] store_data,
     input  wire        slot_free,
     input  wire        pending_full,
     input  wire        credit_return,
-    input  wire        hold,
-    input  wire        abandon,
     output wire        issue,
     output wire [47:0] request,
+    output wire        push,
     output wire [57:0] pending_entry,
     output wire        idle
 );
@@ -26,27 +27,61 @@ module chan_drain (
     reg  [6:0]  read_address;
     reg         data_valid;
     reg         entry_first;
+    reg         data_fresh;
     wire        entry_last;
     reg         run_valid;
-    reg         run_first;
     reg         run_closing;
+    reg  [6:0]  run_address;
     reg  [31:0] run_granule;
     reg  [3:0]  run_mask;
     reg  [8:0]  run_tag;
     reg  [2:0]  run_count;
     reg  [54:0] run_pairs;
+    reg         gather_valid;
+    reg  [2:0]  gather_length;
+    reg  [2:0]  gather_count;
+    reg  [54:0] gather_pairs;
+    reg  [HELD_DEPTH-1:0] held_valid;
+    reg  [7*HELD_DEPTH-1:0] held_address;
+    reg  [HELD_DEPTH-1:0] held_first;
     reg  [5:0]  credits;
     wire [31:0] entry_granule;
     wire [1:0]  entry_element;
     wire [8:0]  entry_seq;
     wire [3:0]  entry_mask;
+    wire [10:0] entry_pair;
+    wire [2:0]  lead_length;
+    wire [3:0]  lead_mask;
+    wire        lead_whole;
+    wire        reading;
+    wire        normal;
     wire        run_open;
+    wire        fresh_offer;
+    wire        preempt;
+    wire        switch;
+    wire        suspend;
+    wire        start_next;
+    wire        take;
+    wire        resume;
+    wire        output_free;
+    wire        lead_ready;
+    wire        lead_credit_ok;
+    wire        lead_go;
+    wire        lead_alone;
+    wire        lead_issue;
+    wire        lead_gather;
+    wire        gather_take;
+    wire        gather_done;
+    wire [54:0] gather_entry;
     wire        credit_ok;
     wire        issue_ok;
+    wire        run_issue;
     wire        merge_ok;
     wire        granule_same;
+    wire        mergeable;
     wire        merge;
     wire        start_run;
+    wire        consume;
     wire        fast;
     wire        fast_issue;
     wire        fast_credit_ok;
@@ -54,83 +89,156 @@ module chan_drain (
     wire [2:0]  fast_position;
     wire [54:0] fast_pairs;
     wire [2:0]  issue_count;
-    wire        consume;
-    wire        output_free;
-    wire        continuing;
     wire [46:0] request_body;
+    wire [46:0] lead_body;
     wire [46:0] run_body;
     wire [46:0] fast_body;
+    wire [7:0]  data_part;
+    reg  [7:0]  held_parts;
+    integer     d;
 
     assign entry_granule = store_data[31:0];
     assign entry_element = store_data[33:32];
     assign entry_seq = store_data[42:34];
     assign entry_mask = 4'b0001 << entry_element;
+    assign entry_pair = {entry_seq, entry_element};
     assign entry_last = store_data[45];
 
-    // precompute everything that does not depend on the read data
-    assign run_open = run_valid & ~run_closing;
-    assign credit_ok = ~run | (credits >= {3'd0, run_count});
-    assign issue_ok = run_valid & slot_free & credit_ok & ~pending_full & ~hold;
-    assign merge_ok = run_open & (run_count != 3'd5);
+    // take the first read as the fill recorded it, on a bucket's first entry only
+    assign lead_length = store_data[48:46];
+    assign lead_mask = store_data[52:49];
+    assign lead_whole = store_data[53];
 
-    // close the loop from the read data to the next read enable
-    assign granule_same = (entry_granule == run_granule);
-    assign merge = data_valid & merge_ok & granule_same;
-    assign consume = data_valid & (~run_valid | issue_ok | (merge_ok & granule_same));
-
-    // issue a run that ends with this entry straight from the read data
-    // This saves the run register on the bank turn-around, and most buckets are a single read.
-    assign fast = data_valid & entry_last & (~run_valid | (merge_ok & granule_same));
-    assign fast_position = run_valid ? run_count : 3'd0;
-    assign fast_count = fast_position + 3'd1;
-    assign fast_credit_ok = ~run | (credits >= {3'd0, fast_count});
-    assign fast_issue = fast & slot_free & fast_credit_ok & ~pending_full & ~hold;
-
-    assign issue = (issue_ok & (run_closing | (data_valid & ~merge))) | fast_issue;
-    assign start_run = consume & ~merge & ~fast_issue;
-    assign output_free = ~data_valid | consume | abandon;
-
-    // the bucket goes on until the entry marked last in bit 45
-    // A dropped armed bucket reads no further, and the next bucket is read in the same cycle.
+    // choose the next read
+    // A fresh bank's bucket preempts the bucket being read, which goes on the held stack at its
+    // oldest entry not yet issued. A first read of one entry, or the last entry gathered for a first
+    // read, completes first, and the bucket is held behind it. A fresh first read and a first read
+    // still gathering its entries are never preempted.
     assign reading = data_valid & ~entry_last;
-    assign reading_part = read_address[6:4];
-    assign continuing = reading & ~abandon;
-    assign store_read = output_free & (continuing | next_valid);
-    assign store_address = continuing ? {read_address[6:4], read_address[3:0] + 4'd1} : next_address;
-    assign next_taken = output_free & ~continuing & next_valid;
+    assign fresh_offer = next_valid & next_fresh & reading & ~held_valid[HELD_DEPTH-1];
+    assign lead_alone = lead_go & (lead_length == 3'd1);
+    assign preempt = fresh_offer & ~gather_valid & (~entry_first | (~lead_alone & ~data_fresh));
+    assign switch = fresh_offer & ((entry_first & lead_alone) | gather_done);
+    assign suspend = preempt | switch;
+    assign output_free = ~data_valid | consume;
+    assign start_next = output_free & ~reading;
+    assign take = suspend | (start_next & next_valid & (next_fresh | ~held_valid[0]));
+    assign resume = start_next & held_valid[0] & ~(next_valid & next_fresh);
+    assign store_read = take | resume | (output_free & reading);
+    assign store_address = (reading & ~suspend) ? {read_address[6:4], read_address[3:0] + 4'd1} :
+                           resume ? held_address[6:0] : next_address;
+    assign next_taken = take;
 
-    // step through the bucket, then start the next one without a gap
     always @(posedge clk) begin
         if (!rst_n) begin
             data_valid <= 1'b0;
         end else begin
-            data_valid <= store_read | (data_valid & ~consume & ~abandon);
+            data_valid <= store_read | (data_valid & ~consume);
         end
     end
 
     // The next address stays in the part, because an entry in a part's top slot is always a bucket's last.
-    // The register keeps the address just read, so the increment stays off the path from the choice.
     always @(posedge clk) begin
         if (store_read) begin
             read_address <= store_address;
-            entry_first <= ~continuing;
+            entry_first <= take | (resume & held_first[0]);
+            data_fresh <= take & next_fresh;
         end
     end
 
-    // gather the run of entries in one granule
+    // hold the preempted buckets, newest on top
     always @(posedge clk) begin
-        if (!rst_n || abandon || fast_issue) begin
+        if (!rst_n) begin
+            held_valid <= {HELD_DEPTH{1'b0}};
+        end else if (suspend) begin
+            held_valid <= {held_valid[HELD_DEPTH-2:0], 1'b1};
+        end else if (resume) begin
+            held_valid <= {1'b0, held_valid[HELD_DEPTH-1:1]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (suspend) begin
+            held_address <= {held_address[7*HELD_DEPTH-8:0], switch ? {read_address[6:4], read_address[3:0] + 4'd1} :
+                                                        run_open ? run_address : read_address};
+            held_first <= {held_first[HELD_DEPTH-2:0], preempt & ~run_open & entry_first};
+        end else if (resume) begin
+            held_address <= {7'd0, held_address[7*HELD_DEPTH-1:7]};
+            held_first <= {1'b0, held_first[HELD_DEPTH-1:1]};
+        end
+    end
+
+    // issue a bucket's first read straight from its first entry
+    // A fresh bucket goes ahead of the last run of the bucket before it, and so does any first read
+    // while a fresh bucket is offered, to free the read register for it.
+    assign lead_ready = data_valid & entry_first & (data_fresh | ~run_valid | (next_valid & next_fresh));
+    assign lead_credit_ok = ~run | (credits >= {3'd0, lead_length});
+    assign lead_go = lead_ready & slot_free & ~pending_full & lead_credit_ok;
+    assign lead_issue = lead_go & ~preempt;
+    assign lead_gather = lead_issue & (lead_length != 3'd1);
+
+    // gather the other entries of a first read for its pending entry
+    assign normal = data_valid & ~entry_first;
+    assign gather_take = normal & gather_valid;
+    assign gather_done = gather_take & (gather_count + 3'd1 == gather_length);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            gather_valid <= 1'b0;
+        end else if (lead_gather) begin
+            gather_valid <= 1'b1;
+        end else if (gather_done) begin
+            gather_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (lead_gather) begin
+            gather_length <= lead_length;
+            gather_count <= 3'd1;
+        end else if (gather_take) begin
+            gather_count <= gather_count + 3'd1;
+        end
+    end
+
+    // precompute everything that does not depend on the read data
+    assign run_open = run_valid & ~run_closing;
+    assign credit_ok = ~run | (credits >= {3'd0, run_count});
+    assign issue_ok = run_valid & slot_free & credit_ok & ~pending_full & ~gather_valid & ~lead_ready;
+    assign merge_ok = run_open & (run_count != 3'd5);
+
+    // close the loop from the read data to the next read enable
+    assign granule_same = (entry_granule == run_granule);
+    assign mergeable = merge_ok & granule_same;
+    assign merge = normal & ~gather_valid & mergeable;
+    assign consume = lead_issue | gather_take | (normal & ~gather_valid & ~preempt & (~run_valid | issue_ok | mergeable));
+
+    // issue a run that ends with this entry straight from the read data
+    assign fast = normal & ~gather_valid & entry_last & (~run_valid | mergeable);
+    assign fast_position = run_valid ? run_count : 3'd0;
+    assign fast_count = fast_position + 3'd1;
+    assign fast_credit_ok = ~run | (credits >= {3'd0, fast_count});
+    assign fast_issue = fast & slot_free & fast_credit_ok & ~pending_full;
+
+    assign run_issue = issue_ok & (run_closing | (normal & ~merge & ~preempt));
+    assign issue = lead_issue | run_issue | fast_issue;
+    assign start_run = normal & ~gather_valid & consume & ~merge & ~fast_issue;
+
+    // gather the run of entries in one granule
+    // A preempted bucket drops its open run, which it reads again when it resumes.
+    always @(posedge clk) begin
+        if (!rst_n || fast_issue || (preempt && run_open)) begin
             run_valid <= 1'b0;
         end else if (start_run) begin
             run_valid <= 1'b1;
-        end else if (issue) begin
+        end else if (run_issue) begin
             run_valid <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
         if (start_run) begin
-            run_first <= entry_first;
+            run_address <= read_address;
             run_closing <= entry_last;
             run_granule <= entry_granule;
             run_mask <= entry_mask;
@@ -149,25 +257,39 @@ module chan_drain (
         for (slot = 0; slot < 5; slot = slot + 1) begin : g_pair
             always @(posedge clk) begin
                 if (start_run) begin
-                    run_pairs[11*slot +: 11] <= (slot == 0) ? {entry_seq, entry_element} : 11'd0;
+                    run_pairs[11*slot +: 11] <= (slot == 0) ? entry_pair : 11'd0;
                 end else if (merge && !fast_issue && run_count == slot) begin
-                    run_pairs[11*slot +: 11] <= {entry_seq, entry_element};
+                    run_pairs[11*slot +: 11] <= entry_pair;
                 end
             end
 
-            assign fast_pairs[11*slot +: 11] = (fast_position == slot) ? {entry_seq, entry_element} :
+            always @(posedge clk) begin
+                if (lead_gather) begin
+                    gather_pairs[11*slot +: 11] <= (slot == 0) ? entry_pair : 11'd0;
+                end else if (gather_take && gather_count == slot) begin
+                    gather_pairs[11*slot +: 11] <= entry_pair;
+                end
+            end
+
+            assign fast_pairs[11*slot +: 11] = (fast_position == slot) ? entry_pair :
                                                run_valid ? run_pairs[11*slot +: 11] : 11'd0;
+            assign gather_entry[11*slot +: 11] = (gather_count == slot) ? entry_pair : gather_pairs[11*slot +: 11];
         end
     endgenerate
 
     // form the request with even parity
-
-    assign run_body = {run_closing, run_first, run_mask, run_tag, run_granule};
-    assign fast_body = {1'b1, run_valid ? run_first : entry_first, (run_valid ? run_mask : 4'd0) | entry_mask, run_valid ? run_tag : entry_seq, entry_granule};
-    assign request_body = fast ? fast_body : run_body;
+    assign lead_body = {lead_whole, 1'b1, lead_mask, entry_seq, entry_granule};
+    assign run_body = {run_closing, 1'b0, run_mask, run_tag, run_granule};
+    assign fast_body = {2'b10, (run_valid ? run_mask : 4'd0) | entry_mask, run_valid ? run_tag : entry_seq, entry_granule};
+    assign request_body = lead_ready ? lead_body : fast ? fast_body : run_body;
     assign request = {^request_body, request_body};
-    assign issue_count = fast ? fast_count : run_count;
-    assign pending_entry = fast ? {fast_count, fast_pairs} : {run_count, run_pairs};
+    assign issue_count = lead_ready ? lead_length : fast ? fast_count : run_count;
+
+    // push the pending entry with its request, or a first read's once its entries are gathered
+    assign push = (issue & ~lead_gather) | gather_done;
+    assign pending_entry = gather_done ? {gather_length, gather_entry} :
+                           lead_ready ? {3'd1, 44'd0, entry_pair} :
+                           fast ? {fast_count, fast_pairs} : {run_count, run_pairs};
 
     // count element-buffer credits
     // Reads issued while the core side is stopped are discarded, so they take no credit.
@@ -179,6 +301,18 @@ module chan_drain (
         end
     end
 
-    assign idle = ~data_valid & ~run_valid;
+    // keep every part with an entry still to read
+    assign data_part = 8'd1 << read_address[6:4];
+
+    always @(*) begin
+        held_parts = 8'd0;
+        for (d = 0; d < HELD_DEPTH; d = d + 1) begin
+            held_parts = held_parts | ({8{held_valid[d]}} & (8'd1 << held_address[7*d + 4 +: 3]));
+        end
+    end
+
+    assign parts_held = ({8{reading | (data_valid & ~consume)}} & data_part) | held_parts;
+
+    assign idle = ~data_valid & ~run_valid & ~gather_valid & ~held_valid[0];
 
 endmodule

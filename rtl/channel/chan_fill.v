@@ -23,7 +23,8 @@ module chan_fill #(
     output wire                      close,
     output wire [6:0]                close_start,
     output wire [4:0]                close_size,
-    output wire [5*32*ROW_SLOTS-1:0] close_counts
+    output wire [5*32*ROW_SLOTS-1:0] close_counts,
+    output wire [7*32*ROW_SLOTS-1:0] close_leads
 );
 
     localparam BUCKETS = 32 * ROW_SLOTS;
@@ -37,6 +38,10 @@ module chan_fill #(
     reg  [BUCKETS-1:0]    row_valid;
     reg  [22*BUCKETS-1:0] rows;
     reg  [5*BUCKETS-1:0]  counts;
+    reg  [5*BUCKETS-1:0]  lead_column;
+    reg  [3*BUCKETS-1:0]  lead_count;
+    reg  [4*BUCKETS-1:0]  lead_mask;
+    reg  [BUCKETS-1:0]    lead_open;
     reg                   held_valid;
     reg                   held_end;
     reg  [42:0]           held_data;
@@ -45,8 +50,12 @@ module chan_fill #(
     wire                  held_pop;
     wire [4:0]            bank;
     wire [21:0]           row;
+    wire [4:0]            column;
+    wire [3:0]            element_mask;
     wire [31:0]           bank_select;
     wire [BUCKETS-1:0]    bucket_select;
+    wire [BUCKETS-1:0]    lead_first;
+    wire [BUCKETS-1:0]    lead_join;
     wire [4:0]            next_bank;
     wire [21:0]           next_row;
     wire [31:0]           next_select;
@@ -162,6 +171,8 @@ module chan_fill #(
 
     assign bank = held_data[9:5];
     assign row = held_data[31:10];
+    assign column = held_data[4:0];
+    assign element_mask = 4'b0001 << held_data[33:32];
     assign bank_select = 32'd1 << bank;
 
     always @(*) begin
@@ -199,6 +210,7 @@ module chan_fill #(
     assign close_start = batch_start;
     assign close_size = size;
     assign close_counts = counts;
+    assign close_leads = {lead_mask, lead_count};
 
     // track the ring and the open batch
     always @(posedge clk) begin
@@ -257,6 +269,32 @@ module chan_fill #(
             always @(posedge clk) begin
                 if (write && (close || !hit) && bucket_select[b]) begin
                     rows[22*b +: 22] <= row;
+                end
+            end
+
+            // record the bucket's first read, its leading entries of one granule up to five
+            // The drain issues that read from the first entry alone.
+            assign lead_first[b] = write & bucket_select[b] & (close | ~row_valid[b]);
+            assign lead_join[b] = lead_open[b] & (lead_column[5*b +: 5] == column) & (lead_count[3*b +: 3] != 3'd5);
+
+            always @(posedge clk) begin
+                if (!rst_n || flush) begin
+                    lead_open[b] <= 1'b0;
+                end else if (lead_first[b]) begin
+                    lead_open[b] <= 1'b1;
+                end else if (close || (write && bucket_select[b] && !lead_join[b])) begin
+                    lead_open[b] <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (lead_first[b]) begin
+                    lead_column[5*b +: 5] <= column;
+                    lead_count[3*b +: 3] <= 3'd1;
+                    lead_mask[4*b +: 4] <= element_mask;
+                end else if (write && bucket_select[b] && lead_join[b]) begin
+                    lead_count[3*b +: 3] <= lead_count[3*b +: 3] + 3'd1;
+                    lead_mask[4*b +: 4] <= lead_mask[4*b +: 4] | element_mask;
                 end
             end
         end

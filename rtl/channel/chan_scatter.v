@@ -9,6 +9,7 @@ module chan_scatter #(
     input  wire [6:0]                accept_start,
     input  wire [4:0]                accept_size,
     input  wire [5*32*ROW_SLOTS-1:0] accept_counts,
+    input  wire [7*32*ROW_SLOTS-1:0] accept_leads,
     input  wire [7:0]                part_free,
     output wire                      free,
     output wire                      can_start,
@@ -38,6 +39,7 @@ module chan_scatter #(
     reg  [6:0]           batch_start;
     reg  [4:0]           batch_size;
     reg  [5*BUCKETS-1:0] counts;
+    reg  [7*BUCKETS-1:0] leads;
     reg  [5*BUCKETS-1:0] starts;
     wire [4:0]           step_base;
     wire [79:0]          low_starts;
@@ -65,6 +67,8 @@ module chan_scatter #(
 
     reg  [5*BUCKETS-1:0] pointers;
     reg  [5*BUCKETS-1:0] ends;
+    reg  [7*BUCKETS-1:0] lead_info;
+    reg  [BUCKETS-1:0]   lead_due;
     reg                  entry_valid;
     reg                  entry_new;
     reg                  entry_batch_last;
@@ -79,6 +83,9 @@ module chan_scatter #(
     wire [BUCKETS-1:0]   entry_select;
     wire [5*BUCKETS-1:0] pointer_terms;
     wire [5*BUCKETS-1:0] end_terms;
+    wire [7*BUCKETS-1:0] lead_terms;
+    wire [6:0]           lead_read;
+    wire                 lead_whole;
     wire [4:0]           pointer_read;
     wire [4:0]           end_read;
     wire [4:0]           pointer;
@@ -145,6 +152,7 @@ module chan_scatter #(
             total <= 5'd0;
             batch_start <= accept_start;
             batch_size <= accept_size;
+            leads <= accept_leads;
         end else if (prefix_busy) begin
             step <= step + 2'd1;
             total <= step_total;
@@ -249,6 +257,24 @@ module chan_scatter #(
             assign entry_select[b] = ({27'd0, entry_bank} == BANK) & ({30'd0, entry_slot} == SLOT);
             assign pointer_terms[5*b +: 5] = {5{entry_select[b]}} & pointers[5*b +: 5];
             assign end_terms[5*b +: 5] = {5{entry_select[b]}} & ends[5*b +: 5];
+            assign lead_terms[7*b +: 7] = {7{entry_select[b] & lead_due[b]}} & lead_info[7*b +: 7];
+
+            // load each bucket's first read with the batch, for its first entry
+            always @(posedge clk) begin
+                if (load) begin
+                    lead_info[7*b +: 7] <= {leads[3*BUCKETS + 4*b +: 4], leads[3*b +: 3]};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n || flush) begin
+                    lead_due[b] <= 1'b0;
+                end else if (load) begin
+                    lead_due[b] <= |counts[5*b +: 5];
+                end else if (entry_valid && entry_select[b]) begin
+                    lead_due[b] <= 1'b0;
+                end
+            end
 
             always @(posedge clk) begin
                 if (load) begin
@@ -291,6 +317,17 @@ module chan_scatter #(
         .out (end_read)
     );
 
+    chan_or_reduce #(
+        .WIDTH (7),
+        .COUNT (BUCKETS)
+    ) u_lead (
+        .in  (lead_terms),
+        .out (lead_read)
+    );
+
+    // close the row with a first read that reaches the bucket's end
+    assign lead_whole = (lead_read[2:0] != 3'd0) & (pointer + {2'd0, lead_read[2:0]} == end_read);
+
     assign pointer = (last_valid && !entry_new && (last_bucket == entry_select)) ? (last_pointer + 5'd1) : pointer_read;
     assign pointer_next = pointer + 5'd1;
     assign bucket_last = (pointer_next == end_read);
@@ -315,13 +352,13 @@ module chan_scatter #(
         end
     end
 
-    // mark the last entry of each bucket in bit 45
+    // mark the last entry of each bucket in bit 45, and the first read on the first entry in bits 53:46
     always @(posedge clk) begin
         if (entry_valid) begin
             last_bucket <= entry_select;
             last_pointer <= pointer;
             store_address <= {entry_part, pointer[3:0]};
-            store_data <= {18'd0, bucket_last, staging_data[44:0]};
+            store_data <= {10'd0, lead_whole, lead_read, bucket_last, staging_data[44:0]};
             store_batch_last <= entry_batch_last;
             store_part <= entry_part;
         end

@@ -75,6 +75,7 @@ module huchen_channel #(
     wire [6:0]           batch_start;
     wire [4:0]           batch_size;
     wire [5*BUCKETS-1:0] batch_counts;
+    wire [7*BUCKETS-1:0] batch_leads;
     wire                 scatter_free;
     wire                 scatter_can_start;
 
@@ -101,17 +102,16 @@ module huchen_channel #(
     wire                 close_accept;
     wire [4:0]           close_bank;
     wire                 next_valid;
+    wire                 next_fresh;
     wire [6:0]           next_address;
     wire                 next_taken;
-    wire                 reading;
-    wire [2:0]           reading_part;
+    wire [7:0]           parts_held;
     wire                 slot_free;
     wire                 issue;
     wire [47:0]          request;
+    wire                 pending_push;
     wire [57:0]          pending_entry;
     wire                 drain_idle;
-    wire                 drain_hold;
-    wire                 drain_abandon;
     wire                 ports_idle;
 
     wire                 pending_full;
@@ -253,7 +253,8 @@ module huchen_channel #(
         .close             (batch_close),
         .close_start       (batch_start),
         .close_size        (batch_size),
-        .close_counts      (batch_counts)
+        .close_counts      (batch_counts),
+        .close_leads       (batch_leads)
     );
 
     chan_staging u_staging (
@@ -276,6 +277,7 @@ module huchen_channel #(
         .accept_start     (batch_start),
         .accept_size      (batch_size),
         .accept_counts    (batch_counts),
+        .accept_leads     (batch_leads),
         .part_free        (part_free),
         .free             (scatter_free),
         .can_start        (scatter_can_start),
@@ -341,14 +343,11 @@ module huchen_channel #(
         .bank_ready     (bank_ready),
         .close_accept   (close_accept),
         .close_bank     (close_bank),
-        .reading        (reading),
-        .reading_part   (reading_part),
+        .parts_held     (parts_held),
         .next_taken     (next_taken),
-        .drain_idle     (drain_idle),
         .next_valid     (next_valid),
-        .next_address   (next_address),
-        .hold           (drain_hold),
-        .abandon        (drain_abandon)
+        .next_fresh     (next_fresh),
+        .next_address   (next_address)
     );
 
     chan_drain u_drain (
@@ -357,20 +356,19 @@ module huchen_channel #(
         .run           (channel_live),
         .clear         (channel_clear),
         .next_valid    (next_valid),
+        .next_fresh    (next_fresh),
         .next_address  (next_address),
         .next_taken    (next_taken),
-        .reading       (reading),
-        .reading_part  (reading_part),
+        .parts_held    (parts_held),
         .store_read    (store_read),
         .store_address (store_read_address),
         .store_data    (store_read_data),
         .slot_free     (slot_free),
         .pending_full  (pending_full),
         .credit_return (element_move),
-        .hold          (drain_hold),
-        .abandon       (drain_abandon),
         .issue         (issue),
         .request       (request),
+        .push          (pending_push),
         .pending_entry (pending_entry),
         .idle          (drain_idle)
     );
@@ -400,7 +398,7 @@ module huchen_channel #(
     chan_pending_fifo u_pending_fifo (
         .clk        (channel_clk),
         .rst_n      (channel_rst_n),
-        .push       (issue),
+        .push       (pending_push),
         .push_entry (pending_entry),
         .pop        (pending_pop),
         .full       (pending_full),
