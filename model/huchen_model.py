@@ -32,6 +32,7 @@ ELEMENT_BUFFER = 32
 PENDING_FIFO = 64
 ELEMENT_FIFO = 8
 MERGE_LIMIT = 5
+HELD_DEPTH = 4
 REQUEST_QUEUE = 16
 LANE_QUEUE = 8
 RETURN_QUEUE = 8
@@ -120,6 +121,7 @@ class Stats:
         self.close_reasons = {"full": 0, "row": 0, "age": 0, "idle": 0}
         self.closed_waiting = 0
         self.closed_most = 0
+        self.fresh_delays = {}
 
 
 # Channel controller as the testbench models it, with ch_req_ready always 1
@@ -202,6 +204,13 @@ class Partition:
         self.read_data = None
         self.run = []
         self.run_first = False
+        self.run_index = 0
+        self.held = []
+        self.gather_left = 0
+        self.flag_seen = [True] * 32
+        self.fresh = set()
+        self.fresh_chosen = None
+        self.rose_at = {}
         self.issue_queue = deque()
         self.request_register = None
         self.element_credits = ELEMENT_BUFFER
@@ -435,7 +444,7 @@ class Partition:
 
         self.drain_step(cycle)
 
-    def choose(self, cycle):
+    def choose(self, cycle, fresh_only=False):
         candidates = self.halves if self.model.drain == "both" else self.halves[:1]
         blocked = None
         best = None
@@ -447,7 +456,7 @@ class Partition:
                 continue
             for position, (bucket, entries) in enumerate(half["waiting"]):
                 bank = bucket[0]
-                if bank == armed_bank:
+                if bank == armed_bank or (bank in self.fresh) != fresh_only:
                     continue
                 if self.busy[bank] or not self.channel.flag(bank, cycle - 1):
                     if blocked is None:
@@ -468,7 +477,10 @@ class Partition:
             self.busy[bucket[0]] = True
             self.busy_close_at[bucket[0]] = None
             self.mark_entries(entries, "chosen", cycle)
-            return {"half": half, "entries": entries, "index": 0}
+            self.fresh.discard(bucket[0])
+            return {"half": half, "entries": entries, "index": 0, "fresh": fresh_only}
+        if fresh_only:
+            return None
         if blocked is not None:
             self.stats.bank_wait_cycles += 1
             if self.model.armed and self.armed is None:
@@ -477,7 +489,111 @@ class Partition:
                 self.armed = {"half": half, "entries": entries, "index": 0, "bank": bucket[0], "read_at": cycle + 2}
         return None
 
+    def bank_waits(self, bank, cycle):
+        return any(half["ready_at"] <= cycle and any(bucket[0] == bank for bucket, _ in half["waiting"])
+                   for half in self.halves)
+
+    # Fresh banks first: a bank whose flag rises while a bucket of it waits is taken ahead of every
+    # other bucket and preempts the bucket being read, which is held and read again from its first
+    # entry not yet issued. Every bucket's first read leaves from its first entry, with the leading
+    # entries of its granule, and its other entries are then read for the pending entry alone.
+    def fresh_drain_step(self, cycle):
+        stats = self.stats
+        stats.drain_cycles += 1
+
+        for bank in range(32):
+            ready = self.channel.flag(bank, cycle - 1)
+            if ready and not self.flag_seen[bank] and self.bank_waits(bank, cycle):
+                self.fresh.add(bank)
+                self.rose_at[bank] = cycle - 1
+            self.flag_seen[bank] = ready
+
+        # compare the entry read last cycle, or issue a first read straight from it
+        data = self.read_data
+        fresh_lead = data is not None and data[2] and data[0]["fresh"]
+        if data is not None and (not self.issue_queue or fresh_lead):
+            bucket, entry, first, last, index = data
+            self.read_data = None
+            if self.gather_left:
+                self.gather_left -= 1
+            elif first:
+                entries = bucket["entries"]
+                lead = [entries[0]]
+                while len(lead) < min(MERGE_LIMIT, len(entries)) and entries[len(lead)][4] == entries[0][4]:
+                    lead.append(entries[len(lead)])
+                request = self.make_request(bucket, lead, first=True, close=len(lead) == len(entries))
+                if fresh_lead:
+                    self.issue_queue.appendleft(request)
+                else:
+                    self.issue_queue.append(request)
+                self.gather_left = len(lead) - 1
+            else:
+                run = self.run
+                if run and run[0][4] == entry[4] and len(run) < MERGE_LIMIT:
+                    run.append(entry)
+                else:
+                    if run:
+                        self.issue_queue.append(self.make_request(bucket, run, first=False, close=False))
+                    self.run = [entry]
+                    self.run_index = index
+                if last:
+                    self.issue_queue.append(self.make_request(bucket, self.run, first=False, close=True))
+                    self.run = []
+
+        # issue one request
+        if self.issue_queue:
+            request = self.issue_queue[0]
+            if self.can_issue(request):
+                self.issue_queue.popleft()
+                self.issue(request)
+
+        # hold the bucket being read for a fresh bank, at its first entry not yet issued
+        current = self.current
+        if (self.fresh_chosen is not None and current is not None and not self.gather_left
+                and not (self.read_data is not None and self.read_data[2] and current["fresh"])
+                and len(self.held) < HELD_DEPTH):
+            if self.run:
+                current["index"] = self.run_index
+            elif self.read_data is not None:
+                current["index"] = self.read_data[4]
+            self.held.append(current)
+            self.run = []
+            self.read_data = None
+            self.current = None
+
+        # read the next entry of the current, a fresh, a held or the chosen bucket
+        if self.read_data is None:
+            if self.current is None:
+                if self.fresh_chosen is not None:
+                    self.current = self.fresh_chosen
+                    self.fresh_chosen = None
+                elif self.held:
+                    self.current = self.held.pop()
+                elif self.chosen is not None:
+                    self.current = self.chosen
+                    self.chosen = None
+            bucket = self.current
+            if bucket is not None:
+                index = bucket["index"]
+                entries = bucket["entries"]
+                last = index + 1 == len(entries)
+                self.read_data = (bucket, entries[index], index == 0, last, index)
+                bucket["index"] = index + 1
+                if last:
+                    self.current = None
+            elif not self.issue_queue:
+                stats.drain_idle_cycles += 1
+
+        # choose the next buckets, a fresh one apart
+        if self.fresh_chosen is None and self.fresh:
+            self.fresh_chosen = self.choose(cycle, fresh_only=True)
+        if self.chosen is None:
+            self.chosen = self.choose(cycle)
+
     def drain_step(self, cycle):
+        if self.model.fresh:
+            self.fresh_drain_step(cycle)
+            return
         stats = self.stats
         stats.drain_cycles += 1
 
@@ -558,6 +674,12 @@ class Partition:
 
     def issue(self, request):
         count = len(request["elements"])
+
+        # count the cycles from a fresh bank's rising flag to its first request at the port
+        bank = (request["address"] >> 5) & 31
+        if request["open"] and bank in self.rose_at:
+            delay = self.ch_cycle - self.rose_at.pop(bank)
+            self.stats.fresh_delays[delay] = self.stats.fresh_delays.get(delay, 0) + 1
         self.element_credits -= count
         self.pending.append(request["elements"])
         self.request_register = request
@@ -731,14 +853,15 @@ class Model:
     def __init__(self, seed, drain="both", row_slots=2, age_limit=14, bucket_parts=2, armed=False,
                  window=WINDOW, settings=None, beats=None, inject_error=False, choice="part", span=False,
                  overlap=False, close_size=0, trims=(), breakdown=False, staging_ring=False, preread=False,
-                 closed_limit=1, window_close=0):
+                 closed_limit=1, window_close=0, fresh=False):
         self.rng = random.Random(seed)
         self.drain = drain
         self.row_slots = row_slots
         self.age_limit = age_limit
         self.bucket_parts = bucket_parts
-        self.armed = armed or preread
-        self.preread = preread
+        self.fresh = fresh
+        self.armed = (armed or preread) and not fresh
+        self.preread = preread and not fresh
         self.window = window
         self.choice = choice
         self.span = span
@@ -902,9 +1025,11 @@ def selftest(args):
 
     # run the directed cases, also on eight parts with a staging ring
     eight_parts = {"bucket_parts": 8, "overlap": True, "staging_ring": True, "trims": ("free", "tail"), "preread": True}
+    fresh_first = dict(eight_parts, preread=False, fresh=True)
     for name, settings, beats in directed_cases(rng):
-        for row_slots, options in ((1, {}), (2, {}), (4, {}), (2, eight_parts)):
+        for row_slots, options in ((1, {}), (2, {}), (4, {}), (2, eight_parts), (1, fresh_first)):
             label = f"{name}, row slots {row_slots}" + (", eight parts" if options else "")
+            label += ", fresh banks first" if options.get("fresh") else ""
             model = Model(args.seed, drain=args.drain, row_slots=row_slots, settings=settings, beats=beats,
                           inject_error=args.inject_error, **options)
             try:
@@ -930,6 +1055,7 @@ def selftest(args):
         ("parts 4, all trims, oldest first", {"bucket_parts": 4, "trims": TRIMS, "choice": "oldest"}),
         ("parts 8, ring, overlap, span, prepared", dict(ring, bucket_parts=8, span=True, preread=True)),
         ("parts 8, ring, overlap, head first, row slots 1", dict(ring, bucket_parts=8, choice="head", row_slots=1)),
+        ("parts 8, ring, overlap, fresh banks first, row slots 1", dict(ring, bucket_parts=8, fresh=True, row_slots=1)),
     )
     for name, settings in cases:
         settings = dict({"row_slots": args.row_slots}, **settings)
@@ -959,6 +1085,8 @@ def main():
     parser.add_argument("--bucket-parts", type=int, choices=(2, 4, 8), default=2)
     parser.add_argument("--armed", action="store_true")
     parser.add_argument("--preread", action="store_true", help="armed bucket with its request prepared")
+    parser.add_argument("--fresh", action="store_true",
+                        help="fresh banks first, preempting the bucket being read; first reads from the first entry")
     parser.add_argument("--window", type=int, choices=(512, 1024), default=WINDOW)
     parser.add_argument("--choice", choices=CHOICES, default="part")
     parser.add_argument("--span", action="store_true")
@@ -985,14 +1113,14 @@ def main():
                       inject_error=args.inject_error, choice=args.choice, span=args.span, overlap=args.overlap,
                       close_size=args.close_size, trims=trims, breakdown=args.breakdown,
                       staging_ring=args.staging_ring, preread=args.preread, closed_limit=args.closed_limit,
-                      window_close=args.window_close)
+                      window_close=args.window_close, fresh=args.fresh)
     except ValueError as error:
         parser.error(str(error))
     print(f"model: drain {args.drain}, row slots {args.row_slots}, age limit {args.age_limit}, "
           f"bucket-store parts {args.bucket_parts}, armed {args.armed}, window {args.window}, "
           f"{args.cycles} cycles, seed {args.seed}")
     print(f"model: choice {args.choice}, span {args.span}, overlap {args.overlap}, staging ring {args.staging_ring}, "
-          f"preread {args.preread}, closed limit {args.closed_limit or '-'}, window close {args.window_close or '-'}, "
+          f"preread {args.preread}, fresh {args.fresh}, closed limit {args.closed_limit or '-'}, window close {args.window_close or '-'}, "
           f"close size {args.close_size or '-'}, "
           f"trims {','.join(trims) or '-'}")
     try:
@@ -1008,6 +1136,9 @@ def main():
     print(f"model: entries per read {stats.merged_entries / max(stats.reads, 1):.2f}, "
           f"drain idle {stats.drain_idle_cycles / max(stats.drain_cycles, 1):.2f}, "
           f"bank waits {stats.bank_wait_cycles / max(stats.drain_cycles, 1):.2f}")
+    if stats.fresh_delays:
+        delays = ", ".join(f"{delay}: {count}" for delay, count in sorted(stats.fresh_delays.items()))
+        print(f"model: fresh banks, cycles from the rising flag to the first request at the port: {delays}")
     if model.traced_beats:
         order = ("staging", "closed", "scatter", "handoff", "chosen", "channel", "buffer", "reorder", "popped")
         means = "  ".join(f"{name} {model.event_sums.get(name, 0) / model.traced_beats:.1f}" for name in order)
