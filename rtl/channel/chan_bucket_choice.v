@@ -18,7 +18,8 @@ module chan_bucket_choice #(
     input  wire                        next_taken,
     output wire                        next_valid,
     output wire                        next_fresh,
-    output wire [6:0]                  next_address
+    output wire [6:0]                  next_address,
+    output wire                        fresh_waiting
 );
 
     localparam BUCKETS = 32 * ROW_SLOTS;
@@ -320,6 +321,7 @@ module chan_bucket_choice #(
     assign any_fresh = |fresh_choice;
     assign next_valid = run & any_choice;
     assign next_fresh = any_fresh;
+    assign fresh_waiting = run & (|(pair_fresh & first_valid));
     assign next_address = {pick_part, pick_start};
     assign load = next_taken;
 

@@ -1,6 +1,6 @@
 // Bucket drain and request issue
 module chan_drain #(
-    parameter HELD_DEPTH = 4
+    parameter HELD_DEPTH = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -9,6 +9,7 @@ module chan_drain #(
     input  wire        next_valid,
     input  wire        next_fresh,
     input  wire [6:0]  next_address,
+    input  wire        fresh_waiting,
     output wire        next_taken,
     output wire [7:0]  parts_held,
     output wire        store_read,
@@ -61,11 +62,13 @@ module chan_drain #(
     wire        switch;
     wire        suspend;
     wire        start_next;
+    wire        pick_held;
     wire        take;
     wire        resume;
     wire        output_free;
     wire        lead_ready;
-    wire        lead_credit_ok;
+    wire [7:0]  credits_cover;
+    wire        lead_base;
     wire        lead_go;
     wire        lead_alone;
     wire        lead_issue;
@@ -110,23 +113,21 @@ module chan_drain #(
     assign lead_whole = store_data[53];
 
     // choose the next read
-    // A fresh bank's bucket preempts the bucket being read, which goes on the held stack at its
-    // oldest entry not yet issued. A first read of one entry, or the last entry gathered for a first
-    // read, completes first, and the bucket is held behind it. A fresh first read and a first read
-    // still gathering its entries are never preempted.
+    // A fresh bank's bucket preempts the bucket being read, which is held at its oldest entry not yet
+    // issued. The address sees the read data only through the last mark and a first read's length.
     assign reading = data_valid & ~entry_last;
     assign fresh_offer = next_valid & next_fresh & reading & ~held_valid[HELD_DEPTH-1];
-    assign lead_alone = lead_go & (lead_length == 3'd1);
-    assign preempt = fresh_offer & ~gather_valid & (~entry_first | (~lead_alone & ~data_fresh));
-    assign switch = fresh_offer & ((entry_first & lead_alone) | gather_done);
-    assign suspend = preempt | switch;
+    assign suspend = fresh_offer & (entry_first ? (~data_fresh | lead_alone) : (~gather_valid | gather_done));
+    assign switch = suspend & ((entry_first & lead_alone) | gather_done);
+    assign preempt = suspend & ~switch;
     assign output_free = ~data_valid | consume;
     assign start_next = output_free & ~reading;
-    assign take = suspend | (start_next & next_valid & (next_fresh | ~held_valid[0]));
-    assign resume = start_next & held_valid[0] & ~(next_valid & next_fresh);
+    assign pick_held = held_valid[0] & ~(next_valid & next_fresh);
+    assign take = suspend | (start_next & next_valid & ~pick_held);
+    assign resume = start_next & pick_held;
     assign store_read = take | resume | (output_free & reading);
     assign store_address = (reading & ~suspend) ? {read_address[6:4], read_address[3:0] + 4'd1} :
-                           resume ? held_address[6:0] : next_address;
+                           pick_held ? held_address[6:0] : next_address;
     assign next_taken = take;
 
     always @(posedge clk) begin
@@ -170,10 +171,12 @@ module chan_drain #(
 
     // issue a bucket's first read straight from its first entry
     // A fresh bucket goes ahead of the last run of the bucket before it, and so does any first read
-    // while a fresh bucket is offered, to free the read register for it.
-    assign lead_ready = data_valid & entry_first & (data_fresh | ~run_valid | (next_valid & next_fresh));
-    assign lead_credit_ok = ~run | (credits >= {3'd0, lead_length});
-    assign lead_go = lead_ready & slot_free & ~pending_full & lead_credit_ok;
+    // while a fresh bucket waits in the pairs, to free the read register for it. The registered pairs
+    // tell this early, off the path from the offer.
+    assign lead_ready = data_valid & entry_first & (data_fresh | ~run_valid | fresh_waiting);
+    assign lead_base = lead_ready & slot_free & ~pending_full;
+    assign lead_go = lead_base & credits_cover[lead_length];
+    assign lead_alone = lead_base & credits_cover[1] & (lead_length == 3'd1);
     assign lead_issue = lead_go & ~preempt;
     assign lead_gather = lead_issue & (lead_length != 3'd1);
 
@@ -202,6 +205,8 @@ module chan_drain #(
     end
 
     // precompute everything that does not depend on the read data
+    assign credits_cover = {2'b00, {5{~run}} | {credits >= 6'd5, credits >= 6'd4, credits >= 6'd3, credits >= 6'd2,
+                                                credits >= 6'd1}, 1'b1};
     assign run_open = run_valid & ~run_closing;
     assign credit_ok = ~run | (credits >= {3'd0, run_count});
     assign issue_ok = run_valid & slot_free & credit_ok & ~pending_full & ~gather_valid & ~lead_ready;
@@ -302,6 +307,8 @@ module chan_drain #(
     end
 
     // keep every part with an entry still to read
+    // A preempted bucket is read again only from entries that follow the one in the read register,
+    // so the part of a last entry need not be kept.
     assign data_part = 8'd1 << read_address[6:4];
 
     always @(*) begin
@@ -311,7 +318,7 @@ module chan_drain #(
         end
     end
 
-    assign parts_held = ({8{reading | (data_valid & ~consume)}} & data_part) | held_parts;
+    assign parts_held = ({8{reading}} & data_part) | held_parts;
 
     assign idle = ~data_valid & ~run_valid & ~gather_valid & ~held_valid[0];
 

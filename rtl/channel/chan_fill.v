@@ -1,6 +1,7 @@
 // Batch fill with row slots and bucket counts
 module chan_fill #(
-    parameter ROW_SLOTS = 2
+    parameter ROW_SLOTS = 2,
+    parameter LEADS = 2
 ) (
     input  wire                      clk,
     input  wire                      rst_n,
@@ -24,10 +25,11 @@ module chan_fill #(
     output wire [6:0]                close_start,
     output wire [4:0]                close_size,
     output wire [5*32*ROW_SLOTS-1:0] close_counts,
-    output wire [7*32*ROW_SLOTS-1:0] close_leads
+    output wire [15*LEADS-1:0]       close_leads
 );
 
     localparam BUCKETS = 32 * ROW_SLOTS;
+    localparam [6:0] SLOTS = ROW_SLOTS;
 
     reg  [4:0]            age_limit;
     reg  [6:0]            write_pointer;
@@ -38,10 +40,12 @@ module chan_fill #(
     reg  [BUCKETS-1:0]    row_valid;
     reg  [22*BUCKETS-1:0] rows;
     reg  [5*BUCKETS-1:0]  counts;
-    reg  [5*BUCKETS-1:0]  lead_column;
-    reg  [3*BUCKETS-1:0]  lead_count;
-    reg  [4*BUCKETS-1:0]  lead_mask;
-    reg  [BUCKETS-1:0]    lead_open;
+    reg  [5*BUCKETS-1:0]  first_column;
+    reg  [BUCKETS-1:0]    first_open;
+    reg  [LEADS-1:0]      lead_valid;
+    reg  [7*LEADS-1:0]    lead_bucket;
+    reg  [3*LEADS-1:0]    lead_count;
+    reg  [4*LEADS-1:0]    lead_mask;
     reg                   held_valid;
     reg                   held_end;
     reg  [42:0]           held_data;
@@ -54,8 +58,19 @@ module chan_fill #(
     wire [3:0]            element_mask;
     wire [31:0]           bank_select;
     wire [BUCKETS-1:0]    bucket_select;
-    wire [BUCKETS-1:0]    lead_first;
-    wire [BUCKETS-1:0]    lead_join;
+    wire [BUCKETS-1:0]    first_new;
+    wire [BUCKETS-1:0]    join_terms;
+    wire [6:0]            hit_bucket;
+    wire                  joining;
+    wire [LEADS-1:0]      lead_hit;
+    wire [LEADS-1:0]      lead_free;
+    wire                  lead_found;
+    wire                  lead_limit;
+    wire                  lead_grow;
+    wire                  lead_start;
+    wire                  lead_conflict;
+    reg  [2:0]            found_count;
+    integer               r;
     wire [4:0]            next_bank;
     wire [21:0]           next_row;
     wire [31:0]           next_select;
@@ -196,7 +211,7 @@ module chan_fill #(
     // A closed batch waits in the scatter's prefix stage until its staging reads can start. The open
     // batch is not closed meanwhile, so a request that finds its bank's slots full waits too.
     assign request_ok = enable & held_valid & ~held_end;
-    assign conflict = request_ok & ~hit & ~has_free;
+    assign conflict = request_ok & ((~hit & ~has_free) | lead_conflict);
     assign full = (size == 5'd16);
     assign ring_full = used[7];
     assign age_reached = (age >= age_limit);
@@ -210,7 +225,7 @@ module chan_fill #(
     assign close_start = batch_start;
     assign close_size = size;
     assign close_counts = counts;
-    assign close_leads = {lead_mask, lead_count};
+    assign close_leads = {lead_valid, lead_bucket, lead_count, lead_mask};
 
     // track the ring and the open batch
     always @(posedge clk) begin
@@ -272,33 +287,79 @@ module chan_fill #(
                 end
             end
 
-            // record the bucket's first read, its leading entries of one granule up to five
-            // The drain issues that read from the first entry alone.
-            assign lead_first[b] = write & bucket_select[b] & (close | ~row_valid[b]);
-            assign lead_join[b] = lead_open[b] & (lead_column[5*b +: 5] == column) & (lead_count[3*b +: 3] != 3'd5);
+            // keep each bucket's first column while its first read can still grow
+            assign first_new[b] = write & bucket_select[b] & (close | ~row_valid[b]);
+            assign join_terms[b] = bank_select[b / ROW_SLOTS] & ({30'd0, hit_slot} == SLOT) & first_open[b]
+                                 & (first_column[5*b +: 5] == column);
 
             always @(posedge clk) begin
                 if (!rst_n || flush) begin
-                    lead_open[b] <= 1'b0;
-                end else if (lead_first[b]) begin
-                    lead_open[b] <= 1'b1;
-                end else if (close || (write && bucket_select[b] && !lead_join[b])) begin
-                    lead_open[b] <= 1'b0;
+                    first_open[b] <= 1'b0;
+                end else if (first_new[b]) begin
+                    first_open[b] <= 1'b1;
+                end else if (close || (write && bucket_select[b] && !(joining && !lead_limit))) begin
+                    first_open[b] <= 1'b0;
                 end
             end
 
             always @(posedge clk) begin
-                if (lead_first[b]) begin
-                    lead_column[5*b +: 5] <= column;
-                    lead_count[3*b +: 3] <= 3'd1;
-                    lead_mask[4*b +: 4] <= element_mask;
-                end else if (write && bucket_select[b] && lead_join[b]) begin
-                    lead_count[3*b +: 3] <= lead_count[3*b +: 3] + 3'd1;
-                    lead_mask[4*b +: 4] <= lead_mask[4*b +: 4] | element_mask;
+                if (first_new[b]) begin
+                    first_column[5*b +: 5] <= column;
                 end
             end
         end
     endgenerate
+
+    // record the first reads of more than one entry, their leading entries of one granule up to five
+    // The drain issues a bucket's first read from its first entry alone, so the scatter writes the
+    // record there. A bucket without a record has a first read of one entry. A request that needs a
+    // fifth record closes the batch and opens the next, like a request whose row finds no slot.
+    assign joining = hit & (|join_terms);
+    assign hit_bucket = {2'd0, bank} * SLOTS + {5'd0, hit_slot};
+
+    genvar i;
+    generate
+        for (i = 0; i < LEADS; i = i + 1) begin : g_lead
+            assign lead_hit[i] = lead_valid[i] & (lead_bucket[7*i +: 7] == hit_bucket);
+            if (i == 0) begin : g_lowest
+                assign lead_free[i] = ~lead_valid[i];
+            end else begin : g_above
+                assign lead_free[i] = ~lead_valid[i] & (&lead_valid[i-1:0]);
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n || flush || close) begin
+                    lead_valid[i] <= 1'b0;
+                end else if (write && lead_start && lead_free[i]) begin
+                    lead_valid[i] <= 1'b1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (write && !close && lead_start && lead_free[i]) begin
+                    lead_bucket[7*i +: 7] <= hit_bucket;
+                    lead_count[3*i +: 3] <= 3'd2;
+                    lead_mask[4*i +: 4] <= element_mask;
+                end else if (write && !close && lead_grow && lead_hit[i]) begin
+                    lead_count[3*i +: 3] <= lead_count[3*i +: 3] + 3'd1;
+                    lead_mask[4*i +: 4] <= lead_mask[4*i +: 4] | element_mask;
+                end
+            end
+        end
+    endgenerate
+
+    always @(*) begin
+        found_count = 3'd0;
+        for (r = 0; r < LEADS; r = r + 1) begin
+            found_count = found_count | ({3{lead_hit[r]}} & lead_count[3*r +: 3]);
+        end
+    end
+
+    assign lead_found = |lead_hit;
+    assign lead_limit = lead_found & (found_count == 3'd5);
+    assign lead_grow = joining & lead_found & ~lead_limit;
+    assign lead_start = joining & ~lead_found;
+    assign lead_conflict = lead_start & (&lead_valid);
 
     // write the staging entry with its slot
     always @(posedge clk) begin
@@ -309,9 +370,10 @@ module chan_fill #(
         end
     end
 
+    // mark a bucket's first entry in bit 45, for the scatter to find its record
     always @(posedge clk) begin
         staging_address <= write_pointer;
-        staging_data <= {19'd0, slot, held_data};
+        staging_data <= {18'd0, close | ~hit, slot, held_data};
     end
 
 endmodule

@@ -1,6 +1,7 @@
 // Scatter from the staging ring into the bucket-store parts
 module chan_scatter #(
-    parameter ROW_SLOTS = 2
+    parameter ROW_SLOTS = 2,
+    parameter LEADS = 2
 ) (
     input  wire                      clk,
     input  wire                      rst_n,
@@ -9,7 +10,7 @@ module chan_scatter #(
     input  wire [6:0]                accept_start,
     input  wire [4:0]                accept_size,
     input  wire [5*32*ROW_SLOTS-1:0] accept_counts,
-    input  wire [7*32*ROW_SLOTS-1:0] accept_leads,
+    input  wire [15*LEADS-1:0]       accept_leads,
     input  wire [7:0]                part_free,
     output wire                      free,
     output wire                      can_start,
@@ -31,6 +32,7 @@ module chan_scatter #(
     localparam STEPS = ROW_SLOTS;
     localparam [31:0] LAST_STEP = STEPS - 1;
     localparam [31:0] LEAD = STEPS + 1;
+    localparam [6:0] SLOTS = ROW_SLOTS;
 
     reg                  prefix_busy;
     reg                  prefix_done;
@@ -39,7 +41,7 @@ module chan_scatter #(
     reg  [6:0]           batch_start;
     reg  [4:0]           batch_size;
     reg  [5*BUCKETS-1:0] counts;
-    reg  [7*BUCKETS-1:0] leads;
+    reg  [15*LEADS-1:0]  leads;
     reg  [5*BUCKETS-1:0] starts;
     wire [4:0]           step_base;
     wire [79:0]          low_starts;
@@ -67,8 +69,7 @@ module chan_scatter #(
 
     reg  [5*BUCKETS-1:0] pointers;
     reg  [5*BUCKETS-1:0] ends;
-    reg  [7*BUCKETS-1:0] lead_info;
-    reg  [BUCKETS-1:0]   lead_due;
+    reg  [15*LEADS-1:0]  lead_info;
     reg                  entry_valid;
     reg                  entry_new;
     reg                  entry_batch_last;
@@ -83,9 +84,15 @@ module chan_scatter #(
     wire [BUCKETS-1:0]   entry_select;
     wire [5*BUCKETS-1:0] pointer_terms;
     wire [5*BUCKETS-1:0] end_terms;
-    wire [7*BUCKETS-1:0] lead_terms;
-    wire [6:0]           lead_read;
+    wire [6:0]           entry_bucket;
+    wire                 entry_first;
+    reg                  info_found;
+    reg  [2:0]           info_count;
+    reg  [3:0]           info_mask;
+    wire [2:0]           lead_count;
+    wire [3:0]           lead_mask;
     wire                 lead_whole;
+    integer              n;
     wire [4:0]           pointer_read;
     wire [4:0]           end_read;
     wire [4:0]           pointer;
@@ -257,24 +264,6 @@ module chan_scatter #(
             assign entry_select[b] = ({27'd0, entry_bank} == BANK) & ({30'd0, entry_slot} == SLOT);
             assign pointer_terms[5*b +: 5] = {5{entry_select[b]}} & pointers[5*b +: 5];
             assign end_terms[5*b +: 5] = {5{entry_select[b]}} & ends[5*b +: 5];
-            assign lead_terms[7*b +: 7] = {7{entry_select[b] & lead_due[b]}} & lead_info[7*b +: 7];
-
-            // load each bucket's first read with the batch, for its first entry
-            always @(posedge clk) begin
-                if (load) begin
-                    lead_info[7*b +: 7] <= {leads[3*BUCKETS + 4*b +: 4], leads[3*b +: 3]};
-                end
-            end
-
-            always @(posedge clk) begin
-                if (!rst_n || flush) begin
-                    lead_due[b] <= 1'b0;
-                end else if (load) begin
-                    lead_due[b] <= |counts[5*b +: 5];
-                end else if (entry_valid && entry_select[b]) begin
-                    lead_due[b] <= 1'b0;
-                end
-            end
 
             always @(posedge clk) begin
                 if (load) begin
@@ -317,16 +306,36 @@ module chan_scatter #(
         .out (end_read)
     );
 
-    chan_or_reduce #(
-        .WIDTH (7),
-        .COUNT (BUCKETS)
-    ) u_lead (
-        .in  (lead_terms),
-        .out (lead_read)
-    );
+    // load the batch's records of first reads with its first staging read
+    always @(posedge clk) begin
+        if (load) begin
+            lead_info <= leads;
+        end
+    end
+
+    // look up the first read of a bucket's first entry in the batch's records
+    // A bucket without a record has a first read of its first entry alone.
+    assign entry_first = staging_data[45];
+    assign entry_bucket = {2'd0, entry_bank} * SLOTS + {5'd0, entry_slot};
+
+    always @(*) begin
+        info_found = 1'b0;
+        info_count = 3'd0;
+        info_mask = 4'd0;
+        for (n = 0; n < LEADS; n = n + 1) begin
+            if (lead_info[14*LEADS + n] && lead_info[7*LEADS + 7*n +: 7] == entry_bucket) begin
+                info_found = 1'b1;
+                info_count = info_count | lead_info[4*LEADS + 3*n +: 3];
+                info_mask = info_mask | lead_info[4*n +: 4];
+            end
+        end
+    end
+
+    assign lead_count = entry_first ? (info_found ? info_count : 3'd1) : 3'd0;
+    assign lead_mask = entry_first ? (info_mask | (4'b0001 << staging_data[33:32])) : 4'd0;
 
     // close the row with a first read that reaches the bucket's end
-    assign lead_whole = (lead_read[2:0] != 3'd0) & (pointer + {2'd0, lead_read[2:0]} == end_read);
+    assign lead_whole = entry_first & (pointer + {2'd0, lead_count} == end_read);
 
     assign pointer = (last_valid && !entry_new && (last_bucket == entry_select)) ? (last_pointer + 5'd1) : pointer_read;
     assign pointer_next = pointer + 5'd1;
@@ -358,7 +367,7 @@ module chan_scatter #(
             last_bucket <= entry_select;
             last_pointer <= pointer;
             store_address <= {entry_part, pointer[3:0]};
-            store_data <= {10'd0, lead_whole, lead_read, bucket_last, staging_data[44:0]};
+            store_data <= {10'd0, lead_whole, lead_mask, lead_count, bucket_last, staging_data[44:0]};
             store_batch_last <= entry_batch_last;
             store_part <= entry_part;
         end

@@ -30,6 +30,7 @@ module huchen_channel #(
 );
 
     localparam BUCKETS = 32 * ROW_SLOTS;
+    localparam LEADS = 2;
 
     wire                 core_clk;
     wire                 channel_clk;
@@ -75,7 +76,7 @@ module huchen_channel #(
     wire [6:0]           batch_start;
     wire [4:0]           batch_size;
     wire [5*BUCKETS-1:0] batch_counts;
-    wire [7*BUCKETS-1:0] batch_leads;
+    wire [15*LEADS-1:0]  batch_leads;
     wire                 scatter_free;
     wire                 scatter_can_start;
 
@@ -103,6 +104,7 @@ module huchen_channel #(
     wire [4:0]           close_bank;
     wire                 next_valid;
     wire                 next_fresh;
+    wire                 fresh_waiting;
     wire [6:0]           next_address;
     wire                 next_taken;
     wire [7:0]           parts_held;
@@ -230,7 +232,8 @@ module huchen_channel #(
     );
 
     chan_fill #(
-        .ROW_SLOTS (ROW_SLOTS)
+        .ROW_SLOTS (ROW_SLOTS),
+        .LEADS     (LEADS)
     ) u_fill (
         .clk               (core_clk),
         .rst_n             (core_rst_n),
@@ -268,7 +271,8 @@ module huchen_channel #(
     );
 
     chan_scatter #(
-        .ROW_SLOTS (ROW_SLOTS)
+        .ROW_SLOTS (ROW_SLOTS),
+        .LEADS     (LEADS)
     ) u_scatter (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
@@ -347,7 +351,8 @@ module huchen_channel #(
         .next_taken     (next_taken),
         .next_valid     (next_valid),
         .next_fresh     (next_fresh),
-        .next_address   (next_address)
+        .next_address   (next_address),
+        .fresh_waiting  (fresh_waiting)
     );
 
     chan_drain u_drain (
@@ -358,6 +363,7 @@ module huchen_channel #(
         .next_valid    (next_valid),
         .next_fresh    (next_fresh),
         .next_address  (next_address),
+        .fresh_waiting (fresh_waiting),
         .next_taken    (next_taken),
         .parts_held    (parts_held),
         .store_read    (store_read),
