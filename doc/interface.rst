@@ -123,19 +123,28 @@ outstanding in the sense of the busy bit: a bank's busy bit is set when one of i
 and cleared once that bucket's ``close_row`` request has been accepted and the registered flag has then
 been seen low.
 
-A flag that rises reaches the first request of a bucket waiting on that bank within 5 ``clk_ch``
-cycles (input register, bucket choice, bucket read, request register), when the drain is otherwise
-idle and holds credits.
+A flag that rises while a bucket of that bank waits in the partition reaches that bucket's first request
+(``ch_req_valid`` with ``open_row``) within 5 ``clk_ch`` cycles, counting only cycles in which
+``ch_req_ready`` is 1. The cycles are the input register, two cycles of bucket choice, the second of
+which reads the bucket, the request register, and the cycle in which the request is at the port. A
+bucket that the partition is reading gives way to it. When several such flags rise in one cycle, or rise
+while earlier first requests still wait for the port, their first requests leave one a cycle, and a flag
+whose first request follows those of k others takes at most 5 + k cycles. A first request of a bucket
+whose first read merges L entries delays the first requests behind it by up to L - 1 more cycles. The
+bound does not hold while the partition waits for element credits or pending-read entries, while its
+core side is stopped, or while three buckets are held (Huchen-GE specification, Drain).
 
 Read data
 ~~~~~~~~~
 
 ``ch_rd_valid`` with ``ch_rd_data`` returns the 256-bit granule of each accepted request, in request
-order, with no back-pressure. Element e is in bits 64e+63:64e. The latency is not bounded by this
-interface (the testbench's channel model uses 24 cycles after acceptance). ``rst_chN_n`` resets the
-controller too, so no read data returns after it for a request accepted before it. After a core reset
-alone the controller keeps running, and the partition receives, and discards, every read that it
-still owes (see Resets).
+order, with no back-pressure. Element e is in bits 64e+63:64e. The latency must be at least 5 cycles,
+that is, ``ch_rd_valid`` for a request is 1 at the fifth rising edge after the edge that accepts it at
+the earliest, because the partition completes the pending entry of a merged first request up to four
+cycles after the request. It has no upper bound (the testbench's channel model uses 24 cycles after
+acceptance). ``rst_chN_n`` resets the controller too, so no read data returns after it for a request
+accepted before it. After a core reset alone the controller keeps running, and the partition receives,
+and discards, every read that it still owes (see Resets).
 
 Inputs are valid 650 ps after the ``clk_ch`` edge at the partition's pin and held for 100 ps. Outputs
 must be valid 350 ps after that edge and held for 40 ps.
@@ -255,8 +264,9 @@ Two indices of the window to one element   each gets the element; within a bucke
 Merging                                    consecutive entries of one bucket in one granule make one
                                            read of at most five elements; a bucket holding G, H, G
                                            makes three reads
-Order of reads on a channel                free within a batch; buckets of one bank keep one open row
-                                           at a time
+Order of reads on a channel                free within a batch, except that a bucket's reads keep their
+                                           order (the first read of a bank whose flag has risen can come
+                                           between them); buckets of one bank keep one open row at a time
 Order of elements                          always the order of the indices
 Full window                                ``idx_ready`` is 0 until a beat is read from the reorder
                                            buffer; a batch that is still open is closed by its age

@@ -158,19 +158,48 @@ Drain
 ~~~~~
 
 The drain chooses the next bucket among the waiting buckets of every part that it holds, oldest part
-first and then the lowest bucket. A bucket can be chosen when its bank's flag, as registered at the port,
-is 1 and its bank's busy bit is 0. The busy bit of a bank is set when one of its buckets is chosen. It is
-cleared only after that bucket's ``close_row`` request has been accepted and the registered flag has then
-been seen low. A bucket waiting on its bank never holds up the others.
+first and then the lowest bucket, except that the buckets of fresh banks (see Bank-ready flags below) go
+first. A bucket can be chosen when its bank's flag, as registered at the port, is 1 and its bank's busy
+bit is 0. The busy bit of a bank is set when one of its buckets is chosen. It is cleared only after that
+bucket's ``close_row`` request has been accepted and the registered flag has then been seen low. A bucket
+waiting on its bank never holds up the others.
 
 The drain reads the chosen bucket's entries in order until the marked last entry. It merges consecutive
 entries of one granule into one read of at most five elements, with the element mask as the OR of their
 elements and the tag as the first sequence number. It issues the 48-bit request with ``open_row`` on the
-bucket's first read, ``close_row`` on its last, and even parity. A run that ends with the entry just read
-is issued straight from the read data. The bucket read, the granule compare and the choice of the next
-address form a single-cycle loop at 1.0 GHz. A read is issued only when the drain holds element credits
-for all its elements (32 credits, one for each entry of the element buffer) and a free entry of the
-pending-read FIFO. The pending entry is {count[2:0], five {seq[8:0], element[1:0]}}.
+bucket's first read, ``close_row`` on its last, and even parity. The bucket read, the granule compare and
+the choice of the next address form a single-cycle loop at 1.0 GHz. A read is issued only when the drain
+holds element credits for all its elements (32 credits, one for each entry of the element buffer) and a
+free entry of the pending-read FIFO. The pending entry is {count[2:0], five {seq[8:0], element[1:0]}}.
+
+A bucket's first read leaves straight from its first entry, so the drain must find the whole first read
+there. The fill keeps the column of each bucket's first entry for as long as the following entries of the
+bucket fall in its granule, and records each first read of more than one entry (bucket, number of entries
+up to five, elements after the first) in a table of two records for the open batch. A request that would
+need a third record closes the batch and opens the next one, as a request whose row finds its bank's
+slots full does. This close rule adds to those listed under Fill. The fill marks each bucket's first
+entry in bit 45 of the staging word. The scatter takes the table with the batch, like the bucket counts,
+and writes the first read into the first entry of each bucket, one entry alone where the table has no
+record.
+
+===========  ====================================================================================
+Bits         Field of the bucket-store word
+===========  ====================================================================================
+63:54        0
+53           the first read holds the whole bucket and closes the row (first entry only)
+52:49        element mask of the first read (first entry only)
+48:46        entries in the first read, 1 to 5 (first entry only, 0 elsewhere)
+45           last entry of the bucket
+44:43        row slot
+42:0         request word as it came from the top
+===========  ====================================================================================
+
+The drain issues the first request from that entry alone and then reads the rest of the first read's
+entries only to complete its pending entry, which it writes up to four cycles after the request. No other
+request is issued meanwhile, so the pending entries stay in request order. The controller must therefore
+return no read data earlier than 5 cycles after it accepts the request (Huchen-GE interface, Read data).
+Every later run of the bucket is issued when the entry after it has been read, or straight from the read
+data when it ends with the bucket's last entry.
 
 The bucket choice takes two cycles. The first finds each part's two lowest eligible banks and registers
 them, and the second picks the oldest part and drives the bucket read directly. The second candidate
@@ -178,27 +207,85 @@ covers the bank taken in the cycle before. The taken bank is decoded into a regi
 waiting bits follow from that register a cycle later, while the register masks the bank from the next
 search. The accepted ``close_row`` request is registered at the port before it reaches the busy bits.
 
-A rising flag must reach the first request of a waiting bucket in at most 5 ``clk_ch`` cycles: input
-register, bucket choice, bucket read and request register. Of the buckets chosen after their flag rises,
-only a bucket of one entry meets this, because its request is issued straight from the read data. Any
-other first run is known to have ended only once the entry after it has been read, or once its own last
-entry has been merged, and its request leaves from the run register at least a cycle too late. The drain
-therefore arms a bucket ahead of its flag.
+Bank-ready flags
+^^^^^^^^^^^^^^^^
 
-A bucket is armed when the drain is idle and no part has an eligible bank. The choice then takes the oldest
-part's lowest bucket whose bank has a flag of 0 and a busy bit of 0, which a third search in the first
-choice cycle finds for each part from a registered copy of the flags and busy bits. The armed bucket sets
-its bank's busy bit like any other choice. The drain reads its first run and stops with every request
-held. The hold ends in the cycle after the registered flag shows the bank ready, so that the flag stays off
-the drain loop. The first request then leaves from the run register and reaches the port 4 cycles after
-the flag rises, and the rest of the bucket follows as usual.
+A flag that rises while its bank has a bucket waiting reaches that bucket's first request at the port
+within 5 ``clk_ch`` cycles, counting only cycles in which the controller holds ``ch_req_ready`` high. The
+cycles are the input register, the first choice cycle, the second choice cycle with the bucket read, the
+request register, and the cycle in which the request is at the port. This holds whatever the drain is
+doing, with the exceptions listed below.
 
-The armed bucket is dropped when a part has an eligible bank, or when the core side stops, unless its own
-flag is seen ready in that cycle. In the cycle of the drop the drain clears its read and run registers and
-reads the eligible bucket. A cycle later the armed bucket becomes pending again and its bank's busy bit is
-cleared. A bucket of another bank therefore reaches the port as early as it would from an idle drain, and
-arming costs no drain cycles. Only the armed bucket is sure to meet the 5-cycle rule. A bucket of another bank whose flag
-rises while a bucket is armed takes at least 6 cycles unless it holds a single entry.
+A bank becomes fresh in the cycle in which its registered flag rises while a bucket of it waits, and
+stays fresh until one of its buckets is taken. The first choice cycle searches a part's fresh banks alone
+when the part has any, and the second cycle takes a fresh candidate ahead of every other, oldest part
+first. A fresh candidate preempts the bucket that the drain is reading. That bucket goes on a held stack
+of three entries at its oldest entry not yet issued, and a run that it had begun is dropped and read
+again. Its bank stays busy, and if its first read has left, its row stays open and it resumes without
+``open_row``. Three cases differ. A first read of one entry that can leave in that cycle leaves, and its
+bucket is held behind it. A first read of several entries is not preempted while its entries are
+gathered, and the bucket is held after its last one. A fresh first read that waits for the port is not
+preempted.
+
+At the end of a bucket the drain takes a fresh bucket first, then the newest held bucket, then any other
+chosen bucket. A fresh first read goes to the port ahead of the last run of the bucket before it, and so
+does any first read while a fresh candidate waits in the registered pairs, so that the read register is
+free for it. A held bucket keeps its part from being released. When the core side stops, the drain takes
+no new bucket but finishes every held bucket, so that every row that it opened is closed.
+
+Flags normally rise one a cycle, because the controller accepts at most one ``close_row`` a cycle, and
+each fresh bank then meets the bound. Several fresh banks are served one a cycle, oldest part first and
+then the lowest bank, whether their flags rose in one cycle or rose while an earlier one waited for the
+port. A flag whose first request reaches the port after those of k other fresh banks takes at most 5 + k
+counted cycles. A first read of L entries holds the drain for L - 1 more cycles while it gathers its
+entries, and a fresh bank that waits for it takes up to L - 1 cycles more. The bound does not hold while
+the drain lacks the element credits or the pending entry for the first read, while the core side is
+stopped, or while three buckets are held. The request then waits for the credits, for the pending entry
+or for the bucket being read.
+
+Until this change the drain met the rule only for one armed bucket, whose first run it read ahead of its
+flag. A bucket of another bank whose flag rose while one was armed took at least 6 cycles, and a bucket
+that the drain was reading held a newly ready bank's first request back until its end, so that a 12-read
+bucket of bank 3 held bank 7's first request for about 11 cycles. The review of the revisions after the
+first full pass extended the rule to every flag that rises while its bank has requests waiting. This is
+the second RTL change after the freeze (commits 0fb2afe and b8e7d35), and it replaces the armed bucket.
+
+The figures below come from a monitor of every rising flag at the channel ports, kept outside the
+testbench, in 72 runs of the testbench's twelve tests at seeds 1 to 6. It counts the cycles from the
+rising flag to the bucket's first request at the port, less the cycles in which ``ch_req_ready`` is low,
+for every flag whose bank has a bucket pending in the drain when the flag rises.
+
+===========================================================  ===================  ===================
+Rising flags with a bucket waiting, 72 runs                   Before (988b797)     After (b8e7d35)
+===========================================================  ===================  ===================
+checked                                                      181,736              182,125
+within 5 counted cycles                                      152,305              173,663
+over 5, within 5 + k, with k fresh requests served first     16,727               6,042
+over 5 + k, within the cycles of a first read gathering      \-                   296
+over 5, short of credits or pending entries, or stopped      2,129                2,124
+over the bound otherwise                                     10,575               0
+workload run, seed 1: over 5 counted cycles                  817 of 6,378         0 of 6,480
+most counted cycles, credits and core side not short         50                   16
+===========================================================  ===================  ===================
+
+In the same runs the held stack filled in three runs, with no flag over its bound meanwhile, and 763 of
+223,616 batch closes came from the table of first reads. None came in the workload runs, about 0.2% in
+the runs of mixed indices and about 8% in the merge runs. A second check outside the testbench compared
+each request's mask and tag with the pending entry written for it, 448,984 requests with no difference.
+At commit b8e7d35 the testbench passes 17 of 17 items at the partition and 25 of 25 at the top, with
+every line and branch covered (639 and 336 at the partition, 1,091 and 548 at the top), and the
+four-state check passes (``signoff run --only bench,coverage`` on both levels,
+``checks/fourstate/run.sh``).
+
+The change adds 821 cells (1.9%) to the synthesized partition, 43,546 against 42,725 (``make
+synth-channel``). The fill and the scatter gain about 1,700 for the first reads, and the drain about 700
+for the held stack and the gathering, while the bucket choice loses about 1,500 with the armed bucket.
+The floorplan sizes the partition at 100.224 x 138.780 um (13,909 um2), against 99.360 x 136.620 um
+before. At placement (``make place-channel loops-channel``, 2 threads, the same flow for both) the
+partition's worst setup slack at SS is +7.5 ps against +31.6 ps before, on a path from the registered
+flags through the fresh search of the first choice cycle. The drain loop keeps +149.4 ps (+235.2 ps
+before) from the bucket read to the next read enable and +127.7 ps (+170.3 ps) to the drain registers,
+and the layout through routing has not been built with the change.
 
 Return
 ~~~~~~
@@ -527,18 +614,36 @@ that produced it.
 Figure                                Target                  Measured                     Run
 ====================================  ======================  ===========================  ======================
 reference model, elements per cycle   at least 4.5, aim 5.0   4.64                         M1
+reference model, fresh banks first    at least 4.5, aim 5.0   4.61 (4.64 without it,       model at commit
+(``--fresh``)                                                 with the same options)       97fdfe1, seeds 1 to 3
 batch size chosen                     about 10                at most 16                   M1
-workload run, elements per cycle      at least 4.5, aim 5.0   4.669 (seed 1)               bench5, commit e799d49
-workload run, seeds 1 to 5            at least 4.5            4.669, 4.672, 4.755, 4.691,  bench5, commit e799d49
-                                                              4.507
+workload run, elements per cycle      at least 4.5, aim 5.0   4.592 (seed 1)               signoff bench, commit
+                                                                                           b8e7d35
+workload run, seeds 1 to 5            at least 4.5            4.592, 4.552, 4.608, 4.704,  workload runs, commit
+                                                              4.640                        b8e7d35
+workload run, before the drain        at least 4.5, aim 5.0   4.669 (seed 1); seeds 1 to   bench5, commit e799d49
+change                                                        5: 4.669, 4.672, 4.755,
+                                                              4.691, 4.507
 workload run, before the return       at least 4.5            4.496 (missed); seeds 2 to   S17, RTL of 5dab8e2
 crossbar and head check changes                               5: 4.555, 4.448, 4.616,
                                                               4.565
 ====================================  ======================  ===========================  ======================
 
 The figure of one seed scatters by about 0.09 around the mean of its RTL, so compare RTL changes over
-many seeds. Over seeds 1 to 120 the workload run's mean is 4.562 with the RTL of commit 5dab8e2 and
-4.623 at commit e799d49, and 2 of those 120 seeds stay under 4.5 (22 before).
+many seeds. Over seeds 1 to 120 the workload run's mean is 4.562 with the RTL of commit 5dab8e2, 4.623 at
+commit e799d49 and 4.616 at commit b8e7d35. Seed by seed the drain change moves the figure by -0.007 on
+average, with a standard error of 0.009, so the mean is unchanged within the scatter. Under 4.5 stay 2
+of those 120 seeds at commit e799d49 (22 before it) and 8 at commit b8e7d35, the lowest 4.373 at seed
+101 (4.747 before). The reference model, with the options of run M1 (``--bucket-parts 8
+--staging-ring --overlap --trim free``), gives 4.643 without ``--fresh`` and 4.613 with it, and at
+``ROW_SLOTS`` 1 with the ``tail`` trim 4.778 with the armed bucket (``--armed``), 4.670 without it and
+4.686 with ``--fresh``. The armed bucket's first request reached the port 4 cycles after its flag, a
+cycle sooner than a fresh bank's does now. That is worth about 0.1 in the model, and less than the
+scatter of the workload run in the RTL.
+
+The section Drain gives the bound for every rising flag with a bucket waiting, with the measured delays. In the workload run at seed 1 each of the 6,480 such flags reaches its first request in
+exactly 5 cycles, and in the reference model with ``--fresh`` in 4, because the model's choice takes one
+cycle where the RTL's takes two.
 
 Measured round trip
 ~~~~~~~~~~~~~~~~~~~
