@@ -307,8 +307,7 @@ module chan_drain #(
     end
 
     // keep every part with an entry still to read
-    // A preempted bucket is read again only from entries that follow the one in the read register,
-    // so the part of a last entry need not be kept.
+    // A bucket whose last entry is in the read register is never read again, so its part is released.
     assign data_part = 8'd1 << read_address[6:4];
 
     always @(*) begin

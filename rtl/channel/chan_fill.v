@@ -313,7 +313,8 @@ module chan_fill #(
     // record the first reads of more than one entry, their leading entries of one granule up to five
     // The drain issues a bucket's first read from its first entry alone, so the scatter writes the
     // record there. A bucket without a record has a first read of one entry. A request that needs a
-    // fifth record closes the batch and opens the next, like a request whose row finds no slot.
+    // record while the table is full closes the batch and opens the next, like a request whose row
+    // finds no slot.
     assign joining = hit & (|join_terms);
     assign hit_bucket = {2'd0, bank} * SLOTS + {5'd0, hit_slot};
 
