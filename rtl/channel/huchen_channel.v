@@ -30,6 +30,7 @@ module huchen_channel #(
 );
 
     localparam BUCKETS = 32 * ROW_SLOTS;
+    localparam LEADS = 2;
 
     wire                 core_clk;
     wire                 channel_clk;
@@ -75,6 +76,7 @@ module huchen_channel #(
     wire [6:0]           batch_start;
     wire [4:0]           batch_size;
     wire [5*BUCKETS-1:0] batch_counts;
+    wire [15*LEADS-1:0]  batch_leads;
     wire                 scatter_free;
     wire                 scatter_can_start;
 
@@ -101,17 +103,17 @@ module huchen_channel #(
     wire                 close_accept;
     wire [4:0]           close_bank;
     wire                 next_valid;
+    wire                 next_fresh;
+    wire                 fresh_waiting;
     wire [6:0]           next_address;
     wire                 next_taken;
-    wire                 reading;
-    wire [2:0]           reading_part;
+    wire [7:0]           parts_held;
     wire                 slot_free;
     wire                 issue;
     wire [47:0]          request;
+    wire                 pending_push;
     wire [57:0]          pending_entry;
     wire                 drain_idle;
-    wire                 drain_hold;
-    wire                 drain_abandon;
     wire                 ports_idle;
 
     wire                 pending_full;
@@ -230,7 +232,8 @@ module huchen_channel #(
     );
 
     chan_fill #(
-        .ROW_SLOTS (ROW_SLOTS)
+        .ROW_SLOTS (ROW_SLOTS),
+        .LEADS     (LEADS)
     ) u_fill (
         .clk               (core_clk),
         .rst_n             (core_rst_n),
@@ -253,7 +256,8 @@ module huchen_channel #(
         .close             (batch_close),
         .close_start       (batch_start),
         .close_size        (batch_size),
-        .close_counts      (batch_counts)
+        .close_counts      (batch_counts),
+        .close_leads       (batch_leads)
     );
 
     chan_staging u_staging (
@@ -267,7 +271,8 @@ module huchen_channel #(
     );
 
     chan_scatter #(
-        .ROW_SLOTS (ROW_SLOTS)
+        .ROW_SLOTS (ROW_SLOTS),
+        .LEADS     (LEADS)
     ) u_scatter (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
@@ -276,6 +281,7 @@ module huchen_channel #(
         .accept_start     (batch_start),
         .accept_size      (batch_size),
         .accept_counts    (batch_counts),
+        .accept_leads     (batch_leads),
         .part_free        (part_free),
         .free             (scatter_free),
         .can_start        (scatter_can_start),
@@ -341,14 +347,12 @@ module huchen_channel #(
         .bank_ready     (bank_ready),
         .close_accept   (close_accept),
         .close_bank     (close_bank),
-        .reading        (reading),
-        .reading_part   (reading_part),
+        .parts_held     (parts_held),
         .next_taken     (next_taken),
-        .drain_idle     (drain_idle),
         .next_valid     (next_valid),
+        .next_fresh     (next_fresh),
         .next_address   (next_address),
-        .hold           (drain_hold),
-        .abandon        (drain_abandon)
+        .fresh_waiting  (fresh_waiting)
     );
 
     chan_drain u_drain (
@@ -357,20 +361,20 @@ module huchen_channel #(
         .run           (channel_live),
         .clear         (channel_clear),
         .next_valid    (next_valid),
+        .next_fresh    (next_fresh),
         .next_address  (next_address),
+        .fresh_waiting (fresh_waiting),
         .next_taken    (next_taken),
-        .reading       (reading),
-        .reading_part  (reading_part),
+        .parts_held    (parts_held),
         .store_read    (store_read),
         .store_address (store_read_address),
         .store_data    (store_read_data),
         .slot_free     (slot_free),
         .pending_full  (pending_full),
         .credit_return (element_move),
-        .hold          (drain_hold),
-        .abandon       (drain_abandon),
         .issue         (issue),
         .request       (request),
+        .push          (pending_push),
         .pending_entry (pending_entry),
         .idle          (drain_idle)
     );
@@ -400,7 +404,7 @@ module huchen_channel #(
     chan_pending_fifo u_pending_fifo (
         .clk        (channel_clk),
         .rst_n      (channel_rst_n),
-        .push       (issue),
+        .push       (pending_push),
         .push_entry (pending_entry),
         .pop        (pending_pop),
         .full       (pending_full),
