@@ -223,9 +223,11 @@ numbered on from the plan review.
      - The revised flag rule held only while the port had nothing else to send. A 12-read bucket of
        bank 3 in progress when bank 7's flag rises delays bank 7's first request by about 11 cycles.
      - serious
-     - Open. The channel model checks every rising flag in every run, and the drain is changed so that
-       a bucket in progress yields the next port slot (Drain).
-     - Every bench run; ``test=flag_midbucket``
+     - Fixed in the RTL (commit b8e7d35): a bank whose flag rises while a bucket of it waits is taken
+       first and preempts the bucket being read, which resumes later without ``open_row`` (Drain). The
+       bound does not hold while element credits or pending-read entries are short. The bench check of
+       every rising flag is written and not yet in the run lists.
+     - Every bench run (the channel model's flag check); ``test=flag_midbucket``
    * - 18
      - Raising the top's cell figure to 88,000 leaves about 60,000 added cells unexplained by the
        queues and the channel table.

@@ -74,11 +74,14 @@ Every item is in signoff/pending with its figure and cause; the main ones:
 
 - Rate: 4.669 elements a cycle at seed 1 and 4.507 to 4.755 at seeds 1 to 5 (mean 4.623 over seeds 1
   to 120), against the 4.5 floor and the 5.0 aim (specification, Throughput).
-- The 5-cycle bank-flag rule holds only for a bucket prepared ahead of its flag. The testbench now checks
-  every rising flag in every run and has a directed case of a flag rising in the middle of a long bucket;
-  on today's RTL these runs fail, and they are kept as misses until the drain change lands. That change
-  (a bucket in progress yields the next port slot) is written but not merged: its first form grew the
-  partition's cells by 7.7%, which the locked outline cannot take (about 58% placed against 54 +-3%).
+- The 5-cycle bank-flag rule: the drain now takes a bank whose flag rises while a bucket of it waits
+  ahead of every other bucket and preempts the bucket being read (commit b8e7d35, merged in 12e9995;
+  specification, Drain). It costs 1.9% more partition cells, needs read data at least 5 cycles after
+  the request (interface, Read data), keeps the workload at 4.592 elements a cycle at seed 1 (4.552 to
+  4.704 at seeds 1 to 5) and leaves 7.5 ps of setup at placement. The bound does not hold while element
+  credits or pending-read entries are short or the core side is stopped. The testbench check of every
+  rising flag and its directed case of a flag in the middle of a long bucket are written but not yet in
+  the run lists; the partition has not been built through routing with this drain (run C8 is under way).
 - Partition (runs C7 and S23): the port registers at 172.5 to 184.3 ps after the `clk_ch` pin against the
   plan's 170 ps, and `clk_ch` skew outside the schedule 114.9 ps against 80 ps, behind a branch buffer
   that took 102 ps once routed (fixed for C7b).
