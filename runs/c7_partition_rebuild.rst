@@ -163,3 +163,26 @@ buffer at the registers' centre and took 102 ps once routed (50 ps at global rou
 which put ``u_bucket_choice`` registers at up to 282.4 ps. Commit 97cf9da adds a fourth delay cell to the
 port branch and 20% slew margin in the repairs; commit 63cbf8b places the free registers' branch buffer
 at their centre. Run C7b rebuilds the partition from C7's placement with both.
+
+Partition with the drain change, run C8 (to global routing)
+-----------------------------------------------------------
+
+Run C8 built the partition from synthesis with the drain change for the 5-cycle bank-flag rule (merge
+12e9995) and the flow of commit 63cbf8b, and was stopped at the start of detailed routing, since it could
+not finish with its sign-off before this landing. Synthesis gave 6,362.8 um2 of cells after scan, which
+the frozen outline takes at about 54.5% before taps (55% placed). Global routing ended with no overflow,
+but setup at SS read -39.2 ps on 49 endpoints, the worst the channel output ``ch_req_data[28]``. Its
+path, on placement parasitics of the global-routing database::
+
+     17.0  124.1 ^ clk_ch_ports_delay2849/Y (BUFx4f_ASAP7_75t_SL)
+     36.6  160.7 ^ clk_ch_ports/Y (BUFx24_ASAP7_75t_SL)
+     66.8  227.5 ^ clk_ch_ports_16/Y (BUFx12f_ASAP7_75t_SL)
+     46.6  274.6 ^ u_channel_ports/port_data[28]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_SL)
+     16.7  291.3 ^ u_channel_ports/hold4455/Y (BUFx6f_ASAP7_75t_SL)
+     28.8  345.2 v output2510/Y (BUFx12f_ASAP7_75t_SL)
+                -27.0   slack (VIOLATED)
+
+The drain change adds port registers (429 on 40 leaf buffers, against 363 on 22), and a leaf buffer of
+up to 24 of them took 66.8 ps. A hold buffer sits between a port register and its output buffer, on
+the net that also carries the register's scan hop. The next partition needs smaller port leaf groups
+and the scan hop's hold delay on the hop alone.
