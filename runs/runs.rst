@@ -888,3 +888,14 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - 6,549
      - c7_partition_rebuild.rst
+   * - C8
+     - 12e9995 (flow of 63cbf8b)
+     - huchen_channel
+     - global routing with the drain change for the bank-flag rule (6,362.8 um2 of cells after scan, 55% placed in the frozen outline); setup -39.2 ps at SS on 49 endpoints, worst a channel output; stopped before detailed routing
+     - -39.2
+     - -0.760
+     - \-
+     - 0
+     - \-
+     - \-
+     - c7_partition_rebuild.rst
