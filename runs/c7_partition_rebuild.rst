@@ -186,3 +186,47 @@ The drain change adds port registers (429 on 40 leaf buffers, against 363 on 22)
 up to 24 of them took 66.8 ps. A hold buffer sits between a port register and its output buffer, on
 the net that also carries the register's scan hop. The next partition needs smaller port leaf groups
 and the scan hop's hold delay on the hop alone.
+
+Partition, runs C7b, S24, S25 and LC12
+--------------------------------------
+
+Run C7b took C7's placement through the tree and routing again with the flow of commit 63cbf8b: four
+delay cells on the port branch, 20% slew margin in the repairs, and the plain registers' branch buffer
+at their centre. Detailed routing ended with 0 violations, and the threshold ECO made 10 swaps in its
+first pass and none in its second.
+
+Its sign-off was run twice. S24 ran from main at the commit after the drain change was merged
+(12e9995), so its rtl group compares C7b's netlist with RTL that it was not built from and fails
+(2,784 of 8,296 registers' next states differ); the bench there runs the new drain. S24 also found that
+the three partition rows added for C7 (slack, clocks, electrical) have nothing failing under them. S25
+ran from commit 63cbf8b, the commit C7b was built from, with the same layout.
+
+The project's layout checks on C7b (run LC12):
+
+==========================  ==================  ==================
+Figure                      C7                  C7b
+==========================  ==================  ==================
+setup at SS (sign-off)      -2.9 ps             +0.9 ps
+hold (sign-off)             +8.2 ps             +8.1 ps
+clk_ch port-register skew   59.2 ps (SS)        passes
+slew                        24 pins over        passes
+hold-buffer area            2.36%               1.98% (1,346 buffers)
+SLVT cells                  25.98%              26.15%
+utilization placed, routed  53.0%, 56.3%        53.0%, 56.2%
+clk_ch insertion            167.5 to 282.4 ps   171.9 to 254.8 ps
+clk_ch skew outside         114.9 ps            75.2 ps
+clk_core skew outside       109.0 ps            67.3 ps
+port_data registers         172.5 to 184.3 ps   184.8 to 196.9 ps
+flat timing                 setup -2.9 ps       met in both modes at SS and FF
+==========================  ==================  ==================
+
+Everything the sign-off command and the layout checks judge passes on C7b except the plan's 170 ps for
+the port registers, which no tree of runs X4, C7 and C7b met together with the sign-off command's 50 ps
+window around the clock's mean: the gated and plain branches would have to come about 35 ps shorter.
+The skew schedule's check (``make schedule-channel``) also fails C7b: it counts the port branch, 36.2 ps
+before the ``clk_ch`` mean, as an offset at 340 port registers, since it takes every branch of a clock
+root more than 20 ps from the mean as an offset. The port registers are not a written offset, and their
+36.2 ps lies inside the 75.2 ps of skew outside the schedule.
+
+C7b is built from the RTL before the drain change, so it is not the partition that the top will use.
+Run C8 (above) is, and it needs the port leaves smaller before it is routed.

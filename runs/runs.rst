@@ -899,3 +899,36 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - c7_partition_rebuild.rst
+   * - C7b
+     - 63cbf8b
+     - huchen_channel
+     - GDS from C7's placement with four port delay cells, 20% slew margin and the plain registers' branch buffer at their centre; ECO 10 swaps, then 0
+     - +0.9
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 6,525
+     - c7_partition_rebuild.rst
+   * - S24
+     - 12e9995 (layout of C7b)
+     - huchen_channel
+     - signoff run, both modes, from main after the drain merge: FAIL (rtl: the netlist is of the RTL before the drain change; the C7 rows of slack, clocks and electrical have nothing failing under them), 24 groups pass
+     - +0.9
+     - 0.0
+     - +8.1
+     - \-
+     - 0
+     - 6,525
+     - c7_partition_rebuild.rst
+   * - LC12
+     - b9808db (layout of C7b)
+     - huchen_channel
+     - the project's layout checks: all pass except the port_data registers at 184.8 to 196.9 ps against 170 ps; clk_ch skew 75.2 ps, clk_core 67.3 ps, hold buffers 1.98%, SLVT 26.15%, flat timing met
+     - +0.9
+     - 0.0
+     - 0.0
+     - \-
+     - \-
+     - 6,525
+     - c7_partition_rebuild.rst
