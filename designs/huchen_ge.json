@@ -137,7 +137,8 @@
       "+test=reset_cfg +seed=1",
       "+test=reset_channel +seed=1",
       "+test=abort_wait +seed=1",
-      "+test=reset_all +seed=1"
+      "+test=reset_all +seed=1",
+      "+test=reset_sweep +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,7 +18,7 @@ File                            Contents
 ``tb/huchen_ge_tb_channel.sv``  channel controller model, placed once for each channel
 ``tb/huchen_ge_tb.sv``          clocks, resets, the design, host model, scoreboard, AXI4-Lite master and
                                 register model
-``tb/huchen_ge_tb_runs.svh``    the twelve runs, included by ``tb/huchen_ge_tb.sv``
+``tb/huchen_ge_tb_runs.svh``    the runs, included by ``tb/huchen_ge_tb.sv``
 ==============================  =============================================================================
 
 You build it with Verilator (``--binary --timing``, include directory ``tb``) and select a run with
@@ -77,7 +77,7 @@ The model fails the run on:
 - a request with ``open_row`` to a bank whose flag is low or whose row is still open,
 - a request without ``open_row`` to a bank with no open row, or to a row other than the open one,
 - bad parity, an empty mask, or a tag that does not match the granule and mask,
-- ``ch_req_valid`` at 1 in any cycle while the channel reset is asserted, or 20 ps after it asserts,
+- ``ch_req_valid`` at 1 at a ``clk_ch`` edge while the channel reset is asserted, or 20 ps after it asserts,
 - a request withdrawn or changed before ready,
 - a row still open once every accepted beat has returned (checked at the end of each drain),
 - in the ``flag_rule`` run, an ``open_row`` request that reaches the port more than 5 cycles after a
@@ -85,6 +85,12 @@ The model fails the run on:
 
 Port checks
 ~~~~~~~~~~~
+
+A check made at a clock edge reads a reset as it stood before that edge's time step. The bench records
+the time of every reset edge, and an edge in the same time step as a reset change is left to the check
+made 20 ps after the assertion. In a zero-delay simulation the clock edge and the reset change are
+otherwise two events at one time, and the check saw either order: with one order it read the new reset
+level beside the request valid that the gating had not yet cleared.
 
 =================================  ===============================================================
 Port                               Check
@@ -205,6 +211,11 @@ marked "second review" to its second review table.
        partition must be ready again within 2 us, and no error element may follow a beat accepted after
        the core reset asserted.
      - 7 crossing resets
+   * - ``reset_sweep``
+     - ``reset_all`` with six overlapping rounds instead of three, the channel releases 2 ns apart
+       from round to round, so that the release sweeps from 10 ns before the core reset to 3.5 ns after
+       it. It runs at seed 5.
+     - 7 crossing resets
 
 Assumptions
 -----------
@@ -238,11 +249,13 @@ The mutant check leaves these drawn mutants alive:
   bench's runs left the mutant alive (survivor 108, ``other == READY`` stuck at 1 in ``other_clear``), and
   the bench passed all 13 runs unmutated. The added run is not kept, and no run that kills the mutant is
   known.
-- A finer sweep of overlapping resets (six rounds, releases 2 ns apart) missed that mutant and failed the
-  unmutated design with seed 5 ("channel 6: request valid while its reset is asserted", exactly on a
-  ``clk_ch6`` edge). The overlapping rounds of ``reset_all`` start on a ``clk_core`` edge and can assert
-  a channel reset on a channel clock edge, so the bench itself has a race there. The sweep is not in the
-  bench.
+- A finer sweep of overlapping resets (six rounds, releases 2 ns apart, now ``reset_sweep``) missed that
+  mutant. On the RTL of commit f4946ca it also failed the unmutated design with seed 5, at 4387.228 ns:
+  "channel 6: request valid while its reset is asserted". That ``clk_ch6`` edge and the assertion of
+  ``rst_ch6_n`` fell in one time step, so the failure was a race in the bench's check and not a design
+  fault. With the checks described under Port checks, the sweep passes on that RTL at seed 5 and on the
+  current RTL at seeds 1 to 5. A copy of the RTL without the reset gating of ``ch_req_valid`` still fails
+  ``reset_channel`` on the edge check, ten times.
 - The top's crossing state ``CLEARED`` (channel 6): no failing sequence was found with seeds 2 to 5.
 - In the partition, a stuck ``fast_pairs`` slot above the read's count, ``store_data`` loaded every cycle,
   a channel reset synchronizer's second stage on the inverted clock, and the top's channel-port

@@ -324,12 +324,42 @@ module huchen_ge_tb;
     error_elements += $countones(error);
   endfunction
 
+  // Reset edges, so that a clock edge compares with the reset level from before its own time step. An
+  // edge in the time step of a reset change may see either side of it, which the checks 20 ps after
+  // the assertion cover instead.
+  realtime core_reset_fell = 0.0;
+  realtime core_reset_rose = -1.0;
+  realtime cfg_reset_fell = 0.0;
+  realtime cfg_reset_rose = -1.0;
+
+  always @(negedge rst_core_n)
+    core_reset_fell = $realtime;
+
+  always @(posedge rst_core_n)
+    core_reset_rose = $realtime;
+
+  always @(negedge rst_cfg_n)
+    cfg_reset_fell = $realtime;
+
+  always @(posedge rst_cfg_n)
+    cfg_reset_rose = $realtime;
+
+  function automatic bit core_reset_held();
+    return !rst_core_n && core_reset_fell > core_reset_rose && core_reset_fell < $realtime;
+  endfunction
+
+  function automatic bit cfg_reset_held();
+    return !rst_cfg_n && cfg_reset_fell > cfg_reset_rose && cfg_reset_fell < $realtime;
+  endfunction
+
   // Index stream
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
-    if (!rst_core_n && idx_ready)
+    if (core_reset_held() && idx_ready)
       fail("idx_ready is 1 during core reset");
-    if (idx_valid && idx_ready) begin
+
+    // Take no beat at an edge that a core reset shares, since the reset discards it
+    if (idx_valid && idx_ready && rst_core_n) begin
       if (idx_blocked)
         fail("beat accepted while CTRL.ENABLE is 0");
       record_beat(idx_data);
@@ -358,7 +388,7 @@ module huchen_ge_tb;
   real hang_limit_ns = 4000.0;
 
   always @(posedge clk_core) begin
-    if (!rst_core_n && elem_valid)
+    if (core_reset_held() && elem_valid)
       fail("elem_valid is 1 during core reset");
     if (elem_held && !core_reset_seen && (!elem_valid || elem_data != elem_held_data || elem_error != elem_held_error))
       fail("element beat withdrawn or changed before elem_ready");
@@ -444,8 +474,8 @@ module huchen_ge_tb;
 
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
-      if (cfg_awready || cfg_wready || cfg_bvalid || cfg_arready || cfg_rvalid
-          || cfg_bresp != 0 || cfg_rresp != 0 || cfg_rdata != 0)
+      if (cfg_reset_held() && (cfg_awready || cfg_wready || cfg_bvalid || cfg_arready || cfg_rvalid
+                               || cfg_bresp != 0 || cfg_rresp != 0 || cfg_rdata != 0))
         fail("cfg outputs not 0 during rst_cfg_n");
       bvalid_held = 0;
       rvalid_held = 0;
@@ -950,6 +980,7 @@ module huchen_ge_tb;
       "reset_channel": run_reset_channel();
       "abort_wait": run_abort_wait();
       "reset_all": run_reset_all();
+      "reset_sweep": run_reset_all(6, 2.0);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

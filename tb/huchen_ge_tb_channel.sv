@@ -39,6 +39,10 @@ module huchen_ge_tb_channel (
   logic [63:0] rose_at [32];
   logic [31:0] closed_for_more;
 
+  // Reset edges, so that an edge compares with the reset level from before its own time step
+  realtime reset_fell;
+  realtime reset_rose;
+
   // returns of the last edge, for bursts and back-to-back counting
   logic returned_last;
   logic full_returned_last;
@@ -53,6 +57,8 @@ module huchen_ge_tb_channel (
     held_valid = 0;
     flag_watch = '0;
     closed_for_more = '0;
+    reset_fell = 0.0;
+    reset_rose = -1.0;
     stall_count = 0;
     refresh_count = 0;
     release_cycle = 0;
@@ -64,9 +70,17 @@ module huchen_ge_tb_channel (
     end
   end
 
-  // Check the reset gating at every edge and just after assertion
+  // Record the reset edges
+  always @(negedge rst_n)
+    reset_fell = $realtime;
+
+  always @(posedge rst_n)
+    reset_rose = $realtime;
+
+  // Check the reset gating at every edge and just after assertion. A reset that changes in the time
+  // step of the clock edge is left to the later check, since the edge may see either side of it.
   always @(posedge clk)
-    if (!rst_n && req_valid)
+    if (!rst_n && reset_fell > reset_rose && reset_fell < $realtime && req_valid)
       fail($sformatf("channel %0d: request valid while its reset is asserted", channel));
 
   always @(negedge rst_n) begin

@@ -770,7 +770,7 @@
   endtask
 
   // Every reset together, from a random state
-  task automatic run_reset_all();
+  task automatic run_reset_all(input int overlap_rounds = 3, input real overlap_step_ns = 4.0);
     logic [31:0] data;
     int order [10];
     logic [7:0] late;
@@ -850,10 +850,11 @@
     end
 
     // Overlap the resets so that each partition's crossing restart is caught in another cycle. Every
-    // channel reset asserts at once, channel N is released 16 + 4k + N/2 ns later, and the core reset
-    // asserts at 26 ns, which sweeps the release from 10 ns before the core reset to 1.5 ns after it. A
+    // channel reset asserts at once, channel N is released 16 + kS + N/2 ns later in round k, and the
+    // core reset asserts at 26 ns. With three rounds 4 ns apart this sweeps the release from 10 ns before
+    // the core reset to 1.5 ns after it, and reset_sweep's six rounds 2 ns apart reach 3.5 ns after it. A
     // second channel reset, from 12 to 28 ns into the core reset, ends well before it.
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < overlap_rounds; k++) begin
       realtime start;
       wait_core(200 + random_below(200));
       $display("%0.3f ns: overlapping resets %0d", $realtime, k);
@@ -862,7 +863,7 @@
         channel_abort(c);
       fork
         begin
-          #(16.0 + 4.0 * real'(k));
+          #(16.0 + overlap_step_ns * real'(k));
           for (int c = 0; c < 8; c++) begin
             rst_ch_n[c] = 1;
             #0.5;
