@@ -132,6 +132,7 @@
       "+test=merge +seed=1",
       "+test=two_rows +seed=3",
       "+test=flag_rule +seed=1",
+      "+test=flag_midbucket +seed=1",
       "+test=axi_apply +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_cfg +seed=1",

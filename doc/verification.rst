@@ -77,11 +77,53 @@ The model fails the run on:
 - a request with ``open_row`` to a bank whose flag is low or whose row is still open,
 - a request without ``open_row`` to a bank with no open row, or to a row other than the open one,
 - bad parity, an empty mask, or a tag that does not match the granule and mask,
-- ``ch_req_valid`` at 1 at a ``clk_ch`` edge while the channel reset is asserted, or 20 ps after it asserts,
+- ``ch_req_valid`` at 1 at a ``clk_ch`` edge while the channel reset is asserted, or 20 ps after it
+  asserts,
 - a request withdrawn or changed before ready,
 - a row still open once every accepted beat has returned (checked at the end of each drain),
-- in the ``flag_rule`` run, an ``open_row`` request that reaches the port more than 5 cycles after a
-  flag rises while requests of that bank are still to come.
+- a flag that rises while its bank has requests waiting in the drain and has not reached that bank's
+  ``open_row`` request within 5 counted cycles (see Bank-flag rule).
+
+Bank-flag rule
+~~~~~~~~~~~~~~
+
+A bank-ready flag that rises while its bank has requests waiting must reach that bank's first request
+within 5 ``clk_ch`` cycles, whatever the drain is doing (input register, bucket choice, bucket read and
+request register). Only cycles in which the controller holds ``ch_req_ready`` high are counted, so a
+bucket in progress must yield the next port slot. Every run checks every rising flag of every channel
+against this rule. The interface document (Bank-ready flags) and the specification (Drain) still give a
+narrower form, which binds the flag only while the drain is otherwise idle. The bench checks the form
+above.
+
+The flag rises at the edge at which the model drives it high. At each later edge the model looks for a
+request with ``open_row`` to that bank at the port. If it is there, the flag has reached it, and the
+delay is the number of earlier edges with ready high plus one. Otherwise the edge is counted when ready
+was high in the cycle before it, and the run fails at the fifth counted edge, naming the channel, the
+bank, the model's cycle and the time of the rise. With ready always high, the request must therefore be
+at the port at the fifth edge after the rise. The model goes on watching the flag, and each run prints
+the number of flags checked, the late ones and the slowest delay in counted cycles. The first 10
+failures of the rule are printed, apart from the first 30 of any other kind.
+
+Whether a bank has requests waiting in the drain is not visible at the ports, so the bench judges it
+from what it sent and what came back as requests, in a way that is never stricter than the rule:
+
+- The host model lists every entry that it sends, with the channel, bank, granule and element that the
+  active settings give it. An entry leaves the list when a request for it reaches the port, which is
+  the request whose tag is its sequence number or any request for its granule whose mask holds its
+  element, since it may have merged into that one.
+- A listed entry counts as waiting only once a request has reached the port for an entry of the same
+  input lane from a later beat. Entries of one lane reach a partition in order (see Assumptions),
+  batches are handed to the drain in the order in which they close, and a batch is handed over whole,
+  so the listed entry was in the drain when that request left. An entry that may still be in the fill
+  or in a batch on its way does not count.
+- Entries of a beat accepted while an ``APPLY`` write is in progress are not listed, since their bank
+  depends on the settings set, and neither are entries of a channel in reset or in an abort window,
+  which may come back as error elements. A channel reset empties its channel's list, a core reset
+  empties every list and ends every watch, and a returned beat takes its entries off the list.
+- The interface and the specification give no order or bound for flags that rise in one cycle. A flag
+  is therefore not bound when another flag rises in the same cycle and has any listed entry. The
+  model's random flag extensions make this happen in the runs with flag stalls, and each run prints
+  how many such flags it left out.
 
 Port checks
 ~~~~~~~~~~~
@@ -161,8 +203,18 @@ marked "second review" to its second review table.
      - 2 stale flag, 3 slot reuse
    * - ``flag_rule``
      - Eight requests of one bank and two or three rows per channel, flags held low 64 cycles after
-       each ``close_row``. Each rising flag with requests still to come must reach that bank's
-       ``open_row`` request within 5 ``clk_ch`` cycles.
+       each ``close_row``, so that buckets wait on their flags while the drain is otherwise idle; then
+       twenty granules of one row, one-read buckets of a second bank, and seven parts waiting on one
+       closed bank while another bank passes them. The run fails unless at least 8 rising flags were
+       checked.
+     - 2 stale flag
+   * - ``flag_midbucket``
+     - Six rounds with the channels held: twelve one-read batches of a waiting bank fill every
+       bucket-store part, and sixteen granules of one row of another bank follow, one element each, so
+       that they make a bucket of 12 or more reads that cannot merge. Once the channels run, the
+       waiting bank's flag rises while that bucket is at the port, at a phase that the flag extension
+       (4 x round + channel cycles) sweeps. The run fails unless a watched flag rose during at least 8
+       such buckets.
      - 2 stale flag
    * - ``axi_apply``
      - Reset values of every register, SLVERR for unmapped addresses, ``STATUS`` writes and
@@ -229,14 +281,26 @@ The interface document leaves a few outcomes open, and the bench takes these:
   an abort, and so may a channel reset asserted just ahead of the core reset. Its elements may then
   come back as error elements until ``STATUS`` shows the partition ready.
 - Requests of one partition taken from one input lane keep their order into that partition's batch,
-  which the G, H, G count needs.
+  which the G, H, G count and the bank-flag rule need.
 - ``STATUS`` bit N shows the view that the top uses to steer requests, within 30 ``clk_core`` cycles.
 
 What is not covered
 -------------------
 
-The 5-cycle rule is checked only in ``flag_rule``, where nothing else is drained. Only ``reset_core`` uses
-refresh stalls, and the other runs keep the 24-cycle latency (with the bursts of ``merge``). Batch sizes
+The bank-flag rule is judged only where the bench can show that a bucket is waiting. A diagnosis build,
+which read the drain's bucket choice inside the RTL and is not part of the bench, found a waiting or
+armed bucket of the bank at every one of the 12,488 rises that the runs of the list judged waiting, and
+21,037 more rises with a bucket waiting that the bench could not show, so about a third of the cases
+are checked. The rule counts cycles in which the partition lacks element credits or a free
+pending-read entry, because it counts every cycle with ready high. In that build, 52 of the 1,331 late
+flags of the list (41 in ``reset_core`` and 11 in ``merge``) were within 5 cycles once the cycles with
+fewer than 6 credits or a full pending-read FIFO were left out, and the slowest delay in ``reset_core``
+fell from 121 to 9 cycles. The refresh stalls of ``reset_core`` and the merged bursts of ``merge``
+hold the credits in reads that the controller owes, so a drain meets the rule there only if it keeps
+credits for first requests.
+
+Only ``reset_core`` and ``merge`` use refresh stalls, and the other runs keep the 24-cycle latency (with
+the bursts of ``merge``). Batch sizes
 and closing causes are not visible at the ports, so the runs create the cases (64 requests, a third row,
 closing by age) without proving that a given batch formed. Scan shift is left to the scan simulation.
 

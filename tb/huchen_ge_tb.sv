@@ -224,6 +224,7 @@ module huchen_ge_tb;
     settings_t [1:0] settings;
     logic [31:0] apply;
     logic [63:0] accepted;
+    int number;
   } beat_t;
 
   beat_t expected [$];
@@ -244,21 +245,47 @@ module huchen_ge_tb;
 
   abort_t aborts [$];
 
+  // A channel in reset or in an abort may complete its entries as errors, which never reach its drain
+  function automatic bit channel_serving(logic [2:0] channel);
+    if (!rst_ch_n[channel])
+      return 0;
+    foreach (aborts[a])
+      if (aborts[a].channel == channel && now_ps() >= aborts[a].start && now_ps() <= aborts[a].stop)
+        return 0;
+    return 1;
+  endfunction
+
   function automatic void record_beat(logic [255:0] indices);
     beat_t beat;
     sequence_entry_t entry;
+    place_t place;
+    waiting_t wait_entry;
     beat.indices = indices;
     beat.two_sets = apply_open;
     beat.settings[0] = active;
     beat.settings[1] = apply_open ? apply_next : active;
     beat.apply = apply_id;
     beat.accepted = now_ps();
+    beat.number = accepted_beats;
     for (int i = 0; i < 8; i++) begin
       entry.valid = 1;
       entry.two_sets = beat.two_sets;
       entry.index = indices[32*i +: 32];
       entry.settings = beat.settings;
       sequence_table[0][next_sequence + 9'(i)] = entry;
+      sequence_beat[0][next_sequence + 9'(i)] = accepted_beats;
+
+      // Add the entry to its channel's waiting list when its bank is known
+      place = locate(active, entry.index);
+      if (!entry.two_sets && channel_serving(place.channel)) begin
+        wait_entry.number = next_sequence + 9'(i);
+        wait_entry.beat = accepted_beats;
+        wait_entry.lane = 3'(i);
+        wait_entry.bank = place.bank;
+        wait_entry.granule = place.granule;
+        wait_entry.element = place.element;
+        waiting[place.channel].push_back(wait_entry);
+      end
     end
     next_sequence = next_sequence + 8;
     expected.push_back(beat);
@@ -352,6 +379,15 @@ module huchen_ge_tb;
     return !rst_cfg_n && cfg_reset_fell > cfg_reset_rose && cfg_reset_fell < $realtime;
   endfunction
 
+  // Check a returned beat and drop any of its entries still listed as waiting, such as error elements
+  function automatic void retire_beat(beat_t beat, logic [511:0] data, logic [7:0] error);
+    check_beat(beat, data, error);
+    for (int c = 0; c < 8; c++)
+      for (int i = waiting[c].size() - 1; i >= 0; i--)
+        if (waiting[c][i].beat == beat.number)
+          waiting[c].delete(i);
+  endfunction
+
   // Index stream
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
@@ -398,7 +434,7 @@ module huchen_ge_tb;
       if (expected.size() == 0)
         fail("element beat returned with no beat outstanding");
       else
-        check_beat(expected.pop_front(), elem_data, elem_error);
+        retire_beat(expected.pop_front(), elem_data, elem_error);
       delivered_beats++;
     end
     elem_held = elem_valid && !elem_ready;
@@ -435,8 +471,11 @@ module huchen_ge_tb;
     next_sequence = 0;
     for (int s = 0; s < 512; s++) begin
       sequence_table[1][s] = sequence_table[0][s];
+      sequence_beat[1][s] = sequence_beat[0][s];
       sequence_table[0][s].valid = 0;
     end
+    for (int c = 0; c < 8; c++)
+      forget_channel(c);
     active = reset_settings();
     apply_open = 0;
     #0.02;
@@ -916,11 +955,13 @@ module huchen_ge_tb;
   task automatic finish_run();
     $display("%0.3f ns: %0d beats accepted, %0d returned, %0d error elements", $realtime, accepted_beats,
              delivered_beats, error_elements);
+    $display("bank-flag rule: %0d rising flags checked, %0d late, slowest %0d counted cycles; %0d long buckets passed by a rising flag; not bound: %0d rising together, %0d with requests not yet known in the drain",
+             flag_rule_checks, flag_rule_failures, flag_rule_worst, flag_rule_midbucket, flag_rule_together, flag_rule_unproven);
     $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d checks failed", failures);
+      $display("%0d checks failed, %0d of them the bank-flag rule", failures, flag_rule_failures);
       $display("BENCH FAIL");
     end
     $finish;
@@ -981,6 +1022,7 @@ module huchen_ge_tb;
       "abort_wait": run_abort_wait();
       "reset_all": run_reset_all();
       "reset_sweep": run_reset_all(6, 2.0);
+      "flag_midbucket": run_flag_midbucket();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

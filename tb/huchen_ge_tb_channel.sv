@@ -32,12 +32,15 @@ module huchen_ge_tb_channel (
   logic held_valid;
   logic [47:0] held_data;
 
-  // 5-cycle rule: edge by which an open_row request must reach a bank whose flag rose
-  logic [63:0] flag_deadline [32];
+  // Bank-flag rule: banks whose flag rose with requests waiting, and the cycles counted since
   logic [31:0] flag_watch;
   logic [63:0] flag_rise [32];
-  logic [63:0] rose_at [32];
-  logic [31:0] closed_for_more;
+  realtime flag_rise_time [32];
+  int flag_counted [32];
+
+  // Buckets at the port, to find long ones during which a watched flag rose
+  int bucket_reads [32];
+  logic [31:0] bucket_watched;
 
   // Reset edges, so that an edge compares with the reset level from before its own time step
   realtime reset_fell;
@@ -56,7 +59,7 @@ module huchen_ge_tb_channel (
     cycle = 0;
     held_valid = 0;
     flag_watch = '0;
-    closed_for_more = '0;
+    bucket_watched = '0;
     reset_fell = 0.0;
     reset_rose = -1.0;
     stall_count = 0;
@@ -66,7 +69,7 @@ module huchen_ge_tb_channel (
     full_returned_last = 0;
     for (int b = 0; b < 32; b++) begin
       low_count[b] = 0;
-      rose_at[b] = 0;
+      bucket_reads[b] = 0;
     end
   end
 
@@ -89,20 +92,33 @@ module huchen_ge_tb_channel (
       fail($sformatf("channel %0d: request valid just after its reset asserted", channel));
   end
 
-  // The 5-cycle rule binds only while the drain is otherwise idle. A bucket of several reads meets it
-  // only when nothing else waits, because a bucket of another bank may be armed in its place.
-  function automatic bit flag_rule_applies(int bank);
-    if (!flag_rule_armed[channel] || requests_to_come[channel][bank] == 0 || !closed_for_more[bank])
-      return 0;
-    for (int b = 0; b < 32; b++) begin
-      if (b == bank)
-        continue;
-      if (requests_to_come[channel][b] > 0 && !single_read_banks[channel][bank])
-        return 0;
-      if (rose_at[b] != 0 && cycle - rose_at[b] <= 32)
-        return 0;
-    end
-    return 1;
+  // Judge whether bank b has requests waiting in the drain. An entry sent to this channel and not yet
+  // seen in a request is surely there once a request has left for a later entry of its lane, because
+  // entries of one lane reach the partition in order, batches are handed to the drain in order, and a
+  // batch is handed over whole.
+  function automatic bit bank_waiting(int bank, bit proven);
+    foreach (waiting[channel][i])
+      if (waiting[channel][i].bank == 5'(bank)
+          && (!proven || issued_beat[channel][waiting[channel][i].lane] > waiting[channel][i].beat))
+        return 1;
+    return 0;
+  endfunction
+
+  // Note a request that has just reached the port. Entries of its granule whose element is in the mask
+  // leave the waiting list with it, since they may have merged into it.
+  function automatic void note_request(logic [47:0] data);
+    logic [34:0] granule;
+    int epoch;
+    logic [2:0] lane;
+    if (!resolve_request(channel, data[40:32], data[31:0], data[44:41], granule, epoch) || epoch != 0)
+      return;
+    lane = data[34:32];
+    if (sequence_beat[0][data[40:32]] > issued_beat[channel][lane])
+      issued_beat[channel][lane] = sequence_beat[0][data[40:32]];
+    for (int i = waiting[channel].size() - 1; i >= 0; i--)
+      if (waiting[channel][i].number == data[40:32]
+          || (waiting[channel][i].granule == granule && data[41 + waiting[channel][i].element]))
+        waiting[channel].delete(i);
   endfunction
 
   function automatic int refresh_length();
@@ -119,6 +135,7 @@ module huchen_ge_tb_channel (
     logic [21:0] row;
     logic [4:0] bank;
     logic [34:0] granule;
+    int epoch;
     owed_t read;
     close_row = data[46];
     open_row_bit = data[45];
@@ -140,6 +157,8 @@ module huchen_ge_tb_channel (
         fail($sformatf("channel %0d: open_row to bank %0d while row %h is open", channel, bank, open_row[bank]));
       row_open[bank] = 1;
       open_row[bank] = row;
+      bucket_reads[bank] = 0;
+      bucket_watched[bank] = 0;
     end else if (!row_open[bank]) begin
       fail($sformatf("channel %0d: request without open_row to bank %0d, which has no open row", channel, bank));
     end else if (open_row[bank] != row) begin
@@ -147,7 +166,7 @@ module huchen_ge_tb_channel (
     end
 
     // Map the tag back to the granule
-    if (!resolve_request(channel, tag, data[31:0], mask, granule)) begin
+    if (!resolve_request(channel, tag, data[31:0], mask, granule, epoch)) begin
       fail($sformatf("channel %0d: tag %0d does not match granule %h, mask %b", channel, tag, data[31:0], mask));
       granule = '0;
     end
@@ -158,22 +177,30 @@ module huchen_ge_tb_channel (
     read.data = memory_granule(granule);
     owed.push_back(read);
     reads[channel]++;
+    bucket_reads[bank]++;
 
-    if (close_row)
+    // Count a long bucket during which a watched flag rose
+    if (close_row) begin
       row_open[bank] = 0;
+      if (bucket_watched[bank] && bucket_reads[bank] >= 12)
+        flag_rule_midbucket++;
+    end
   endfunction
 
   // The controller shares the channel reset, so owed reads and open rows go at once
   always @(posedge clk or negedge rst_n) begin
     logic accept;
+    logic fresh;
     logic [4:0] bank;
+    logic [31:0] rising;
 
     if (!rst_n) begin
       owed.delete();
       row_open = '0;
       held_valid = 0;
       flag_watch = '0;
-      closed_for_more = '0;
+      bucket_watched = '0;
+      forget_channel(channel);
       returned_last = 0;
       full_returned_last = 0;
       stall_count = 0;
@@ -200,58 +227,74 @@ module huchen_ge_tb_channel (
       if (held_valid && (!req_valid || req_data != held_data))
         fail($sformatf("channel %0d: request %h withdrawn or changed before ready", channel, held_data));
       accept = req_valid && req_ready;
+      fresh = req_valid && !held_valid;
       held_valid = req_valid && !req_ready;
       held_data = req_data;
       bank = req_data[9:5];
+      if (fresh)
+        note_request(req_data);
 
-      // Check the 5-cycle rule
+      // Drop the watched flags when the core reset discards the waiting buckets
+      if (core_in_reset)
+        flag_watch = '0;
+
+      // Check the bank-flag rule, counting only cycles with ready high
       for (int b = 0; b < 32; b++) begin
         if (flag_watch[b]) begin
           if (req_valid && req_data[45] && req_data[9:5] == 5'(b)) begin
             flag_watch[b] = 0;
             flag_rule_checks++;
-            if (int'(cycle - flag_rise[b]) > flag_rule_worst)
-              flag_rule_worst = int'(cycle - flag_rise[b]);
-            if (cycle > flag_deadline[b])
-              fail($sformatf("channel %0d: bank %0d flag rose at cycle %0d, open_row came %0d cycles later",
-                             channel, b, flag_rise[b], cycle - flag_rise[b]));
-          end else if (cycle > flag_deadline[b]) begin
-            flag_watch[b] = 0;
-            fail($sformatf("channel %0d: bank %0d flag rose at cycle %0d, open_row not there by %0d",
-                           channel, b, flag_rise[b], flag_deadline[b]));
+            if (flag_counted[b] + 1 > flag_rule_worst)
+              flag_rule_worst = flag_counted[b] + 1;
+          end else if (req_ready) begin
+            flag_counted[b]++;
+            if (flag_counted[b] == 5)
+              fail_flag_rule($sformatf("channel %0d: bank %0d flag rose at cycle %0d (%0.3f ns) with requests waiting, no open_row after 5 cycles with ready high",
+                                       channel, b, flag_rise[b], flag_rise_time[b]));
           end
         end
       end
 
       // Count down closing banks
+      rising = '0;
       for (int b = 0; b < 32; b++) begin
         if (low_count[b] > 0) begin
           low_count[b]--;
           if (low_count[b] == 0) begin
             bank_ready[b] <= 1;
-
-            // Two flags that rise close together compete for the drain, so neither is bound
-            if (flag_rule_applies(b)) begin
-              flag_watch[b] = 1;
-              flag_rise[b] = cycle;
-              flag_deadline[b] = cycle + 5;
-            end
-            for (int other = 0; other < 32; other++)
-              if (other != b)
-                flag_watch[other] = 0;
-            rose_at[b] = cycle;
-            closed_for_more[b] = 0;
+            rising[b] = 1;
           end
+        end
+      end
+
+      // Watch each rising flag whose bank surely has requests waiting. Flags that rise together are
+      // not bound when another of them may have requests waiting, since no order is stated for them.
+      for (int b = 0; b < 32; b++) begin
+        bit together;
+        if (!rising[b] || core_in_reset || !bank_waiting(b, 0))
+          continue;
+        if (!bank_waiting(b, 1)) begin
+          flag_rule_unproven++;
+          continue;
+        end
+        together = 0;
+        for (int other = 0; other < 32; other++)
+          if (other != b && rising[other] && bank_waiting(other, 0))
+            together = 1;
+        if (together) begin
+          flag_rule_together++;
+        end else begin
+          flag_watch[b] = 1;
+          flag_rise[b] = cycle;
+          flag_rise_time[b] = $realtime;
+          flag_counted[b] = 0;
+          bucket_watched = bucket_watched | (row_open & ~(32'd1 << b));
         end
       end
 
       if (accept) begin
         check_request(req_data);
-        if (requests_to_come[channel][bank] > 0)
-          requests_to_come[channel][bank]--;
         if (req_data[46]) begin
-          // Watch the flag only when this bucket closed it, so that the next bucket is already waiting
-          closed_for_more[bank] = requests_to_come[channel][bank] > 0;
           low_count[bank] = CLOSE_CYCLES + flag_extra_fixed[channel] + flag_extra_bank[channel][bank]
                           + int'(random_below(flag_extra_max[channel] + 1));
           bank_ready[bank] <= 0;

@@ -147,24 +147,36 @@ package huchen_ge_tb_pkg;
     return random_below(100) < percent;
   endfunction
 
-  // Failures
+  // Failures; those of the bank-flag rule are printed apart, so that they cannot hide others
   int failures = 0;
+  int flag_rule_failures = 0;
 
   function automatic void fail(string message);
     failures++;
-    if (failures <= 30)
+    if (failures - flag_rule_failures <= 30)
+      $display("%0.3f ns FAIL %s", $realtime, message);
+  endfunction
+
+  function automatic void fail_flag_rule(string message);
+    failures++;
+    flag_rule_failures++;
+    if (flag_rule_failures <= 10)
       $display("%0.3f ns FAIL %s", $realtime, message);
   endfunction
 
   // Sequence numbers of the current core-reset epoch [0] and of the one before [1]
   sequence_entry_t sequence_table [2][512];
 
+  // Beat count of each sequence number, for ordering the entries of one lane
+  int sequence_beat [2][512];
+
   // Map a channel request back to its global granule through its tag
   function automatic bit resolve_request(logic [2:0] channel, logic [8:0] tag, logic [31:0] local_address,
-                                         logic [3:0] mask, output logic [34:0] granule);
+                                         logic [3:0] mask, output logic [34:0] granule, output int epoch_found);
     sequence_entry_t entry;
     place_t place;
     granule = '0;
+    epoch_found = -1;
     for (int epoch = 0; epoch < 2; epoch++) begin
       entry = sequence_table[epoch][tag];
       if (entry.valid) begin
@@ -174,6 +186,7 @@ package huchen_ge_tb_pkg;
             if (place.channel == channel && {place.row, place.bank, place.column} == local_address
                 && mask[place.element]) begin
               granule = place.granule;
+              epoch_found = epoch;
               return 1;
             end
           end
@@ -181,6 +194,27 @@ package huchen_ge_tb_pkg;
       end
     end
     return 0;
+  endfunction
+
+  // Entries that the bench sent to a channel and has not yet seen in a request
+  typedef struct packed {
+    logic [8:0] number;
+    int beat;
+    logic [2:0] lane;
+    logic [4:0] bank;
+    logic [34:0] granule;
+    logic [1:0] element;
+  } waiting_t;
+
+  waiting_t waiting [8][$];
+
+  // Latest beat of each lane whose entry has opened a request, per channel
+  int issued_beat [8][8] = '{default: '{default: -1}};
+
+  function automatic void forget_channel(int channel);
+    waiting[channel].delete();
+    for (int lane = 0; lane < 8; lane++)
+      issued_beat[channel][lane] = -1;
   endfunction
 
   // Channel model controls, set by the runs
@@ -192,11 +226,6 @@ package huchen_ge_tb_pkg;
   int flag_extra_fixed [8] = '{default: 0};
   int flag_extra_bank [8][32] = '{default: '{default: 0}};
   bit bunch_returns [8] = '{default: 0};
-  bit flag_rule_armed [8] = '{default: 0};
-  int requests_to_come [8][32] = '{default: '{default: 0}};
-
-  // Banks whose buckets hold one entry each, because every request to them has its own row
-  logic [31:0] single_read_banks [8] = '{default: '0};
 
   // Refresh stalls: every return is held back for the stall, then the returns leave in order
   int refresh_per_mille [8] = '{default: 0};
@@ -212,12 +241,17 @@ package huchen_ge_tb_pkg;
   // Channel model counters
   int reads [8] = '{default: 0};
   int full_reads_back_to_back = 0;
-  int flag_rule_checks = 0;
-  int flag_rule_worst = 0;
   int refreshes [8] = '{default: 0};
   int owed_reads [8] = '{default: 0};
   logic [31:0] open_rows [8] = '{default: '0};
   bit bucket_held [8] = '{default: 0};
   int late_returns [8] = '{default: 0};
+
+  // Bank-flag rule counters
+  int flag_rule_checks = 0;
+  int flag_rule_worst = 0;
+  int flag_rule_together = 0;
+  int flag_rule_unproven = 0;
+  int flag_rule_midbucket = 0;
 
 endpackage

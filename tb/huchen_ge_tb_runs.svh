@@ -355,10 +355,8 @@
     int pattern [3][8] = '{'{0, 1, 0, 1, 0, 1, 0, 1}, '{0, 0, 0, 0, 1, 1, 1, 1}, '{0, 1, 2, 0, 1, 2, 0, 1}};
     watchdog_ns = 9000.0;
     start_up();
-    for (int c = 0; c < 8; c++) begin
+    for (int c = 0; c < 8; c++)
       flag_extra_fixed[c] = 48;
-      flag_rule_armed[c] = 1;
-    end
     for (int round = 0; round < 3; round++) begin
       $display("%0.3f ns: flag rule, round %0d", $realtime, round);
       for (int c = 0; c < 8; c++) begin
@@ -367,7 +365,6 @@
           rows[r] = reachable_row(active, random_below(60000));
         for (int k = 0; k < 8; k++)
           lane_entries[c].push_back(aim(c, bank, rows[pattern[round][k]], 2 * k, int'(random_below(4))));
-        requests_to_come[c][bank] = 8;
       end
       send_lanes();
       drain();
@@ -380,7 +377,6 @@
       rows[0] = reachable_row(active, random_below(60000));
       for (int k = 0; k < 20; k++)
         lane_entries[c].push_back(aim(c, bank, rows[0], k, int'(random_below(4))));
-      requests_to_come[c][bank] = 20;
     end
     send_lanes();
     drain();
@@ -395,25 +391,19 @@
         lane_entries[c].push_back(aim(c, bank, rows[0], k, int'(random_below(4))));
         lane_entries[c].push_back(aim(c, bank + 1, reachable_row(active, row_base + k), k, int'(random_below(4))));
       end
-      requests_to_come[c][bank] = 8;
-      requests_to_come[c][bank + 1] = 8;
-      single_read_banks[c] = 32'd1 << (bank + 1);
       flag_extra_bank[c][bank] = 40;
       banks[c] = bank;
     end
     send_lanes();
     drain();
-    for (int c = 0; c < 8; c++) begin
-      single_read_banks[c] = '0;
+    for (int c = 0; c < 8; c++)
       flag_extra_bank[c][banks[c]] = 0;
-    end
 
     // Seven batches wait on one closed bank, each in its own part, and the eighth part takes another bank
     $display("%0.3f ns: flag rule, seven parts waiting on one bank", $realtime);
     for (int c = 0; c < 8; c++) begin
       banks[c] = int'(random_below(32));
       flag_extra_bank[c][banks[c]] = 400;
-      requests_to_come[c][banks[c]] = 8;
       base_reads[c] = reads[c];
     end
     row_base = int'(random_below(60000));
@@ -445,6 +435,56 @@
       fail($sformatf("the 5-cycle rule was checked only %0d times", flag_rule_checks));
     $display("%0.3f ns: 5-cycle rule checked %0d times, slowest %0d cycles", $realtime, flag_rule_checks,
              flag_rule_worst);
+  endtask
+
+  // A flag rises while a long bucket of another bank is at the port
+  task automatic run_flag_midbucket();
+    int waiting_bank [8];
+    int long_bank [8];
+    logic [21:0] waiting_row [8];
+    logic [21:0] long_row [8];
+    watchdog_ns = 14000.0;
+    start_up();
+    write_register(AGE_LIMIT, 16);
+
+    // Sweep the waiting bank's flag against the long bucket, a different phase on each channel
+    for (int round = 0; round < 6; round++) begin
+      $display("%0.3f ns: long bucket with a flag rising beside it, round %0d", $realtime, round);
+      hold_channels(1);
+      for (int c = 0; c < 8; c++) begin
+        waiting_bank[c] = int'(random_below(32));
+        long_bank[c] = (waiting_bank[c] + 1 + int'(random_below(31))) % 32;
+        waiting_row[c] = reachable_row(active, random_below(60000));
+        long_row[c] = reachable_row(active, random_below(60000));
+        flag_extra_bank[c][waiting_bank[c]] = 4 * round + c;
+      end
+
+      // Fill every bucket-store part with one-read batches of the waiting bank, so that its flag is low
+      // when the long bucket arrives and the next batch grows to 16 requests
+      for (int k = 0; k < MERGE_FILLERS; k++) begin
+        for (int c = 0; c < 8; c++)
+          lane_entries[c].push_back(aim(c, waiting_bank[c], waiting_row[c], k, 0));
+        send_lanes();
+        wait_core(10);
+      end
+
+      // Sixteen granules of one row of another bank, one element each, so that no two reads merge
+      for (int c = 0; c < 8; c++)
+        for (int k = 0; k < 16; k++)
+          lane_entries[c].push_back(aim(c, long_bank[c], long_row[c], 16 + k, int'(random_below(4))));
+      send_lanes();
+      wait_sent(100);
+      hold_channels(0);
+      drain();
+      for (int c = 0; c < 8; c++)
+        flag_extra_bank[c][waiting_bank[c]] = 0;
+    end
+
+    $display("%0.3f ns: %0d buckets of 12 or more reads had a waiting bank's flag rise during them", $realtime,
+             flag_rule_midbucket);
+    if (flag_rule_midbucket < 8)
+      fail($sformatf("only %0d buckets of 12 or more reads had a waiting bank's flag rise during them, expected 8",
+                     flag_rule_midbucket));
   endtask
 
   // Registers, responses, handshake orders and settings applied in mid-stream
