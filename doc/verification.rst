@@ -287,22 +287,22 @@ The interface document leaves a few outcomes open, and the bench takes these:
 What is not covered
 -------------------
 
-The bank-flag rule is judged only where the bench can show that a bucket is waiting. A diagnosis build,
-which read the drain's bucket choice inside the RTL and is not part of the bench, found a waiting or
-armed bucket of the bank at every one of the 12,488 rises that the runs of the list judged waiting, and
-21,037 more rises with a bucket waiting that the bench could not show, so about a third of the cases
-are checked. The rule counts cycles in which the partition lacks element credits or a free
-pending-read entry, because it counts every cycle with ready high. In that build, 52 of the 1,331 late
-flags of the list (41 in ``reset_core`` and 11 in ``merge``) were within 5 cycles once the cycles with
-fewer than 6 credits or a full pending-read FIFO were left out, and the slowest delay in ``reset_core``
-fell from 121 to 9 cycles. The refresh stalls of ``reset_core`` and the merged bursts of ``merge``
-hold the credits in reads that the controller owes, so a drain meets the rule there only if it keeps
-credits for first requests.
+The bank-flag rule is judged only where the bench can show that a bucket is waiting. A diagnosis build of
+the bench of commit c83ceaa, which read the drain's bucket choice and credits inside the RTL and is not
+part of the bench, found a waiting or armed bucket of the bank at every one of the 12,488 rises that the
+runs of the list judged waiting, and 21,037 more rises with a bucket waiting that the bench could not
+show, so about a third of the cases are checked. The rule counts cycles in which the partition lacks
+element credits or a free pending-read entry, because it counts every cycle with ready high. In that
+build, 52 of the 1,331 late flags of the list (41 in ``reset_core`` and 11 in ``merge``) were within 5
+cycles once the cycles with fewer than 6 credits or a full pending-read FIFO were left out, and the
+slowest delay in ``reset_core`` fell from 121 to 9 cycles. The refresh stalls of ``reset_core`` and the
+merged bursts of ``merge`` hold the credits in reads that the controller owes, so a drain meets the rule
+there only if it keeps credits for first requests.
 
 Only ``reset_core`` and ``merge`` use refresh stalls, and the other runs keep the 24-cycle latency (with
-the bursts of ``merge``). Batch sizes
-and closing causes are not visible at the ports, so the runs create the cases (64 requests, a third row,
-closing by age) without proving that a given batch formed. Scan shift is left to the scan simulation.
+the bursts of ``merge``). Batch sizes and closing causes are not visible at the ports, so the runs create
+the cases (64 requests, a third row, closing by age) without proving that a given batch formed. Scan shift
+is left to the scan simulation.
 
 The mutant check leaves these drawn mutants alive:
 
@@ -326,6 +326,41 @@ The mutant check leaves these drawn mutants alive:
   ``bank_ready`` register without the channel reset have no effect at the ports. The clock mux with
   ``scan_clk`` ORed into ``clk_ch`` shows only when ``scan_clk`` toggles in functional mode, which no run
   does.
+
+Misses on the current RTL
+-------------------------
+
+Every run except ``flag_rule`` fails the bank-flag rule on the drain of today's RTL, and the drain change
+is the fix. The drain reads a chosen bucket to its last entry, and a bank whose flag rises meanwhile waits
+for it. Only the armed bucket is sure to meet the rule (specification, Drain). No other check fails in
+these runs. The figures below come from the bench group of ``signoff run --only bench`` on commit c83ceaa,
+which gives the same figures at both levels. The slowest delay is in ``clk_ch`` cycles with ready high,
+counted up to the request.
+
+=====================  ================  ======  =======
+Run                    Flags checked     Late    Slowest
+=====================  ================  ======  =======
+``workload``           2,304             226     9
+``backpressure``       727               64      8
+``backpressure_long``  500               56      8
+``merge``              351               79      25
+``two_rows``           222               33      7
+``flag_rule``          112               0       4
+``flag_midbucket``     360               20      15
+``axi_apply``          602               67      7
+``reset_core``         991               144     121
+``reset_cfg``          902               106     9
+``reset_channel``      1,860             204     9
+``abort_wait``         531               56      7
+``reset_all``          594               122     14
+``reset_sweep``        1,307             159     9
+=====================  ================  ======  =======
+
+In ``flag_midbucket`` a watched flag rose during 26 buckets of 12 or more reads, and the first request of
+its bank came up to 15 cycles after it. The delays of 25 and 121 cycles in ``merge`` and ``reset_core``
+include cycles in which the partition held too few element credits (see What is not covered). The
+workload run still prints ``FIGURE elements_per_cycle 4.669``, but sign-off takes no figure from a run
+that fails, so the bench group reports no rate until the rule is met.
 
 Four-state reset check
 ----------------------
