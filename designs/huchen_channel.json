@@ -56,11 +56,9 @@
       "+test=flag_midbucket +seed=1",
       "+test=axi_apply +seed=1",
       "+test=reset_core +seed=1",
-      "+test=reset_cfg +seed=1",
       "+test=reset_channel +seed=1",
       "+test=abort_wait +seed=1",
-      "+test=reset_all +seed=1",
-      "+test=reset_sweep +seed=5"
+      "+test=reset_all +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1017,11 +1017,9 @@ module huchen_ge_tb;
       "flag_rule": run_flag_rule();
       "axi_apply": run_axi_apply();
       "reset_core": run_reset_core();
-      "reset_cfg": run_reset_cfg();
       "reset_channel": run_reset_channel();
       "abort_wait": run_abort_wait();
       "reset_all": run_reset_all();
-      "reset_sweep": run_reset_all(6, 2.0);
       "flag_midbucket": run_flag_midbucket();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

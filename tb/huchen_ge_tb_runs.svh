@@ -487,7 +487,7 @@
                      flag_rule_midbucket));
   endtask
 
-  // Registers, responses, handshake orders and settings applied in mid-stream
+  // Registers, responses, handshake orders, settings applied in mid-stream, then configuration resets
   task automatic run_axi_apply();
     logic [11:0] writable [11] = '{CTRL, AGE_LIMIT, BASE_LO, BASE_HI, 12'h020, 12'h024, 12'h028, 12'h02C,
                                    12'h030, 12'h034, 12'h038};
@@ -495,7 +495,7 @@
     logic [31:0] data;
     logic [1:0] response;
     settings_t next;
-    watchdog_ns = 10000.0;
+    watchdog_ns = 14000.0;
     start_up(0);
 
     $display("%0.3f ns: reset values", $realtime);
@@ -504,7 +504,7 @@
     foreach (unmapped[a])
       check_register(unmapped[a]);
 
-    $display("%0.3f ns: error responses", $realtime);
+    $display("%0.3f ns: writes that the map refuses", $realtime);
     foreach (unmapped[a])
       write_register(unmapped[a], 32'hFFFF_FFFF);
     write_register(STATUS, 32'hFFFF_FFFF);
@@ -591,6 +591,8 @@
     if (data[9:0] != 10'h0FF)
       fail($sformatf("STATUS %h when idle, expected 0x0FF", data));
     apply_settings(reset_settings(), 1);
+
+    configuration_resets();
   endtask
 
   // Configuration traffic in the background of the reset runs; CTRL is left alone
@@ -707,10 +709,8 @@
   endtask
 
   // Configuration reset alone, 4 cycles, during register traffic
-  task automatic run_reset_cfg();
+  task automatic configuration_resets();
     logic [31:0] data;
-    watchdog_ns = 12000.0;
-    start_up();
     apply_settings(random_settings());
     fork
       run_cfg_background();
@@ -809,12 +809,15 @@
     drain();
   endtask
 
-  // Every reset together, from a random state
-  task automatic run_reset_all(input int overlap_rounds = 3, input real overlap_step_ns = 4.0);
+  // Every reset together, from a random state, then overlapping resets swept across the core reset
+  localparam int OVERLAP_ROUNDS = 6;
+  localparam real OVERLAP_STEP_NS = 2.0;
+
+  task automatic run_reset_all();
     logic [31:0] data;
     int order [10];
     logic [7:0] late;
-    watchdog_ns = 12000.0;
+    watchdog_ns = 14000.0;
     start_up();
     fork
       run_cfg_background();
@@ -891,10 +894,10 @@
 
     // Overlap the resets so that each partition's crossing restart is caught in another cycle. Every
     // channel reset asserts at once, channel N is released 16 + kS + N/2 ns later in round k, and the
-    // core reset asserts at 26 ns. With three rounds 4 ns apart this sweeps the release from 10 ns before
-    // the core reset to 1.5 ns after it, and reset_sweep's six rounds 2 ns apart reach 3.5 ns after it. A
-    // second channel reset, from 12 to 28 ns into the core reset, ends well before it.
-    for (int k = 0; k < overlap_rounds; k++) begin
+    // core reset asserts at 26 ns. Six rounds 2 ns apart sweep the release from 10 ns before the core
+    // reset to 3.5 ns after it. A second channel reset, from 12 to 28 ns into the core reset, ends well
+    // before it.
+    for (int k = 0; k < OVERLAP_ROUNDS; k++) begin
       realtime start;
       wait_core(200 + random_below(200));
       $display("%0.3f ns: overlapping resets %0d", $realtime, k);
@@ -903,7 +906,7 @@
         channel_abort(c);
       fork
         begin
-          #(16.0 + overlap_step_ns * real'(k));
+          #(16.0 + OVERLAP_STEP_NS * real'(k));
           for (int c = 0; c < 8; c++) begin
             rst_ch_n[c] = 1;
             #0.5;
