@@ -121,6 +121,36 @@ module huchen_ge_tb_channel (
         waiting[channel].delete(i);
   endfunction
 
+  // Check that reads of one bank and row whose first entries came from one input lane leave in that
+  // lane's order. The partition takes a lane's entries in order, a bucket keeps the order of its batch,
+  // and the buckets of one bank leave oldest part first, so a later entry of the lane never starts a read
+  // ahead of an earlier one. A tag that also matches the epoch before the last core reset may belong to
+  // a bucket that the partition finishes across that reset, so it is not judged.
+  function automatic void check_lane_order(logic [47:0] data);
+    logic [34:0] granule;
+    logic [8:0] tag;
+    logic [29:0] key;
+    int beat;
+    tag = data[40:32];
+    if (!match_request(0, channel, tag, data[31:0], data[44:41], granule)
+        || match_request(1, channel, tag, data[31:0], data[44:41], granule))
+      return;
+    key = {tag[2:0], data[31:10], data[9:5]};
+    beat = sequence_beat[0][tag];
+    if (lane_read_beat[channel].exists(key)) begin
+      lane_order_checks++;
+      if (beat < lane_read_beat[channel][key]) begin
+        lane_order_failures++;
+        fail($sformatf("channel %0d: lane %0d read of bank %0d row %h, tag %0d of beat %0d, after tag %0d of beat %0d",
+                       channel, tag[2:0], data[9:5], data[31:10], tag, beat, lane_read_tag[channel][key],
+                       lane_read_beat[channel][key]));
+        return;
+      end
+    end
+    lane_read_beat[channel][key] = beat;
+    lane_read_tag[channel][key] = tag;
+  endfunction
+
   function automatic int refresh_length();
     refreshes[channel]++;
     return refresh_shortest[channel]
@@ -231,8 +261,10 @@ module huchen_ge_tb_channel (
       held_valid = req_valid && !req_ready;
       held_data = req_data;
       bank = req_data[9:5];
-      if (fresh)
+      if (fresh) begin
         note_request(req_data);
+        check_lane_order(req_data);
+      end
 
       // Drop the watched flags when the core reset discards the waiting buckets
       if (core_in_reset)

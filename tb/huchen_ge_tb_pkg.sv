@@ -170,27 +170,36 @@ package huchen_ge_tb_pkg;
   // Beat count of each sequence number, for ordering the entries of one lane
   int sequence_beat [2][512];
 
-  // Map a channel request back to its global granule through its tag
-  function automatic bit resolve_request(logic [2:0] channel, logic [8:0] tag, logic [31:0] local_address,
-                                         logic [3:0] mask, output logic [34:0] granule, output int epoch_found);
+  // Match a channel request with the entry of its tag in one epoch, under either settings set
+  function automatic bit match_request(int epoch, logic [2:0] channel, logic [8:0] tag, logic [31:0] local_address,
+                                       logic [3:0] mask, output logic [34:0] granule);
     sequence_entry_t entry;
     place_t place;
     granule = '0;
+    entry = sequence_table[epoch][tag];
+    if (!entry.valid)
+      return 0;
+    for (int set = 0; set < 2; set++) begin
+      if (set == 0 || entry.two_sets) begin
+        place = locate(entry.settings[set], entry.index);
+        if (place.channel == channel && {place.row, place.bank, place.column} == local_address
+            && mask[place.element]) begin
+          granule = place.granule;
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Map a channel request back to its global granule through its tag
+  function automatic bit resolve_request(logic [2:0] channel, logic [8:0] tag, logic [31:0] local_address,
+                                         logic [3:0] mask, output logic [34:0] granule, output int epoch_found);
     epoch_found = -1;
     for (int epoch = 0; epoch < 2; epoch++) begin
-      entry = sequence_table[epoch][tag];
-      if (entry.valid) begin
-        for (int set = 0; set < 2; set++) begin
-          if (set == 0 || entry.two_sets) begin
-            place = locate(entry.settings[set], entry.index);
-            if (place.channel == channel && {place.row, place.bank, place.column} == local_address
-                && mask[place.element]) begin
-              granule = place.granule;
-              epoch_found = epoch;
-              return 1;
-            end
-          end
-        end
+      if (match_request(epoch, channel, tag, local_address, mask, granule)) begin
+        epoch_found = epoch;
+        return 1;
       end
     end
     return 0;
@@ -211,10 +220,17 @@ package huchen_ge_tb_pkg;
   // Latest beat of each lane whose entry has opened a request, per channel
   int issued_beat [8][8] = '{default: '{default: -1}};
 
+  // Latest read at the port of each lane, bank and row, per channel: its beat and tag, keyed by
+  // {lane, row, bank}
+  int lane_read_beat [8][logic [29:0]];
+  logic [8:0] lane_read_tag [8][logic [29:0]];
+
   function automatic void forget_channel(int channel);
     waiting[channel].delete();
     for (int lane = 0; lane < 8; lane++)
       issued_beat[channel][lane] = -1;
+    lane_read_beat[channel].delete();
+    lane_read_tag[channel].delete();
   endfunction
 
   // Channel model controls, set by the runs
@@ -253,5 +269,9 @@ package huchen_ge_tb_pkg;
   int flag_rule_together = 0;
   int flag_rule_unproven = 0;
   int flag_rule_midbucket = 0;
+
+  // Lane order counters
+  int lane_order_checks = 0;
+  int lane_order_failures = 0;
 
 endpackage

@@ -274,14 +274,18 @@
     drain();
   endtask
 
-  // Batches: two rows in a bank, a third row, slot reuse, 64 requests, closing by age
+  // Batches: two rows in a bank, a third row, slot reuse, 64 requests, closing by age, lane order
+  localparam int LANE_ORDER_BEATS = 24;
+
   task automatic run_two_rows();
     int bank;
+    int lane_checks;
     logic [21:0] rows [3];
+    logic [21:0] lane_rows [8];
     int pattern [4][8] = '{'{0, 1, 0, 1, 0, 1, 0, 1}, '{0, 1, 2, 0, 1, 2, 2, 0},
                            '{0, 1, 0, 2, 2, 1, 0, 1}, '{2, 0, 1, 0, 2, 1, 2, 0}};
     int targets [4] = '{1, 3, 4, 6};
-    watchdog_ns = 10000.0;
+    watchdog_ns = 12000.0;
     start_up();
 
     for (int round = 0; round < 6; round++) begin
@@ -343,6 +347,29 @@
       hold_channels(0);
       drain();
     end
+
+    // Send all eight lanes to one channel, each lane to a bank and row of its own and each beat to
+    // another column. The partition takes one entry a cycle, so every lane queue stays full.
+    $display("%0.3f ns: eight lanes to each of channels 1, 3, 4, 6, in lane order", $realtime);
+    lane_checks = lane_order_checks;
+    foreach (targets[t]) begin
+      logic [255:0] beat;
+      bank = int'(random_below(32));
+      for (int k = 0; k < 8; k++)
+        lane_rows[k] = reachable_row(active, random_below(60000));
+      for (int b = 0; b < LANE_ORDER_BEATS; b++) begin
+        for (int k = 0; k < 8; k++)
+          beat[32*k +: 32] = aim(targets[t], (bank + 4 * k) % 32, lane_rows[k], b, int'(random_below(4)));
+        beat_queue.push_back(beat);
+      end
+    end
+    drain();
+
+    // Each entry makes a read of its own, so every beat after a lane's first is checked
+    $display("%0.3f ns: %0d reads checked in lane order", $realtime, lane_order_checks - lane_checks);
+    if (lane_order_checks - lane_checks < 8 * (LANE_ORDER_BEATS - 1) * 4)
+      fail($sformatf("only %0d reads checked in lane order, expected %0d", lane_order_checks - lane_checks,
+                     8 * (LANE_ORDER_BEATS - 1) * 4));
   endtask
 
   // A rising flag reaches the waiting bucket's open_row request within 5 cycles
