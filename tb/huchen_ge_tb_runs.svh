@@ -274,14 +274,18 @@
     drain();
   endtask
 
-  // Batches: two rows in a bank, a third row, slot reuse, 64 requests, closing by age
+  // Batches: two rows in a bank, a third row, slot reuse, 64 requests, closing by age, lane order
+  localparam int LANE_ORDER_BEATS = 24;
+
   task automatic run_two_rows();
     int bank;
+    int lane_checks;
     logic [21:0] rows [3];
+    logic [21:0] lane_rows [8];
     int pattern [4][8] = '{'{0, 1, 0, 1, 0, 1, 0, 1}, '{0, 1, 2, 0, 1, 2, 2, 0},
                            '{0, 1, 0, 2, 2, 1, 0, 1}, '{2, 0, 1, 0, 2, 1, 2, 0}};
     int targets [4] = '{1, 3, 4, 6};
-    watchdog_ns = 10000.0;
+    watchdog_ns = 12000.0;
     start_up();
 
     for (int round = 0; round < 6; round++) begin
@@ -343,6 +347,29 @@
       hold_channels(0);
       drain();
     end
+
+    // Send all eight lanes to one channel, each lane to a bank and row of its own and each beat to
+    // another column. The partition takes one entry a cycle, so every lane queue stays full.
+    $display("%0.3f ns: eight lanes to each of channels 1, 3, 4, 6, in lane order", $realtime);
+    lane_checks = lane_order_checks;
+    foreach (targets[t]) begin
+      logic [255:0] beat;
+      bank = int'(random_below(32));
+      for (int k = 0; k < 8; k++)
+        lane_rows[k] = reachable_row(active, random_below(60000));
+      for (int b = 0; b < LANE_ORDER_BEATS; b++) begin
+        for (int k = 0; k < 8; k++)
+          beat[32*k +: 32] = aim(targets[t], (bank + 4 * k) % 32, lane_rows[k], b, int'(random_below(4)));
+        beat_queue.push_back(beat);
+      end
+    end
+    drain();
+
+    // Each entry makes a read of its own, so every beat after a lane's first is checked
+    $display("%0.3f ns: %0d reads checked in lane order", $realtime, lane_order_checks - lane_checks);
+    if (lane_order_checks - lane_checks < 8 * (LANE_ORDER_BEATS - 1) * 4)
+      fail($sformatf("only %0d reads checked in lane order, expected %0d", lane_order_checks - lane_checks,
+                     8 * (LANE_ORDER_BEATS - 1) * 4));
   endtask
 
   // A rising flag reaches the waiting bucket's open_row request within 5 cycles
@@ -355,10 +382,8 @@
     int pattern [3][8] = '{'{0, 1, 0, 1, 0, 1, 0, 1}, '{0, 0, 0, 0, 1, 1, 1, 1}, '{0, 1, 2, 0, 1, 2, 0, 1}};
     watchdog_ns = 9000.0;
     start_up();
-    for (int c = 0; c < 8; c++) begin
+    for (int c = 0; c < 8; c++)
       flag_extra_fixed[c] = 48;
-      flag_rule_armed[c] = 1;
-    end
     for (int round = 0; round < 3; round++) begin
       $display("%0.3f ns: flag rule, round %0d", $realtime, round);
       for (int c = 0; c < 8; c++) begin
@@ -367,7 +392,6 @@
           rows[r] = reachable_row(active, random_below(60000));
         for (int k = 0; k < 8; k++)
           lane_entries[c].push_back(aim(c, bank, rows[pattern[round][k]], 2 * k, int'(random_below(4))));
-        requests_to_come[c][bank] = 8;
       end
       send_lanes();
       drain();
@@ -380,7 +404,6 @@
       rows[0] = reachable_row(active, random_below(60000));
       for (int k = 0; k < 20; k++)
         lane_entries[c].push_back(aim(c, bank, rows[0], k, int'(random_below(4))));
-      requests_to_come[c][bank] = 20;
     end
     send_lanes();
     drain();
@@ -395,25 +418,19 @@
         lane_entries[c].push_back(aim(c, bank, rows[0], k, int'(random_below(4))));
         lane_entries[c].push_back(aim(c, bank + 1, reachable_row(active, row_base + k), k, int'(random_below(4))));
       end
-      requests_to_come[c][bank] = 8;
-      requests_to_come[c][bank + 1] = 8;
-      single_read_banks[c] = 32'd1 << (bank + 1);
       flag_extra_bank[c][bank] = 40;
       banks[c] = bank;
     end
     send_lanes();
     drain();
-    for (int c = 0; c < 8; c++) begin
-      single_read_banks[c] = '0;
+    for (int c = 0; c < 8; c++)
       flag_extra_bank[c][banks[c]] = 0;
-    end
 
     // Seven batches wait on one closed bank, each in its own part, and the eighth part takes another bank
     $display("%0.3f ns: flag rule, seven parts waiting on one bank", $realtime);
     for (int c = 0; c < 8; c++) begin
       banks[c] = int'(random_below(32));
       flag_extra_bank[c][banks[c]] = 400;
-      requests_to_come[c][banks[c]] = 8;
       base_reads[c] = reads[c];
     end
     row_base = int'(random_below(60000));
@@ -447,7 +464,57 @@
              flag_rule_worst);
   endtask
 
-  // Registers, responses, handshake orders and settings applied in mid-stream
+  // A flag rises while a long bucket of another bank is at the port
+  task automatic run_flag_midbucket();
+    int waiting_bank [8];
+    int long_bank [8];
+    logic [21:0] waiting_row [8];
+    logic [21:0] long_row [8];
+    watchdog_ns = 14000.0;
+    start_up();
+    write_register(AGE_LIMIT, 16);
+
+    // Sweep the waiting bank's flag against the long bucket, a different phase on each channel
+    for (int round = 0; round < 6; round++) begin
+      $display("%0.3f ns: long bucket with a flag rising beside it, round %0d", $realtime, round);
+      hold_channels(1);
+      for (int c = 0; c < 8; c++) begin
+        waiting_bank[c] = int'(random_below(32));
+        long_bank[c] = (waiting_bank[c] + 1 + int'(random_below(31))) % 32;
+        waiting_row[c] = reachable_row(active, random_below(60000));
+        long_row[c] = reachable_row(active, random_below(60000));
+        flag_extra_bank[c][waiting_bank[c]] = 4 * round + c;
+      end
+
+      // Fill every bucket-store part with one-read batches of the waiting bank, so that its flag is low
+      // when the long bucket arrives and the next batch grows to 16 requests
+      for (int k = 0; k < MERGE_FILLERS; k++) begin
+        for (int c = 0; c < 8; c++)
+          lane_entries[c].push_back(aim(c, waiting_bank[c], waiting_row[c], k, 0));
+        send_lanes();
+        wait_core(10);
+      end
+
+      // Sixteen granules of one row of another bank, one element each, so that no two reads merge
+      for (int c = 0; c < 8; c++)
+        for (int k = 0; k < 16; k++)
+          lane_entries[c].push_back(aim(c, long_bank[c], long_row[c], 16 + k, int'(random_below(4))));
+      send_lanes();
+      wait_sent(100);
+      hold_channels(0);
+      drain();
+      for (int c = 0; c < 8; c++)
+        flag_extra_bank[c][waiting_bank[c]] = 0;
+    end
+
+    $display("%0.3f ns: %0d buckets of 12 or more reads had a waiting bank's flag rise during them", $realtime,
+             flag_rule_midbucket);
+    if (flag_rule_midbucket < 8)
+      fail($sformatf("only %0d buckets of 12 or more reads had a waiting bank's flag rise during them, expected 8",
+                     flag_rule_midbucket));
+  endtask
+
+  // Registers, responses, handshake orders, settings applied in mid-stream, then configuration resets
   task automatic run_axi_apply();
     logic [11:0] writable [11] = '{CTRL, AGE_LIMIT, BASE_LO, BASE_HI, 12'h020, 12'h024, 12'h028, 12'h02C,
                                    12'h030, 12'h034, 12'h038};
@@ -455,7 +522,7 @@
     logic [31:0] data;
     logic [1:0] response;
     settings_t next;
-    watchdog_ns = 10000.0;
+    watchdog_ns = 14000.0;
     start_up(0);
 
     $display("%0.3f ns: reset values", $realtime);
@@ -464,7 +531,7 @@
     foreach (unmapped[a])
       check_register(unmapped[a]);
 
-    $display("%0.3f ns: error responses", $realtime);
+    $display("%0.3f ns: writes that the map refuses", $realtime);
     foreach (unmapped[a])
       write_register(unmapped[a], 32'hFFFF_FFFF);
     write_register(STATUS, 32'hFFFF_FFFF);
@@ -551,6 +618,8 @@
     if (data[9:0] != 10'h0FF)
       fail($sformatf("STATUS %h when idle, expected 0x0FF", data));
     apply_settings(reset_settings(), 1);
+
+    configuration_resets();
   endtask
 
   // Configuration traffic in the background of the reset runs; CTRL is left alone
@@ -667,10 +736,8 @@
   endtask
 
   // Configuration reset alone, 4 cycles, during register traffic
-  task automatic run_reset_cfg();
+  task automatic configuration_resets();
     logic [31:0] data;
-    watchdog_ns = 12000.0;
-    start_up();
     apply_settings(random_settings());
     fork
       run_cfg_background();
@@ -769,12 +836,15 @@
     drain();
   endtask
 
-  // Every reset together, from a random state
+  // Every reset together, from a random state, then overlapping resets swept across the core reset
+  localparam int OVERLAP_ROUNDS = 6;
+  localparam real OVERLAP_STEP_NS = 2.0;
+
   task automatic run_reset_all();
     logic [31:0] data;
     int order [10];
     logic [7:0] late;
-    watchdog_ns = 12000.0;
+    watchdog_ns = 14000.0;
     start_up();
     fork
       run_cfg_background();
@@ -850,10 +920,11 @@
     end
 
     // Overlap the resets so that each partition's crossing restart is caught in another cycle. Every
-    // channel reset asserts at once, channel N is released 16 + 4k + N/2 ns later, and the core reset
-    // asserts at 26 ns, which sweeps the release from 10 ns before the core reset to 1.5 ns after it. A
-    // second channel reset, from 12 to 28 ns into the core reset, ends well before it.
-    for (int k = 0; k < 3; k++) begin
+    // channel reset asserts at once, channel N is released 16 + kS + N/2 ns later in round k, and the
+    // core reset asserts at 26 ns. Six rounds 2 ns apart sweep the release from 10 ns before the core
+    // reset to 3.5 ns after it. A second channel reset, from 12 to 28 ns into the core reset, ends well
+    // before it.
+    for (int k = 0; k < OVERLAP_ROUNDS; k++) begin
       realtime start;
       wait_core(200 + random_below(200));
       $display("%0.3f ns: overlapping resets %0d", $realtime, k);
@@ -862,7 +933,7 @@
         channel_abort(c);
       fork
         begin
-          #(16.0 + 4.0 * real'(k));
+          #(16.0 + OVERLAP_STEP_NS * real'(k));
           for (int c = 0; c < 8; c++) begin
             rst_ch_n[c] = 1;
             #0.5;
