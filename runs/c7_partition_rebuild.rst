@@ -230,3 +230,31 @@ root more than 20 ps from the mean as an offset. The port registers are not a wr
 
 C7b is built from the RTL before the drain change, so it is not the partition that the top will use.
 Run C8 (above) is, and it needs the port leaves smaller before it is routed.
+
+S25, run from commit 63cbf8b with ``--record`` on C7b, reads every group that applies as passed::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS huchen_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+So the partition of the RTL before the drain change is signed off, at setup +0.9 ps and hold +8.1 ps
+at SS, with its figures in runs/signoff.csv. The same run without ``--record`` failed only its record
+group, against S13's figures of C6. The partition that the top will use, with the drain change, still
+has to be built to this state (run C8).
+
+Bank-flag rule in every bench run, run MB1
+------------------------------------------
+
+With the drain change merged, the bench's new check of every rising flag (the channel model counts
+cycles with ``ch_req_ready`` high from each rise whose bank has requests waiting) ran on main (601ebb7)
+at both levels. Workload, ``flag_midbucket`` and three more runs pass; seven fail at each level, each on
+a flag whose first request came later than 5 counted cycles, for example::
+
+    fail run/test=backpressure,seed=1: BENCH FAIL, after: 268.889 ns FAIL channel 3: bank 29 flag rose at cycle 226 (257.889 ns) with requests waiting, no open_row after 5 cycles with ready high
+
+The drain's bound does not hold while element credits or pending-read entries are short or the core
+side is stopped, and the requirement counts those cycles. The seven runs stay in as listed misses
+(signoff/pending), and coverage, which reads them, cannot run until they pass.

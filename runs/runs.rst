@@ -932,3 +932,26 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - 6,525
      - c7_partition_rebuild.rst
+   * - S25
+     - 63cbf8b (layout of C7b)
+     - huchen_channel
+     - signoff run --record, both modes, from the commit C7b was built from: SIGNOFF PASS, 28 groups pass (the RTL before the drain change)
+     - +0.9
+     - 0.0
+     - +8.1
+     - \-
+     - 0
+     - 6,525
+     - c7_partition_rebuild.rst
+   * - MB1
+     - 601ebb7
+     - both
+     - signoff run --only lock,design,bench,coverage on main with the drain change and the bench's bank-flag check in every run: 7 of 12 runs fail the rule at each level (workload and flag_midbucket pass), coverage cannot run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c7_partition_rebuild.rst
+

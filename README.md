@@ -13,14 +13,15 @@ partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 The design is not signed off. Both levels are routed to GDS from the committed flow and run through the
 whole `signoff` command in both modes, and the work now closes what stays open, class by class.
 
-The partition was built again from synthesis (run C7, runs/c7_partition_rebuild.rst) with a clock tree
-that has no scheduled offset at its `clk_ch` port registers, scan chains ordered by clock-tree leaf, the
-scan ports as test-only paths in func mode, and the threshold ECO repeated until a pass makes no swap.
-Its hold buffers fell from 9.54% to 2.36% of the cell area and its sdc group now passes. Its sign-off
-run S23 reads `SIGNOFF FAIL` on three items: setup -2.9 ps at SS on two paths out of the channel input
-registers, the port registers 59.2 ps before the `clk_ch` mean (at most 50), and slew a few mV over the
-limit on 3 pins at SS and 21 at FF. Run C7b, built from C7's placement with the fixes for these, is
-described in the same record.
+The partition was built again (runs C7 and C7b, runs/c7_partition_rebuild.rst) with a clock tree that
+has no scheduled offset at its `clk_ch` port registers, scan chains ordered by clock-tree leaf, the scan
+ports as test-only paths in func mode, and the threshold ECO repeated until a pass makes no swap. Run
+S25 signs off C7b from the commit it was built from (63cbf8b): `SIGNOFF PASS`, 28 groups, setup +0.9 ps
+and hold +8.1 ps at SS, hold buffers 1.98% of the cell area (C6: 9.54%), `clk_ch` skew outside the
+schedule 75.2 ps. That partition has the RTL before the drain change for the 5-cycle bank-flag rule,
+which has since been merged (12e9995); the partition with it reached global routing only (run C8,
+setup -39.2 ps on a channel output), so the current RTL has no signed-off partition. Its one own-check
+miss is the plan's 170 ps for the port registers (184.8 to 196.9 ps).
 
 The top's current database is T7g (the rate RTL of commit e799d49 with C6's partition), signed off in
 run S22: `SIGNOFF OPEN` with 21 groups passing, func setup and hold met at every corner, and these
@@ -80,8 +81,10 @@ Every item is in signoff/pending with its figure and cause; the main ones:
   the request (interface, Read data), keeps the workload at 4.592 elements a cycle at seed 1 (4.552 to
   4.704 at seeds 1 to 5) and leaves 7.5 ps of setup at placement. The bound does not hold while element
   credits or pending-read entries are short or the core side is stopped. The testbench check of every
-  rising flag and its directed case of a flag in the middle of a long bucket are written but not yet in
-  the run lists; the partition has not been built through routing with this drain (run C8 is under way).
+  rising flag, with its directed case of a flag in the middle of a long bucket, is in every bench run:
+  on this drain 7 of 12 runs still fail it at each level (run MB1), and coverage cannot run until they
+  pass; they are listed in signoff/pending. The partition with this drain reached global routing only
+  (run C8).
 - Partition (runs C7 and S23): the port registers at 172.5 to 184.3 ps after the `clk_ch` pin against the
   plan's 170 ps, and `clk_ch` skew outside the schedule 114.9 ps against 80 ps, behind a branch buffer
   that took 102 ps once routed (fixed for C7b).
