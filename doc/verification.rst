@@ -330,11 +330,18 @@ The mutant check leaves these drawn mutants alive:
 Misses on the current RTL
 -------------------------
 
-Every run except ``flag_rule`` fails the bank-flag rule on the drain of today's RTL, and the drain change
-is the fix. The drain reads a chosen bucket to its last entry, and a bank whose flag rises meanwhile waits
-for it. Only the armed bucket is sure to meet the rule (specification, Drain). No other check fails in
-these runs. The figures below come from the bench group of ``signoff run --only bench`` on commit c83ceaa,
-which gives the same figures at both levels. The slowest delay is in ``clk_ch`` cycles with ready high,
+The drain change of commit b8e7d35 takes a bank whose flag rises while a bucket of it waits ahead of the
+bucket being read (specification, Drain). On it (run MB1, commit 601ebb7) seven of the twelve runs still
+fail the bank-flag rule at each level: ``backpressure``, ``backpressure_long``, ``merge``, ``axi_apply``,
+``reset_core``, ``reset_channel`` and ``reset_all``. ``workload``, ``two_rows``, ``flag_rule``,
+``flag_midbucket`` and ``abort_wait`` pass. The drain's bound does not hold while element credits or
+pending-read entries are short or the core side is stopped, and the requirement does not except those
+cycles. The runs stay in as listed misses, and coverage, which reads them, cannot run until they pass.
+
+Before the drain change every run except ``flag_rule`` failed the rule. The drain read a chosen bucket to
+its last entry, and a bank whose flag rose meanwhile waited for it. No other check failed in these runs.
+The figures below come from the bench group of ``signoff run --only bench`` on commit c83ceaa, before
+the drain change, which gives the same figures at both levels. The slowest delay is in ``clk_ch`` cycles with ready high,
 counted up to the request.
 
 =====================  ================  ======  =======
@@ -361,6 +368,11 @@ its bank came up to 15 cycles after it. The delays of 25 and 121 cycles in ``mer
 include cycles in which the partition held too few element credits (see What is not covered). The
 workload run still prints ``FIGURE elements_per_cycle 4.669``, but sign-off takes no figure from a run
 that fails, so the bench group reports no rate until the rule is met.
+
+The top's mutant that survived the age order change (``older_upper[6]`` of lane 4 stuck at 0, which
+swaps two requests of one lane to one partition) is the reason for the lane-order check of commit
+9aa359b. With that fault forced by hand the check fails; the mutants group has not been run on main
+since.
 
 Four-state reset check
 ----------------------
