@@ -121,11 +121,9 @@ module huchen_ge_tb_channel (
         waiting[channel].delete(i);
   endfunction
 
-  // Check that reads of one bank and row whose first entries came from one input lane leave in that
-  // lane's order. The partition takes a lane's entries in order, a bucket keeps the order of its batch,
-  // and the buckets of one bank leave oldest part first, so a later entry of the lane never starts a read
-  // ahead of an earlier one. A tag that also matches the epoch before the last core reset may belong to
-  // a bucket that the partition finishes across that reset, so it is not judged.
+  // Check that reads of one bank and row that begin with entries of one lane leave in the lane's order.
+  // Skip a tag that also matches the epoch before the last core reset, since the partition may finish
+  // a bucket of that epoch after the reset.
   function automatic void check_lane_order(logic [47:0] data);
     logic [34:0] granule;
     logic [8:0] tag;

@@ -220,8 +220,7 @@ package huchen_ge_tb_pkg;
   // Latest beat of each lane whose entry has opened a request, per channel
   int issued_beat [8][8] = '{default: '{default: -1}};
 
-  // Latest read at the port of each lane, bank and row, per channel: its beat and tag, keyed by
-  // {lane, row, bank}
+  // Beat and tag of the latest read of each lane, bank and row at each channel, keyed by {lane, row, bank}
   int lane_read_beat [8][logic [29:0]];
   logic [8:0] lane_read_tag [8][logic [29:0]];
 
