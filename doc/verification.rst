@@ -82,7 +82,9 @@ The model fails the run on:
 - a request withdrawn or changed before ready,
 - a row still open once every accepted beat has returned (checked at the end of each drain),
 - a flag that rises while its bank has requests waiting in the drain and has not reached that bank's
-  ``open_row`` request within 5 counted cycles (see Bank-flag rule).
+  ``open_row`` request within 5 counted cycles (see Bank-flag rule),
+- a read that begins with an entry of one input lane and reaches the port after a read of the same
+  bank and row that begins with a later entry of that lane (see Lane order).
 
 Bank-flag rule
 ~~~~~~~~~~~~~~
@@ -125,6 +127,30 @@ from what it sent and what came back as requests, in a way that is never stricte
   model's random flag extensions make this happen in the runs with flag stalls, and each run prints
   how many such flags it left out.
 
+Lane order
+~~~~~~~~~~
+
+Each partition's arbiter takes the oldest entry of a lane that is bound for it (specification, Request
+crossbar and stations), so the entries of one lane reach a partition in the order of their beats. The
+order is not visible at the partition's input, but it shows at the channel port. Entries of one bank and
+row in one batch form one bucket, which the drain reads in order, and the buckets of one bank leave
+oldest part first (specification, Drain). A read whose tag is the entry of beat k of lane L must
+therefore reach the port ahead of every read of the same bank and row whose tag is an entry of lane L
+from a later beat. The tag's bits 2:0 give the lane, and the sequence-number table gives the beat.
+
+The model checks this at every new request of every run. It judges only the reads whose tag is their
+first entry's, so merged entries never count against the order. A tag that also matches an entry of
+the epoch before the last core reset is left out, since the partition may finish a bucket of that epoch
+after the reset. A channel reset or a core reset starts the order afresh. Each run prints how many reads
+it compared with an earlier read of their lane, bank and row, and how many were out of order.
+
+The ``two_rows`` run has a phase in which all eight lanes send 24 beats to one channel, each lane to a
+bank and row of its own and each beat to a new column. The partition takes one entry a cycle, so every
+lane queue stays full, and none of the entries merge, so the phase must compare 736 reads. A copy of the
+RTL whose age order picks the lowest slot instead of the oldest entry fails the check in 10 of the 12
+runs of the list (a build of the bench of commit 9aa359b outside the repository), for example "channel
+7: lane 7 read of bank 19 row 008248, tag 23 of beat 2, after tag 55 of beat 6" in ``flag_rule``.
+
 Port checks
 ~~~~~~~~~~~
 
@@ -154,11 +180,12 @@ Port                               Check
 Runs
 ----
 
-Each run prints its progress, ``FIGURE cycles`` (the ``clk_core`` cycles it took) and then ``BENCH PASS``
-or ``BENCH FAIL``. A watchdog ends a run that overruns its simulated time, and a run also fails when no
-element beat returns for 4 us (6 to 8 us in the runs with long stalls or channel resets) while the host
-is ready. The review numbers refer to the plan review table of the Huchen-GE design review, and those
-marked "second review" to its second review table.
+Both levels run the same list of twelve runs, the most that the sign-off command takes, so most runs go
+through several phases. Each run prints its progress, ``FIGURE cycles`` (the ``clk_core`` cycles it
+took) and then ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that overruns its simulated time,
+and a run also fails when no element beat returns for 4 us (6 to 8 us in the runs with long stalls or
+channel resets) while the host is ready. The review numbers refer to the plan review table of the
+Huchen-GE design review, and those marked "second review" to its second review table.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +226,8 @@ marked "second review" to its second review table.
      - Row patterns in one bank per channel (two rows, a third row that closes the batch, the next
        batch's first request reusing the bank's slot), free-flowing and with the channel held; 64
        requests of two rows in every bank to each of channels 1, 3, 4 and 6 while held; trickled
-       requests with ``AGE_LIMIT`` at 12 and 16 so that batches close by age.
+       requests with ``AGE_LIMIT`` at 12 and 16 so that batches close by age. Last, all eight lanes to
+       one channel at a time (1, 3, 4, 6), 24 beats each, for the lane order (see Lane order).
      - 2 stale flag, 3 slot reuse
    * - ``flag_rule``
      - Eight requests of one bank and two or three rows per channel, flags held low 64 cycles after
@@ -222,7 +250,9 @@ marked "second review" to its second review table.
        and data in either order, held responses, a read and a write at once. Then, in mid-stream,
        ``BASE`` left half written for 60 cycles (0x0F_FFFF_F000 to 0x10_0000_0000, and near the top of
        the address space), new hash masks and ``APPLY``, five times; ``STATUS`` busy and idle;
-       ``ENABLE`` cleared and set again.
+       ``ENABLE`` cleared and set again. Then ``rst_cfg_n`` alone for 4 ``clk_cfg`` cycles, twelve times,
+       during register traffic and non-default active settings. A read is offered in the first cycle
+       after each reset, and beats must stay refused until ``ENABLE`` is written again.
      - 8 torn settings
    * - ``reset_core``
      - ``rst_core_n`` alone for 16 ``clk_core`` cycles, twelve times in mid-traffic, each assertion
@@ -239,11 +269,6 @@ marked "second review" to its second review table.
        run fails unless every reset found an open bucket with reads owed and at least six resets had a
        read return 40 or more ``clk_ch`` cycles after the release.
      - 7 crossing resets, second review 1
-   * - ``reset_cfg``
-     - ``rst_cfg_n`` alone for 4 ``clk_cfg`` cycles, twelve times, during register traffic and
-       non-default active settings. A read is offered in the first cycle after the reset, and beats
-       must stay refused until ``ENABLE`` is written again.
-     - 8 torn settings
    * - ``reset_channel``
      - Each ``rst_chN_n`` alone for 16 ``clk_ch`` cycles, twice per channel, in mid-traffic with the
        assertion swept by 62.5 ps; every other time a request is held at the port. The partition must
@@ -257,16 +282,11 @@ marked "second review" to its second review table.
    * - ``reset_all``
      - Every reset together, five times, from a random state (random traffic kind, stalls, gaps and
        settings, register traffic), asserted and released in random orders within 2 ns. A read is
-       offered in the first cycle after the resets. Three more rounds overlap the resets: every channel
-       reset asserts, a core reset of 40 cycles is swept across each partition's release (from 10 ns
-       before to 1.5 ns after it), and a second channel reset falls inside the core reset. Every
-       partition must be ready again within 2 us, and no error element may follow a beat accepted after
-       the core reset asserted.
-     - 7 crossing resets
-   * - ``reset_sweep``
-     - ``reset_all`` with six overlapping rounds instead of three, the channel releases 2 ns apart
-       from round to round, so that the release sweeps from 10 ns before the core reset to 3.5 ns after
-       it. It runs at seed 5.
+       offered in the first cycle after the resets. Six more rounds overlap the resets: every channel
+       reset asserts, a core reset of 40 cycles is swept across each partition's release, from 10 ns
+       before it to 3.5 ns after it in steps of 2 ns from round to round, and a second channel reset
+       falls inside the core reset. Every partition must be ready again within 2 us, and no error
+       element may follow a beat accepted after the core reset asserted. It runs at seed 5.
      - 7 crossing resets
 
 Assumptions
@@ -281,7 +301,8 @@ The interface document leaves a few outcomes open, and the bench takes these:
   an abort, and so may a channel reset asserted just ahead of the core reset. Its elements may then
   come back as error elements until ``STATUS`` shows the partition ready.
 - Requests of one partition taken from one input lane keep their order into that partition's batch,
-  which the G, H, G count and the bank-flag rule need.
+  which the G, H, G count and the bank-flag rule need. The specification gives this order (Request
+  crossbar and stations), and the lane-order check tests it where it shows at the channel port.
 - ``STATUS`` bit N shows the view that the top uses to steer requests, within 30 ``clk_core`` cycles.
 
 What is not covered
@@ -304,6 +325,23 @@ the bursts of ``merge``). Batch sizes and closing causes are not visible at the 
 the cases (64 requests, a third row, closing by age) without proving that a given batch formed. Scan shift
 is left to the scan simulation.
 
+The sign-off mutant check cannot run while every run but ``flag_rule`` fails the bank-flag rule (see
+Misses on the current RTL). The figures of this section therefore come from a copy of commit 9aa359b in
+which a late flag is printed but not counted as a failure, outside the repository: ``signoff run --only
+mutants`` of the top (default draw) caught 28 of 30 mutants and 19 of 20 in control logic. The copy's
+runs pass unmutated. The same change on a copy of commit 5f07148, with the fourteen runs before they
+were folded into twelve, drew the same mutants and gave the same verdicts but one: it left the
+age-order mutant below alive (27 of 30).
+
+The age order of lane 4 with ``older_upper[6]`` stuck at 0 (``ge_age_order.v``, line 57) survived until
+the lane-order phase of ``two_rows``, which now catches it. The stuck bit makes slot 0 count as older
+than slot 7. A diagnosis build that read the lane queue, outside the bench, found that the runs seldom
+fill slot 7. When slot 7 holds an entry older than slot 0's, and another slot holds an entry that came
+between them, all for the same partition, none of the three counts as the oldest and the lane stalls
+for good. In the mutant run this happened on the third of the phase's four channels, and the run failed
+on "no element beat for 4000 ns". With the mutant in a copy of the RTL, none of the twelve runs showed
+two entries of the lane that merely changed places, which the lane-order check would report.
+
 The mutant check leaves these drawn mutants alive:
 
 - The top's crossing state for a core reset cleared by the other side (``other_clear``, channel 0) is
@@ -313,13 +351,14 @@ The mutant check leaves these drawn mutants alive:
   bench's runs left the mutant alive (survivor 108, ``other == READY`` stuck at 1 in ``other_clear``), and
   the bench passed all 13 runs unmutated. The added run is not kept, and no run that kills the mutant is
   known.
-- A finer sweep of overlapping resets (six rounds, releases 2 ns apart, now ``reset_sweep``) missed that
-  mutant. On the RTL of commit f4946ca it also failed the unmutated design with seed 5, at 4387.228 ns:
-  "channel 6: request valid while its reset is asserted". That ``clk_ch6`` edge and the assertion of
-  ``rst_ch6_n`` fell in one time step, so the failure was a race in the bench's check and not a design
-  fault. With the checks described under Port checks, the sweep passes on that RTL at seed 5 and on the
-  current RTL at seeds 1 to 5. A copy of the RTL without the reset gating of ``ch_req_valid`` still fails
-  ``reset_channel`` on the edge check, ten times.
+- A finer sweep of overlapping resets (six rounds, releases 2 ns apart, now part of ``reset_all``)
+  missed that mutant. On the RTL of commit f4946ca it also failed the unmutated design with seed 5, at
+  4387.228 ns: "channel 6: request valid while its reset is asserted". That ``clk_ch6`` edge and the
+  assertion of ``rst_ch6_n`` fell in one time step, so the failure was a race in the bench's check and
+  not a design fault. With the checks described under Port checks, the sweep passed on that RTL at seed
+  5, and with the bench of commit 501c6d3 at seeds 1 to 5. On commit 9aa359b, ``reset_all`` fails only the
+  bank-flag rule at seeds 1 to 5. A copy of the RTL without the reset gating of ``ch_req_valid`` still
+  fails ``reset_channel`` on the edge check, ten times.
 - The top's crossing state ``CLEARED`` (channel 6): no failing sequence was found with seeds 2 to 5.
 - In the partition, a stuck ``fast_pairs`` slot above the read's count, ``store_data`` loaded every cycle,
   a channel reset synchronizer's second stage on the inverted clock, and the top's channel-port
@@ -333,34 +372,45 @@ Misses on the current RTL
 Every run except ``flag_rule`` fails the bank-flag rule on the drain of today's RTL, and the drain change
 is the fix. The drain reads a chosen bucket to its last entry, and a bank whose flag rises meanwhile waits
 for it. Only the armed bucket is sure to meet the rule (specification, Drain). No other check fails in
-these runs. The figures below come from the bench group of ``signoff run --only bench`` on commit c83ceaa,
-which gives the same figures at both levels. The slowest delay is in ``clk_ch`` cycles with ready high,
-counted up to the request.
+these runs, and no read is out of lane order. The figures below come from the bench group of ``signoff
+run --only lock,design,bench,coverage`` on commit 9aa359b at the partition's level, and the top's level
+gives the same figures. The slowest delay is in ``clk_ch`` cycles with ready high, counted up to the request.
+The last column gives the reads that the lane-order check compared with an earlier read.
 
-=====================  ================  ======  =======
-Run                    Flags checked     Late    Slowest
-=====================  ================  ======  =======
-``workload``           2,304             226     9
-``backpressure``       727               64      8
-``backpressure_long``  500               56      8
-``merge``              351               79      25
-``two_rows``           222               33      7
-``flag_rule``          112               0       4
-``flag_midbucket``     360               20      15
-``axi_apply``          602               67      7
-``reset_core``         991               144     121
-``reset_cfg``          902               106     9
-``reset_channel``      1,860             204     9
-``abort_wait``         531               56      7
-``reset_all``          594               122     14
-``reset_sweep``        1,307             159     9
-=====================  ================  ======  =======
+=====================  ================  ======  =======  ==========
+Run                    Flags checked     Late    Slowest  Lane order
+=====================  ================  ======  =======  ==========
+``workload``           2,304             226     9        1
+``backpressure``       727               64      8        2,180
+``backpressure_long``  500               56      8        446
+``merge``              351               79      25       1,170
+``two_rows``           222               33      7        1,038
+``flag_rule``          112               0       4        344
+``flag_midbucket``     360               20      15       1,248
+``axi_apply``          1,469             151     9        2,571
+``reset_core``         991               144     121      429
+``reset_channel``      1,860             204     9        4,370
+``abort_wait``         531               56      7        0
+``reset_all``          1,307             159     9        1,032
+=====================  ================  ======  =======  ==========
 
 In ``flag_midbucket`` a watched flag rose during 26 buckets of 12 or more reads, and the first request of
 its bank came up to 15 cycles after it. The delays of 25 and 121 cycles in ``merge`` and ``reset_core``
 include cycles in which the partition held too few element credits (see What is not covered). The
 workload run still prints ``FIGURE elements_per_cycle 4.669``, but sign-off takes no figure from a run
 that fails, so the bench group reports no rate until the rule is met.
+
+The sign-off summary quotes one line of each failing run. For ``axi_apply`` it quoted the progress line
+"error responses" of the phase with refused writes, ahead of the first failure, although the run failed
+on the rule alone (67 of 67 failures on commit 5f07148, the same log as with the age order before commit
+a769386). That phase now prints "writes that the map refuses", and the summary shows the first failure.
+
+While the rule fails, two sign-off groups cannot judge the bench:
+
+- ``coverage``: its ``run`` item errors at the first failing run, ``test=workload,seed=1``, so the
+  ``lines`` and ``branches`` items are not produced at either level.
+- ``mutants``: with no mutant on, ``test=workload,seed=1`` fails, so the group errors before it
+  draws a mutant.
 
 Four-state reset check
 ----------------------
