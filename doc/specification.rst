@@ -1068,9 +1068,8 @@ against the previous module, fed as the lane queue feeds it, proved the oldest a
 every cycle (not part of the repository). With it the bench passes 25 of 25 with the same 4.669 elements
 a cycle, coverage stays at 1,047 of 1,047 lines and 507 of 507 branches, the four-state check passes,
 mutants are caught 27 of 30 and 19 of 20, and the top synthesizes to 86,577 cells (88,193 before). The
-mutant that now survives (``older_upper[6]`` stuck at 0, which swaps two requests of one lane to one
-partition) shows that the bench does not check that order; it is listed in the Huchen-GE verification
-plan. The drain change for the bank-flag rule (Drain) is the other.
+mutant that now survives (``older_upper[6]`` stuck at 0) stalls a lane queue; the bench's later phase
+of all eight lanes to one channel catches it, as the Huchen-GE verification plan lists. The drain change for the bank-flag rule (Drain) is the other.
 
 The scan chains are now allowed up to 6,500 flops (Scan), and the lock's cell figure for the top follows
 the corrected planned size. Coverage is part of CI and reaches 100%

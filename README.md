@@ -66,7 +66,7 @@ a23fcd0), the balanced `clk_core` trunk (runs X5 and X6 at the clock-tree stage,
 | Scan chains | at most 6,500 flops | partition 4,029 and 4,345; top 6,071, 6,071, 6,070 and 305; all 20 chains of the routed top shift with 0 mismatches, and both partition chains of C7 | LC10 on T7g, LC11 on C7 |
 | DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes and DRC passes on the deck's sampled windows (S19 on T7b and S21 on T7f, as S17 on T5b; S14 read 146 M7.W.2 markers on the 2.0 um straps), IR drop missed (see above) | S13, S19, S21 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels; the top's 1,047 lines and 507 branches at 988b797 (1,046 and 505 at e799d49) | S2, CI, bench5; signoff --only on 988b797 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 27 and 19 at a769386 (28 and 19 before the age order change; the new survivor swaps two requests of one lane, which the bench does not yet check) | mutants runs on dc659a5; a769386 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 27 and 19 at a769386 (28 and 19 before the age order change); the new survivor, lane 4's age bit stuck at 0, stalls that lane, and a later bench phase catches it in a copy whose bank-flag check does not fail the run (28 of 30); the mutants group cannot run on main while the bank-flag runs fail | mutants runs on dc659a5; a769386 |
 | Cells | 26,000 a partition, 100,000 top (the top's corrected planned size) | partition 42,722 synthesized (C7); top 86,577 synthesized at a769386 (88,193 at 988b797, T8) | S23, C7; a769386 |
 
 ## Open items
