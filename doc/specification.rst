@@ -16,7 +16,7 @@ Function
 
 The top accepts one beat of eight indices a cycle. For each index it forms the byte address
 ``BASE + 8 x index``, hashes the granule address into a channel and a bank, tags the request with a 9-bit
-sequence number and steers it to the partition of its channel. Each partition collects up to 64 requests
+sequence number and steers it to the partition of its channel. Each partition collects up to 16 requests
 into a batch, counting-sorts them into buckets of one bank and one row, and drains each bucket with its row
 opened once. Consecutive entries of a bucket that fall in one 32-byte granule become one read. Returned
 granules are split into elements, which go back to the top. The reorder buffer at the top writes each
@@ -31,7 +31,7 @@ Levels, clocks and modes
 The design has two levels. ``huchen_channel`` is the channel partition, hardened once and placed eight
 times as ``u_channel0`` to ``u_channel7``. ``huchen_ge`` is the top. It holds the ingress, the address
 lanes, both crossbars, the reorder buffer and the configuration registers. The partition has the parameter
-``ROW_SLOTS`` (2, legal 1 to 4), which the top never overrides. The estimates are 26,000 cells for each
+``ROW_SLOTS`` (1, legal 1 to 4), which the top never overrides. The estimates are 26,000 cells for each
 partition and 18,000 for the top's own logic, with 24 macros in the partitions and 8 at the top.
 
 ==============  =========  ========  ===========  ====================  ======================================
@@ -122,7 +122,8 @@ the staging buffer, which is filled and read as one ring of 128 entries and stal
 when the scatter reads it. A batch is closed by any of these:
 
 - its 16th request, which fits one bucket-store part
-- a request whose row finds its bank's slots full, which then opens the next batch
+- a request whose row finds its bank's slots full, which then opens the next batch (with ``ROW_SLOTS``
+  1, as in the top's partitions, any second row of a bank)
 - its oldest request reaching ``ctrl_age_limit`` cycles (12 to 16)
 - a scatter that can start a batch now, with a free bucket-store part, while the batch is not empty
 
