@@ -45,9 +45,10 @@ Port           Dir   Width  Description
 
 ``idx_ready`` is 0 while ``rst_core_n`` is asserted (from the asserting edge, combinationally gated),
 while the core logic is still in reset after it, while ``CTRL.ENABLE`` is 0, and while fewer than eight
-entries of the 512-entry sequence window are free. Entries are freed when a beat is read out of the
-reorder buffer, up to three beats before it leaves (see Sequence numbers). ``idx_valid`` must stay 1
-with stable data until the beat is accepted.
+entries of the 512-entry sequence window are free. ``idx_ready`` is 0 from at most 2 ``clk_core`` cycles
+after the ``clk_cfg`` edge that takes a write of ``ENABLE`` 0, and from at most 5 after ``rst_cfg_n``
+asserts. Entries are freed when a beat is read out of the reorder buffer, up to three beats before it
+leaves (see Sequence numbers). ``idx_valid`` must stay 1 with stable data until the beat is accepted.
 
 Element stream (``clk_core``, north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,11 +78,12 @@ An AXI4-Lite slave with a 12-bit address and 32-bit data, without ``prot`` signa
 ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``.
 
 One write and one read can be outstanding at a time. The write address and data may arrive in either
-order or together, and the response follows both. Address bits 1:0 are ignored. A response is OKAY
-(0b00) or SLVERR (0b10). SLVERR is returned, and nothing is written, for an address that is not in
-the register map, for a write to a read-only register and for an ``AGE_LIMIT`` value outside 12 to 16.
-A read of an unmapped address returns SLVERR with zero data. Byte strobes apply to every writable
-register. All ``cfg_`` outputs are 0 while ``rst_cfg_n`` is asserted.
+order or together, and the response follows both. Address bits 1:0 are ignored. A response is OKAY (0b00)
+or SLVERR (0b10). SLVERR is returned, and nothing is written, for an address that is not in the register
+map, for a write to a read-only register and for an ``AGE_LIMIT`` value outside 12 to 16. The range check
+applies to bits 4:0 after the byte strobes. A write is taken on the ``clk_cfg`` edge after the later of
+its address and data handshakes. A read of an unmapped address returns SLVERR with zero data. Byte
+strobes apply to every writable register. All ``cfg_`` outputs are 0 while ``rst_cfg_n`` is asserted.
 
 Channel N (``clk_chN``, south edge, under partition N)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +173,9 @@ Offset   Name            Access  Reset       Description
                                              active settings at the next beat boundary (reads 0)
 0x004    ``STATUS``      RO      \-          bits 7:0 partition N served (ready and not aborted); bit 8
                                              ``BUSY`` (some accepted beat has not left yet); bit 9
-                                             ``APPLY_PENDING``
+                                             ``APPLY_PENDING``: an ``APPLY`` has been written and not
+                                             yet copied (at most 4 ``clk_core`` cycles outside a core
+                                             reset, before the response)
 0x008    ``AGE_LIMIT``   RW      14          bits 4:0, the batch age limit in ``clk_core`` cycles,
                                              12 to 16
 0x010    ``BASE_LO``     RW      0x0         shadow of ``BASE[31:0]``; bits 2:0 read 0 and are ignored
@@ -188,11 +192,13 @@ Offset   Name            Access  Reset       Description
 
 Unlisted bits read 0. ``BASE`` and the hash masks are shadow registers: a write changes only the shadow,
 and a read returns the shadow. Writing ``CTRL`` with bit 1 set copies all of them, together, into the
-active settings, which are held in the ``clk_core`` domain. The write response of that write is sent
-only after the copy has taken effect. Every beat accepted after the response uses the new settings, every
-beat accepted before the write was received uses the old ones, and each beat uses one set for all its
-eight indices. ``AGE_LIMIT`` takes effect at once. The active settings are reset by ``rst_core_n`` to the
-reset values above; ``rst_cfg_n`` resets the shadows and ``CTRL.ENABLE`` only.
+active settings, which are held in the ``clk_core`` domain. The write response of that write is sent only
+after the copy has taken effect. An ``APPLY`` written while ``rst_core_n`` is asserted is copied once the
+core side has left reset, and ``rst_cfg_n`` drops a pending ``APPLY`` without a copy. Every beat accepted
+after the response uses the new settings, every beat accepted before the write was received uses the old
+ones, and each beat uses one set for all its eight indices. ``AGE_LIMIT`` takes effect at once. The
+active settings are reset by ``rst_core_n`` to the reset values above. ``rst_cfg_n`` resets the shadows,
+``CTRL`` and ``AGE_LIMIT``, and ``rst_core_n`` leaves ``AGE_LIMIT`` as written.
 
 Address generation
 ------------------

@@ -44,9 +44,10 @@ Clock (SDC)     Level      Period    Uncertainty  Insertion limit       Relation
 ``scan_clk``    both       10.0 ns   33 ps        \-                    shift only
 ==============  =========  ========  ===========  ====================  ======================================
 
-Hold uncertainty is 8 ps on every clock. Paths between ``clk_cfg`` and ``clk_core`` are timed directly,
-without synchronizers. Every path between ``clk_core`` and a channel clock passes a synchronizer or is a
-bounded quasi-static path with a written reason.
+Hold uncertainty is 8 ps on every clock. Data paths between ``clk_cfg`` and ``clk_core`` are timed
+directly, without synchronizers, and the cfg reset enters ``clk_core`` through a two-flop synchronizer.
+Every path between ``clk_core`` and a channel clock passes a synchronizer or is a bounded quasi-static
+path with a written reason.
 
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 by case analysis. In ``shift`` both
 are 1. A ``clock_mux`` at every clock root then selects ``scan_clk``, so every register shifts through its
@@ -379,8 +380,12 @@ Configuration
 
 The AXI4-Lite slave and the registers run on ``clk_cfg``. For ``APPLY`` the cfg side toggles a flag, and
 the core side copies every shadow into the active settings on the first ``clk_core`` edge that sees the
-toggle change, then toggles an acknowledgement back. The write response waits for it, and
-``STATUS.APPLY_PENDING`` is 1 in between.
+toggle changed while no beat sits between its base add and its hash, then toggles an acknowledgement
+back. The ingress takes no new beat from the cycle after the toggle, so the copy comes at most 4
+``clk_core`` cycles after it. The write response waits for the acknowledgement, and
+``STATUS.APPLY_PENDING`` is 1 from the toggle until the acknowledgement. An ``APPLY`` written during a
+core reset is copied once the core side has left it, and a cfg reset drops a pending ``APPLY`` without a
+copy.
 
 Crossing resets
 ~~~~~~~~~~~~~~~
