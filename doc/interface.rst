@@ -122,30 +122,32 @@ other request has a mask with at least one bit set.
 Bank-ready flags
 ~~~~~~~~~~~~~~~~
 
-``ch_bank_ready[b]`` is 1 when bank b can take a request with ``open_row``. The controller lowers it
-on the first rising edge after the edge at which it accepts a request with ``close_row`` for bank b,
-and keeps it low for as long as the bank needs to close the row (the testbench's channel model: 16
-cycles). Requests of one bucket after its ``open_row`` request do not look at the flag, because the
-row is open. The partition sends a request with ``open_row`` for bank b only when the flag, sampled by
-its input register, is 1, and only when no earlier ``close_row`` request for bank b is still
-outstanding in the sense of the busy bit: a bank's busy bit is set when one of its buckets is chosen,
-and cleared once that bucket's ``close_row`` request has been accepted and the registered flag has then
-been seen low.
+``ch_bank_ready[b]`` is 1 when bank b can take a request with ``open_row``. The controller lowers it on
+the first rising edge after the edge at which it accepts a request with ``close_row`` for bank b, and
+keeps it low for as long as the bank needs to close the row (the testbench's channel model: 16 cycles). A
+flag falls only after a ``close_row`` for its bank, or in the controller's reset. Requests of one bucket
+after its ``open_row`` request do not look at the flag, because the row is open. The partition sends a
+request with ``open_row`` for bank b only when the flag, sampled by its input register, is 1, and only
+when no earlier ``close_row`` request for bank b is still outstanding in the sense of the busy bit: a
+bank's busy bit is set when one of its buckets is chosen, and cleared once that bucket's ``close_row``
+request has been accepted and the registered flag has then been seen low.
 
-A flag that rises while a bucket of that bank waits in the partition reaches that bucket's first request
-(``ch_req_valid`` with ``open_row``) within 5 ``clk_ch`` cycles, counting only cycles in which
-``ch_req_ready`` is 1. The cycles are the input register, two cycles of bucket choice, the second of
-which reads the bucket, the request register, and the cycle in which the request is at the port. A
-bucket that the partition is reading gives way to it. When several such flags rise in one cycle, or rise
-while earlier first requests still wait for the port, their first requests leave one a cycle, and a flag
-whose first request follows those of k others takes at most 5 + k cycles. A first request of a bucket
-whose first read merges L entries delays the first requests behind it by up to L - 1 more cycles; this
-happens only for a bucket whose flag did not rise while it waited. The first request of a bucket whose
-flag rose while it waited is an open-only request when the partition lacks the element credits or the
-pending-read entry for its first read, or when that read merges several entries, so that neither holds
-it back. The bound does not hold
-while three buckets are held, each with its row open or its first read waiting, or while the core side
-is stopped, when the partition takes no new bucket (Huchen-GE specification, Drain).
+A flag that rises while a bucket of that bank waits in the partition (from the hand-off of its batch to
+the channel side, at the latest once a request of a later batch has left on the channel port) reaches
+that bucket's first request (``ch_req_valid`` with ``open_row``) within 5 ``clk_ch`` cycles, counting
+only cycles in which ``ch_req_ready`` is 1. The cycles are the input register, two cycles of bucket
+choice, the second of which reads the bucket, the request register, and the cycle in which the request is
+at the port. A bucket that the partition is reading gives way to it. When several such flags rise in one
+cycle, or rise while earlier first requests still wait for the port, their first requests leave one a
+cycle, and a flag whose first request follows those of k others takes at most 5 + k cycles. A first
+request of a bucket whose first read merges L entries delays the first requests behind it by up to L - 1
+more cycles; this happens only for a bucket whose flag did not rise while it waited. The first request of
+a bucket whose flag rose while it waited is an open-only request when the partition lacks the element
+credits or the pending-read entry for its first read, or when that read merges several entries, so that
+neither holds it back. The bound does not hold while the partition holds three preempted buckets, or
+while its core side is stopped after ``rst_core_n``, when it takes no new bucket (Huchen-GE
+specification, Drain). Held buckets, element credits and the number of entries L of a first read are
+internal state that the ports do not show, so these exceptions are judged inside the partition only.
 
 Read data
 ~~~~~~~~~
@@ -308,18 +310,23 @@ Reset                  Minimum length                Effect
 ``rst_core_n`` alone   16 ``clk_core`` cycles        clears every ``clk_core`` register of the top and of the
                                                      partitions; sequence numbers restart at 0, no beat
                                                      accepted before it is delivered. Each partition's
-                                                     channel side stops taking hand-offs, finishes the
-                                                     bucket that it is reading up to its ``close_row``
-                                                     request, receives and discards every read still owed,
-                                                     and only then lets the crossings restart. The active
-                                                     settings return to their reset values.
-``rst_cfg_n`` alone    4 ``clk_cfg`` cycles          returns the shadow registers and ``CTRL`` to their reset
-                                                     values and ends any AXI4-Lite transfer; beats already
-                                                     accepted complete with the active settings, and no new
-                                                     beat is accepted until ``CTRL.ENABLE`` is written 1
+                                                     channel side stops taking hand-offs. It finishes the
+                                                     bucket that it is reading, the buckets that it holds
+                                                     (up to three) and any bucket taken before the stop
+                                                     reaches it (within 6 ``clk_ch`` cycles of the
+                                                     assertion), each through its ``close_row`` request. It
+                                                     receives and discards every read still owed, and only
+                                                     then lets the crossings restart. The active settings
+                                                     return to their reset values.
+``rst_cfg_n`` alone    4 ``clk_cfg`` cycles          returns the shadow registers, ``CTRL`` and ``AGE_LIMIT``
+                                                     to their reset values and ends any AXI4-Lite transfer;
+                                                     beats already accepted complete with the active
+                                                     settings, and no new beat is accepted until
+                                                     ``CTRL.ENABLE`` is written 1
 ``rst_chN_n`` alone    16 ``clk_chN`` cycles         resets channel N's controller and partition N's channel
                                                      side; partition N aborts (below)
-all together           the longest of the above      as a core reset; the channel sides start empty
+all together           the longest of the above      as a core reset; the channel sides start empty.
+                                                     Released in any order, they abort no partition.
 =====================  ============================  =======================================================
 
 Abort of channel N

@@ -73,11 +73,11 @@ registers take ``out_elem_valid`` from a partition, whose raw reset gates it ins
 they load on every cycle and no clock gate's enable sees it.
 
 The effect and the minimum length of each reset are given in the Huchen-GE interface document, section
-Resets. A core reset empties the engine but lets every channel side finish its open bucket
+Resets. A core reset empties the engine but lets every channel side finish the buckets that it has begun
 and collect the reads that its controller still owes. A channel reset aborts its partition, and the top
-completes that channel's requests as error elements until the partition reports ready again. A cfg
-reset returns the registers to their defaults and stops new beats until ``CTRL.ENABLE`` is set. The
-units' part is described under Crossing resets and Abort below.
+completes that channel's requests as error elements until the partition reports ready again. A cfg reset
+returns the registers to their defaults and stops new beats until ``CTRL.ENABLE`` is set. The units' part
+is described under Crossing resets and Abort below.
 
 Data path
 ---------
@@ -398,9 +398,11 @@ other side stopped, and runs again once its own reset is over and it has seen th
 running domain samples an asynchronous reset of the other domain as data.
 
 After a core reset alone the channel controller keeps running. The channel side then stops taking
-hand-offs, finishes the bucket it is reading through its ``close_row`` request, keeps popping pending
-entries for returned reads but discards their data, and reports stopped only when no read is outstanding.
-The busy bits keep working throughout, so bank flags are still obeyed.
+hand-offs and new buckets once the core side's stop arrives through its ``sync_cell``. It finishes the
+bucket that it is reading, its held buckets and any bucket taken before then, each through its
+``close_row`` request. It keeps popping pending entries for returned reads but discards their data, and
+reports stopped only when no read is outstanding. The busy bits keep working throughout, so bank flags
+are still obeyed.
 
 Abort
 ~~~~~
