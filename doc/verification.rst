@@ -130,10 +130,12 @@ from what it sent and what came back as requests, in a way that is never stricte
   depends on the settings set, and neither are entries of a channel in reset or in an abort window,
   which may come back as error elements. A channel reset empties its channel's list, a core reset
   empties every list and ends every watch, and a returned beat takes its entries off the list.
-- The interface and the specification give no order or bound for flags that rise in one cycle. A flag
-  is therefore not bound when another flag rises in the same cycle and has any listed entry. The
-  model's random flag extensions make this happen in the runs with flag stalls, and each run prints
-  how many such flags it left out.
+- The interface and the specification give no order for flags that rise in one cycle, only the bound
+  of 5 + k cycles for a flag whose first request follows those of k others. A flag is therefore not
+  bound by the model when another flag rises in the same cycle and has any listed entry. The model's
+  random flag extensions make this happen in the runs with flag stalls, and each run prints how many
+  such flags it left out. The last phase of ``flag_rule`` checks the 5 + k bound for two such flags
+  (see Runs).
 
 Lane order
 ~~~~~~~~~~
@@ -242,7 +244,8 @@ Huchen-GE design review, and those marked "second review" to its second review t
        each ``close_row``, so that buckets wait on their flags while the drain is otherwise idle; then
        twenty granules of one row, one-read buckets of a second bank, and seven parts waiting on one
        closed bank while another bank passes them. The run fails unless at least 8 rising flags were
-       checked.
+       checked. Last, the flags of banks 1 and 7 of one channel rise at one edge (see Flags rising
+       together below).
      - 2 stale flag
    * - ``flag_midbucket``
      - Six rounds with the channels held: twelve one-read batches of a waiting bank fill every
@@ -296,6 +299,26 @@ Huchen-GE design review, and those marked "second review" to its second review t
        falls inside the core reset. Every partition must be ready again within 2 us, and no error
        element may follow a beat accepted after the core reset asserted. It runs at seed 5.
      - 7 crossing resets
+
+Flags rising together
+~~~~~~~~~~~~~~~~~~~~~
+
+The last phase of ``flag_rule`` builds the case of two fresh banks whose flags rise together while the
+partition lacks element credits. You can also run it alone as ``+test=flag_together``, which is not in
+the run list because the sign-off command takes twelve runs at most.
+
+On a channel chosen by the seed, a one-read bucket each of banks 1 and 7 opens and closes a row, and the
+phase then sends one request to another row of bank 1 and two to another row of bank 7, which wait for the
+flags. The model then holds the channel's read data back for 450 cycles (a refresh), and thirty one-read
+buckets of the other banks take 30 of the 32 element credits, so the port goes quiet. Holding
+``elem_ready`` low would not withhold the credits, because the reorder banks have room for every accepted
+entry and the return queues keep draining into them. The phase watches the port at each falling ``clk_ch``
+edge. It gives the second ``close_row`` the first one's flag extension less the cycles between them, so
+that both flags rise at one edge, with ready high, well after the port has gone quiet. The phase fails on
+the bank-flag rule when the bank served second reaches its first request after more than 6 counted cycles
+(5 + k with k = 1) or the one served first after more than 5. It also fails if the flags did not rise at
+one edge, if the port was quiet for fewer than 20 cycles before they rose, or if the first of the two
+first requests carries a read, since the case is then not built. The phase prints both delays.
 
 Assumptions
 -----------

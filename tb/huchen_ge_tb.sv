@@ -1024,6 +1024,7 @@ module huchen_ge_tb;
       "abort_wait": run_abort_wait();
       "reset_all": run_reset_all();
       "flag_midbucket": run_flag_midbucket();
+      "flag_together": run_flag_together();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -457,6 +457,7 @@
       flag_extra_bank[c][banks[c]] = 0;
     end
     drain();
+    flags_rise_together();
 
     if (flag_rule_checks < 8)
       fail($sformatf("the 5-cycle rule was checked only %0d times", flag_rule_checks));
@@ -963,4 +964,186 @@
     idx_gap_percent = 0;
     wait_core(300);
     drain();
+  endtask
+
+  // Two fresh banks' flags rising at one edge while the drain lacks element credits
+  localparam int TOGETHER_EXTRA = 220;
+  localparam int TOGETHER_HOLD = 450;
+  localparam int TOGETHER_QUIET = 20;
+
+  task automatic flags_rise_together();
+    int channel;
+    int bank_of [2] = '{1, 7};
+    int edges;
+    int first_close;
+    int quiet;
+    int quiet_at_rise;
+    int served;
+    int rise_edge [2];
+    int counted [2];
+    int delay [2];
+    int order [2];
+    bit closed [2];
+    bit open_only [2];
+    bit lined_up;
+    logic [31:0] last_flags;
+    logic [47:0] data;
+    logic [255:0] beat;
+    logic [21:0] filler_row;
+    int filler;
+    realtime rise_time;
+
+    channel = int'(random_below(8));
+    $display("%0.3f ns: flags of banks 1 and 7 rising at one edge on channel %0d, element credits held", $realtime,
+             channel);
+    foreach (bank_of[k]) begin
+      flag_extra_bank[channel][bank_of[k]] = TOGETHER_EXTRA;
+      rise_edge[k] = -1;
+      counted[k] = 0;
+      delay[k] = -1;
+      order[k] = -1;
+      closed[k] = 0;
+      open_only[k] = 0;
+    end
+    first_close = -1;
+    quiet = 0;
+    quiet_at_rise = 0;
+    served = 0;
+    edges = 0;
+    lined_up = 0;
+    last_flags = '1;
+
+    fork
+      // Watch the channel port, sampling at the falling edge what the next rising edge will take
+      begin
+        while (edges < 4000 && (served < 2 || rise_edge[0] < 0) && !(rise_edge[0] >= 0 && edges > rise_edge[0] + 60)) begin
+          @(negedge clk_ch[channel]);
+          edges++;
+          data = ch_req_data[channel];
+
+          // Give the second close_row the first one's extension less the cycles between them, so that both
+          // flags rise at one edge
+          if (first_close >= 0 && !lined_up) begin
+            foreach (bank_of[k])
+              if (!closed[k])
+                flag_extra_bank[channel][bank_of[k]] = TOGETHER_EXTRA - (edges - first_close);
+            if (closed[0] && closed[1]) begin
+              foreach (bank_of[k])
+                flag_extra_bank[channel][bank_of[k]] = 0;
+              lined_up = 1;
+            end
+          end
+          if (ch_req_valid[channel] && ch_req_ready[channel] && data[46])
+            foreach (bank_of[k])
+              if (data[9:5] == 5'(bank_of[k]) && !closed[k]) begin
+                closed[k] = 1;
+                if (first_close < 0)
+                  first_close = edges;
+              end
+
+          // Note the rises, then count cycles with ready high up to each bank's first request
+          if (lined_up) begin
+            foreach (bank_of[k]) begin
+              if (rise_edge[k] < 0 && ch_bank_ready[channel][bank_of[k]] && !last_flags[bank_of[k]]) begin
+                rise_edge[k] = edges;
+                quiet_at_rise = quiet;
+                rise_time = $realtime;
+              end
+              if (rise_edge[k] >= 0 && delay[k] < 0) begin
+                if (ch_req_valid[channel] && data[45] && data[9:5] == 5'(bank_of[k])) begin
+                  delay[k] = counted[k] + 1;
+                  order[k] = served;
+                  open_only[k] = !data[46] && data[44:41] == 0;
+                  served++;
+                end else if (ch_req_ready[channel]) begin
+                  counted[k]++;
+                end
+              end
+            end
+          end
+          quiet = ch_req_valid[channel] ? 0 : quiet + 1;
+          last_flags = ch_bank_ready[channel];
+        end
+      end
+
+      // Close a row of each bank, then leave one bucket of bank 1 and one of two reads of bank 7 waiting
+      begin
+        beat[31:0] = aim(channel, bank_of[0], reachable_row(active, random_below(60000)), 0, 0);
+        beat[63:32] = aim(channel, bank_of[1], reachable_row(active, random_below(60000)), 0, 0);
+        for (int i = 2; i < 8; i++)
+          beat[32*i +: 32] = avoid_channel(channel);
+        beat_queue.push_back(beat);
+        for (int cycles = 0; cycles < 400 && !(closed[0] && closed[1]); cycles++)
+          @(posedge clk_core);
+        for (int i = 0; i < 8; i++)
+          beat[32*i +: 32] = avoid_channel(channel);
+        beat[31:0] = aim(channel, bank_of[0], reachable_row(active, random_below(60000)), 2, 0);
+        beat_queue.push_back(beat);
+        filler_row = reachable_row(active, random_below(60000));
+        beat[31:0] = aim(channel, bank_of[1], filler_row, 4, 1);
+        beat[63:32] = aim(channel, bank_of[1], filler_row, 6, 2);
+        beat_queue.push_back(beat);
+        wait_sent(40);
+
+        // Hold the channel's read data back, so that the reads of thirty one-read buckets of the other banks
+        // take 30 of the 32 element credits and the port then goes quiet
+        refresh_shortest[channel] = TOGETHER_HOLD;
+        refresh_longest[channel] = TOGETHER_HOLD;
+        refresh_per_mille[channel] = 1000;
+        wait_core(3);
+        refresh_per_mille[channel] = 0;
+        filler_row = reachable_row(active, random_below(60000));
+        filler = 0;
+        for (int b = 0; b < 4; b++) begin
+          for (int i = 0; i < 8; i++) begin
+            while (filler == bank_of[0] || filler == bank_of[1])
+              filler++;
+            beat[32*i +: 32] = filler < 32 ? aim(channel, filler, filler_row, i, 0) : avoid_channel(channel);
+            filler++;
+          end
+          beat_queue.push_back(beat);
+        end
+        wait_sent();
+      end
+    join
+
+    // Judge the rises and the first requests
+    if (rise_edge[0] < 0 || rise_edge[1] < 0 || rise_edge[0] != rise_edge[1]) begin
+      fail($sformatf("channel %0d: the flags of banks 1 and 7 did not rise at one edge (edges %0d and %0d)", channel,
+                     rise_edge[0], rise_edge[1]));
+    end else begin
+      if (quiet_at_rise < TOGETHER_QUIET)
+        fail($sformatf("channel %0d: the port was quiet for only %0d cycles before the flags rose, %0d needed",
+                       channel, quiet_at_rise, TOGETHER_QUIET));
+      $display("%0.3f ns: flags of banks 1 and 7 rose together after %0d quiet cycles at the port", rise_time,
+               quiet_at_rise);
+      foreach (bank_of[k]) begin
+        if (delay[k] < 0) begin
+          fail_flag_rule($sformatf("channel %0d: bank %0d flag rose together with another at %0.3f ns, no open_row after 60 cycles",
+                                   channel, bank_of[k], rise_time));
+          continue;
+        end
+        $display("%0.3f ns: bank %0d first request %0s, number %0d to leave, after %0d counted cycles (bound %0d)",
+                 $realtime, bank_of[k], open_only[k] ? "open-only" : "with a read", order[k] + 1, delay[k],
+                 5 + order[k]);
+        if (delay[k] > 5 + order[k])
+          fail_flag_rule($sformatf("channel %0d: bank %0d flag rose together with another at %0.3f ns, its first request followed %0d other and came after %0d counted cycles, more than %0d",
+                                   channel, bank_of[k], rise_time, order[k], delay[k], 5 + order[k]));
+        if (order[k] == 0 && !open_only[k])
+          fail($sformatf("channel %0d: bank %0d first request has a read, so the drain was not short of element credits",
+                         channel, bank_of[k]));
+      end
+    end
+    foreach (bank_of[k])
+      flag_extra_bank[channel][bank_of[k]] = 0;
+    wait_core(TOGETHER_HOLD);
+    refresh_shortest[channel] = 20;
+    refresh_longest[channel] = 200;
+    drain();
+  endtask
+
+  task automatic run_flag_together();
+    watchdog_ns = 6000.0;
+    start_up();
+    flags_rise_together();
   endtask
