@@ -250,10 +250,13 @@ Huchen-GE interface, Request word) when the drain holds fewer than five element 
 pending-read FIFO is full, or when the bucket's first read merges several entries. It needs no credit and
 no pending entry, so it leaves in the cycle in which the first read would have left, whatever the credits.
 The first entry then stays in the read register as an ordinary entry and is read on in runs without
-``open_row``, as a preempted bucket's entries are; a fresh offer in the same cycle holds it at that entry
-instead, with its row open. A fresh first read is therefore never gathered. The shortage is read from the
-credit counter and the FIFO's full flag, which are registers, so the choice adds no logic behind the read
-data apart from the first read's length, which the lead path reads already.
+``open_row``, as a preempted bucket's entries are. A fresh first read is therefore never gathered. A fresh
+offer in the same cycle holds the bucket at that entry instead, with its row open, also when the entry is
+the bucket's last, so that the next fresh bucket's first request can follow in the next cycle. A fresh offer
+in the next cycle holds it as well while a run ahead of it cannot issue, since nothing consumes the entry
+then. The shortage is read from the credit counter and the FIFO's full flag, which are registers, so the
+choice adds no logic behind the read data apart from the first read's length, which the lead path reads
+already.
 
 Two cases that held fresh banks back without an exception of their own now give way as well. A first read
 that is not fresh and cannot leave for credits, a pending entry or the port is preempted even when it is

@@ -57,6 +57,7 @@ module chan_drain #(
     wire        reading;
     reg         last_wait;
     wire        lead_held;
+    wire        opened;
     wire        normal;
     wire        run_open;
     wire        fresh_offer;
@@ -124,9 +125,14 @@ module chan_drain #(
     // A first read that is not fresh and cannot leave for credits, a pending entry or the port gives
     // way even when it is the bucket's last entry, and so does a bucket's last entry that has waited a
     // cycle in the read register; registers tell both early, off the path from the read data.
+    // An entry whose open-only request leaves in this cycle, or left in the cycle before while the run
+    // ahead of it cannot issue, is consumed by nothing then, so it gives way as well, even as the bucket's
+    // last entry. Otherwise the next fresh bucket waits a cycle for last_wait.
     assign reading = data_valid & ~entry_last;
     assign lead_held = data_valid & entry_first & ~data_fresh & (short | ~slot_free);
-    assign fresh_offer = next_valid & next_fresh & (reading | last_wait | lead_held) & ~held_valid[HELD_DEPTH-1];
+    assign opened = data_valid & data_fresh & (entry_first ? (short & slot_free) : ~issue_ok & run_valid);
+    assign fresh_offer = next_valid & next_fresh & (reading | last_wait | lead_held | opened) &
+                         ~held_valid[HELD_DEPTH-1];
     // A fresh first read gives way whenever the port has a slot, since it then leaves either whole or as an
     // open-only request; this reads registers alone.
     assign suspend = fresh_offer & (entry_first ? (~data_fresh | slot_free) : (~gather_valid | gather_done));
