@@ -58,7 +58,8 @@
       "+test=reset_core +seed=1",
       "+test=reset_channel +seed=1",
       "+test=abort_wait +seed=1",
-      "+test=reset_all +seed=5"
+      "+test=reset_all +seed=5",
+      "+test=apply_core_reset +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -296,6 +296,14 @@ Huchen-GE design review, and those marked "second review" to its second review t
        falls inside the core reset. Every partition must be ready again within 2 us, and no error
        element may follow a beat accepted after the core reset asserted. It runs at seed 5.
      - 7 crossing resets
+   * - ``apply_core_reset``
+     - Ten beats under the reset settings, then ``BASE`` 0 and new hash masks in the shadows.
+       ``rst_core_n`` asserts between two ``clk_core`` edges, ``APPLY`` is written two cycles later,
+       and the reset is released 16 cycles after its assertion. Forty beats follow, and the run fails
+       unless at least 30 of them are accepted after the write response and half of their elements
+       lie in another channel or bank under the reset masks, so that the channel models see any
+       request made with the old masks.
+     - \-
 
 Assumptions
 -----------

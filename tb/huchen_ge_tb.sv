@@ -1024,6 +1024,7 @@ module huchen_ge_tb;
       "abort_wait": run_abort_wait();
       "reset_all": run_reset_all();
       "flag_midbucket": run_flag_midbucket();
+      "apply_core_reset": run_apply_core_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -964,3 +964,77 @@
     wait_core(300);
     drain();
   endtask
+
+  // APPLY written while the core reset is asserted, with the configuration side running
+  task automatic run_apply_core_reset();
+    settings_t written;
+    realtime asserted;
+    int responded_beats;
+    int moved;
+    watchdog_ns = 8000.0;
+    start_up();
+
+    $display("%0.3f ns: ten beats under the reset settings", $realtime);
+    for (int k = 0; k < 10; k++)
+      beat_queue.push_back(make_beat(UNIFORM));
+    drain();
+
+    $display("%0.3f ns: BASE 0 and new hash masks in the shadows", $realtime);
+    written = random_settings();
+    written.base = '0;
+    write_register(BASE_LO, 32'h0);
+    write_register(BASE_HI, 32'h0);
+    for (int k = 0; k < 5; k++)
+      write_register(HASH_BANK0 + 12'(4 * k), {10'b0, written.bank_mask[k]});
+    for (int k = 0; k < 3; k++)
+      write_register(HASH_CH0 + 12'(4 * k), {10'b0, written.channel_mask[k]});
+
+    // Assert the core reset between two clk_core edges and write APPLY two cycles into it
+    @(posedge clk_core);
+    #(period_ns / 2.0);
+    asserted = $realtime;
+    $display("%0.3f ns: core reset", $realtime);
+    rst_core_n = 0;
+    responded_beats = -1;
+    fork
+      begin
+        wait_core(2);
+        $display("%0.3f ns: APPLY written", $realtime);
+        write_register(CTRL, 32'h3);
+        responded_beats = accepted_beats;
+        $display("%0.3f ns: APPLY answered with the core reset %s", $realtime,
+                 rst_core_n ? "released" : "asserted");
+      end
+    join_none
+    #(asserted + 16.0 * period_ns - $realtime);
+    rst_core_n = 1;
+    $display("%0.3f ns: core reset released", $realtime);
+
+    // Send beats, most of whose elements change channel or bank under the written masks
+    moved = 0;
+    for (int k = 0; k < 40; k++) begin
+      logic [255:0] beat;
+      place_t new_place;
+      place_t old_place;
+      beat = make_beat(UNIFORM);
+      for (int i = 0; i < 8; i++) begin
+        new_place = locate(written, beat[32*i +: 32]);
+        old_place = locate(reset_settings(), beat[32*i +: 32]);
+        if (new_place.channel != old_place.channel || new_place.bank != old_place.bank)
+          moved++;
+      end
+      beat_queue.push_back(beat);
+    end
+    wait_sent();
+    drain();
+
+    // The channel models check every request against the settings in force when its beat was accepted
+    if (responded_beats < 0)
+      fail("no write response to the APPLY");
+    else if (accepted_beats - responded_beats < 30)
+      fail($sformatf("only %0d beats accepted after the APPLY response", accepted_beats - responded_beats));
+    $display("%0.3f ns: %0d beats accepted after the APPLY response, %0d of 320 elements in another channel or bank than under the reset masks",
+             $realtime, accepted_beats - responded_beats, moved);
+    if (moved < 160)
+      fail($sformatf("only %0d of 320 elements in another channel or bank than under the reset masks", moved));
+  endtask
