@@ -189,10 +189,11 @@ Offset   Name            Access  Reset       Description
 Unlisted bits read 0. ``BASE`` and the hash masks are shadow registers: a write changes only the shadow,
 and a read returns the shadow. Writing ``CTRL`` with bit 1 set copies all of them, together, into the
 active settings, which are held in the ``clk_core`` domain. The write response of that write is sent
-only after the copy has taken effect. Every beat accepted after the response uses the new settings, every
-beat accepted before the write was received uses the old ones, and each beat uses one set for all its
-eight indices. ``AGE_LIMIT`` takes effect at once. The active settings are reset by ``rst_core_n`` to the
-reset values above; ``rst_cfg_n`` resets the shadows and ``CTRL.ENABLE`` only.
+only after the copy has taken effect. If the write comes while ``rst_core_n`` is asserted, the copy and
+the response wait until the core side has left reset. Every beat accepted after the response uses the
+new settings, every beat accepted before the write was received uses the old ones, and each beat uses
+one set for all its eight indices. ``AGE_LIMIT`` takes effect at once. The active settings are reset by
+``rst_core_n`` to the reset values above; ``rst_cfg_n`` resets the shadows and ``CTRL.ENABLE`` only.
 
 Address generation
 ------------------

@@ -50,11 +50,12 @@ module ge_settings (
         end
     end
 
-    // a reset on either side drops a pending request without a copy
+    // A cfg reset drops a pending request without a copy. A core reset holds it, so that the copy is
+    // made, and the write answered, once the core side has left reset.
     always @(posedge clk) begin
-        if (!rst_n || !cfg_rst_n) begin
+        if (!cfg_rst_n) begin
             apply_ack <= apply_req;
-        end else if (copy) begin
+        end else if (copy && rst_n) begin
             apply_ack <= ~apply_ack;
         end
     end
