@@ -105,7 +105,10 @@ set_false_path -to [get_ports scan_out*]
 # asserted asynchronously and released through a reset_sync in every domain
 # that it reaches, the partitions' included. The bound also covers the
 # handshake outputs that the raw resets gate. Removal is left to the two-stage
-# release.
+# release. The configuration reset reaches clk_core only at the first stage of
+# u_cfg_reset_core_sync, from the clk_cfg reset_sync. There the assertion is a
+# true crossing, which this bound keeps short, while the release is timed from
+# clk_cfg as a synchronous path.
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_ch*_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

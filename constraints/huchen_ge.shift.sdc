@@ -55,7 +55,8 @@ set_output_delay {*}$shift_clock -min 0 [all_outputs]
 # Bound every reset instead of timing it against scan_clk, because each is
 # asserted asynchronously and released through a reset_sync in every domain
 # that it reaches. Half the shift period leaves room for the handshake outputs
-# that the raw resets gate.
+# that the raw resets gate. The clk_core synchronizer of the configuration
+# reset takes the clk_cfg reset_sync's output, which test_mode holds at 1 here.
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_ch*_n}]
 set_max_delay 5000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

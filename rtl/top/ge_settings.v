@@ -14,7 +14,7 @@ module ge_settings (
 
     output reg          apply_ack,
     output wire         apply_pending,
-    output reg          enable,
+    output wire         enable,
     output reg  [4:0]   age_limit_core,
     output wire         base_load,
     output wire [39:3]  base_value,
@@ -24,14 +24,15 @@ module ge_settings (
     wire copy;
     wire load;
     wire settings_clock;
+    reg  enable_core;
 
     // copy only while no beat sits between its base add and its hash
     assign apply_pending = apply_req ^ apply_ack;
-    assign copy = apply_pending && !beat_in_flight;
+    assign copy = apply_pending && !beat_in_flight && cfg_rst_n;
 
     // Each address lane keeps its own base register, loaded on this same enable, because one net from
     // here to all eight would cross the strip ahead of the add.
-    assign load = !rst_n || (copy && cfg_rst_n);
+    assign load = !rst_n || copy;
     assign base_load = load;
     assign base_value = rst_n ? base_shadow : 37'd0;
 
@@ -63,12 +64,14 @@ module ge_settings (
     // enable and age limit follow the configuration side
     always @(posedge clk) begin
         if (!rst_n) begin
-            enable <= 1'b0;
+            enable_core <= 1'b0;
             age_limit_core <= 5'd14;
         end else begin
-            enable <= ctrl_enable && cfg_rst_n;
+            enable_core <= ctrl_enable;
             age_limit_core <= age_limit;
         end
     end
+
+    assign enable = enable_core && cfg_rst_n;
 
 endmodule

@@ -119,6 +119,8 @@ module huchen_ge (
     wire         core_rst_n;
     reg          core_unit_rst_n;
     wire         cfg_rst_n;
+    wire         cfg_core_rst_n;
+    reg          cfg_unit_rst_n;
 
     wire         ctrl_enable;
     wire         apply_req;
@@ -216,6 +218,20 @@ module huchen_ge (
         .rst_out_n (cfg_rst_n)
     );
 
+    // The cfg reset reaches the settings' clock gates and handshake through two clk_core flops, so that
+    // it asserts and releases on one clk_core edge for all of them.
+    sync_cell u_cfg_reset_core_sync (
+        .clk (core_clock),
+        .d   (cfg_rst_n),
+        .q   (cfg_core_rst_n)
+    );
+
+    // Reset the configuration registers from that copy, a clk_cfg edge later, so that neither the APPLY
+    // request nor a shadow changes under a copy before the core side has seen the reset.
+    always @(posedge cfg_clock) begin
+        cfg_unit_rst_n <= cfg_core_rst_n;
+    end
+
     // Retime the core reset for the ingress and the settings, as every other core unit retimes it
     // for itself, so that all of them leave reset on the same edge.
     always @(posedge core_clock) begin
@@ -233,7 +249,7 @@ module huchen_ge (
     // configuration registers
     ge_cfg_regs u_cfg_regs (
         .clk             (cfg_clock),
-        .rst_n           (cfg_rst_n),
+        .rst_n           (cfg_unit_rst_n),
         .rst_port_n      (rst_cfg_n),
         .test_mode       (test_mode),
         .cfg_awvalid     (cfg_awvalid),
@@ -266,7 +282,7 @@ module huchen_ge (
     ge_settings u_settings (
         .clk            (core_clock),
         .rst_n          (core_unit_rst_n),
-        .cfg_rst_n      (cfg_rst_n),
+        .cfg_rst_n      (cfg_core_rst_n),
         .test_mode      (test_mode),
         .ctrl_enable    (ctrl_enable),
         .apply_req      (apply_req),
