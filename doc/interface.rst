@@ -46,7 +46,7 @@ Port           Dir   Width  Description
 ``idx_ready`` is 0 while ``rst_core_n`` is asserted (from the asserting edge, combinationally gated),
 while the core logic is still in reset after it, while ``CTRL.ENABLE`` is 0, and while fewer than eight
 entries of the 512-entry sequence window are free. ``idx_ready`` is 0 from at most 2 ``clk_core`` cycles
-after the ``clk_cfg`` edge that takes a write of ``ENABLE`` 0, and from at most 5 after ``rst_cfg_n``
+after the ``clk_cfg`` edge that takes a write of ``ENABLE`` 0, and from at most 4 after ``rst_cfg_n``
 asserts. Entries are freed when a beat is read out of the reorder buffer, up to three beats before it
 leaves (see Sequence numbers). ``idx_valid`` must stay 1 with stable data until the beat is accepted.
 
@@ -195,12 +195,13 @@ Offset   Name            Access  Reset       Description
 Unlisted bits read 0. ``BASE`` and the hash masks are shadow registers: a write changes only the shadow,
 and a read returns the shadow. Writing ``CTRL`` with bit 1 set copies all of them, together, into the
 active settings, which are held in the ``clk_core`` domain. The write response of that write is sent only
-after the copy has taken effect. An ``APPLY`` written while ``rst_core_n`` is asserted is copied once the
-core side has left reset, and ``rst_cfg_n`` drops a pending ``APPLY`` without a copy. Every beat accepted
-after the response uses the new settings, every beat accepted before the write was received uses the old
-ones, and each beat uses one set for all its eight indices. ``AGE_LIMIT`` takes effect at once. The
-active settings are reset by ``rst_core_n`` to the reset values above. ``rst_cfg_n`` resets the shadows,
-``CTRL`` and ``AGE_LIMIT``, and ``rst_core_n`` leaves ``AGE_LIMIT`` as written.
+after the copy has taken effect. If the write comes while ``rst_core_n`` is asserted, the copy and the
+response wait until the core side has left reset. ``rst_cfg_n`` reaches the core side through a two-flop
+synchronizer, and an ``APPLY`` that is not copied by then is dropped without a copy or a response. Every
+beat accepted after the response uses the new settings, every beat accepted before the write was received
+uses the old ones, and each beat uses one set for all its eight indices. ``AGE_LIMIT`` takes effect at
+once. The active settings are reset by ``rst_core_n`` to the reset values above. ``rst_cfg_n`` resets the
+shadows, ``CTRL`` and ``AGE_LIMIT``, and ``rst_core_n`` leaves ``AGE_LIMIT`` as written.
 
 Address generation
 ------------------

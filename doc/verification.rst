@@ -278,7 +278,13 @@ Huchen-GE design review, and those marked "second review" to its second review t
        that the partition pairs with a new request shows as wrong data in a later element, and a
        bucket left open fails on the next ``open_row`` to that bank or at the drain at the end. The
        run fails unless every reset found an open bucket with reads owed and at least six resets had a
-       read return 40 or more ``clk_ch`` cycles after the release.
+       read return 40 or more ``clk_ch`` cycles after the release. Its last phase (alone,
+       ``+test=apply_core_reset``) sends ten beats under the reset settings and writes ``BASE`` 0 and
+       new hash masks into the shadows. ``rst_core_n`` then asserts between two ``clk_core`` edges,
+       ``APPLY`` is written two cycles later, and the reset is released 16 cycles after its assertion.
+       Forty beats follow. The phase fails unless at least 30 of them are accepted after the write
+       response and half of their elements lie in another channel or bank under the reset masks, so
+       that the channel models see any request made with the old masks.
      - 7 crossing resets, second review 1
    * - ``reset_channel``
      - Each ``rst_chN_n`` alone for 16 ``clk_ch`` cycles, twice per channel, in mid-traffic with the

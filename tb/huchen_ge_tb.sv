@@ -1025,6 +1025,7 @@ module huchen_ge_tb;
       "reset_all": run_reset_all();
       "flag_midbucket": run_flag_midbucket();
       "flag_together": run_flag_together();
+      "apply_core_reset": run_apply_core_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
