@@ -27,9 +27,16 @@ CHANNEL_RTL := $(wildcard rtl/channel/*.v rtl/common/*.v)
 CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
-.PHONY: signoff schedule-channel cts-channel grt-channel route-channel final-channel views-channel cts-top grt-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
+.PHONY: cfg-reset-check signoff schedule-channel cts-channel grt-channel route-channel final-channel views-channel cts-top grt-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
         image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-vt-top eco-hold-top net-names-top eco-grid-top eco-clock-top image-route-channel image-route-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
+
+# The configuration reset may reach clk_core only through its synchronizer (checks/logic/cfg_reset_core.tcl)
+cfg-reset-check: $(TOP)/1_synth.odb
+	NETLIST=$(TOP)/1_2_yosys.v SDC=constraints/huchen_ge.func.sdc \
+	  LIBERTY="$$(ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_*.lib* | grep -v FAKE) \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(CHANNEL)/huchen_channel_slow.lib" \
+	  sta -no_splash -exit checks/logic/cfg_reset_core.tcl
 
 # channel partition
 synth-channel: $(CHANNEL)/1_synth.odb

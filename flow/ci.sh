@@ -14,6 +14,7 @@ step channel_flow make --no-print-directory ci-flow
 step eco_selftest openroad -no_splash -no_init -exit checks/eco/slew_report_selftest.tcl
 step channel_early signoff run signoff/huchen_channel.toml --early build/huchen_channel/5_global_place.odb --out "$out/channel_early"
 step top_synth make --no-print-directory abstract-channel synth-top
+step cfg_reset_check make --no-print-directory cfg-reset-check
 step top_early signoff run signoff/huchen_ge.toml --early build/huchen_ge/1_2_yosys.v --out "$out/top_early"
 
 echo "$passed passed, $failed failed"
