@@ -58,7 +58,9 @@
       "+test=reset_core +seed=1",
       "+test=reset_channel +seed=1",
       "+test=abort_wait +seed=1",
-      "+test=reset_all +seed=5"
+      "+test=reset_all +seed=5",
+      "+test=reset_idle +seed=1",
+      "+test=reset_twice +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

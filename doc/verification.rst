@@ -296,6 +296,23 @@ Huchen-GE design review, and those marked "second review" to its second review t
        falls inside the core reset. Every partition must be ready again within 2 us, and no error
        element may follow a beat accepted after the core reset asserted. It runs at seed 5.
      - 7 crossing resets
+   * - ``reset_idle``
+     - A channel reset on an idle partition, first with no request since power-up, then with none
+       since its last abort, and then with none since an abort that had requests. Twelve beats with two
+       indices each on that channel are sent 40 ns into the reset, which is held until they have
+       returned or for 700 ns. They must return before the release with exactly those 24 elements as
+       error elements, and ``STATUS`` must show the partition not served at both ends of the reset.
+       After the second and third resets, once the partition is ready, eight beats must return
+       correct.
+     - \-
+   * - ``reset_twice``
+     - A channel reset of 80 ns and a second one of 80 ns, asserted 3 to 8.2 ns after the first is
+       released, once on each channel, then 16 more with the gap swept from 2 ns in steps of 125 ps, so
+       that the second reset meets the channel side as it clears and as it becomes ready. From 20 to
+       70 ns into each second reset every ``STATUS`` read must show the partition not served, and six
+       beats with two indices each on that channel, sent 20 ns into it, must return with exactly those
+       12 elements as error elements, so none was steered to the partition.
+     - \-
 
 Assumptions
 -----------

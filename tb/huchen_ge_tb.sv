@@ -1024,6 +1024,8 @@ module huchen_ge_tb;
       "abort_wait": run_abort_wait();
       "reset_all": run_reset_all();
       "flag_midbucket": run_flag_midbucket();
+      "reset_idle": run_reset_idle();
+      "reset_twice": run_reset_twice();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

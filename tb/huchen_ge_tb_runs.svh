@@ -964,3 +964,187 @@
     wait_core(300);
     drain();
   endtask
+
+  // Index on a chosen channel under the active settings
+  function automatic logic [31:0] pick_on_channel(int channel);
+    logic [31:0] index;
+    do
+      index = random32();
+    while (locate(active, index).channel != 3'(channel));
+    return index;
+  endfunction
+
+  // Queue beats with two lanes on the channel and the rest elsewhere, and return how many on the channel
+  function automatic int queue_channel_beats(int channel, int beats);
+    logic [255:0] beat;
+    int lane;
+    for (int k = 0; k < beats; k++) begin
+      for (int i = 0; i < 8; i++)
+        beat[32*i +: 32] = avoid_channel(channel);
+      lane = int'(random_below(7));
+      beat[32*lane +: 32] = pick_on_channel(channel);
+      beat[32*(lane + 1) +: 32] = pick_on_channel(channel);
+      beat_queue.push_back(beat);
+    end
+    return 2 * beats;
+  endfunction
+
+  // Wait until every queued beat has returned, up to a limit, and report whether they all did
+  task automatic wait_returned(input real limit_ns, output bit returned);
+    realtime start;
+    start = $realtime;
+    while ((beat_queue.size() > 0 || idx_valid || expected.size() > 0) && $realtime - start < limit_ns)
+      @(posedge clk_core);
+    returned = beat_queue.size() == 0 && !idx_valid && expected.size() == 0;
+  endtask
+
+  // Check that STATUS shows the partition not served
+  task automatic check_not_served(input int channel, input string when);
+    logic [31:0] status;
+    read_register(STATUS, status);
+    if (status[channel])
+      fail($sformatf("STATUS %h shows partition %0d served %s", status, channel, when));
+  endtask
+
+  // Channel resets of an idle partition: with no request since power-up, with none since its last
+  // abort, and with none since an abort that had requests. Each must abort, so the top completes the
+  // channel's elements as errors while the reset is still held.
+  task automatic run_reset_idle();
+    int channel;
+    int errors_before;
+    int on_channel;
+    bit returned;
+    watchdog_ns = 14000.0;
+    hang_limit_ns = 6000.0;
+    start_up();
+    channel = int'(random_below(8));
+    for (int k = 0; k < 3; k++) begin
+      // Keep the other channels busy before the second and third resets
+      if (k > 0) begin
+        for (int b = 0; b < 40; b++) begin
+          logic [255:0] beat;
+          for (int i = 0; i < 8; i++)
+            beat[32*i +: 32] = avoid_channel(channel);
+          beat_queue.push_back(beat);
+        end
+        wait_returned(3000.0, returned);
+        if (!returned)
+          fail($sformatf("beats away from channel %0d not returned", channel));
+      end
+      wait_core(50 + random_below(50));
+      #(0.013 + 0.17 * k);
+      if (k == 0)
+        $display("%0.3f ns: channel %0d reset with no request since power-up", $realtime, channel);
+      else
+        $display("%0.3f ns: channel %0d reset with no request since its last abort", $realtime, channel);
+      channel_abort(channel);
+      #40.0;
+      check_not_served(channel, "40 ns into its reset");
+
+      // Send the channel work while its reset is held
+      errors_before = error_elements;
+      on_channel = queue_channel_beats(channel, 12);
+      wait_returned(700.0, returned);
+      if (!returned)
+        fail($sformatf("channel %0d: %0d beats still outstanding 700 ns into its reset, so the partition did not abort",
+                       channel, expected.size() + beat_queue.size()));
+      else if (error_elements - errors_before != on_channel)
+        fail($sformatf("channel %0d: %0d error elements for %0d elements sent during its reset", channel,
+                       error_elements - errors_before, on_channel));
+      check_not_served(channel, "at the end of its reset");
+      if (rst_ch_n[channel])
+        fail("channel reset released early");
+      $display("%0.3f ns: channel %0d released", $realtime, channel);
+      rst_ch_n[channel] = 1;
+      wait_partition_ready(channel);
+      wait_returned(3000.0, returned);
+
+      // Serve the channel again, as data, once the second reset is over
+      if (k > 0) begin
+        errors_before = error_elements;
+        void'(queue_channel_beats(channel, 8));
+        wait_returned(3000.0, returned);
+        if (!returned)
+          fail($sformatf("channel %0d: beats not returned after it was ready", channel));
+        else if (error_elements != errors_before)
+          fail($sformatf("channel %0d: %0d error elements after it was ready", channel, error_elements - errors_before));
+      end
+
+      // Abort with requests in the partition before the third reset
+      if (k == 1) begin
+        void'(queue_channel_beats(channel, 20));
+        wait_core(20);
+        $display("%0.3f ns: channel %0d reset with requests", $realtime, channel);
+        channel_reset(channel);
+        wait_partition_ready(channel);
+        wait_returned(3000.0, returned);
+      end
+    end
+    wait_core(100);
+    drain();
+  endtask
+
+  // Reset a channel for 80 ns, release it, and reset it again after the gap for 80 ns. While the second
+  // reset is held, STATUS must show the partition not served, and the top must complete the channel's
+  // elements as errors rather than steer them to the partition.
+  task automatic reset_twice_round(input int channel, input real gap_ns);
+    int errors_before;
+    int on_channel;
+    int reads;
+    bit returned;
+    realtime second;
+    feeding = 1;
+    wait_core(150 + random_below(100));
+    feeding = 0;
+    wait_returned(3000.0, returned);
+    if (!returned)
+      fail("beats not returned before the resets");
+
+    $display("%0.3f ns: channel %0d reset, then again %0.2f ns after its release", $realtime, channel, gap_ns);
+    channel_abort(channel);
+    #80.0;
+    rst_ch_n[channel] = 1;
+    #(gap_ns);
+    second = $realtime;
+    channel_abort(channel);
+
+    // Read STATUS and send the channel work while the second reset is held
+    #20.0;
+    errors_before = error_elements;
+    on_channel = queue_channel_beats(channel, 6);
+    reads = 0;
+    while ($realtime < second + 70.0) begin
+      check_not_served(channel, "during its second reset");
+      reads++;
+    end
+    #(second + 80.0 - $realtime);
+    if (rst_ch_n[channel])
+      fail("channel reset released early");
+    rst_ch_n[channel] = 1;
+    $display("%0.3f ns: channel %0d released, %0d STATUS reads", $realtime, channel, reads);
+
+    wait_returned(3000.0, returned);
+    if (!returned)
+      fail($sformatf("channel %0d: beats sent during its second reset not returned", channel));
+    else if (error_elements - errors_before != on_channel)
+      fail($sformatf("channel %0d: %0d error elements for %0d elements sent during its second reset, so some were steered to the partition",
+                     channel, error_elements - errors_before, on_channel));
+    wait_partition_ready(channel);
+  endtask
+
+  // A second channel reset 3 to 8 ns after the release of the first, on every channel, then a finer
+  // sweep from 2 ns that meets the channel side as it clears and becomes ready
+  task automatic run_reset_twice();
+    watchdog_ns = 20000.0;
+    hang_limit_ns = 6000.0;
+    start_up();
+    feed_kind = UNIFORM;
+    for (int k = 0; k < 8; k++)
+      reset_twice_round(k, 3.0 + 0.7 * real'(k) + 0.03 * real'(random_below(10)));
+    for (int k = 0; k < 16; k++)
+      reset_twice_round(k % 8, 2.0 + 0.125 * real'(k));
+    wait_core(100);
+    feeding = 1;
+    wait_core(300);
+    drain();
+  endtask
