@@ -387,9 +387,10 @@ Crossing resets
 Each partition has a small state machine on each side of its crossings (hand-off, release, element FIFO,
 credits and abort). A side learns the other side's reset only through a ``sync_cell``, so both edges of
 it are synchronous in the running domain. Each side goes from running to stopped, on its own reset or on
-seeing the other side stopping. It clears its pointers, toggles and descriptors once it has seen the
-other side stopped, and runs again once its own reset is over and it has seen the other side cleared. No
-running domain samples an asynchronous reset of the other domain as data.
+seeing the other side stopping. A channel reset also steps the channel side back from cleared or ready to
+stopped, so that the core side sees every channel reset. A side clears its pointers, toggles and
+descriptors once it has seen the other side stopped, and runs again once its own reset is over and it has
+seen the other side cleared. No running domain samples an asynchronous reset of the other domain as data.
 
 After a core reset alone the channel controller keeps running. The channel side then stops taking
 hand-offs, finishes the bucket it is reading through its ``close_row`` request, keeps popping pending
@@ -400,12 +401,17 @@ Abort
 ~~~~~
 
 A channel reset clears the whole channel side (drain, busy bits, pending FIFO pointers and element
-buffer), since the controller is reset with it and owes nothing. The core side lowers ``status_ready``,
-stops sending elements, discards its batches and descriptors, and sinks arriving requests with their
-credits. Once it holds all 8 return credits it sends the abort marker. It then discards every request
-up to and including the end marker, and raises ``status_ready`` when the end marker is in and the
-crossings run again. ``status_ready`` leaves through as many register stages as ``out_elem_valid``. The
-top's side is given in the Huchen-GE interface document, section Abort of channel N.
+buffer), since the controller is reset with it and owes nothing. The core side starts the abort when it
+sees the channel side arrive at stopped while it is not stopped itself, so every channel reset alone
+aborts, whatever the partition holds. A channel reset during an abort joins it, because the top takes one
+marker for each abort, and one that comes after a core reset, before the core side has seen the channel
+side clear for it, is part of that core reset (see Model checking). The core side lowers
+``status_ready``, stops sending elements, discards its batches and descriptors, and sinks arriving
+requests with their credits. Once it holds all 8 return credits it sends the abort marker. It then
+discards every request up to and including the end marker, and raises ``status_ready`` when the end
+marker is in and the crossings run again after the last channel reset. ``status_ready`` leaves through as
+many register stages as ``out_elem_valid``. The top's side is given in the Huchen-GE interface document,
+section Abort of channel N.
 
 Memories
 --------
@@ -530,8 +536,8 @@ Unit                   Registers                                         Logic
                                                                          cells, counted at the output register)
 =====================  ================================================  ===========================================
 
-The partition's glue is the ``accepted`` flop, the gates that combine the crossing units' zero and quiet
-flags, and the ties of ``scan_out``, which the scan stitching replaces.
+The partition's glue is the gates that combine the crossing units' zero and quiet flags, and the ties
+of ``scan_out``, which the scan stitching replaces.
 
 Of the partition's cells, 11,341 (27%) are buffers and inverters, and 5,913 of them are inverters driven
 straight by a flop. The kit's ``DFFHQNx1`` has only an inverted output. Where the value leaves the flop's
@@ -1079,42 +1085,61 @@ them with rumur, outside CI. A model that runs past five minutes is cut down, an
 listed here.
 
 ``crossing.m`` models one partition's crossing reset handshake, cycle by cycle on each side, with the
-hand-off and release toggles, the element FIFO pointers and the credits. Either reset may assert and
-release at any point. It checks that no element is lost, doubled or read stale, that no pointer is
-cleared while the other side can still move it, that the channel side discards every owed read after a
-core reset, and that both sides always return to running. It leaves out the data values, the bucket
-contents and the pipeline timing inside each side.
+hand-off and release toggles, the element FIFO pointers, the credits, the core side's abort flag and
+``status_ready``. Either reset may assert at any point. A reset ends only once it has taken effect, as
+its minimum length ensures: a core reset once its side has left RUN, and a channel reset once its side is
+STOPPED and each side has seen the other's present phase. The end marker may arrive at any time. The
+model checks that no element is lost, doubled or read stale, that no pointer is cleared while the other
+side can still move it, that the channel side discards every owed read after a core reset, and that both
+sides always return to running and the partition serves again. It also checks that every channel reset
+alone has started an abort by the time it ends, and that ``status_ready`` is 0 at its end and does not
+rise, once the core side has seen the reset, until the channel side is READY again. A channel reset is
+exempt when it joins an abort under way, or when it comes after a core reset before the core side has
+seen the channel side clear for it. The model leaves out the data values, the bucket contents and the
+pipeline timing inside each side.
 
-``abort.m`` models the abort of one channel with the top's return queue, lane queue and station. It checks
-that the abort marker never passes an element of its channel, that every sequence number is completed
-exactly once, as data or as an error, that no request completed as an error is later served, and that
-the partition reports ready again. It leaves out the other channels, the reorder banks' contents and the
-credit counts above the smallest size at which requests collide.
+``abort.m`` models the abort of one channel with the top's return queue, lane queue and station. A
+channel reset may come at any time, in the crossing restart too, and one during an abort joins it. It
+checks that the abort marker never passes an element of its channel, that every sequence number is
+completed exactly once, as data or as an error, that no request completed as an error is later served,
+and that the partition reports ready again. It leaves out the other channels, the reorder banks' contents
+and the credit counts above the smallest size at which requests collide.
 
-Both models run with ``make -C model model`` (run M1, commit 7c8ddcf).
+Both models run with ``make -C model model`` (``THREADS=2``).
 
-============  ============  ==========  ==========  ==============================================
-Model         States        Time        Result      Counterexamples and the tests made from them
-============  ============  ==========  ==========  ==============================================
-crossing.m    285,034       2 s         no error    five, all fixed in the protocol before the RTL
+============  ============  ==========  ==========  ==================================================
+Model         States        Time        Result      Counterexamples
+============  ============  ==========  ==========  ==================================================
+crossing.m    317,553       2 s         no error    five, all fixed in the protocol before the RTL;
+                                                    two with the abort checks, both now exemptions
 abort.m       17,564        under 1 s   no error    three, all fixed in the protocol before the RTL
-============  ============  ==========  ==========  ==============================================
+============  ============  ==========  ==========  ==================================================
+
+The abort checks of ``crossing.m`` found two channel resets that start no abort, both after a core reset
+before the core side has seen the channel side clear for it. In the first the channel side is still
+STOPPED when the reset asserts, so nothing changes that the core side can see. In the second the channel
+side has just cleared and steps back to STOPPED before the core side samples CLEARED. Both are left as
+part of the core reset, which the check exempts. ``status_ready`` stays 0 through them, because the
+crossings have not run since the core reset, so requests for that channel wait at the top until the
+channel reset ends, as they would behind a core reset of that length. No run was made from them.
 
 The crossing handshake that the models settled is a Gray-coded phase on each side, RUN, STOPPED, CLEARED
 and READY, seen by the other side through one ``sync_cell`` a bit. A side leaves RUN on its own reset or
 when it sees the other side STOPPED. The channel side first finishes its open bucket, discards owed read
 data and waits until no read is owed. A side clears its crossing registers only once it sees the other
-side STOPPED or CLEARED, becomes READY only once it sees the other side's copies of its registers at zero,
-and runs again once it sees the other side READY, RUN or STOPPED. A reset never moves a phase back and
-never clears the crossing registers itself. In the abort protocol, the partition lowers ``status_ready``
-in the cycle in which it stops sending elements, and the top leaves the aborted state in the first cycle
-in which it sees ``status_ready`` at 1 after it has sent the end marker. Each counterexample is a case of
-``test=reset_core``, ``test=reset_channel`` or ``test=abort_wait`` (Huchen-GE verification plan).
+side STOPPED or CLEARED, becomes READY only once it sees the other side's copies of its registers at
+zero, and runs again once it sees the other side READY, RUN or STOPPED. A core reset moves RUN to STOPPED
+and holds every other phase. A channel reset steps READY back through CLEARED to STOPPED and holds
+STOPPED, so the core side sees every channel reset as an arrival at STOPPED, and it starts an abort when
+that arrival finds it outside STOPPED. A reset while a side is CLEARED or READY keeps its crossing
+registers at zero, which random power-up states need. In the abort protocol, the partition lowers
+``status_ready`` in the cycle in which it stops sending elements, and the top leaves the aborted state in
+the first cycle in which it sees ``status_ready`` at 1 after it has sent the end marker. Each
+counterexample of the first rounds is a case of ``test=reset_core``, ``test=reset_channel`` or
+``test=abort_wait`` (Huchen-GE verification plan).
 
 ``crossing.m`` still models two bucket-store parts. The handshake of each of the eight parts is the same,
-so the model was not enlarged. In the RTL, a reset while a side is CLEARED or READY also zeroes its
-crossing registers, which random power-up states needed, and a channel reset that finds no request in
-the partition restarts the crossing without an abort. Neither addition is model-checked.
+so the model was not enlarged.
 
 RTL freeze
 ----------

@@ -341,8 +341,10 @@ begin
   return_credits := return_credits + 1;
 end;
 
+-- A channel reset may come at any time, in the crossing restart too. One
+-- during an abort joins it, since the top takes one marker an abort.
 rule "channel reset"
-  crossing_runs
+  true
 ==>
 begin
   crossing_runs := false;

@@ -6,8 +6,9 @@ const
   DEPTH: 2;
   CREDITS: 2;
 
-  -- handshake phases, Gray coded so that each step changes one bit. A reset
-  -- moves RUN to STOPPED and holds every other phase, so no phase goes back.
+  -- handshake phases, Gray coded so that each step changes one bit. A core
+  -- reset moves RUN to STOPPED and holds every other phase. A channel reset
+  -- steps READY back through CLEARED to STOPPED and holds STOPPED.
   RUN: 0;
   STOPPED: 1;
   CLEARED: 3;
@@ -43,6 +44,7 @@ var
   core_read: pointer_t;
   core_write_sync: pointer_t;
   core_sees: code_t;
+  abort_active: boolean;
 
   -- channel side
   ch_reset: boolean;
@@ -72,6 +74,9 @@ var
   part_fresh: array [part_t] of boolean;
   part_stale: array [part_t] of boolean;
   abort_round: boolean;
+  core_round: boolean;
+  abort_owed: boolean;
+  ch_unserved: boolean;
 
 function distance(write: pointer_t; read: pointer_t): pointer_t;
 begin
@@ -91,6 +96,14 @@ begin
   return true;
 end;
 
+function all_core_toggles_zero(): boolean;
+begin
+  for part: part_t do
+    if core_toggle[part] != 0 then return false; endif;
+  endfor;
+  return true;
+end;
+
 function all_toggles_zero(): boolean;
 begin
   for part: part_t do
@@ -102,6 +115,21 @@ end;
 procedure core_set_phase(phase: code_t);
 begin
   core_phase := phase;
+end;
+
+-- status_ready of the partition, before the top's part of the abort
+function core_ready(): boolean;
+begin
+  return !core_reset & core_phase = RUN & core_sees != STOPPED & !abort_active;
+end;
+
+-- After a channel reset the partition serves only once the channel side has
+-- restarted, out of reset, up to READY
+procedure check_ready_rise(before: boolean);
+begin
+  if !before & core_ready() & ch_unserved then
+    error "status_ready raised before the channel side restarted after its reset";
+  endif;
 end;
 
 procedure ch_set_phase(phase: code_t);
@@ -153,6 +181,7 @@ begin
   core_read := 0;
   core_write_sync := 0;
   core_sees := start_ch;
+  abort_active := false;
   ch_reset := true;
   ch_phase := start_ch;
   ch_current := NONE;
@@ -166,6 +195,9 @@ begin
   owed_count := 0;
   row_open := false;
   abort_round := true;
+  core_round := true;
+  abort_owed := false;
+  ch_unserved := false;
   for part: part_t do
     core_toggle[part] := 0;
     core_release_sync[part] := 0;
@@ -197,10 +229,33 @@ begin
   core_reset := true;
   if core_phase = RUN then core_set_phase(STOPPED); endif;
   core_epoch_ends();
+  abort_active := false;
+  core_round := true;
+  abort_owed := false;
+  ch_unserved := false;
 end;
 
+-- A power-up RUN stops at the first edge in reset
+rule "core reset stops a power-up RUN"
+  core_reset & core_phase = RUN
+==>
+begin
+  core_set_phase(STOPPED);
+end;
+
+-- While held in CLEARED or READY, the reset keeps the crossing registers at zero
+rule "core reset zeroes its crossing registers"
+  core_reset & (core_phase = CLEARED | core_phase = READY)
+  & (core_read != 0 | !all_core_toggles_zero())
+==>
+begin
+  for part: part_t do core_toggle[part] := 0; endfor;
+  core_read := 0;
+end;
+
+-- The reset lasts at least 16 clk_core cycles, so a power-up RUN has stopped
 rule "core reset ends"
-  core_reset
+  core_reset & core_phase != RUN
 ==>
 begin
   core_reset := false;
@@ -213,6 +268,13 @@ begin
   ch_reset := true;
   if ch_phase = RUN then ch_set_phase(STOPPED); endif;
   abort_round := true;
+  -- A channel reset alone must abort, unless it joins an abort under way or
+  -- comes after a core reset before the core side has seen the channel side
+  -- clear for it.
+  if !core_reset & !abort_active
+     & !(core_round & (core_phase = STOPPED | core_sees = STOPPED)) then
+    abort_owed := true;
+  endif;
   for part: part_t do
     ch_draining[part] := false;
     ch_left[part] := 0;
@@ -226,10 +288,37 @@ begin
   row_open := false;
 end;
 
-rule "channel reset ends"
-  ch_reset
+-- Each step changes one bit. A power-up RUN stops at the first edge, and in
+-- READY and CLEARED the reset keeps the crossing registers at zero.
+rule "channel reset steps back"
+  ch_reset & ch_phase != STOPPED
 ==>
 begin
+  if ch_phase = READY then
+    for part: part_t do ch_release[part] := 0; endfor;
+    ch_write := 0;
+    ch_set_phase(CLEARED);
+  elsif ch_phase = CLEARED then
+    for part: part_t do ch_release[part] := 0; endfor;
+    ch_write := 0;
+    ch_set_phase(STOPPED);
+  else
+    ch_set_phase(STOPPED);
+  endif;
+end;
+
+-- The reset lasts at least 16 clk_ch cycles, longer than either side takes
+-- to see the other settle
+rule "channel reset ends"
+  ch_reset & ch_phase = STOPPED & core_sees = STOPPED & ch_sees = core_phase
+==>
+begin
+  if abort_owed then
+    error "channel reset ends with no abort started";
+  endif;
+  if core_ready() then
+    error "status_ready at 1 at the end of a channel reset";
+  endif;
   ch_reset := false;
 end;
 
@@ -237,13 +326,26 @@ end;
 
 -- Every synchronizer of one direction has the same depth and samples on the
 -- same edge, and each source changes one bit a step, so one rule takes all.
+-- The core side starts an abort when it sees the channel side arrive at
+-- STOPPED while it is not STOPPED itself.
 rule "core samples the channel side"
   core_sees != ch_phase | core_write_sync != ch_write | core_release_sync != ch_release
 ==>
+var
+  before: boolean;
 begin
+  before := core_ready();
+  if core_sees != STOPPED & ch_phase = STOPPED & !core_reset & core_phase != STOPPED then
+    abort_active := true;
+    abort_owed := false;
+  endif;
+  if core_sees != STOPPED & ch_phase = STOPPED & ch_reset then
+    ch_unserved := true;
+  endif;
   core_sees := ch_phase;
   core_write_sync := ch_write;
   for part: part_t do core_release_sync[part] := ch_release[part]; endfor;
+  check_ready_rise(before);
 end;
 
 rule "channel samples the core side"
@@ -319,6 +421,18 @@ rule "core runs"
 ==>
 begin
   core_set_phase(RUN);
+  if core_sees != STOPPED then core_round := false; endif;
+  check_ready_rise(false);
+end;
+
+-- The end marker may come at any time, so the abort may end whenever the
+-- crossing runs and the channel side is not stopped
+rule "abort ends"
+  !core_reset & abort_active & core_phase = RUN & core_sees != STOPPED
+==>
+begin
+  abort_active := false;
+  check_ready_rise(false);
 end;
 
 -- channel side transfers
@@ -461,6 +575,7 @@ rule "channel is ready"
 ==>
 begin
   ch_set_phase(READY);
+  ch_unserved := false;
 end;
 
 rule "channel runs"
@@ -484,6 +599,9 @@ invariant "credits account for every element"
 
 liveness "crossing runs again"
   core_phase = RUN & ch_phase = RUN & !core_reset & !ch_reset;
+
+liveness "partition serves again"
+  core_ready();
 
 liveness "elements drain"
   owed_count = 0 & buffer_count = 0 & core_read = ch_write;

@@ -3,6 +3,7 @@ module chan_abort (
     input  wire clk,
     input  wire rst_n,
     input  wire run,
+    input  wire stopping,
     input  wire abort_start,
     input  wire end_popped,
     input  wire marker_sent,
@@ -14,6 +15,8 @@ module chan_abort (
     reg end_seen;
 
     // abort until the end marker is in and the crossing runs again
+    // A channel reset during an abort joins it without a second marker, because the top takes one
+    // marker for each abort. The crossing counts as running only once the channel side is not stopping.
     always @(posedge clk) begin
         if (!rst_n) begin
             active <= 1'b0;
@@ -24,7 +27,7 @@ module chan_abort (
                 active <= 1'b1;
                 marker_request <= 1'b1;
                 end_seen <= 1'b0;
-            end else if (active && end_seen && run) begin
+            end else if (active && end_seen && run && !stopping) begin
                 active <= 1'b0;
             end
             if (marker_sent) begin
@@ -36,6 +39,6 @@ module chan_abort (
         end
     end
 
-    assign ready = run & ~active;
+    assign ready = run & ~stopping & ~active;
 
 endmodule

@@ -48,11 +48,12 @@ module chan_crossing_channel (
     assign clear = (rst_n & (channel_state == STOPPED) & other_halted) | (~rst_n & channel_state[1]);
 
     // step the state
-    // A reset moves RUN to STOPPED and holds every later state, so each step changes one bit.
+    // A reset steps READY back through CLEARED to STOPPED and holds STOPPED, one bit a cycle, so that
+    // the core side sees every channel reset as a stop, in the restart too.
     always @(posedge clk) begin
         if (!rst_n) begin
-            if ((channel_state == CLEARED) || (channel_state == READY)) begin
-                channel_state <= channel_state;
+            if (channel_state == READY) begin
+                channel_state <= CLEARED;
             end else begin
                 channel_state <= STOPPED;
             end

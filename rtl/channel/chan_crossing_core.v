@@ -4,9 +4,9 @@ module chan_crossing_core (
     input  wire       rst_n,
     input  wire [1:0] channel_state,
     input  wire       crossing_zero,
-    input  wire       accepted,
     output reg  [1:0] core_state,
     output wire       run,
+    output wire       stopping,
     output wire       clear,
     output wire       abort_start
 );
@@ -20,6 +20,7 @@ module chan_crossing_core (
     wire       other_stopped;
     wire       other_halted;
     wire       other_clear;
+    reg        other_was_stopped;
 
     // synchronize the channel side's state
     sync_cell u_other0 (
@@ -39,13 +40,21 @@ module chan_crossing_core (
     assign other_clear = (other == CLEARED) | (other == READY);
 
     assign run = (core_state == RUN);
+    assign stopping = other_stopped;
 
     // clear after the far side has stopped, and during a reset of a state that is already clear
     // The second term only matters at power-up, when the crossing registers hold any value.
     assign clear = (rst_n & (core_state == STOPPED) & other_halted) | (~rst_n & core_state[1]);
 
-    // abort only when a request has gone into a batch since the crossing last ran
-    assign abort_start = rst_n & (core_state == RUN) & other_stopped & accepted;
+    // abort when the channel side stops while this side is not stopping on its own reset
+    // The channel side steps to STOPPED on every reset of its own, so each channel reset shows here as
+    // one arrival at STOPPED. An arrival while this side is STOPPED answers a core reset, or joins an
+    // abort that is already under way.
+    always @(posedge clk) begin
+        other_was_stopped <= other_stopped;
+    end
+
+    assign abort_start = rst_n & other_stopped & ~other_was_stopped & (core_state != STOPPED);
 
     // step the state
     // A reset moves RUN to STOPPED and holds every later state, so each step changes one bit.

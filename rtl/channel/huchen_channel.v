@@ -40,12 +40,12 @@ module huchen_channel #(
     wire [1:0]           core_state;
     wire [1:0]           channel_state;
     wire                 core_run;
+    wire                 core_stopping;
     wire                 core_clear;
     wire                 abort_start;
     wire                 channel_run;
     wire                 channel_live;
     wire                 core_zero;
-    reg                  accepted;
     wire                 channel_zero;
     wire                 release_zero;
     wire                 handoff_zero;
@@ -58,7 +58,6 @@ module huchen_channel #(
     wire                 head_end;
     wire [42:0]          head_data;
     wire                 queue_pop;
-    wire                 fill_taken;
     wire                 sink_end;
     wire                 abort_active;
     wire                 marker_request;
@@ -172,9 +171,9 @@ module huchen_channel #(
         .rst_n         (core_rst_n),
         .channel_state (channel_state),
         .crossing_zero (core_zero),
-        .accepted      (accepted),
         .core_state    (core_state),
         .run           (core_run),
+        .stopping      (core_stopping),
         .clear         (core_clear),
         .abort_start   (abort_start)
     );
@@ -210,19 +209,11 @@ module huchen_channel #(
         .pop           (queue_pop)
     );
 
-    // note a request taken into a batch while the crossing runs
-    always @(posedge core_clk) begin
-        if (!core_rst_n || !core_run) begin
-            accepted <= 1'b0;
-        end else if (fill_taken) begin
-            accepted <= 1'b1;
-        end
-    end
-
     chan_abort u_abort (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
         .run            (core_run),
+        .stopping       (core_stopping),
         .abort_start    (abort_start),
         .end_popped     (sink_end),
         .marker_sent    (marker_sent),
@@ -245,7 +236,7 @@ module huchen_channel #(
         .head_end          (head_end),
         .head_data         (head_data),
         .pop               (queue_pop),
-        .taken             (fill_taken),
+        .taken             (),
         .sink_end          (sink_end),
         .staging_write     (staging_write),
         .staging_address   (staging_write_address),
