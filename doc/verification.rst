@@ -288,13 +288,27 @@ Huchen-GE design review, and those marked "second review" to its second review t
      - 7 crossing resets, second review 1
    * - ``reset_channel``
      - Each ``rst_chN_n`` alone for 16 ``clk_ch`` cycles, twice per channel, in mid-traffic with the
-       assertion swept by 62.5 ps; every other time a request is held at the port. The partition must
-       be ready again within 2 us, after which its elements must be correct.
+       assertion swept by 62.5 ps; every other time a request is held at the port. The partition
+       must be ready again within 2 us, after which its elements must be correct. It begins (alone,
+       ``+test=reset_idle``) with three channel resets on an idle partition, first with no request
+       since power-up, then with none since its last abort, and then with none since an abort that
+       had requests. Twelve beats with two indices each on that channel are sent 40 ns into the
+       reset, which is held until they have returned or for 700 ns. They must return before the
+       release with exactly those 24 elements as error elements, and ``STATUS`` must show the
+       partition not served at both ends of the reset. After the second and third resets, once the
+       partition is ready, eight beats must return correct.
      - 7 crossing resets, 9 reads in flight
    * - ``abort_wait``
      - A channel reset while the element stream has been held long enough for the window to fill, so
-       that elements of that channel wait at the top, five times. Those elements must come back correct
-       or as error elements, every other element correct and in order.
+       that elements of that channel wait at the top, five times. Those elements must come back
+       correct or as error elements, every other element correct and in order. It ends (alone,
+       ``+test=reset_twice``) with a channel reset of 80 ns and a second one of 80 ns, asserted 3 to
+       8.2 ns after the first is released, once on each channel, then 16 more with the gap swept
+       from 2 ns in steps of 125 ps, so that the second reset meets the channel side as it clears
+       and as it becomes ready. From 20 to 70 ns into each second reset every ``STATUS`` read must
+       show the partition not served, and six beats with two indices each on that channel, sent 20
+       ns into it, must return with exactly those 12 elements as error elements, so none was steered
+       to the partition.
      - 6 abort marker
    * - ``reset_all``
      - Every reset together, five times, from a random state (random traffic kind, stalls, gaps and

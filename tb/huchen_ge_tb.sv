@@ -1026,6 +1026,8 @@ module huchen_ge_tb;
       "flag_midbucket": run_flag_midbucket();
       "flag_together": run_flag_together();
       "apply_core_reset": run_apply_core_reset();
+      "reset_idle": run_reset_idle();
+      "reset_twice": run_reset_twice();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
