@@ -115,10 +115,12 @@ eco-hold-channel:
 	$(call ECO_HOLD_CHANNEL,huchen_channel)
 
 # Post-route ECO by threshold-voltage swaps, which leave the wires as routed, one corner a session:
-# hold in shift mode at FF and in func mode at SS first (slower twins on the missing paths), then setup
-# in func mode at SS, then reports of hold at FF in both modes
+# SLVT cells with setup to spare back to LVT, for the SLVT share (0.5 points under the limit, as the
+# setup pass may step cells up again), then hold in shift mode at FF and in func mode at SS (slower
+# twins on the missing paths), then setup in func mode at SS, then reports of hold at FF in both modes
 eco_vt_stage = $(call run_stage,huchen_channel,eco_vt,$(1)) CORNER=$(2) SIGNOFF_ROLE=$(3) SDC_FILE=$(4) ECO_VT_MODE=$(5)
 eco_vt_channel_chain = $(call eco_vt_stage,5_4_eco_vt_extract$(1),WC,slow,$(CHANNEL_SDC),extract) && \
+  $(call eco_vt_stage,5_4_eco_vt_recover$(1),WC,slow,$(CHANNEL_SDC),recover) ECO_VT_SLVT_SHARE=27.5 ECO_VT_RECOVER_MARGIN=25 && \
   $(call eco_vt_stage,5_5_eco_vt_shift$(1),BC,fast,constraints/huchen_channel.shift.sdc,hold) ECO_VT_HOLD_MARGIN=8 && \
   $(call eco_vt_stage,5_5_eco_vt_hold_slow$(1),WC,slow,$(CHANNEL_SDC),hold) ECO_VT_HOLD_MARGIN=4 && \
   $(call eco_vt_stage,5_6_eco_vt_func$(1),WC,slow,$(CHANNEL_SDC),func) ECO_VT_SETUP_MARGIN=8 && \

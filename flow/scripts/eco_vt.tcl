@@ -16,6 +16,9 @@
 #          or the chain has ECO_VT_CHAIN_STEPS threshold steps in all;
 #   slew   slew over the limit at the loaded corner, by stepping the driver of each such pin to its
 #          faster twins;
+#   recover  SLVT cells back to their LVT twins, those with the most setup slack first, until SLVT
+#          cells are ECO_VT_SLVT_SHARE (%) of the logic cells, keeping ECO_VT_RECOVER_MARGIN (ps) of
+#          setup at every pin of each swapped cell;
 #   report the corner's slack only, and nothing is written.
 # Every change is checked to be a swap between twins; anything else stops the stage before it writes.
 #
@@ -299,12 +302,74 @@ proc swap_slew {} {
   puts "ECO slew: $swaps swaps, [dict size [slew_pins]] pins over their limit"
 }
 
+# Logic cells, as the share check counts them: no taps, fillers, decaps or macros
+proc logic_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { continue }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} { continue }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { continue }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Step SLVT cells back to LVT, the most setup slack first. The repairs after placement leave cells at
+# SLVT that later sizing and routing no longer need there; the specification caps SLVT cells at 28% of
+# the cells for leakage. Clock cells stay as the tree was balanced, and a swap is undone where any pin
+# of the cell falls under the margin or this session's worst setup or hold falls.
+proc swap_recover {share_pct margin_ps} {
+  set floors [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+  set cells [logic_cells]
+  set total [llength $cells]
+  set candidates {}
+  set slvt 0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {![string match *_SL $master]} { continue }
+    incr slvt
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell eq ""} { continue }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {![llength $outputs] || [sta::is_clock [lindex $outputs 0]]} { continue }
+    set slack [get_property [lindex $outputs 0] slack_max]
+    if {![string is double -strict $slack] || $slack < 2 * $margin_ps} { continue }
+    lappend candidates [list [$inst getName] $slack]
+  }
+  set goal [expr {int(floor($total * $share_pct / 100.0))}]
+  puts "ECO recover: $slvt SLVT of $total logic cells ([format %.2f [expr {100.0 * $slvt / $total}]]%), goal $goal, [llength $candidates] candidates"
+  set swaps 0
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    if {$slvt <= $goal} { break }
+    set cell [get_cells [lindex $entry 0]]
+    set master [get_property $cell ref_name]
+    set twin [vt_twin $master L]
+    if {$twin eq ""} { continue }
+    replace_cell $cell $twin
+    set worst [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $cell] {
+      set value [get_property $pin slack_max]
+      expr {[string is double -strict $value] ? $value : 1e9}
+    }]]
+    if {$worst < $margin_ps || [sta::worst_slack_cmd max] < [lindex $floors 0] || [sta::worst_slack_cmd min] < [lindex $floors 1]} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    incr slvt -1
+    incr swaps
+  }
+  puts "ECO recover: $swaps swaps to LVT, $slvt SLVT cells left ([format %.2f [expr {100.0 * $slvt / $total}]]%)"
+}
+
 set ::hb_swaps 0
 switch -- $::env(ECO_VT_MODE) {
   report {
   }
   slew {
     swap_slew
+  }
+  recover {
+    swap_recover $::env(ECO_VT_SLVT_SHARE) $::env(ECO_VT_RECOVER_MARGIN)
   }
   chain {
     swap_chain $::env(ECO_VT_CHAIN) $::env(ECO_VT_HOLD_MARGIN) $::env(ECO_VT_CHAIN_STEPS)
@@ -316,7 +381,7 @@ switch -- $::env(ECO_VT_MODE) {
     swap_along min $::env(ECO_VT_HOLD_MARGIN)
   }
   default {
-    error "ECO_VT_MODE must be extract, hold, func, chain, slew or report"
+    error "ECO_VT_MODE must be extract, hold, func, chain, slew, recover or report"
   }
 }
 
