@@ -23,6 +23,7 @@ module huchen_ge_tb_channel (
   logic [31:0] row_open;
   logic [21:0] open_row [32];
   int low_count [32];
+  logic [31:0] closing;
   int stall_count;
   int refresh_count;
   logic [63:0] cycle;
@@ -56,6 +57,7 @@ module huchen_ge_tb_channel (
     rd_valid = 0;
     rd_data = '0;
     row_open = '0;
+    closing = '0;
     cycle = 0;
     held_valid = 0;
     flag_watch = '0;
@@ -182,7 +184,7 @@ module huchen_ge_tb_channel (
 
     // Check the bank state
     if (open_row_bit) begin
-      if (!bank_ready[bank])
+      if (!bank_ready[bank] || closing[bank])
         fail($sformatf("channel %0d: open_row to bank %0d while its flag is low", channel, bank));
       if (row_open[bank])
         fail($sformatf("channel %0d: open_row to bank %0d while row %h is open", channel, bank, open_row[bank]));
@@ -247,6 +249,7 @@ module huchen_ge_tb_channel (
       open_rows[channel] = '0;
       req_ready <= !ready_force_low[channel] && chance(ready_percent[channel]);
       bank_ready <= '1;
+      closing = '0;
       for (int b = 0; b < 32; b++)
         low_count[b] = 0;
       rd_valid <= 0;
@@ -306,6 +309,17 @@ module huchen_ge_tb_channel (
         end
       end
 
+      // Lower the flags of the banks closed at the last edge. The interface lowers a flag on the edge
+      // after the one that accepts close_row, so the partition first samples it low two edges later.
+      for (int b = 0; b < 32; b++) begin
+        if (closing[b]) begin
+          closing[b] = 0;
+          low_count[b] = CLOSE_CYCLES + flag_extra_fixed[channel] + flag_extra_bank[channel][b]
+                       + int'(random_below(flag_extra_max[channel] + 1));
+          bank_ready[b] <= 0;
+        end
+      end
+
       // Watch each rising flag whose bank surely has requests waiting. Flags that rise together are
       // not bound when another of them may have requests waiting, since no order is stated for them.
       for (int b = 0; b < 32; b++) begin
@@ -333,11 +347,8 @@ module huchen_ge_tb_channel (
 
       if (accept) begin
         check_request(req_data);
-        if (req_data[46]) begin
-          low_count[bank] = CLOSE_CYCLES + flag_extra_fixed[channel] + flag_extra_bank[channel][bank]
-                          + int'(random_below(flag_extra_max[channel] + 1));
-          bank_ready[bank] <= 0;
-        end
+        if (req_data[46])
+          closing[bank] = 1;
       end
 
       // Hold every return back during a refresh
