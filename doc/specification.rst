@@ -935,45 +935,61 @@ half overlaps the reads of the other.
 
 With the bank wait, a batch of 10 leaves 1 cycle of margin and a batch of 12 (108 cycles) does not fit.
 The batch size, and with it the default of ``AGE_LIMIT``, is chosen with the reference model, which
-measures the rate with the testbench's channel model (read data 24 ``clk_ch`` cycles after acceptance,
-flag low for 16 cycles after a ``close_row``). The workload run (``test=workload``) then measures the
-RTL and prints ``FIGURE elements_per_cycle``. The measured figures are entered below, each with the run
-that produced it.
+returns read data 24 ``clk_ch`` cycles after acceptance and keeps a bank's flag low for 16 cycles. The
+model's drain sees the flag low at the edge after the ``close_row`` acceptance, a cycle before the
+interface allows (Huchen-GE interface, Bank-ready flags), so its figures of run M1 give each closed bank
+a cycle early. The workload run (``test=workload``) measures the RTL with the testbench's channel model,
+whose flag the partition's input register first samples low at the second edge after the acceptance and
+high again at the 18th, as the interface gives. It prints ``FIGURE elements_per_cycle``. The measured
+figures are entered below, each with the run that produced it.
 
 ====================================  ======================  ===========================  ======================
 Figure                                Target                  Measured                     Run
 ====================================  ======================  ===========================  ======================
-reference model, elements per cycle   at least 4.5, aim 5.0   4.64                         M1
-reference model, fresh banks first    at least 4.5, aim 5.0   4.61 (4.64 without it,       model at commit
-(``--fresh``)                                                 with the same options)       97fdfe1, seeds 1 to 3
+reference model, elements per cycle   at least 4.5, aim 5.0   4.51 (seeds 1 to 3: 4.520,   R3, commit 57f1407
+(``--fresh``), flag as the interface                          4.487, 4.534); 4.61 with
+gives                                                         the model's own flag
 batch size chosen                     about 10                at most 16                   M1
-workload run, elements per cycle      at least 4.5, aim 5.0   4.592 (seed 1)               signoff bench, commit
-                                                                                           b8e7d35
-workload run, seeds 1 to 5            at least 4.5            4.592, 4.552, 4.608, 4.704,  workload runs, commit
-                                                              4.640                        b8e7d35
-workload run, before the drain        at least 4.5, aim 5.0   4.669 (seed 1); seeds 1 to   bench5, commit e799d49
-change                                                        5: 4.669, 4.672, 4.755,
-                                                              4.691, 4.507
-workload run, before the return       at least 4.5            4.496 (missed); seeds 2 to   S17, RTL of 5dab8e2
-crossbar and head check changes                               5: 4.555, 4.448, 4.616,
-                                                              4.565
+workload run, elements per cycle      at least 4.5, aim 5.0   4.451 (seed 1, the bench's   R5, commit d84c1ea
+                                                              3,000 cycles; missed)
+workload run, seeds 1 to 120,         at least 4.5            mean 4.486 (missed),         R2, commit d84c1ea
+15,000 cycles each                                            standard error 0.003; 77
+                                                              seeds under 4.5, 4.376 to
+                                                              4.563
 ====================================  ======================  ===========================  ======================
 
-The figure of one seed scatters by about 0.09 around the mean of its RTL, so compare RTL changes over
-many seeds. Over seeds 1 to 120 the workload run's mean is 4.562 with the RTL of commit 5dab8e2, 4.623 at
-commit e799d49 and 4.616 at commit b8e7d35. Seed by seed the drain change moves the figure by -0.007 on
-average, with a standard error of 0.009, so the mean is unchanged within the scatter. Under 4.5 stay 2
-of those 120 seeds at commit e799d49 (22 before it) and 8 at commit b8e7d35, the lowest 4.373 at seed
-101 (4.747 before). The reference model, with the options of run M1 (``--bucket-parts 8
---staging-ring --overlap --trim free``), gives 4.643 without ``--fresh`` and 4.613 with it, and at
-``ROW_SLOTS`` 1 with the ``tail`` trim 4.778 with the armed bucket (``--armed``), 4.670 without it and
-4.686 with ``--fresh``. The armed bucket's first request reached the port 4 cycles after its flag, a
-cycle sooner than a fresh bank's does now. That is worth about 0.1 in the model, and less than the
-scatter of the workload run in the RTL.
+The figure of one seed scatters by about 0.03 around the mean of its RTL over 15,000 cycles, and by about
+0.09 over the bench's 3,000, so compare RTL changes over many seeds and long windows. With the flag a
+cycle early, as the channel model had it before, the same RTL gives a mean of 4.614 over seeds 1 to 40
+(run R1) against 4.489 (R2), and 4.616 over seeds 1 to 120 with 3,000 cycles at commit b8e7d35. The
+reference model loses about as much: with the options of run M1 (``--bucket-parts 8 --staging-ring
+--overlap --trim free --fresh``) its figure falls from 4.61 to 4.51 over seeds 1 to 3 when its flag
+stays low a cycle longer (R3).
 
-The section Drain gives the bound for every rising flag with a bucket waiting, with the measured delays. In the workload run at seed 1 each of the 6,480 such flags reaches its first request in
-exactly 5 cycles, and in the reference model with ``--fresh`` in 4, because the model's choice takes one
-cycle where the RTL's takes two.
+The rate is held by the window and by each bank's turn-around. In the workload run at seed 1 (R4) the
+host waits on ``idx_ready`` in 6,506 of 15,000 cycles, and 63.2 beats are in flight on average against
+the window's 64, so a beat takes 8 x 63.24 / 4.530 = 111.7 cycles. Every bucket is a single read that opens and
+closes its row, so a bank serves one read every 22 ``clk_ch`` cycles at best: the ``close_row`` request
+is accepted at edge e, the flag is sampled high at e + 18, and the next ``open_row`` request is accepted
+at e + 22 through the 5-cycle path of the section Drain. The channel port is far from full. Each
+partition sends a request in 50 to 53% of its ``clk_ch`` cycles, ready is never low and the element
+credits never fall under five. The port is idle with no bucket in the drain in 1 to 3% of the cycles,
+and with every waiting bucket's bank closed or busy in 11 to 12%.
+
+A cycle off the bank's turn-around would give back about 0.1, as in the reference model. The armed
+bucket of an earlier drain, whose first request reached the port 4 cycles after its flag, gave the model
+4.778 against 4.686 with ``--fresh`` (``ROW_SLOTS`` 1, ``tail`` trim, the model's own flag). But the
+turn-around is the interface's flag time and the drain's 5-cycle path. That path needs the input
+register, because the flag arrives 650 ps into the 1.0 ns cycle, and two choice cycles, because the
+search from the registered flags already set the partition's worst setup path at placement. A cycle off
+the request path before the bank is absorbed by the bank wait, and the return path already passes an
+empty element buffer. No small change to the partition therefore brings the mean to 4.5, and the target
+is missed.
+
+The section Drain gives the bound for every rising flag with a bucket waiting, with the measured delays.
+In the workload run at seed 1 (R2) each of the 10,092 such flags reaches its first request within 5
+cycles, and in the reference model with ``--fresh`` in 4, because the model's choice takes one cycle where
+the RTL's takes two.
 
 Measured round trip
 ~~~~~~~~~~~~~~~~~~~

@@ -72,10 +72,12 @@ this channel, to the requested granule and to an element in the mask. An open-on
 set, ``close_row`` clear, an empty mask; Huchen-GE interface, Request word) opens the row and owes no read
 data: the model checks its parity and the bank state as for any request with ``open_row``, and the later
 requests of the bucket must then come without ``open_row`` to the open row. It is not a read, so the
-tag, lane-order and waiting-request bookkeeping skip it, and each run prints how many it saw. After a
-``close_row`` request for
-bank b is accepted, ``ch_bank_ready[b]`` is low from the next cycle for 16 cycles, plus a fixed or random
-extension where a run asks for it. The model's reset drops every owed read and closes every row.
+tag, lane-order and waiting-request bookkeeping skip it, and each run prints how many it saw. When a
+``close_row`` request for bank b is accepted at edge e, the model lowers ``ch_bank_ready[b]`` at edge e + 1,
+so the partition's input register first samples it low at e + 2 (Huchen-GE interface, Bank-ready
+flags). The flag stays low for 16 cycles, plus a fixed or random extension where a run asks for it, and
+is sampled high again at e + 18 without one. An ``open_row`` request to bank b at edge e + 1 fails as one
+to a bank whose flag is low. The model's reset drops every owed read and closes every row.
 
 The model fails the run on:
 

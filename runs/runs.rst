@@ -1108,3 +1108,58 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - c9_drain_top_tree.rst
+   * - R1
+     - 57f1407
+     - huchen_ge
+     - workload, seeds 1 to 40, 15,000 cycles after 1,000, the channel model's flag a cycle early: mean 4.614, none under 4.5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rate_flag_timing.rst
+   * - R2
+     - d84c1ea (RTL of 57f1407)
+     - huchen_ge
+     - workload, seeds 1 to 120, 15,000 cycles after 1,000, the flag as the interface gives: mean 4.486, 77 under 4.5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rate_flag_timing.rst
+   * - R3
+     - 57f1407
+     - model
+     - reference model, seeds 1 to 3, M1's options with --fresh: 4.61 with its own flag, 4.51 with the flag low a cycle longer
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rate_flag_timing.rst
+   * - R4
+     - d84c1ea (RTL of 57f1407)
+     - huchen_ge
+     - R2 at seed 1 with a monitor of the channel ports and the bucket choice: 63.2 beats in flight, idx_ready low in 6,506 of 15,000 cycles, ports busy 50 to 53%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rate_flag_timing.rst
+   * - R5
+     - d84c1ea
+     - huchen_ge
+     - signoff run --only bench with the channel model of commit d84c1ea: 18 of 25 items; the six listed bank-flag runs fail as before and backpressure_long at seed 3 now fails the rule too (2 late flags, slowest 8); workload 4.451 at seed 1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rate_flag_timing.rst

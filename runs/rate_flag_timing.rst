@@ -1,0 +1,88 @@
+Bank-flag timing of the channel model and the sustained rate (R1 to R5)
+========================================================================
+
+The interface lowers ``ch_bank_ready[b]`` on the first rising edge after the edge that accepts a
+``close_row`` request for bank b, and inputs are valid 650 ps after the ``clk_ch`` edge (Huchen-GE
+interface, Bank-ready flags and Read data). For an acceptance at edge e the partition's input register
+therefore samples the flag low first at e + 2 and, with the channel model's 16 cycles, high again at
+e + 18. The testbench's channel model lowered the flag in the process that saw the acceptance, so the
+partition sampled it low at e + 1 and high at e + 17, and every closed bank was free a cycle early. Every
+earlier workload figure was measured with that model. Commit d84c1ea marks the bank at e and lowers its
+flag at e + 1, and an ``open_row`` request to the bank in that cycle still fails the run.
+
+Runs
+----
+
+R1 and R2 run ``test=workload`` with a 15,000-cycle window after 1,000 cycles of warm-up, from a copy of
+the bench in the build folder that takes both as plusargs (the bench itself measures 3,000 cycles after
+800). Both use the RTL of commit 57f1407, built with the Verilator options and cell models of the bench
+group, and at the bench's own window the copy prints the bench group's figure (4.451 in 3,996 cycles at
+seed 1). R1 has the old channel model, R2 the model of commit d84c1ea. R3 is the reference model at
+seeds 1 to 3 with the options of run M1 and ``--fresh``, once as it is and once with its flag low a cycle
+longer. R4 is R2 at seed 1 with a monitor of the channel ports and the bucket choice, kept outside the
+repository. R5 is the bench group (``signoff run --only bench``) on commit d84c1ea.
+
+==========================  ===============================  ===============================
+Workload, 15,000 cycles     Flag a cycle early (R1)          Flag as the interface gives (R2)
+==========================  ===============================  ===============================
+seed 1                      4.623                            4.530
+seed 2                      4.622                            4.478
+seed 3                      4.610                            4.480
+seed 4                      4.547                            4.561
+seed 5                      4.610                            4.487
+seed 6                      4.636                            4.464
+seed 7                      4.642                            4.448
+seed 8                      4.643                            4.531
+mean, seeds 1 to 40         4.614 (none under 4.5)           4.489 (23 under 4.5)
+mean, seeds 1 to 120        \-                               4.486 (77 under 4.5)
+reference model (R3)        4.630, 4.628, 4.580 (4.61)       4.520, 4.487, 4.534 (4.51)
+==========================  ===============================  ===============================
+
+Seed by seed over seeds 1 to 40, the flag's cycle costs 0.125 elements a cycle with a standard error of
+0.008. Over seeds 1 to 120 the figure of R2 runs from 4.376 (seed 30) to 4.563 (seed 93), and the mean
+has a standard error of 0.003.
+
+Cause
+-----
+
+Under uniform random indices every bucket is a single read that opens and closes its row. A bank then
+serves one read every 22 ``clk_ch`` cycles at best: acceptance at e, the flag sampled high at e + 18, the
+registered pairs at e + 19, the bucket read at e + 20, the request register at e + 21 and acceptance of
+the next ``open_row`` request at e + 22. The old model gave e + 21. The monitor of R4 shows that the port
+and the credits do not limit the rate, and that the window does::
+
+    MON core_cycles 15000 occupancy 63.24 idx_stall 6506
+    MONCH 1 cycles 16665 sent 8324 opens 8324 held 0 idle_empty 360 idle_bankwait 1920 idle_other 6061 credits_below5 0
+    MONCH 4 cycles 16665 sent 8782 opens 8782 held 0 idle_empty 197 idle_bankwait 1978 idle_other 5708 credits_below5 0
+
+The host waits on ``idx_ready`` in 6,506 of 15,000 cycles with 63.2 beats in flight, so a beat takes
+8 x 63.24 / 4.530 = 111.7 cycles. Each partition sends a request in 50 to 53% of its cycles, all with
+``open_row``. The port is idle with no bucket in the drain in 1 to 3% of the cycles and with every waiting
+bucket's bank closed or busy in 11 to 12%. The rest of its idle cycles are buckets in the choice and read
+stages.
+
+No RTL change was made. The lost cycle lies in the bank's turn-around, which is the interface's flag time
+and the drain's 5-cycle path. That path needs the input register, since the flag arrives 650 ps into the
+1.0 ns cycle, and the two choice cycles, whose search from the registered flags set the partition's worst
+setup path at placement. Shortening it is a change of the choice, not a small one. A cycle off the request
+path before the bank is absorbed by the bank wait, and the return path already passes an empty element
+buffer straight to the element FIFO. The rate is listed as missed.
+
+Bench run list
+--------------
+
+R5 runs the bench group on commit d84c1ea (``signoff run signoff/huchen_ge.toml --only bench``), and 18
+of 25 items pass. The six runs that the pending list gives for the 5-cycle bank-flag rule fail on it as
+before (``backpressure``, ``merge``, ``axi_apply``, ``reset_core`` and ``reset_channel`` at seed 1,
+``reset_all`` at seed 5). ``backpressure_long`` at seed 3, which passed in runs FL1 and FL2 on the same RTL
+and bench apart from the channel model, now fails the rule as well::
+
+    1661.550 ns FAIL channel 0: bank 15 flag rose at cycle 1568 (1597.550 ns) with requests waiting, no open_row after 5 cycles with ready high
+    1845.663 ns FAIL channel 1: bank 0 flag rose at cycle 1751 (1781.663 ns) with requests waiting, no open_row after 5 cycles with ready high
+    bank-flag rule: 527 rising flags checked, 2 late, slowest 8 counted cycles; 0 long buckets passed by a rising flag; not bound: 1 rising together, 989 with requests not yet known in the drain
+
+The causes of these two late flags were not traced. The other five runs pass. The workload run at seed 1
+prints ``FIGURE elements_per_cycle 4.451``, under the goal of 4.5.
+
+Not done: the recorded figures of ``runs/signoff.csv`` (4.669 at the top, 4.592 at the partition) are
+not renewed, so the record group will read the new figure as a change of more than 2%.

@@ -56,7 +56,7 @@ measured.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | 4.669 (bench `test=workload`, seed 1; 4.669, 4.672, 4.755, 4.691 and 4.507 at seeds 1 to 5; mean 4.623 over seeds 1 to 120); 4.496 before the return crossbar and head check changes; 4.64 in the reference model | bench5, e799d49; S17, RTL of 5dab8e2; M1, 7c8ddcf |
+| Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | missed: mean 4.486 over seeds 1 to 120 in 15,000-cycle windows, 77 of them under 4.5 (R2); 4.451 at seed 1 in the bench's 3,000 cycles (R5); 4.51 in the reference model with the flag as the interface gives (R3). Before commit d84c1ea the channel model freed each closed bank a cycle early, which gave 4.614 over seeds 1 to 40 on the same RTL (R1) | R2, R5, d84c1ea; R1, R3, 57f1407 |
 | Partition setup at SS | within 5% at placement, met at sign-off | drain RTL: +1.9 ps at sign-off (S27 on C10b); before it +0.9 ps (S25 on C7b, S13 on C6); +31.6 ps at placement (C3) | S27, C10b, 250d47a; S25, C7b; C6, S13 |
 | Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner, +9.0 ps (S27 on C10b; S26 on C9 read -9.7 ps at FF on the scan input before its extra margin); +3.3 ps at SS in func mode (S13); S2 read -81.0 ps (SS, shift) before the shift constraints excepted hold between clock trees into shifting scan flops | S27, C10b, 250d47a; S26; S13, C6 |
 | Partition electrical | Liberty and SDC limits, a buffer at every port | met (S27 on C10b; S13 on C6); S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S27, C10b; S13, C6 |
@@ -85,8 +85,10 @@ measured.
 
 Every item is in signoff/pending with its figure and cause; the main ones:
 
-- Rate: 4.669 elements a cycle at seed 1 and 4.507 to 4.755 at seeds 1 to 5 (mean 4.623 over seeds 1
-  to 120), against the 4.5 floor and the 5.0 aim (specification, Throughput).
+- Rate: missed, a mean of 4.486 elements a cycle over seeds 1 to 120 (77 under 4.5) against the
+  4.5 floor and the 5.0 aim. A bank serves one single-read bucket every 22 `clk_ch` cycles, and the
+  64-beat window then holds each beat for about 112 cycles. A cycle off the bank's turn-around would
+  need a shorter bucket choice (specification, Throughput).
 - The 5-cycle bank-flag rule: the drain now takes a bank whose flag rises while a bucket of it waits
   ahead of every other bucket and preempts the bucket being read (commit b8e7d35, merged in 12e9995;
   specification, Drain). It costs 1.9% more partition cells, needs read data at least 5 cycles after
