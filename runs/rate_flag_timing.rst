@@ -81,7 +81,15 @@ and bench apart from the channel model, now fails the rule as well::
     1845.663 ns FAIL channel 1: bank 0 flag rose at cycle 1751 (1781.663 ns) with requests waiting, no open_row after 5 cycles with ready high
     bank-flag rule: 527 rising flags checked, 2 late, slowest 8 counted cycles; 0 long buckets passed by a rising flag; not bound: 1 rising together, 989 with requests not yet known in the drain
 
-The causes of these two late flags were not traced. The other five runs pass. The workload run at seed 1
+The causes of these two late flags were not traced. ``reset_all`` at seed 5 also fails the lane-order
+check once, the check that the verification plan lists as failing now and then with no cause found yet::
+
+    458.228 ns FAIL channel 6: lane 4 read of bank 5 row 008887, tag 252 of beat 95, after tag 300 of beat 101
+
+The late flags per run change with the model (``backpressure`` 2, ``merge`` 6, ``axi_apply`` 7,
+``reset_core`` 11 with the slowest at 73 counted cycles, ``reset_channel`` 7, ``reset_all`` 19 with the
+slowest at 10), and the pending rows of those runs still give the figures of runs FL1 and FL2. The other
+five runs pass. The workload run at seed 1
 prints ``FIGURE elements_per_cycle 4.451``, under the goal of 4.5.
 
 Not done: the recorded figures of ``runs/signoff.csv`` (4.669 at the top, 4.592 at the partition) are

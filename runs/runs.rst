@@ -1155,7 +1155,7 @@ standard-cell area without fill. A dash means that the stage did not produce the
    * - R5
      - d84c1ea
      - huchen_ge
-     - signoff run --only bench with the channel model of commit d84c1ea: 18 of 25 items; the six listed bank-flag runs fail as before and backpressure_long at seed 3 now fails the rule too (2 late flags, slowest 8); workload 4.451 at seed 1
+     - signoff run --only bench with the channel model of commit d84c1ea: 18 of 25 items; the six listed bank-flag runs fail as before backpressure_long at seed 3 now fails the rule too (2 late flags, slowest 8) and reset_all at seed 5 the lane-order check once; workload 4.451 at seed 1
      - \-
      - \-
      - \-
