@@ -1025,12 +1025,13 @@
           data = ch_req_data[channel];
 
           // Give the second close_row the first one's extension less the cycles between them, so that both
-          // flags rise at one edge
+          // flags rise at one edge. Keep the extensions until both flags are low, because the model reads
+          // them on the edge after the close_row acceptance.
           if (first_close >= 0 && !lined_up) begin
             foreach (bank_of[k])
               if (!closed[k])
                 flag_extra_bank[channel][bank_of[k]] = TOGETHER_EXTRA - (edges - first_close);
-            if (closed[0] && closed[1]) begin
+            if (closed[0] && closed[1] && !ch_bank_ready[channel][bank_of[0]] && !ch_bank_ready[channel][bank_of[1]]) begin
               foreach (bank_of[k])
                 flag_extra_bank[channel][bank_of[k]] = 0;
               lined_up = 1;
