@@ -94,3 +94,38 @@ prints ``FIGURE elements_per_cycle 4.451``, under the goal of 4.5.
 
 Not done: the recorded figures of ``runs/signoff.csv`` (4.669 at the top, 4.592 at the partition) are
 not renewed, so the record group will read the new figure as a change of more than 2%.
+
+Run R6: where a beat's latency goes
+-----------------------------------
+
+R6 stamps every element by sequence number at each stage, with a monitor in a copy of the bench of
+commit 7b1d53b outside the repository (the RTL with the reset and open-only changes, the channel model
+of commit d84c1ea, the bench group's Verilator options and cell models), over seeds 1 to 40 in the same
+windows. The mean rate is 4.489 (23 of 40 seeds under 4.5), and a beat takes 8 x 63.29 / 4.489 = 112.8
+cycles, so 4.5 needs about 0.28 ``clk_core`` cycles less on every beat. Means in ``clk_core`` cycles:
+
+==========================================================  ===============  ============
+Stage                                                       Slowest element  All elements
+==========================================================  ===============  ============
+acceptance to the partition's input                         9.85             8.83
+request queue and fill                                      4.38             4.16
+batch close and scatter, to the bucket-store write          7.51             6.59
+wait for the bank's registered flag after the store write   26.97            7.77
+flag (or store write) to ``open_row`` accepted              3.69             5.92
+channel port, controller and element buffer to the FIFO     22.51            22.50
+element FIFO crossing and output register                   3.95             3.90
+return crossbar to the reorder write                        5.76             5.54
+reorder write to the head read, older beats included        26.19            45.58
+acceptance to the head read                                 110.8            110.8
+==========================================================  ===============  ============
+
+For 89.6% of the beats the slowest element waits on its bank's flag. From a ``close_row`` to the next
+``open_row`` of a bank with a bucket waiting is exactly 22 ``clk_ch`` cycles in every case, so the drain
+loses no cycle beyond the fixed path from the registered flag. The places where 0.28 cycles could come
+from each sit on a path that timing already binds: the return crossbar's request and grant (run P3 read
+-291.8 ps on it before it was registered), the reorder buffer's head check and window release (-187.9 ps
+in P3 on ``out_count`` to ``ready``), and the bucket choice's search from the registered flags, the
+partition's worst setup path at placement. A cycle off the request path before the bank is mostly
+absorbed by the bank wait (about 0.1 cycle). No RTL change was made in R6, and the rate stays a listed
+miss: two analyses (R4 and R6) found no change that recovers the cycle without a rework of the bucket
+choice.

@@ -1163,3 +1163,14 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - rate_flag_timing.rst
+   * - R6
+     - 7b1d53b
+     - huchen_ge
+     - workload at seeds 1 to 40 in 15,000-cycle windows with a latency monitor per stage: 4.489, 112.8 cycles a beat, 89.6% of beats wait on a bank's flag, bank turn-around 22 clk_ch cycles
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rate_flag_timing.rst
