@@ -205,7 +205,10 @@ data when it ends with the bucket's last entry.
 
 The bucket choice takes two cycles. The first finds each part's two lowest eligible banks and registers
 them, and the second picks the oldest part and drives the bucket read directly. The second candidate
-covers the bank taken in the cycle before. The taken bank is decoded into a register, and the busy and
+covers the bank taken in the cycle before. A part whose fresh banks are searched alone may find only one,
+and once that bank is taken the part shows no candidate for a cycle, although it may hold buckets of
+other banks. The choice then takes nothing in that cycle, unless a fresh bucket goes first, so that no
+younger part's bucket of the same bank leaves ahead of the part's own. The taken bank is decoded into a register, and the busy and
 waiting bits follow from that register a cycle later, while the register masks the bank from the next
 search. The accepted ``close_row`` request is registered at the port before it reaches the busy bits.
 

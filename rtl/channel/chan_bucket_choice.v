@@ -59,6 +59,7 @@ module chan_bucket_choice #(
     reg                  last_valid;
     reg  [4:0]           last_bank;
     wire [7:0]           use_second;
+    wire [7:0]           spent;
     wire [7:0]           has_choice;
     wire [7:0]           part_pick;
     wire [8*5-1:0]       choice_bank;
@@ -204,6 +205,7 @@ module chan_bucket_choice #(
             assign choice_start[4*p +: 4] = use_second[p] ? second_start[4*p +: 4] : first_start[4*p +: 4];
 
             // take the oldest part with a fresh choice, or else the oldest part with a choice
+            assign spent[p] = use_second[p] & pair_fresh[p] & ~second_valid[p];
             assign fresh_choice[p] = has_choice[p] & pair_fresh[p];
             assign pickable[p] = any_fresh ? fresh_choice[p] : has_choice[p];
             assign part_pick[p] = pickable[p] & ~(|(pickable & older[8*p +: 8]));
@@ -319,7 +321,11 @@ module chan_bucket_choice #(
 
     assign any_choice = |has_choice;
     assign any_fresh = |fresh_choice;
-    assign next_valid = run & any_choice;
+    // A part whose fresh-only pair had one bank, taken in the cycle before, shows no choice for a cycle
+    // although it may hold other buckets, so a younger part could go ahead of it with a bucket of the
+    // same bank. Take nothing in that cycle, unless a fresh choice goes first anyway; the next pairs are
+    // found over every bank. This reads registers only, off the pick.
+    assign next_valid = run & any_choice & (any_fresh | ~(|spent));
     assign next_fresh = any_fresh;
     assign fresh_waiting = run & (|(pair_fresh & first_valid));
     assign next_address = {pick_part, pick_start};
