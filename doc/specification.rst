@@ -207,8 +207,8 @@ The bucket choice takes two cycles. The first finds each part's two lowest eligi
 them, and the second picks the oldest part and drives the bucket read directly. The second candidate
 covers the bank taken in the cycle before. A part whose fresh banks are searched alone may find only one,
 and once that bank is taken the part shows no candidate for a cycle, although it may hold buckets of
-other banks. The choice then takes nothing in that cycle, unless a fresh bucket goes first, so that no
-younger part's bucket of the same bank leaves ahead of the part's own. The taken bank is decoded into a register, and the busy and
+other banks. Such a part keeps its place in the age order, and when it is the oldest the choice takes
+nothing in that cycle, so that no younger part's bucket of the same bank leaves ahead of the part's own. The taken bank is decoded into a register, and the busy and
 waiting bits follow from that register a cycle later, while the register masks the bank from the next
 search. The accepted ``close_row`` request is registered at the port before it reaches the busy bits.
 

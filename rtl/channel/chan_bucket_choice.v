@@ -207,7 +207,7 @@ module chan_bucket_choice #(
             // take the oldest part with a fresh choice, or else the oldest part with a choice
             assign spent[p] = use_second[p] & pair_fresh[p] & ~second_valid[p];
             assign fresh_choice[p] = has_choice[p] & pair_fresh[p];
-            assign pickable[p] = any_fresh ? fresh_choice[p] : has_choice[p];
+            assign pickable[p] = any_fresh ? fresh_choice[p] : (has_choice[p] | spent[p]);
             assign part_pick[p] = pickable[p] & ~(|(pickable & older[8*p +: 8]));
             assign bank_terms[5*p +: 5] = {5{part_pick[p]}} & choice_bank[5*p +: 5];
             assign slot_terms[2*p +: 2] = {2{part_pick[p]}} & (use_second[p] ? second_slot[2*p +: 2] : first_slot[2*p +: 2]);
@@ -323,9 +323,9 @@ module chan_bucket_choice #(
     assign any_fresh = |fresh_choice;
     // A part whose fresh-only pair had one bank, taken in the cycle before, shows no choice for a cycle
     // although it may hold other buckets, so a younger part could go ahead of it with a bucket of the
-    // same bank. Take nothing in that cycle, unless a fresh choice goes first anyway; the next pairs are
-    // found over every bank. This reads registers only, off the pick.
-    assign next_valid = run & any_choice & (any_fresh | ~(|spent));
+    // same bank. Such a part keeps its place in the age order, and when it is the oldest the choice
+    // takes nothing in that cycle; the next pairs are found over every bank.
+    assign next_valid = run & any_choice & ~(|(part_pick & spent));
     assign next_fresh = any_fresh;
     assign fresh_waiting = run & (|(pair_fresh & first_valid));
     assign next_address = {pick_part, pick_start};
