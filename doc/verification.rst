@@ -464,8 +464,13 @@ except for the lane-order check: on commit 984ee66 it failed ``backpressure_long
 ``backpressure_long`` at seed 5, ``axi_apply`` at seed 6 and ``reset_channel`` at seed 5, each once. In
 the case of ``axi_apply`` at seed 6 on channel 4, two buckets of one read each, of bank 9 and row 019164
 in two batches, left in the reverse of their lane's order (tag 399 of beat 49 at cycle 801, tag 367 of
-beat 45 at cycle 826) with no bucket held and no open-only request between them. The RTL before the
-change misses as often, so the drain change does not cause it; its cause is not yet found.
+beat 45 at cycle 826) with no bucket held and no open-only request between them. The cause lay in the
+bucket choice: a part whose fresh banks were searched alone could find one, and once that bank was taken
+the part showed no choice for a cycle, so a younger part's bucket of the same bank could go first.
+Commit b7947b3 keeps such a part in the age order (specification, Drain). On the RTL before it, a copy of
+the bench over the twelve runs at seeds 1 to 8 showed four lane-order misses (``axi_apply`` 6,
+``merge`` 5, ``reset_all`` 5, ``reset_channel`` 8), each after a take past an older part with a spent
+pair (413 such takes in the 96 runs), and none after it (runs/c11_resets_lane_order.rst).
 
 The figures below are of the RTL before the drain change of commit b8e7d35.
 

@@ -1174,3 +1174,36 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - rate_flag_timing.rst
+   * - FL3
+     - a31249d
+     - huchen_ge
+     - signoff run --only bench: 18 of 25 items, 7 runs fail the bank-flag rule with 34 late flags, reset_all at seed 5 also the lane-order check; workload 4.451
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c11_resets_lane_order.rst
+   * - FL4
+     - c2efcd6
+     - huchen_ge
+     - signoff run --only bench with a stall on any spent one-bank fresh pair: no lane-order miss, 30 late flags, workload 4.373 at seed 1 (not kept)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c11_resets_lane_order.rst
+   * - FL5
+     - b7947b3
+     - huchen_ge
+     - signoff run --only bench: 18 of 25 items, 7 runs fail the bank-flag rule with 41 late flags, no lane-order miss; workload 4.565 at seed 1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c11_resets_lane_order.rst

@@ -1,0 +1,145 @@
+Resets, open-only requests and lane order: runs FL3, C11, C12, S28 and T10
+===========================================================================
+
+Four defects of the frozen RTL were mended in one change of the RTL and constraints, and the partition
+was laid out again with it. A fifth, the cause of the bench's intermittent lane-order misses, was found
+while the partition was routed and mended in the bucket choice. The runs below are the bench groups, the
+partition's layouts and sign-off, and trials of the top's clock tree at placement.
+
+APPLY in a core reset and the configuration reset
+-------------------------------------------------
+
+An ``APPLY`` written while ``rst_core_n`` was asserted was acknowledged with nothing copied, since a core
+reset set ``apply_ack`` to ``apply_req``. Commit ef1eac9 holds the request through a core reset and
+makes the copy once the core side has left it, and only a configuration reset drops it. The last phase
+of ``reset_core`` (alone, ``+test=apply_core_reset``) writes ``APPLY`` two cycles into a core reset and
+checks the settings of every beat accepted after the response. On commit 57f1407 it read::
+
+    314.352 ns: APPLY answered with the core reset asserted
+    354.776 ns FAIL channel 2: tag 14 does not match granule 0768e28d, mask 0010
+    360 checks failed, 0 of them the bank-flag rule
+
+and after the mend ``APPLY answered with the core reset released`` and 38 beats accepted after the
+response, 320 of 320 elements in another channel or bank than under the reset masks.
+
+The configuration reset synchronizer's output reached the settings' nine clock-gate enables, ``apply_ack``
+and ``enable`` in ``clk_core`` with no synchronizer. Commit 549f364 brings it in through a two-flop
+``sync_cell`` (``u_cfg_reset_core_sync``) and resets the configuration registers from that copy a
+``clk_cfg`` edge later, so that no shadow or request changes under a copy before the core side has seen
+the reset. The crossings group of ``signoff`` gave the same result before and after the mend with the
+reset entry narrowed to the reset_sync (a top synthesized outside the build with each RTL): it ends
+paths at the reset_sync's flops and counts ``clk_cfg`` and ``clk_core`` as one domain. The project's
+check ``checks/logic/cfg_reset_core.tcl`` stands in. On the synthesized netlist before the mend::
+
+    FAIL cfg reset: g_lane[0].u_addr_lane/u_base_gate/u_icg/ENA
+    ... (the eight lanes' base gates)
+    FAIL cfg reset: u_settings/u_settings_gate/u_icg/ENA
+    FAIL cfg reset: u_settings/apply_ack$_DFFE_PP_/D
+    FAIL cfg reset: u_settings/enable$_SDFF_PN0_/D
+    FAIL cfg reset: 12 clk_core endpoints take the configuration reset unsynchronized
+
+(the twelfth line being the missing synchronizer), and after it::
+
+    cfg reset: 1 endpoints behind u_cfg_reset_sync
+    PASS cfg reset: clk_core takes the configuration reset only at u_cfg_reset_core_sync/u_stage1/D
+
+Channel resets that did not abort
+---------------------------------
+
+An abort needed a request taken since the crossing last ran, and a channel reset asserted while the
+channel side was READY in its restart left it READY, so the core side went on to RUN and raised
+``status_ready`` while the channel side was held in reset. Commit 75e4cfc steps a reset from READY
+through CLEARED to STOPPED and starts the abort when the core side sees the channel side arrive at
+STOPPED while it is not stopped itself; the abort also waits for the channel side to stop stopping. The
+first phase of ``reset_channel`` (alone, ``+test=reset_idle``) resets an idle partition three times, and
+the last phase of ``abort_wait`` (alone, ``+test=reset_twice``) asserts a second reset 2 to 8.2 ns after
+the release of the first. On commit 57f1407::
+
+    884.245 ns FAIL channel 3: 12 beats still outstanding 700 ns into its reset, so the partition did not abort
+    474.336 ns FAIL STATUS 000001ff shows partition 0 served during its second reset
+
+and both pass after the mend. The two Murphi models follow the RTL (``make -C model model``: 317,553
+states for the crossing, 17,564 for the abort, no error). A channel reset that comes after a core reset
+and before the core side has seen the channel side clear still starts no abort; the crossing model
+allows it as part of the core reset, and no bench run covers it.
+
+Two fresh banks' open-only requests
+-----------------------------------
+
+In the cycle in which a one-entry fresh bucket left as an open-only request, the drain offered the next
+fresh bucket nothing, so the second of two flags that rose together came 7 counted cycles after its
+rise against 5 + 1. Commit 220740d adds that cycle, and the cycle after it while the run ahead cannot
+issue, to the fresh offer, from registers. The last phase of ``flag_rule`` (alone, ``+test=flag_together``)
+builds the case; on the drain before the mend it failed at seeds 1 to 8 (``bank 7 flag rose together with
+another ... came after 7 counted cycles, more than 6``) and passes after it.
+
+Bench with the flag as the interface gives (run FL3)
+----------------------------------------------------
+
+The channel model now lowers a bank's flag on the edge after the ``close_row`` acceptance (commit
+d84c1ea, runs R1 to R6 in rate_flag_timing.rst). The phase that lines up two flags kept its extensions
+only until the second ``close_row`` was seen, one edge before the model reads them, and commit a31249d
+keeps them until both flags are low. FL3 is the top's bench group on commit a31249d: 18 of 25 items
+pass, the workload gives 4.451 elements a cycle at seed 1, and seven runs fail the 5-cycle bank-flag
+rule with 34 late flags:
+
+=====================  =====  =======  ===================================================================
+Run                    Late   Slowest  Causes (k: other fresh banks' first requests ahead)
+=====================  =====  =======  ===================================================================
+backpressure, 1        2      6        other fresh banks (k = 1 and 3)
+backpressure_long, 3   2      8        other fresh banks after 57 cycles of ready low (k = 5 and 3)
+merge, 1               6      6        5 behind a first read of three entries being gathered, 1 k = 3
+axi_apply, 1           6      7        4 other fresh banks (k = 1 or 2), 2 behind first reads of 3 and 4
+reset_core, 1          3      69       2 other fresh banks (k = 4 and 6), 1 three buckets held, no credits
+reset_channel, 1       7      7        6 other fresh banks (k = 1 to 3), 1 behind a first read of 5
+reset_all, 5           8      7        other fresh banks (k = 3 or 4)
+=====================  =====  =======  ===================================================================
+
+``reset_all`` at seed 5 also failed the lane-order check once, below.
+
+Lane order
+----------
+
+The bench's lane-order check had failed now and then since commit 984ee66 with no cause found. A trace of
+``reset_all`` at seed 5 on channel 6 (a copy of the bench with monitors inside the partition, outside the
+repository) showed it in the bucket choice. Seq 252 (beat 95) and seq 300 (beat 101), both of bank 5
+and row 008887, were filed in batches 38 and 41, written to parts 4 and 3, and handed off in that order.
+At 429.228 ns the choice took part 4's fresh bank 23, the second of its pair {22, 23}. A part with fresh
+banks searches them alone, and part 4's next pair was {23, none}. At 430.228 ns ``use_second`` pointed
+part 4 at its empty second candidate, so it showed no choice, no part had a fresh choice, and the oldest
+part with a choice was part 3, whose bank 5 bucket left. Part 4's bank 5 bucket, eligible in that cycle,
+left 25 cycles later, and the check failed::
+
+    458.228 ns FAIL channel 6: lane 4 read of bank 5 row 008887, tag 252 of beat 95, after tag 300 of beat 101
+
+With a probe that prints each non-fresh take which passes an older part whose spent one-bank pair still
+holds the taken bank, the twelve runs at seeds 1 to 8 showed 413 such takes, and each of the four
+lane-order misses of those 96 runs (``axi_apply`` 6, ``merge`` 5, ``reset_all`` 5, ``reset_channel`` 8)
+had one on its channel and bank shortly before. Most pass reads of other lanes or rows, which the check
+cannot see. Commit c2efcd6 takes nothing for one cycle while a part's one-bank fresh pair is spent and
+no fresh choice goes first, from registers only, off the pick; the next pairs are then found over every
+bank.
+
+The first form of the mend (commit c2efcd6, run FL4, the bench group on it) took nothing while any part
+had a spent pair and no fresh choice went first. It removed the lane-order miss of ``reset_all`` at seed
+5 but took the workload at seed 1 from 4.451 to 4.373 elements a cycle, so commit b7947b3 keeps a part
+with a spent pair in the age order instead and stalls only when that part is the oldest. ``next_valid``
+then reads the pick. A copy of the bench over the twelve runs at seeds 1 to 8 with that logic showed no
+lane-order miss and no take past an older spent part.
+
+Run FL5 is the top's bench group on commit b7947b3: 18 of 25 items pass, no run fails the lane-order
+check, the workload gives 4.565 at seed 1 in the bench's window, and seven runs fail the 5-cycle rule with
+41 late flags (each run's causes in signoff/pending, from a copy of the bench with a drain monitor that
+gives the same counts):
+
+=====================  =====  =======  ===================================================================
+Run                    Late   Slowest  Causes (k: other fresh banks' first requests ahead)
+=====================  =====  =======  ===================================================================
+backpressure, 1        1      6        k = 1
+backpressure_long, 3   1      6        k = 3, in a long stretch of ready low
+merge, 1               5      6        another bucket's first read of three entries being gathered
+axi_apply, 1           2      6        k = 1
+reset_core, 1          2      49       three buckets held with no element credits
+reset_channel, 1       10     7        5 k = 1 to 3, 3 gathering, 2 both
+reset_all, 5           20     8        k = 2 to 6
+=====================  =====  =======  ===================================================================

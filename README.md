@@ -96,14 +96,15 @@ Every item is in signoff/pending with its figure and cause; the main ones:
   4.704 at seeds 1 to 5) and leaves 7.5 ps of setup at placement. Commit f406090 opens a fresh bucket's
   row with an open-only request (interface, Request word) when credits or the pending entry are short or
   its first read has several entries, so a shortage no longer holds the flag back (specification, Drain,
-  Open-only requests); the workload stays at 4.592 at seed 1. The bound still does not hold behind the
-  first requests of other fresh banks whose flags rose within a few cycles (5 + k), while three buckets
-  are held, or while the core side is stopped. The testbench check of every rising flag, with its
-  directed case of a flag in the middle of a long bucket, is in every bench run: on this drain 6 of 12
-  runs still fail it at each level, with 40 late flags against 154 before (runs FL1 and FL2 on commits f406090 and 718a8b0), and coverage cannot
-  run until they pass; they are listed in signoff/pending. At the gate level the same tests fail, and
-  backpressure_long too from random initial register states, and the mutants group cannot judge a
-  mutant (run S27).
+  Open-only requests); the workload stays at 4.592 at seed 1. Commit 220740d lets a fresh bucket be
+  taken in the cycle in which another bucket's one-entry open-only request leaves, so two flags that rise
+  together meet 5 + 1 (the last phase of `flag_rule`). The bound still does not hold behind the first
+  requests of other fresh banks whose flags rose within a few cycles (5 + k), behind another bucket's
+  first read of several entries being gathered, while three buckets are held, or while the core side
+  is stopped. The testbench check of every rising flag is in every bench run: with the channel model's
+  flag as the interface gives, 7 of 12 runs fail it with 41 late flags (run FL5, the top's bench group
+  on commit b7947b3, each run's causes in signoff/pending), and coverage cannot run until they pass. At
+  the gate level the same tests fail, and the mutants group cannot judge a mutant (run S27).
 - Partition (run LC13 on C10b): SLVT cells 29.32% against at most 28%, from the repairs on the drain's
   and the ports' paths; `clk_ch` skew outside the schedule 80.7 ps against 80; the port registers at
   173.3 to 183.9 ps after the `clk_ch` pin against the plan's 170 ps, which sign-off's 50 ps window around
@@ -114,6 +115,17 @@ Every item is in signoff/pending with its figure and cause; the main ones:
   with it (run T9e stopped in global routing's hold repair); flat shift-mode hold -139.95 ps at SS, from the two levels' different scan-clock references
   and the partitions' element outputs (run LC10); the 2,742 south ports meet the partitions' port buffers
   with no top buffer.
+- A channel reset that comes while the crossing restarts after a core reset, before the core side has
+  seen the channel side clear, starts no abort (specification, Model checking). `status_ready` stays 0,
+  but a long channel reset there holds that channel's requests at the top until it ends. No test covers
+  it.
+- The crossings group of `signoff` cannot see the configuration reset used as data in `clk_core`: it
+  ends paths at the `clk_cfg` reset_sync's flops and counts `clk_cfg` and `clk_core` as one domain, so
+  it passed both before and after the synchronizer of commit 549f364 with the narrowed reset entry.
+  The project's check `checks/logic/cfg_reset_core.tcl` (`make cfg-reset-check`, in CI) stands in: it
+  traces the timed paths through the reset_sync's output and fails on every `clk_core` endpoint other
+  than the synchronizer's first stage. On the netlist before the synchronizer it failed on 11 endpoints
+  (the nine settings clock gates' enables, `apply_ack` and `enable`), and it passes after it.
 - The channel resets reach only the partitions' reset pins, which the `signoff` command reads as 'no
   flip-flop' ('tool:' row); the project's check `checks/layout/channel_resets.py` stands in (passes on
   T7g).
