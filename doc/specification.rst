@@ -970,18 +970,19 @@ reference model, elements per cycle   at least 4.5, aim 5.0   4.51 (seeds 1 to 3
 (``--fresh``), flag as the interface                          4.487, 4.534); 4.61 with
 gives                                                         the model's own flag
 batch size chosen                     about 10                at most 16                   M1
-workload run, elements per cycle      at least 4.5, aim 5.0   4.451 (seed 1, the bench's   R5, commit d84c1ea
-                                                              3,000 cycles; missed)
-workload run, seeds 1 to 120,         at least 4.5            mean 4.486 (missed),         R2, commit d84c1ea
-15,000 cycles each                                            standard error 0.003; 77
-                                                              seeds under 4.5, 4.376 to
-                                                              4.563
+workload run, elements per cycle      at least 4.5, aim 5.0   4.565 (seed 1, the bench's   FL5, commit b7947b3
+                                                              3,996 cycles)
+workload run, seeds 1 to 40,          at least 4.5            mean 4.472 (missed),         R7, commit b7947b3
+15,000 cycles each                                            standard error 0.005; 32
+                                                              seeds under 4.5, 4.396 to
+                                                              4.533
 ====================================  ======================  ===========================  ======================
 
 The figure of one seed scatters by about 0.03 around the mean of its RTL over 15,000 cycles, and by about
 0.09 over the bench's 3,000, so compare RTL changes over many seeds and long windows. With the flag a
-cycle early, as the channel model had it before, the same RTL gives a mean of 4.614 over seeds 1 to 40
-(run R1) against 4.489 (R2), and 4.616 over seeds 1 to 120 with 3,000 cycles at commit b8e7d35. The
+cycle early, as the channel model had it before, the RTL before the lane-order mend of commit b7947b3
+gives a mean of 4.614 over seeds 1 to 40 (run R1) against 4.489 (R2), and the mend costs 0.017 over the
+same seeds (R7). The
 reference model loses about as much: with the options of run M1 (``--bucket-parts 8 --staging-ring
 --overlap --trim free --fresh``) its figure falls from 4.61 to 4.51 over seeds 1 to 3 when its flag
 stays low a cycle longer (R3).

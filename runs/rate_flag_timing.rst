@@ -129,3 +129,14 @@ partition's worst setup path at placement. A cycle off the request path before t
 absorbed by the bank wait (about 0.1 cycle). No RTL change was made in R6, and the rate stays a listed
 miss: two analyses (R4 and R6) found no change that recovers the cycle without a rework of the bucket
 choice.
+
+Run R7: the rate with the lane-order mend
+-----------------------------------------
+
+R7 repeats R2's measurement on the RTL of commit b7947b3, whose bucket choice keeps a part with a spent
+one-bank fresh pair in the age order and takes nothing while that part is the oldest (run records of
+c11_resets_lane_order.rst), with the same copy of the bench and seeds 1 to 40. All 40 runs print
+``BENCH PASS``. The mean is 4.472 (standard deviation 0.029, 32 seeds under 4.5, from 4.396 to 4.533), and
+against R6 on the same seeds the mend costs 0.017 elements a cycle (paired standard error 0.007). The
+bench group's workload run at seed 1, whose 3,996-cycle window the sign-off goal reads, gives 4.565
+(run FL5). The rate stays a listed miss.

@@ -1207,3 +1207,14 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - c11_resets_lane_order.rst
+   * - R7
+     - b7947b3
+     - huchen_ge
+     - workload at seeds 1 to 40 in 15,000-cycle windows with the lane-order mend: mean 4.472, 32 seeds under 4.5, 0.017 under R6 on the same seeds
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rate_flag_timing.rst

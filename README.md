@@ -56,7 +56,7 @@ measured.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | missed: mean 4.486 over seeds 1 to 120 in 15,000-cycle windows, 77 of them under 4.5 (R2); 4.451 at seed 1 in the bench's 3,000 cycles (R5); 4.51 in the reference model with the flag as the interface gives (R3). Before commit d84c1ea the channel model freed each closed bank a cycle early, which gave 4.614 over seeds 1 to 40 on the same RTL (R1) | R2, R5, d84c1ea; R1, R3, 57f1407 |
+| Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | missed: mean 4.472 over seeds 1 to 40 in 15,000-cycle windows, 32 of them under 4.5 (R7; 4.489 before the lane-order mend, R6; 4.486 over seeds 1 to 120, R2); 4.565 at seed 1 in the bench's own window (FL5), which the sign-off goal reads; 4.51 in the reference model with the flag as the interface gives (R3). With the channel model freeing each closed bank a cycle early, as before commit d84c1ea, the same RTL gave 4.614 (R1) | R7, FL5, b7947b3; R6, 7b1d53b; R1 to R3, 57f1407 |
 | Partition setup at SS | within 5% at placement, met at sign-off | drain RTL: +1.9 ps at sign-off (S27 on C10b); before it +0.9 ps (S25 on C7b, S13 on C6); +31.6 ps at placement (C3) | S27, C10b, 250d47a; S25, C7b; C6, S13 |
 | Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner, +9.0 ps (S27 on C10b; S26 on C9 read -9.7 ps at FF on the scan input before its extra margin); +3.3 ps at SS in func mode (S13); S2 read -81.0 ps (SS, shift) before the shift constraints excepted hold between clock trees into shifting scan flops | S27, C10b, 250d47a; S26; S13, C6 |
 | Partition electrical | Liberty and SDC limits, a buffer at every port | met (S27 on C10b; S13 on C6); S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S27, C10b; S13, C6 |
@@ -85,8 +85,8 @@ measured.
 
 Every item is in signoff/pending with its figure and cause; the main ones:
 
-- Rate: missed, a mean of 4.486 elements a cycle over seeds 1 to 120 (77 under 4.5) against the
-  4.5 floor and the 5.0 aim. A bank serves one single-read bucket every 22 `clk_ch` cycles, and the
+- Rate: missed, a mean of 4.472 elements a cycle over seeds 1 to 40 (32 under 4.5, run R7) against the
+  4.5 floor and the 5.0 aim, although the workload run gives 4.565 at seed 1 in its own window. A bank serves one single-read bucket every 22 `clk_ch` cycles, and the
   64-beat window then holds each beat for about 112 cycles. A cycle off the bank's turn-around would
   need a shorter bucket choice (specification, Throughput).
 - The 5-cycle bank-flag rule: the drain now takes a bank whose flag rises while a bucket of it waits
@@ -143,8 +143,9 @@ make ci
 design, bench and coverage checks of `signoff` on both levels, the flow of `huchen_channel` through global placement
 with its landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and `flow/check_floorplan.py` with its self-test), the self-test of the threshold ECO's slew
-report reader (`checks/eco/slew_report_selftest.tcl`), and `signoff run --early` on the placed
-partition and on the top's synthesized netlist. It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine; 21 minutes at commit 6e6ba8d (6 passed, 0 failed), beside the project's layout checks of the top; 22.8 minutes at commit f9ec02d (7 passed, 0 failed), beside sign-off run S22; 15.3 minutes at commit ba32ffc (7 passed, 0 failed), beside the layout checks of run LC9. At commit f3f5ade, with the bank-flag rule listed open in the bench and coverage groups, it took 24 minutes (7 passed, 0 failed) beside bench diagnosis runs; at f8e791f 7 passed, 0 failed. At commit 250d47a it took 36 minutes (7 passed, 0 failed) beside a partition's detailed routing, and at commit 4758190 23 minutes (7 passed, 0 failed) beside a top clock-tree run; the commits after 4758190 change only the README and the run records.
+report reader (`checks/eco/slew_report_selftest.tcl`), `signoff run --early` on the placed
+partition and on the top's synthesized netlist, and the configuration-reset check on that netlist
+(`make cfg-reset-check`). It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine; 21 minutes at commit 6e6ba8d (6 passed, 0 failed), beside the project's layout checks of the top; 22.8 minutes at commit f9ec02d (7 passed, 0 failed), beside sign-off run S22; 15.3 minutes at commit ba32ffc (7 passed, 0 failed), beside the layout checks of run LC9. At commit f3f5ade, with the bank-flag rule listed open in the bench and coverage groups, it took 24 minutes (7 passed, 0 failed) beside bench diagnosis runs; at f8e791f 7 passed, 0 failed. At commit 250d47a it took 36 minutes (7 passed, 0 failed) beside a partition's detailed routing, and at commit 4758190 23 minutes (7 passed, 0 failed) beside a top clock-tree run; the commits after 4758190 change only the README and the run records.
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
 
