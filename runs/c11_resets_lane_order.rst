@@ -143,3 +143,24 @@ reset_core, 1          2      49       three buckets held with no element credit
 reset_channel, 1       10     7        5 k = 1 to 3, 3 gathering, 2 both
 reset_all, 5           20     8        k = 2 to 6
 =====================  =====  =======  ===================================================================
+
+Top clock-tree trials at placement (runs T10a to T10c)
+------------------------------------------------------
+
+T10a places the top with the new top RTL (commit 1e4c2d8: the configuration reset synchronizer) against
+the partition's views after its tree stage (old partition RTL), and builds the tree without repair
+(``CTS_REPAIR=0``), read at SS on the placement estimate with the clock nets on M5. The partition pins
+come at 269.0 to 271.3 ps, the plain registers at 480.5 to 519.4 ps (5th to 95th percentile) with the
+latest at 594.1 ps (``g_station[0]``, the west end), and the gated registers at 488.4 to 555.5 ps with
+the latest at 578.3 ps (lane 0's request queue). The path to ``g_station[0]`` runs through nine levels of
+the tree builder's tree over all 3,866 plain registers, then a BUFx6f wire buffer (64.6 ps) and a leaf
+that took 55.3 ps on a long wire.
+
+T10b sized every tree buffer above the sinks more than 30 ps after the median to BUFx12f (452 buffers):
+the latest sink moved from 485.3 to 477.4 ps before the balancing, and after it the plain registers came
+at 509.0 to 549.4 ps with the latest at 625.2 ps. The tail is wire, not drive, and the change was
+dropped. T10c cut the plain registers into eight columns by x, each with a buffer and a tree of its own
+on a balanced trunk: the gated registers came closer (516.4 to 548.7 ps, latest 558.1 ps), but the
+tree builder left the columns' nets to the repair's wire and load buffers (fanouts of 70 to 90 behind
+one trunk node of 218.8 fF) and the plain registers spread from 394.4 to 666.6 ps (latest 828.0 ps).
+It was dropped as well. Neither change is in the flow.
