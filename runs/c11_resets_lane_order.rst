@@ -144,6 +144,17 @@ reset_channel, 1       10     7        5 k = 1 to 3, 3 gathering, 2 both
 reset_all, 5           20     8        k = 2 to 6
 =====================  =====  =======  ===================================================================
 
+Partition C11
+-------------
+
+C11 lays out the partition from commit 0c14210 (the four mends without the lane-order one) with the
+threshold ECO's new recover pass, which steps SLVT cells with at least 50 ps of setup slack back to LVT,
+the most slack first, keeping 25 ps at every pin of each swapped cell, until SLVT cells are 27.5% of the
+logic cells. The first pass took them from 28.43% to 27.50% (424 swaps), the second made 4 swaps, and
+the third none. The tree stage's repair left setup at -40.0 ps, and after routing and the ECO the flow
+read -35.1 ps at SS on the channel request outputs (``ch_req_data[2]``, 355.1 ps against 320) and hold
++9.3 ps at FF. It was not signed off.
+
 Top clock-tree trials at placement (runs T10a to T10c)
 ------------------------------------------------------
 
@@ -164,3 +175,16 @@ on a balanced trunk: the gated registers came closer (516.4 to 548.7 ps, latest 
 tree builder left the columns' nets to the repair's wire and load buffers (fanouts of 70 to 90 behind
 one trunk node of 218.8 fF) and the plain registers spread from 394.4 to 666.6 ps (latest 828.0 ps).
 It was dropped as well. Neither change is in the flow.
+
+Top with the new RTL (run T11)
+------------------------------
+
+T11 builds the top from commit 1e4c2d8's top RTL (unchanged since) with C11's views, through the tree
+stage with its repairs and into global routing. After the tree stage's repair the flow read setup -59.8
+ps and hold +10.0 ps at SS (1,787 hold buffers in func mode). The shift-mode hold stage added 215 buffers
+at SS and 2,565 at FF and left -43.2 ps at FF. Global routing ended with no overflow (16.7% usage), but
+its timing read -484.9 ps before repair (``u_abort/read_channel[9]``), and after 150 repair iterations
+-107.3 ps with 666 endpoints missing, in the request and return crossbars' queues. The run was stopped
+there for this landing, and its paths were not read: the causes (C11's views, whose channel outputs
+miss by 35 ps, the tree's balancing against them, or the repair's estimate) are open. The top has not
+been routed in detail with the changes since run T7g.
