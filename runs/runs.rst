@@ -1218,3 +1218,69 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - rate_flag_timing.rst
+   * - C11
+     - 0c14210
+     - huchen_channel
+     - routed, threshold ECO with the recover pass (SLVT 28.43% to 27.50%), finished; not signed off
+     - -35.1 (ch_req_data[2])
+     - \-
+     - +9.3 (FF)
+     - \-
+     - \-
+     - \-
+     - c11_resets_lane_order.rst
+   * - C13
+     - b7947b3
+     - huchen_channel
+     - routed, threshold ECO with the recover pass (SLVT 27.91% to 27.50%), finished
+     - -3.8 (flow's view, u_bucket_choice/second_start[31])
+     - \-
+     - +8.2 (FF)
+     - \-
+     - \-
+     - \-
+     - c11_resets_lane_order.rst
+   * - T10a
+     - 1e4c2d8
+     - huchen_ge
+     - tree stage without repair on the new top RTL: partition pins 269.0 to 271.3 ps, plain registers 480.5 to 519.4 ps (5th to 95th percentile, latest 594.1), gated 488.4 to 555.5 ps (latest 578.3)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c11_resets_lane_order.rst
+   * - T10b
+     - 1e4c2d8
+     - huchen_ge
+     - as T10a with the tree buffers above late sinks sized to BUFx12f: latest plain register 625.2 ps (dropped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c11_resets_lane_order.rst
+   * - T10c
+     - 1e4c2d8
+     - huchen_ge
+     - as T10a with the plain registers in eight columns on a trunk: plain registers 394.4 to 666.6 ps, latest 828.0 (dropped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c11_resets_lane_order.rst
+   * - T11
+     - 1e4c2d8 (top RTL), C11 views
+     - huchen_ge
+     - global routing with no overflow; repair stopped after 150 iterations
+     - -107.3 (GRT, from -484.9)
+     - -20.9
+     - \-
+     - 0
+     - \-
+     - \-
+     - c11_resets_lane_order.rst
