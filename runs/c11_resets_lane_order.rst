@@ -155,6 +155,30 @@ the third none. The tree stage's repair left setup at -40.0 ps, and after routin
 read -35.1 ps at SS on the channel request outputs (``ch_req_data[2]``, 355.1 ps against 320) and hold
 +9.3 ps at FF. It was not signed off.
 
+Partition C13 and sign-off run S28
+----------------------------------
+
+C13 lays out the partition from commit b7947b3 (all five mends). The tree stage read setup +3.6 ps, and
+after routing and the threshold ECO the flow read -3.8 ps at SS and hold +8.2 ps at FF. The recover pass
+took SLVT cells from 27.91% to 27.50% (186 swaps in its first pass, 2 in the second, none in the third).
+
+Sign-off run S28 (``signoff run signoff/huchen_channel.toml --record`` from commit b7947b3) passed 23
+groups and ended::
+
+    SIGNOFF FAIL huchen_channel (not signed off): 23 passed; failed: slack; open: bench, coverage, mutants, gatesim
+
+The slack group's two items that fail::
+
+    fail output_setup/func/SS: -0.002466 ns (at least 0), u_channel_ports/port_data[16]$_DFFE_PP_/QN to ch_req_data[16]
+    fail setup/func/SS: -0.00377 ns (at least 0), u_bucket_choice/pending[224]$_SDFFE_PP0P_/QN to u_bucket_choice/second_start[31]$_DFF_P_/D
+
+Hold passes at every corner in both modes (+8.2 ps at FF). The project's layout checks on C13 (run LC14):
+scan shift passes, flat timing passes except func setup at SS (-3.77 ps, the same endpoints),
+utilization 54.1% placed (57.9% routed, reported), hold buffers 2.22% of the cell area, SLVT cells 27.50%.
+The clock-tree check fails: ``clk_ch`` skew outside the schedule 91.0 ps against 80, and the 48 output
+port registers 179.5 to 186.1 ps after the pin against the plan's 170. Not done: a sizing ECO with new
+routing for the last 3.8 ps, and the partition's views of C13 for the top.
+
 Top clock-tree trials at placement (runs T10a to T10c)
 ------------------------------------------------------
 

@@ -1284,3 +1284,25 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - c11_resets_lane_order.rst
+   * - S28
+     - b7947b3
+     - huchen_channel
+     - signoff run --record on C13: SIGNOFF FAIL, 23 groups pass; slack fails (setup -3.77 ps, ch_req_data[16] -2.47 ps); bench, coverage, gatesim and mutants open on the listed bank-flag runs
+     - -3.77
+     - \-
+     - +8.2 (FF)
+     - \-
+     - pass
+     - \-
+     - c11_resets_lane_order.rst
+   * - LC14
+     - b7947b3
+     - huchen_channel
+     - project's layout checks on C13: scan shift, shares and flat timing except func at SS pass; clk_ch skew 91.0 ps and port registers 179.5 to 186.1 ps fail
+     - -3.77 (flat)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c11_resets_lane_order.rst
