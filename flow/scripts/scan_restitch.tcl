@@ -70,32 +70,91 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Keep each leaf's flops together, leaves in the order of their mean position along the chain,
-# so that a shift hop crosses between leaves about once a leaf and needs no hold buffer elsewhere
+# Keep each leaf's flops together, so that a shift hop crosses between leaves about once a leaf and
+# needs no hold buffer elsewhere. The leaves follow a nearest-neighbour tour from the chain's scan input,
+# and each leaf's flops a nearest-neighbour path from where the tour enters it. A hop's wire also loads
+# the flop's functional output: with the leaves in the order of their flops' mean position along the
+# placed chain (run T11), 295 hops were longer than 100 um (up to 598 um, from one end of the die to the
+# other), the hops' total length rose from 106,316 um after placement to 189,525 um, and global routing
+# read the stretched functional nets at -484.9 ps before repair and -107.3 ps after it.
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc net_driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [inst_point [$iterm getInst]] }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  utl::error FLW 22 "scan restitch: no driver on [$net getName]"
+}
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
 set hops_before 0
 set hops_after 0
+set hop_length_before 0
+set hop_length_after 0
 dict for {index chain} $chains {
   lassign $chain flops first_net
   set leaves [dict create]
-  set position 0
   set previous ""
+  set point [net_driver_point $first_net]
   foreach inst $flops {
     set leaf [[[$inst findITerm CLK] getNet] getName]
-    dict lappend leaves $leaf [list $position $inst]
+    dict lappend leaves $leaf $inst
     if {$previous ne "" && $leaf ne $previous} { incr hops_before }
     set previous $leaf
-    incr position
+    set here [inst_point $inst]
+    incr hop_length_before [manhattan $point $here]
+    set point $here
   }
-  set keyed {}
+  set centres [dict create]
   dict for {leaf members} $leaves {
-    set sum 0
-    foreach member $members { incr sum [lindex $member 0] }
-    lappend keyed [list [expr {double($sum) / [llength $members]}] $leaf]
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [inst_point $inst] px py
+      incr x $px
+      incr y $py
+    }
+    set count [llength $members]
+    dict set centres $leaf [list [expr {$x / $count}] [expr {$y / $count}]]
   }
   set ordered {}
-  foreach entry [lsort -real -index 0 $keyed] {
-    foreach member [dict get $leaves [lindex $entry 1]] {
-      lappend ordered [lindex $member 1]
+  set point [net_driver_point $first_net]
+  while {[dict size $centres]} {
+    set best ""
+    set best_distance ""
+    dict for {leaf centre} $centres {
+      set distance [manhattan $point $centre]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    dict unset centres $best
+    set members [dict get $leaves $best]
+    while {[llength $members]} {
+      set pick 0
+      set pick_distance ""
+      set i 0
+      foreach inst $members {
+        set distance [manhattan $point [inst_point $inst]]
+        if {$pick_distance eq "" || $distance < $pick_distance} {
+          set pick $i
+          set pick_distance $distance
+        }
+        incr i
+      }
+      set inst [lindex $members $pick]
+      set members [lreplace $members $pick $pick]
+      lappend ordered $inst
+      incr hop_length_after $pick_distance
+      set point [inst_point $inst]
     }
   }
   incr hops_after [expr {[dict size $leaves] - 1}]
@@ -151,4 +210,7 @@ dict for {index chain} $chains {
   }
   puts "Scan chain $index: [llength $ordered] flops on [dict size $leaves] leaves"
 }
+set dbu [$block getDbUnitsPerMicron]
 puts "Scan hops between clock-tree leaves: $hops_before before, $hops_after after"
+puts [format "Scan hop length from each scan input's driver along its chain: %.0f um before, %.0f um after" \
+  [expr {double($hop_length_before) / $dbu}] [expr {double($hop_length_after) / $dbu}]]
