@@ -135,6 +135,10 @@ proc data_pins {path} {
 # same endpoint is walked too.
 # (Run T7d's three func passes each walked one path into u_request_xbar/g_lane[2].u_queue/u_second_gate
 # and left -1.8 ps, with the next path untouched.)
+# The worst path into an endpoint is the first of find_timing_paths -sort_by_slack: without the sort the
+# first is that of the first path group, and where a set_max_delay group also ends at the endpoint
+# (u_bucket_choice/second_start[31], with a 697 ps path from clk_core) the walk read that path's slack
+# and left the endpoint as it was (run C13, which was built before the sort was added).
 # Margins, path slacks (get_property) and find_timing_paths -slack_max are all in the interface's
 # time unit (ps here); only sta::worst_slack_cmd, used for the floors, is in seconds. From commit
 # a60db56 to commit 3913905 the margins were converted to seconds first, so that every margin acted
@@ -157,7 +161,7 @@ proc swap_along {side margin_ps} {
     set walked [list $pins]
     while {1} {
       foreach name $pins {
-        set slack [get_property [lindex [find_timing_paths -path_delay $side -to $target] 0] slack]
+        set slack [get_property [lindex [find_timing_paths -path_delay $side -to $target -sort_by_slack] 0] slack]
         if {$slack >= $margin} { break }
         set pin [get_pins -quiet $name]
         if {$pin eq "" || [get_property $pin direction] ne "output"} { continue }
@@ -172,7 +176,7 @@ proc swap_along {side margin_ps} {
         set twin [vt_twin $master [lindex $order [expr {$index + 1}]]]
         if {$twin eq ""} { continue }
         replace_cell $cell $twin
-        set after [get_property [lindex [find_timing_paths -path_delay $side -to $target] 0] slack]
+        set after [get_property [lindex [find_timing_paths -path_delay $side -to $target -sort_by_slack] 0] slack]
         if {$after <= $slack || [sta::worst_slack_cmd $other] < $other_floor} {
           replace_cell $cell [lindex [get_lib_cells */$master] 0]
           continue
@@ -184,7 +188,7 @@ proc swap_along {side margin_ps} {
         }
         puts "ECO swap [get_full_name $cell]: $master -> [get_name $twin] ($side at $end)"
       }
-      set worst [lindex [find_timing_paths -path_delay $side -to $target] 0]
+      set worst [lindex [find_timing_paths -path_delay $side -to $target -sort_by_slack] 0]
       if {[get_property $worst slack] >= $margin} { break }
       set pins [data_pins $worst]
       if {$pins in $walked || [llength $walked] >= 20} { break }
@@ -217,10 +221,10 @@ proc swap_chain {pattern margin_ps steps_max} {
   set registers [lsort -unique $registers]
   set floor [expr {min([sta::worst_slack_cmd max], 0.0)}]
   proc worst_into {registers} {
-    return [get_property [lindex [find_timing_paths -path_delay min -to $registers] 0] slack]
+    return [get_property [lindex [find_timing_paths -path_delay min -to $registers -sort_by_slack] 0] slack]
   }
   proc worst_from {registers} {
-    return [get_property [lindex [find_timing_paths -path_delay min -from $registers] 0] slack]
+    return [get_property [lindex [find_timing_paths -path_delay min -from $registers -sort_by_slack] 0] slack]
   }
   puts "ECO chain $pattern: [llength $chain] buffers, [llength $registers] registers behind it"
   puts "ECO chain: hold into them [format %.1f [worst_into $registers]] ps, from them [format %.1f [worst_from $registers]] ps"
