@@ -28,7 +28,7 @@ CHANNEL_SDC := $(or $(huchen_channel_SDC),constraints/huchen_channel.func.sdc)
 TOP_RTL     := $(wildcard rtl/top/*.v rtl/common/*.v)
 
 .PHONY: cfg-reset-check signoff schedule-channel cts-channel grt-channel route-channel final-channel views-channel cts-top grt-top route-top final-top ci restamp loops-channel loops-top synth-channel floorplan-channel pdn-channel scan-channel gplace-channel place-channel \
-        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-vt-top eco-hold-top net-names-top eco-grid-top eco-clock-top image-route-channel image-route-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
+        image-channel abstract-channel cts-views-channel eco-hold-channel eco-vt-channel eco-size-channel eco-vt-top eco-hold-top net-names-top eco-grid-top eco-clock-top image-route-channel image-route-top synth-top floorplan-top pdn-top scan-top gplace-top place-top image-top \
         ci-flow check-floorplan clean-channel clean-top
 
 # The configuration reset may reach clk_core only through its synchronizer (checks/logic/cfg_reset_core.tcl)
@@ -102,9 +102,10 @@ $(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/layout.mk flow/scripts/cts_pre
 grt-channel: $(CHANNEL)/4_cts.odb
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-5_1_grt
 
-$(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_slew_report.tcl
+$(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_slew_report.tcl flow/scripts/eco_size.tcl
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-route
 	$(ECO_VT_CHANNEL)
+	$(ECO_SIZE_CHANNEL)
 
 # Shift-mode hold ECO at both corners on the extracted routed wires. It is not in the build: its
 # detailed routing reported 1.5 million violations in the first pass of run C3 and was stopped.
@@ -126,14 +127,26 @@ eco_vt_channel_chain = $(call eco_vt_stage,5_4_eco_vt_extract$(1),WC,slow,$(CHAN
   $(call eco_vt_stage,5_6_eco_vt_func$(1),WC,slow,$(CHANNEL_SDC),func) ECO_VT_SETUP_MARGIN=8 && \
   $(call eco_vt_stage,5_7_eco_vt_report$(1),BC,fast,$(CHANNEL_SDC),report) && \
   $(call eco_vt_stage,5_8_eco_vt_report$(1),BC,fast,constraints/huchen_channel.shift.sdc,report)
-# Passes until one makes no swap, as at the top (ECO_VT_PASSES)
-ECO_VT_CHANNEL = for pass in $$(seq 1 $(ECO_VT_PASSES)); do \
-    $(call eco_vt_channel_chain,_$$pass) || exit 1; \
-    swaps=$$(cat $(CHANNEL)/logs/5_*eco_vt*_$$pass.log | \
+# Passes until one makes no swap, as at the top (ECO_VT_PASSES); $(1) goes before each pass's number in
+# the log names
+eco_vt_channel_passes = for pass in $$(seq 1 $(ECO_VT_PASSES)); do \
+    $(call eco_vt_channel_chain,_$(1)$$pass) || exit 1; \
+    swaps=$$(cat $(CHANNEL)/logs/5_*eco_vt*_$(1)$$pass.log | \
       awk '/^ECO threshold swaps in/ {sub(",", "", $$7); total += $$7} END {print total + 0}'); \
-    echo "ECO pass $$pass: $$swaps threshold swaps"; \
+    echo "ECO pass $(1)$$pass: $$swaps threshold swaps"; \
     [ "$$swaps" -gt 0 ] || break; \
   done
+ECO_VT_CHANNEL = $(call eco_vt_channel_passes,)
+
+# Post-route sizing ECO at SS on the wires that the threshold chain extracted (flow/scripts/eco_size.tcl):
+# larger drive strengths along the setup paths that no threshold swap mends, with incremental routing of
+# the nets around them; the threshold chain then runs again (log names with "s") on the new wires
+ECO_SIZE_CHANNEL = $(call run_stage,huchen_channel,eco_size,5_4s_eco_size) CORNER=WC SIGNOFF_ROLE=slow \
+  SDC_FILE=$(CHANNEL_SDC) ECO_SIZE_SETUP_MARGIN=8 ECO_SIZE_UNBUFFER_WIRE_FF=2.0 ECO_SIZE_UNBUFFER_GAIN_PS=12 ECO_SIZE_HALO_UM=1.0 $(LATE_SETTINGS) $(huchen_channel_LATE) && \
+  $(call eco_vt_channel_passes,s)
+
+eco-size-channel:
+	$(ECO_SIZE_CHANNEL)
 
 eco-vt-channel:
 	$(ECO_VT_CHANNEL)
