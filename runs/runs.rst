@@ -1306,3 +1306,69 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - c11_resets_lane_order.rst
+   * - C13e
+     - 37f5ae6 (flow; RTL b7947b3)
+     - huchen_channel
+     - C13 with the sizing ECO in three passes and the threshold chain after each: pass 1 (12 resized, 9 buffers out, 617 nets routed again), pass 2 (2 resized, 2 buffers put back), pass 3 (2 port registers to SDFHx4), finished
+     - +2.3 (flow's view, ch_req_valid)
+     - \-
+     - +8.3 (FF)
+     - \-
+     - 0
+     - \-
+     - c13e_t13_size_eco_scan_order.rst
+   * - T12
+     - 1633730 (top RTL 1e4c2d8), C13's views
+     - huchen_ge
+     - placed again and through the tree stage and global routing with the scan chains' leaf tour: tree stage -16.7 ps after repair; shift hold -65.2 ps at FF on two partition scan inputs
+     - -5.0 (GRT, from -382.8)
+     - \-
+     - +10.0 (SS, GRT)
+     - 0
+     - \-
+     - \-
+     - c13e_t13_size_eco_scan_order.rst
+   * - T13
+     - b0e56e5 (top RTL 1e4c2d8), C13's views
+     - huchen_ge
+     - T12's placement, tree stage with the scan-input hold buffers (shift hold +10.0 ps at SS, +4.9 ps at FF) and global routing; detailed routing stopped in its first pass (60%, 36,914 violations, 28 GB) to free memory for C13e
+     - -5.0 (GRT, from -382.8)
+     - \-
+     - +10.0 (SS, GRT)
+     - 0
+     - \-
+     - \-
+     - c13e_t13_size_eco_scan_order.rst
+   * - S29
+     - 4d5398e
+     - huchen_channel
+     - signoff run --record on C13e: SIGNOFF OPEN, 24 groups pass (slack, electrical, clocks, DRC, LVS, IR, crossings, RTL, equivalence among them); bench, coverage, gatesim and mutants open on the listed bank-flag runs
+     - +2.33
+     - \-
+     - +8.27 (FF)
+     - \-
+     - pass
+     - 6747.4
+     - c13e_t13_size_eco_scan_order.rst
+   * - LC15
+     - 37f5ae6
+     - huchen_channel
+     - project's layout checks on C13e: scan shift, flat timing in both modes at SS and FF, and shares pass; clk_ch skew 92.6 ps and port registers 179.9 to 186.5 ps fail
+     - 0.00 (flat, no miss)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c13e_t13_size_eco_scan_order.rst
+   * - T14
+     - a433801 (top RTL 1e4c2d8), C13e's views
+     - huchen_ge
+     - T13's placement, tree stage and global routing again with C13e's routed views
+     - T14_WNS
+     - \-
+     - T14_HOLD
+     - 0
+     - \-
+     - \-
+     - c13e_t13_size_eco_scan_order.rst

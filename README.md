@@ -6,7 +6,7 @@ row so that a row is opened once per batch, and returns the elements in index or
 built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) as a top level, `huchen_ge`, with eight hardened channel
 partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 
-![Routed channel partition, run C13](runs/huchen_channel_route.png)
+![Routed channel partition, run C13e](runs/huchen_channel_route.png)
 
 ![Routed top, run T7b](runs/huchen_ge_route.png)
 
@@ -24,14 +24,20 @@ interface gives, a cycle later than before, and the sustained rate is a listed m
 runs/rate_flag_timing.rst).
 
 The partition was laid out again with the mends. C11 (commit 0c14210, without the lane-order mend)
-missed the channel request outputs by 35.1 ps after routing. C13 (commit b7947b3) reads setup -3.8 ps at
-SS in the flow's own view after routing and the threshold ECO, whose new recover pass holds SLVT cells at
-27.50% of the cells. Sign-off run S28 on C13, from the commit it was built from, reads `SIGNOFF FAIL`
-with 23 groups passing (clocks, electrical, DRC, LVS, IR drop, crossings, RTL and equivalence among
-them, hold +8.2 ps). It fails on slack alone: setup -3.77 ps at SS on two endpoints of the bucket
-choice's pair search and -2.47 ps on `ch_req_data[16]`, which the threshold ECO leaves and which are
-listed in signoff/pending. Bench, coverage, gate-level runs and mutants stay open on the listed 5-cycle
-bank-flag runs.
+missed the channel request outputs by 35.1 ps after routing. C13 (commit b7947b3) read setup -3.77 ps at
+SS on two endpoints of the bucket choice's pair search and -2.47 ps on `ch_req_data[16]` in sign-off run
+S28, which the threshold ECO left. Run C13e is C13 with the post-route sizing ECO
+(`flow/scripts/eco_size.tcl`, part of `route-channel` at commit 37f5ae6) in three passes, each followed
+by the threshold chain: larger drive strengths on the missing paths, eight buffers taken out in front of
+channel data outputs, and the changed nets routed again with no violation. The flow reads setup +2.3 ps
+at SS and hold +8.3 ps at FF on its routed wires (runs/c13e_t13_size_eco_scan_order.rst). Its passes
+were run with three successive versions of the stage, so a build from the committed flow repeats none of
+them exactly. Sign-off run S29 on C13e, at commit 4d5398e, reads
+`SIGNOFF OPEN` with 24 groups passing, slack among them (setup +2.33 ps at SS, hold +8.27 ps at FF); it
+is open on bench, coverage, mutants and gate-level runs alone, all behind the listed 5-cycle bank-flag
+runs. The project's layout checks on C13e (run LC15) pass scan shift, flat timing in both modes at SS
+and FF, and the shares, and miss the `clk_ch` skew (92.6 ps against 80) and the port registers' place
+in the tree (179.9 to 186.5 ps against the plan's 170).
 
 The top's current database is T7g (the rate RTL of commit e799d49 with C6's partition), signed off in
 run S22: `SIGNOFF OPEN` with 21 groups passing, func setup and hold met at every corner, and these
@@ -45,33 +51,35 @@ misses, each in signoff/pending with its cause:
 - the `clk_chN` nets without parasitics, and the core reset at the stations' `elem_bank` registers.
 
 The top has not yet been routed in detail with the changes since T7g. With the new top RTL and C11's
-views (run T11) it reached global routing with no overflow, but setup read -484.9 ps there before repair
-and -107.3 ps after 150 repair iterations, and the run was stopped; its paths have not been read. At
-placement without repair (run T10a) the `clk_core` tree brings the partition pins to 269 to 271 ps and the
-top's own sinks to 480 to 594 ps, the latest at the west end's station registers behind the tree
-builder's long-wire buffers. Two tree changes tried at placement (T10b and T10c) did not help and are not
-in the flow. Earlier runs T9 to T9f are in runs/c9_drain_top_tree.rst.
+views (run T11) global routing read -107.3 ps after repair. The scan chains, reordered after the tree,
+had stretched 295 shift hops past 100 um, each loading a register's functional output; with the leaves
+now in a nearest-neighbour tour (run T12) the tree stage's repair ends at -16.7 ps and global routing
+at -5.0 ps with no overflow and hold +10.0 ps, the worst at the channel request outputs through the
+partition's view from before C13e, which C13e raises by about 11 ps. Run T13 adds a buffer beside the
+two north scan inputs that are wired straight to partition pins, whose shift-mode hold T12 missed by
+65 ps at FF (+4.9 ps after it). T13's detailed routing was started and stopped in its first pass, to
+leave the machine's memory to the partition's ECO routing beside it. Earlier runs T9 to T9f are in runs/c9_drain_top_tree.rst.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | missed: mean 4.472 over seeds 1 to 40 in 15,000-cycle windows, 32 of them under 4.5 (R7; 4.489 before the lane-order mend, R6; 4.486 over seeds 1 to 120, R2); 4.565 at seed 1 in the bench's own window (FL5), which the sign-off goal reads; 4.51 in the reference model with the flag as the interface gives (R3). With the channel model freeing each closed bank a cycle early, as before commit d84c1ea, the same RTL gave 4.614 (R1) | R7, FL5, b7947b3; R6, 7b1d53b; R1 to R3, 57f1407 |
-| Partition setup at SS | within 5% at placement, met at sign-off | missed by 3.77 ps at SS on 2 endpoints of the bucket choice's pair search, and by 2.47 ps on `ch_req_data[16]` (S28 on C13, commit b7947b3, after the threshold ECO); C11 -35.1 ps in the flow's view; before the mends +1.9 ps (S27 on C10b) and +0.9 ps (S25 on C7b) | S28, C13, b7947b3; C11; S27, C10b |
-| Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner, +8.2 ps at FF (S28 on C13); +9.0 ps (S27 on C10b; S26 on C9 read -9.7 ps at FF on the scan input before its extra margin) | S28, C13, b7947b3; S27, C10b |
-| Partition electrical | Liberty and SDC limits, a buffer at every port | met (S28 on C13, S27 on C10b); S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S28, C13, b7947b3; S27, C10b |
+| Partition setup at SS | within 5% at placement, met at sign-off | met, +2.33 ps at SS (S29 on C13e, the sizing ECO on C13); C13 missed by 3.77 ps on the bucket choice's pair search and by 2.47 ps on `ch_req_data[16]` (S28); C11 -35.1 ps in the flow's view; before the mends +1.9 ps (S27 on C10b) | S29, C13e, 4d5398e; S28, C13, b7947b3; S27, C10b |
+| Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner, +8.27 ps at FF (S29 on C13e); +8.2 ps (S28 on C13); +9.0 ps (S27 on C10b) | S29, C13e, 4d5398e; S28, C13, b7947b3 |
+| Partition electrical | Liberty and SDC limits, a buffer at every port | met (S29 on C13e, S28 on C13); S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S29, C13e, 4d5398e; S28, C13, b7947b3 |
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
-| Top setup and hold at global routing | met | T7b (rate RTL): setup -58.1 ps (`scan_out[18]`, a partition's `clk_core` scan output in func mode), hold +0.9 ps; T5: setup -4.3 ps, hold -6.3 ps; T3 read -152.8 and -63.4 ps | T7b, 72df8d6; T5 |
+| Top setup and hold at global routing | met | new top RTL with the scan chains' leaf tour: setup -5.0 ps (the channel request outputs through the partition's view from before C13e), hold +10.0 ps, no overflow (T12 and T13); T11 -107.3 ps before the tour; T7b (rate RTL): setup -58.1 ps, hold +0.9 ps | T13, b0e56e5; T12, 1633730; T11; T7b, 72df8d6 |
 | Top setup and hold at sign-off | met | rate RTL, after three more threshold ECO passes (S21 on T7f, and S22 on T7g with the same items): func setup and hold met at every corner, shift hold met at SS; channel request outputs -0.95 ps at SS (16 outputs, through the partition's view); shift hold -2.7 ps at FF (`scan_in[16]` into a partition pin). Before them (S19 on T7b): setup -15.8 ps at SS, shift hold -28.3 ps at SS and -4.9 ps at FF. Older RTL (S17 on T5b): setup -18.7 ps, shift hold -8.4 ps at FF | S22, T7g, 8a7fdc6; S21, T7f, 3913905; S19, T7b, 984aeca; S17, T5b |
 | Top IR drop | at most 2% | with the chip's M8 feed grid (a point wherever an M8 strap, one of each net every 20 um, crosses an M7 strap of its net): VDD 1.30%, VSS 2.24%, worst beside the reorder banks (Q2 on T7g); with bumps on M7 every 40 um 4.51% and 4.43% (S21), and three grids missed before that | Q2, T7g, 6522721; S21, T7f |
-| `clk_ch` insertion, partition | at most 350 ps | 139.8 to 265.3 ps (C13); 149.2 to 252.5 ps (C10b); 167.5 to 282.4 ps (C7) | LC14 on C13, b7947b3; LC13 on C10b; LC11 on C7 |
+| `clk_ch` insertion, partition | at most 350 ps | 140.1 to 267.1 ps (C13e); 139.8 to 265.3 ps (C13); 149.2 to 252.5 ps (C10b) | LC15 on C13e, 37f5ae6; LC14 on C13; LC13 on C10b |
 | `clk_core` insertion through the hierarchy | at most 595 ps | 432.2 to 671.4 ps through the hierarchy, skew 239.2 ps outside the schedule against 100 ps (own clock-tree check; T5b: 437.5 to 658.4 ps, 220.9 ps) | LC7 on T7b; LC9 on T7g (the same) |
-| Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | partition 91.0 ps (missed) and 57.0 ps (C13); C10b 80.7 and 67.8 ps; C7b 75.2 and 67.3 ps; top `clk_core` 239.2 ps (missed) | LC14 on C13, b7947b3; LC13 on C10b; LC12 on C7b; LC10 on T7g |
-| Channel outputs | 350 ps after the `clk_ch` pin | `ch_req_data[16]` missed by 2.47 ps, 1 of 126 (S28 on C13); met in S27 on C10b and S13 on C6; C11 missed by 35.1 ps in the flow's view | S28, C13, b7947b3; S27, C10b |
-| Hold-buffer area | under 8% of standard-cell area | partition 2.22% (C13; C10b 2.30%, C6 9.54%); top 3.65% | LC14 on C13, b7947b3; LC10 on T7g with C6, db905c2 |
-| SLVT share | at most 28% of cells | partition 27.50% (C13, after the threshold ECO's recover pass, which took 186 cells back to LVT from 27.91%; C10b 29.32%); top 25.13% | LC14 on C13, b7947b3; LC13 on C10b; LC10 on T7g with C6 |
-| Partition utilization | 54 +-3%, on the placed partition | 54.1% placed (57.9% routed, reported) | LC14 on C13, b7947b3 |
+| Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | partition 92.6 ps (missed) and 57.1 ps (C13e); C13 91.0 and 57.0 ps; C10b 80.7 and 67.8 ps; top `clk_core` 239.2 ps (missed) | LC15 on C13e, 37f5ae6; LC14 on C13; LC13 on C10b; LC10 on T7g |
+| Channel outputs | 350 ps after the `clk_ch` pin | met, all 126 (S29 on C13e; `ch_req_valid` +2.3 ps and `ch_req_data[16]` +8.4 ps in the flow's view); C13 missed `ch_req_data[16]` by 2.47 ps (S28); C11 by 35.1 ps in the flow's view | S29, C13e, 4d5398e; S28, C13, b7947b3 |
+| Hold-buffer area | under 8% of standard-cell area | partition 2.22% (C13e and C13; C10b 2.30%, C6 9.54%); top 3.65% | LC15 on C13e, 37f5ae6; LC10 on T7g with C6, db905c2 |
+| SLVT share | at most 28% of cells | partition 27.49% (C13e; 27.50% on C13 after the threshold ECO's recover pass; C10b 29.32%); top 25.13% | LC15 on C13e, 37f5ae6; LC14 on C13; LC10 on T7g with C6 |
+| Partition utilization | 54 +-3%, on the placed partition | 54.1% placed (57.8% routed, reported) | LC15 on C13e, 37f5ae6 |
 | Channels between partitions | at most 12 um | 10.368 um | T3 |
 | Outline | `die_area_um2` goals: partition at most 14,000 um2, die at most 220,000 um2 | partition 13,575 um2 (99.36 x 136.62 um, passes in S23); die 213,791 um2 (864.432 x 247.320 um, T7g) | S23, C7; T7g |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
@@ -105,11 +113,11 @@ Every item is in signoff/pending with its figure and cause; the main ones:
   flag as the interface gives, 7 of 12 runs fail it with 41 late flags (run FL5, the top's bench group
   on commit b7947b3, each run's causes in signoff/pending), and coverage cannot run until they pass. At
   the gate level the same tests fail, and the mutants group cannot judge a mutant (run S27).
-- Partition (run S28 and the project's checks LC14 on C13): setup at SS missed by 3.77 ps on the bucket
-  choice's pair search and by 2.47 ps on `ch_req_data[16]`, which the threshold ECO leaves and which need
-  a sizing ECO with new routing; `clk_ch` skew outside the schedule 91.0 ps against 80; the port
-  registers at 179.5 to 186.1 ps after the `clk_ch` pin against the plan's 170 ps, which sign-off's 50 ps
-  window around the `clk_ch` mean holds from below.
+- Partition (run S29 and the project's checks LC15 on C13e): `clk_ch` skew outside the schedule 92.6 ps
+  against 80; the port registers at 179.9 to 186.5 ps after the `clk_ch` pin against the plan's 170 ps,
+  which sign-off's 50 ps window around the `clk_ch` mean holds from below. C13e's sizing passes were run
+  with three successive versions of the ECO stage, and a build from the committed flow does not repeat
+  them exactly.
 - Top: the items above; the `clk_core` trunk, 251.1 to 371.3 ps to the partition pins against 250 ps
   (run LC10), and 327 to 330 ps at placement in the new balanced trunk (run T9d), whose 490 um to P0
   and P7 the plan's 250 ps, set for 290 um, does not cover; the top is not yet rebuilt through routing
@@ -146,13 +154,13 @@ with its landing checks (unconstrained endpoints, unmatched constraints, illegal
 supplies, and `flow/check_floorplan.py` with its self-test), the self-test of the threshold ECO's slew
 report reader (`checks/eco/slew_report_selftest.tcl`), `signoff run --early` on the placed
 partition and on the top's synthesized netlist, and the configuration-reset check on that netlist
-(`make cfg-reset-check`). It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine; 21 minutes at commit 6e6ba8d (6 passed, 0 failed), beside the project's layout checks of the top; 22.8 minutes at commit f9ec02d (7 passed, 0 failed), beside sign-off run S22; 15.3 minutes at commit ba32ffc (7 passed, 0 failed), beside the layout checks of run LC9. At commit f3f5ade, with the bank-flag rule listed open in the bench and coverage groups, it took 24 minutes (7 passed, 0 failed) beside bench diagnosis runs; at f8e791f 7 passed, 0 failed. At commit 250d47a it took 36 minutes (7 passed, 0 failed) beside a partition's detailed routing, and at commit 4758190 23 minutes (7 passed, 0 failed) beside a top clock-tree run. With the configuration-reset check added, it took 40 minutes at commit c8c8c26 (8 passed, 0 failed) beside a partition's detailed routing and sign-off run S28.
+(`make cfg-reset-check`). It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine; 21 minutes at commit 6e6ba8d (6 passed, 0 failed), beside the project's layout checks of the top; 22.8 minutes at commit f9ec02d (7 passed, 0 failed), beside sign-off run S22; 15.3 minutes at commit ba32ffc (7 passed, 0 failed), beside the layout checks of run LC9. At commit f3f5ade, with the bank-flag rule listed open in the bench and coverage groups, it took 24 minutes (7 passed, 0 failed) beside bench diagnosis runs; at f8e791f 7 passed, 0 failed. At commit 250d47a it took 36 minutes (7 passed, 0 failed) beside a partition's detailed routing, and at commit 4758190 23 minutes (7 passed, 0 failed) beside a top clock-tree run. With the configuration-reset check added, it took 40 minutes at commit c8c8c26 (8 passed, 0 failed) beside a partition's detailed routing and sign-off run S28. At commit 37f5ae6 it took 35 minutes (8 passed, 0 failed) beside the partition's sizing-ECO routing and finishing.
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
 
 | Level | Targets, in order |
 |---|---|
-| `huchen_channel` | `synth-channel`, `floorplan-channel`, `pdn-channel`, `scan-channel`, `gplace-channel`, `place-channel`, `abstract-channel`, `loops-channel`, `image-channel`, `cts-channel`, `cts-views-channel`, `route-channel`, `final-channel`, `views-channel`, `schedule-channel`, `eco-vt-channel` (part of `route-channel`), `eco-hold-channel` (out of the build) |
+| `huchen_channel` | `synth-channel`, `floorplan-channel`, `pdn-channel`, `scan-channel`, `gplace-channel`, `place-channel`, `abstract-channel`, `loops-channel`, `image-channel`, `cts-channel`, `cts-views-channel`, `route-channel`, `final-channel`, `views-channel`, `schedule-channel`, `eco-vt-channel` and `eco-size-channel` (both part of `route-channel`), `eco-hold-channel` (out of the build) |
 | `huchen_ge` | `synth-top`, `floorplan-top`, `pdn-top`, `scan-top`, `gplace-top`, `place-top`, `loops-top`, `image-top`, `cts-top`, `route-top` (ends with `eco-vt-top` and `eco-grid-top`), `final-top`, `image-route-top`, `eco-clock-top` (out of the build) |
 
 `make signoff` builds both levels to GDS and runs `signoff` on each, the four-state reset check
