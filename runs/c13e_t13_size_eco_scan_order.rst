@@ -142,3 +142,15 @@ scan shift through both chains, flat timing in func and shift mode at SS and FF,
 (SLVT 27.49%, hold buffers 2.22%, placed utilization 54.1%) pass; the clock-tree check fails on the
 ``clk_ch`` skew outside the schedule, 92.6 ps against 80 (140.1 to 267.1 ps, mean 216.0), and on the 48
 port registers at 179.9 to 186.5 ps after the ``clk_ch`` pin against the plan's 170 ps.
+
+The top against C13e's views (run T14)
+--------------------------------------
+
+Run T14 takes T13's placement through the tree stage and global routing again with C13e's routed views
+(flow of commit a433801). The tree stage's repair ends at -2.7 ps (T13: -16.7 ps) and hold +9.5 ps, and
+the shift-hold stage as T13's (+10.0 ps at SS, +4.9 ps at FF). Global routing ends with no overflow
+(15.02% usage); its setup repair ends at -3.1 ps on 8 endpoints, the worst at ``ch1_req_valid``
+(``ch_req_valid`` has +2.3 ps inside the partition). Its hold repair stayed at -42.8 ps on
+``g_lane[1].u_addr_lane/base[7]``'s scan input for about 1,000 iterations and then ended at +10.0 ps with
+2,129 hold buffers, against T13's 489; the paths that took them have not been read. T14's global-routing
+database is where the top's detailed routing starts next.

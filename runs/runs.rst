@@ -1364,10 +1364,10 @@ standard-cell area without fill. A dash means that the stage did not produce the
    * - T14
      - a433801 (top RTL 1e4c2d8), C13e's views
      - huchen_ge
-     - T13's placement, tree stage and global routing again with C13e's routed views
-     - T14_WNS
+     - T13's placement, tree stage (-2.7 ps after repair) and global routing again with C13e's routed views, no overflow
+     - -3.1 (GRT, ch1_req_valid)
      - \-
-     - T14_HOLD
+     - +10.0 (SS, GRT; 2,129 hold buffers)
      - 0
      - \-
      - \-

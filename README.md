@@ -58,7 +58,9 @@ at -5.0 ps with no overflow and hold +10.0 ps, the worst at the channel request 
 partition's view from before C13e, which C13e raises by about 11 ps. Run T13 adds a buffer beside the
 two north scan inputs that are wired straight to partition pins, whose shift-mode hold T12 missed by
 65 ps at FF (+4.9 ps after it). T13's detailed routing was started and stopped in its first pass, to
-leave the machine's memory to the partition's ECO routing beside it. Earlier runs T9 to T9f are in runs/c9_drain_top_tree.rst.
+leave the machine's memory to the partition's ECO routing beside it. Run T14 takes the top through the
+tree stage and global routing again with C13e's routed views: setup -3.1 ps (`ch1_req_valid`), hold
++10.0 ps with 2,129 hold buffers, no overflow; the top's detailed routing starts from it. Earlier runs T9 to T9f are in runs/c9_drain_top_tree.rst.
 
 ## Targets and measured results
 
@@ -70,7 +72,7 @@ leave the machine's memory to the partition's ECO routing beside it. Earlier run
 | Partition electrical | Liberty and SDC limits, a buffer at every port | met (S29 on C13e, S28 on C13); S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S29, C13e, 4d5398e; S28, C13, b7947b3 |
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
-| Top setup and hold at global routing | met | new top RTL with the scan chains' leaf tour: setup -5.0 ps (the channel request outputs through the partition's view from before C13e), hold +10.0 ps, no overflow (T12 and T13); T11 -107.3 ps before the tour; T7b (rate RTL): setup -58.1 ps, hold +0.9 ps | T13, b0e56e5; T12, 1633730; T11; T7b, 72df8d6 |
+| Top setup and hold at global routing | met | new top RTL with the scan chains' leaf tour and C13e's views: setup -3.1 ps (`ch1_req_valid`), hold +10.0 ps, no overflow (T14); with C13's views setup -5.0 ps (the channel request outputs through the partition's view from before C13e), hold +10.0 ps, no overflow (T12 and T13); T11 -107.3 ps before the tour; T7b (rate RTL): setup -58.1 ps, hold +0.9 ps | T14, a433801; T13, b0e56e5; T12, 1633730; T11; T7b, 72df8d6 |
 | Top setup and hold at sign-off | met | rate RTL, after three more threshold ECO passes (S21 on T7f, and S22 on T7g with the same items): func setup and hold met at every corner, shift hold met at SS; channel request outputs -0.95 ps at SS (16 outputs, through the partition's view); shift hold -2.7 ps at FF (`scan_in[16]` into a partition pin). Before them (S19 on T7b): setup -15.8 ps at SS, shift hold -28.3 ps at SS and -4.9 ps at FF. Older RTL (S17 on T5b): setup -18.7 ps, shift hold -8.4 ps at FF | S22, T7g, 8a7fdc6; S21, T7f, 3913905; S19, T7b, 984aeca; S17, T5b |
 | Top IR drop | at most 2% | with the chip's M8 feed grid (a point wherever an M8 strap, one of each net every 20 um, crosses an M7 strap of its net): VDD 1.30%, VSS 2.24%, worst beside the reorder banks (Q2 on T7g); with bumps on M7 every 40 um 4.51% and 4.43% (S21), and three grids missed before that | Q2, T7g, 6522721; S21, T7f |
 | `clk_ch` insertion, partition | at most 350 ps | 140.1 to 267.1 ps (C13e); 139.8 to 265.3 ps (C13); 149.2 to 252.5 ps (C10b) | LC15 on C13e, 37f5ae6; LC14 on C13; LC13 on C10b |
