@@ -345,6 +345,12 @@ once it sees ``status_ready`` at 1 and has finished marking the outstanding sequ
 which takes up to 64 ``clk_core`` cycles after the marker. ``STATUS`` bit N shows this combined state. ``status_ready`` passes the strip through no
 fewer pipeline stages than the elements, so the top never sees a stale 1 behind the marker.
 
+A channel reset that asserts before partition N has taken the end marker joins the abort under way, with
+no second marker. One that asserts after the end marker has been sent, before ``status_ready`` has risen,
+may join it or start a new abort with its own marker. A channel reset that asserts after a core reset,
+before ``status_ready`` has risen again, may be taken as part of the core reset, with no abort, and
+channel N's requests then wait at the top until it ends.
+
 Crossing resets
 ~~~~~~~~~~~~~~~
 

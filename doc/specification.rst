@@ -416,10 +416,13 @@ Abort
 
 A channel reset clears the whole channel side (drain, busy bits, pending FIFO pointers and element
 buffer), since the controller is reset with it and owes nothing. The core side starts the abort when it
-sees the channel side arrive at stopped while it is not stopped itself, so every channel reset alone
-aborts, whatever the partition holds. A channel reset during an abort joins it, because the top takes one
-marker for each abort, and one that comes after a core reset, before the core side has seen the channel
-side clear for it, is part of that core reset (see Model checking). The core side lowers
+sees the channel side arrive at stopped while it is not stopped itself, so a channel reset alone aborts,
+whatever the partition holds, except in the cases that the Huchen-GE interface document states at the
+ports (section Abort of channel N). One that comes while the core side is still aborting joins that
+abort, with no second marker. The core side ends its abort once the end marker is in and the crossings
+run again, some register stages before ``status_ready`` shows it, so one that comes after the end marker
+has been sent may join it or start a new abort. One that comes after a core reset, before the core side
+has seen the channel side clear for it, is part of that core reset (see Model checking). The core side lowers
 ``status_ready``, stops sending elements, discards its batches and descriptors, and sinks arriving
 requests with their credits. Once it holds all 8 return credits it sends the abort marker. It then
 discards every request up to and including the end marker, and raises ``status_ready`` when the end

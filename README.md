@@ -126,10 +126,9 @@ Every item is in signoff/pending with its figure and cause; the main ones:
   with it (run T9e stopped in global routing's hold repair); flat shift-mode hold -139.95 ps at SS, from the two levels' different scan-clock references
   and the partitions' element outputs (run LC10); the 2,742 south ports meet the partitions' port buffers
   with no top buffer.
-- A channel reset that comes while the crossing restarts after a core reset, before the core side has
-  seen the channel side clear, starts no abort (specification, Model checking). `status_ready` stays 0,
-  but a long channel reset there holds that channel's requests at the top until it ends. No test covers
-  it.
+- No bench run covers a channel reset that comes after a core reset, before `status_ready` has risen
+  again, which the interface lets the partition take as part of the core reset (Huchen-GE interface,
+  section Abort of channel N).
 - The crossings group of `signoff` cannot see the configuration reset used as data in `clk_core`: it
   ends paths at the `clk_cfg` reset_sync's flops and counts `clk_cfg` and `clk_core` as one domain, so
   it passed both before and after the synchronizer of commit 549f364 with the narrowed reset entry.
