@@ -46,20 +46,23 @@
       ready_force_low[c] = low;
   endtask
 
-  // Sustained throughput on uniform random indices
+  // Sustained throughput on uniform random indices. One seed's figure scatters by about 0.05 over 5,000
+  // cycles and by about 0.015 over this window, under half its distance from the 4.5 floor
+  localparam int WORKLOAD_WARMUP = 1000;
+  localparam int WORKLOAD_WINDOW = 60000;
   task automatic run_workload();
     int first_beats;
     logic [63:0] first_cycle;
     real rate;
-    watchdog_ns = 12000.0;
+    watchdog_ns = 1.2 * period_ns * real'(WORKLOAD_WARMUP + WORKLOAD_WINDOW) + 12000.0;
     start_up();
     $display("%0.3f ns: workload warm-up", $realtime);
     feed_kind = UNIFORM;
     feeding = 1;
-    wait_core(800);
+    wait_core(WORKLOAD_WARMUP);
     first_beats = delivered_beats;
     first_cycle = core_cycle;
-    wait_core(3000);
+    wait_core(WORKLOAD_WINDOW);
     rate = 8.0 * real'(delivered_beats - first_beats) / real'(core_cycle - first_cycle);
     $display("%0.3f ns: measured over %0d cycles", $realtime, core_cycle - first_cycle);
     $display("FIGURE elements_per_cycle %0.3f", rate);
