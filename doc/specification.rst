@@ -973,16 +973,16 @@ reference model, elements per cycle   at least 4.5, aim 5.0   4.51 (seeds 1 to 3
 (``--fresh``), flag as the interface                          4.487, 4.534); 4.61 with
 gives                                                         the model's own flag
 batch size chosen                     about 10                at most 16                   M1
-workload run, elements per cycle      at least 4.5, aim 5.0   4.565 (seed 1, the bench's   FL5, commit b7947b3
-                                                              3,996 cycles)
-workload run, seeds 1 to 40,          at least 4.5            mean 4.472 (missed),         R7, commit b7947b3
-15,000 cycles each                                            standard error 0.005; 32
-                                                              seeds under 4.5, 4.396 to
-                                                              4.533
+workload run, elements per cycle      at least 4.5, aim 5.0   4.475 (missed; seed 1,       FL6, commit 50f248b
+                                                              60,000 cycles)
+workload run, seeds 1 to 40,          at least 4.5            mean 4.465 (missed),         R8, commit 50f248b
+60,000 cycles each                                            standard deviation 0.018;
+                                                              4.416 to 4.498, none at 4.5
 ====================================  ======================  ===========================  ======================
 
-The figure of one seed scatters by about 0.03 around the mean of its RTL over 15,000 cycles, and by about
-0.09 over the bench's 3,000, so compare RTL changes over many seeds and long windows. With the flag a
+The workload run counts 60,000 ``clk_core`` cycles after 1,000 of warm-up, since the figure of one seed
+scatters by about 0.05 over 5,000 cycles and by 0.018 over 60,000 (R8), half its distance from 4.5;
+compare RTL changes over many seeds. With the flag a
 cycle early, as the channel model had it before, the RTL before the lane-order mend of commit b7947b3
 gives a mean of 4.614 over seeds 1 to 40 (run R1) against 4.489 (R2), and the mend costs 0.017 over the
 same seeds (R7). The

@@ -207,8 +207,8 @@ Huchen-GE design review, and those marked "second review" to its second review t
      - What it covers
      - Review fault
    * - ``workload``
-     - Uniform random indices at full rate, every port ready. After 800 cycles of warm-up it counts the
-       elements returned over 3,000 ``clk_core`` cycles and prints ``FIGURE elements_per_cycle``.
+     - Uniform random indices at full rate, every port ready. After 1,000 cycles of warm-up it counts the
+       elements returned over 60,000 ``clk_core`` cycles and prints ``FIGURE elements_per_cycle``.
      - 1 throughput
    * - ``backpressure``
      - Mixed indices (uniform, clustered, bank conflicts, repeated) with 30% idle index cycles,

@@ -140,3 +140,30 @@ c11_resets_lane_order.rst), with the same copy of the bench and seeds 1 to 40. A
 against R6 on the same seeds the mend costs 0.017 elements a cycle (paired standard error 0.007). The
 bench group's workload run at seed 1, whose 3,996-cycle window the sign-off goal reads, gives 4.565
 (run FL5). The rate stays a listed miss.
+
+Runs R8 and FL6: the workload's window
+--------------------------------------
+
+The workload run measured 3,000 cycles after 800 of warm-up, and the sign-off goal read its 4.565 at seed
+1 while the mean over long windows missed 4.5. R8 runs ``test=workload`` on the RTL of commit 50f248b
+from a copy of the bench in the build folder that takes the warm-up and the window as plusargs (and, for
+the first set below, prints each 5,000-cycle segment), built with the bench group's Verilator options
+and cell models, beside the top's detailed routing:
+
+- seeds 1 to 12 over 60,000 cycles from the start, in 5,000-cycle segments: the first segment, which
+  holds the start-up and the filling of the window, gives a mean of 4.390, the other 132 segments a mean
+  of 4.460 with a standard deviation of 0.056;
+- seeds 1 to 36 over 5,000 cycles after 0, 1,000, 2,000, 4,000 and 8,000 cycles of warm-up: means 4.389,
+  4.464, 4.467, 4.467 and 4.476 (standard errors about 0.009), so 1,000 cycles take the run past the fill;
+- after 1,000 cycles of warm-up, the standard deviation over seeds of one seed's figure: 0.025 over
+  15,000 cycles and 0.028 over 30,000 (seeds 1 to 24), 0.020 over 50,000 (seeds 1 to 24), 0.018 over
+  60,000 (seeds 1 to 40: mean 4.465, 4.416 to 4.498, none at 4.5) and 0.010 over 100,000 (seeds 1 to 24:
+  mean 4.464, 4.449 to 4.486). Every run printed ``BENCH PASS``.
+
+Commit 50f248b sets the bench's window to 60,000 cycles after 1,000 of warm-up: there the scatter is
+about half the distance of the mean from 4.5. An 80,000-cycle window was tried in the bench group beside
+the routing (4.472 at seed 1): its runs took 51 s in all, over the 40 s that sign-off asks for the runs
+together, and it was not kept. FL6 is the bench group (``signoff run --only bench``) on commit 50f248b:
+18 of 25 items pass, the seven runs of the bank-flag rule fail as in FL5, the runs take 21.4 s in all,
+and the workload run prints 4.475 at seed 1 over 60,000 cycles with no late flag and no lane-order miss.
+The goal now reads the sustained rate and fails with it; it stays a listed miss.

@@ -1372,3 +1372,25 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - c13e_t13_size_eco_scan_order.rst
+   * - R8
+     - 50f248b
+     - huchen_ge
+     - workload from a copy of the bench with its window as a plusarg: scatter of one seed 0.056 over 5,000 cycles, 0.018 over 60,000; seeds 1 to 40 over 60,000 cycles after 1,000 mean 4.465, none at 4.5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rate_flag_timing.rst
+   * - FL6
+     - 50f248b
+     - huchen_ge
+     - signoff run --only bench: 18 of 25 items, the 7 runs of the bank-flag rule fail as in FL5; workload 4.475 at seed 1 over 60,000 cycles; runs 21.4 s in all
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rate_flag_timing.rst

@@ -66,7 +66,7 @@ tree stage and global routing again with C13e's routed views: setup -3.1 ps (`ch
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | missed: mean 4.472 over seeds 1 to 40 in 15,000-cycle windows, 32 of them under 4.5 (R7; 4.489 before the lane-order mend, R6; 4.486 over seeds 1 to 120, R2); 4.565 at seed 1 in the bench's own window (FL5), which the sign-off goal reads; 4.51 in the reference model with the flag as the interface gives (R3). With the channel model freeing each closed bank a cycle early, as before commit d84c1ea, the same RTL gave 4.614 (R1) | R7, FL5, b7947b3; R6, 7b1d53b; R1 to R3, 57f1407 |
+| Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | missed: 4.475 at seed 1 in the workload run's 60,000 cycles, which the sign-off goal reads (FL6); a mean of 4.465 over seeds 1 to 40, none at 4.5 (R8); 4.51 in the reference model with the flag as the interface gives (R3). With the channel model freeing each closed bank a cycle early, as before commit d84c1ea, the RTL of commit 57f1407 gave 4.614 over 15,000 cycles (R1) | FL6, R8, 50f248b; R1 to R3, 57f1407 |
 | Partition setup at SS | within 5% at placement, met at sign-off | met, +2.33 ps at SS (S29 on C13e, the sizing ECO on C13); C13 missed by 3.77 ps on the bucket choice's pair search and by 2.47 ps on `ch_req_data[16]` (S28); C11 -35.1 ps in the flow's view; before the mends +1.9 ps (S27 on C10b) | S29, C13e, 4d5398e; S28, C13, b7947b3; S27, C10b |
 | Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner, +8.27 ps at FF (S29 on C13e); +8.2 ps (S28 on C13); +9.0 ps (S27 on C10b) | S29, C13e, 4d5398e; S28, C13, b7947b3 |
 | Partition electrical | Liberty and SDC limits, a buffer at every port | met (S29 on C13e, S28 on C13); S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S29, C13e, 4d5398e; S28, C13, b7947b3 |
@@ -95,8 +95,8 @@ tree stage and global routing again with C13e's routed views: setup -3.1 ps (`ch
 
 Every item is in signoff/pending with its figure and cause; the main ones:
 
-- Rate: missed, a mean of 4.472 elements a cycle over seeds 1 to 40 (32 under 4.5, run R7) against the
-  4.5 floor and the 5.0 aim, although the workload run gives 4.565 at seed 1 in its own window. A bank serves one single-read bucket every 22 `clk_ch` cycles, and the
+- Rate: missed, 4.475 elements a cycle in the workload run at seed 1 (run FL6) and a mean of 4.465 over
+  seeds 1 to 40, none at 4.5 (run R8), against the 4.5 floor and the 5.0 aim. A bank serves one single-read bucket every 22 `clk_ch` cycles, and the
   64-beat window then holds each beat for about 112 cycles. A cycle off the bank's turn-around would
   need a shorter bucket choice (specification, Throughput).
 - The 5-cycle bank-flag rule: the drain now takes a bank whose flag rises while a bucket of it waits
