@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-# Channel reset reach
+# Channel and core reset reach at the partition pins
+#
+# Sign-off's crossings group stops at a hardened partition's pins and reads each as 'no flip-flop'. This
+# check stands in at those pins: each rst_chN_n reaches u_channelN/rst_ch_n alone, rst_core_n reaches
+# every partition's rst_core_n pin and no other partition pin, neither inverted, and the partition's
+# last sign-off report passes its crossings group on the partition files of this build. The core
+# reset's other loads are the top's own registers, which the crossings group judges itself.
 
 import argparse
 import hashlib
@@ -20,8 +26,19 @@ OWN_INPUTS = ("build/huchen_channel/", "constraints/huchen_channel.", "rtl/chann
 
 def trace(design, channel):
     """Follow rst_chN_n forward through buffers and inverters; return the failures and what it reached."""
+    return trace_port(design, f"rst_ch{channel}_n", {f"u_channel{channel}": "rst_ch_n"}, False)
+
+
+def trace_core(design):
+    """Follow rst_core_n to the partition pins; the top's own loads are left to sign-off."""
+    expected = {f"u_channel{channel}": "rst_core_n" for channel in range(len(PARTITIONS))}
+    return trace_port(design, "rst_core_n", expected, True)
+
+
+def trace_port(design, port, expected, other_loads):
+    """Follow a reset port forward through buffers and inverters. It must reach exactly the partition
+    pins in expected (instance to pin), not inverted; other_loads lets it reach cells of the top too."""
     top = design.modules[TOP]
-    port = f"rst_ch{channel}_n"
     failures = []
     reached = []
     cells = 0
@@ -52,17 +69,18 @@ def trace(design, channel):
                 _, output = design.single_pins(cell)
                 for bit in connections.get(output, []):
                     stack.append((bit, inverted ^ (kind == "inverter")))
-            else:
+            elif not other_loads:
                 failures.append(f"{port} reaches {instance} ({cell}) pin {pin}")
 
-    partition = f"u_channel{channel}"
     for instance, pin, inverted in reached:
-        if (instance, pin) != (partition, "rst_ch_n"):
+        if expected.get(instance) != pin:
             failures.append(f"{port} reaches {instance}/{pin}")
         elif inverted:
             failures.append(f"{port} reaches {instance}/{pin} inverted")
-    if (partition, "rst_ch_n") not in [(instance, pin) for instance, pin, _ in reached]:
-        failures.append(f"{port} does not reach {partition}/rst_ch_n")
+    pins = [(instance, pin) for instance, pin, _ in reached]
+    for instance, pin in sorted(expected.items()):
+        if (instance, pin) not in pins:
+            failures.append(f"{port} does not reach {instance}/{pin}")
     return failures, cells, reached
 
 
@@ -73,6 +91,10 @@ def check_netlist(design):
         pins = ", ".join(f"{instance}/{pin}" for instance, pin, _ in reached) or "no partition pin"
         say(f"rst_ch{channel}_n: {cells} buffers and inverters, reaches {pins}")
         failures += found
+    found, cells, reached = trace_core(design)
+    pins = ", ".join(f"{instance}/{pin}" for instance, pin, _ in reached) or "no partition pin"
+    say(f"rst_core_n: {cells} buffers and inverters on the way to the partitions, reaches {pins}")
+    failures += found
     return failures
 
 
@@ -125,7 +147,8 @@ def check_report(path, build, repository):
     return failures
 
 
-# Self-tests: u_channel1's reset pin moved to rst_ch0_n, and reports without a passing crossings group
+# Self-tests: u_channel1's reset pin moved to rst_ch0_n, u_channel2's core reset pin moved to rst_ch2_n, and
+# reports without a passing crossings group
 
 def selftest(design, report, build, repository, work):
     passed = True
@@ -141,6 +164,20 @@ def selftest(design, report, build, repository, work):
         say(f"  expected failure: {failure}")
     if not any("rst_ch0_n reaches u_channel1/rst_ch_n" in failure for failure in failures):
         say("FAIL channel resets self-test: a reset reaching another partition passed")
+        passed = False
+
+    # u_channel2's core reset pin moved to rst_ch2_n: the core reset misses it, the channel reset
+    # reaches a pin that is not its own
+    for number, (cell, instance, connections) in enumerate(top.instances):
+        if instance == "u_channel2":
+            top.instances[number] = (cell, instance, dict(connections, rst_core_n=["rst_ch2_n"]))
+    broken = Design(design.modules, TOP, design.library)
+    say("Self-test: u_channel2/rst_core_n driven by rst_ch2_n")
+    failures = check_netlist(broken)
+    for failure in failures:
+        say(f"  expected failure: {failure}")
+    if not any("rst_core_n does not reach u_channel2/rst_core_n" in failure for failure in failures):
+        say("FAIL channel resets self-test: a partition without the core reset passed")
         passed = False
 
     os.makedirs(work, exist_ok=True)
@@ -169,7 +206,8 @@ def selftest(design, report, build, repository, work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Each channel reset reaches its own partition's reset pin alone")
+    parser = argparse.ArgumentParser(description="Each channel reset reaches its own partition's reset pin alone, "
+                                     "and the core reset every partition's core reset pin")
     parser.add_argument("--netlist", required=True, help="the top's final netlist")
     parser.add_argument("--partition-netlist", required=True)
     parser.add_argument("--report", required=True, help="report.json of the partition's last sign-off run")
