@@ -1394,3 +1394,47 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - rate_flag_timing.rst
+   * - T14
+     - a433801
+     - huchen_ge
+     - detailed routing from T14's global routing (13 passes, 3 h 09 min at 8 threads, 34.1 GB), fill, net names, grid ECO, GDS; threshold ECO left out
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - t14_top_route.rst
+   * - S30
+     - 966c09e
+     - huchen_ge
+     - signoff run --only, four parts on T14: corners, parasitics, IR (VDD 1.32%, VSS 1.37%), LVS, grid, routing pass; setup -43.2 ps (clock-gate enable), hold -12.2 ps at FF; drc stopped
+     - -43.2 (SS)
+     - \-
+     - -12.2 (FF)
+     - \-
+     - \-
+     - \-
+     - t14_top_route.rst
+   * - T14b
+     - a433801
+     - huchen_ge
+     - T14 with one threshold ECO pass (299 swaps), grid ECO and GDS again
+     - -2.4 (chN_req_valid)
+     - -0.019
+     - -5.1 (FF)
+     - \-
+     - \-
+     - \-
+     - t14_top_route.rst
+   * - S31
+     - 966c09e
+     - huchen_ge
+     - whole signoff run on T14b, cut off by the machine's shutdown before its verdict; nothing recorded; 13 groups passed before it stopped
+     - -2.429 (SS)
+     - \-
+     - -5.131 (FF)
+     - \-
+     - \-
+     - \-
+     - t14_top_route.rst

@@ -8,7 +8,7 @@ partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 
 ![Routed channel partition, run C13e](runs/huchen_channel_route.png)
 
-![Routed top, run T7b](runs/huchen_ge_route.png)
+![Routed top, run T14b](runs/huchen_ge_route.png)
 
 The design is not signed off. Both levels are routed to GDS from the committed flow and run through the
 whole `signoff` command in both modes, and the work now closes what stays open, class by class.
@@ -39,28 +39,19 @@ runs. The project's layout checks on C13e (run LC15) pass scan shift, flat timin
 and FF, and the shares, and miss the `clk_ch` skew (92.6 ps against 80) and the port registers' place
 in the tree (179.9 to 186.5 ps against the plan's 170).
 
-The top's current database is T7g (the rate RTL of commit e799d49 with C6's partition), signed off in
-run S22: `SIGNOFF OPEN` with 21 groups passing, func setup and hold met at every corner, and these
-misses, each in signoff/pending with its cause:
-
-- the 16 channel request outputs, -0.95 ps at SS through the partition's view;
-- shift-mode hold -2.7 ps at FF on `scan_in[16]` into a partition;
-- slew on 13 pins at SS, and clock slew at TT on 19 of 18,521 clock pins;
-- IR drop: with the chip's M8 feed grid of the revised plan, VDD 1.30% and VSS 2.24% against 2%, worst
-  beside the reorder banks (run Q2; 4.51% with bumps on M7 every 40 um);
-- the `clk_chN` nets without parasitics, and the core reset at the stations' `elem_bank` registers.
-
-The top has not yet been routed in detail with the changes since T7g. With the new top RTL and C11's
-views (run T11) global routing read -107.3 ps after repair. The scan chains, reordered after the tree,
-had stretched 295 shift hops past 100 um, each loading a register's functional output; with the leaves
-now in a nearest-neighbour tour (run T12) the tree stage's repair ends at -16.7 ps and global routing
-at -5.0 ps with no overflow and hold +10.0 ps, the worst at the channel request outputs through the
-partition's view from before C13e, which C13e raises by about 11 ps. Run T13 adds a buffer beside the
-two north scan inputs that are wired straight to partition pins, whose shift-mode hold T12 missed by
-65 ps at FF (+4.9 ps after it). T13's detailed routing was started and stopped in its first pass, to
-leave the machine's memory to the partition's ECO routing beside it. Run T14 takes the top through the
-tree stage and global routing again with C13e's routed views: setup -3.1 ps (`ch1_req_valid`), hold
-+10.0 ps with 2,129 hold buffers, no overflow; the top's detailed routing starts from it. Earlier runs T9 to T9f are in runs/c9_drain_top_tree.rst.
+The top with the mended RTL and C13e's partition was routed to GDS as run T14 (detailed routing from
+its global routing: 13 passes, 3 h 09 min at 8 threads, 34.1 GB, no violation left) and read by the
+sign-off groups of run S30, which passed parasitics (each `clk_chN` net now has its own wire, with the
+partitions two rows above the south edge) and IR drop (VDD 1.32%, VSS 1.37% against 2%). Run T14b is T14
+with one threshold ECO pass; its whole sign-off run S31 was cut off by the machine's shutdown before its
+verdict, after 13 groups had passed and slack had read the 8 `chN_req_valid` outputs at -2.429 ps at SS
+(the partition's view from its clock pin, behind 2.3 ps of new top clock wire) and func and shift hold
+at -5.131 ps at FF on 5 return-crossbar endpoints, with slew over the limit on 3 pins at SS
+(runs/t14_top_route.rst). The last top sign-off with a verdict is S22 on T7g (the rate RTL of commit
+e799d49 with C6's partition): `SIGNOFF OPEN` with 21 groups passing. The databases of C13e, T14 and T14b
+went with the machine; both levels are being built again from the committed flow, which repeats none of
+C13e's three sizing passes exactly. The tree stage and global routing of the earlier top runs T9 to
+T14 are in runs/c9_drain_top_tree.rst and runs/c13e_t13_size_eco_scan_order.rst.
 
 ## Targets and measured results
 
@@ -73,8 +64,8 @@ tree stage and global routing again with C13e's routed views: setup -3.1 ps (`ch
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
 | Top setup and hold at global routing | met | new top RTL with the scan chains' leaf tour and C13e's views: setup -3.1 ps (`ch1_req_valid`), hold +10.0 ps, no overflow (T14); with C13's views setup -5.0 ps (the channel request outputs through the partition's view from before C13e), hold +10.0 ps, no overflow (T12 and T13); T11 -107.3 ps before the tour; T7b (rate RTL): setup -58.1 ps, hold +0.9 ps | T14, a433801; T13, b0e56e5; T12, 1633730; T11; T7b, 72df8d6 |
-| Top setup and hold at sign-off | met | rate RTL, after three more threshold ECO passes (S21 on T7f, and S22 on T7g with the same items): func setup and hold met at every corner, shift hold met at SS; channel request outputs -0.95 ps at SS (16 outputs, through the partition's view); shift hold -2.7 ps at FF (`scan_in[16]` into a partition pin). Before them (S19 on T7b): setup -15.8 ps at SS, shift hold -28.3 ps at SS and -4.9 ps at FF. Older RTL (S17 on T5b): setup -18.7 ps, shift hold -8.4 ps at FF | S22, T7g, 8a7fdc6; S21, T7f, 3913905; S19, T7b, 984aeca; S17, T5b |
-| Top IR drop | at most 2% | with the chip's M8 feed grid (a point wherever an M8 strap, one of each net every 20 um, crosses an M7 strap of its net): VDD 1.30%, VSS 2.24%, worst beside the reorder banks (Q2 on T7g); with bumps on M7 every 40 um 4.51% and 4.43% (S21), and three grids missed before that | Q2, T7g, 6522721; S21, T7f |
+| Top setup and hold at sign-off | met | mended RTL with C13e (S31 on T14b, cut off after its slack group): func setup met at SS but for the 8 `chN_req_valid` outputs at -2.429 ps (through the partition's view); func and shift hold -5.131 ps at FF on 5 return-crossbar endpoints. Rate RTL (S22 on T7g): func setup and hold met at every corner; channel request outputs -0.95 ps at SS; shift hold -2.7 ps at FF (`scan_in[16]` into a partition pin). Before the ECO passes (S19 on T7b): setup -15.8 ps at SS, shift hold -28.3 ps at SS | S31, T14b, 966c09e; S22, T7g, 8a7fdc6; S19, T7b, 984aeca |
+| Top IR drop | at most 2% | met, VDD 1.32% (9.22 mV) and VSS 1.37% (9.57 mV) with the chip's M8 feed grid and the M5 straps every 2.7 um of commit 6afe151 (S30 on T14); VDD 1.30% and VSS 2.24% without them (Q2 on T7g) | S30, T14, 966c09e; Q2, T7g, 6522721 |
 | `clk_ch` insertion, partition | at most 350 ps | 140.1 to 267.1 ps (C13e); 139.8 to 265.3 ps (C13); 149.2 to 252.5 ps (C10b) | LC15 on C13e, 37f5ae6; LC14 on C13; LC13 on C10b |
 | `clk_core` insertion through the hierarchy | at most 595 ps | 432.2 to 671.4 ps through the hierarchy, skew 239.2 ps outside the schedule against 100 ps (own clock-tree check; T5b: 437.5 to 658.4 ps, 220.9 ps) | LC7 on T7b; LC9 on T7g (the same) |
 | Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | partition 92.6 ps (missed) and 57.1 ps (C13e); C13 91.0 and 57.0 ps; C10b 80.7 and 67.8 ps; top `clk_core` 239.2 ps (missed) | LC15 on C13e, 37f5ae6; LC14 on C13; LC13 on C10b; LC10 on T7g |
@@ -86,7 +77,7 @@ tree stage and global routing again with C13e's routed views: setup -3.1 ps (`ch
 | Outline | `die_area_um2` goals: partition at most 14,000 um2, die at most 220,000 um2 | partition 13,575 um2 (99.36 x 136.62 um, passes in S23); die 213,791 um2 (864.432 x 247.320 um, T7g) | S23, C7; T7g |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
 | Scan chains | at most 6,500 flops | partition 4,029 and 4,345; top 6,071, 6,071, 6,070 and 305; all 20 chains of the routed top shift with 0 mismatches, and both partition chains of C7 | LC10 on T7g, LC11 on C7 |
-| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes and DRC passes on the deck's sampled windows (S19 on T7b and S21 on T7f, as S17 on T5b; S14 read 146 M7.W.2 markers on the 2.0 um straps), IR drop missed (see above) | S13, S19, S21 |
+| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes (S30 on T14, S31 on T14b) and DRC passes on the deck's sampled windows (S19 on T7b and S21 on T7f; the drc group did not finish on T14 or T14b), IR drop met (above) | S13, S19, S21, S30, S31 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels; the top's 1,047 lines and 507 branches at 988b797 (1,046 and 505 at e799d49) | S2, CI, bench5; signoff --only on 988b797 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 27 and 19 at a769386 (28 and 19 before the age order change); the new survivor, lane 4's age bit stuck at 0, stalls that lane, and a later bench phase catches it in a copy whose bank-flag check does not fail the run (28 of 30); the mutants group cannot run on main while the bank-flag runs fail | mutants runs on dc659a5; a769386 |
 | Cells | 26,000 a partition, 100,000 top (the top's corrected planned size) | partition 43,236 synthesized with the mends of commit b7947b3 (C13; 43,465 in C10, 42,722 in C7); top 86,577 synthesized (T9, as at a769386; 88,193 at 988b797, T8) | C13, b7947b3; C10, a6c6291; C7; T9 |
@@ -122,8 +113,8 @@ Every item is in signoff/pending with its figure and cause; the main ones:
   them exactly.
 - Top: the items above; the `clk_core` trunk, 251.1 to 371.3 ps to the partition pins against 250 ps
   (run LC10), and 327 to 330 ps at placement in the new balanced trunk (run T9d), whose 490 um to P0
-  and P7 the plan's 250 ps, set for 290 um, does not cover; the top is not yet rebuilt through routing
-  with it (run T9e stopped in global routing's hold repair); flat shift-mode hold -139.95 ps at SS, from the two levels' different scan-clock references
+  and P7 the plan's 250 ps, set for 290 um, does not cover; T14 was routed with it, and the project's
+  clock-tree and flat-timing checks have not read T14 or T14b; flat shift-mode hold -139.95 ps at SS, from the two levels' different scan-clock references
   and the partitions' element outputs (run LC10); the 2,742 south ports meet the partitions' port buffers
   with no top buffer.
 - No bench run covers a channel reset that comes after a core reset, before `status_ready` has risen
@@ -137,8 +128,8 @@ Every item is in signoff/pending with its figure and cause; the main ones:
   than the synchronizer's first stage. On the netlist before the synchronizer it failed on 11 endpoints
   (the nine settings clock gates' enables, `apply_ack` and `enable`), and it passes after it.
 - The channel resets reach only the partitions' reset pins, which the `signoff` command reads as 'no
-  flip-flop' ('tool:' row); the project's check `checks/layout/channel_resets.py` stands in (passes on
-  T7g).
+  flip-flop', and the core reset likewise ('tool:' rows); the project's check
+  `checks/layout/channel_resets.py` stands in (passes on T14 and T14b).
 - Surviving mutants and the bench's known gaps are listed in the verification plan.
 - RTL freeze is declared at commit e799d49 (specification, RTL freeze); commits 988b797 and a769386 are
   the changes after it, each with its reason.
@@ -163,6 +154,10 @@ The levels are built stage by stage, each stage saving its database under `build
 |---|---|
 | `huchen_channel` | `synth-channel`, `floorplan-channel`, `pdn-channel`, `scan-channel`, `gplace-channel`, `place-channel`, `abstract-channel`, `loops-channel`, `image-channel`, `cts-channel`, `cts-views-channel`, `route-channel`, `final-channel`, `views-channel`, `schedule-channel`, `eco-vt-channel` and `eco-size-channel` (both part of `route-channel`), `eco-hold-channel` (out of the build) |
 | `huchen_ge` | `synth-top`, `floorplan-top`, `pdn-top`, `scan-top`, `gplace-top`, `place-top`, `loops-top`, `image-top`, `cts-top`, `route-top` (ends with `eco-vt-top` and `eco-grid-top`), `final-top`, `image-route-top`, `eco-clock-top` (out of the build) |
+
+The three ECO stages out of the build stay in the tree and run by hand: `eco-hold-channel` last ran in
+run C3 (commit 32fd11a), `eco-clock-top` in run T5b (commit 76a8359) and `eco-hold-top` in run T7c
+(commit 69d6716); none of them is in the current layouts.
 
 `make signoff` builds both levels to GDS and runs `signoff` on each, the four-state reset check
 (`checks/fourstate/run.sh`), the layout checks (`checks/layout/run_all.sh`: scan shift through every
