@@ -303,14 +303,25 @@ Huchen-GE design review, and those marked "second review" to its second review t
    * - ``abort_wait``
      - A channel reset while the element stream has been held long enough for the window to fill, so
        that elements of that channel wait at the top, five times. Those elements must come back
-       correct or as error elements, every other element correct and in order. It ends (alone,
+       correct or as error elements, every other element correct and in order. It goes on (alone,
        ``+test=reset_twice``) with a channel reset of 80 ns and a second one of 80 ns, asserted 3 to
        8.2 ns after the first is released, once on each channel, then 16 more with the gap swept
        from 2 ns in steps of 125 ps, so that the second reset meets the channel side as it clears
        and as it becomes ready. From 20 to 70 ns into each second reset every ``STATUS`` read must
        show the partition not served, and six beats with two indices each on that channel, sent 20
        ns into it, must return with exactly those 12 elements as error elements, so none was steered
-       to the partition.
+       to the partition. Its last phase (alone, ``+test=reset_after_core``) first times, by
+       ``STATUS`` reads from the release of a core reset of 16 cycles, how long each partition is
+       surely not served: the start of the last read that shows it not served. Then 16 core resets
+       of 16 cycles, each followed by a channel reset, two on each channel, asserted within
+       that time after the release (in the first eight at a quarter to nine twentieths of it, in the
+       other eight at three quarters to nineteen twentieths). Six beats with two indices each on that
+       channel, sent 20 ns into the channel reset, must all return, correct or as error elements,
+       since the interface lets the partition take the reset into the core reset or abort; ``STATUS``
+       must show the partition not served at a read 20 ns into the channel reset and at a read 40 ns
+       after that one, just before the release; and once the partition is ready,
+       eight beats must return correct. The phase prints how many resets aborted and how many were
+       taken into the core reset.
      - 6 abort marker
    * - ``reset_all``
      - Every reset together, five times, from a random state (random traffic kind, stalls, gaps and
@@ -378,6 +389,14 @@ Only ``reset_core`` and ``merge`` use refresh stalls, and the other runs keep th
 the bursts of ``merge``). Batch sizes and closing causes are not visible at the ports, so the runs create
 the cases (64 requests, a third row, closing by age) without proving that a given batch formed. Scan shift
 is left to the scan simulation.
+
+The last phase of ``abort_wait`` can place a channel reset after a core reset only within the time
+that ``STATUS`` reads prove the partition not served, about 4.5 to 5.6 ns after the release, since a read
+takes several ``clk_cfg`` cycles. At seeds 1 to 3 all 16 of its channel resets aborted, so the outcome in
+which the partition takes such a reset into the core reset, which the interface allows, is not exercised
+at the top's ports on the current RTL. On the RTL from before commit 75e4cfc, in a copy outside the
+repository with the current bench, all 16 were taken into the core reset and the phase passed, as the
+interface allows.
 
 The sign-off mutant check cannot run while every run but ``flag_rule`` fails the bank-flag rule (see
 Misses on the current RTL). The figures of this section therefore come from a copy of commit 9aa359b in

@@ -1028,6 +1028,7 @@ module huchen_ge_tb;
       "apply_core_reset": run_apply_core_reset();
       "reset_idle": run_reset_idle();
       "reset_twice": run_reset_twice();
+      "reset_after_core": run_reset_after_core();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -841,6 +841,7 @@
     end
     drain();
     second_channel_resets();
+    channel_resets_after_core();
   endtask
 
   // Every reset together, from a random state, then overlapping resets swept across the core reset
@@ -1409,6 +1410,111 @@
     feeding = 1;
     wait_core(300);
     drain();
+  endtask
+
+  // Channel resets that assert after a core reset, before the partition is served again. The partition
+  // may take such a reset as part of the core reset, with no abort, or abort (Huchen-GE interface, Abort
+  // of channel N). Either way STATUS must show it not served while the channel reset is held, the
+  // channel's elements sent meanwhile must all come back, correct or as error elements, and once the
+  // partition is ready its elements must come back correct. A first core reset alone measures, for
+  // each partition, how long after the release STATUS still shows it not served: a read that starts
+  // then and returns 0 for it proves it. Each round asserts its channel reset within that time.
+  task automatic channel_resets_after_core();
+    logic [31:0] status;
+    realtime released;
+    realtime read_start;
+    real unserved_ns [8];
+    real delay_ns;
+    int errors_before;
+    int on_channel;
+    int channel;
+    int aborted;
+    int joined;
+    bit returned;
+    feeding = 0;
+    wait_returned(3000.0, returned);
+    if (!returned)
+      fail("beats not returned before the core resets");
+
+    // Measure: for each partition, the last STATUS read that starts after the release and shows it not served
+    wait_core(20);
+    rst_core_n = 0;
+    #(16.0 * period_ns);
+    rst_core_n = 1;
+    released = $realtime;
+    foreach (unserved_ns[c])
+      unserved_ns[c] = 0.0;
+    do begin
+      read_start = $realtime;
+      read_register(STATUS, status);
+      for (int c = 0; c < 8; c++)
+        if (!status[c])
+          unserved_ns[c] = read_start - released;
+      if ($realtime - released > 2000.0) begin
+        fail("partitions not all ready 2 us after a core reset");
+        finish_run();
+      end
+    end while (status[7:0] != 8'hff);
+    for (int c = 0; c < 8; c++) begin
+      $display("%0.3f ns: STATUS showed partition %0d not served %0.2f ns after the core reset's release",
+               $realtime, c, unserved_ns[c]);
+      if (unserved_ns[c] < 2.0)
+        fail($sformatf("STATUS showed partition %0d not served only %0.2f ns after the core reset's release, too short to place a channel reset in it",
+                       c, unserved_ns[c]));
+    end
+
+    aborted = 0;
+    joined = 0;
+    for (int k = 0; k < 16; k++) begin
+      channel = k % 8;
+      wait_core(30 + random_below(30));
+      rst_core_n = 0;
+      #(16.0 * period_ns);
+      rst_core_n = 1;
+      delay_ns = unserved_ns[channel] * (real'(k / 8) + 0.5 + 0.4 * real'(random_below(11)) / 10.0) / 2.0;
+      #(delay_ns);
+      $display("%0.3f ns: channel %0d reset %0.2f ns after a core reset's release", $realtime, channel, delay_ns);
+      channel_abort(channel);
+
+      // Send the channel work and read STATUS while the channel reset is held
+      #20.0;
+      errors_before = error_elements;
+      on_channel = queue_channel_beats(channel, 6);
+      check_not_served(channel, "during a channel reset after a core reset");
+      #40.0;
+      check_not_served(channel, "at the end of a channel reset after a core reset");
+      if (rst_ch_n[channel])
+        fail("channel reset released early");
+      rst_ch_n[channel] = 1;
+      wait_partition_ready(channel);
+      wait_returned(3000.0, returned);
+      if (!returned)
+        fail($sformatf("channel %0d: beats sent during a channel reset after a core reset not returned", channel));
+      else if (error_elements - errors_before == on_channel)
+        aborted++;
+      else if (error_elements == errors_before)
+        joined++;
+
+      // Serve the channel again, as data
+      errors_before = error_elements;
+      void'(queue_channel_beats(channel, 8));
+      wait_returned(3000.0, returned);
+      if (!returned)
+        fail($sformatf("channel %0d: beats not returned after it was ready", channel));
+      else if (error_elements != errors_before)
+        fail($sformatf("channel %0d: %0d error elements after it was ready", channel, error_elements - errors_before));
+    end
+    $display("%0.3f ns: 16 channel resets after a core reset: %0d aborted with every element sent during it as an error element, %0d taken into the core reset with every element correct, %0d mixed",
+             $realtime, aborted, joined, 16 - aborted - joined);
+    wait_core(100);
+    drain();
+  endtask
+
+  task automatic run_reset_after_core();
+    watchdog_ns = 14000.0;
+    hang_limit_ns = 6000.0;
+    start_up();
+    channel_resets_after_core();
   endtask
 
   task automatic run_reset_idle();

@@ -117,9 +117,13 @@ Every item is in signoff/pending with its figure and cause; the main ones:
   clock-tree and flat-timing checks have not read T14 or T14b; flat shift-mode hold -139.95 ps at SS, from the two levels' different scan-clock references
   and the partitions' element outputs (run LC10); the 2,742 south ports meet the partitions' port buffers
   with no top buffer.
-- No bench run covers a channel reset that comes after a core reset, before `status_ready` has risen
-  again, which the interface lets the partition take as part of the core reset (Huchen-GE interface,
-  section Abort of channel N).
+- A channel reset after a core reset, before the partition is served again: the last phase of
+  `abort_wait` (alone, `+test=reset_after_core`) asserts 16 such resets within the time that `STATUS`
+  reads prove the partition not served (about 4.5 to 5.6 ns after the release, the start of the last
+  read that shows it not served). At seeds 1 to 3 all 16 aborted; the outcome in which the partition
+  takes the reset into the core reset, which the interface allows (Huchen-GE interface, section Abort
+  of channel N), was not met at the top's ports, so only the aborting branch is exercised there. On the
+  RTL from before commit 75e4cfc all 16 were taken into the core reset, and the phase passes that too.
 - The crossings group of `signoff` cannot see the configuration reset used as data in `clk_core`: it
   ends paths at the `clk_cfg` reset_sync's flops and counts `clk_cfg` and `clk_core` as one domain, so
   it passed both before and after the synchronizer of commit 549f364 with the narrowed reset entry.
