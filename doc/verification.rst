@@ -396,7 +396,10 @@ takes several ``clk_cfg`` cycles. At seeds 1 to 3 all 16 of its channel resets a
 which the partition takes such a reset into the core reset, which the interface allows, is not exercised
 at the top's ports on the current RTL. On the RTL from before commit 75e4cfc, in a copy outside the
 repository with the current bench, all 16 were taken into the core reset and the phase passed, as the
-interface allows.
+interface allows. The phase was seen to fail on a copy of the current RTL, outside the repository, whose
+top shows a partition served whenever it is not aborting (``steering_ready`` without ``status_seen``):
+at seed 1 ``STATUS`` showed every partition served in the first read after the core reset's release, and
+the phase failed before its first channel reset.
 
 The sign-off mutant check cannot run while every run but ``flag_rule`` fails the bank-flag rule (see
 Misses on the current RTL). The figures of this section therefore come from a copy of commit 9aa359b in
