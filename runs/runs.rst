@@ -1438,3 +1438,14 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t14_top_route.rst
+   * - C14
+     - 966c09e
+     - huchen_channel
+     - the committed flow from synthesis (43,236 cells) through detailed routing (2 h 19 min, 0 violations) and the threshold chain (63, 5, 0 swaps); its sizing ECO's incremental routing stopped in its third pass at 697 violations
+     - +2.7 (SS, before the sizing ECO)
+     - \-
+     - +8.1 (FF, shift)
+     - \-
+     - 0 (before the sizing ECO)
+     - 7,106 (placed)
+     - c14_rebuild.rst

@@ -1,0 +1,49 @@
+The partition built again from the committed flow (run C14)
+===========================================================
+
+The machine that held C13e, T14 and T14b was replaced, and their databases went with it. C13e was C13
+with three passes of the sizing ECO, each run with a different version of the stage, so the committed
+flow does not repeat it. Run C14 builds the partition again from commit 966c09e's flow and RTL with
+``make final-channel views-channel`` at ``NUM_CORES=8``, the first time that the whole route stage,
+with the threshold chain and the sizing ECO, runs as one build.
+
+Synthesis gave 43,236 cells, as for C13 (RTL of commit b7947b3), and detailed placement 7,106 um2 at
+54% utilization. The partition reached its placement views 13 minutes after the start.
+
+==========================  =====================================================================
+Stage                       Result
+==========================  =====================================================================
+Tree (``4_1_cts``)          10 min; after its repair setup -2.12 ps at SS (TNS -4.26 ps), hold
+                            +8.65 ps; 29 hold buffers
+Global routing              10 min 40 s; the repair's table ends at -11.7 ps on
+                            ``ch_req_data[17]`` (20 endpoints), 65 hold buffers, hold +10.0 ps
+Detailed routing            2 h 19 min at 8 threads, peak 17.4 GB; violations 18,163, 3,206,
+                            2,431, 48, 1, 1 and 0 after its seven passes
+Threshold chain, pass 1     63 swaps (55 SLVT cells back to LVT in the recover session, 2 in
+                            shift hold at FF, 6 in func setup at SS); setup -5.0 ps at SS after
+                            the recover session and +2.7 ps after the func session, hold +8.1 ps
+                            at FF (shift) and +13.4 ps at SS
+Pass 2                      5 swaps, all recover; the same slacks
+Pass 3                      no swap, so the loop ended
+Sizing ECO                  6 endpoints under its 8 ps margin: 4 cells resized on the
+                            ``ch_req_valid`` and ``ch_req_data[34]`` paths (+2.74 to +7.34 ps at
+                            ``ch_req_valid`` in its estimate) and 5 buffers in front of channel
+                            data outputs taken out (each promising 13 to 17 ps); 340 nets of the
+                            resized cells, the joined nets and 203 neighbouring cells routed
+                            again
+==========================  =====================================================================
+
+So before the sizing ECO C14 reads setup +2.7 ps at SS and hold +8.1 ps at FF in the flow's view, about
+C13e's figures (+2.3 ps and +8.3 ps) without its three hand-run passes.
+
+The sizing ECO's incremental detailed routing took much longer than C13e's passes: its first pass left
+1,218 violations after about 10 minutes, and the second pass was at 824 violations 22 minutes in. It
+ran beside continuous integration and bench builds.
+
+Its third pass was at 697 violations, 13 minutes in, when the stage was stopped, since at that rate it
+could not end, with finishing, views and sign-off, within the session. Stopping the build made make
+remove the route stage's database, which the threshold chain had already rewritten, so run C14a takes
+the routed database of the build's own detailed routing and fill (``5_3_fillcell.odb``, the same
+design that the stock stage copies to ``5_route.odb``), runs the threshold chain on it again with
+``make eco-vt-channel`` at 8 threads, and then ``make -o build/huchen_channel/5_route.odb final-channel
+views-channel``, so C14a is the committed route stage without its sizing ECO.

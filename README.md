@@ -49,8 +49,12 @@ verdict, after 13 groups had passed and slack had read the 8 `chN_req_valid` out
 at -5.131 ps at FF on 5 return-crossbar endpoints, with slew over the limit on 3 pins at SS
 (runs/t14_top_route.rst). The last top sign-off with a verdict is S22 on T7g (the rate RTL of commit
 e799d49 with C6's partition): `SIGNOFF OPEN` with 21 groups passing. The databases of C13e, T14 and T14b
-went with the machine; both levels are being built again from the committed flow, which repeats none of
-C13e's three sizing passes exactly. The tree stage and global routing of the earlier top runs T9 to
+went with the machine. Run C14 builds the partition again from the committed flow (runs/c14_rebuild.rst):
+43,236 cells as before, detailed routing with no violation left, and after the threshold chain setup
++2.7 ps at SS and hold +8.1 ps at FF in the flow's view, about C13e's figures without its hand-run
+sizing passes. The route stage's sizing ECO was stopped in its incremental routing (697 violations in
+its third pass), and run C14a finishes the partition from the threshold chain's database without it.
+The top is placed again (run T15, placement setup +13.5 ps) and waits for C14a's views. The tree stage and global routing of the earlier top runs T9 to
 T14 are in runs/c9_drain_top_tree.rst and runs/c13e_t13_size_eco_scan_order.rst.
 
 ## Targets and measured results
