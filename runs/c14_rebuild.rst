@@ -47,3 +47,17 @@ the routed database of the build's own detailed routing and fill (``5_3_fillcell
 design that the stock stage copies to ``5_route.odb``), runs the threshold chain on it again with
 ``make eco-vt-channel`` at 8 threads, and then ``make -o build/huchen_channel/5_route.odb final-channel
 views-channel``, so C14a is the committed route stage without its sizing ECO.
+
+The top placed again (runs T15 and T15a)
+----------------------------------------
+
+Run T15 builds the top from synthesis through detailed placement (``make place-top`` at 7 threads, beside
+C14's tree stage) with C14's placement views: setup +13.5 ps and hold +11.9 ps at placement, 124,526 um2
+at 59% utilization. Its tree stage needs the routed partition's views.
+
+Run T15a started the top's tree stage with C14's tree-stage views (``TOP_VIEWS=build/huchen_channel/cts_views``)
+to use the idle cores, and was stopped in the stage's timing repair. Those views give the arc from
+``clk_ch`` to ``ch_req_valid`` 424.5 ps at SS with a 2.9 fF load, against about 320 ps in the routed
+partition's views of C13e, so the repair read -134.6 ps on the eight ``chN_req_valid`` outputs, a path
+with no top cell on it; a top tree built to those views would also be balanced to the wrong partition
+latency. The tree stage's views serve no judgement of the top's timing at its outputs.

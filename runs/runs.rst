@@ -1449,3 +1449,25 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - 0 (before the sizing ECO)
      - 7,106 (placed)
      - c14_rebuild.rst
+   * - T15
+     - 966c09e
+     - huchen_ge
+     - synthesis through detailed placement with C14's placement views (make place-top, 7 threads)
+     - +13.5
+     - 0.00
+     - +11.9 (placement)
+     - \-
+     - \-
+     - 124,526 (placed, 59%)
+     - c14_rebuild.rst
+   * - T15a
+     - 966c09e
+     - huchen_ge
+     - tree stage with C14's tree-stage views, stopped in its repair (-134.6 ps on chN_req_valid through those views)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c14_rebuild.rst
