@@ -61,3 +61,26 @@ to use the idle cores, and was stopped in the stage's timing repair. Those views
 partition's views of C13e, so the repair read -134.6 ps on the eight ``chN_req_valid`` outputs, a path
 with no top cell on it; a top tree built to those views would also be balanced to the wrong partition
 latency. The tree stage's views serve no judgement of the top's timing at its outputs.
+
+C14a and its sign-off timing groups (run S32t)
+----------------------------------------------
+
+C14a's threshold chain repeated C14's exactly at the same thread count: 63, 5 and 0 swaps. Finishing,
+the GDS and the three views (one corner a session) followed, about 35 minutes in all for the chain and
+these.
+
+Run S32t is ``signoff run signoff/huchen_channel.toml --only corners,parasitics,slack,electrical,clocks``
+at 8 jobs on C14a, at commit 1494f00, in a folder of its own and not recorded. Corners, parasitics,
+electrical (13 of 13 items) and slack (42 of 42 items) pass. The worst slacks that its timing reports
+give:
+
+=====  ===============  ===============  ===============
+Mode   SS setup / hold  TT setup / hold  FF setup / hold
+=====  ===============  ===============  ===============
+func   +2.7 / +13.4 ps  +77.7 / +14.4    +116.8 / +8.1
+shift  +2883 / +24.4    +2920 / +14.4    +2941 / +8.1
+=====  ===============  ===============  ===============
+
+These equal the flow's own view after the threshold chain (+2.7 ps and +8.1 ps), and C13e's sign-off
+run S29 read +2.33 ps and +8.27 ps. The whole recorded sign-off run of C14a, the project's layout checks
+on it and the top's tree stage with its views are the next runs.

@@ -1471,3 +1471,25 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - c14_rebuild.rst
+   * - C14a
+     - 966c09e
+     - huchen_channel
+     - C14's routed database, the threshold chain again (63, 5, 0 swaps), finishing, GDS and views, without the sizing ECO
+     - +2.7 (SS)
+     - \-
+     - +8.1 (FF)
+     - \-
+     - 0
+     - \-
+     - c14_rebuild.rst
+   * - S32t
+     - 1494f00
+     - huchen_channel
+     - signoff run --only corners, parasitics, slack, electrical, clocks on C14a: the first four pass
+     - +2.7 (SS)
+     - \-
+     - +8.1 (FF)
+     - \-
+     - \-
+     - \-
+     - c14_rebuild.rst

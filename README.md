@@ -6,7 +6,7 @@ row so that a row is opened once per batch, and returns the elements in index or
 built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) as a top level, `huchen_ge`, with eight hardened channel
 partitions, `huchen_channel`, placed as `u_channel0` to `u_channel7`.
 
-![Routed channel partition, run C13e](runs/huchen_channel_route.png)
+![Routed channel partition, run C14a](runs/huchen_channel_route.png)
 
 ![Routed top, run T14b](runs/huchen_ge_route.png)
 
@@ -54,7 +54,10 @@ went with the machine. Run C14 builds the partition again from the committed flo
 +2.7 ps at SS and hold +8.1 ps at FF in the flow's view, about C13e's figures without its hand-run
 sizing passes. The route stage's sizing ECO was stopped in its incremental routing (697 violations in
 its third pass), and run C14a finishes the partition from the threshold chain's database without it.
-The top is placed again (run T15, placement setup +13.5 ps) and waits for C14a's views. The tree stage and global routing of the earlier top runs T9 to
+The timing groups of `signoff` on C14a (run S32t, not a whole run) pass slack, electrical, corners and
+parasitics: setup +2.7 ps at SS and hold +8.1 ps at FF. The top is placed again (run T15, placement
+setup +13.5 ps); its tree stage with C14a's views, C14a's whole sign-off run and the top's routing are
+the next runs. The tree stage and global routing of the earlier top runs T9 to
 T14 are in runs/c9_drain_top_tree.rst and runs/c13e_t13_size_eco_scan_order.rst.
 
 ## Targets and measured results
@@ -62,8 +65,8 @@ T14 are in runs/c9_drain_top_tree.rst and runs/c13e_t13_size_eco_scan_order.rst.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | missed: 4.475 at seed 1 in the workload run's 60,000 cycles, which the sign-off goal reads (FL6); a mean of 4.465 over seeds 1 to 40, none at 4.5 (R8); 4.51 in the reference model with the flag as the interface gives (R3). With the channel model freeing each closed bank a cycle early, as before commit d84c1ea, the RTL of commit 57f1407 gave 4.614 over 15,000 cycles (R1) | FL6, R8, 50f248b; R1 to R3, 57f1407 |
-| Partition setup at SS | within 5% at placement, met at sign-off | met, +2.33 ps at SS (S29 on C13e, the sizing ECO on C13); C13 missed by 3.77 ps on the bucket choice's pair search and by 2.47 ps on `ch_req_data[16]` (S28); C11 -35.1 ps in the flow's view; before the mends +1.9 ps (S27 on C10b) | S29, C13e, 4d5398e; S28, C13, b7947b3; S27, C10b |
-| Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner, +8.27 ps at FF (S29 on C13e); +8.2 ps (S28 on C13); +9.0 ps (S27 on C10b) | S29, C13e, 4d5398e; S28, C13, b7947b3 |
+| Partition setup at SS | within 5% at placement, met at sign-off | met, +2.7 ps at SS (S32t on C14a, the committed flow without its sizing ECO; timing groups only); +2.33 ps at SS (S29 on C13e, the sizing ECO on C13); C13 missed by 3.77 ps on the bucket choice's pair search and by 2.47 ps on `ch_req_data[16]` (S28); C11 -35.1 ps in the flow's view; before the mends +1.9 ps (S27 on C10b) | S32t, C14a, 1494f00; S29, C13e, 4d5398e; S28, C13, b7947b3; S27, C10b |
+| Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner, +8.1 ps at FF (S32t on C14a); +8.27 ps at FF (S29 on C13e); +8.2 ps (S28 on C13); +9.0 ps (S27 on C10b) | S32t, C14a, 1494f00; S29, C13e, 4d5398e; S28, C13, b7947b3 |
 | Partition electrical | Liberty and SDC limits, a buffer at every port | met (S29 on C13e, S28 on C13); S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S29, C13e, 4d5398e; S28, C13, b7947b3 |
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
@@ -154,7 +157,7 @@ with its landing checks (unconstrained endpoints, unmatched constraints, illegal
 supplies, and `flow/check_floorplan.py` with its self-test), the self-test of the threshold ECO's slew
 report reader (`checks/eco/slew_report_selftest.tcl`), `signoff run --early` on the placed
 partition and on the top's synthesized netlist, and the configuration-reset check on that netlist
-(`make cfg-reset-check`). It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine; 21 minutes at commit 6e6ba8d (6 passed, 0 failed), beside the project's layout checks of the top; 22.8 minutes at commit f9ec02d (7 passed, 0 failed), beside sign-off run S22; 15.3 minutes at commit ba32ffc (7 passed, 0 failed), beside the layout checks of run LC9. At commit f3f5ade, with the bank-flag rule listed open in the bench and coverage groups, it took 24 minutes (7 passed, 0 failed) beside bench diagnosis runs; at f8e791f 7 passed, 0 failed. At commit 250d47a it took 36 minutes (7 passed, 0 failed) beside a partition's detailed routing, and at commit 4758190 23 minutes (7 passed, 0 failed) beside a top clock-tree run. With the configuration-reset check added, it took 40 minutes at commit c8c8c26 (8 passed, 0 failed) beside a partition's detailed routing and sign-off run S28. At commit 37f5ae6 it took 35 minutes (8 passed, 0 failed) beside the partition's sizing-ECO routing and finishing. At commit 37e08c0 it took 40 minutes (8 passed, 0 failed) beside the top's global routing of run T14. At commit 280ea48 it took 66 minutes (8 passed, 0 failed) beside the partition's detailed routing of run C14.
+(`make cfg-reset-check`). It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine; 21 minutes at commit 6e6ba8d (6 passed, 0 failed), beside the project's layout checks of the top; 22.8 minutes at commit f9ec02d (7 passed, 0 failed), beside sign-off run S22; 15.3 minutes at commit ba32ffc (7 passed, 0 failed), beside the layout checks of run LC9. At commit f3f5ade, with the bank-flag rule listed open in the bench and coverage groups, it took 24 minutes (7 passed, 0 failed) beside bench diagnosis runs; at f8e791f 7 passed, 0 failed. At commit 250d47a it took 36 minutes (7 passed, 0 failed) beside a partition's detailed routing, and at commit 4758190 23 minutes (7 passed, 0 failed) beside a top clock-tree run. With the configuration-reset check added, it took 40 minutes at commit c8c8c26 (8 passed, 0 failed) beside a partition's detailed routing and sign-off run S28. At commit 37f5ae6 it took 35 minutes (8 passed, 0 failed) beside the partition's sizing-ECO routing and finishing. At commit 37e08c0 it took 40 minutes (8 passed, 0 failed) beside the top's global routing of run T14. At commit 280ea48 it took 66 minutes (8 passed, 0 failed) beside the partition's detailed routing of run C14. At commit 9bb1eb7, with the new phase of `abort_wait`, it took 77 minutes (8 passed, 0 failed) beside the partition's ECO and finishing stages and bench builds.
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
 
