@@ -70,9 +70,9 @@ the GDS and the three views (one corner a session) followed, about 35 minutes in
 these.
 
 Run S32t is ``signoff run signoff/huchen_channel.toml --only corners,parasitics,slack,electrical,clocks``
-at 8 jobs on C14a, at commit 1494f00, in a folder of its own and not recorded. Corners, parasitics,
-electrical (13 of 13 items) and slack (42 of 42 items) pass. The worst slacks that its timing reports
-give:
+at 8 jobs on C14a, at commit 1494f00, in a folder of its own and not recorded. All five groups pass:
+corners, parasitics, electrical (13 of 13 items), slack (42 of 42 items) and clocks (13 of 13 items,
+854 s). The worst slacks that its timing reports give:
 
 =====  ===============  ===============  ===============
 Mode   SS setup / hold  TT setup / hold  FF setup / hold

@@ -1485,7 +1485,7 @@ standard-cell area without fill. A dash means that the stage did not produce the
    * - S32t
      - 1494f00
      - huchen_channel
-     - signoff run --only corners, parasitics, slack, electrical, clocks on C14a: the first four pass
+     - signoff run --only corners, parasitics, slack, electrical, clocks on C14a: all five pass
      - +2.7 (SS)
      - \-
      - +8.1 (FF)

@@ -54,8 +54,8 @@ went with the machine. Run C14 builds the partition again from the committed flo
 +2.7 ps at SS and hold +8.1 ps at FF in the flow's view, about C13e's figures without its hand-run
 sizing passes. The route stage's sizing ECO was stopped in its incremental routing (697 violations in
 its third pass), and run C14a finishes the partition from the threshold chain's database without it.
-The timing groups of `signoff` on C14a (run S32t, not a whole run) pass slack, electrical, corners and
-parasitics: setup +2.7 ps at SS and hold +8.1 ps at FF. The top is placed again (run T15, placement
+The timing groups of `signoff` on C14a (run S32t, not a whole run) pass slack, clocks, electrical,
+corners and parasitics: setup +2.7 ps at SS and hold +8.1 ps at FF. The top is placed again (run T15, placement
 setup +13.5 ps); its tree stage with C14a's views, C14a's whole sign-off run and the top's routing are
 the next runs. The tree stage and global routing of the earlier top runs T9 to
 T14 are in runs/c9_drain_top_tree.rst and runs/c13e_t13_size_eco_scan_order.rst.
