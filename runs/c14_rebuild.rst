@@ -82,5 +82,26 @@ shift  +2883 / +24.4    +2920 / +14.4    +2941 / +8.1
 =====  ===============  ===============  ===============
 
 These equal the flow's own view after the threshold chain (+2.7 ps and +8.1 ps), and C13e's sign-off
-run S29 read +2.33 ps and +8.27 ps. The whole recorded sign-off run of C14a, the project's layout checks
-on it and the top's tree stage with its views are the next runs.
+run S29 read +2.33 ps and +8.27 ps.
+
+C14a's whole sign-off run (S33) and layout checks (LC16)
+--------------------------------------------------------
+
+Run S33 is ``signoff run signoff/huchen_channel.toml --record`` at 8 jobs on C14a, at commit 7bdfc4f
+(4,436 s, beside the top's tree stage and global routing). Its verdict is ``SIGNOFF OPEN huchen_channel``
+with 24 groups passing, the same groups as S29 on C13e: slack (42 of 42 items), clocks (13 of 13),
+electrical (13 of 13), corners, parasitics, crossings (5 of 5), DRC (3 of 3), LVS (7 of 7), routing, macros, grid,
+power, IR, equiv, RTL, design, sdc, constrained, exceptions, structure, size, placement, lock and
+goals pass. Open, each on the listed rows of the 5-cycle bank-flag rule: bench (10 of 17 items; the seven
+listed runs), gatesim (10 of 24; the same seven tests on the synthesized and the final netlist),
+mutants (the bench run without a mutant fails the rule first, so no mutant is judged) and coverage.
+Its figures went to the project's table of sign-off figures: setup +2.737 ps and hold +8.109 ps,
+6,781.9 um2 of cells, 43,233 synthesized cells, 38.948 mW, 4.475 elements a cycle over 61,217 cycles.
+
+Run LC16 is ``bash checks/layout/run_all.sh huchen_channel build`` on C14a at commit 7bdfc4f. Scan
+shift, flat timing in both modes at SS and FF (no miss) and shares pass: 54.1% placed (58.1% routed,
+reported), hold buffers 2.73% of cell area (1,829 buffers), SLVT cells 27.50%. The clock-tree check
+fails on one rule: the 48 output port registers come 176.0 to 183.0 ps after the ``clk_ch`` pin against
+the plan's 170 ps (C13e: 179.9 to 186.5 ps). Its other figures now meet their limits: ``clk_ch``
+136.3 to 244.5 ps (mean 211.6 ps) with 72.9 ps of skew outside the schedule against 80 ps (C13e:
+92.6 ps), and ``clk_core`` 164.3 to 239.7 ps with 56.8 ps of skew against 100 ps.

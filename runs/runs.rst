@@ -1493,3 +1493,25 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - c14_rebuild.rst
+   * - S33
+     - 7bdfc4f
+     - huchen_channel
+     - signoff run --record on C14a: SIGNOFF OPEN, 24 groups pass (slack, clocks, electrical, DRC, routing, LVS, IR, crossings, equivalence among them); bench, coverage, gatesim and mutants open on the listed bank-flag runs
+     - +2.74
+     - \-
+     - +8.11 (FF)
+     - \-
+     - pass
+     - 6781.9
+     - c14_rebuild.rst
+   * - LC16
+     - 7bdfc4f
+     - huchen_channel
+     - project's layout checks on C14a: scan shift, flat timing in both modes at SS and FF, and shares pass; clock tree fails on the port registers (176.0 to 183.0 ps against 170), clk_ch skew 72.9 ps meets 80
+     - 0.00 (flat, no miss)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c14_rebuild.rst

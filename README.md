@@ -32,12 +32,10 @@ by the threshold chain: larger drive strengths on the missing paths, eight buffe
 channel data outputs, and the changed nets routed again with no violation. The flow reads setup +2.3 ps
 at SS and hold +8.3 ps at FF on its routed wires (runs/c13e_t13_size_eco_scan_order.rst). Its passes
 were run with three successive versions of the stage, so a build from the committed flow repeats none of
-them exactly. Sign-off run S29 on C13e, at commit 4d5398e, reads
-`SIGNOFF OPEN` with 24 groups passing, slack among them (setup +2.33 ps at SS, hold +8.27 ps at FF); it
-is open on bench, coverage, mutants and gate-level runs alone, all behind the listed 5-cycle bank-flag
-runs. The project's layout checks on C13e (run LC15) pass scan shift, flat timing in both modes at SS
-and FF, and the shares, and miss the `clk_ch` skew (92.6 ps against 80) and the port registers' place
-in the tree (179.9 to 186.5 ps against the plan's 170).
+them exactly. Sign-off run S29 on C13e, at commit 4d5398e, read
+`SIGNOFF OPEN` with 24 groups passing, slack among them (setup +2.33 ps at SS, hold +8.27 ps at FF),
+open on the listed 5-cycle bank-flag runs alone; the layout checks on C13e (run LC15) missed the
+`clk_ch` skew (92.6 ps against 80) and the port registers' place in the tree (179.9 to 186.5 ps).
 
 The top with the mended RTL and C13e's partition was routed to GDS as run T14 (detailed routing from
 its global routing: 13 passes, 3 h 09 min at 8 threads, 34.1 GB, no violation left) and read by the
@@ -54,10 +52,13 @@ went with the machine. Run C14 builds the partition again from the committed flo
 +2.7 ps at SS and hold +8.1 ps at FF in the flow's view, about C13e's figures without its hand-run
 sizing passes. The route stage's sizing ECO was stopped in its incremental routing (697 violations in
 its third pass), and run C14a finishes the partition from the threshold chain's database without it.
-The timing groups of `signoff` on C14a (run S32t, not a whole run) pass slack, clocks, electrical,
-corners and parasitics: setup +2.7 ps at SS and hold +8.1 ps at FF. The top is placed again (run T15, placement
-setup +13.5 ps); its tree stage with C14a's views, C14a's whole sign-off run and the top's routing are
-the next runs. The tree stage and global routing of the earlier top runs T9 to
+Sign-off run S33 on C14a, at commit 7bdfc4f, reads `SIGNOFF OPEN` with the same 24 groups passing as
+S29, slack among them (setup +2.74 ps at SS, hold +8.11 ps at FF), and is open on bench, coverage,
+mutants and gate-level runs alone, all behind the listed 5-cycle bank-flag runs. The project's layout
+checks on C14a (run LC16) pass scan shift, flat timing, the shares and now the `clk_ch` skew (72.9 ps
+against 80), and miss the port registers' place in the tree (176.0 to 183.0 ps against the plan's 170).
+The top is placed again (run T15, placement setup +13.5 ps), and run T16 takes it through its tree
+stage and routing with C14a's views. The tree stage and global routing of the earlier top runs T9 to
 T14 are in runs/c9_drain_top_tree.rst and runs/c13e_t13_size_eco_scan_order.rst.
 
 ## Targets and measured results
@@ -65,26 +66,26 @@ T14 are in runs/c9_drain_top_tree.rst and runs/c13e_t13_size_eco_scan_order.rst.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained rate, uniform random indices | at least 4.5 elements a cycle (aim 5.0) | missed: 4.475 at seed 1 in the workload run's 60,000 cycles, which the sign-off goal reads (FL6); a mean of 4.465 over seeds 1 to 40, none at 4.5 (R8); 4.51 in the reference model with the flag as the interface gives (R3). With the channel model freeing each closed bank a cycle early, as before commit d84c1ea, the RTL of commit 57f1407 gave 4.614 over 15,000 cycles (R1) | FL6, R8, 50f248b; R1 to R3, 57f1407 |
-| Partition setup at SS | within 5% at placement, met at sign-off | met, +2.7 ps at SS (S32t on C14a, the committed flow without its sizing ECO; timing groups only); +2.33 ps at SS (S29 on C13e, the sizing ECO on C13); C13 missed by 3.77 ps on the bucket choice's pair search and by 2.47 ps on `ch_req_data[16]` (S28); C11 -35.1 ps in the flow's view; before the mends +1.9 ps (S27 on C10b) | S32t, C14a, 1494f00; S29, C13e, 4d5398e; S28, C13, b7947b3; S27, C10b |
-| Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner, +8.1 ps at FF (S32t on C14a); +8.27 ps at FF (S29 on C13e); +8.2 ps (S28 on C13); +9.0 ps (S27 on C10b) | S32t, C14a, 1494f00; S29, C13e, 4d5398e; S28, C13, b7947b3 |
-| Partition electrical | Liberty and SDC limits, a buffer at every port | met (S29 on C13e, S28 on C13); S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S29, C13e, 4d5398e; S28, C13, b7947b3 |
+| Partition setup at SS | within 5% at placement, met at sign-off | met, +2.74 ps at SS (S33 on C14a, the committed flow without its sizing ECO); +2.33 ps at SS (S29 on C13e, the sizing ECO on C13); C13 missed by 3.77 ps on the bucket choice's pair search and by 2.47 ps on `ch_req_data[16]` (S28); C11 -35.1 ps in the flow's view; before the mends +1.9 ps (S27 on C10b) | S33, C14a, 7bdfc4f; S29, C13e, 4d5398e; S28, C13, b7947b3; S27, C10b |
+| Partition hold | met at SS, TT and FF in both modes | met in both modes at every corner, +8.11 ps at FF (S33 on C14a); +8.27 ps at FF (S29 on C13e); +8.2 ps (S28 on C13); +9.0 ps (S27 on C10b) | S33, C14a, 7bdfc4f; S29, C13e, 4d5398e; S28, C13, b7947b3 |
+| Partition electrical | Liberty and SDC limits, a buffer at every port | met (S33 on C14a, S29 on C13e, S28 on C13); S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S33, C14a, 7bdfc4f; S29, C13e, 4d5398e; S28, C13, b7947b3 |
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
 | Top setup and hold at global routing | met | new top RTL with the scan chains' leaf tour and C13e's views: setup -3.1 ps (`ch1_req_valid`), hold +10.0 ps, no overflow (T14); with C13's views setup -5.0 ps (the channel request outputs through the partition's view from before C13e), hold +10.0 ps, no overflow (T12 and T13); T11 -107.3 ps before the tour; T7b (rate RTL): setup -58.1 ps, hold +0.9 ps | T14, a433801; T13, b0e56e5; T12, 1633730; T11; T7b, 72df8d6 |
 | Top setup and hold at sign-off | met | mended RTL with C13e (S31 on T14b, cut off after its slack group): func setup met at SS but for the 8 `chN_req_valid` outputs at -2.429 ps (through the partition's view); func and shift hold -5.131 ps at FF on 5 return-crossbar endpoints. Rate RTL (S22 on T7g): func setup and hold met at every corner; channel request outputs -0.95 ps at SS; shift hold -2.7 ps at FF (`scan_in[16]` into a partition pin). Before the ECO passes (S19 on T7b): setup -15.8 ps at SS, shift hold -28.3 ps at SS | S31, T14b, 966c09e; S22, T7g, 8a7fdc6; S19, T7b, 984aeca |
 | Top IR drop | at most 2% | met, VDD 1.32% (9.22 mV) and VSS 1.37% (9.57 mV) with the chip's M8 feed grid and the M5 straps every 2.7 um of commit 6afe151 (S30 on T14); VDD 1.30% and VSS 2.24% without them (Q2 on T7g) | S30, T14, 966c09e; Q2, T7g, 6522721 |
-| `clk_ch` insertion, partition | at most 350 ps | 140.1 to 267.1 ps (C13e); 139.8 to 265.3 ps (C13); 149.2 to 252.5 ps (C10b) | LC15 on C13e, 37f5ae6; LC14 on C13; LC13 on C10b |
+| `clk_ch` insertion, partition | at most 350 ps | 136.3 to 244.5 ps (C14a); 140.1 to 267.1 ps (C13e); 139.8 to 265.3 ps (C13); 149.2 to 252.5 ps (C10b) | LC16 on C14a, 7bdfc4f; LC15 on C13e, 37f5ae6; LC14 on C13; LC13 on C10b |
 | `clk_core` insertion through the hierarchy | at most 595 ps | 432.2 to 671.4 ps through the hierarchy, skew 239.2 ps outside the schedule against 100 ps (own clock-tree check; T5b: 437.5 to 658.4 ps, 220.9 ps) | LC7 on T7b; LC9 on T7g (the same) |
-| Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | partition 92.6 ps (missed) and 57.1 ps (C13e); C13 91.0 and 57.0 ps; C10b 80.7 and 67.8 ps; top `clk_core` 239.2 ps (missed) | LC15 on C13e, 37f5ae6; LC14 on C13; LC13 on C10b; LC10 on T7g |
-| Channel outputs | 350 ps after the `clk_ch` pin | met, all 126 (S29 on C13e; `ch_req_valid` +2.3 ps and `ch_req_data[16]` +8.4 ps in the flow's view); C13 missed `ch_req_data[16]` by 2.47 ps (S28); C11 by 35.1 ps in the flow's view | S29, C13e, 4d5398e; S28, C13, b7947b3 |
-| Hold-buffer area | under 8% of standard-cell area | partition 2.22% (C13e and C13; C10b 2.30%, C6 9.54%); top 3.65% | LC15 on C13e, 37f5ae6; LC10 on T7g with C6, db905c2 |
-| SLVT share | at most 28% of cells | partition 27.49% (C13e; 27.50% on C13 after the threshold ECO's recover pass; C10b 29.32%); top 25.13% | LC15 on C13e, 37f5ae6; LC14 on C13; LC10 on T7g with C6 |
-| Partition utilization | 54 +-3%, on the placed partition | 54.1% placed (57.8% routed, reported) | LC15 on C13e, 37f5ae6 |
+| Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | partition 72.9 ps and 56.8 ps (C14a, both met); 92.6 ps (missed) and 57.1 ps (C13e); C13 91.0 and 57.0 ps; C10b 80.7 and 67.8 ps; top `clk_core` 239.2 ps (missed) | LC16 on C14a, 7bdfc4f; LC15 on C13e, 37f5ae6; LC14 on C13; LC13 on C10b; LC10 on T7g |
+| Channel outputs | 350 ps after the `clk_ch` pin | met, all 126 (S33 on C14a; S29 on C13e, `ch_req_valid` +2.3 ps and `ch_req_data[16]` +8.4 ps in the flow's view); C13 missed `ch_req_data[16]` by 2.47 ps (S28); C11 by 35.1 ps in the flow's view | S33, C14a, 7bdfc4f; S29, C13e, 4d5398e; S28, C13, b7947b3 |
+| Hold-buffer area | under 8% of standard-cell area | partition 2.73% (C14a; 2.22% on C13e and C13; C10b 2.30%, C6 9.54%); top 3.65% | LC16 on C14a, 7bdfc4f; LC15 on C13e; LC10 on T7g with C6, db905c2 |
+| SLVT share | at most 28% of cells | partition 27.50% (C14a; 27.49% on C13e; 27.50% on C13 after the threshold ECO's recover pass; C10b 29.32%); top 25.13% | LC16 on C14a, 7bdfc4f; LC15 on C13e; LC14 on C13; LC10 on T7g with C6 |
+| Partition utilization | 54 +-3%, on the placed partition | 54.1% placed (58.1% routed, reported) | LC16 on C14a, 7bdfc4f; LC15 on C13e |
 | Channels between partitions | at most 12 um | 10.368 um | T3 |
 | Outline | `die_area_um2` goals: partition at most 14,000 um2, die at most 220,000 um2 | partition 13,575 um2 (99.36 x 136.62 um, passes in S23); die 213,791 um2 (864.432 x 247.320 um, T7g) | S23, C7; T7g |
 | Die | 3.5:1 | 864.432 x 247.320 um (3.50:1) | T3 |
 | Scan chains | at most 6,500 flops | partition 4,029 and 4,345; top 6,071, 6,071, 6,070 and 305; all 20 chains of the routed top shift with 0 mismatches, and both partition chains of C7 | LC10 on T7g, LC11 on C7 |
-| DRC, LVS, IR drop | as specified | partition passes, IR drop 0.65% against 1% (S13); top LVS passes (S30 on T14, S31 on T14b) and DRC passes on the deck's sampled windows (S19 on T7b and S21 on T7f; the drc group did not finish on T14 or T14b), IR drop met (above) | S13, S19, S21, S30, S31 |
+| DRC, LVS, IR drop | as specified | partition passes (S33 on C14a; IR drop 0.65% against 1% in S13); top LVS passes (S30 on T14, S31 on T14b) and DRC passes on the deck's sampled windows (S19 on T7b and S21 on T7f; the drc group did not finish on T14 or T14b), IR drop met (above) | S33, S13, S19, S21, S30, S31 |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels; the top's 1,047 lines and 507 branches at 988b797 (1,046 and 505 at e799d49) | S2, CI, bench5; signoff --only on 988b797 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19 (dc659a5); top 27 and 19 at a769386 (28 and 19 before the age order change); the new survivor, lane 4's age bit stuck at 0, stalls that lane, and a later bench phase catches it in a copy whose bank-flag check does not fail the run (28 of 30); the mutants group cannot run on main while the bank-flag runs fail | mutants runs on dc659a5; a769386 |
 | Cells | 26,000 a partition, 100,000 top (the top's corrected planned size) | partition 43,236 synthesized with the mends of commit b7947b3 (C13; 43,465 in C10, 42,722 in C7); top 86,577 synthesized (T9, as at a769386; 88,193 at 988b797, T8) | C13, b7947b3; C10, a6c6291; C7; T9 |
@@ -113,11 +114,11 @@ Every item is in signoff/pending with its figure and cause; the main ones:
   flag as the interface gives, 7 of 12 runs fail it with 41 late flags (run FL5, the top's bench group
   on commit b7947b3, each run's causes in signoff/pending), and coverage cannot run until they pass. At
   the gate level the same tests fail, and the mutants group cannot judge a mutant (run S27).
-- Partition (run S29 and the project's checks LC15 on C13e): `clk_ch` skew outside the schedule 92.6 ps
-  against 80; the port registers at 179.9 to 186.5 ps after the `clk_ch` pin against the plan's 170 ps,
-  which sign-off's 50 ps window around the `clk_ch` mean holds from below. C13e's sizing passes were run
-  with three successive versions of the ECO stage, and a build from the committed flow does not repeat
-  them exactly.
+- Partition (run S33 and the project's checks LC16 on C14a): the port registers at 176.0 to 183.0 ps
+  after the `clk_ch` pin against the plan's 170 ps, which sign-off's 50 ps window around the `clk_ch`
+  mean holds from below. C14a is the committed route stage without its sizing ECO, whose incremental
+  detailed routing left 697 violations in its third pass and was stopped (C14); why it now leaves
+  hundreds of violations where C13e's passes left none has not been found.
 - Top: the items above; the `clk_core` trunk, 251.1 to 371.3 ps to the partition pins against 250 ps
   (run LC10), and 327 to 330 ps at placement in the new balanced trunk (run T9d), whose 490 um to P0
   and P7 the plan's 250 ps, set for 290 um, does not cover; T14 was routed with it, and the project's
