@@ -54,16 +54,18 @@ huchen_channel_LATE = CLOCK_GATE_BANDS=8 CLOCK_GATE_SPAN=30 CLOCK_GATE_GROUP=6 C
 # in the crossbars, and global routing of run T9d reached 9,920 congested edges (usage up to 201
 # tracks against 20) in 17 extra iterations and was stopped. The trunk's nets are clock nets from the
 # tree stage on (CLOCK_NET_TYPE): runs T9 to T9e estimated them as signal wires.
-# Each reorder bank's register file gets a leaf buffer of its own beside it (macro clusters of one
-# macro's two clock pins, within 10 um): the tree builder's default put four banks, eight clock pins of
-# 25 fF each, on one BUFx8, whose net read 217.8 fF, 158.6 ps of slew and 101 ps of wire at FF in global
-# routing (run T16), so that the banks' clock came late at SS and global routing's repair ended with
-# hold -53.6 ps on their write data after 643 hold buffers; S31 read 0.3246 ns of slew at SS there.
+# Each reorder bank's register file gets a leaf buffer of its own beside its clock pins (memory leaves
+# split into groups of two pins within 10 um, flow/scripts/cts_post.tcl): the tree builder takes the
+# banks' clock pins as register sinks and put four banks, eight pins of 25 fF each, on one BUFx8, whose
+# net read 217.8 fF, 158.6 ps of slew and 101 ps of wire at FF in global routing (run T16); global
+# routing's repair then ended with hold -53.6 ps on the banks' write data after 643 hold buffers, and
+# S31 had read 0.3246 ns of slew at SS on that leaf. The tree builder's macro clustering options left
+# the leaf as it was (run T17).
 huchen_ge_LATE = CLOCK_NET_TYPE=1 CLOCK_GATE_BANDS=24 CLOCK_GATE_SPAN=40 CLOCK_GATE_GROUP=8 CLOCK_LEAF_SPAN=30 CLOCK_LEAF_GROUP=12 \
   CLOCK_TRUNK_SPAN=110 CLOCK_TRUNK_CELL=BUFx12f_ASAP7_75t_SL CLOCK_GATE_TRUNK=1 CLOCK_GATE_DIRECT=1 CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
   CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-    -macro_clustering_size 2 -macro_clustering_max_diameter 10 \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}" \
+  CLOCK_MEMORY_LEAF_SPAN=10 CLOCK_MEMORY_LEAF_GROUP=2 CLOCK_MEMORY_LEAF_MASTERS=fakeregfile_* \
   GRT_LAYER_ADJUSTMENT=0.20 SLEW_MARGIN=25 \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_slow.lib' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib' \

@@ -138,6 +138,13 @@ proc split_sinks {net span size} {
       lappend dummies $inst
       continue
     }
+    if {[[$inst getMaster] isBlock]} {
+      # A memory's clock pin sits on its edge, far from the block's centre
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} { error "cts_post: no shape for the clock pin [$inst getName]/[[$iterm getMTerm] getName]" }
+      lappend members [list $iterm $pin_x $pin_y]
+      continue
+    }
     set box [$inst getBBox]
     lappend members [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
@@ -203,6 +210,7 @@ if {[info exists ::env(CLOCK_GATE_SPAN)]} {
   set leaf_buffers 0
   set leaf_nets 0
   set ::clock_leaf_moves 0
+  set ::clock_memory_leaf_buffers 0
   foreach {port mux port_pattern} $::env(CLOCK_ROOTS) {
     # A group of gates gets a buffer of its own behind the band's buffer, since clones fed from the
     # bands' common net load it with every group and delay the gated branches
@@ -228,22 +236,42 @@ if {[info exists ::env(CLOCK_GATE_SPAN)]} {
       }
     }
   }
-  # Leaves: nets of the tree's buffers that drive registers only
+  # Leaves: nets of the tree's buffers that drive registers only, or memories only. A memory leaf (its
+  # loads all blocks whose master matches a pattern of CLOCK_MEMORY_LEAF_MASTERS) splits by
+  # CLOCK_MEMORY_LEAF_SPAN and CLOCK_MEMORY_LEAF_GROUP where they are set: the tree builder takes the
+  # memories' clock pins as register sinks, and put four reorder banks, eight pins of 25 fF, on one
+  # BUFx8 (run T16). Any other block, such as a partition, keeps its net as it is.
+  set memory_leaves [expr {[info exists ::env(CLOCK_MEMORY_LEAF_SPAN)] && [info exists ::env(CLOCK_MEMORY_LEAF_GROUP)] &&
+                           [info exists ::env(CLOCK_MEMORY_LEAF_MASTERS)]}]
   foreach net [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? [$block getNets] : {}}] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-    set leaf 1
-    set loads 0
+    set registers 0
+    set memories 0
+    set other 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] || [dummy_load [$iterm getInst]]} continue
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-        set leaf 0
-        break
+      if {[$master isBlock]} {
+        set memory 0
+        if {$memory_leaves} {
+          foreach pattern $::env(CLOCK_MEMORY_LEAF_MASTERS) {
+            if {[string match $pattern [$master getName]]} { set memory 1 }
+          }
+        }
+        if {$memory} { incr memories } else { incr other }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      } else {
+        incr other
       }
-      incr loads
     }
-    if {!$leaf || !$loads} continue
-    set added [split_sinks $net $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_GROUP)]
+    if {$other || ($registers && $memories) || (!$registers && !$memories)} continue
+    if {$memories} {
+      set added [split_sinks $net $::env(CLOCK_MEMORY_LEAF_SPAN) $::env(CLOCK_MEMORY_LEAF_GROUP)]
+      incr ::clock_memory_leaf_buffers $added
+    } else {
+      set added [split_sinks $net $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_GROUP)]
+    }
     if {$added} {
       incr leaf_buffers $added
       incr leaf_nets
@@ -251,6 +279,7 @@ if {[info exists ::env(CLOCK_GATE_SPAN)]} {
   }
   estimate_parasitics -placement
   puts "Clock gates: $gate_buffers group buffers; leaves: $leaf_buffers buffer clones on $leaf_nets nets, $::clock_leaf_moves buffers moved to their sinks"
+  puts "Memory leaves: $::clock_memory_leaf_buffers of those clones"
 }
 
 # Delay the port registers' hand-built branch by a fixed number of cells, which the placement-stage
