@@ -1,0 +1,56 @@
+The top with C14a's views, and the reorder banks' clock leaf (runs T16 to T18)
+==============================================================================
+
+The top's placement is run T15's (runs/c14_rebuild.rst). Both runs take it through the tree stage and
+global routing with the routed views of run C14a, whose whole sign-off run is S33.
+
+Run T16: tree stage and global routing
+--------------------------------------
+
+T16 is ``make NUM_CORES=12 route-top`` at commit 7bdfc4f (the flow of a433801, as T14). The tree stage
+took 25 min 47 s and ended at setup -2.28 ps and hold +9.50 ps in the stage's own timer (placement
+parasitics); its shift-mode hold repair added 410 hold buffers at SS and 3,049 at FF.
+
+Global routing ended with no overflow (15.0% mean usage; M2 20.8%, M4 21.9%) in 1 h 14 min, 59 min of
+it in the timing repair: setup from -420.7 ps (``u_abort/read_channel[3]``, behind hold buffers of the
+shift-mode repair) to -2.677 ps (``ch1_req_valid``, 56 endpoints, -21.1 ps in all), then hold from
+-205.3 ps on 524 endpoints to -53.6 ps, where the repair stopped ("unable to repair all hold checks
+within margin") after 643 hold buffers. Every one of the worst hold endpoints was a write-data pin of a
+reorder bank's register file (``u_reorder/g_bank[0..3].u_sram/u_macro/wdata_in``).
+
+A probe outside the build (the stage's input database with global routing run again, and the timer's
+report at each step of the stage's repair) read the banks' clock leaf. The tree builder had put four
+banks, eight clock pins of 25 fF each, on one leaf buffer:
+``clkbuf_1_0__f_u_reorder/clk_core_memories17670`` (BUFx8, SLVT) drove 217.8 fF with 158.6 ps of slew
+and 101.1 ps of wire to ``g_bank[1]``'s ``wclk`` at FF. With placement parasitics the same bank's clock
+came 97.1 ps ahead of the launching register's at FF (hold +84.7 ps); in global routing 3.1 ps ahead
+(hold -8.0 ps at FF, the worst bank -39.6 ps), the same after the repair of slew and load and after
+setup repair. The stage's hold repair started at -205.3 ps, a figure that the probe, which reported
+FF alone at those steps, did not reproduce; the stage does not print the corner of its worst hold.
+Sign-off run S31 on T14b had read this leaf's slew at SS, 0.3246 ns against 0.32. A second probe, on
+T16's global-routing database with global routing run again, read hold -3.79 ps at FF
+(``g_lane[2].u_addr_lane/base[17]``) and +16.26 ps at SS, and slew over the limit at SS on 17 pins, worst
+0.650 ns at ``u_channel_table/place14839/A``, and 0.369 ns on the ``slot_request[9]`` registers of
+request lane 1.
+
+T16's detailed routing was stopped two minutes in, since the banks' clock leaf, which sign-off's slew
+limit already missed on T14b, needs the tree built again, not an ECO.
+
+Run T17: the tree builder's macro clusters
+------------------------------------------
+
+Commit 630eb78 gave the tree builder macro clusters of two clock pins within 10 um
+(``-macro_clustering_size 2 -macro_clustering_max_diameter 10`` in the top's ``CTS_ARGS``). T17 is
+``make NUM_CORES=12 -o build/huchen_channel/4_cts.odb route-top`` at that commit from T15's placement;
+the ``-o`` keeps make from building C14a again, whose tree stage names the same file among its inputs
+but does not read the top's settings. The tree builder took the banks' 16 clock pins as register sinks
+("clustered in groups of up to 16 and with maximum cluster diameter of 30.0 um") and built the same two
+leaves of eight pins, so T17 was stopped after its tree stage.
+
+Run T18: the memory leaves split after the tree
+-----------------------------------------------
+
+Commit 8bdd943 splits memory leaves after the tree (``flow/scripts/cts_post.tcl``): a leaf net whose
+loads are all register files (``CLOCK_MEMORY_LEAF_MASTERS``) is split into groups of at most two clock
+pins within 10 um (``CLOCK_MEMORY_LEAF_GROUP``, ``CLOCK_MEMORY_LEAF_SPAN``), each group on a clone of the
+leaf buffer placed at the pins, which sit on the bank's edge. T18 is the same command at that commit.
