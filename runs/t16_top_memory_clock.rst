@@ -54,3 +54,19 @@ Commit 8bdd943 splits memory leaves after the tree (``flow/scripts/cts_post.tcl`
 loads are all register files (``CLOCK_MEMORY_LEAF_MASTERS``) is split into groups of at most two clock
 pins within 10 um (``CLOCK_MEMORY_LEAF_GROUP``, ``CLOCK_MEMORY_LEAF_SPAN``), each group on a clone of the
 leaf buffer placed at the pins, which sit on the bank's edge. T18 is the same command at that commit.
+
+The tree stage took 28 min 01 s. The split gave each of the eight banks a BUFx8 of its own, 3.5 to
+4 um from the bank's two clock pins (6 clones on the two leaves), and the balancing then put six delay
+buffers in front of the banks' root to keep their clock ahead of the registers' (mean 339.9 ps against
+350.9 ps; T16: three). The stage ended at setup -2.28 ps and hold +9.50 ps, as T16. Its shift-mode hold
+repair added 296 hold buffers at SS and 3,222 at FF, and left shift-mode hold at FF at -3.27 ps on
+``u_reorder/skid_data[423]`` and four more of the skid registers behind the banks' read data, which
+the banks' earlier clock now launches earlier (T16 ended that repair at +4.92 ps).
+
+Global routing took 24 min 26 s (T16: 1 h 14 min) with no overflow (15.0% mean usage). Setup repair
+ended at -2.677 ps (``ch1_req_valid``, 56 endpoints, -21.1 ps in all), as T16, and the hold repair
+started at -11.9 ps on 152 endpoints (T16: -205.3 ps on 524) and ended at +10.02 ps with 178 hold
+buffers (T16: -53.6 ps after 643). The eight ``chN_req_valid`` outputs remain: 319.84 ps from the
+partition's clock pin in its view at SS with the top's 8.9 fF, after 2.62 ps from the ``clk_chN`` port,
+against 320 ps (the probe on T16's database read the same path). Detailed routing started at 12
+threads at 20:13.
