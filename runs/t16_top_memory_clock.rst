@@ -70,3 +70,17 @@ buffers (T16: -53.6 ps after 643). The eight ``chN_req_valid`` outputs remain: 3
 partition's clock pin in its view at SS with the top's 8.9 fF, after 2.62 ps from the ``clk_chN`` port,
 against 320 ps (the probe on T16's database read the same path). Detailed routing started at 12
 threads at 20:13.
+
+The request-valid outputs
+-------------------------
+
+A probe outside the build timed C14a's own routed path to ``ch_req_valid`` at SS with the partition's
+constraints and extracted wires: 2.06 ps from the ``clk_ch`` port (the constraints' driving cell), then
+315.2 ps from the pin through the port branch's three delay cells, the port register, an inverter, the
+AND with the channel reset and the output buffer, 317.26 ps against 320 ps (+2.74 ps, S33's worst setup).
+The top reads the same path as 2.62 ps from its ``clk_chN`` port and 319.84 ps through the view's arc,
+which is 304.6 ps before the 5% late derate against 300.2 ps in the partition's own timing. About 4.4 ps
+of the top's -2.68 ps is thus the view's arc against the partition's own figure, and 0.6 ps the top's
+port model. A mend needs the partition's output path a few ps shorter with a margin for its view, and
+the port registers already sit at 176 to 183 ps after the pin against the plan's 170 ps (LC16), while
+sign-off's window around the ``clk_ch`` mean (211.6 ps) keeps them above about 161.6 ps.
