@@ -57,8 +57,14 @@ S29, slack among them (setup +2.74 ps at SS, hold +8.11 ps at FF), and is open o
 mutants and gate-level runs alone, all behind the listed 5-cycle bank-flag runs. The project's layout
 checks on C14a (run LC16) pass scan shift, flat timing, the shares and now the `clk_ch` skew (72.9 ps
 against 80), and miss the port registers' place in the tree (176.0 to 183.0 ps against the plan's 170).
-The top is placed again (run T15, placement setup +13.5 ps), and run T16 takes it through its tree
-stage and routing with C14a's views. The tree stage and global routing of the earlier top runs T9 to
+The top is placed again (run T15, placement setup +13.5 ps) and taken through its tree stage and
+global routing with C14a's views (runs/t16_top_memory_clock.rst). In run T16 the tree builder had put
+four reorder banks, eight 25 fF clock pins, on one BUFx8 leaf, whose wire read 101 ps at FF in global
+routing, and global routing's repair left hold at -53.6 ps on the banks' write data after 643 hold
+buffers. Commit 8bdd943 splits such memory leaves after the tree, a buffer beside each bank's clock
+pins; run T18's global routing then needed 178 hold buffers for +10.0 ps of hold (24 min against 74),
+with setup -2.677 ps on the eight `chN_req_valid` outputs alone, a path through the partition's view
+whose arc reads 4.4 ps more than the partition's own timing of it. T18's detailed routing followed. The tree stage and global routing of the earlier top runs T9 to
 T14 are in runs/c9_drain_top_tree.rst and runs/c13e_t13_size_eco_scan_order.rst.
 
 ## Targets and measured results
@@ -71,7 +77,7 @@ T14 are in runs/c9_drain_top_tree.rst and runs/c13e_t13_size_eco_scan_order.rst.
 | Partition electrical | Liberty and SDC limits, a buffer at every port | met (S33 on C14a, S29 on C13e, S28 on C13); S10 read slew 0.346 ns against 0.32 on the `test_mode` tree, which the repair now reaches | S33, C14a, 7bdfc4f; S29, C13e, 4d5398e; S28, C13, b7947b3 |
 | Top setup at SS, placement | within 5% of the period (-55 ps) | -14.9 ps, TNS -0.02 ns (met) | T3, 32fd11a, flow 0f73669 |
 | Top global routing | no overflow | 0 in T5 with 20% of each layer held back; 30 with the platform's 25% (the grid's via stacks beside the reorder banks); 410 and 421 in T4a and T4b (scan-input nets, taken back) | T5, d8fec3d |
-| Top setup and hold at global routing | met | new top RTL with the scan chains' leaf tour and C13e's views: setup -3.1 ps (`ch1_req_valid`), hold +10.0 ps, no overflow (T14); with C13's views setup -5.0 ps (the channel request outputs through the partition's view from before C13e), hold +10.0 ps, no overflow (T12 and T13); T11 -107.3 ps before the tour; T7b (rate RTL): setup -58.1 ps, hold +0.9 ps | T14, a433801; T13, b0e56e5; T12, 1633730; T11; T7b, 72df8d6 |
+| Top setup and hold at global routing | met | C14a's views and a leaf buffer for each reorder bank: setup -2.677 ps (the 8 `chN_req_valid` outputs, through the partition's view), hold +10.0 ps with 178 hold buffers, no overflow (T18; T16 with four banks on a leaf: hold -53.6 ps after 643); new top RTL with the scan chains' leaf tour and C13e's views: setup -3.1 ps (`ch1_req_valid`), hold +10.0 ps, no overflow (T14); with C13's views setup -5.0 ps (the channel request outputs through the partition's view from before C13e), hold +10.0 ps, no overflow (T12 and T13); T11 -107.3 ps before the tour; T7b (rate RTL): setup -58.1 ps, hold +0.9 ps | T18, 8bdd943; T16, 7bdfc4f; T14, a433801; T13, b0e56e5; T12, 1633730; T11; T7b, 72df8d6 |
 | Top setup and hold at sign-off | met | mended RTL with C13e (S31 on T14b, cut off after its slack group): func setup met at SS but for the 8 `chN_req_valid` outputs at -2.429 ps (through the partition's view); func and shift hold -5.131 ps at FF on 5 return-crossbar endpoints. Rate RTL (S22 on T7g): func setup and hold met at every corner; channel request outputs -0.95 ps at SS; shift hold -2.7 ps at FF (`scan_in[16]` into a partition pin). Before the ECO passes (S19 on T7b): setup -15.8 ps at SS, shift hold -28.3 ps at SS | S31, T14b, 966c09e; S22, T7g, 8a7fdc6; S19, T7b, 984aeca |
 | Top IR drop | at most 2% | met, VDD 1.32% (9.22 mV) and VSS 1.37% (9.57 mV) with the chip's M8 feed grid and the M5 straps every 2.7 um of commit 6afe151 (S30 on T14); VDD 1.30% and VSS 2.24% without them (Q2 on T7g) | S30, T14, 966c09e; Q2, T7g, 6522721 |
 | `clk_ch` insertion, partition | at most 350 ps | 136.3 to 244.5 ps (C14a); 140.1 to 267.1 ps (C13e); 139.8 to 265.3 ps (C13); 149.2 to 252.5 ps (C10b) | LC16 on C14a, 7bdfc4f; LC15 on C13e, 37f5ae6; LC14 on C13; LC13 on C10b |
