@@ -1515,3 +1515,36 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - c14_rebuild.rst
+   * - T16
+     - 7bdfc4f
+     - huchen_ge
+     - T15's placement, tree stage and global routing with C14a's views (12 threads); hold repair left -53.6 ps on the reorder banks' write data after 643 hold buffers (four banks on one BUFx8 leaf); detailed routing stopped after 2 minutes
+     - -2.677 (GRT, ch1_req_valid)
+     - -0.02
+     - -53.6 (GRT, repair's own corner)
+     - 0
+     - \-
+     - \-
+     - t16_top_memory_clock.rst
+   * - T17
+     - 630eb78
+     - huchen_ge
+     - tree stage with the tree builder's macro clusters of two pins: the banks' leaves as in T16; stopped after the tree stage
+     - -2.28 (tree stage)
+     - \-
+     - +9.50 (tree stage)
+     - \-
+     - \-
+     - \-
+     - t16_top_memory_clock.rst
+   * - T18
+     - 8bdd943
+     - huchen_ge
+     - T15's placement, tree stage with a leaf buffer for each reorder bank, global routing (178 hold buffers), then detailed routing (12 threads)
+     - -2.677 (GRT, ch1_req_valid)
+     - -0.02
+     - +10.02 (GRT)
+     - 0
+     - \-
+     - \-
+     - t16_top_memory_clock.rst
