@@ -164,7 +164,7 @@ with its landing checks (unconstrained endpoints, unmatched constraints, illegal
 supplies, and `flow/check_floorplan.py` with its self-test), the self-test of the threshold ECO's slew
 report reader (`checks/eco/slew_report_selftest.tcl`), `signoff run --early` on the placed
 partition and on the top's synthesized netlist, and the configuration-reset check on that netlist
-(`make cfg-reset-check`). It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine; 21 minutes at commit 6e6ba8d (6 passed, 0 failed), beside the project's layout checks of the top; 22.8 minutes at commit f9ec02d (7 passed, 0 failed), beside sign-off run S22; 15.3 minutes at commit ba32ffc (7 passed, 0 failed), beside the layout checks of run LC9. At commit f3f5ade, with the bank-flag rule listed open in the bench and coverage groups, it took 24 minutes (7 passed, 0 failed) beside bench diagnosis runs; at f8e791f 7 passed, 0 failed. At commit 250d47a it took 36 minutes (7 passed, 0 failed) beside a partition's detailed routing, and at commit 4758190 23 minutes (7 passed, 0 failed) beside a top clock-tree run. With the configuration-reset check added, it took 40 minutes at commit c8c8c26 (8 passed, 0 failed) beside a partition's detailed routing and sign-off run S28. At commit 37f5ae6 it took 35 minutes (8 passed, 0 failed) beside the partition's sizing-ECO routing and finishing. At commit 37e08c0 it took 40 minutes (8 passed, 0 failed) beside the top's global routing of run T14. At commit 280ea48 it took 66 minutes (8 passed, 0 failed) beside the partition's detailed routing of run C14. At commit 9bb1eb7, with the new phase of `abort_wait`, it took 77 minutes (8 passed, 0 failed) beside the partition's ECO and finishing stages and bench builds.
+(`make cfg-reset-check`). It took 17.3 minutes from a clean clone at commit 0ef5fcd (6 passed, 0 failed), beside two top global-routing runs (the later commits change a guarded clock-tree option and documents), 17.6 minutes from a clean clone at commit 76a8359 (6 passed, 0 failed), beside the first minutes of sign-off run S17, and 16.4 minutes from a clean clone at commit 6237591 (6 passed, 0 failed), beside a short sign-off probe of the goals group, and 18.5 minutes at commit 35456e2 beside the top's finishing stage and sign-off run; 17.1 minutes at commit f31c806 on an idle machine; 21 minutes at commit 6e6ba8d (6 passed, 0 failed), beside the project's layout checks of the top; 22.8 minutes at commit f9ec02d (7 passed, 0 failed), beside sign-off run S22; 15.3 minutes at commit ba32ffc (7 passed, 0 failed), beside the layout checks of run LC9. At commit f3f5ade, with the bank-flag rule listed open in the bench and coverage groups, it took 24 minutes (7 passed, 0 failed) beside bench diagnosis runs; at f8e791f 7 passed, 0 failed. At commit 250d47a it took 36 minutes (7 passed, 0 failed) beside a partition's detailed routing, and at commit 4758190 23 minutes (7 passed, 0 failed) beside a top clock-tree run. With the configuration-reset check added, it took 40 minutes at commit c8c8c26 (8 passed, 0 failed) beside a partition's detailed routing and sign-off run S28. At commit 37f5ae6 it took 35 minutes (8 passed, 0 failed) beside the partition's sizing-ECO routing and finishing. At commit 37e08c0 it took 40 minutes (8 passed, 0 failed) beside the top's global routing of run T14. At commit 280ea48 it took 66 minutes (8 passed, 0 failed) beside the partition's detailed routing of run C14. At commit 9bb1eb7, with the new phase of `abort_wait`, it took 77 minutes (8 passed, 0 failed) beside the partition's ECO and finishing stages and bench builds. At commit 3a600ef it took 65 minutes (8 passed, 0 failed) beside the top's tree stage, global routing and detailed routing of run T18.
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
 
