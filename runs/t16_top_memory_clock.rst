@@ -84,3 +84,25 @@ of the top's -2.68 ps is thus the view's arc against the partition's own figure,
 port model. A mend needs the partition's output path a few ps shorter with a margin for its view, and
 the port registers already sit at 176 to 183 ps after the pin against the plan's 170 ps (LC16), while
 sign-off's window around the ``clk_ch`` mean (211.6 ps) keeps them above about 161.6 ps.
+
+Two tree-stage trials of the partition's port branch (runs C15t and C15u)
+------------------------------------------------------------------------
+
+Both trials run the partition's tree stage alone (the stock stage with the project's pre- and
+post-tree scripts, 1 thread, outside the build) from C14's placement at commit c1ba25d, with one
+setting changed on the command line, and a probe reads each tree stage's database with placement
+parasitics at SS (the port registers' clock arrival is the mean of early and late, with derates):
+
+==========================================  ==============  =============  =================  ============
+Tree stage                                  Port registers  ``clk_ch`` mean  ``ch_req_valid``  Setup, hold
+==========================================  ==============  =============  =================  ============
+C14 (three BUFx4f delay cells)              177.1-182.8 ps  235.7 ps       +0.45 ps           -2.12, +8.65
+C15t (two BUFx4f, ``CLOCK_PORT_DELAYS=2``)  162.1-166.5 ps  234.3 ps       +15.83 ps          +4.96, +9.76
+C15u (three BUFx2 SLVT)                     185.4-190.0 ps  236.2 ps       -1.12 ps           -11.93, +4.55
+==========================================  ==============  =============  =================  ============
+
+Two delay cells put the port registers 15 ps earlier and give ``ch_req_valid`` 15.4 ps, which covers the
+top's 5.4 ps. On C14a's routed tree the port registers sat 35 ps under the ``clk_ch`` mean (176.0 to
+183.0 ps against 211.6 ps, LC16), so 15 ps earlier would put the first of them about 50 ps under it, at
+the edge of the clocks group's window; the next partition build needs the port branch a little later
+than C15t's, or its spread narrower. Neither trial was routed.
