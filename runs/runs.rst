@@ -1549,7 +1549,7 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - t16_top_memory_clock.rst
    * - C15t
-     - c1ba25d
+     - 04a449c
      - huchen_channel
      - tree stage alone from C14's placement with two port-branch delay cells (CLOCK_PORT_DELAYS=2), outside the build, 1 thread
      - +4.96 (tree stage)
@@ -1560,7 +1560,7 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - t16_top_memory_clock.rst
    * - C15u
-     - c1ba25d
+     - 04a449c
      - huchen_channel
      - tree stage alone from C14's placement with three BUFx2 SLVT port-branch delay cells, outside the build, 1 thread
      - -11.93 (tree stage)

@@ -89,7 +89,7 @@ Two tree-stage trials of the partition's port branch (runs C15t and C15u)
 ------------------------------------------------------------------------
 
 Both trials run the partition's tree stage alone (the stock stage with the project's pre- and
-post-tree scripts, 1 thread, outside the build) from C14's placement at commit c1ba25d, with one
+post-tree scripts, 1 thread, outside the build) from C14's placement at commit 04a449c, with one
 setting changed on the command line, and a probe reads each tree stage's database with placement
 parasitics at SS (the port registers' clock arrival is the mean of early and late, with derates):
 
