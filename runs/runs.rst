@@ -1540,7 +1540,7 @@ standard-cell area without fill. A dash means that the stage did not produce the
    * - T18
      - 8bdd943
      - huchen_ge
-     - T15's placement, tree stage with a leaf buffer for each reorder bank, global routing (178 hold buffers), then detailed routing (12 threads)
+     - T15's placement, tree stage with a leaf buffer for each reorder bank, global routing (178 hold buffers); detailed routing (12 threads) stopped in its second pass (68,197 violations after the first, 1 h 26 min, 31.8 GB)
      - -2.677 (GRT, ch1_req_valid)
      - -0.02
      - +10.02 (GRT)

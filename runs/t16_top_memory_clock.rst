@@ -68,8 +68,14 @@ ended at -2.677 ps (``ch1_req_valid``, 56 endpoints, -21.1 ps in all), as T16, a
 started at -11.9 ps on 152 endpoints (T16: -205.3 ps on 524) and ended at +10.02 ps with 178 hold
 buffers (T16: -53.6 ps after 643). The eight ``chN_req_valid`` outputs remain: 319.84 ps from the
 partition's clock pin in its view at SS with the top's 8.9 fF, after 2.62 ps from the ``clk_chN`` port,
-against 320 ps (the probe on T16's database read the same path). Detailed routing started at 12
-threads at 20:13.
+against 320 ps (the probe on T16's database read the same path).
+
+T18's detailed routing at 12 threads took 1 h 26 min for its first pass (68,197 violations, 31.8 GB at
+its peak; T14's first pass at 8 threads left 70,523), beside continuous integration and the probes. It
+was stopped 24 minutes into its second pass (54,278 violations at 30% of it), since at that pace it
+could not end, with the threshold ECO, finishing and the top's sign-off, within the session. T18's
+tree-stage and global-routing databases stay in the build folder; its detailed routing starts again
+from them.
 
 The request-valid outputs
 -------------------------
