@@ -1570,3 +1570,25 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t16_top_memory_clock.rst
+   * - C15v
+     - b59a668
+     - huchen_channel
+     - tree stage alone from C14's placement with two BUFx2 SLVT port-branch delay cells, outside the build, 1 thread: port registers 169.7-174.2 ps, ch_req_valid +8.20 ps
+     - -2.54 (tree stage, ch_req_data[23])
+     - \-
+     - +5.77 (tree stage)
+     - \-
+     - \-
+     - \-
+     - t16_top_memory_clock.rst
+   * - C15w
+     - b59a668
+     - huchen_channel
+     - tree stage alone from C14's placement with two BUFx4f LVT port-branch delay cells, outside the build, 1 thread: port registers 169.5-174.2 ps, ch_req_valid +8.54 ps
+     - +0.51 (tree stage)
+     - \-
+     - +8.47 (tree stage)
+     - \-
+     - \-
+     - \-
+     - t16_top_memory_clock.rst

@@ -105,6 +105,8 @@ Tree stage                                  Port registers  ``clk_ch`` mean  ``c
 C14 (three BUFx4f delay cells)              177.1-182.8 ps  235.7 ps       +0.45 ps           -2.12, +8.65
 C15t (two BUFx4f, ``CLOCK_PORT_DELAYS=2``)  162.1-166.5 ps  234.3 ps       +15.83 ps          +4.96, +9.76
 C15u (three BUFx2 SLVT)                     185.4-190.0 ps  236.2 ps       -1.12 ps           -11.93, +4.55
+C15v (two BUFx2 SLVT)                       169.7-174.2 ps  234.8 ps       +8.20 ps           -2.54, +5.77
+C15w (two BUFx4f LVT)                       169.5-174.2 ps  235.0 ps       +8.54 ps           +0.51, +8.47
 ==========================================  ==============  =============  =================  ============
 
 Two delay cells put the port registers 15 ps earlier and give ``ch_req_valid`` 15.4 ps, which covers the
@@ -112,3 +114,13 @@ top's 5.4 ps. On C14a's routed tree the port registers sat 35 ps under the ``clk
 183.0 ps against 211.6 ps, LC16), so 15 ps earlier would put the first of them about 50 ps under it, at
 the edge of the clocks group's window; the next partition build needs the port branch a little later
 than C15t's, or its spread narrower. Neither trial was routed.
+
+Two more trials of the same kind ran at commit b59a668, beside T19's detailed routing: C15v with
+``CLOCK_PORT_DELAY_CELL=BUFx2_ASAP7_75t_SL`` and C15w with ``BUFx4f_ASAP7_75t_L``, both with
+``CLOCK_PORT_DELAYS=2``. Each puts the port registers 7.5 to 8.5 ps earlier than C14 and about 61 ps
+under the tree stage's ``clk_ch`` mean (C14a's routing took the mean 24 ps earlier and the port
+registers 1 ps, which would leave them about 38 ps under it, inside the window), and gives
+``ch_req_valid`` +8.2 and +8.5 ps at the tree stage against C14's +0.45 ps. The worst setup at the tree
+stage then lies on ``ch_req_data[23]`` (-2.54 ps in C15v, +0.71 ps in C15w), a path that the stage's
+repair did not reach, not on ``ch_req_valid``. The port registers stay up to 4.2 ps over the plan's
+170 ps. Neither trial was routed.
