@@ -117,9 +117,9 @@ than C15t's, or its spread narrower. Neither trial was routed.
 
 Two more trials of the same kind ran at commit b59a668, beside T19's detailed routing: C15v with
 ``CLOCK_PORT_DELAY_CELL=BUFx2_ASAP7_75t_SL`` and C15w with ``BUFx4f_ASAP7_75t_L``, both with
-``CLOCK_PORT_DELAYS=2``. Each puts the port registers 7.5 to 8.5 ps earlier than C14 and about 61 ps
+``CLOCK_PORT_DELAYS=2``. Each puts the port registers 7.5 to 8.5 ps earlier than C14 and 61 to 65 ps
 under the tree stage's ``clk_ch`` mean (C14a's routing took the mean 24 ps earlier and the port
-registers 1 ps, which would leave them about 38 ps under it, inside the window), and gives
+registers 1 ps, which would leave them about 37 to 42 ps under it, inside the window), and gives
 ``ch_req_valid`` +8.2 and +8.5 ps at the tree stage against C14's +0.45 ps. The worst setup at the tree
 stage then lies on ``ch_req_data[23]`` (-2.54 ps in C15v, +0.71 ps in C15w), a path that the stage's
 repair did not reach, not on ``ch_req_valid``. The port registers stay up to 4.2 ps over the plan's
