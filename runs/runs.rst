@@ -1592,3 +1592,14 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - \-
      - \-
      - t16_top_memory_clock.rst
+   * - T19
+     - b59a668
+     - huchen_ge
+     - T18's global routing, detailed routing at 14 threads (5 h 05 min, 35.3 GB; 68,197, 17,907, 14,913, 958, 39, 8, 8 and 0 violations after the eight passes), fill, net names; the route stage's threshold ECO stopped at the end of the session
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - 126,054
+     - t16_top_memory_clock.rst

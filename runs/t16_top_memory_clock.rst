@@ -1,7 +1,7 @@
-The top with C14a's views, and the reorder banks' clock leaf (runs T16 to T18)
+The top with C14a's views, and the reorder banks' clock leaf (runs T16 to T19)
 ==============================================================================
 
-The top's placement is run T15's (runs/c14_rebuild.rst). Both runs take it through the tree stage and
+The top's placement is run T15's (runs/c14_rebuild.rst). The runs take it through the tree stage and
 global routing with the routed views of run C14a, whose whole sign-off run is S33.
 
 Run T16: tree stage and global routing
@@ -76,6 +76,28 @@ was stopped 24 minutes into its second pass (54,278 violations at 30% of it), si
 could not end, with the threshold ECO, finishing and the top's sign-off, within the session. T18's
 tree-stage and global-routing databases stay in the build folder; its detailed routing starts again
 from them.
+
+Run T19: detailed routing of T18's global routing
+-------------------------------------------------
+
+T19 takes T18's tree-stage and global-routing databases on through the route stage at commit b59a668
+(the flow of 8bdd943; the commits between change records only). It runs the make commands of
+``make -n NUM_CORES=14 -o build/huchen_channel/4_cts.odb route-top`` with the stock route target
+replaced by its steps after global routing (``do-5_2_route do-5_3_fillcell do-5_route
+do-5_route.sdc``), so that global routing is not run again, at 14 threads.
+
+Detailed routing took 5 h 05 min with a peak of 35.3 GB, beside two partition tree-stage trials of one
+thread each and, for an hour of the third and fourth passes, continuous integration at the lowest
+priority. Violations after each pass: 68,197 (1 h 01 min, the same count as T18's first pass at 12
+threads), 17,907 (1 h 34 min), 14,913 (1 h 25 min), 958 (46 min), 39 (12 min), then 8, 8 and 0 after
+the eighth pass. The routing post-stage found no net without wires; fill and the route database followed, and the
+net-name stage renamed 0 nets. Total wire 1,310,091 um, 1,467,887 vias.
+
+The route stage's threshold ECO started at 05:06 and was stopped in its first pass (its chain session
+stepped 5 cells of the ``clk_cfg`` root's delay chain) at the end of the session, since the ECO,
+the grid ECO, finishing and the whole sign-off run could not end within it. The routed database as the
+net-name stage left it stays outside the repository for the next session; the next top run takes it
+through the ECO chain, the grid ECO, finishing and the whole sign-off run.
 
 The request-valid outputs
 -------------------------

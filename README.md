@@ -64,9 +64,10 @@ routing, and global routing's repair left hold at -53.6 ps on the banks' write d
 buffers. Commit 8bdd943 splits such memory leaves after the tree, a buffer beside each bank's clock
 pins; run T18's global routing then needed 178 hold buffers for +10.0 ps of hold (24 min against 74),
 with setup -2.677 ps on the eight `chN_req_valid` outputs alone, a path through the partition's view
-whose arc reads 4.4 ps more than the partition's own timing of it. T18's detailed routing was stopped
-in its second pass (68,197 violations after the first, 1 h 26 min at 12 threads), since it could not
-end within the session; its global-routing database is the start of the next top run. The tree stage and global routing of the earlier top runs T9 to
+whose arc reads 4.4 ps more than the partition's own timing of it. Run T19 took T18's global routing
+through detailed routing at 14 threads in 5 h 05 min, with 0 violations after the eighth pass, fill and
+net names; the route stage's threshold ECO, the grid ECO, finishing and the top's whole sign-off run
+on this routed top have not run yet, so the top has no whole sign-off run with the current RTL. The tree stage and global routing of the earlier top runs T9 to
 T14 are in runs/c9_drain_top_tree.rst and runs/c13e_t13_size_eco_scan_order.rst.
 
 ## Targets and measured results
