@@ -1595,10 +1595,10 @@ standard-cell area without fill. A dash means that the stage did not produce the
    * - T19
      - b59a668
      - huchen_ge
-     - T18's global routing, detailed routing at 14 threads (5 h 05 min, 35.3 GB; 68,197, 17,907, 14,913, 958, 39, 8, 8 and 0 violations after the eight passes), fill, net names; the route stage's threshold ECO stopped at the end of the session
-     - \-
-     - \-
-     - \-
+     - T18's global routing, detailed routing at 14 threads (5 h 05 min, 35.3 GB; 68,197, 17,907, 14,913, 958, 39, 8, 8 and 0 violations after the eight passes), fill, net names, one pass of the route stage's threshold ECO (265 swaps, 49 of them hold buffers), stopped in its second pass at the end of the session
+     - -2.02 (ECO timer, SS, ch0_req_valid)
+     - -0.016
+     - -22.08 (ECO timer, FF, func, g_lane[2].u_addr_lane/base[20])
      - \-
      - 0 (router)
      - 126,054

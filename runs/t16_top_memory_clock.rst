@@ -93,11 +93,32 @@ threads), 17,907 (1 h 34 min), 14,913 (1 h 25 min), 958 (46 min), 39 (12 min), t
 the eighth pass. The routing post-stage found no net without wires; fill and the route database followed, and the
 net-name stage renamed 0 nets. Total wire 1,310,091 um, 1,467,887 vias.
 
-The route stage's threshold ECO started at 05:06 and was stopped in its first pass (its chain session
-stepped 5 cells of the ``clk_cfg`` root's delay chain) at the end of the session, since the ECO,
-the grid ECO, finishing and the whole sign-off run could not end within it. The routed database as the
-net-name stage left it stays outside the repository for the next session; the next top run takes it
-through the ECO chain, the grid ECO, finishing and the whole sign-off run.
+The route stage's threshold ECO ran one whole pass at 14 threads in 28 minutes (each session about
+2.5 minutes) and was stopped in the extraction session of its second pass, which writes no database,
+at the end of the session. The first pass, in the ECO's own timer on the routed wires:
+
+======================  ============================  ==============================================
+Session                 Swaps                         Worst slack after (ps)
+======================  ============================  ==============================================
+chain (shift, SS)       5                             \-
+slew (func, SS)         1 (2 pins stay over)          setup -54.1, hold +9.4
+shift hold (FF)         98                            shift hold at FF -9.5 to -0.4
+func room (FF)          0 (report)                    func hold at FF -22.1
+func hold (SS)          0                             setup -54.1 (TNS -1,332.5 ps), hold +22.8
+func (SS), three times  161 (49 of them hold buffers) setup -54.1 to -2.0 (TNS -16.2 ps)
+                        then 0 and 0
+shift hold (SS)         0                             shift hold at SS +10.1
+reports (FF)            0                             func hold -22.1, shift hold -0.4
+======================  ============================  ==============================================
+
+What remains in the flow's view after the pass: the 8 ``chN_req_valid`` outputs at -2.02 ps at SS (the
+view's arc, below); func hold at FF -22.08 ps on ``g_lane[2].u_addr_lane/base[20]`` and four more of the
+address lanes' ``base`` registers (-16.3 to -18.1 ps), which no session of the chain repairs, since the
+chain reports func hold at FF and swaps only for shift hold there (T16's second probe read -3.79 ps on
+``g_lane[2].u_addr_lane/base[17]`` at global routing); shift hold at FF -0.4 ps. The database after the
+first pass stays outside the repository for the next session, which runs the chain again
+(``make eco-vt-top``), then the grid ECO, finishing and the whole sign-off run, and needs hold buffers
+for the ``base`` registers.
 
 The request-valid outputs
 -------------------------

@@ -66,8 +66,10 @@ pins; run T18's global routing then needed 178 hold buffers for +10.0 ps of hold
 with setup -2.677 ps on the eight `chN_req_valid` outputs alone, a path through the partition's view
 whose arc reads 4.4 ps more than the partition's own timing of it. Run T19 took T18's global routing
 through detailed routing at 14 threads in 5 h 05 min, with 0 violations after the eighth pass, fill and
-net names; the route stage's threshold ECO, the grid ECO, finishing and the top's whole sign-off run
-on this routed top have not run yet, so the top has no whole sign-off run with the current RTL. The tree stage and global routing of the earlier top runs T9 to
+net names, and one pass of the route stage's threshold ECO: setup -2.02 ps on the eight `chN_req_valid`
+outputs alone, func hold -22.08 ps at FF on five of the address lanes' `base` registers, which the
+chain does not repair, in the ECO's own timer. Its further ECO passes, the grid ECO, finishing and the
+top's whole sign-off run have not run yet, so the top has no whole sign-off run with the current RTL. The tree stage and global routing of the earlier top runs T9 to
 T14 are in runs/c9_drain_top_tree.rst and runs/c13e_t13_size_eco_scan_order.rst.
 
 ## Targets and measured results
