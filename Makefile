@@ -102,10 +102,9 @@ $(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/layout.mk flow/scripts/cts_pre
 grt-channel: $(CHANNEL)/4_cts.odb
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-5_1_grt
 
-$(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_slew_report.tcl flow/scripts/eco_size.tcl
+$(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_slew_report.tcl
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-route
 	$(ECO_VT_CHANNEL)
-	$(ECO_SIZE_CHANNEL)
 
 # Shift-mode hold ECO at both corners on the extracted routed wires. It is not in the build: its
 # detailed routing reported 1.5 million violations in the first pass of run C3 and was stopped.
@@ -140,7 +139,10 @@ ECO_VT_CHANNEL = $(call eco_vt_channel_passes,)
 
 # Post-route sizing ECO at SS on the wires that the threshold chain extracted (flow/scripts/eco_size.tcl):
 # larger drive strengths along the setup paths that no threshold swap mends, with incremental routing of
-# the nets around them; the threshold chain then runs again (log names with "s") on the new wires
+# the nets around them; the threshold chain then runs again (log names with "s") on the new wires.
+# It is not in the build: its incremental detailed routing in run C14 still had 697 violations in its
+# third pass and was stopped, and the partition meets setup after the threshold chain alone (C14a).
+# Run it as 'make eco-size-channel' on a routed partition; it last ran in run C14 (commit 966c09e).
 ECO_SIZE_CHANNEL = $(call run_stage,huchen_channel,eco_size,5_4s_eco_size) CORNER=WC SIGNOFF_ROLE=slow \
   SDC_FILE=$(CHANNEL_SDC) ECO_SIZE_SETUP_MARGIN=8 ECO_SIZE_UNBUFFER_WIRE_FF=2.0 ECO_SIZE_UNBUFFER_GAIN_PS=12 ECO_SIZE_HALO_UM=1.0 $(LATE_SETTINGS) $(huchen_channel_LATE) && \
   $(call eco_vt_channel_passes,s)
@@ -236,7 +238,8 @@ eco-hold-top:
 # the cfg_rdata outputs' 15.1 ps of hold at FF, run Q1, and a sixth moved the mean scan_clk arrival
 # and took 2.6 ps from scan_in[16]'s hold at FF, run T7g's first try), the drivers of pins over the slew limit
 # at SS stepped to faster twins, hold in shift mode at FF (writing the
-# hold buffers' room), the room in
+# hold buffers' room), hold in func mode at FF (run T19 read -22.08 ps there on the address lanes'
+# base registers after the first pass, with no session to mend it), the room in
 # func mode at FF, hold in func mode at SS, then setup in func mode
 # at SS in three passes (a pass walks each missing endpoint's worst paths in turn, and steps a cell one
 # threshold a walk; run T7d's second pass, which walked one path an endpoint, left a
@@ -257,6 +260,7 @@ eco_vt_top_chain = $(call eco_vt_top_stage,5_4_eco_vt_extract$(1),WC,slow,$(TOP_
   $(call eco_vt_top_stage,5_4c_eco_vt_slew$(1),WC,slow,$(TOP_SDC),slew) && \
   $(call eco_vt_top_stage,5_5_eco_vt_shift$(1),BC,fast,constraints/huchen_ge.shift.sdc,hold) ECO_VT_HOLD_MARGIN=8 \
     ECO_VT_ROOM_OUT=$(TOP)/objects/hold_room_shift.txt && \
+  $(call eco_vt_top_stage,5_5b_eco_vt_hold_fast$(1),BC,fast,$(TOP_SDC),hold) ECO_VT_HOLD_MARGIN=8 && \
   $(call eco_vt_top_stage,5_5a_eco_vt_room$(1),BC,fast,$(TOP_SDC),report) ECO_VT_ROOM_OUT=$(TOP)/objects/hold_room_func.txt && \
   $(call eco_vt_top_stage,5_5_eco_vt_hold_slow$(1),WC,slow,$(TOP_SDC),hold) ECO_VT_HOLD_MARGIN=4 && \
   $(call eco_vt_top_stage,5_6_eco_vt_func$(1),WC,slow,$(TOP_SDC),func) ECO_VT_SETUP_MARGIN=8 $(ECO_VT_ROOM) && \

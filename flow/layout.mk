@@ -21,8 +21,10 @@ LATE_SETTINGS += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_pre.tcl \
 # Level settings. Liberty of each corner: the register files' typical views in both, the partition's own view of each corner
 # The partition's clk_ch port registers sit at the tree's mean with no scheduled offset: the gate bands
 # hang on the root, each compact group of gates gets a buffer of its own after the tree, and the gates
-# take a strong SLVT master, so that the gated branches come down to the port registers. Three delay
-# cells on the port branch: on run C8's placement (four cells) the port registers came at 185 ps. The
+# take a strong SLVT master, so that the gated branches come down to the port registers. Two LVT BUFx4f
+# delay cells on the port branch: with three SLVT ones (run C14) the port registers came at 177.1 to
+# 182.8 ps in the tree stage against the plan's 170 ps, with two LVT ones at 169.5 to 174.2 ps and
+# ch_req_valid 8.1 ps further from its limit (run C15w; two SLVT ones, C15t, 162.1 to 166.5 ps). The
 # plain registers' branch takes no delay cell: with two BUFx4f in front of it at the registers' centre
 # (run C9), the first of them, at the end of the root's long wire, took 78 ps routed and the plain
 # registers came at 293 ps at SS against 182 ps in the tree stage's estimate, which put the clk_ch mean
@@ -33,7 +35,7 @@ LATE_SETTINGS += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_pre.tcl \
 # 64.2 ps of clock slew at TT on six u_handoff registers (at most 60).
 huchen_channel_LATE = CLOCK_GATE_BANDS=8 CLOCK_GATE_SPAN=30 CLOCK_GATE_GROUP=6 CLOCK_GATE_DIRECT=1 \
   CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL CLOCK_PORT_SPAN=24 CLOCK_PORT_GROUP=24 \
-  CLOCK_PORT_DELAYS=3 CLOCK_PORT_DELAY_CELL=BUFx4f_ASAP7_75t_SL SLEW_MARGIN=20 \
+  CLOCK_PORT_DELAYS=2 CLOCK_PORT_DELAY_CELL=BUFx4f_ASAP7_75t_L SLEW_MARGIN=20 \
   CLOCK_PORT_MIDS=4 CLOCK_LEAF_SPAN=30 CLOCK_LEAF_GROUP=20 \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'

@@ -22,7 +22,8 @@
 #   report the corner's slack only, and nothing is written.
 # Every change is checked to be a swap between twins; anything else stops the stage before it writes.
 #
-# Hold buffers (HB*) are left alone, except in func mode where ECO_VT_ROOM_IN names hold-room files
+# Hold buffers (HB*) on a missing hold path step to slower twins like any other cell. In func mode
+# they step to faster twins only where ECO_VT_ROOM_IN names hold-room files
 # that fast-corner sessions wrote (ECO_VT_ROOM_OUT): a hold buffer on a missing setup path may then step
 # to a faster twin if, in every file, the hold slack at its output is at least ECO_VT_ROOM_PS, less
 # ECO_VT_ROOM_STEP_PS for each hold buffer already swapped on the same path. Run S18 read input paths
@@ -168,7 +169,7 @@ proc swap_along {side margin_ps} {
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
         set is_hb [string match HB* $master]
-        if {$is_hb && ($side ne "max" || ![hb_may_swap [get_full_name $cell] $hb_used])} { continue }
+        if {$is_hb && $side eq "max" && ![hb_may_swap [get_full_name $cell] $hb_used]} { continue }
         lassign [vt_base $master] base vt
         if {$base eq ""} { continue }
         set index [lsearch -exact $order $vt]
