@@ -204,12 +204,15 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout
 	  SDC_FILE=constraints/huchen_ge.shift.sdc SHIFT_HOLD_MARGIN=10 \
 	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib'
 
-# Global routing alone, to judge the tree and the grid before detailed routing
-grt-top: $(TOP)/4_cts.odb
+# Global routing, a stage of its own with its database, to judge the tree and the grid before detailed
+# routing; detailed routing, fill and the ECOs start from it
+grt-top: $(TOP)/5_1_grt.odb
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-5_1_grt
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/scripts/grt_pre.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_slew_report.tcl flow/scripts/eco_grid.tcl flow/scripts/grid_top.tcl flow/scripts/net_names.tcl
-	$(call late_stage,huchen_ge,$(TOP_SDC)) do-route
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb flow/scripts/eco_vt.tcl flow/scripts/eco_slew_report.tcl flow/scripts/eco_grid.tcl flow/scripts/grid_top.tcl flow/scripts/net_names.tcl
+	$(call late_stage,huchen_ge,$(TOP_SDC)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(NET_NAMES_TOP)
 	$(ECO_VT_TOP)
 	$(ECO_GRID_TOP)

@@ -176,7 +176,7 @@ The levels are built stage by stage, each stage saving its database under `build
 | Level | Targets, in order |
 |---|---|
 | `huchen_channel` | `synth-channel`, `floorplan-channel`, `pdn-channel`, `scan-channel`, `gplace-channel`, `place-channel`, `abstract-channel`, `loops-channel`, `image-channel`, `cts-channel`, `cts-views-channel`, `route-channel`, `final-channel`, `views-channel`, `schedule-channel`, `eco-vt-channel` (part of `route-channel`), `eco-size-channel` and `eco-hold-channel` (out of the build) |
-| `huchen_ge` | `synth-top`, `floorplan-top`, `pdn-top`, `scan-top`, `gplace-top`, `place-top`, `loops-top`, `image-top`, `cts-top`, `route-top` (ends with `eco-vt-top` and `eco-grid-top`), `final-top`, `image-route-top`, `eco-clock-top` (out of the build) |
+| `huchen_ge` | `synth-top`, `floorplan-top`, `pdn-top`, `scan-top`, `gplace-top`, `place-top`, `loops-top`, `image-top`, `cts-top`, `grt-top`, `route-top` (from `grt-top`'s database; ends with `eco-vt-top` and `eco-grid-top`), `final-top`, `image-route-top`, `eco-clock-top` (out of the build) |
 
 The three ECO stages out of the build stay in the tree and run by hand: `eco-hold-channel` last ran in
 run C3 (commit 32fd11a), `eco-clock-top` in run T5b (commit 76a8359) and `eco-hold-top` in run T7c
