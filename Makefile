@@ -193,7 +193,11 @@ $(TOP)/3_place.odb: $(TOP)/6_detail_place.odb
 	cp $< $@
 
 # The tree and functional repair, then hold repair in shift mode at each corner with the partition's view
-# of that corner. The scan inputs' hold binds at the slow corner, where the clock arrives latest.
+# of that corner. The scan inputs' hold binds at the slow corner, where the clock arrives latest. Last,
+# hold repair in func mode at the fast corner alone: the tree stage's repair times both corners in one
+# session, and in run T20's global routing, where the flow read +10.0 ps of hold, the fast corner alone
+# read +0.09 ps on g_lane[1].u_addr_lane/base[34] (from the clk_cfg settings registers); run T19 read
+# -22.08 ps on such base registers after detailed routing.
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/shift_hold.tcl \
   flow/scripts/scan_restitch.tcl flow/scripts/scan_nets.tcl
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-cts
@@ -202,6 +206,9 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout
 	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_slow.lib'
 	$(call run_stage,huchen_ge,shift_hold,4_shift_hold) CORNER=BC SIGNOFF_ROLE=fast \
 	  SDC_FILE=constraints/huchen_ge.shift.sdc SHIFT_HOLD_MARGIN=10 \
+	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib'
+	$(call run_stage,huchen_ge,shift_hold,4_func_hold_fast) CORNER=BC SIGNOFF_ROLE=fast \
+	  SDC_FILE=$(TOP_SDC) SHIFT_HOLD_MARGIN=10 \
 	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/$(TOP_VIEWS)/huchen_channel_fast.lib'
 
 # Global routing, a stage of its own with its database, to judge the tree and the grid before detailed
