@@ -195,9 +195,10 @@ $(TOP)/3_place.odb: $(TOP)/6_detail_place.odb
 # The tree and functional repair, then hold repair in shift mode at each corner with the partition's view
 # of that corner. The scan inputs' hold binds at the slow corner, where the clock arrives latest. Last,
 # hold repair in func mode at the fast corner alone: the tree stage's repair times both corners in one
-# session, and in run T20's global routing, where the flow read +10.0 ps of hold, the fast corner alone
-# read +0.09 ps on g_lane[1].u_addr_lane/base[34] (from the clk_cfg settings registers); run T19 read
-# -22.08 ps on such base registers after detailed routing.
+# session: after run T20's global routing, whose repair ended at +10.0 ps of hold, a probe of its
+# database with global routing run again and the fast corner alone loaded read +0.09 ps on
+# g_lane[1].u_addr_lane/base[34] (from the clk_cfg settings registers), and run T19 read -22.08 ps on
+# such base registers after detailed routing.
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_VIEWS)/huchen_channel.lef flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/shift_hold.tcl \
   flow/scripts/scan_restitch.tcl flow/scripts/scan_nets.tcl
 	$(call late_stage,huchen_ge,$(TOP_SDC)) do-cts
