@@ -91,12 +91,14 @@ $(CHANNEL)/3_place.odb: $(CHANNEL)/6_detail_place.odb
 	cp $< $@
 
 # The tree and functional repair, then hold repair in shift mode at the fast corner, with 15 ps more
-# margin on the scan inputs (flow/scripts/shift_hold.tcl)
+# margin on the scan inputs and the channel request outputs' hold left to the routed checks
+# (flow/scripts/shift_hold.tcl)
 $(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/layout.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/shift_hold.tcl \
   flow/scripts/scan_restitch.tcl flow/scripts/scan_nets.tcl
 	$(call late_stage,huchen_channel,$(CHANNEL_SDC)) do-cts
 	$(call run_stage,huchen_channel,shift_hold,4_shift_hold) CORNER=BC SIGNOFF_ROLE=fast \
-	  SDC_FILE=constraints/huchen_channel.shift.sdc SHIFT_HOLD_MARGIN=10 SHIFT_HOLD_INPUT_MARGIN=15
+	  SDC_FILE=constraints/huchen_channel.shift.sdc SHIFT_HOLD_MARGIN=10 SHIFT_HOLD_INPUT_MARGIN=15 \
+	  SHIFT_HOLD_SKIP_PORTS='ch_req_*'
 
 # Global routing alone, to judge a tree or placement before detailed routing
 grt-channel: $(CHANNEL)/4_cts.odb

@@ -75,6 +75,19 @@ if {$port_buffers} {
   detailed_placement
   estimate_parasitics -placement
 }
+# Output ports whose hold this session leaves to the routed checks (SHIFT_HOLD_SKIP_PORTS, a port
+# pattern): a shift-mode output is timed from the mean scan_clk arrival, which the tree stage's estimate
+# puts far later than routing does (run C16, partition at FF: 238.9 ps here, 165.8 ps routed). This
+# session then put 53 hold buffers on the paths to the partition's ch_req_* outputs, one of them 20.2 ps
+# at SS in front of ch_req_data[16], which read +0.19 ps of setup at SS and +40.2 ps of shift-mode hold
+# at FF after routing. Without them (run C17x) global routing's repair ended at -6.1 ps on the channel
+# outputs against -12.2 ps. The routed hold of those outputs is read by the threshold chain's shift-mode
+# hold session at FF and by sign-off.
+if {[info exists ::env(SHIFT_HOLD_SKIP_PORTS)] && $::env(SHIFT_HOLD_SKIP_PORTS) ne ""} {
+  set skipped [get_ports $::env(SHIFT_HOLD_SKIP_PORTS) -filter "direction == output"]
+  puts "Shift hold: hold of [llength $skipped] output ports left to the routed checks"
+  set_false_path -hold -to $skipped
+}
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
