@@ -143,8 +143,9 @@ ECO_VT_CHANNEL = $(call eco_vt_channel_passes,)
 # larger drive strengths along the setup paths that no threshold swap mends, with incremental routing of
 # the nets around them; the threshold chain then runs again (log names with "s") on the new wires.
 # It is not in the build: its incremental detailed routing in run C14 still had 697 violations in its
-# third pass and was stopped, and the partition meets setup after the threshold chain alone (C14a).
-# Run it as 'make eco-size-channel' on a routed partition; it last ran in run C14 (commit 966c09e).
+# third pass and was stopped, and on C16 (run C16s) 1,316 after its first, and the partition meets
+# setup after the threshold chain alone (C14a, C16). Run it as 'make eco-size-channel' on a routed
+# partition; it last ran in run C16s (commit 4026a76).
 ECO_SIZE_CHANNEL = $(call run_stage,huchen_channel,eco_size,5_4s_eco_size) CORNER=WC SIGNOFF_ROLE=slow \
   SDC_FILE=$(CHANNEL_SDC) ECO_SIZE_SETUP_MARGIN=8 ECO_SIZE_UNBUFFER_WIRE_FF=2.0 ECO_SIZE_UNBUFFER_GAIN_PS=12 ECO_SIZE_HALO_UM=1.0 $(LATE_SETTINGS) $(huchen_channel_LATE) && \
   $(call eco_vt_channel_passes,s)

@@ -1603,3 +1603,80 @@ standard-cell area without fill. A dash means that the stage did not produce the
      - 0 (router)
      - 126,054
      - t16_top_memory_clock.rst
+   * - C16
+     - b868fcc
+     - huchen_channel
+     - synthesis to GDS and views in one build (make final-channel views-channel, 10 threads, 1 h 49 min): two LVT BUFx4f on the clk_ch port branch, no sizing ECO; detailed routing 1 h 02 min (19,110 to 0 violations in six passes), threshold chain 49, 10 and 0 swaps
+     - +0.19 (ch_req_data[16])
+     - 0.000
+     - +8.1 (FF, shift)
+     - 0
+     - 0 (router)
+     - 6,777
+     - c16_t20_rebuild.rst
+   * - S34
+     - 4026a76
+     - huchen_channel
+     - signoff run --record on C16: SIGNOFF OPEN, 24 groups pass (slack, clocks, electrical, DRC, routing, LVS, IR, crossings, equivalence among them); bench, coverage, gatesim and mutants open on the listed bank-flag runs
+     - +0.185
+     - \-
+     - +8.147 (FF)
+     - \-
+     - pass
+     - 6,777.3
+     - c16_t20_rebuild.rst
+   * - LC17
+     - 4026a76
+     - huchen_channel
+     - project's layout checks on C16: scan shift, flat timing in both modes at SS and FF, and shares pass; clock tree fails on the port registers (170.0 to 175.5 ps against 170), clk_ch skew 76.6 ps meets 80
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - c16_t20_rebuild.rst
+   * - C16s
+     - 4026a76
+     - huchen_channel
+     - sizing ECO (make eco-size-channel) on a copy of C16 outside the build, at 3 and 10 threads: 13 cells resized, 2 buffers taken out, +8.08 ps in its estimate; incremental routing of 334 nets left 1,316 violations after its first pass, stopped
+     - +8.08 (estimate)
+     - \-
+     - \-
+     - \-
+     - 1,316 (router, stopped)
+     - \-
+     - c16_t20_rebuild.rst
+   * - C17x
+     - 4026a76
+     - huchen_channel
+     - C16's tree-stage database, the shift-mode hold session with the channel request outputs left out (260 hold buffers against 313) and global routing, outside the build, 4 threads
+     - -6.08 (GRT, ch_req_data[12])
+     - \-
+     - +10.04 (GRT)
+     - 0
+     - \-
+     - \-
+     - c16_t20_rebuild.rst
+   * - T20
+     - 4026a76
+     - huchen_ge
+     - synthesis through global routing with C16's views (place-top at 5 threads, commit b868fcc; grt-top at 6 threads); 222 hold buffers at global routing
+     - -2.341 (GRT, ch1_req_data[16])
+     - -0.047
+     - +10.0 (GRT)
+     - 0
+     - \-
+     - 124,526 (placed)
+     - c16_t20_rebuild.rst
+   * - T20b
+     - b25e8b2
+     - huchen_ge
+     - T20's tree stage with a func-mode hold session at FF alone (337 hold buffers, -77.37 to +9.45 ps), then global routing (5 threads, 19 min): 78 hold buffers
+     - -2.341 (GRT, ch1_req_data[16])
+     - -0.047
+     - +10.0 (GRT)
+     - 0
+     - \-
+     - \-
+     - c16_t20_rebuild.rst
