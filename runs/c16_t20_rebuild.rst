@@ -137,10 +137,36 @@ build: 260 hold buffers in the session, and global routing's repair ended at -6.
 ``ch_req_data[12]`` (21 endpoints under the margin), against -12.18 ps on ``ch_req_data[16]`` (25) in
 C16, with 79 hold buffers and hold +10.04 ps.
 
-Run C17 (being built)
----------------------
+Run C17: the partition from the tree stage without the output hold buffers
+--------------------------------------------------------------------------
 
-Run C17 is ``make NUM_CORES=10 final-channel views-channel`` at commit c4f0c7a, C16's build from the
-tree stage on with the channel request outputs' hold left out of the tree stage's shift-mode hold
-session. Its global routing repeated C17x's to the figure (-6.08 ps on ``ch_req_data[12]``, 79 hold
-buffers, hold +10.04 ps); its detailed routing was running when this record was written.
+Run C17 is ``make NUM_CORES=10 final-channel views-channel`` at commit c4f0c7a: C16's build from the
+tree stage on, with the hold of the 49 channel request outputs left out of the tree stage's shift-mode
+hold session (260 hold buffers there against 313). Its tree stage repeated C16's (6 min 32 s), and its
+global routing C17x's to the figure (-6.08 ps on ``ch_req_data[12]``, 79 hold buffers, hold +10.04 ps).
+Detailed routing took 59 min 24 s at 10 threads, with 18,866, 3,061, 2,610, 103, 12 and 0 violations
+after its six passes. The threshold chain made 54, 10 and 0 swaps. In the flow's timer after the chain:
+setup +1.73 ps at SS on ``ch_req_data[16]``, then ``[12]`` +2.40 ps and ``[39]`` +2.96 ps (C16: +0.19,
++4.16 and +7.57 ps), hold +8.6 ps at FF in both modes and +10.1 ps at SS. Global routing's 6 ps on the
+channel outputs came down to 1.5 ps after routing, so by the top's reading through the view (2.5 to 6 ps
+worse) these outputs would still miss at the top by up to about 4 ps. Finishing and the views followed;
+C17 is the partition in the build. Its whole sign-off run and the top's tree stage with its views have
+not run.
+
+Run LC18 is ``bash checks/layout/run_all.sh huchen_channel build`` on C17 at commit e0c679b. Scan
+shift (76 s), flat timing in both modes at SS and FF and shares pass (54.1% placed, 58.0% routed, hold
+buffers 2.73% of cell area with 1,832 buffers, SLVT cells 27.50%). The clock-tree check fails on two
+rules: the port registers at 169.8 to 175.5 ps against 170 ps, and the ``clk_ch`` skew outside the
+schedule, 82.4 ps against 80 ps (C16: 76.6 ps), between ``u_channel_ports/read_data[196]`` and
+``u_element_buffer/g_slot[16].element[37]``; ``clk_ch`` 140.9 to 248.1 ps (mean 214.7 ps), ``clk_core``
+164.2 to 240.0 ps with 57.2 ps of skew.
+
+What follows
+------------
+
+From T20b's global routing (in the build, with C16's views): the top's detailed routing, the route
+stage's threshold chain (with its func-mode hold session at FF) and grid ECO, finishing and the whole
+sign-off run, with the partition's views of the run that the top is finished with. The channel request
+outputs need a few more ps in the partition before the top can meet them through the view: their
+paths run from the port registers through an inverter and two buffers to the output buffer, all SLVT,
+so the remaining room lies in the port registers' clock (the port branch) or in the paths' placement.

@@ -29,9 +29,12 @@ The design is not signed off.
   partition's view alone), hold +10.0 ps. Its detailed routing, the route stage's ECOs, finishing and
   the whole sign-off run are still to run; on this machine detailed routing of the top has taken 3 to
   5 hours (T14, T19).
-- The partition is being built again as run C17 from the tree stage (commit c4f0c7a), whose
-  shift-mode hold session no longer puts hold buffers on the channel request outputs' paths, for the
-  margin that the top needs there (runs/c16_t20_rebuild.rst).
+- Run C17 builds the partition again from the tree stage with the committed flow (commit c4f0c7a),
+  whose shift-mode hold session no longer puts hold buffers on the channel request outputs' paths:
+  routed, setup +1.73 ps at SS on `ch_req_data[16]` (C16 +0.19 ps) and hold +8.6 ps at FF in the flow's
+  timer; its layout checks LC18 miss the `clk_ch` skew (82.4 ps against 80) and the port registers'
+  place (169.8 to 175.5 ps against 170). C17 is the partition in the build; its whole sign-off run has
+  not run, and the top (T20b) was built with C16's views (runs/c16_t20_rebuild.rst).
 
 The ECO stages out of the build stay in the tree and run by hand on a routed database: `eco-size-channel`
 last ran in run C16s (commit 4026a76, stopped in its incremental routing), `eco-hold-channel` in run C3 (commit 32fd11a), `eco-clock-top` in
@@ -56,8 +59,8 @@ reached the stage.
 | Top IR drop | at most 2% | met, VDD 1.32% (9.22 mV) and VSS 1.37% (9.57 mV) | S30 on T14, 966c09e |
 | `clk_ch` insertion, partition | at most 350 ps | met, 135.7 to 241.9 ps | LC17 on C16, 4026a76 |
 | `clk_core` insertion through the hierarchy | at most 595 ps | missed, 432.2 to 671.4 ps (own clock-tree check) | LC7 on T7b; LC10 on T7g |
-| Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | partition met, 76.6 ps and 56.8 ps; top `clk_core` missed, 239.2 ps | LC17 on C16, 4026a76; LC10 on T7g |
-| Port registers in the partition's tree | plan: at most 170 ps after the `clk_ch` pin | missed, 170.0 to 175.5 ps (C14a: 176.0 to 183.0 ps) | LC17 on C16, 4026a76 |
+| Skew outside the schedule | 80 ps `clk_ch`, 100 ps `clk_core` | partition: C16 met, 76.6 ps and 56.8 ps; C17 missed `clk_ch`, 82.4 ps, and met `clk_core`, 57.2 ps; top `clk_core` missed, 239.2 ps | LC17 on C16, 4026a76; LC18 on C17, e0c679b; LC10 on T7g |
+| Port registers in the partition's tree | plan: at most 170 ps after the `clk_ch` pin | missed, 170.0 to 175.5 ps on C16, 169.8 to 175.5 ps on C17 (C14a: 176.0 to 183.0 ps) | LC17 on C16, 4026a76; LC18 on C17 |
 | Channel outputs | 350 ps after the `clk_ch` pin | met in the partition, all 126 (S34); at the top see global routing above | S34 on C16, 4026a76 |
 | Hold-buffer area | under 8% of standard-cell area | partition 2.74%; top 3.65% | LC17 on C16, 4026a76; LC10 on T7g |
 | SLVT share | at most 28% of cells | partition 27.50%; top 25.13% | LC17 on C16, 4026a76; LC10 on T7g |
@@ -92,8 +95,9 @@ Every item is in signoff/pending with its figure and cause; the main ones:
   the mean `scan_clk` arrival, the tree stage puts far later than routing does (at FF 238.9 ps against
   165.8 ps routed), so `ch_req_data[16]` reads +0.19 ps in the partition, where its routed shift-mode
   hold has +40.2 ps, and -2.34 ps at the top through the partition's view (T20). The partition's sizing
-  ECO, out of the build, did not converge in its incremental routing on C16 either (run C16s). Run C17
-  builds the partition again without those hold buffers.
+  ECO, out of the build, did not converge in its incremental routing on C16 either (run C16s). C17,
+  without those hold buffers, gains 1.5 ps there (+1.73 ps), short of the top's need; it also misses
+  the `clk_ch` skew, 82.4 ps against 80 (LC18).
 - Top: the layout with the current RTL is not finished (above). Open from the earlier top layouts: the
   `clk_core` trunk, 327 to 330 ps to the partition pins at placement (run T9d) against the plan's 250 ps,
   which was set for 290 um of trunk where the balanced trunk runs 490 um to P0 and P7, and 239.2 ps of
@@ -130,8 +134,8 @@ with its landing checks (unconstrained endpoints, unmatched constraints, illegal
 supplies, and `flow/check_floorplan.py` with its self-test), the self-test of the threshold ECO's slew
 report reader (`checks/eco/slew_report_selftest.tcl`), `signoff run --early` on the placed
 partition and on the top's synthesized netlist, and the configuration-reset check on that netlist
-(`make cfg-reset-check`). From a clean clone at commit 4026a76 it took about 40 minutes (8 passed, 0
-failed) beside the partition's detailed routing of run C16 and the top's placement; earlier clean-clone runs
+(`make cfg-reset-check`). From a clean clone at commit c4f0c7a it took 42 minutes (8 passed, 0 failed)
+beside the partition's detailed routing of run C17; at 4026a76 and f56bddc 8 passed, 0 failed too; earlier clean-clone runs
 took 15 to 77 minutes, depending on the runs beside them.
 
 The levels are built stage by stage, each stage saving its database under `build/LEVEL/`:
